@@ -47,6 +47,38 @@ def read_events(path):
     return events
 
 
+# Port A reads of one symbol per partition give the lane count: 512 reads
+# at one lane, 256 at two and 172 at three, where port B reads beside it.
+BEATS_LANES = {512: 1, 256: 2, 172: 3}
+
+
+def buffer_beats(events, problems):
+    """Each beat read from the buffer: edge, partition, path and the values it carries."""
+    reads = defaultdict(list)
+    for edge, part, address in sorted(events["buffer_read"]):
+        reads[part].append((edge, address))
+    beats = []
+    for part, part_reads in sorted(reads.items()):
+        lanes = BEATS_LANES.get(len(part_reads))
+        if lanes is None:
+            problems.append(f"partition {part} has {len(part_reads)} buffer reads, none of {sorted(BEATS_LANES)}")
+            continue
+        path_beats = -(-256 // lanes)
+        for index, (edge, address) in enumerate(part_reads):
+            if lanes == 1:
+                path, m = divmod(index, 256)
+                expected = 128 * path + m // 2
+                values = [m]
+            else:
+                path, beat = divmod(index, path_beats)
+                values = [m for m in range(lanes * beat, lanes * beat + lanes) if m < 256]
+                expected = 128 * path + values[0] // 2
+            if address != expected:
+                problems.append(f"partition {part} buffer read {index} is word {address}, expected {expected}")
+            beats.append((edge, part, path, values))
+    return beats
+
+
 def buffer_to_psum(events, problems):
     """Edges from each buffer read of a value to the bank write of its partial sum."""
     writes = defaultdict(deque)
@@ -60,14 +92,13 @@ def buffer_to_psum(events, problems):
         return []
 
     latencies = []
-    for edge, part, address in sorted(events["buffer_read"]):
-        path, n = divmod(address, 128)
-        for lane in range(2):
-            subcarrier = 8 * n + 4 * lane + part
+    for edge, part, path, values in buffer_beats(events, problems):
+        for lane, m in enumerate(values):
+            subcarrier = 4 * m + part
             bank, word, half = bit_address(interleave(PATTERN, path, subcarrier), 0)
             queue = writes[(part, bank, word, half)]
             if not queue:
-                problems.append(f"partition {part} buffer word {address} lane {lane} has no bank write")
+                problems.append(f"partition {part} path {path} value {m} lane {lane} has no bank write")
                 continue
             latencies.append(queue.popleft() - edge)
     left = sum(len(queue) for queue in writes.values())
@@ -82,8 +113,8 @@ def psum_to_fifo(events, problems):
     for edge, part, bank, word in sorted(events["bank_read"]):
         reads[part].append((edge, bank, word))
     accumulated = defaultdict(int)
-    for _, part, _ in events["buffer_read"]:
-        accumulated[part] += 2
+    for _, part, _, values in buffer_beats(events, []):
+        accumulated[part] += len(values)
 
     readout = []
     for part in range(PARTITIONS):

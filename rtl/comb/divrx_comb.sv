@@ -1,6 +1,8 @@
 // DIVRX combining partition
-module divrx_comb #(
-    parameter int LANES = 2
+module divrx_comb
+  import divrx_comb_pkg::*;
+#(
+    parameter int LANES = BUILT_LANES
 ) (
     input  logic                core_clk,
     input  logic                sym_valid,
@@ -29,8 +31,8 @@ module divrx_comb #(
     output logic [7:0]          scan_out
 );
 
-  if (LANES != 1 && LANES != 2) begin : g_lanes_check
-    $fatal(1, "divrx_comb supports LANES = 1 and 2, not %0d", LANES);
+  if (LANES < 1 || LANES > 3) begin : g_lanes_check
+    $fatal(1, "divrx_comb supports LANES = 1 to 3, not %0d", LANES);
   end
 
   logic                   sym_valid_q;
@@ -44,8 +46,8 @@ module divrx_comb #(
   logic [31:0]            cfg_data_q;
   logic                   first;
 
-  logic [4:0]             weight_index;
-  logic [3:0]             weight;
+  logic [LANES-1:0][4:0]  weight_index;
+  logic [LANES-1:0][3:0]  weight;
   logic [1:0]             pattern;
   logic [2:0]             position;
   logic                   parity;
@@ -99,7 +101,9 @@ module divrx_comb #(
   assign first = sym_valid_q && sym_first_q;
 
   // hold the configuration
-  divrx_comb_config u_config (
+  divrx_comb_config #(
+      .LANES(LANES)
+  ) u_config (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
       .scan_en     (scan_en),

@@ -1,5 +1,7 @@
 // Shadow and active configuration
-module divrx_comb_config (
+module divrx_comb_config #(
+    parameter int LANES = 2
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
@@ -7,8 +9,8 @@ module divrx_comb_config (
     input  logic [2:0]  cfg_addr,
     input  logic [31:0] cfg_data,
     input  logic        first,
-    input  logic [4:0]  weight_index,
-    output logic [3:0]  weight,
+    input  logic [LANES-1:0][4:0] weight_index,
+    output logic [LANES-1:0][3:0] weight,
     output logic [1:0]  pattern,
     output logic [2:0]  position,
     output logic        parity
@@ -76,10 +78,13 @@ module divrx_comb_config (
     end
   end
 
-  // Take the first beat's weight and control from the shadow registers,
-  // because the active ones load only as that beat leaves. The first beat
-  // is always path 0, subband 0, and only it reads the position.
-  assign weight = first ? shadow_weights[0][3:0] : active_weights[weight_index[4:3]][4*weight_index[2:0] +: 4];
+  // Take the first beat's weights and control from the shadow registers,
+  // because the active ones load only as that beat leaves. Every lane of the
+  // first beat is in path 0, subband 0, and only that beat reads the position.
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    assign weight[l] = first ? shadow_weights[0][3:0] : active_weights[weight_index[l][4:3]][4*weight_index[l][2:0] +: 4];
+  end
+
   assign pattern = first ? shadow_control[1:0] : active_pattern;
   assign parity = first ? shadow_control[5] : active_parity;
   assign position = shadow_control[4:2];

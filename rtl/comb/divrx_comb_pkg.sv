@@ -1,6 +1,14 @@
 // Combining partition constants
 package divrx_comb_pkg;
 
+  // Values per cycle into each partition. A build at another value defines
+  // DIVRX_LANES for every file, so that no instance needs a parameter.
+`ifdef DIVRX_LANES
+  localparam int BUILT_LANES = `DIVRX_LANES;
+`else
+  localparam int BUILT_LANES = 3;
+`endif
+
   // multiplier A of each repetition pattern
   function automatic logic [9:0] pattern_multiplier(input logic [1:0] pattern);
     case (pattern)

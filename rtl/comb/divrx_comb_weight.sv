@@ -4,7 +4,7 @@ module divrx_comb_weight #(
 ) (
     input  logic                   clk,
     input  logic [LANES*12-1:0]    data,
-    input  logic [3:0]             weight,
+    input  logic [LANES-1:0][3:0]  weight,
     output logic [LANES-1:0][12:0] value
 );
 
@@ -12,7 +12,7 @@ module divrx_comb_weight #(
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic signed [16:0] product;
 
-    assign product = $signed(data[12*l +: 12]) * $signed({1'b0, weight});
+    assign product = $signed(data[12*l +: 12]) * $signed({1'b0, weight[l]});
 
     always_ff @(posedge clk) begin
       value[l] <= 13'(product >>> 3);

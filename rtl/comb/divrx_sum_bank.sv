@@ -14,17 +14,24 @@ module divrx_sum_bank (
 );
 
   logic [31:0] sram_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Port B only writes here.
+  logic [31:0] unused_b_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   divrx_sram_2p u_sram (
-      .clk    (clk),
-      .scan_en(scan_en),
-      .rd_en  (rd_en),
-      .rd_addr(rd_addr),
-      .rd_data(sram_data),
-      .wr_en  (wr_en),
-      .wr_addr(wr_addr),
-      .wr_data(wr_data),
-      .wr_mask(wr_mask)
+      .clk      (clk),
+      .scan_en  (scan_en),
+      .rd_en    (rd_en),
+      .rd_addr  (rd_addr),
+      .rd_data  (sram_data),
+      .wr_en    (wr_en),
+      .wr_addr  (wr_addr),
+      .wr_data  (wr_data),
+      .wr_mask  (wr_mask),
+      .rd_b_en  (1'b0),
+      .rd_b_addr(8'd0),
+      .rd_b_data(unused_b_data)
   );
 
   // capture read data beside the macro

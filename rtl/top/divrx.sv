@@ -1,6 +1,8 @@
 // DIVRX receiver top
-module divrx #(
-    parameter int LANES = 2
+module divrx
+  import divrx_comb_pkg::*;
+#(
+    parameter int LANES = BUILT_LANES
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
@@ -56,9 +58,14 @@ module divrx #(
   logic [127:0]              buffer_wr_data;
   logic                      read_start;
   logic                      word_read;
+  logic                      read_end;
+  logic                      buffer_busy;
   logic                      rd_en;
   logic [7:0]                rd_addr;
   logic                      rd_high;
+  logic                      rd_b_en;
+  logic [7:0]                rd_b_addr;
+  logic                      rd_short;
   logic                      rd_first;
   logic [11:0]               clip_level;
   logic                      clip_on;
@@ -116,6 +123,7 @@ module divrx #(
       .eq_cfg       (eq_cfg),
       .eq_last      (eq_last),
       .read_limit   (read_limit),
+      .buffer_busy  (buffer_busy),
       .beat_valid   (beat_valid),
       .beat_index   (beat_index),
       .beat_data    (beat_data),
@@ -139,6 +147,7 @@ module divrx #(
       .beat_data (beat_data),
       .read_start(read_start),
       .word_read (word_read),
+      .read_end  (read_end),
       .read_limit(read_limit),
       .wr_en     (buffer_wr_en),
       .wr_addr   (buffer_wr_addr),
@@ -177,9 +186,14 @@ module divrx #(
       .threshold_level   (threshold_level),
       .read_start        (read_start),
       .word_read         (word_read),
+      .read_end          (read_end),
+      .buffer_busy       (buffer_busy),
       .rd_en             (rd_en),
       .rd_addr           (rd_addr),
       .rd_high           (rd_high),
+      .rd_b_en           (rd_b_en),
+      .rd_b_addr         (rd_b_addr),
+      .rd_short          (rd_short),
       .rd_first          (rd_first),
       .clip_level        (clip_level),
       .clip_on           (clip_on),
@@ -208,6 +222,9 @@ module divrx #(
       .rd_en     (rd_en),
       .rd_addr   (rd_addr),
       .rd_high   (rd_high),
+      .rd_b_en   (rd_b_en),
+      .rd_b_addr (rd_b_addr),
+      .rd_short  (rd_short),
       .rd_first  (rd_first),
       .clip_level(clip_level),
       .clip_on   (clip_on),
@@ -230,6 +247,9 @@ module divrx #(
       .rd_en     (rd_en),
       .rd_addr   (rd_addr),
       .rd_high   (rd_high),
+      .rd_b_en   (rd_b_en),
+      .rd_b_addr (rd_b_addr),
+      .rd_short  (rd_short),
       .rd_first  (rd_first),
       .clip_level(clip_level),
       .clip_on   (clip_on),
@@ -252,6 +272,9 @@ module divrx #(
       .rd_en     (rd_en),
       .rd_addr   (rd_addr),
       .rd_high   (rd_high),
+      .rd_b_en   (rd_b_en),
+      .rd_b_addr (rd_b_addr),
+      .rd_short  (rd_short),
       .rd_first  (rd_first),
       .clip_level(clip_level),
       .clip_on   (clip_on),
@@ -274,6 +297,9 @@ module divrx #(
       .rd_en     (rd_en),
       .rd_addr   (rd_addr),
       .rd_high   (rd_high),
+      .rd_b_en   (rd_b_en),
+      .rd_b_addr (rd_b_addr),
+      .rd_short  (rd_short),
       .rd_first  (rd_first),
       .clip_level(clip_level),
       .clip_on   (clip_on),

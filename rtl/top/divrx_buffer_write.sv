@@ -7,6 +7,7 @@ module divrx_buffer_write (
     input  logic [47:0]  beat_data,
     input  logic         read_start,
     input  logic         word_read,
+    input  logic         read_end,
     output logic [8:0]   read_limit,
     output logic         wr_en,
     output logic [7:0]   wr_addr,
@@ -36,6 +37,8 @@ module divrx_buffer_write (
       read_limit <= 9'd256;
     end else if (read_start) begin
       read_limit <= '0;
+    end else if (read_end) begin
+      read_limit <= 9'd256;
     end else if (word_read) begin
       read_limit <= read_limit + 9'd1;
     end

@@ -9,6 +9,7 @@ module divrx_input (
     input  logic          eq_cfg,
     input  logic          eq_last,
     input  logic [8:0]    read_limit,
+    input  logic          buffer_busy,
     output logic          beat_valid,
     output logic [8:0]    beat_index,
     output logic [47:0]   beat_data,
@@ -230,7 +231,7 @@ module divrx_input (
     if (!rst_n) begin
       eq_ready <= 1'b0;
     end else begin
-      eq_ready <= next_free & ~hold_end & ~end_waiting_d;
+      eq_ready <= next_free & ~hold_end & ~end_waiting_d & ~buffer_busy;
     end
   end
 

@@ -1,6 +1,6 @@
 // Buffer read-out and clip
 module divrx_readout #(
-    parameter int LANES = 2
+    parameter int LANES = 3
 ) (
     input  logic                core_clk,
     input  logic                rst_n,
@@ -11,8 +11,12 @@ module divrx_readout #(
     input  logic                rd_en,
     input  logic [7:0]          rd_addr,
     /* verilator lint_off UNUSEDSIGNAL */
-    // Only one lane needs the half of the word.
+    // Only one and three lanes need the half of the word, and only three
+    // read port B.
     input  logic                rd_high,
+    input  logic                rd_b_en,
+    input  logic [7:0]          rd_b_addr,
+    input  logic                rd_short,
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic                rd_first,
     input  logic [11:0]         clip_level,
@@ -27,6 +31,7 @@ module divrx_readout #(
   /* verilator lint_off UNUSEDSIGNAL */
   // Bits 15 to 12 and 31 to 28 of a buffer word are always 0.
   logic [31:0]             rd_data;
+  logic [31:0]             rd_b_data;
   /* verilator lint_on UNUSEDSIGNAL */
   logic                    read_valid;
   logic                    read_first;
@@ -34,6 +39,7 @@ module divrx_readout #(
   logic                    captured_valid;
   logic                    captured_first;
   logic [LANES-1:0][11:0]  value;
+  logic [LANES-1:0]        absent;
 
   divrx_sram_2p u_sram (
       .clk    (core_clk),
@@ -44,7 +50,10 @@ module divrx_readout #(
       .wr_en  (wr_en),
       .wr_addr(wr_addr),
       .wr_data(wr_data),
-      .wr_mask('1)
+      .wr_mask  ('1),
+      .rd_b_en  (LANES == 3 ? rd_b_en : 1'b0),
+      .rd_b_addr(rd_b_addr),
+      .rd_b_data(rd_b_data)
   );
 
   // follow the read beside the SRAM
@@ -70,8 +79,31 @@ module divrx_readout #(
   end
 
   // lanes of the beat
-  if (LANES == 2) begin : g_two_lanes
+  if (LANES == 3) begin : g_three_lanes
+    logic [1:0][11:0] captured_b;
+    logic             read_high;
+    logic             read_short;
+    logic             captured_high;
+    logic             captured_short;
+
+    always_ff @(posedge core_clk) begin
+      captured_b[0] <= rd_b_data[11:0];
+      captured_b[1] <= rd_b_data[27:16];
+      read_high <= rd_high;
+      read_short <= rd_short;
+      captured_high <= read_high;
+      captured_short <= read_short;
+    end
+
+    // An odd beat starts at the high value of port A's word. The short
+    // beat at the end of a path carries lane 0 alone.
+    assign value[0] = captured_high ? captured[1] : captured[0];
+    assign value[1] = captured_high ? captured_b[0] : captured[1];
+    assign value[2] = captured_high ? captured_b[1] : captured_b[0];
+    assign absent = {{2{captured_short}}, 1'b0};
+  end else if (LANES == 2) begin : g_two_lanes
     assign value = captured;
+    assign absent = '0;
   end else begin : g_one_lane
     logic read_high;
     logic captured_high;
@@ -82,6 +114,7 @@ module divrx_readout #(
     end
 
     assign value[0] = captured_high ? captured[1] : captured[0];
+    assign absent = '0;
   end
 
   // clip and drive the partition
@@ -90,7 +123,7 @@ module divrx_readout #(
     logic        erase;
 
     assign magnitude = value[l][11] ? 12'(-value[l]) : value[l];
-    assign erase = erase_all | (clip_on & (magnitude > clip_level));
+    assign erase = erase_all | absent[l] | (clip_on & (magnitude > clip_level));
 
     always_ff @(posedge core_clk) begin
       sym_data[12*l+:12] <= erase ? 12'd0 : value[l];

@@ -1,6 +1,6 @@
 // Symbol and group sequencer
 module divrx_sequencer #(
-    parameter int LANES = 2
+    parameter int LANES = 3
 ) (
     input  logic         core_clk,
     input  logic         rst_n,
@@ -16,9 +16,14 @@ module divrx_sequencer #(
     input  logic [11:0]  threshold_level,
     output logic         read_start,
     output logic         word_read,
+    output logic         read_end,
+    output logic         buffer_busy,
     output logic         rd_en,
     output logic [7:0]   rd_addr,
     output logic         rd_high,
+    output logic         rd_b_en,
+    output logic [7:0]   rd_b_addr,
+    output logic         rd_short,
     output logic         rd_first,
     output logic [11:0]  clip_level,
     output logic         clip_on,
@@ -43,8 +48,9 @@ module divrx_sequencer #(
     READOUT
   } state_t;
 
-  localparam int BEAT_BITS = LANES == 2 ? 8 : 9;
-  localparam logic [BEAT_BITS-1:0] LAST_BEAT = '1;
+  localparam int PATH_BEATS = (256 + LANES - 1) / LANES;
+  localparam int BEAT_BITS = $clog2(2 * PATH_BEATS);
+  localparam logic [BEAT_BITS-1:0] LAST_BEAT = BEAT_BITS'(2 * PATH_BEATS - 1);
   localparam logic [2:0] LAST_CFG = 3'd4;
   localparam logic [3:0] FLUSH_CYCLES = 4'd8;
   localparam logic [8:0] LAST_READ = 9'd511;
@@ -225,20 +231,78 @@ module divrx_sequencer #(
   always_ff @(posedge core_clk) begin
     cfg_addr <= cfg_count;
     cfg_data <= cfg_word;
-    rd_addr <= beat[BEAT_BITS-1-:8];
     rd_first <= beat == '0;
   end
 
-  if (LANES == 2) begin : g_two_lanes
-    assign rd_high = 1'b0;
-    assign word_read = rd_en;
-  end else begin : g_one_lane
-    // read each word twice, low value first
+  if (LANES == 3) begin : g_three_lanes
+    logic [6:0] path_beat;
+    logic [6:0] path_word;
+    logic       path;
+    logic       path_end;
+
+    // Read values 3c to 3c + 2 of the path on both ports, port A the word
+    // of value 3c, port B the next one. Groups of three stay inside a path,
+    // so the last beat of each path holds value 255 alone.
+    assign path_end = path_beat == 7'(PATH_BEATS - 1);
+
     always_ff @(posedge core_clk) begin
-      rd_high <= beat[0];
+      if (state != ACCUM) begin
+        path_beat <= '0;
+        path_word <= '0;
+        path <= 1'b0;
+      end else if (path_end) begin
+        path_beat <= '0;
+        path_word <= '0;
+        path <= 1'b1;
+      end else begin
+        path_beat <= path_beat + 7'd1;
+        path_word <= path_word + (path_beat[0] ? 7'd2 : 7'd1);
+      end
     end
 
-    assign word_read = rd_en & rd_high;
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rd_b_en <= 1'b0;
+      end else begin
+        rd_b_en <= state == ACCUM && !path_end;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      rd_addr <= {path, path_word};
+      rd_b_addr <= {path, path_word + 7'd1};
+      rd_high <= path_beat[0];
+      rd_short <= path_end;
+    end
+
+    // Port B reads through accumulation, so the input takes no beat that
+    // would write in that window.
+    assign buffer_busy = start_read | (state == ACCUM & ~last_beat);
+    assign word_read = 1'b0;
+    assign read_end = last_beat;
+  end else begin : g_one_port
+    assign rd_b_en = 1'b0;
+    assign rd_b_addr = '0;
+    assign rd_short = 1'b0;
+    assign buffer_busy = 1'b0;
+    assign read_end = 1'b0;
+
+    if (LANES == 2) begin : g_two_lanes
+      always_ff @(posedge core_clk) begin
+        rd_addr <= beat[BEAT_BITS-1-:8];
+      end
+
+      assign rd_high = 1'b0;
+      assign word_read = rd_en;
+    end else begin : g_one_lane
+      // read each word twice, low value first
+      always_ff @(posedge core_clk) begin
+        rd_addr <= beat[BEAT_BITS-1-:8];
+        rd_high <= beat[0];
+      end
+
+      assign word_read = rd_en & rd_high;
+    end
   end
 
 endmodule
