@@ -68,12 +68,14 @@ export TECH_LEF CELL_LEF SRAM_LEF SLOW_LIBS FAST_LIBS FAST_AGED_LIBS DONT_USE FL
 # sources in package-first order
 sources = $(filter %_pkg.sv,$(1)) $(filter-out %_pkg.sv,$(1))
 
+# values per cycle into each partition, for every file of both levels
+LANES ?= 3
+RTL_DEFINES := DIVRX_LANES=$(LANES)
+
 # partition
-LANES ?= 2
 COMB := $(BUILD)/divrx_comb
 divrx_comb_FLOW := comb
 divrx_comb_RTL := $(call sources,$(sort $(wildcard rtl/lib/*.sv rtl/comb/*.sv)))
-divrx_comb_PARAMETERS := LANES=$(LANES)
 divrx_comb_CLOCKS := core_clk
 divrx_comb_SDC := constraints/divrx_comb.func.sdc
 divrx_comb_SDC_FILES := $(divrx_comb_SDC) constraints/divrx_comb.common.sdc
@@ -107,7 +109,7 @@ $(SLOW_LIBS) $(FAST_AGED_LIBS) &: $(BUILD)/lib/aged.stamp
 	$(PYTHON) scripts/age_liberty.py --out $(BUILD)/lib
 
 $(BUILD)/%/synth.stamp: $$($$*_RTL) $$($$*_SDC_FILES) $(SLOW_LIBS) $(SYNTH_SCRIPT) FORCE
-	$(call stamp,$($*_PARAMETERS) $($*_BLACKBOXES) $(DONT_USE) $(THREADS))
+	$(call stamp,$($*_PARAMETERS) $(RTL_DEFINES) $($*_BLACKBOXES) $(DONT_USE) $(THREADS))
 
 $(BUILD)/%/1_floorplan.stamp: $(BUILD)/%/synth.v $$($$*_SDC_FILES) $$($$*_VIEWS) $(SLOW_LIBS) flow/common.tcl \
     flow/$$($$*_FLOW)/settings.tcl flow/$$($$*_FLOW)/floorplan.tcl flow/$$($$*_FLOW)/scan.tcl FORCE
