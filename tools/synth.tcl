@@ -5,6 +5,7 @@ set options(-lib) {}
 set options(-lef) {}
 set options(-blackbox) {}
 set options(-parameter) {}
+set options(-define) {}
 set options(-dont_use) {}
 set options(-threads) 4
 foreach {name value} $argv {
@@ -30,6 +31,9 @@ set_keep_registers
 set read_args [list -top $top]
 foreach parameter $options(-parameter) {
   lappend read_args -parameter $parameter
+}
+foreach define $options(-define) {
+  lappend read_args -define $define
 }
 foreach module $options(-blackbox) {
   lappend read_args -blackbox $module

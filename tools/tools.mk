@@ -16,7 +16,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	$(SYNTH) $(SYNTH_SCRIPT) -top $* -out $(@D) -threads $(THREADS) \
 	  -sdc $($*_SDC) -sdc_dir $(SDC_DIR) $(addprefix -lib ,$(SLOW_LIBS)) \
 	  $(addprefix -lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) \
-	  $(foreach cell,$(DONT_USE),-dont_use '$(cell)') $(addprefix -parameter ,$($*_PARAMETERS)) \
+	  $(foreach cell,$(DONT_USE),-dont_use '$(cell)') $(addprefix -parameter ,$($*_PARAMETERS)) $(addprefix -define ,$(RTL_DEFINES)) \
 	  $(addprefix -blackbox ,$($*_BLACKBOXES)) $(addprefix -rtl ,$($*_RTL)) \
 	  2>&1 | tee $(@D)/logs/synth.log
 
@@ -64,6 +64,6 @@ endef
 # a netlist of a level against its RTL: LEVEL, NETLIST, scan or plain
 define run_equiv
 SYNTH=$(SYNTH) EQUIVALENCE=$(EQUIVALENCE) tools/equiv.sh $(BUILD)/$(1)/equiv_$(basename $(notdir $(2))) $(1) $(2) $(BUILD)/$(1)/synth_stages \
-  '$($(1)_CLOCKS)' $(3) '$(SLOW_LIBS)' -- $(addprefix -G ,$($(1)_PARAMETERS)) \
+  '$($(1)_CLOCKS)' $(3) '$(SLOW_LIBS)' -- $(addprefix -G ,$($(1)_PARAMETERS)) $(addprefix -D ,$(RTL_DEFINES)) \
   $(addprefix --blackbox ,$($(1)_BLACKBOXES)) $($(1)_RTL)
 endef
