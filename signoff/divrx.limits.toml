@@ -96,3 +96,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_max_symbol_cycles"
 max = 1089
+
+# Outline: a near-square top around the column of four partitions, at most
+# 3,200 um on a side
+[[goal]]
+figure = "die_area_um2"
+max = 10240000

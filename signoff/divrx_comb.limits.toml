@@ -51,3 +51,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
+
+# Outline: the partition's core sized for 52% utilization (standard cells and
+# sum banks over the core) at LANES = 3, with the edge margins of the layout
+[[goal]]
+figure = "die_area_um2"
+max = 1080000
