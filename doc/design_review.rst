@@ -7,7 +7,9 @@ its budgets. Each finding below is shown by its failing case.
 Rows R1 to R10 come from the first reading, S1 to S4 from a second reading of
 the group and reset rules, and F1 to F7 from a third pass over the floorplan,
 the budgets, the latency chains and the resets. A1 records the change of the
-partition floorplan after the first synthesis.
+partition floorplan after the first synthesis. L1 to L6 come from a reading of
+the signed-off layouts at ``LANES`` = 2 against the sizing rule, the trunk
+rule and the hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -83,9 +85,12 @@ partition floorplan after the first synthesis.
        gets 9 edges of latency instead of 8, or the groups of three shift and
        two lanes meet in one bank (banks 0, 1, 2, 2, 1, 0).
      - moderate
-     - None needed. ``LANES`` = 3 is not built, and the RTL supports 1 and
-       2 only.
-     - not applicable
+     - Both ports read during accumulation in fixed groups of three values
+       of one path, two words a cycle, and ``eq_ready`` is 0 for those 172
+       cycles, so no write meets a port B read. Port B's wrapper asserts
+       that it never reads and writes on one edge.
+     - ``tb`` buffer_window (a beat offered in every cycle of the window),
+       ``make latency-check`` (8 edges), crossbar assertion in every run
    * - R7
      - The partition's clock pin on the north edge lands on Metal2 or Metal4.
        The top's wire into it belongs to the top's trunk, and Metal4 is
@@ -264,8 +269,8 @@ partition floorplan after the first synthesis.
      - serious
      - The banks stand in one column along the east side, in pairs whose
        pins face a shared channel, and the core is sized from the final
-       cell area for 52% at 2:1. ``LANES`` stays 2 and the planned size is
-       corrected in the specification.
+       cell area for 52% at 2:1. The planned size is corrected in the
+       specification. ``LANES`` stayed 2 at first (see L1).
      - ``scripts/check_floorplan.tcl`` (utilization, column order,
        orientations, pin sides) on the placed and the final layout
    * - A2
@@ -277,6 +282,60 @@ partition floorplan after the first synthesis.
      - C = 0 now gives the code -32, which the clamp never gives, so the FEC
        decoder can tell an erased bit from one of zero confidence.
      - ``model/test_model.py``, ``tb`` vectors (badlen, clip_r10) and mark
+   * - L1
+     - The sizing rule sets ``LANES`` to come nearest 13,000 partition
+       cells. ``LANES`` = 2 gave 3,912 cells, and 3 would come nearer, so
+       the built value broke the specification's own rule.
+     - serious
+     - ``LANES`` = 3 is built (4,545 cells), with 1 and 2 kept buildable.
+       The RTL is frozen again after the change.
+     - synthesis cell counts in the Sizing table, ``tb`` runs at 3, short
+       workload runs at 1 and 2 in CI
+   * - L2
+     - At ``LANES`` = 3, fixed groups of three over the whole symbol put
+       values 255 and 256 of a partition into one beat, across the two
+       paths. Under pattern 1 their bits fall into one bank in partition 1
+       (slices 0 and 1) and partition 3 (slices 2 and 3).
+     - serious
+     - Groups restart at each path. Each path takes 86 beats, the last
+       carrying value 255 alone, and the partition ignores its lanes 1
+       and 2.
+     - ``scripts/check_interleaver.py`` (every pattern, slice and
+       partition), crossbar assertion
+   * - L3
+     - 50 of the top's 249 clock trunk nets were partly below double width
+       or off Metal5 and TopMetal1. The router tapered the TopMetal1 rule
+       near pins and vias, and short nets from gates to buffers and runs up
+       to 142 um used Metal4.
+     - moderate
+     - Fixed in the top's layout scripts, with the trunk rule and layer
+       range held on each trunk net.
+     - ``make trunk-report-divrx`` under ``make signoff``
+   * - L4
+     - The partition's timing views carried no clock insertion, and the top's
+       tree balanced the partitions' clock pins without it. Flat timing
+       clocked the partitions' registers 0.08 to 0.13 ns after the top's
+       and missed hold by 0.046 ns at ``scan_in[1]``, which the top's
+       sign-off could not see.
+     - serious
+     - The views carry the insertion at each corner, and the top's tree
+       balances partition and top registers together.
+     - ``make flat-timing`` under ``make signoff``, beside the top's
+       sign-off timing
+   * - L5
+     - The committed constraints source a procedure file of the sign-off
+       installation, which chip integration does not have.
+     - moderate
+     - The hand-off writes constraints with every value resolved to plain
+       SDC and reads them back once in the layout tool.
+     - ``make handoff``
+   * - L6
+     - Mutants of the top survived the bench, so some of its logic is not
+       shown to be observed.
+     - moderate
+     - Each surviving mutant gets a test that kills it, or a line saying why
+       no input sequence can change an output. The design is not changed.
+     - mutant run of the sign-off command in CI, test plan notes
 
 Checked without a finding
 -------------------------

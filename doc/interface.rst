@@ -99,7 +99,8 @@ Top ports
 Partition ports
 ---------------
 
-``divrx_comb``, with ``LANES`` = 2.
+``divrx_comb``, with ``LANES`` = 3, so ``sym_data`` is 36 bits and
+``sym_erase`` 3 bits.
 
 .. list-table::
    :header-rows: 1
@@ -242,11 +243,14 @@ Sum banks
    * - Requests
      - Outcome
    * - Two lanes of one cycle in one bank
-     - Never happens. The lanes carry subcarriers 4 apart, so their bits
-       differ by 4A modulo 1,024 and their banks by A mod 4, which is 1 or 3
-       for every pattern. ``scripts/check_interleaver.py`` checks every
-       pattern, slice and partition, and the crossbar asserts it in every
-       simulation.
+     - Never happens. The lanes of a beat carry subcarriers 4 and 8 apart
+       within one path, so their bits differ by 4A and 8A modulo 1,024 and
+       their banks by A mod 4 (1 or 3) and by 2. ``scripts/check_interleaver.py``
+       checks every pattern, slice and partition at ``LANES`` = 2 and 3, and
+       the crossbar asserts it in every simulation.
+   * - The short beat at the end of a path (``LANES`` = 3)
+     - Lane 0 carries value 255 of the path. Lanes 1 and 2 carry 0 with
+       ``sym_erase`` set, and the partition takes no update from them.
    * - Two updates of one word, 1, 2 or 3 cycles apart
      - Both count. The later update takes the whole 32-bit word from the
        forwarding path instead of port A, and it sees the earlier update
@@ -328,8 +332,11 @@ A beat is taken at each ``core_clk`` edge at which ``eq_valid`` and
      - Outcome
    * - A data beat that would write a buffer word not yet read out
      - ``eq_ready`` is 0 until the read-out has passed that word. Only odd
-       beats write a word, and once the read-out has started it stays ahead
-       of the writes.
+       beats write a word.
+   * - Any beat while the buffer is read for accumulation
+     - ``eq_ready`` is 0 for the 172 cycles in which both SRAM ports read,
+       from the cycle that the read starts, so no write meets a port B read.
+       The beat is taken once the read has ended, in order, and none is lost.
    * - A configuration beat between symbols of the right length
      - Never held off.
    * - Any beat after a symbol of the wrong length, while the symbol before

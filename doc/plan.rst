@@ -13,10 +13,12 @@ This page is the specification that the RTL, the reference model in
 order of events at each port are in the interface description
 (``doc/interface.rst``).
 
-The RTL is frozen at commit ``f32f2e3``, the RTL of the final layouts. A
-later change to ``rtl/`` needs a reason from a report, a review finding or a
-failing test, written in its commit message, and the coverage of 90% of lines
-and branches is held in CI.
+The RTL was first frozen at commit ``f32f2e3`` with ``LANES`` = 2. The
+sizing rule below was then found unmet, and the RTL is frozen again at commit
+``6a0c5e4`` with ``LANES`` = 3, the RTL of the final layouts. A later change
+to ``rtl/`` needs a reason from a report, a review finding or a failing test,
+written in its commit message, and the coverage of 90% of lines and branches
+is held in CI.
 
 Levels and clocks
 -----------------
@@ -50,11 +52,12 @@ Sizing parameter
 ----------------
 
 ``LANES`` is the number of values that a partition takes per cycle. The RTL
-supports 1 and 2, and ``LANES`` = 2 is the built value. The cycle counts for
-3 are given below for comparison only, since that value is not built.
+supports 1 to 3, and ``LANES`` = 3 is the built value. It is the default of
+the package ``divrx_comb_pkg``, and a build at 1 or 2 defines
+``DIVRX_LANES`` for every file, so that no instance carries a parameter.
 
-The trial synthesis was to set ``LANES`` nearest 13,000 cells in the
-partition. The first synthesis of the full function gave far fewer:
+The sizing rule sets ``LANES`` to come nearest 13,000 cells in the partition.
+Synthesis of the full function gives:
 
 .. list-table::
    :header-rows: 1
@@ -68,15 +71,17 @@ partition. The first synthesis of the full function gave far fewer:
    * - 2
      - 3,912
      - 1,245
+   * - 3
+     - 4,545
+     - 1,291
 
 The four read-modify-write pipelines, the banks' capture registers and the
-read-out do not grow with ``LANES``, so a third lane would add only its input
-register, multiplier, address stepper and crossbar leg, a few hundred cells,
-while the top would have to read both buffer ports in fixed groups of three.
-No value comes near 13,000 cells, so the planned size of the partition is
-corrected to about 4,000 cells of logic (about 5,000 on the final layout with
-the clock tree and repair buffers), and ``LANES`` = 2 is kept. The top's own
-logic came to 7,900 cells against the estimate of 10,000.
+read-out do not grow with ``LANES``, so no value comes near 13,000 cells, and
+3 is the nearest. The planned size of the partition is corrected to what the
+full function needs, about 4,500 cells of logic at ``LANES`` = 3 (about
+5,800 on the final layout with scan, the clock tree and repair buffers). The
+top's own logic came to 9,500 cells at ``LANES`` = 3 against the estimate of
+10,000.
 
 Data formats
 ------------
@@ -226,12 +231,23 @@ The group parity ``g`` alternates from one group to the next, so that the
 read-out and clear of a group never touch a word that the next group
 accumulates into.
 
-With ``LANES`` = 2 the two lanes of a cycle carry subcarriers ``8n + j`` and
-``8n + 4 + j``. Their bits differ by ``4A`` modulo 1024, so ``b[1:0]`` is the
-same and ``b[3:2]`` differs by ``A mod 4``, which is 1 or 3. The lanes of a
-cycle therefore always fall into distinct banks. The script
-``scripts/check_interleaver.py`` checks this for every pattern, slice and
-partition, and an assertion in the crossbar checks it in every simulation.
+Value ``m`` (0 to 255) of path ``p`` in partition ``j`` is subcarrier
+``k = 4m + j``. A partition receives a symbol path by path, each path in
+``ceil(256 / LANES)`` beats, and lane ``l`` of beat ``c`` of a path carries
+value ``LANES * c + l`` if that is below 256. At ``LANES`` = 3 a path takes
+86 beats, and the last of them is short: lane 0 carries value 255, and lanes
+1 and 2 carry 0 with ``sym_erase`` set. A symbol is then 172 beats at the
+partition.
+
+The lanes of a beat carry subcarriers 4 apart in one path, so their bits
+differ by ``4A`` and ``8A`` modulo 1024. ``b[1:0]`` is the same, and
+``b[3:2]`` differs by ``A mod 4``, which is 1 or 3, and by 2. The lanes of a
+cycle therefore always fall into distinct banks. A group of three that
+straddled the two paths would not: under pattern 1 it puts two lanes into one
+bank in partition 1 (slices 0 and 1) and partition 3 (slices 2 and 3), so the
+groups restart at each path. The script ``scripts/check_interleaver.py``
+checks the lanes of every beat for every pattern, slice and partition, and an
+assertion in the crossbar checks it in every simulation.
 
 Group sequencing
 ~~~~~~~~~~~~~~~~
@@ -290,6 +306,14 @@ word of SRAM that symbol ``n`` has not read yet is held off with
 ``eq_ready`` = 0. The read-out takes a word per cycle (``LANES`` = 2) or per
 two cycles (``LANES`` = 1), and the writes at most a word per two cycles, so
 once started the read-out stays ahead.
+
+At ``LANES`` = 3 each beat needs three values, which lie in two words. Port A
+reads the word of the beat's first value and port B the next word, in every
+cycle of the accumulation read, and port B cannot write then. ``eq_ready`` is
+0 from the cycle that the read starts to its last beat, 172 cycles a symbol,
+so that no beat is taken whose write would meet a port B read. The read
+covers the whole symbol before any write of the next one, and the input then
+has the remaining cycles of the symbol period for its 512 beats.
 
 Threshold and clip
 ~~~~~~~~~~~~~~~~~~
@@ -405,8 +429,13 @@ Bit-address generation
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane gets bank, word and half from the formula above. The generator
-steps ``b`` by ``4 * LANES * A`` per beat from ``A * k0 + r * D + (r mod
-4)``, where ``k0`` is the lane's first subcarrier in the slice.
+steps ``b`` by ``4 * LANES * A`` per beat from ``A * j + r * D + (r mod
+4)``, and lane ``l`` adds ``4 * l * A``. From the last beat of a path to the
+first of the next it steps by ``S * A + D + 1`` instead, where ``S`` is
+``1024 - 4 * LANES * (beats per path - 1)`` modulo 1024 (4 at ``LANES`` = 3,
+and ``4 * LANES`` at 1 and 2). Each lane takes the weight of its own
+subband, since at ``LANES`` = 3 the lanes of a beat can fall into two
+subbands.
 
 Crossbar and sum banks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -492,9 +521,9 @@ Throughput
 ----------
 
 A symbol takes, at the sequencer, the configuration writes (5 cycles), the
-accumulation (``512 / LANES`` cycles), and for the last symbol of a group a
-gap of 8 cycles and the read-out of 512 words. With a pipeline margin of 10
-cycles:
+accumulation (``2 * ceil(256 / LANES)`` cycles), and for the last symbol of a
+group a gap of 8 cycles and the read-out of 512 words. With a pipeline margin
+of 10 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -509,19 +538,22 @@ cycles:
      - 271
      - 791
    * - 3
-     - 186
-     - 706
+     - 187
+     - 707
 
-Pattern 0 reads out after every symbol, so it sets the worst case. The input
-takes a symbol in 512 cycles, so the spacing of symbols at full input rate is
-the larger of 512 and the figure above, at most 1,047 cycles against the
-limit of 1,089.
+Pattern 0 reads out after every symbol, so it sets the worst case at the
+sequencer. The input takes a symbol in 512 cycles, and at ``LANES`` = 3 it
+also waits through the 172 cycles of each accumulation read, so the input
+needs 684 cycles a symbol there. The spacing of symbols at full input rate is
+the larger of the input's and the sequencer's figures, at most 1,047 cycles
+against the limit of 1,089.
 
 The read-out of a symbol starts only after its energy and threshold are
-known, about 26 cycles after its last beat, and the next symbol's first beat
-waits until then. At ``LANES`` = 2 the testbench's workload run therefore
-measures about 538 cycles between symbols under patterns 1 to 3 and 786
-under pattern 0 (``FIGURE symbol_cycles``).
+known, about 26 cycles after its last beat, and the next symbol's first
+write waits until then. The testbench's workload run measures the largest
+spacing between symbols over every pattern (``FIGURE symbol_cycles``): 786
+cycles at ``LANES`` = 2 and 709 at ``LANES`` = 3. CI runs a short workload at
+``LANES`` = 1 and 2 as well.
 
 A group start mark inside an open group adds the early read-out of that
 group, 520 cycles, to one symbol. That symbol can then take up to about
