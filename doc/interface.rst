@@ -338,7 +338,8 @@ A beat is taken at each ``core_clk`` edge at which ``eq_valid`` and
        from the cycle that the read starts, so no write meets a port B read.
        The beat is taken once the read has ended, in order, and none is lost.
    * - A configuration beat between symbols of the right length
-     - Never held off.
+     - Held off only by the accumulation read at ``LANES`` = 3 (below), and
+       never by a symbol behind it.
    * - Any beat after a symbol of the wrong length, while the symbol before
        it has not started
      - The beat waits with ``eq_ready`` at 0 until that symbol has started.

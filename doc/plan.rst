@@ -155,8 +155,9 @@ group start mark still take effect, and only the mark is used up with its
 symbol.
 
 A configuration beat never waits for a symbol behind it. It waits only while
-``eq_ready`` is 0 because of a reset or because the symbol buffer is full,
-and both end by themselves as the read-out goes on. ``eq_ready`` comes from
+``eq_ready`` is 0 because of a reset, because the symbol buffer is full, or,
+at ``LANES`` = 3, because the buffer is being read for accumulation (at most
+172 cycles), and each of these ends by itself as the read-out goes on. ``eq_ready`` comes from
 a register, so it cannot depend on ``eq_cfg`` of the beat that it answers.
 
 * The clip factor applies to the symbol it belongs to.

@@ -61,7 +61,8 @@ module divrx_sram_2p (
   );
 
   // assertions
-  assert property (@(posedge clk) !(wr_en && rd_b_en))
+  // Judge known values only, since both enables are unknown before reset.
+  assert property (@(posedge clk) !(wr_en === 1'b1 && rd_b_en === 1'b1))
   else $error("port B asked to read word %0d and write word %0d on one edge", rd_b_addr, wr_addr);
 
 endmodule
