@@ -72,6 +72,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
   read_flat_parasitics $corner
 
   set result [measure_slack]
+  write_worst_paths $folder/$corner.$mode
 
   # mean clock arrival at the top's own registers and at the partitions'
   set arrivals {}

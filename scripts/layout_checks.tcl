@@ -384,6 +384,14 @@ proc measure_slack {} {
   return $result
 }
 
+# worst path of every path group, setup and hold, beside a session's result
+proc write_worst_paths {stem} {
+  foreach {side delay} {setup max hold min} {
+    report_checks -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack \
+      -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $stem.$side.rpt
+  }
+}
+
 if {[info exists ::env(CHECK_EXTRACT)]} {
   read_layout $::env(CHECK_EXTRACT) $::env(CHECK_EXTRACT_DEF)
   extract_corners $::env(CHECK_EXTRACT) $::env(CHECK_EXTRACT_DEF) $check_root/$::env(CHECK_EXTRACT)/parasitics

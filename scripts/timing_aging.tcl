@@ -34,6 +34,7 @@ if {[info exists ::env(CHECK_CORNER)]} {
   read_spef [level_spef $level $corner]
 
   set result [measure_slack]
+  write_worst_paths $folder/$corner.$mode
   puts [format "%s %s: setup %s ns at %s, hold %s ns at %s" $corner $mode \
     [dict get $result setup slack] [dict get $result setup endpoint] \
     [dict get $result hold slack] [dict get $result hold endpoint]]
