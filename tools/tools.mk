@@ -67,3 +67,12 @@ SYNTH=$(SYNTH) EQUIVALENCE=$(EQUIVALENCE) tools/equiv.sh $(BUILD)/$(1)/equiv_$(b
   '$($(1)_CLOCKS)' $(3) '$(SLOW_LIBS)' -- $(addprefix -G ,$($(1)_PARAMETERS)) \
   $(addprefix --blackbox ,$($(1)_BLACKBOXES)) $($(1)_RTL)
 endef
+
+# Read a hand-off SDC back on its netlist in a fresh session: LEVEL, SDC,
+# NETLIST, LEF files, Liberty files, log. A query that matches nothing is
+# only a warning to the reader, so any warning in the log fails the check.
+define run_sdc_readback
+SDC_FILE=$(2) READBACK_LEVEL=$(1) READBACK_NETLIST=$(3) READBACK_LEFS='$(strip $(4))' READBACK_LIBS='$(strip $(5))' \
+  $(LAYOUT) $(LAYOUT_FLAGS) -log $(6) flow/handoff_sdc_check.tcl
+if grep -n 'WARNING' $(6); then echo "$(2): FAIL, warnings on reading it back, see $(6)"; exit 1; fi
+endef
