@@ -1,0 +1,727 @@
+DIVRX integration guide
+=======================
+
+DIVRX is the diversity-mode combining receiver of the wavelet-OFDM power-line
+modem, built on IHP SG13G2 for 133 MHz at the slow corner (1.08 V, 125 C)
+with the 7% aging derate of the 20-year meter grade. You place one hard
+block, ``divrx``, which holds the symbol buffer, the clip and distribution
+logic, the LLR stage, the LLR FIFO and four copies (``u_comb0`` to
+``u_comb3``) of the combining partition ``divrx_comb``. The partition's own
+views are handed off as well, so that you can time and check the top with the
+partitions as blocks or flat.
+
+This guide gives what you need to place, connect, time and check the block.
+The function behind the ports is in the DIVRX specification, and the order of
+events at each port in the DIVRX interface description. Figures that the next
+build will change are collected in `Figures of the current build`_ and are
+not repeated elsewhere.
+
+Hand-off files
+--------------
+
+``make handoff`` writes every file below into ``build/handoff/`` from the
+final layouts and the sign-off runs of both levels. It stops if a sign-off
+run is missing or did not pass, if a layout or view changed after the
+sign-off run that judged it, or if a constraints file does not read back
+clean on its netlist. ``build/handoff/MANIFEST.csv`` lists each file
+with its level, corner or mode, the commit (``git describe``), the sign-off
+run folder it was taken from, its source and its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Use
+   * - ``divrx/divrx.gds``
+     - layout of the top, with the four partitions and the 20 SRAMs merged
+   * - ``divrx/divrx.v``
+     - gate netlist of the top, for timing; it instantiates ``divrx_comb``
+   * - ``divrx/divrx.pg.v``
+     - gate netlist with ``VDD`` and ``VSS`` on every cell, for LVS
+   * - ``divrx/divrx.rc_max.spef``, ``rc_nom``, ``rc_min``
+     - parasitics of the top's own nets at each extraction corner
+   * - ``divrx/divrx.func.sdc``, ``divrx.shift.sdc``
+     - constraints of the top in each mode
+   * - ``divrx_comb/divrx_comb.gds``
+     - layout of the partition
+   * - ``divrx_comb/divrx_comb.lef``
+     - abstract of the partition: pins, obstructions and supply pins
+   * - ``divrx_comb/divrx_comb_CORNER.lib``
+     - timing view of the partition at each of the five corners
+   * - ``divrx_comb/divrx_comb.v``, ``divrx_comb.pg.v``
+     - gate netlists of the partition, without and with supply pins
+   * - ``divrx_comb/divrx_comb.rc_max.spef``, ``rc_nom``, ``rc_min``
+     - parasitics of the partition at each extraction corner
+   * - ``divrx_comb/divrx_comb.func.sdc``, ``divrx_comb.shift.sdc``
+     - constraints of the partition alone in each mode
+   * - ``timing/timing.csv``
+     - worst setup and hold slack of each level and flat, fresh and aged
+   * - ``timing/divrx_comb.rpt``, ``divrx.rpt``, ``flat.rpt``
+     - the same figures with the worst path of every path group
+   * - ``reports/trunks_divrx_comb.txt``, ``trunks_divrx.txt``
+     - every clock trunk net with its layers, widths and verdict
+   * - ``reports/sdc_readback.txt``
+     - the result of reading each SDC back on its netlist
+
+To time the block flat, read ``divrx.v`` and ``divrx_comb.v``, link
+``divrx``, read the top's SPEF and then the partition's SPEF once for each
+instance (``read_spef -path u_comb0`` and so on). The gate netlists leave out
+the filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``), which hold no
+devices, and keep the antenna diodes.
+
+Corners
+~~~~~~~
+
+Every corner is timed with 5% OCV, early and late, on cells and nets. The
+aged views multiply every delay table of the cells and SRAMs by 1.07 and
+change nothing else. The kit has no SRAM view at -40 C, so both fast corners
+pair the -40 C cell views with the SRAM's -55 C view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Cells and SRAMs
+     - Parasitics
+   * - ``slow_1p08V_125C``
+     - slow, 1.08 V, 125 C
+     - ``rc_max``
+   * - ``slow_1p08V_125C_aged``
+     - aged copy of the slow views
+     - ``rc_max``
+   * - ``typ_1p20V_25C``
+     - typical, 1.20 V, 25 C
+     - ``rc_nom``
+   * - ``fast_1p32V_m40C``
+     - fast, 1.32 V, -40 C (SRAM at -55 C)
+     - ``rc_min``
+   * - ``fast_1p32V_m40C_aged``
+     - aged copy of the fast views
+     - ``rc_min``
+
+The three SPEF files of a level come from one extraction with the kit's
+rules. ``rc_max`` and ``rc_min`` scale its capacitance by 1.12 and 0.88
+through their ``*C_UNIT`` line, as sign-off does. Your reader must honour a
+capacitance unit other than 1 PF, or the three files will give the same
+delays.
+
+Ports and budgets
+-----------------
+
+Every port budget counts from the mean clock arrival at the registers of the
+level, not from the clock pin. In the SDC this is written as the clock
+arrival at one reference register, the one nearest that mean at all five
+corners, and the header of each SDC lists the mean and the reference's
+arrival at every corner. To meet a budget, clock the registers of yours that
+face these ports at the block's mean arrival (see Clocks). Every input is
+driven by ``sg13g2_buf_4`` and every output loaded with 10 fF in the
+constraints. Minimum delays are 0 ns throughout.
+
+Top ports
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge, layer
+     - ``func`` (max, clock)
+     - ``shift`` (max, clock)
+   * - ``core_clk``
+     - in
+     - 1
+     - west, Metal5
+     - 7.518 ns period
+     - 40 ns period
+   * - ``core_rst_n``
+     - in
+     - 1
+     - west, Metal3
+     - 7.518 ns max delay, no clock
+     - 40 ns max delay, no clock
+   * - ``eq_valid``, ``eq_data[47:0]``, ``eq_cfg``, ``eq_last``
+     - in
+     - 51
+     - west, Metal3
+     - 3.4 ns, ``core_clk``
+     - 10 ns, ``core_clk``
+   * - ``eq_ready``
+     - out
+     - 1
+     - west, Metal3
+     - 3.4 ns, ``core_clk``
+     - 10 ns, ``core_clk``
+   * - ``fec_clk``
+     - in
+     - 1
+     - east, Metal3
+     - 10 ns period
+     - 40 ns period
+   * - ``fec_rst_n``
+     - in
+     - 1
+     - east, Metal3
+     - 7.518 ns max delay, no clock
+     - 40 ns max delay, no clock
+   * - ``llr_ready``
+     - in
+     - 1
+     - east, Metal3
+     - 4.0 ns, ``fec_clk``
+     - 10 ns, ``fec_clk``
+   * - ``llr_valid``, ``llr_data[31:0]``
+     - out
+     - 33
+     - east, Metal3
+     - 4.0 ns, ``fec_clk``
+     - 10 ns, ``fec_clk``
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 2
+     - north, Metal4
+     - held at 0
+     - held at 1
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 16
+     - north, Metal4
+     - 1.0 ns, ``core_clk``
+     - 10 ns, ``core_clk``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - in, out
+     - 2
+     - north, Metal4
+     - 1.0 ns, ``fec_clk``
+     - 10 ns, ``fec_clk``
+
+Each group of pins stands at the middle of its edge. The scan ports carry no
+data in ``func``, where ``scan_en`` holds every chain off, so their budget
+there is only a bound. ``eq_ready`` and ``llr_valid`` come from registers and
+never depend on an input of the same cycle, so no path runs from an input pin
+to an output pin.
+
+``llr_ready`` must change only at ``fec_clk`` edges, also while ``fec_rst_n``
+is asserted, because it reaches the FIFO's read pointer. Drive it from a
+register with a synchronous reset.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+You need these only to time or check the top with the partitions as blocks.
+Each port except the clock, the reset and the test controls is registered
+beside its pin, with 60% of the period outside the partition and 40% inside in
+``func``. ``part_id`` is tied at the top to the partition's number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge, layer
+     - ``func`` (max)
+     - ``shift`` (max)
+   * - ``core_clk``
+     - in
+     - 1
+     - west, Metal5
+     - 7.518 ns period
+     - 40 ns period
+   * - ``sym_valid``, ``sym_first``
+     - in
+     - 2
+     - west, Metal3
+     - 4.511 ns
+     - 10 ns
+   * - ``sym_data``
+     - in
+     - ``LANES`` x 12
+     - west, Metal3
+     - 4.511 ns
+     - 10 ns
+   * - ``sym_erase``
+     - in
+     - ``LANES``
+     - west, Metal3
+     - 4.511 ns
+     - 10 ns
+   * - ``psum_rd``
+     - in
+     - 1
+     - east, Metal3
+     - 4.511 ns
+     - 10 ns
+   * - ``psum_valid``, ``psum_data[31:0]``
+     - out
+     - 33
+     - east, Metal3
+     - 4.511 ns
+     - 10 ns
+   * - ``core_rst_n``, ``part_id[1:0]``, ``cfg_valid``, ``cfg_addr[2:0]``,
+       ``cfg_data[31:0]``, ``scan_in[7:0]``
+     - in
+     - 47
+     - north, Metal4
+     - 4.511 ns
+     - 10 ns
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     - north, Metal4
+     - 4.511 ns
+     - 10 ns
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 2
+     - north, Metal4
+     - held at 0
+     - held at 1
+
+Every partition port is timed against ``core_clk``. ``core_rst_n`` reaches
+the partition from the top's synchronizer and is timed as data.
+``test_mode`` is not read inside the partition and is kept so that every
+placement receives the same test controls.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty (setup, hold)
+     - Transition at every clock pin
+   * - ``core_clk``
+     - 133 MHz, 7.518 ns
+     - 25 MHz, 40 ns
+     - 0.23 ns, 0.05 ns
+     - 0.5 ns at most
+   * - ``fec_clk``
+     - 100 MHz, 10 ns, asynchronous to ``core_clk``
+     - 25 MHz, 40 ns
+     - 0.23 ns, 0.05 ns
+     - 0.5 ns at most
+
+The limit of transition on data pins is 0.9 ns. Between the two clocks only
+the FIFO storage and two-stage synchronizers are crossed. These paths are
+bounded by a maximum delay of 7.518 ns without clock latency, and hold is not
+checked between the clocks because their phase is free.
+
+The block contains its own clock trees. ``core_clk`` enters at the middle of
+the west edge on Metal5, and its trunk runs along the west side of the
+partition column on TopMetal1 and turns east on Metal5 into each partition's
+``core_clk`` pin, which is on Metal5 at the middle of the partition's west
+edge. ``fec_clk`` enters on the east edge and clocks only the FEC domain
+beside it. Inside a partition the trunk runs east on Metal5 and branches north
+and south on Metal4. Every trunk net has twice the kit's minimum width and
+spacing (Metal4 and Metal5 0.40 um at 0.42 um, TopMetal1 3.28 um at
+3.28 um).
+
+The partition's timing view carries its insertion delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The top's tree
+builder takes that delay into the balance and reaches each partition's clock
+pin early by it, so that a register inside a partition is clocked together
+with the top's registers. The four partitions get the same early arrival.
+Flat timing shows how well this holds: the partitions' registers are clocked
+a little after the top's mean, by the amount in the figures table.
+
+For your tree, the block is a sink at its ``core_clk`` and ``fec_clk`` pins
+with the insertion delay of the mean register arrival, listed for each
+corner in the figures table and in the header of each top SDC. Balance the
+registers that face the block's ports to that arrival, or take the
+difference out of the budgets above.
+
+Resets
+------
+
+``core_rst_n`` and ``fec_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer in its own
+domain. The logic that feeds a FIFO pointer takes a further copy of its reset
+that is asserted and released synchronously. In ``test_mode`` the
+synchronizers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``core_rst_n`` alone
+     - 8 ``core_clk`` cycles
+     - ``eq_ready`` falls at once, every group that was open or being read
+       out is lost, the partial FIFO word is dropped and the write pointer
+       holds. The partitions sweep their banks for 256 cycles after the
+       release.
+   * - ``fec_rst_n`` alone
+     - 8 ``fec_clk`` cycles
+     - ``llr_valid`` falls within four ``fec_clk`` edges, the read pointer
+       holds, and after the release the oldest unread word comes first.
+   * - both, overlapping by 2 ns or more
+     - 8 ``fec_clk`` cycles together at power-up
+     - both FIFO pointers are cleared and every word in the FIFO is dropped
+   * - both, overlapping by less than 2 ns
+     - as above
+     - both pointers are cleared, or neither, and they always agree
+
+At power-up you must assert both resets together for at least 8 ``fec_clk``
+cycles, since the FIFO pointers have no other clear. Both clocks must run
+while a reset is asserted and until the clear handshake has completed, which
+takes about eight edges of each clock after the overlap ends. Both domains
+stay in reset until then, even if both resets have risen. In ``test_mode``
+the handshake can no longer hold either domain in reset, so a tester that
+asserts both resets must keep them asserted for at least 16 ``fec_clk``
+cycles after the later one falls before it releases either.
+
+After ``core_rst_n`` rises, the core domain leaves reset at the second
+``core_clk`` edge (or the third, if the rise meets the synchronizer's setup
+window), and ``eq_ready`` rises at the next edge. The first symbol is
+discarded unless it carries a group start mark. After ``fec_rst_n`` rises,
+the read side leaves reset at the fourth or fifth ``fec_clk`` edge.
+
+A core reset that cuts the read-out of a group does not send that group's
+last word. The FIFO words of the group that were complete are still
+delivered, without bit 31 set, and the next group follows them directly.
+Your FEC decoder must therefore drop a group in progress whenever the core
+domain is reset.
+
+LLR FIFO at the FEC side
+------------------------
+
+The FIFO holds 32 words of 32 bits. A word is taken at each ``fec_clk`` edge
+at which ``llr_valid`` and ``llr_ready`` are both 1. ``llr_valid`` is 0 while
+the FIFO is empty, and ``llr_valid`` and ``llr_data`` hold until the word is
+taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``llr_data``
+     - Content
+   * - 29 to 0
+     - LLR ``5w + i`` in bits ``6i+5`` to ``6i``, for word ``w`` of the group
+   * - 30
+     - the group was read out incomplete, because a group start mark came early
+   * - 31
+     - last word of the group
+
+A group of 1,024 LLRs fills 205 words, and field 4 of its last word holds 0.
+An LLR is a 6-bit two's complement value from -31 to 31. The code -32 marks a
+bit of which every copy was erased, and you take it as an LLR of 0 with
+nothing received. With ``llr_ready`` held at 1 the FIFO never fills, since a
+read-out makes about 53 million words a second. If you hold ``llr_ready``
+low, the read-out pauses without loss, the block stops taking symbols, and
+``eq_ready`` falls once the symbol buffer is full.
+
+Scan
+----
+
+Every flip-flop is on a scan chain, with no compression. The top has eight
+core chains and one FEC chain, so no chain crosses between the clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - From
+     - Through, in order
+     - To
+   * - 0 to 7 (``i``)
+     - ``scan_in[i]``
+     - chain ``i`` of ``u_comb0``, ``u_comb1``, ``u_comb2`` and ``u_comb3``,
+       then a segment of the top's core registers
+     - ``scan_out[i]``, from a top register with a reset
+   * - 8
+     - ``scan_in[8]``
+     - the FEC-domain registers
+     - ``scan_out[8]``, from ``u_resets.u_fec_reset.stage2``
+
+No chain ends on the first stage of a synchronizer, and every scan output is
+known after reset. The chain lengths are in the figures table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - 0
+     - 1; every scan flop takes the chain, every clock gate passes the clock
+       and every SRAM enable is held at 0
+   * - ``test_mode``
+     - 0
+     - 1; the reset synchronizers are bypassed and the tester drives every
+       reset
+   * - ``core_clk``, ``fec_clk``
+     - 133 MHz, 100 MHz
+     - 25 MHz each, from the tester
+
+Because every SRAM enable is held at 0 while ``scan_en`` is 1, the banks and
+the buffer keep their contents through shift. The partitions clear their
+banks after every core reset.
+
+SRAM test pins
+--------------
+
+The block holds 20 SRAMs of the kit's ``RM_IHPSG13_2P_256x32_c2_bm_bist``:
+four symbol buffers at the top and four sum banks in each partition. None of
+their test pins reaches a port, and each is tied in the wrapper as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pins
+     - Tie
+   * - ``A_BIST_EN``, ``B_BIST_EN``, ``A_BIST_CLK``, ``B_BIST_CLK``
+     - 0
+   * - ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and the same on port B
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM`` and the same on port B
+     - all bits 0
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+   * - ``A_WEN``, ``A_DIN``, ``A_BM`` (port A only reads)
+     - 0
+   * - ``B_REN`` (port B only writes); ``B_DOUT`` is left open
+     - 0
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and
+``VDDARRAY!`` pins are on ``VDD`` and their ``VSS!`` pins on ``VSS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Grid
+     - Supply pins
+   * - ``divrx_comb``
+     - Metal1 rails (0.44 um) along every row; Metal5 straps (2.0 um, every
+       30 um) over each bank, joining its Metal4 supply pins
+     - TopMetal1 straps, 2.2 um wide, a ``VDD`` and a ``VSS`` strap in every
+       75.6 um, north to south over the whole partition
+   * - ``divrx``
+     - Metal1 rails; TopMetal1 straps (2.2 um, a pair in every 75.6 um) over
+       its own logic; over each turned SRAM, Metal5 straps (2.0 um) and
+       TopMetal1 straps (2.2 um, every 20 um)
+     - TopMetal2 straps, 4.0 um wide, a ``VDD`` and a ``VSS`` strap in every
+       75.6 um, west to east across the whole top, partitions included
+
+Connect your grid to the TopMetal2 straps of the top. Most of them run from
+the west edge to the east edge (the count is in the figures table).
+
+The static IR drop limit of 3% per rail is shared between the levels, because
+their drops add. Each level may drop 1.5%, which is 16.2 mV at 1.08 V, and
+your grid must deliver the supply to the TopMetal2 straps within your own
+share. The partition's timing view carries no power, so the top's IR analysis
+counts each partition at the power of the partition's own sign-off run. The
+measured drops are in the figures table.
+
+Layers and keep-outs
+--------------------
+
+The block uses every routing layer from Metal1 to TopMetal2. Treat the whole
+outline as blocked on all of them, and reach the block only at its pins and
+its TopMetal2 straps. Inside the top, each partition blocks Metal1 to Metal5
+and TopMetal1 over its whole outline, and only the top's TopMetal2 straps
+cross it.
+
+The kit asks for 5 um between two TopMetal2 lines where one of them is wider
+than 5 um and they run side by side for over 50 um. The block's TopMetal2
+straps are 4.0 um wide and no TopMetal2 line in the block is wider than
+5 um, so the rule does not bind inside it. A strap or ring of yours that is
+wider than 5 um must keep 5 um from the block's straps.
+
+The block's GDS holds no metal fill. Add fill over the block with the rest of
+the chip, and keep it off the pins.
+
+Checks not run by sign-off
+--------------------------
+
+Both levels pass the sign-off command (placement, routing, antenna, grid,
+IR, DRC, LVS, timing at five corners in both modes, equivalence and the
+benches). The checks below were not run, and you must run them on the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Reason
+   * - Metal fill
+     - The flow fills the rows with filler cells only and adds no metal
+       fill, which belongs to the chip's own fill run.
+   * - The kit's density rules
+     - They are judged after metal fill, which the block does not have.
+   * - The kit's extra DRC rules, at the top
+     - They run on one core and take over an hour on the 3.1 mm die, and a
+       release over 10,000 cells leaves them out. The top passed the kit's
+       main rules, and the partition passed the main and the extra rules in
+       its own run. The top's DRC takes the partitions and the SRAMs as
+       black boxes and does not check inside them.
+   * - The kit's stricter antenna deck
+     - The sign-off's antenna check uses the ratios of the kit's technology
+       LEF, and the stricter deck is not among the decks that it runs.
+
+Known limitations
+-----------------
+
+* Flat timing across the hierarchy misses hold at the fast corners, in both
+  modes, into ``u_comb0/u_config.shadow_weights[1]``, the first flop of
+  partition chain 1, which is fed straight from ``scan_in[1]``. The
+  partitions' registers are clocked a little after the top's mean, and the
+  partition's timing view does not carry that, so the top's own timing does
+  not see it. The fix is a hold buffer on that net at the top. Until then,
+  your path into ``scan_in[1]`` must bring at least the missing amount (see
+  the figures table) of minimum delay beyond the 0 ns that the constraints
+  assume.
+* The top's clock trunk report finds trunk nets partly below double width or
+  off Metal5 and TopMetal1. The router tapers the TopMetal1 rule near pins
+  and vias, and a few short nets from a clock gate to its buffer take
+  Metal4. Clock slew passes at every clock pin. The partition's trunk nets
+  all pass.
+* A core reset during a read-out leaves that group without a last word, and
+  your FEC decoder must drop a group in progress on a core reset (see
+  Resets).
+* No SRAM test pin reaches a port, so the SRAM arrays are not tested by any
+  access from outside the block, and scan does not cover them.
+* Each SDC holds one reference register for all corners. Sign-off times one
+  corner at a time and picks the register nearest the mean at that corner,
+  so a budget in these files can differ from sign-off's by the difference
+  between the two registers' arrivals. The SDC header lists the reference's
+  arrival beside the mean at every corner.
+* No abstract or timing view of the top is handed off. Time the top from its
+  netlist and parasitics, with the partition's views or flat.
+* The figures below come from ``LANES`` = 2. The design moves to ``LANES`` =
+  3 (see the next section).
+
+Change to ``LANES`` = 3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The next build has ``LANES`` = 3. The top's ports keep their names, widths
+and budgets, but during accumulation the top reads the symbol buffer on both
+ports, and ``eq_ready`` is low for 172 cycles of each symbol. On each
+partition ``sym_data`` becomes 36 bits and ``sym_erase`` 3 bits, which adds
+13 west pins. The clocks, resets, scan order and grid stay as described
+here. Every row marked in the figures table is refreshed from the new
+runs.
+
+Figures of the current build
+----------------------------
+
+Every row marked **refresh** changes with the layout and is taken again from
+the runs of the next build. All of them come from ``LANES`` = 2: the
+partition's layout run 4, signed off in ``build/signoff/divrx_comb``, and the
+top's layout run 5, signed off in ``build/signoff/divrx``, with the
+project's own checks on the same layouts. ``timing/timing.csv`` of the
+hand-off gives the timing rows for the build at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 15 15
+
+   * - Figure
+     - ``divrx_comb``
+     - ``divrx``
+     - Source
+     - Status
+   * - Outline
+     - 1,429.44 x 714.42 um
+     - 3,097.92 x 3,099.60 um
+     - sign-off
+     - **refresh**
+   * - Cells at synthesis (own, buffers and ties aside)
+     - 3,908
+     - 8,647
+     - sign-off
+     - **refresh**
+   * - Cells placed, with tree, repair and hold buffers
+     - 6,420
+     - 14,034
+     - sign-off
+     - **refresh**
+   * - Cell area, utilization with macros
+     - 124,876 um2, 52.13%
+     - 257,654 um2, 49.92%
+     - sign-off
+     - **refresh**
+   * - Setup slack, slow aged
+     - +0.745 ns
+     - +0.483 ns; flat +0.483 ns
+     - ``timing.csv``
+     - **refresh**
+   * - Hold slack, worst corner
+     - +0.046 ns (fast)
+     - +0.050 ns (fast); flat -0.046 ns (fast aged)
+     - ``timing.csv``
+     - **refresh**
+   * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
+       typical / fast / fast aged
+     - 1.111 / 1.187 / 0.716 / 0.489 / 0.519 ns
+     - 2.911 / 3.109 / 1.831 / 1.229 / 1.307 ns
+     - sign-off
+     - **refresh**
+   * - Mean ``fec_clk`` arrival, same corners
+     -
+     - 0.449 / 0.480 / 0.284 / 0.194 / 0.206 ns
+     - sign-off
+     - **refresh**
+   * - Partition insertion delay in its view, slow aged
+     - 1.33 to 1.76 ns (max), 0.38 to 0.80 ns (min) over input transition
+     -
+     - timing view
+     - **refresh**
+   * - Partition registers after the top's mean, flat
+     -
+     - 0.08 to 0.13 ns
+     - flat timing
+     - **refresh**
+   * - Clock slew at clock pins, slow aged
+     - 0.216 ns
+     - 0.227 ns
+     - own check
+     - **refresh**
+   * - Clock trunk nets
+     - 49, all pass
+     - 249, 41 with faults
+     - trunk report
+     - **refresh**
+   * - Scan chain length
+     - 155 or 156 (1,245 flops)
+     - 905 or 906 (core), 66 (FEC)
+     - layout
+     - **refresh**
+   * - Shift time of a core chain at 25 MHz
+     -
+     - 36 us
+     - layout
+     - **refresh**
+   * - IR drop, VDD and VSS
+     - 0.070% (0.84 mV), 0.059% (0.71 mV)
+     - 0.116% (1.39 mV), 0.113% (1.36 mV); 0.186% over both levels
+     - sign-off
+     - **refresh**
+   * - Power at typical, workload test
+     - 11.97 mW
+     - 66.41 mW, partitions included
+     - sign-off
+     - **refresh**
+   * - TopMetal2 straps from edge to edge
+     -
+     - 40 ``VDD``, 41 ``VSS``
+     - layout
+     - **refresh**
+   * - Symbol spacing at full input rate, pattern 0
+     -
+     - 786 cycles (limit 1,089)
+     - bench
+     - **refresh**
