@@ -117,6 +117,35 @@ The project needs:
 - Python 3 with pytest, which `.ci/run` installs from the distribution's
   packages.
 
+## Hand-off
+
+    make handoff
+
+builds every view that chip integration needs into `build/handoff/`, from
+the final layouts and the sign-off runs in `build/signoff/divrx_comb` and
+`build/signoff/divrx`, so it runs after `make signoff`. It stops on a missing
+or failed sign-off run, on a layout or view that changed after sign-off, and
+on constraints that do not read back clean. The integration guide
+([doc/integration.rst](doc/integration.rst)) describes how to use them.
+
+| File in `build/handoff/` | For |
+|---|---|
+| `MANIFEST.csv` | every file with its level, corner or mode, commit, sign-off run, source and SHA-256 |
+| `divrx/divrx.gds` | the top's layout with the four partitions and the SRAMs merged |
+| `divrx/divrx.v`, `divrx.pg.v` | the top's gate netlist, and with supply pins for LVS |
+| `divrx/divrx.rc_{max,nom,min}.spef` | the top's parasitics at each extraction corner |
+| `divrx_comb/divrx_comb.gds`, `.lef` | the partition's layout and abstract (pins, obstructions, supply pins) |
+| `divrx_comb/divrx_comb_CORNER.lib` | the partition's timing view at each of the five corners, fresh and aged |
+| `divrx_comb/divrx_comb.v`, `.pg.v`, `.rc_*.spef` | the partition's netlists and parasitics |
+| `LEVEL/LEVEL.{func,shift}.sdc` | plain constraints of each level and mode, with no sign-off procedure to source |
+| `timing/timing.csv`, `timing/*.rpt` | setup at slow and slow aged, hold at fast and fast aged, each level and flat, with the worst paths |
+| `reports/trunks_*.txt` | every clock trunk net of each level with its layers, widths and verdict |
+| `reports/sdc_readback.txt` | each SDC read back on its netlist in the router |
+
+With `THREADS=2 CHECK_JOBS=2` it takes about five minutes, most of it in
+the aging and flat timing sessions. It starts from an empty
+`build/handoff/` every time.
+
 ## Repository
 
 | Folder | Content |
@@ -132,4 +161,4 @@ The project needs:
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `designs/` | design descriptions read by the sign-off command |
 | `runs/` | run table and records of the runs that decided something |
-| `doc/` | specification, interface, design review and layout pictures |
+| `doc/` | specification, interface, design review, integration guide and layout pictures |
