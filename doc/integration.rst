@@ -36,7 +36,7 @@ run folder it was taken from, its source and its SHA-256.
    * - ``divrx/divrx.gds``
      - layout of the top, with the four partitions and the 20 SRAMs merged
    * - ``divrx/divrx.v``
-     - gate netlist of the top, for timing; it instantiates ``divrx_comb``
+     - gate netlist of the top, for timing, with ``divrx_comb`` as a module
    * - ``divrx/divrx.pg.v``
      - gate netlist with ``VDD`` and ``VSS`` on every cell, for LVS
    * - ``divrx/divrx.rc_max.spef``, ``rc_nom``, ``rc_min``
@@ -362,21 +362,30 @@ synchronizers are bypassed.
      - 8 ``fec_clk`` cycles
      - ``llr_valid`` falls within four ``fec_clk`` edges, the read pointer
        holds, and after the release the oldest unread word comes first.
-   * - both, overlapping by 2 ns or more
-     - 8 ``fec_clk`` cycles together at power-up
-     - both FIFO pointers are cleared and every word in the FIFO is dropped
-   * - both, overlapping by less than 2 ns
-     - as above
-     - both pointers are cleared, or neither, and they always agree
+   * - both, at power-up
+     - together for 8 ``fec_clk`` cycles
+     - every register of both domains is reset and both FIFO pointers are
+       cleared
 
-At power-up you must assert both resets together for at least 8 ``fec_clk``
-cycles, since the FIFO pointers have no other clear. Both clocks must run
-while a reset is asserted and until the clear handshake has completed, which
-takes about eight edges of each clock after the overlap ends. Both domains
-stay in reset until then, even if both resets have risen. In ``test_mode``
-the handshake can no longer hold either domain in reset, so a tester that
-asserts both resets must keep them asserted for at least 16 ``fec_clk``
-cycles after the later one falls before it releases either.
+When both resets are asserted, their overlap decides the FIFO pointers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Overlap of the two resets
+     - FIFO pointers
+   * - 2 ns or more
+     - both cleared, and every word in the FIFO is dropped
+   * - less than 2 ns
+     - both cleared, or neither, so that they always agree
+
+The FIFO pointers have no other clear than the power-up row. Both clocks
+must run while a reset is asserted and until the clear handshake has
+completed, which takes about eight edges of each clock after the overlap
+ends. Both domains stay in reset until then, even if both resets have risen.
+In ``test_mode`` the handshake can no longer hold either domain in reset, so
+a tester that asserts both resets must keep them asserted for at least 16
+``fec_clk`` cycles after the later one falls before it releases either.
 
 After ``core_rst_n`` rises, the core domain leaves reset at the second
 ``core_clk`` edge (or the third, if the rise meets the synchronizer's setup
@@ -452,12 +461,12 @@ known after reset. The chain lengths are in the figures table.
      - ``shift``
    * - ``scan_en``
      - 0
-     - 1; every scan flop takes the chain, every clock gate passes the clock
-       and every SRAM enable is held at 0
+     - 1, so that every scan flop takes the chain, every clock gate passes
+       the clock and every SRAM enable is held at 0
    * - ``test_mode``
      - 0
-     - 1; the reset synchronizers are bypassed and the tester drives every
-       reset
+     - 1, so that the reset synchronizers are bypassed and the tester
+       drives every reset
    * - ``core_clk``, ``fec_clk``
      - 133 MHz, 100 MHz
      - 25 MHz each, from the tester
@@ -488,8 +497,10 @@ their test pins reaches a port, and each is tied in the wrapper as below.
      - 1
    * - ``A_WEN``, ``A_DIN``, ``A_BM`` (port A only reads)
      - 0
-   * - ``B_REN`` (port B only writes); ``B_DOUT`` is left open
+   * - ``B_REN`` (port B only writes)
      - 0
+   * - ``B_DOUT``
+     - open
 
 Power
 -----
@@ -505,14 +516,14 @@ The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and
      - Grid
      - Supply pins
    * - ``divrx_comb``
-     - Metal1 rails (0.44 um) along every row; Metal5 straps (2.0 um, every
-       30 um) over each bank, joining its Metal4 supply pins
+     - Metal1 rails (0.44 um) along every row. Over each bank, Metal5
+       straps (2.0 um, every 30 um) join its Metal4 supply pins.
      - TopMetal1 straps, 2.2 um wide, a ``VDD`` and a ``VSS`` strap in every
        75.6 um, north to south over the whole partition
    * - ``divrx``
-     - Metal1 rails; TopMetal1 straps (2.2 um, a pair in every 75.6 um) over
-       its own logic; over each turned SRAM, Metal5 straps (2.0 um) and
-       TopMetal1 straps (2.2 um, every 20 um)
+     - Metal1 rails, and TopMetal1 straps (2.2 um, a pair in every 75.6 um)
+       over its own logic. Over each turned SRAM, Metal5 straps (2.0 um) and
+       TopMetal1 straps (2.2 um, every 20 um).
      - TopMetal2 straps, 4.0 um wide, a ``VDD`` and a ``VSS`` strap in every
        75.6 um, west to east across the whole top, partitions included
 
@@ -656,12 +667,12 @@ hand-off gives the timing rows for the build at hand.
      - **refresh**
    * - Setup slack, slow aged
      - +0.745 ns
-     - +0.483 ns; flat +0.483 ns
+     - +0.483 ns, and +0.483 ns flat
      - ``timing.csv``
      - **refresh**
    * - Hold slack, worst corner
      - +0.046 ns (fast)
-     - +0.050 ns (fast); flat -0.046 ns (fast aged)
+     - +0.050 ns (fast), and -0.046 ns flat (fast aged)
      - ``timing.csv``
      - **refresh**
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
@@ -707,7 +718,7 @@ hand-off gives the timing rows for the build at hand.
      - **refresh**
    * - IR drop, VDD and VSS
      - 0.070% (0.84 mV), 0.059% (0.71 mV)
-     - 0.116% (1.39 mV), 0.113% (1.36 mV); 0.186% over both levels
+     - 0.116% (1.39 mV), 0.113% (1.36 mV), and 0.186% over both levels
      - sign-off
      - **refresh**
    * - Power at typical, workload test
