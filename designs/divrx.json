@@ -66,7 +66,7 @@
       "+test=both_reset +seed=9",
       "+test=core_reset +seed=10",
       "+test=fec_reset +seed=11",
-      "+test=backpressure +seed=12"
+      "+test=buffer_window +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

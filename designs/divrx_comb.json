@@ -31,6 +31,7 @@
   "bench": {
     "top": "divrx_tb",
     "files": [
+      "rtl/comb/divrx_comb_pkg.sv",
       "rtl/lib/divrx_sync2.sv",
       "rtl/lib/divrx_reset_sync.sv",
       "rtl/top/*.sv",
@@ -55,7 +56,7 @@
       "+test=both_reset +seed=9",
       "+test=core_reset +seed=10",
       "+test=fec_reset +seed=11",
-      "+test=backpressure +seed=12"
+      "+test=buffer_window +seed=13"
     ]
   },
   "spec": "doc/plan.rst",

@@ -334,9 +334,16 @@ A beat is taken at each ``core_clk`` edge at which ``eq_valid`` and
      - ``eq_ready`` is 0 until the read-out has passed that word. Only odd
        beats write a word.
    * - Any beat while the buffer is read for accumulation
-     - ``eq_ready`` is 0 for the 172 cycles in which both SRAM ports read,
-       from the cycle that the read starts, so no write meets a port B read.
-       The beat is taken once the read has ended, in order, and none is lost.
+     - A beat that you offer in any cycle of the read, a data beat or the
+       first beat of a configuration packet, waits with ``eq_ready`` at 0
+       and is taken in order once the read has ended. ``eq_ready`` is 0 for
+       172 cycles, from the cycle before the first read to the cycle before
+       the short last beat, which reads port A alone, so no write meets a
+       port B read. It stays 0 up to 177 cycles when a beat that would write
+       a word not yet read is already waiting. The testbench's
+       ``buffer_window`` run offers the next beat at each of these offsets,
+       and every symbol arrives whole and every LLR matches the reference
+       model.
    * - A configuration beat between symbols of the right length
      - Held off only by the accumulation read at ``LANES`` = 3 (below), and
        never by a symbol behind it.

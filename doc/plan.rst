@@ -310,9 +310,10 @@ once started the read-out stays ahead.
 
 At ``LANES`` = 3 each beat needs three values, which lie in two words. Port A
 reads the word of the beat's first value and port B the next word, in every
-cycle of the accumulation read, and port B cannot write then. ``eq_ready`` is
-0 from the cycle that the read starts to its last beat, 172 cycles a symbol,
-so that no beat is taken whose write would meet a port B read. The read
+cycle of the accumulation read but the two short beats, and port B cannot
+write then. ``eq_ready`` is 0 for 172 cycles a symbol, from the cycle before
+the first read to the cycle before the last, short beat, so that no beat is
+taken whose write would meet a port B read. The read
 covers the whole symbol before any write of the next one, and the input then
 has the remaining cycles of the symbol period for its 512 beats.
 
