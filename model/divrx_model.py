@@ -14,6 +14,10 @@ BANK_WORDS = 256
 LLRS_PER_WORD = 5
 GROUP_WORDS = 205
 
+# values per cycle into a partition, as built
+LANES = 3
+PATH_VALUES = 256
+
 # pattern: (G, A, D)
 PATTERNS = {
     0: (1, 173, 512),
@@ -56,6 +60,19 @@ def bit_address(b, parity):
     bank = (b >> 2) & 3
     word = (parity << 7) | ((b >> 4) << 1) | ((b >> 1) & 1)
     return bank, word, b & 1
+
+
+def path_beats(lanes=LANES):
+    return -(-PATH_VALUES // lanes)
+
+
+def partition_beats(lanes=LANES):
+    """Value m of each lane in the beats of one path at a partition, None for an idle lane.
+
+    Value m of partition j is subcarrier 4m + j. Groups of lanes stay inside
+    a path, so the last beat of a path is short where lanes does not divide 256."""
+    return [[m if m < PATH_VALUES else None for m in range(lanes * c, lanes * (c + 1))]
+            for c in range(path_beats(lanes))]
 
 
 def read_address(i, parity):

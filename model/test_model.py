@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from divrx_model import (  # noqa: E402
-    LLR_ERASED, Receiver, add_copy, beat_line, clip_threshold, interleave, is_erased, item_beats,
-    pack_group, quantize, run, weigh, weight_fields)
+    LANES, LLR_ERASED, Receiver, add_copy, beat_line, clip_threshold, interleave, is_erased, item_beats,
+    pack_group, partition_beats, quantize, run, weigh, weight_fields)
 
 LAST = 0x80000000
 INCOMPLETE = 0x40000000
@@ -59,6 +59,17 @@ def test_r10_full_scale_symbol_keeps_every_value():
     assert len(words) == 205
     assert words[:204] == [0x21861861] * 204
     assert words[204] == 0x80861861
+
+
+def test_partition_beats_cover_each_value_once():
+    for lanes, beats in ((1, 256), (2, 128), (3, 86)):
+        mapping = partition_beats(lanes)
+        assert len(mapping) == beats
+        values = [m for beat in mapping for m in beat if m is not None]
+        assert values == list(range(256))
+    assert LANES == 3
+    assert partition_beats()[85] == [255, None, None]
+    assert partition_beats()[84] == [252, 253, 254]
 
 
 def test_single_value_lands_at_bit_bank_word_half():

@@ -18,6 +18,7 @@ step libs make libs
 step model "$PYTHON" -m pytest -q model/test_model.py
 step age_liberty "$PYTHON" tests/test_age_liberty.py
 step interleaver "$PYTHON" scripts/check_interleaver.py
+step interleaver_self_test "$PYTHON" scripts/check_interleaver.py --self-test
 
 # partition unit tests
 step unit env UNIT_BUILD_DIR=build/ci/unit tests/unit/run.sh
@@ -40,5 +41,10 @@ signoff_step early_divrx signoff/divrx.toml --early build/divrx/synth.v -j "$JOB
 # own simulation checks on the RTL
 step reset_xcheck make reset-xcheck
 step latency make latency-check
+step buffer_window "$PYTHON" scripts/buffer_window_check.py --work build/ci/buffer_window
+
+# short workload runs of the top at the lane counts that are not built
+step workload_lanes1 "$PYTHON" scripts/lanes_workload.py --lanes 1 --work build/ci/lanes_workload
+step workload_lanes2 "$PYTHON" scripts/lanes_workload.py --lanes 2 --work build/ci/lanes_workload
 
 finish

@@ -11,8 +11,9 @@ from simulation import ROOT, SimulationError, model_files, rtl_files, simulate
 
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
-from divrx_model import (ADDR_MARK, BITS, LLRS_PER_WORD, PARTITIONS, beat_line, bit_address,  # noqa: E402
-                         interleave, item_beats, read_address, run_beats)
+from divrx_model import (ADDR_MARK, BITS, LANES, LLRS_PER_WORD, PARTITIONS, PATH_VALUES, beat_line,  # noqa: E402
+                         bit_address, interleave, item_beats, partition_beats, path_beats, read_address,
+                         run_beats)
 
 BENCH = os.path.join(ROOT, "tests", "latency", "latency_tb.sv")
 PATTERN = 0
@@ -47,40 +48,26 @@ def read_events(path):
     return events
 
 
-# Port A reads of one symbol per partition give the lane count: 512 reads
-# at one lane, 256 at two and 172 at three, where port B reads beside it.
-BEATS_LANES = {512: 1, 256: 2, 172: 3}
+def read_edges(events):
+    """Words read from each partition's buffer on each edge, both ports together."""
+    reads = defaultdict(lambda: defaultdict(set))
+    for edge, part, address in events["buffer_read"]:
+        reads[part][edge].add(address)
+    return reads
 
 
-def buffer_beats(events, problems):
-    """Each beat read from the buffer: edge, partition, path and the values it carries."""
-    reads = defaultdict(list)
-    for edge, part, address in sorted(events["buffer_read"]):
-        reads[part].append((edge, address))
-    beats = []
-    for part, part_reads in sorted(reads.items()):
-        lanes = BEATS_LANES.get(len(part_reads))
-        if lanes is None:
-            problems.append(f"partition {part} has {len(part_reads)} buffer reads, none of {sorted(BEATS_LANES)}")
-            continue
-        path_beats = -(-256 // lanes)
-        for index, (edge, address) in enumerate(part_reads):
-            if lanes == 1:
-                path, m = divmod(index, 256)
-                expected = 128 * path + m // 2
-                values = [m]
-            else:
-                path, beat = divmod(index, path_beats)
-                values = [m for m in range(lanes * beat, lanes * beat + lanes) if m < 256]
-                expected = 128 * path + values[0] // 2
-            if address != expected:
-                problems.append(f"partition {part} buffer read {index} is word {address}, expected {expected}")
-            beats.append((edge, part, path, values))
-    return beats
+def lanes_read(events, problems):
+    """The lane count that the read edges of one symbol give: 512 at one lane, 256 at two, 172 at three."""
+    counts = {2 * path_beats(lanes): lanes for lanes in (1, 2, 3)}
+    found = {len(edges) for edges in read_edges(events).values()}
+    if len(found) != 1 or next(iter(found)) not in counts:
+        problems.append(f"buffer read edges per partition {sorted(found)}, none of {sorted(counts)}")
+        return None
+    return counts[next(iter(found))]
 
 
-def buffer_to_psum(events, problems):
-    """Edges from each buffer read of a value to the bank write of its partial sum."""
+def buffer_to_psum(events, problems, lanes):
+    """Edges from the buffer read of each beat to the bank writes of its values."""
     writes = defaultdict(deque)
     parities = set()
     for edge, part, bank, word, mask, _ in events["bank_write"]:
@@ -91,16 +78,28 @@ def buffer_to_psum(events, problems):
         problems.append(f"accumulation writes use word parities {sorted(parities)}")
         return []
 
+    # beat c of path p is read on the c-th read edge of that path
+    beats = [(path, [m for m in group if m is not None]) for path in range(2) for group in partition_beats(lanes)]
+    reads = read_edges(events)
     latencies = []
-    for edge, part, path, values in buffer_beats(events, problems):
-        for lane, m in enumerate(values):
-            subcarrier = 4 * m + part
-            bank, word, half = bit_address(interleave(PATTERN, path, subcarrier), 0)
-            queue = writes[(part, bank, word, half)]
-            if not queue:
-                problems.append(f"partition {part} path {path} value {m} lane {lane} has no bank write")
+    for part in range(PARTITIONS):
+        edges = sorted(reads[part])
+        if len(edges) != len(beats):
+            problems.append(f"partition {part} buffer is read on {len(edges)} edges, {len(beats)} beats expected")
+            continue
+        for edge, (path, values) in zip(edges, beats):
+            words = {128 * path + m // 2 for m in values}
+            if not words <= reads[part][edge]:
+                problems.append(f"partition {part} reads words {sorted(reads[part][edge])} at edge {edge}, "
+                                f"the beat of path {path} values {values} needs {sorted(words)}")
                 continue
-            latencies.append(queue.popleft() - edge)
+            for m in values:
+                bank, word, half = bit_address(interleave(PATTERN, path, 4 * m + part), 0)
+                queue = writes[(part, bank, word, half)]
+                if not queue:
+                    problems.append(f"partition {part} path {path} value {m} has no bank write")
+                    continue
+                latencies.append(queue.popleft() - edge)
     left = sum(len(queue) for queue in writes.values())
     if left:
         problems.append(f"{left} bank writes match no buffer read")
@@ -112,13 +111,11 @@ def psum_to_fifo(events, problems):
     reads = defaultdict(list)
     for edge, part, bank, word in sorted(events["bank_read"]):
         reads[part].append((edge, bank, word))
-    accumulated = defaultdict(int)
-    for _, part, _, values in buffer_beats(events, []):
-        accumulated[part] += len(values)
+    accumulated = 2 * PATH_VALUES
 
     readout = []
     for part in range(PARTITIONS):
-        own = reads[part][accumulated[part]:]
+        own = reads[part][accumulated:]
         if len(own) != READS:
             problems.append(f"partition {part} has {len(own)} read-out reads, {READS} expected")
             return []
@@ -154,14 +151,15 @@ def run(arguments):
     events_path = os.path.join(arguments.work, "events.txt")
     expected_words = write_stimulus(stimulus, arguments.seed)
     print(f"latency_check: one symbol of random values (seed {arguments.seed}) behind a group start mark, "
-          f"pattern {PATTERN}, {len(expected_words)} words expected", flush=True)
+          f"pattern {PATTERN}, LANES {arguments.lanes or LANES}, {len(expected_words)} words expected", flush=True)
     if os.path.exists(events_path):
         os.remove(events_path)
 
     log_path = os.path.join(arguments.work, "simulation.log")
+    defines = [f"DIVRX_LANES={arguments.lanes}"] if arguments.lanes else []
     status, lines = simulate(arguments.work, "latency_tb", [BENCH] + rtl_files("divrx", arguments.rtl) + model_files(),
                              log_path, plusargs=[f"stimulus={stimulus}", f"events={events_path}"],
-                             seed=arguments.seed, timeout=arguments.timeout, show=r"latency:")
+                             seed=arguments.seed, timeout=arguments.timeout, show=r"latency:", defines=defines)
     if status != 0 or "latency run done" not in lines or not os.path.exists(events_path):
         return [f"the simulation failed (see {log_path})"]
 
@@ -169,13 +167,26 @@ def run(arguments):
     print(f"latency_check: {len(events['buffer_read'])} buffer reads, {len(events['bank_read'])} bank reads, "
           f"{len(events['bank_write'])} bank writes, {len(events['field_write'])} FIFO field writes")
     failures = []
+    for edge, part, address in events["buffer_clash"][:5]:
+        print(f"  buffer {part}: port B read and write on edge {edge}, address {address}")
+    if events["buffer_clash"]:
+        failures.append(f"a buffer write met a port B read on {len(events['buffer_clash'])} edges")
     words = [word for _, word in sorted(events["llr_word"])]
     if words != expected_words:
         wrong = sum(1 for got, want in zip(words, expected_words) if got != want)
         failures.append(f"the LLR words differ from the reference model ({wrong} of {len(expected_words)}, "
                         f"{len(words)} received)")
 
-    for name, measure, count in (("buffer_to_psum", buffer_to_psum, 2 * BITS),
+    problems = []
+    lanes = lanes_read(events, problems)
+    if lanes is None:
+        failures.append(f"the buffer reads give no lane count ({problems[0]})")
+        lanes = arguments.lanes or LANES
+    elif lanes != (arguments.lanes or LANES):
+        failures.append(f"the buffer is read as at LANES {lanes}, the build is at {arguments.lanes or LANES}")
+    print(f"latency_check: buffer read as at LANES {lanes}")
+    for name, measure, count in (("buffer_to_psum", lambda found, problems: buffer_to_psum(found, problems, lanes),
+                                  2 * BITS),
                                  ("psum_to_fifo", psum_to_fifo, READS)):
         problems = []
         latencies = measure(events, problems)
@@ -202,6 +213,8 @@ def main():
     parser = argparse.ArgumentParser(description="Measure the two latencies at the SRAM pins")
     parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="RTL folder")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "latency"))
+    parser.add_argument("--lanes", type=int, choices=(1, 2, 3),
+                        help=f"build the RTL at this LANES (default: the built value, {LANES})")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     arguments = parser.parse_args()

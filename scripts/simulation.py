@@ -37,7 +37,7 @@ def model_files():
     return CELL_MODELS + SRAM_MODELS
 
 
-def simulate(work, top, files, log_path, plusargs=(), include=None, seed=1, timeout=1800, show=None):
+def simulate(work, top, files, log_path, plusargs=(), include=None, seed=1, timeout=1800, show=None, defines=()):
     """Run a bench, copy its output to a log, print the lines that match show.
 
     Returns the exit status and the lines. Only a timeout or a failed start raises."""
@@ -47,6 +47,8 @@ def simulate(work, top, files, log_path, plusargs=(), include=None, seed=1, time
     os.makedirs(work, exist_ok=True)
     command = [WRAPPER, "--work", work, "--top", top, "--no-specify", "--define", "FUNCTIONAL",
                "--seed", str(seed), "--timeout", str(timeout)]
+    for define in defines:
+        command += ["--define", define]
     if include:
         command += ["--include", include]
     for plusarg in plusargs:

@@ -3,8 +3,17 @@
 
 module divrx_comb_tb;
 
-  localparam int SYMBOL_BEATS = 256;
-  localparam int SLICE_BEATS = 128;
+  // Values per cycle, as built, from the define that the RTL's package
+  // takes, since a netlist run has no package. Each path takes PATH_BEATS
+  // beats, and the last one is short where LANES does not divide 256.
+`ifdef DIVRX_LANES
+  localparam int LANES = `DIVRX_LANES;
+`else
+  localparam int LANES = 3;
+`endif
+  localparam int PATH_VALUES = 256;
+  localparam int PATH_BEATS = (PATH_VALUES + LANES - 1) / LANES;
+  localparam int SYMBOL_BEATS = 2 * PATH_BEATS;
   localparam int BITS = 1024;
   localparam int READS = 512;
   localparam int READ_EDGES = 3;
@@ -31,8 +40,8 @@ module divrx_comb_tb;
   logic        core_rst_n = 1'b0;
   logic        sym_valid = 1'b0;
   logic        sym_first = 1'b0;
-  logic [23:0] sym_data = '0;
-  logic [1:0]  sym_erase = '0;
+  logic [LANES*12-1:0] sym_data = '0;
+  logic [LANES-1:0]    sym_erase = '0;
   logic        psum_rd = 1'b0;
   logic        psum_valid;
   logic [31:0] psum_data;
@@ -80,6 +89,7 @@ module divrx_comb_tb;
   int first_alone_percent = 5;
   int noise_write_percent = 5;
   int read_gap_percent = 20;
+  int absent_noise_percent = 30;
   logic [34:0] pending_q[$];
 
   // reference of the partition
@@ -106,6 +116,8 @@ module divrx_comb_tb;
   int crossings[4][4][2][2];
   int updates = 0;
   int erased = 0;
+  int absent = 0;
+  int absent_noise = 0;
   int clamps_high = 0;
   int clamps_low = 0;
   int count_limits = 0;
@@ -139,8 +151,8 @@ module divrx_comb_tb;
   endfunction
 
   task automatic finish_run();
-    $display("%s  %0d updates, %0d erased lanes, %0d words compared (%0d nonzero), %0d resets, %0d errors",
-             stamp(), updates, erased, words_checked, words_nonzero, resets, errors);
+    $display("%s  %0d updates, %0d erased lanes, %0d idle lanes (%0d with noise), %0d words compared (%0d nonzero), %0d resets, %0d errors",
+             stamp(), updates, erased, absent, absent_noise, words_checked, words_nonzero, resets, errors);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -179,20 +191,29 @@ module divrx_comb_tb;
     return 1 << pattern;
   endfunction
 
+  // value m of the path in a lane of beat q, which is subcarrier 4m + j
+  function automatic int lane_value(int q, int lane);
+    return LANES * (q % PATH_BEATS) + lane;
+  endfunction
+
+  function automatic bit lane_present(int q, int lane);
+    return lane_value(q, lane) < PATH_VALUES;
+  endfunction
+
   function automatic int coded_bit(logic [31:0] control, int q, int lane, int partition);
     int pattern, position, slice, subcarrier;
     pattern = int'(control[1:0]);
     position = int'(control[4:2]);
-    slice = 2 * position + q / SLICE_BEATS;
-    subcarrier = 8 * (q % SLICE_BEATS) + 4 * lane + partition;
+    slice = 2 * position + q / PATH_BEATS;
+    subcarrier = 4 * lane_value(q, lane) + partition;
     return (multiplier(pattern) * subcarrier + slice * (512 >> pattern) + slice % 4) % BITS;
   endfunction
 
   function automatic int weight_of(int q, int lane, int partition);
     int path, subband;
     logic [31:0] weights;
-    path = q / SLICE_BEATS;
-    subband = (8 * (q % SLICE_BEATS) + 4 * lane + partition) >> 6;
+    path = q / PATH_BEATS;
+    subband = (4 * lane_value(q, lane) + partition) >> 6;
     weights = active[2 * path + subband / 8];
     return int'(weights[4 * (subband % 8) +: 4]);
   endfunction
@@ -268,8 +289,10 @@ module divrx_comb_tb;
       return;
     end
     g = int'(active[4][5]);
-    for (int lane = 0; lane < 2; lane++) begin
-      if (sym_erase[lane]) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lane_present(beat, lane)) begin
+        absent++;
+      end else if (sym_erase[lane]) begin
         erased++;
       end else begin
         value = int'(signed'(sym_data[12*lane+:12]));
@@ -386,8 +409,8 @@ module divrx_comb_tb;
   function automatic void rest_inputs();
     sym_valid = 1'b0;
     sym_first = chance(first_alone_percent);
-    sym_data = 24'(random32());
-    sym_erase = 2'(random32());
+    sym_data = (LANES*12)'({random32(), random32()});
+    sym_erase = LANES'(random32());
     psum_rd = 1'b0;
     config_noise();
   endfunction
@@ -501,9 +524,20 @@ module divrx_comb_tb;
       rest_inputs();
       sym_valid = 1'b1;
       sym_first = (q == 0);
-      for (int lane = 0; lane < 2; lane++) begin
-        sym_data[12*lane+:12] = next_value();
-        sym_erase[lane] = chance(erase_percent);
+      // The lanes past value 255 carry 0 with sym_erase set. Some get noise
+      // instead, which the partition must ignore as well.
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_present(q, lane)) begin
+          sym_data[12*lane+:12] = next_value();
+          sym_erase[lane] = chance(erase_percent);
+        end else if (chance(absent_noise_percent)) begin
+          sym_data[12*lane+:12] = next_value();
+          sym_erase[lane] = chance(50);
+          absent_noise++;
+        end else begin
+          sym_data[12*lane+:12] = '0;
+          sym_erase[lane] = 1'b1;
+        end
       end
       if (carry) emit_pending();
       tick();
@@ -536,14 +570,14 @@ module divrx_comb_tb;
     pattern = int'(first_control[1:0]);
     slice = 2 * int'(first_control[4:2]) + 1;
     for (int q = 0; q < delta; q++) begin
-      for (int lane = 0; lane < 2; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         late_bit = coded_bit(second_control, q, lane, int'(part_id));
         if (late_bit % 2 != late_half || (late_bit >> 2) % 4 != bank) continue;
         // subcarrier of the early bit in path 1 of symbol one
         subcarrier = inverse(multiplier(pattern)) *
                      ((late_bit - late_bit % 2 + early_half - slice * (512 >> pattern) - slice % 4) % BITS + BITS) % BITS;
         if (subcarrier % 4 != int'(part_id)) continue;
-        length = SLICE_BEATS + subcarrier / 8 + delta - q;
+        length = PATH_BEATS + subcarrier / 4 / LANES + delta - q;
         if (length <= SYMBOL_BEATS) return length;
       end
     end
@@ -599,7 +633,7 @@ module divrx_comb_tb;
       rest_inputs();
       sym_valid = 1'b1;
       sym_first = 1'b1;
-      sym_erase = 2'b11;
+      sym_erase = '1;
       tick();
     end
   endtask
@@ -890,7 +924,8 @@ module divrx_comb_tb;
     random_state = (seed * 32'h9e37_79b9) ^ 32'h2545_f491;
     for (int i = 0; i < test_name.len(); i++) random_state = random_state * 31 + test_name[i];
     if (random_state == 0) random_state = 32'h1234_5679;
-    note($sformatf("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period));
+    note($sformatf("test %s, seed %0d, core period %0.3f ns, LANES %0d, %0d beats a symbol", test_name, seed,
+                   core_period, LANES, SYMBOL_BEATS));
     clear_model();
 
     fork

@@ -27,6 +27,17 @@ module divrx_tb;
   localparam int FEC_FIRST = 2;
 
   localparam int SYMBOL_CYCLES_LIMIT = 1089;
+
+  // Values per cycle into each partition, and the cycles of the buffer read
+  // that accumulates one symbol. The count comes from the build's define,
+  // as in the RTL's package, because a netlist run has no package.
+`ifdef DIVRX_LANES
+  localparam int LANES = `DIVRX_LANES;
+`else
+  localparam int LANES = 3;
+`endif
+  localparam int READ_CYCLES = 2 * ((256 + LANES - 1) / LANES);
+  localparam bit BOTH_PORTS = LANES == 3;
   localparam real FEC_PERIOD = 10.0;
 
   logic        core_clk = 1'b0;
@@ -96,7 +107,14 @@ module divrx_tb;
   bit spacing_known = 0;
   int unsigned last_first_cycle = 0;
   int unsigned max_spacing = 0;
+  int unsigned pattern_spacing[4] = '{0, 0, 0, 0};
   bit check_spacing = 0;
+
+  // eq_ready low stretches, and the end of the latest data symbol
+  logic ready_last_edge = 1'b0;
+  int unsigned symbol_end_cycle = 0;
+  int unsigned fall_cycle = 0;
+  int unsigned rise_cycle = 0;
 
   // scoreboard
   expected_t expected_q[$];
@@ -214,14 +232,27 @@ module divrx_tb;
       end
 
       if (eq_ready === 1'b1) core_ready_seen = 1;
+      if (eq_ready === 1'b0 && ready_last_edge === 1'b1) fall_cycle = core_cycle;
+      if (eq_ready === 1'b1 && ready_last_edge === 1'b0) rise_cycle = core_cycle;
+      ready_last_edge = eq_ready;
 
-      // a configuration beat between symbols of the right length is never
-      // held off, once the core domain has left reset
+      // A configuration beat between symbols of the right length is held off
+      // only by the accumulation read of both buffer ports, once the core
+      // domain has left reset.
       if (eq_valid && eq_cfg && eq_ready !== 1'b1 && core_ready_seen && !after_wrong_length
-          && model.beats_in == 0 && !model.discarding)
+          && model.beats_in == 0 && !model.discarding && !in_read_window())
         fail($sformatf("configuration beat (address %h) held off at core cycle %0d", eq_data[47:40], core_cycle));
+    end else begin
+      ready_last_edge = 1'b0;
     end
   end
+
+  // The read that accumulates a symbol starts after the symbol's last beat,
+  // and eq_ready is 0 through it when it reads both buffer ports.
+  function automatic bit in_read_window();
+    return BOTH_PORTS && fall_cycle > symbol_end_cycle && rise_cycle <= fall_cycle
+           && core_cycle - fall_cycle < READ_CYCLES;
+  endfunction
 
   always @(negedge core_clk) begin
     core_ready_before = eq_ready;
@@ -253,10 +284,13 @@ module divrx_tb;
     symbols_wrong_seen = model.symbols_wrong;
 
     // spacing of data symbols
+    if (!beat[49] && model.beats_in == 0 && !model.discarding) symbol_end_cycle = core_cycle;
     if (first) begin
       data_symbols++;
       if (spacing_known) begin
         if (core_cycle - last_first_cycle > max_spacing) max_spacing = core_cycle - last_first_cycle;
+        if (core_cycle - last_first_cycle > pattern_spacing[model.pattern])
+          pattern_spacing[model.pattern] = core_cycle - last_first_cycle;
         if (check_spacing && core_cycle - last_first_cycle > SYMBOL_CYCLES_LIMIT)
           fail($sformatf("data symbol %0d starts %0d core cycles after the previous one",
                          data_symbols, core_cycle - last_first_cycle));
@@ -734,7 +768,9 @@ module divrx_tb;
       end
     end
     drain();
-    note($sformatf("largest symbol spacing %0d core cycles", max_spacing));
+    for (int p = 0; p < 4; p++)
+      note($sformatf("pattern %0d: largest symbol spacing %0d core cycles", p, pattern_spacing[p]));
+    note($sformatf("largest symbol spacing %0d core cycles, LANES %0d", max_spacing, LANES));
   endtask
 
   task automatic run_backpressure();
@@ -1271,6 +1307,118 @@ module divrx_tb;
     drain();
   endtask
 
+  // Offer the next beat in every cycle of the accumulation read (review
+  // finding R6). The read is found by the fall of eq_ready after the
+  // symbol's last beat, and each offset is measured from that fall.
+  task automatic run_buffer_window();
+    int patterns[4] = '{1, 3, 0, 2};
+    int covered[2][READ_CYCLES];
+    int delay;
+    int offset;
+    int target;
+    int windows;
+    int missing;
+    int stretch_low;
+    int stretch_high;
+    int symbols_sent;
+    int filling;
+    bit config_first;
+
+    for (int k = 0; k < 2; k++)
+      for (int o = 0; o < READ_CYCLES; o++) covered[k][o] = 0;
+    ready_mode = READY_ON;
+    delay = 26;
+    windows = 0;
+    stretch_low = 1 << 30;
+    stretch_high = 0;
+    put_mark();
+    put_pattern(patterns[0]);
+    put_clip(4);
+    put_random_weights();
+    end_packet();
+    put_symbol(NOISE);
+    symbols_sent = 1;
+
+    // Sweep from a few cycles before the read to just after it, then fill
+    // the offsets that a moved read left out. Without both ports there is
+    // no window, and a coarse sweep over the read is enough.
+    target = -6;
+    filling = 0;
+    while (1) begin
+      int unsigned offer_cycle;
+      int unsigned end_cycle;
+      bit window_seen;
+
+      if (target > READ_CYCLES + 1) begin
+        if (!BOTH_PORTS) break;
+        missing = -1;
+        for (int o = READ_CYCLES - 1; o >= 0; o--) if (covered[0][o] + covered[1][o] == 0) missing = o;
+        if (missing < 0 || filling > 40) break;
+        filling++;
+        target = missing;
+      end
+      config_first = windows % 2;
+      if (windows % 48 == 47) begin
+        put_pattern(patterns[(windows / 48 + 1) % 4]);
+        end_packet();
+      end
+
+      // hold the next item back until its offset
+      wait_input();
+      end_cycle = symbol_end_cycle;
+      while (int'(core_cycle) + 1 < int'(end_cycle) + delay + target) @(negedge core_clk);
+      #(core_half / 2.0);
+      if (config_first) begin
+        put_clip(random_range(0, 255));
+        put_weights(random_range(0, 3), random_word());
+        put_shift(random_range(2, 6));
+        put_clip(random_range(0, 6));
+        end_packet();
+      end
+      offer_cycle = core_cycle + 1;
+      put_symbol(windows % 5 == 4 ? IMPULSE : NOISE);
+      symbols_sent++;
+
+      // wait for the read of the symbol before and the end of its window
+      window_seen = 0;
+      for (int n = 0; n < (BOTH_PORTS ? 3000 : 0) && !window_seen; n++) begin
+        @(negedge core_clk);
+        window_seen = fall_cycle > end_cycle && rise_cycle > fall_cycle;
+      end
+      if (BOTH_PORTS && !window_seen)
+        fail($sformatf("eq_ready did not fall and rise after the symbol that ended at core cycle %0d", end_cycle));
+      if (window_seen) begin
+        int stretch;
+        stretch = rise_cycle - fall_cycle;
+        offset = int'(offer_cycle) - int'(fall_cycle);
+        delay = fall_cycle - end_cycle;
+        if (stretch < stretch_low) stretch_low = stretch;
+        if (stretch > stretch_high) stretch_high = stretch;
+        if (stretch < READ_CYCLES)
+          fail($sformatf("eq_ready low for %0d cycles at the read after core cycle %0d, %0d expected", stretch, end_cycle,
+                         READ_CYCLES));
+        if (offset >= 0 && offset < READ_CYCLES) covered[config_first][offset]++;
+        if (windows % 20 == 0 || filling > 0 || stretch != READ_CYCLES)
+          note($sformatf("window %0d: read %0d cycles after the last beat, eq_ready low for %0d cycles, %s beat offered at %0d",
+                         windows, delay, stretch, config_first ? "configuration" : "data", offset));
+      end
+      windows++;
+      target += BOTH_PORTS ? 1 : 9;
+    end
+    drain();
+
+    missing = 0;
+    for (int o = 0; o < READ_CYCLES; o++) if (covered[0][o] + covered[1][o] == 0) missing++;
+    if (BOTH_PORTS)
+      note($sformatf("%0d windows, eq_ready low for %0d to %0d cycles, %0d of %0d offsets reached", windows,
+                     stretch_low, stretch_high, READ_CYCLES - missing, READ_CYCLES));
+    else note($sformatf("%0d symbols offered across the read with one buffer port, LANES %0d", windows, LANES));
+    if (BOTH_PORTS && missing > 0) fail($sformatf("%0d offsets of the read window never reached", missing));
+    if (model.symbols_wrong != 0) fail($sformatf("%0d symbols of the wrong length, so beats were lost or added", model.symbols_wrong));
+    if (data_symbols != symbols_sent)
+      fail($sformatf("%0d data symbols taken, %0d sent", data_symbols, symbols_sent));
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1283,8 +1431,8 @@ module divrx_tb;
     for (int i = 0; i < test_name.len(); i++) void'(random_range(0, test_name[i]));
     fec_phase = 0.3 + real'(random_range(0, 930)) / 100.0;
     limit_us = 4000;
-    $display("%s  test %s, seed %0d, core period %0.3f ns, FEC phase %0.2f ns",
-             stamp(), test_name, seed, core_period, fec_phase);
+    $display("%s  test %s, seed %0d, core period %0.3f ns, FEC phase %0.2f ns, LANES %0d",
+             stamp(), test_name, seed, core_period, fec_phase, LANES);
     fork
       run_core_clock();
       run_fec_clock();
@@ -1304,6 +1452,7 @@ module divrx_tb;
       "fec_reset": run_fec_reset();
       "both_reset": run_both_reset();
       "mark": run_mark();
+      "buffer_window": run_buffer_window();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -53,6 +53,9 @@ module latency_tb;
   // SRAM pins and FIFO field enables, as sampled at each core edge
   logic [3:0]       buffer_read;
   logic [3:0][7:0]  buffer_address;
+  logic [3:0]       buffer_read_b;
+  logic [3:0]       buffer_write_b;
+  logic [3:0][7:0]  buffer_address_b;
   logic [15:0]      bank_read;
   logic [15:0][7:0] bank_read_address;
   logic [15:0]      bank_write;
@@ -63,7 +66,10 @@ module latency_tb;
 
   `define BUFFER_PINS(j) \
     assign buffer_read[j] = dut.u_readout``j.u_sram.u_macro.A_MEN & dut.u_readout``j.u_sram.u_macro.A_REN; \
-    assign buffer_address[j] = dut.u_readout``j.u_sram.u_macro.A_ADDR;
+    assign buffer_address[j] = dut.u_readout``j.u_sram.u_macro.A_ADDR; \
+    assign buffer_read_b[j] = dut.u_readout``j.u_sram.u_macro.B_MEN & dut.u_readout``j.u_sram.u_macro.B_REN; \
+    assign buffer_write_b[j] = dut.u_readout``j.u_sram.u_macro.B_MEN & dut.u_readout``j.u_sram.u_macro.B_WEN; \
+    assign buffer_address_b[j] = dut.u_readout``j.u_sram.u_macro.B_ADDR;
 
   `define BANK_PINS(j) \
     for (genvar k = 0; k < 4; k++) begin : g_bank``j \
@@ -98,6 +104,10 @@ module latency_tb;
     edge_count++;
     for (int j = 0; j < 4; j++) begin
       if (buffer_read[j] === 1'b1) $fdisplay(events, "buffer_read %0d %0d %0d", edge_count, j, buffer_address[j]);
+      if (buffer_read_b[j] === 1'b1 && buffer_write_b[j] === 1'b1)
+        $fdisplay(events, "buffer_clash %0d %0d %0d", edge_count, j, buffer_address_b[j]);
+      else if (buffer_read_b[j] === 1'b1)
+        $fdisplay(events, "buffer_read %0d %0d %0d", edge_count, j, buffer_address_b[j]);
     end
     for (int b = 0; b < 16; b++) begin
       if (bank_read[b] === 1'b1)

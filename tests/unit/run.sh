@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${UNIT_BUILD_DIR:-$root/build/unit}
 seed=${SEED:-1}
-tests=${*:-rmw comb2 comb1}
+tests=${*:-rmw comb3 comb2 comb1}
 
 sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -58,8 +58,7 @@ fi
 for test in $tests; do
     case $test in
         rmw) run_test rmw tb_comb_rmw $rmw_files $models "$root/tests/unit/tb_comb_rmw.sv" ;;
-        comb2) run_test comb2 tb_comb -GLANES=2 $comb_files $models "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$root/tests/unit/tb_comb.sv" ;;
-        comb1) run_test comb1 tb_comb -GLANES=1 $comb_files $models "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$root/tests/unit/tb_comb.sv" ;;
+        comb[123]) run_test "$test" tb_comb -DDIVRX_LANES="${test#comb}" $comb_files $models "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$root/tests/unit/tb_comb.sv" ;;
         *) echo "FAIL unknown test $test"; failed=1 ;;
     esac
 done

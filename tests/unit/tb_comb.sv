@@ -1,10 +1,11 @@
 // Combining partition test
-module tb_comb #(
-    parameter int LANES = 2
-);
+module tb_comb;
 
-  localparam int BEATS = 512 / LANES;
-  localparam int SLICE_BEATS = BEATS / 2;
+  // A path takes PATH_BEATS beats, and its last beat is short where LANES
+  // does not divide 256.
+  localparam int LANES = divrx_comb_pkg::BUILT_LANES;
+  localparam int PATH_BEATS = (256 + LANES - 1) / LANES;
+  localparam int BEATS = 2 * PATH_BEATS;
 
   logic                      clk = 1'b0;
   logic                      rst_n;
@@ -35,9 +36,7 @@ module tb_comb #(
   always @(posedge clk) cycle <= cycle + 1;
 
   for (genvar j = 0; j < 4; j++) begin : g_part
-    divrx_comb #(
-        .LANES(LANES)
-    ) dut (
+    divrx_comb dut (
         .core_clk  (clk),
         .sym_valid (sym_valid),
         .sym_first (sym_first),
@@ -165,6 +164,7 @@ module tb_comb #(
       for (int j = 0; j < 4; j++) begin
         for (int l = 0; l < LANES; l++) begin
           int p;
+          int m;
           int k;
           int r;
           int b;
@@ -172,8 +172,14 @@ module tb_comb #(
           int u;
           int w;
           logic erase;
-          p = q / SLICE_BEATS;
-          k = LANES == 2 ? 8 * (q % SLICE_BEATS) + 4 * l + j : 4 * (q % SLICE_BEATS) + j;
+          p = q / PATH_BEATS;
+          m = LANES * (q % PATH_BEATS) + l;
+          if (m >= 256) begin
+            sym_data[j][12*l +: 12] = '0;
+            sym_erase[j][l] = 1'b1;
+            continue;
+          end
+          k = 4 * m + j;
           r = 2 * position + p;
           b = (multiplier * k + r * step + r % 4) % 1024;
           case ($urandom_range(0, 9))
