@@ -620,23 +620,24 @@ Partition
 
 The partition's core is sized for a utilization of 52%, which counts standard
 cells and macros over the core area, without fill, taps or decap, as the
-layout tool's design-area report counts it on the final layout. The first
-synthesis gave 3,912 cells at ``LANES`` = 2 (see Sizing), with 117,700 um2
-of standard cells once placed with scan flip-flops. The clock tree, timing
-repair and hold buffers add to that, so the core is sized from the placed
-area times the growth measured from placement to the final layout, 1.047 in
-the run recorded in ``runs/comb_layout.rst`` (run 4).
+layout tool's design-area report counts it on the final layout. Synthesis
+gives 4,545 cells at ``LANES`` = 3 (see Sizing), with 125,810 um2 of standard
+cells after the scan swap. Placement repair, the clock tree, timing repair and
+hold buffers add to that, so the core is sized from the netlist's area times
+the growth measured on the layouts, 1.019 to placement and 1.047 from there to
+the final layout (``runs/comb_layout.rst``).
 
 .. code-block:: none
 
-   cells    119,300 um2 placed x 1.047              124,900 um2
+   cells    125,810 um2 x 1.019 x 1.047            134,226 um2
    banks    4 x 702.83 x 136.97 um2               385,067 um2
-   core     (124,900 + 385,067) / 0.52            980,700 um2
-   height   sqrt(980,700 / 2), on the row grid        699.30 um
-   width    2 x 699.30, on the site grid            1,398.72 um
+   core     (134,226 + 385,067) / 0.52            998,640 um2
+   height   sqrt(998,640 / 2), on the row grid        706.86 um
+   width    2 x 706.86, on the site grid            1,413.60 um
 
-The final layout of run 4 holds 124,876 um2 of cells in a core of 978,125
-um2, which is 52.13%.
+The die adds 15.36 um east and west and 7.56 um north and south, 1,444.32 by
+721.98 um, which is 1,042,780 um2. The final layout of run 5 holds
+133,661 um2 of cells in a core of 999,217 um2, which is 51.91%.
 
 Two rows of two banks would need a core at least 2 x 702.83 = 1,406 um wide
 before any pin gap or keep-out, which at 2:1 is 988,000 um2 and leaves the
@@ -668,8 +669,8 @@ spare in height.
      - MX
      - north, into channel B
 
-The banks take 4 x 136.97 = 548 um of the height, which leaves 151 um for
-the two channels (73.8 and 74.7 um) and a gap of 2.9 um between the pinless
+The banks take 4 x 136.97 = 548 um of the height, which leaves 159 um for
+the two channels (77.6 and 78.5 um) and a gap of 2.9 um between the pinless
 edges of banks 1 and 2. Each channel holds
 the read-modify-write pipelines and capture registers of its two banks, along
 their pin edges. A strip of 30 um between the column and the east edge
@@ -714,16 +715,16 @@ Top
 
 The four partitions stand in a column at the centre of the top, in R0, with
 ``u_comb0`` at the north end and ``u_comb3`` at the south end. Plain channels
-of at most 30 um lie between them. With a partition outline of 1,429.44
-by 714.42 um (the core above and a margin of about 15 um), the column is
-4 x 714.42 + 3 x 30 = 2,948 um tall. With a margin of 40 to 100 um at each end for the scan pins
-and the ends of the straps, the top is about 3.1 mm square.
+of at most 30 um lie between them. With a partition outline of 1,444.32
+by 721.98 um (the core above and its margins), the column is
+4 x 721.98 + 3 x 30 = 2,978 um tall. With a margin of 75 um at each end for
+the scan pins and the ends of the straps, the top is 3,128.16 by 3,129.84 um.
 
 The width beside the column is not what sets this size. West of each partition
 stands its buffer SRAM, 136.97 um wide when turned, with a 10 um keep-out and
 an 80 um band for the read-out unit, and the input stage needs room at the
 middle, about 450 um in all. East of the column the LLR stage and the FIFO
-need about 300 um. The sum of 1,429 + 450 + 300 = 2,179 um is well below the
+need about 300 um. The sum of 1,444 + 450 + 300 = 2,194 um is well below the
 height. The height therefore sets the side, and about 460 um stays free on
 each side of the column.
 
