@@ -1288,6 +1288,22 @@ module divrx_tb;
     end_packet();
     drain();
 
+    // The one-beat symbol ends while the full one still waits for its read,
+    // so its configuration takes the pending slot as that read starts and
+    // before the full symbol's sym_first. Every weight beat changes, so the
+    // full symbol's LLRs show any shadow register that loads out of turn.
+    section("new weights for a one-beat symbol behind a full one");
+    for (int s = 0; s < 2; s++) begin
+      put_random_weights();
+      end_packet();
+      put_symbol(s ? IMPULSE : NOISE);
+      put_random_weights();
+      put_shift(s ? 3 : 5);
+      end_packet();
+      put_symbol(NOISE, 1);
+    end
+    drain();
+
     section("full-scale symbol with clip factor 1");
     put_clip(1);
     end_packet();
@@ -1320,6 +1336,8 @@ module divrx_tb;
     int missing;
     int stretch_low;
     int stretch_high;
+    int rise_low[2];
+    int rise_high[2];
     int symbols_sent;
     int filling;
     bit config_first;
@@ -1331,6 +1349,8 @@ module divrx_tb;
     windows = 0;
     stretch_low = 1 << 30;
     stretch_high = 0;
+    rise_low = '{1 << 30, 1 << 30};
+    rise_high = '{0, 0};
     put_mark();
     put_pattern(patterns[0]);
     put_clip(4);
@@ -1389,11 +1409,21 @@ module divrx_tb;
         fail($sformatf("eq_ready did not fall and rise after the symbol that ended at core cycle %0d", end_cycle));
       if (window_seen) begin
         int stretch;
+        int rise;
+        bit waiting;
         stretch = rise_cycle - fall_cycle;
         offset = int'(offer_cycle) - int'(fall_cycle);
         delay = fall_cycle - end_cycle;
         if (stretch < stretch_low) stretch_low = stretch;
         if (stretch > stretch_high) stretch_high = stretch;
+
+        // Beat 0 of the next symbol taken before the fall leaves beat 1
+        // waiting on its buffer word, and that beat is released one cycle
+        // after the read ends instead of with the read's end.
+        waiting = last_first_cycle > end_cycle && last_first_cycle < fall_cycle;
+        rise = rise_cycle - end_cycle;
+        if (rise < rise_low[waiting]) rise_low[waiting] = rise;
+        if (rise > rise_high[waiting]) rise_high[waiting] = rise;
         if (stretch < READ_CYCLES)
           fail($sformatf("eq_ready low for %0d cycles at the read after core cycle %0d, %0d expected", stretch, end_cycle,
                          READ_CYCLES));
@@ -1414,6 +1444,15 @@ module divrx_tb;
                      stretch_low, stretch_high, READ_CYCLES - missing, READ_CYCLES));
     else note($sformatf("%0d symbols offered across the read with one buffer port, LANES %0d", windows, LANES));
     if (BOTH_PORTS && missing > 0) fail($sformatf("%0d offsets of the read window never reached", missing));
+
+    // eq_ready rises a fixed number of cycles after the last beat
+    if (BOTH_PORTS) begin
+      note($sformatf("eq_ready rises %0d to %0d cycles after the last beat, %0d to %0d with a beat waiting",
+                     rise_low[0], rise_high[0], rise_low[1], rise_high[1]));
+      if (rise_high[0] == 0 || rise_high[1] == 0) fail("the read windows did not reach both cases of the rise");
+      else if (rise_low[0] != rise_high[0] || rise_low[1] != rise_high[1] || rise_low[1] != rise_low[0] + 1)
+        fail("eq_ready did not rise at the read's end, and one cycle later with a beat waiting");
+    end
     if (model.symbols_wrong != 0) fail($sformatf("%0d symbols of the wrong length, so beats were lost or added", model.symbols_wrong));
     if (data_symbols != symbols_sent)
       fail($sformatf("%0d data symbols taken, %0d sent", data_symbols, symbols_sent));
