@@ -43,8 +43,8 @@ rule and the hand-off.
        bank, and no symbol is sent before it ends. A new pattern applies only
        at a group start. Every SRAM enable is held at 0 while ``scan_en`` is
        1.
-     - ``tests/unit`` zero sweep from random bank contents, ``tb``
-       core_reset (reset inside a two-symbol group), config (pattern
+     - ``tests/unit`` zero sweep from random bank contents, ``tb`` mark
+       (core reset inside a two-symbol group), core_reset, config (pattern
        requested inside an open group)
    * - R3
      - A core reset alone, with words 20 to 22 in the FIFO, clears the write
@@ -66,8 +66,8 @@ rule and the hand-off.
      - Forwarding compares word addresses and carries whole 32-bit words at
        distances 1, 2 and 3. Port A data of a read that met a write is never
        used, and the bank wrapper asserts this.
-     - ``tests/unit`` forwarding at distances 1 to 4, wrapper assertion in
-       every ``tb`` run
+     - ``tests/unit`` forwarding at distances 1 to 4, the partition
+       bench's forward run, wrapper assertion in every ``tb`` run
    * - R5
      - Two LLRs a cycle go into words of five fields, so every fifth pair
        spans field 4 of word w and field 0 of word w+1. With 31 words
@@ -194,8 +194,9 @@ rule and the hand-off.
      - Fixed in the specification's wording. The sequencer starts no symbol
        until 512 cycles after a core reset ends, and the partition asserts
        that no ``sym_valid`` comes during its sweep.
-     - ``tests/unit`` zero sweep, ``tb`` core_reset (a planned case with a
-       one-beat symbol right after the release)
+     - ``tests/unit`` zero sweep, the sweep assertion in every ``tb`` run,
+       ``tb`` core_reset (a mark and a one-beat symbol queued during the
+       reset and taken at the release)
    * - F3
      - Both resets overlap with the write pointer at 20 (Gray 011110). The
        specification lets the core side clear its pointer and drop the
@@ -219,8 +220,8 @@ rule and the hand-off.
      - Fixed in the specification's wording. An overlap of 2 ns or more
        clears both pointers. A shorter one clears both or neither, which is
        coherent because the flag is synchronized before it is used.
-     - ``tb`` both_reset (overlaps of 2 ns and more), sign-off crossings
-       check
+     - ``tb`` both_reset (overlaps of 0.6 ns, where both pointers or
+       neither may clear, and of 2 to 45 ns), sign-off crossings check
    * - F5
      - Pattern 0. A full symbol waits while the partitions read out the
        group before it (about 520 cycles). One-beat symbols of the wrong
@@ -236,7 +237,8 @@ rule and the hand-off.
        symbols of the right length is never held off. After a symbol of the
        wrong length, the next beat of either kind can wait until the symbol
        before it has started. ``eq_ready`` depends only on registers.
-     - ``tb`` mark (symbols of the wrong length), backpressure
+     - ``tb`` mark (symbols of the wrong length, and one-beat symbols
+       with new weights behind a full one), backpressure
    * - F6
      - Beats 0 to 99 of a symbol, then a packet with clip factor 5, then
        beats 100 to 511. The specification places packets between symbols
@@ -248,8 +250,8 @@ rule and the hand-off.
      - Fixed. The specification takes the configuration when a symbol's
        last beat arrives, so the packet belongs to the symbol in progress,
        and the reference model binds at the last beat.
-     - ``tb`` config (a planned case with a packet inside a symbol,
-       compared with the model)
+     - ``tb`` config (a packet inside a symbol, compared with the
+       model)
    * - F7
      - The FEC decoder shares ``fec_rst_n`` and clears its ready register
        asynchronously. ``llr_ready`` then falls at any time in the cycle and
@@ -328,14 +330,16 @@ rule and the hand-off.
      - moderate
      - The hand-off writes constraints with every value resolved to plain
        SDC and reads them back once in the layout tool.
-     - ``make handoff``
+     - ``make handoff``, which reads each hand-off SDC back in the router.
+       It is run by hand, in neither CI nor ``make signoff``.
    * - L6
      - Mutants of the top survived the bench, so some of its logic is not
        shown to be observed.
      - moderate
      - Each surviving mutant gets a test that kills it, or a line saying why
        no input sequence can change an output. The design is not changed.
-     - mutant run of the sign-off command in CI, test plan notes
+     - mutant runs of the sign-off command in CI, with each survivor
+       answered in the DIVRX verification plan (Surviving mutants)
 
 Checked without a finding
 -------------------------
