@@ -1,0 +1,331 @@
+DIVRX verification plan
+=======================
+
+DIVRX is verified at its two levels by simulation of the RTL against a
+reference model. The top bench ``tb/divrx_tb.sv`` drives the ports of
+``divrx`` and checks every FIFO word against the model in
+``tb/divrx_tb_pkg.sv``, which follows the DIVRX specification. It is the own
+bench of both levels, since it reaches the four partitions as
+``dut.u_comb0`` to ``dut.u_comb3``. The partition bench
+``tb/divrx_comb_tb.sv`` drives ``divrx_comb`` at its own ports with traffic
+that the top never sends. The sign-off command counts it for coverage and
+mutants in CI, but not at a release.
+
+Top bench
+---------
+
+Every run starts with both resets asserted together. It ends once every
+expected word has arrived, and fails if ``llr_valid`` is still 1 400 cycles
+later. The run list is ``bench.plusargs`` in ``designs/divrx.json`` and
+``designs/divrx_comb.json``, the same twelve runs at both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Run
+     - What it drives
+     - What it checks beyond the common checks
+   * - ``workload``, seed 1
+     - Patterns 0, 1, 2, 3 and 0 at full rate, with a new clip factor and
+       one weight beat before every symbol and impulse noise in every
+       third symbol
+     - Symbol spacing within 1,089 cycles, printed as ``FIGURE
+       symbol_cycles``
+   * - ``backpressure``, seed 2
+     - Random ``llr_ready`` and gaps in ``eq_valid``, then a whole read-out
+       held with 0, 1, 2, 4, 7, 13 and 31 words ahead
+     - No word lost or written over, ``llr_valid`` and ``llr_data`` held
+       while ``llr_ready`` is 0
+   * - ``config``, seed 3
+     - Two and three packets before one symbol, a packet inside a symbol,
+       a clip factor per symbol, pattern requests inside open groups,
+       weights and LLR shift per symbol, every partition but one erased,
+       repeated and unknown fields
+     - Symbol spacing, as in ``workload``
+   * - ``vectors``, seed 4
+     - The cases ``basic``, ``patterns``, ``clip_r10``, ``badlen`` and
+       ``mark_early`` of ``tests/cases``, each after a core reset, with
+       random ``llr_ready``
+     - The bench model against the stored words, and the received words
+       against both
+   * - ``core_reset``, seeds 5 and 10
+     - Sixteen core resets: inside a symbol, during a read-out, with the
+       FIFO full, while it drains, at fills of 1, 3 and 31 words and inside
+       a packet. After each comes a mark, a symbol without a mark, or a mark
+       with a one-beat symbol taken at the release.
+     - At least 31 words of a full FIFO delivered after the reset, and the
+       cut group's committed words accepted without a last word
+   * - ``fec_reset``, seeds 6 and 11
+     - Twelve FEC resets: during a read-out, at fills of 1, 3 and 31 words,
+       with the read-out stalled, and while a full FIFO drains
+     - ``llr_valid`` 0 from the fifth FEC edge of the reset, and every word
+       delivered once after the release
+   * - ``both_reset``, seeds 7 and 9
+     - 24 double resets, together, core first or FEC first, with overlaps of
+       0.6, 2, 3, 5, 9 and 45 ns, then each reset alone in ``test_mode``
+     - No old word after an overlap of 2 ns or more, and ``llr_valid`` 0
+       until the next group is read out
+   * - ``mark``, seed 8
+     - A symbol discarded for want of a mark, core resets inside and right
+       after a group's first symbol, marks inside open groups, symbols of
+       the wrong length, one-beat symbols with new weights behind a full
+       one, a full-scale symbol at clip factor 1, saturated partial sums
+     - Flag 30 on groups read out early, every value of a wrong-length
+       symbol erased
+   * - ``buffer_window``, seed 13
+     - The next beat, data or configuration, offered at each of the 172
+       offsets of the accumulation read and a few cycles either side
+     - Every offset reached, ``eq_ready`` low for at least 172 cycles,
+       every symbol whole, and the rise of ``eq_ready`` described below
+
+The common checks run in every cycle of every run:
+
+* Every FIFO word equals the model's, in order, with the words of a cut
+  group allowed as a prefix after a core reset.
+* ``eq_ready`` is 0 while ``core_rst_n`` is low, and it never changes with
+  the inputs of its own cycle. The same holds for ``llr_valid``.
+* A configuration beat between symbols of the right length is held off only
+  by the accumulation read.
+* ``llr_valid`` never falls without a transfer, and ``llr_data`` holds while
+  ``llr_ready`` is 0.
+* The RTL's assertions: lanes of one beat in distinct banks (crossbar), no
+  use of port A data from a read that met a write (bank wrapper), no read-out
+  during accumulation, no ``sym_valid`` during the zero sweep, and no read
+  and write on buffer port B in one edge.
+
+In ``buffer_window``, ``eq_ready`` rises 197 cycles after the last beat of
+the symbol being read. When beat 0 of the next symbol was taken before the
+read, its beat 1 waits on buffer word 0 and is released at 198 cycles,
+because the read limit of the buffer lifts only at the read's end. The run
+fails if either distance varies over its windows.
+
+The twelve runs take about 11 s of CPU together, against the 40 s that the
+sign-off command allows, and no run takes more than 2 s.
+
+Partition bench and unit tests
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - What it drives and checks
+   * - ``divrx_comb_tb`` ``forward``, seed 1
+     - Symbols restarted every 3 to 10 beats, so that one word is updated
+       1, 2 and 3 cycles apart in every bank and both halves. Every
+       partial sum read out is compared with the bench's partition model,
+       in this run and the three below.
+   * - ``divrx_comb_tb`` ``groups``, seed 2
+     - One group of each pattern in alternating parity, groups of both
+       parities open at once, and full-scale groups that saturate the sums
+       and the copy counts
+   * - ``divrx_comb_tb`` ``config``, seed 3
+     - Shadow writes inside a symbol, ``sym_first`` alone in a pause of the
+       beats, and weight and control writes in the cycle of ``sym_first``
+   * - ``divrx_comb_tb`` ``reset``, seed 4
+     - Resets inside a symbol, during forwarding and inside a read-out, then
+       both parities read as zero
+   * - ``tests/unit`` ``rmw``
+     - The zero sweep, and two updates of one word at distances 1 to 4
+   * - ``tests/unit`` ``comb1`` to ``comb3``
+     - The partition at ``LANES`` = 1, 2 and 3 from random bank contents,
+       with a reset inside a group
+
+Own check scripts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Check
+     - What it shows
+     - Runs in
+   * - ``model/test_model.py``
+     - The reference model on worked cases of the specification, from the
+       bit address of one value to packets inside a symbol
+     - CI
+   * - ``scripts/check_interleaver.py``
+     - Every pattern, slice and partition: each slice a permutation, the
+       lanes of a beat in distinct banks, at most 4 copies of a bit in one
+       partition, and the update distances that occur (none within 3
+       cycles). With ``--self-test`` it rejects bad tables.
+     - CI
+   * - ``scripts/buffer_window_check.py``
+     - ``buffer_window`` with a probe on the buffer SRAM pins: no write
+       meets a port B read, and ``eq_ready`` is 0 on every one
+     - CI
+   * - ``make latency-check``
+     - Both latency chains at the SRAM pins, 8 and 6 edges
+     - CI and ``make signoff``
+   * - ``make reset-xcheck``
+     - Ports and reset state known after a reset from an unknown state
+     - CI and ``make signoff``
+   * - ``scripts/lanes_workload.py``
+     - The ``workload`` run at ``LANES`` = 1 and 2
+     - CI
+   * - ``make scan-flush-comb``, ``make scan-flush-top``
+     - A pattern flushed through every chain of the final netlists
+     - ``make signoff``
+
+Each bench run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a run that
+does not reach its end is stopped by its 4 ms watchdog and fails. To run
+the benches with coverage and mutants as CI does, use:
+
+.. code-block:: none
+
+   signoff run signoff/divrx_comb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut/comb
+   signoff run signoff/divrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut/top
+
+Mutant results
+--------------
+
+The draw depends only on the RTL's text, so every run below judged the
+same 30 mutants over all modules and the same 20 in control logic at each
+level. The figures count the top bench alone, which is what binds at a
+release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and draw
+     - Bar
+     - Before (``build/ci``)
+     - After (``build/mut``)
+   * - ``divrx_comb``, all
+     - 85%
+     - 80.0% (24 of 30)
+     - 80.0% (24 of 30)
+   * - ``divrx_comb``, control
+     - 70%
+     - 95.0% (19 of 20)
+     - 100% (20 of 20)
+   * - ``divrx``, all
+     - 85%
+     - 90.0% (27 of 30)
+     - 93.3% (28 of 30)
+   * - ``divrx``, control
+     - 70%
+     - 85.0% (17 of 20)
+     - 85.0% (17 of 20)
+
+The before figures come from ``build/ci/signoff_divrx_comb`` and
+``build/ci/signoff_divrx``, and the after figures from
+``build/mut/comb_1`` and ``build/mut/top_1``. With the partition bench
+counted too, the partition catches all 30 and all 20.
+
+The partition stays below its bar at a release. Six of its 30 mutants lie
+in logic that the top's traffic never exercises, and only the partition
+bench catches them (next section). The top bench cannot reach them with any
+input sequence, so the figure can pass at a release only if the partition
+bench is made the partition's own bench, or with a draw that falls
+elsewhere.
+
+Surviving mutants
+-----------------
+
+A mutant that only the partition bench catches counts as a survivor at a
+release. Each one below has the test that now catches it, or the reason why
+no input sequence at the ports can change an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Mutant
+     - Change
+     - Test, or reason for none
+   * - ``divrx`` 27
+     - ``read_limit`` set to 8 instead of 0 at the start of the read
+     - Caught by ``buffer_window``. A beat waiting before the read is
+       released one cycle early, which the check of the rise of
+       ``eq_ready`` rejects.
+   * - ``divrx_comb`` 104
+     - Clock gate enable of shadow weight register 1 inverted
+     - Caught by ``mark``. The one-beat symbol behind a full one brings new
+       weights into the pending slot before the full symbol's ``sym_first``,
+       and the full symbol's LLRs change.
+   * - ``divrx`` 6, ``divrx_comb`` 22, 23 and 32
+     - Forwarded data bits stuck (``written_data``, ``older_data``), or
+       forwarding from the write register lost
+     - None. Forwarding acts only on two updates of one word 1 to 3 cycles
+       apart, and the top never sends them. ``check_interleaver.py``
+       reports no such distance for any pattern at any lane count (18
+       cycles at the closest for ``LANES`` = 3), and consecutive symbols
+       are at least 8 cycles apart.
+   * - ``divrx_comb`` 0 and 19
+     - One bit of a word address stuck in the comparison for forwarding at
+       distance 3
+     - None. A false match needs an update whose word differs in that one
+       bit from a write 3 cycles earlier in the same bank. No such pair
+       occurs in a symbol, and read-out clears and the sweep are written
+       before the next update reaches its bank.
+   * - ``divrx_comb`` 12
+     - ``sym_valid`` ignored in the partition's first-beat detection
+     - None. The top drives ``sym_first`` only together with ``sym_valid``.
+   * - ``divrx`` 28
+     - ``read_valid`` of one bank loses its reset
+     - None. Its input, the bank's update valid, comes from registers that
+       are reset, so it is 0 from the first clock edge of the reset. The
+       interface requires both clocks to run through every reset of at
+       least 8 cycles, and the next stage is held in reset until then.
+   * - ``divrx`` 99
+     - ``complete`` loaded in every idle cycle instead of only when a
+       symbol is accepted
+     - None. ``complete`` is read only at the last accumulation beat, and
+       the sequencer leaves its idle state only in a cycle that accepts a
+       symbol, so the value taken last before any accumulation is the same.
+   * - ``divrx`` 105
+     - The symbol control shadow register of ``u_comb3`` loads at address 4
+       without ``cfg_valid``
+     - None. The sequencer's write count is 4 only in the last cycle of its
+       configuration writes, with ``cfg_valid`` at 1. A core reset in that
+       cycle leaves address 4 for one edge, while the partition is held in
+       reset.
+   * - ``divrx`` 106
+     - Bit 7 of the beat counter set outside accumulation
+     - None. The counter is cleared as each read starts, and outside
+       accumulation it reaches only ``rd_first``, which the read-out units
+       use only with ``rd_en``.
+
+Coverage
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Run folder
+   * - ``divrx_comb``, top bench alone
+     - 100% (170 of 170)
+     - 98.5% (66 of 67)
+     - ``build/mut/comb_1``
+   * - ``divrx_comb``, with the partition bench
+     - 100%
+     - 100%
+     - ``build/mut/comb_1``
+   * - ``divrx``
+     - 99.7% (606 of 608)
+     - 99.2% (245 of 247)
+     - ``build/mut/top_1``
+
+The figures are the same as in ``build/ci``. The points not covered by the
+top bench are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Point
+     - Reason
+   * - ``divrx_comb_rmw.sv`` line 120, copy count saturating at 7
+     - No partition holds more than 4 copies of a bit under any pattern, as
+       ``check_interleaver.py`` shows. The partition bench's ``groups`` run
+       covers it.
+   * - ``divrx_sequencer.sv`` lines 166 and 167, the ``default`` state
+     - The state register has six codes, and no input leads to the other
+       two.
