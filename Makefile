@@ -159,7 +159,8 @@ $(BUILD)/%.def: $(BUILD)/%.odb ;
 $(BUILD)/%/abstract.lib: $(BUILD)/%/abstract.lef ;
 
 # partition views for the top
-COMB_VIEWS := $(COMB)/views/divrx_comb.lef $(foreach corner,$(VIEW_CORNERS),$(COMB)/views/divrx_comb_$(corner).lib)
+COMB_VIEWS := $(COMB)/views/divrx_comb.lef $(foreach corner,$(VIEW_CORNERS),$(COMB)/views/divrx_comb_$(corner).lib \
+  $(COMB)/views/divrx_comb_$(corner).clock)
 $(COMB_VIEWS) &: $(COMB)/views.stamp
 	$(call run_views,divrx_comb)
 
