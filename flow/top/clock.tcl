@@ -75,57 +75,258 @@ proc report_top_clock_slew {name} {
   puts [format "clock slew after %s: worst %.3f ns at %s" $name $worst $where]
 }
 
-# Clock tree delay inside the partition at its clock pin, from the
-# max_clock_tree_path table of its slow aged view at the given slew.
-proc partition_insertion_delay {slew} {
-  set liberty [lsearch -inline -glob $::liberty_files *$::partition_master*]
-  set file [open $liberty]
+# Mean clock latency of the partition's registers from its clock pin, from
+# the view of the corner that the tree is balanced at
+proc partition_mean_latency {} {
+  set file [open $::partition_clock_view]
   set text [read $file]
   close $file
-  if {![regexp {pin\("?core_clk"?\).*?max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text - template values]} {
-    error "no max_clock_tree_path at core_clk in $liberty"
+  if {![regexp {mean_register_latency\s+([-0-9.eE+]+)} $text - latency]} {
+    error "no mean_register_latency in $::partition_clock_view"
   }
-  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]*)"\)}]
-  if {![regexp $pattern $text - index]} {
-    error "no template $template in $liberty"
-  }
-  set slews [split $index ,]
-  set delays [split $values ,]
-  for {set i 1} {$i < [llength $slews] - 1 && $slew > [lindex $slews $i]} {incr i} {}
-  set low [lindex $slews [expr {$i - 1}]]
-  set high [lindex $slews $i]
-  set share [expr {($slew - $low) / ($high - $low)}]
-  return [expr {[lindex $delays [expr {$i - 1}]] + $share * ([lindex $delays $i] - [lindex $delays [expr {$i - 1}]])}]
+  return $latency
 }
 
-# Partition clock pins against the top's registers at the slow corner: the
-# arrival at each pin plus the partition's own insertion delay, beside the
-# registers' mean arrival.
-proc report_partition_clock {name} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock [get_clocks $::clock_port] -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival]} {
-      set total [expr {$total + $arrival}]
-      incr count
-    }
+# rising clock arrival at a pin at one corner, midway between early and late
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  if {![regexp "\\($::clock_port \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text - early late]} {
+    error "no rising $::clock_port arrival at [get_full_name $pin] at $corner"
   }
-  set mean [expr {$total / $count}]
-  set file [open $::report_dir/${name}_partition_clock.txt w]
-  puts $file [format "registers %d mean %.3f" $count $mean]
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Each partition's registers against the top's: the arrival at its clock
+# pin plus its mean register latency, less the mean arrival at the top's
+# registers, at one corner
+proc partition_clock_offsets {corner} {
+  set mean [mean_clock_arrival $::clock_port $corner]
+  set inside [partition_mean_latency]
+  set offsets {}
   foreach inst [partitions_in_order] {
-    set pin [get_pins [$inst getName]/$::clock_port]
-    set arrival [get_property $pin arrival_max_rise]
-    set inside [partition_insertion_delay [get_property $pin slew_max]]
-    puts $file [format "%s pin %.3f inside %.3f registers %.3f off %+.3f" [$inst getName] \
-      $arrival $inside [expr {$arrival + $inside}] [expr {$arrival + $inside - $mean}]]
+    set arrival [clock_arrival [get_pins [$inst getName]/$::clock_port] $corner]
+    dict set offsets [$inst getName] [expr {$arrival + $inside - $mean}]
+  }
+  return [list $mean $inside $offsets]
+}
+
+proc report_partition_clock {name} {
+  lassign [partition_clock_offsets $::balance_corner] mean inside offsets
+  set file [open $::report_dir/${name}_partition_clock.txt w]
+  puts $file [format "corner %s registers mean %.3f partition mean latency %.3f" $::balance_corner $mean $inside]
+  dict for {inst offset} $offsets {
+    set arrival [clock_arrival [get_pins $inst/$::clock_port] $::balance_corner]
+    puts $file [format "%s pin %.3f registers %.3f off %+.3f" $inst $arrival [expr {$arrival + $inside}] $offset]
   }
   close $file
   set file [open $::report_dir/${name}_partition_clock.txt]
   puts "partition clock after $name:\n[string trimright [read $file]]"
   close $file
 }
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# lower edge of the row that holds a height
+proc row_of {y} {
+  set row [lindex [[ord::get_db_block] getRows] 0]
+  set base [lindex [$row getOrigin] 1]
+  set height [[$row getSite] getHeight]
+  return [expr {$base + ($y - $base) / $height * $height}]
+}
+
+proc pin_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A new buffer of the tree. Its new output net takes the input net's rule.
+proc new_clock_buffer {name master input output} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$output eq ""} {
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    if {[$input getNonDefaultRule] ne "NULL"} {
+      $output setNonDefaultRule [$input getNonDefaultRule]
+    }
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
+# Stages of the partitions' branch from its head at the tap to the spine
+# buffer, found backwards from the spine
+proc branch_stages {} {
+  set block [ord::get_db_block]
+  set spine [$block findInst $::branch_spine_name]
+  set stages {}
+  set inst [net_driver [[$spine findITerm A] getNet]]
+  while {$inst ne "" && [string match $::branch_stage_prefix* [$inst getName]]} {
+    set stages [linsert $stages 0 $inst]
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+  return $stages
+}
+
+# Place a branch stage beside another one, in the same row
+proc place_beside {inst other side} {
+  lassign [$other getLocation] x y
+  set step [expr {[[$other getMaster] getWidth] + [dbu $::branch_stage_gap]}]
+  $inst setLocation [expr {$side eq "west" ? $x - $step : $x + $step}] $y
+  $inst setPlacementStatus PLACED
+  $inst setOrient [$other getOrient]
+}
+
+# Build the partitions' clock branch: a row of stages from the tap net,
+# a spine buffer at the middle of the column's west side that drives one
+# spine net along the column, and a driver west of each partition's pin.
+proc build_partition_branch {tap_net stages} {
+  set block [ord::get_db_block]
+  set partitions [partitions_in_order]
+  set tap_driver [net_driver $tap_net]
+  lassign [$tap_driver getLocation] x y
+
+  # stages in a row beside the tap's driver
+  set input $tap_net
+  set previous $tap_driver
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [new_clock_buffer $::branch_stage_prefix$stage $::branch_stage_buffer $input ""]
+    place_beside $buffer $previous east
+    set input [output_net $buffer]
+    set previous $buffer
+  }
+
+  # spine buffer west of the column, at the middle of the partitions' pins
+  set xs {}
+  set ys {}
+  foreach inst $partitions {
+    lassign [pin_centre [[$inst findITerm $::clock_port] getBBox]] pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  set spine [new_clock_buffer $::branch_spine_name $::branch_spine_buffer $input ""]
+  set spine_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $spine setLocation [expr {[tcl::mathfunc::min {*}$xs] - [dbu $::branch_spine_offset]}] $spine_y
+  $spine setPlacementStatus PLACED
+
+  # one driver west of each partition's clock pin, which the trunk enters from the west
+  foreach inst $partitions {
+    set pin [$inst findITerm $::clock_port]
+    set net [odb::dbNet_create $block ${::clock_port}_[$inst getName]]
+    $net setSigType CLOCK
+    $pin connect $net
+    set driver [new_clock_buffer clock_drive_[$inst getName] $::pin_driver [output_net $spine] $net]
+    lassign [pin_centre [$pin getBBox]] pin_x pin_y
+    $driver setLocation [expr {$pin_x - [dbu $::pin_driver_offset]}] [row_of $pin_y]
+    $driver setPlacementStatus PLACED
+  }
+  puts "branch: $stages stages from [$tap_net getName], spine [$spine getName], [llength $partitions] pin drivers"
+}
+
+# Add stages at the head of the branch, or take them off
+proc change_branch_stages {count} {
+  set block [ord::get_db_block]
+  set stages [branch_stages]
+  set head [lindex $stages 0]
+  set tap_net [[$head findITerm A] getNet]
+  if {$count > 0} {
+    set names [lmap inst [$block getInsts] {
+      if {![regexp "^$::branch_stage_prefix\\d+$" [$inst getName]]} continue
+      string range [$inst getName] [string length $::branch_stage_prefix] end
+    }]
+    set next [expr {[tcl::mathfunc::max {*}$names] + 1}]
+    for {set added 0} {$added < $count} {incr added} {
+      set buffer [new_clock_buffer $::branch_stage_prefix$next $::branch_stage_buffer $tap_net ""]
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect [output_net $buffer]
+      place_beside $buffer $head west
+      set head $buffer
+      incr next
+    }
+  } else {
+    for {set removed 0} {$removed < -$count && $removed < [llength $stages] - 1} {incr removed} {
+      set head [lindex $stages $removed]
+      set net [output_net $head]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $tap_net
+        }
+      }
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Stages to add to the branch, or to take off with a negative count, for the
+# partitions' registers to meet the top's on average at one corner
+proc branch_stage_change {corner} {
+  set offsets [lindex [partition_clock_offsets $corner] 2]
+  set offset [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
+  set stages [branch_stages]
+  set first [clock_arrival [get_pins [[lindex $stages 0] getName]/A] $corner]
+  set last [clock_arrival [get_pins $::branch_spine_name/A] $corner]
+  set step [expr {($last - $first) / [llength $stages]}]
+  set change [expr {-round($offset / $step)}]
+  puts [format "balance: %d stages of %.3f ns, partitions %+.3f ns off, %+d stages" \
+    [llength $stages] $step $offset $change]
+  return $change
+}
+
+# Set the branch's stage count so that the partitions' registers meet the
+# top's on average at one corner, with the parasitics that estimate gives.
+# The stage count moves the arrival in steps of a stage's delay, and the pin
+# drivers' size in the tree's buffer family then takes up the rest.
+proc balance_partition_branch {corner estimate tolerance} {
+  for {set round 1} {$round <= 3} {incr round} {
+    detailed_placement
+    {*}$estimate
+    set change [branch_stage_change $corner]
+    if {$change == 0} {
+      break
+    }
+    change_branch_stages $change
+  }
+
+  # size the pin drivers, each for its own partition
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach inst [partitions_in_order] {
+    set driver [net_driver [[$inst findITerm $::clock_port] getNet]]
+    set best [[$driver getMaster] getName]
+    set best_offset [dict get [lindex [partition_clock_offsets $corner] 2] [$inst getName]]
+    if {abs($best_offset) > $tolerance} {
+      foreach master $::pin_driver_sizes {
+        $driver swapMaster [$db findMaster $master]
+        {*}$estimate
+        set offset [dict get [lindex [partition_clock_offsets $corner] 2] [$inst getName]]
+        if {abs($offset) < abs($best_offset)} {
+          set best $master
+          set best_offset $offset
+        }
+      }
+      $driver swapMaster [$db findMaster $best]
+    }
+    puts [format "balance: %s driven by %s, %+.3f ns off" [$inst getName] $best $best_offset]
+  }
+  detailed_placement
+  {*}$estimate
+}
+

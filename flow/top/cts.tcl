@@ -12,24 +12,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 estimate_parasitics -placement
 
+# Take the partitions' clock pins off the clock before the tree is built.
+# The tree builder balanced them by the view's latest register and on
+# placement estimates, with detours up and down the column, and left their
+# registers' mean 0.13 ns late at the slow aged corner once extracted. They
+# get a branch of their own below.
+foreach inst [partitions_in_order] {
+  [$inst findITerm $clock_port] disconnect
+}
+
 # Build both trees with no rule of their own: the trunk rule follows below.
-# The tree builder takes the partitions' insertion delay from their views
-# and reaches their clock pins that much earlier than the registers.
 clock_tree_synthesis -sink_clustering_size $clock_sink_cluster -apply_ndr none
 report_cts -out_file $report_dir/4_cts_tree.txt
-
-proc pin_centre {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 
 # Move each root buffer beside its clock pin, so that the port's net stays
 # short and the trunk rule holds from the pin onward.
@@ -51,28 +45,11 @@ foreach port_name [list $clock_port $fec_clock_port] {
   puts "cts: root buffer [$root getName] moved beside $port_name"
 }
 
-# Give each partition's clock pin a driver of its own west of the pin, so
-# that the trunk enters the Metal5 pin from the west.
-foreach inst [partitions_in_order] {
-  set pin [$inst findITerm $clock_port]
-  set net [$pin getNet]
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && $iterm ne $pin} {
-      incr others
-    }
+# partitions' branch from the core clock's root buffer
+foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+  if {[$iterm isInputSignal] && [regexp $clock_buffer_pattern [[[$iterm getInst] getMaster] getName]]} {
+    build_partition_branch [output_net [$iterm getInst]] $branch_stages
   }
-  if {$others > 0} {
-    set driver [insert_buffer -buffer_cell $pin_driver -load_pins [get_pins [$inst getName]/$clock_port] \
-      -buffer_name clock_drive_[$inst getName] -net_name ${clock_port}_[$inst getName]]
-    set driver [$block findInst [get_full_name $driver]]
-  } else {
-    set driver [driver_of $net]
-  }
-  lassign [pin_centre [$pin getBBox]] x y
-  $driver setLocation [expr {$x - [dbu $pin_driver_offset]}] [expr {$y - [[$driver getMaster] getHeight] / 2}]
-  $driver setPlacementStatus PLACED
-  puts "cts: [$driver getName] drives [$inst getName]/$clock_port from the west"
 }
 
 # Collapse each small gated tree into one buffer beside its gate. The tree
@@ -204,11 +181,13 @@ foreach name $trunks {
 puts "cts: [llength $trunks] trunk nets under $trunk_rule"
 
 # Time the ports against the built tree: the constraints take the mean
-# arrival at the registers once the tree is marked built.
+# arrival at the registers once the tree is marked built. The estimates
+# take the trunk rule's width, so the branch is balanced after it is set.
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+balance_partition_branch $balance_corner {estimate_parasitics -placement} $balance_tolerance
 report_stage_timing 4_cts_tree
 report_partition_clock 4_cts_tree
 
@@ -241,7 +220,7 @@ foreach inst [partitions_in_order] {
     foreach place $places {
       set diode [odb::dbInst_create $block $diode_master pin_diode_$diodes]
       [$diode findITerm A] connect $net
-      $diode setLocation {*}$place
+      $diode setLocation [lindex $place 0] [row_of [lindex $place 1]]
       $diode setPlacementStatus PLACED
       incr diodes
     }

@@ -32,6 +32,23 @@ global_route -congestion_report_file $report_dir/5_global_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_timing 5_0_global_route
 
+# Balance the partitions' branch again on the global routes, which time the
+# tree's long wires far closer to the extracted ones than placement did.
+proc estimate_on_global_routes {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+global_route -start_incremental
+balance_partition_branch $balance_corner estimate_on_global_routes $balance_tolerance
+set trunk_nets [trunk_nets]
+if {[llength [info commands hold_net_layers]] > 0} {
+  hold_net_layers $trunk_nets [lindex $trunk_layers 0] [lindex $trunk_layers end]
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_partition_clock 5_0_global_route
+
 # Limits and hold again on the routed wires, which moved the tree's
 # arrivals. The slew margin covers the step from these estimates to the
 # extracted wires.

@@ -121,10 +121,27 @@ set gated_leaf_buffer sg13g2_buf_4
 set clock_sink_cluster 8
 set pin_driver sg13g2_buf_8
 set pin_driver_offset 15.0
+set pin_driver_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Partitions' clock branch: stages in a row beside the root buffer, and a
+# spine buffer west of the column that drives the pin drivers. The branch is
+# balanced at the slow aged corner on the mean latency of the partition's
+# registers, which its view of that corner gives.
+set branch_stage_prefix partition_clock_stage_
+set branch_stage_buffer sg13g2_buf_4
+set branch_stage_gap 2.0
+set branch_stages 6
+set branch_spine_name partition_clock_spine
+set branch_spine_buffer sg13g2_buf_16
+set branch_spine_offset 40.0
+set balance_corner slow
+set balance_tolerance 0.02
+set partition_clock_view $partition_dir/divrx_comb_slow_1p08V_125C_aged.clock
 set trunk_rule clock_trunk
 set trunk_layers {Metal5 TopMetal1}
 set trunk_widths {Metal5 0.40 TopMetal1 3.28}
 set trunk_spacings {Metal5 0.42 TopMetal1 3.28}
+set trunk_align_span 40.0
 set hold_margin 0.15
 
 # routing
