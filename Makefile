@@ -88,7 +88,7 @@ divrx_SDC := constraints/divrx.func.sdc
 divrx_SDC_FILES := $(divrx_SDC) constraints/divrx.common.sdc
 divrx_VIEWS = $(COMB_VIEWS) $(COMB)/final.v
 divrx_GDS := $(COMB)/final.gds
-divrx_STAGE_FILES := flow/top/clock.tcl flow/top/scan.tcl
+divrx_STAGE_FILES := flow/top/clock.tcl flow/top/scan.tcl flow/top/routing.tcl
 
 include tools/tools.mk
 

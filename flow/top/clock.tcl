@@ -330,3 +330,35 @@ proc balance_partition_branch {corner estimate tolerance} {
   {*}$estimate
 }
 
+# Move each tree buffer that a trunk net drives into its driver's row where
+# the rows lie within span of each other, from the roots down, so that the
+# net runs along the row
+proc align_trunk_loads {span} {
+  set moved 0
+  foreach port [list $::clock_port $::fec_clock_port] {
+    dict for {name kind} [top_clock_network $port] {
+      if {$kind ne "trunk"} {
+        continue
+      }
+      set net [[ord::get_db_block] findNet $name]
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [$driver getLocation] - row
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp $::clock_buffer_pattern [[$inst getMaster] getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$y != $row && abs([microns [expr {$y - $row}]]) <= $span} {
+          $inst setLocation $x $row
+          $inst setOrient [$driver getOrient]
+          incr moved
+        }
+      }
+    }
+  }
+  return $moved
+}

@@ -171,6 +171,12 @@ foreach port_name [list $clock_port $fec_clock_port] {
 detailed_placement
 puts "cts: $isolated clock gate groups behind buffers of their own"
 
+# Place the tree's buffers under their trunks: a buffer that a trunk net
+# drives from a row nearby moves into the driver's row, where the router
+# keeps the net on the lower trunk layer at full width.
+puts "cts: [align_trunk_loads $trunk_align_span] tree buffers moved into their drivers' rows"
+detailed_placement
+
 # double width and spacing on the trunks, from each root to the nets that
 # feed the leaf buffers, and the nets into the partitions' clock pins
 create_ndr -name $trunk_rule -width $trunk_widths -spacing $trunk_spacings

@@ -4,6 +4,7 @@ source flow/top/settings.tcl
 source flow/common.tcl
 source flow/top/scan.tcl
 source flow/top/clock.tcl
+source flow/top/routing.tcl
 
 load_stage_corners 4_cts
 set ::clock_tree_built 1
@@ -18,13 +19,7 @@ dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Hold the trunk nets to the trunk layers where the router takes a layer
-# range for single nets: the range of set_routing_layers binds its global
-# routes only, and the detailed router takes short trunk nets down.
-set trunk_nets [trunk_nets]
-if {[llength [info commands hold_net_layers]] > 0} {
-  hold_net_layers $trunk_nets [lindex $trunk_layers 0] [lindex $trunk_layers end]
-}
+set trunk_nets [hold_trunk_layers]
 
 # global routes, then timing on them
 file delete -force $report_dir/5_global_congestion.rpt
@@ -41,10 +36,7 @@ proc estimate_on_global_routes {} {
 }
 global_route -start_incremental
 balance_partition_branch $balance_corner estimate_on_global_routes $balance_tolerance
-set trunk_nets [trunk_nets]
-if {[llength [info commands hold_net_layers]] > 0} {
-  hold_net_layers $trunk_nets [lindex $trunk_layers 0] [lindex $trunk_layers end]
-}
+set trunk_nets [hold_trunk_layers]
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_partition_clock 5_0_global_route
@@ -63,28 +55,15 @@ estimate_parasitics -global_routing
 report_corner_timing 5_1_global_route
 save_stage 5_1_global_route
 
-# antenna diodes on the global routes
-repair_antennas $antenna_cell -ratio_margin $antenna_margin
+# Antenna diodes on the global routes, and no metal bridges. The router
+# draws a bridge at the default width, and bridges took the trunk rule off
+# 300 um of trunk wire near the buffers' inputs.
+repair_antennas $antenna_cell -ratio_margin $antenna_margin -diode_only
 check_placement -verbose
 global_connect
 
-# Detailed routes. A call that leaves violations, as at the turned SRAMs'
-# pins, goes on from its wires when called again.
-proc route_violations {} {
-  set file [open $::report_dir/5_route_drc.rpt]
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
-  return $count
-}
-for {set call 1} {$call <= $route_calls} {incr call} {
-  detailed_route -output_drc $report_dir/5_route_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer $max_routing_layer -verbose 1
-  set violations [route_violations]
-  puts "route: call $call leaves $violations violations"
-  if {$violations == 0} {
-    break
-  }
-}
+# detailed routes
+route_in_detail $trunk_nets
 check_antennas -report_file $report_dir/5_route_antennas.rpt
 
 # plain fill, no decap
@@ -98,9 +77,7 @@ save_stage final
 write_verilog $build_dir/final.v
 
 # timing on extracted wires, after the database is written
-extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_extracted_corners $build_dir/final
 report_corner_timing 5_route
 report_top_clock_slew 5_route
 report_partition_clock 5_route

@@ -40,14 +40,17 @@ set macro_halo 10.0
 set tie_pattern sg13g2_tie*
 set tie_pins {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
-# tracks (x pitch, y pitch, x offset, y offset)
+# Tracks (x pitch, y pitch, x offset, y offset). TopMetal1 runs upright at
+# three times its pitch, the pitch of the trunk rule's wide wires, so that a
+# trunk that steps to another track leaves no notch between its own wires;
+# at 2.28 um such steps were written at the default width.
 set track_grid {
   Metal1    {0.48 0.42 0.0 0.0}
   Metal2    {0.48 0.42 0.0 0.0}
   Metal3    {0.48 0.42 0.0 0.0}
   Metal4    {0.48 0.42 0.0 0.0}
   Metal5    {0.48 0.42 0.0 0.0}
-  TopMetal1 {2.28 2.28 1.46 1.46}
+  TopMetal1 {6.84 2.28 1.46 1.46}
   TopMetal2 {4.0 4.0 2.0 2.0}
 }
 
@@ -151,3 +154,7 @@ set route_slew_margin 20
 set route_calls 5
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Capacitance of each flow corner's parasitics against the kit's extraction
+# rules, as the sign-off timing scales its maximum and minimum parasitics
+set corner_capacitance {slow 1.12 fast 0.88 fast_aged 0.88}

@@ -1,0 +1,92 @@
+# Top routing steps
+
+# Hold the trunk nets to the trunk layers where the router takes a layer
+# range for single nets: the range of set_routing_layers binds its global
+# routes only, and the detailed router takes short trunk nets down. A net
+# whose pins lie in one row keeps to the lower trunk layer, which runs along
+# the rows. On the upper one such a net ran a few microns up and down, at the
+# default width near its pins.
+proc hold_trunk_layers {} {
+  set row [lindex [[ord::get_db_block] getRows] 0]
+  set row_base [lindex [$row getOrigin] 1]
+  set row_height [[$row getSite] getHeight]
+  set flat {}
+  set upright {}
+  foreach name [trunk_nets] {
+    set rows {}
+    foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+      dict set rows [expr {([lindex [pin_centre [$iterm getBBox]] 1] - $row_base) / $row_height}] 1
+    }
+    if {[dict size $rows] == 1} {
+      lappend flat $name
+    } else {
+      lappend upright $name
+    }
+  }
+  if {[llength [info commands hold_net_layers]] > 0} {
+    hold_net_layers $flat [lindex $::trunk_layers 0] [lindex $::trunk_layers 0]
+    hold_net_layers $upright [lindex $::trunk_layers 0] [lindex $::trunk_layers end]
+  }
+  return [concat $flat $upright]
+}
+
+proc route_violations {} {
+  set file [open $::report_dir/5_route_drc.rpt]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# Detailed routes, the trunk nets first. A call that leaves violations, as
+# at the turned SRAMs' pins, goes on from its wires when called again. The
+# router routes without timing: with it, it narrowed 650 um of trunk wire to
+# the default width where the slack allowed, mostly near the pins.
+proc route_in_detail {trunk_nets} {
+  for {set call 1} {$call <= $::route_calls} {incr call} {
+    detailed_route -output_drc $::report_dir/5_route_drc.rpt -bottom_routing_layer Metal1 \
+      -top_routing_layer $::max_routing_layer -first_nets $trunk_nets -no_timing -verbose 1
+    set violations [route_violations]
+    puts "route: call $call leaves $violations violations"
+    if {$violations == 0} {
+      return
+    }
+  }
+  puts "route: $violations violations left after $::route_calls calls"
+}
+
+# Extract the routed layout as the sign-off timing does and read each
+# corner's parasitics: the cut layers at the resistance of the technology
+# LEF, which the database holds at the wire estimates' far lower values, and
+# the capacitance scaled to the corner.
+proc read_extracted_corners {stem} {
+  set lef [open $::env(TECH_LEF)]
+  set layer ""
+  foreach line [split [read $lef] "\n"] {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line - layer]} {
+      set cut 0
+    } elseif {$layer eq ""} {
+      continue
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line - ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    } elseif {[regexp "^\\s*END\\s+$layer\\s*$" $line]} {
+      set layer ""
+    }
+  }
+  close $lef
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  write_spef $stem.spef
+  set input [open $stem.spef]
+  set text [read $input]
+  close $input
+  dict for {corner scale} $::corner_capacitance {
+    if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" scaled]} {
+      error "no capacitance unit of 1 PF in $stem.spef"
+    }
+    set output [open $stem.$corner.spef w]
+    puts -nonewline $output $scaled
+    close $output
+    read_spef -corner $corner $stem.$corner.spef
+  }
+}
