@@ -133,6 +133,16 @@ $(BUILD)/%/final.stamp: $(BUILD)/%/4_cts.def $$($$*_SDC_FILES) $$($$*_VIEWS) $(S
     flow/$$($$*_FLOW)/settings.tcl flow/$$($$*_FLOW)/route.tcl $$($$*_STAGE_FILES) $(LAYOUT_HOOKS) FORCE
 	$(call stamp)
 
+# The top is routed, then repaired on its extracted wires in a stage of its
+# own, which writes its final layout.
+$(TOP)/5_route.stamp: $(TOP)/4_cts.def $(divrx_SDC_FILES) $(divrx_VIEWS) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) flow/common.tcl \
+    flow/top/settings.tcl flow/top/route.tcl $(divrx_STAGE_FILES) $(LAYOUT_HOOKS) FORCE
+	$(call stamp)
+
+$(TOP)/final.stamp: $(TOP)/5_route.def $(divrx_SDC_FILES) $(divrx_VIEWS) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) flow/common.tcl \
+    flow/top/settings.tcl flow/top/eco.tcl $(divrx_STAGE_FILES) $(LAYOUT_HOOKS) FORCE
+	$(call stamp)
+
 # Timing views read the constraints without the driving cell, which would
 # otherwise count into every arc of the model.
 $(BUILD)/%/views/sdc/stamp: $$($$*_SDC_FILES) FORCE
@@ -193,7 +203,8 @@ floorplan-top: $(TOP)/1_floorplan.odb
 pdn-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
-route-top: $(TOP)/final.odb
+route-top: $(TOP)/5_route.odb
+eco-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 image-top: doc/images/divrx.png
 layout-top: gds-top
@@ -230,7 +241,7 @@ FORCE:
 
 .PHONY: FORCE libs synth-comb synth-top floorplan-comb pdn-comb place-comb abstract-comb \
   cts-comb route-comb gds-comb views-comb image-comb layout-comb check-comb-place floorplan-top pdn-top place-top \
-  cts-top route-top gds-top image-top layout-top check-comb check-top-place check-top equiv-comb equiv-top ci-flow
+  cts-top route-top eco-top gds-top image-top layout-top check-comb check-top-place check-top equiv-comb equiv-top ci-flow
 
 # simulation checks: scan flush of a netlist, reset from an unknown state,
 # and the latencies at the SRAM pins

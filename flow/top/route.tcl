@@ -73,11 +73,10 @@ check_placement -verbose
 check_supplies {VDD VSS}
 
 tee -file $report_dir/5_route_area.txt -quiet {report_design_area}
-save_stage final
-write_verilog $build_dir/final.v
+save_stage 5_route
 
 # timing on extracted wires, after the database is written
-read_extracted_corners $build_dir/final
+read_extracted_corners $build_dir/5_route
 report_corner_timing 5_route
 report_top_clock_slew 5_route
 report_partition_clock 5_route

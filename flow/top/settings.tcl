@@ -158,3 +158,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # Capacitance of each flow corner's parasitics against the kit's extraction
 # rules, as the sign-off timing scales its maximum and minimum parasitics
 set corner_capacitance {slow 1.12 fast 0.88 fast_aged 0.88}
+
+# timing repair on the extracted layout
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
