@@ -44,6 +44,12 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call run_layout,$*,5_route,route)
 
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
+	$(call run_layout,$*,5_route,route)
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call run_layout,divrx,6_eco,eco)
+
 # views of a level: the abstract, then one session for each corner's timing view
 define run_views
 @mkdir -p $(BUILD)/$(1)/logs
