@@ -26,12 +26,12 @@ same layouts. Timing is the worst over the five corners and both modes.
 
 | Target | Limit | `divrx_comb` | `divrx` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (30 checks) |
-| Setup slack, slow aged | >= 0 ns | +0.745 ns | +0.483 ns |
-| Hold slack, every corner | >= 0 ns | +0.046 ns (fast) | +0.050 ns; flat timing **-0.046 ns** (fast aged) |
-| Clock slew at every clock pin | <= 0.5 ns | 0.216 ns (slow aged) | 0.227 ns (slow aged) |
+| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | 29 checks pass, `record` and `lock` fail |
+| Setup slack, slow aged | >= 0 ns | +0.745 ns | +0.230 ns |
+| Hold slack, every corner | >= 0 ns | +0.046 ns (fast) | +0.101 ns; flat timing +0.047 ns (fast) |
+| Clock slew at every clock pin | <= 0.5 ns | 0.216 ns (slow aged) | 0.213 ns (slow aged) |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns | pass | pass |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 49 nets, pass | 249 nets, **50 faults** |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 49 nets, pass | 230 nets, **18 faults on 12** |
 | Utilization, cells and macros over core | 52% | 52.13% | 49.9% (no target) |
 | Outline | 2:1 partition, near-square top | 1,429.4 x 714.4 um | 3,097.9 x 3,099.6 um |
 | Channels between partitions | <= 30 um | | 30 um |
@@ -64,16 +64,15 @@ and what is open is listed below.
 
 ### Open
 
-- The top's trunk report (`make trunk-report-divrx`) finds 50 of its 249
-  clock trunk nets partly below double width or off Metal5 and TopMetal1:
-  the router tapers the TopMetal1 rule near pins and vias, and a few short
-  nets use Metal4. The partition's 49 trunk nets pass.
-- Flat timing across the hierarchy (`make flat-timing`) misses hold by
-  0.046 ns at fast aged into the first flop of partition chain 1, fed straight
-  from `scan_in[1]`. The partitions' registers are clocked 0.08 to 0.13 ns
-  after the top's mean, which the partition's timing view does not carry, so
-  the top's own sign-off does not see it. The fix is a hold buffer on that
-  net at the top, by ECO.
+- The top's trunk report (`make trunk-report-divrx`) finds 18 faults on 12
+  of its 230 clock trunk nets: the nets into the partitions' clock pins,
+  which lie off the top's Metal5 tracks, and single steps of a few trunks in
+  the read-out band, at the default width. The partition's 49 trunk nets
+  pass. See [runs/top_clock.rst](runs/top_clock.rst).
+- The top's setup, hold, clock slew and trunk figures above come from its
+  clock rework in [runs/top_clock.rst](runs/top_clock.rst), whose whole
+  sign-off passed every layout check and failed `record`, which wants a run
+  with `--record` for the new setup slack, and `lock`.
 - The partition came to 3,908 cells, not the planned 13,000, so the banks
   stand in one column to keep 52% at 2:1 (see the specification,
   Floorplan). `LANES` = 3, which would come nearer 13,000, is not built.
