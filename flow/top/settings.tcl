@@ -40,14 +40,17 @@ set macro_halo 10.0
 set tie_pattern sg13g2_tie*
 set tie_pins {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
-# tracks (x pitch, y pitch, x offset, y offset)
+# Tracks (x pitch, y pitch, x offset, y offset). TopMetal1 runs upright at
+# three times its pitch, the pitch of the trunk rule's wide wires, so that a
+# trunk that steps to another track leaves no notch between its own wires;
+# at 2.28 um such steps were written at the default width.
 set track_grid {
   Metal1    {0.48 0.42 0.0 0.0}
   Metal2    {0.48 0.42 0.0 0.0}
   Metal3    {0.48 0.42 0.0 0.0}
   Metal4    {0.48 0.42 0.0 0.0}
   Metal5    {0.48 0.42 0.0 0.0}
-  TopMetal1 {2.28 2.28 1.46 1.46}
+  TopMetal1 {6.84 2.28 1.46 1.46}
   TopMetal2 {4.0 4.0 2.0 2.0}
 }
 
@@ -121,10 +124,27 @@ set gated_leaf_buffer sg13g2_buf_4
 set clock_sink_cluster 8
 set pin_driver sg13g2_buf_8
 set pin_driver_offset 15.0
+set pin_driver_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Partitions' clock branch: stages in a row beside the root buffer, and a
+# spine buffer west of the column that drives the pin drivers. The branch is
+# balanced at the slow aged corner on the mean latency of the partition's
+# registers, which its view of that corner gives.
+set branch_stage_prefix partition_clock_stage_
+set branch_stage_buffer sg13g2_buf_4
+set branch_stage_gap 2.0
+set branch_stages 6
+set branch_spine_name partition_clock_spine
+set branch_spine_buffer sg13g2_buf_16
+set branch_spine_offset 40.0
+set balance_corner slow
+set balance_tolerance 0.02
+set partition_clock_view $partition_dir/divrx_comb_slow_1p08V_125C_aged.clock
 set trunk_rule clock_trunk
 set trunk_layers {Metal5 TopMetal1}
 set trunk_widths {Metal5 0.40 TopMetal1 3.28}
 set trunk_spacings {Metal5 0.42 TopMetal1 3.28}
+set trunk_align_span 40.0
 set hold_margin 0.15
 
 # routing
@@ -134,3 +154,11 @@ set route_slew_margin 20
 set route_calls 5
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Capacitance of each flow corner's parasitics against the kit's extraction
+# rules, as the sign-off timing scales its maximum and minimum parasitics
+set corner_capacitance {slow 1.12 fast 0.88 fast_aged 0.88}
+
+# timing repair on the extracted layout
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
