@@ -873,7 +873,7 @@ module divrx_comb_tb;
     queue_config(random_control(1));
     send_symbol(SYMBOL_BEATS);
     queue_config(random_control(1));
-    send_symbol(40 + random_below(200));
+    send_symbol(40 + random_below(SYMBOL_BEATS - 40));
     reset_partition(0);
     read_out(0);
     read_out(1);
