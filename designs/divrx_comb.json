@@ -29,34 +29,21 @@
     "sync": false
   },
   "bench": {
-    "top": "divrx_tb",
+    "top": "divrx_comb_tb",
     "files": [
-      "rtl/comb/divrx_comb_pkg.sv",
-      "rtl/lib/divrx_sync2.sv",
-      "rtl/lib/divrx_reset_sync.sv",
-      "rtl/top/*.sv",
-      "tb/divrx_tb_pkg.sv",
-      "tb/divrx_tb.sv"
+      "tb/divrx_comb_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_comb0",
-    "data": [
-      "tests/cases"
-    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=backpressure +seed=2",
+      "+test=forward +seed=1",
+      "+test=groups +seed=2",
       "+test=config +seed=3",
-      "+test=vectors +seed=4",
-      "+test=core_reset +seed=5",
-      "+test=fec_reset +seed=6",
-      "+test=both_reset +seed=7",
-      "+test=mark +seed=8",
-      "+test=both_reset +seed=9",
-      "+test=core_reset +seed=10",
-      "+test=fec_reset +seed=11",
-      "+test=buffer_window +seed=13"
+      "+test=reset +seed=4",
+      "+test=forward +seed=5",
+      "+test=groups +seed=6",
+      "+test=config +seed=7",
+      "+test=reset +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

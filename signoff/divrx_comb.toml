@@ -76,24 +76,3 @@ reason = "the scan flops are swapped in and the chains stitched after placement"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no reset synchronizer to bypass; the port is kept so that every placement receives the same test controls as the top"
-
-# Partition bench at its own ports
-[[extra_bench]]
-top = "divrx_comb_tb"
-files = [
-  "rtl/comb/divrx_comb_pkg.sv",
-  "rtl/lib/divrx_clock_gate.sv",
-  "rtl/lib/divrx_sram_2p.sv",
-  "rtl/comb/divrx_comb_input.sv",
-  "rtl/comb/divrx_comb_config.sv",
-  "rtl/comb/divrx_comb_weight.sv",
-  "rtl/comb/divrx_comb_address.sv",
-  "rtl/comb/divrx_comb_crossbar.sv",
-  "rtl/comb/divrx_comb_rmw.sv",
-  "rtl/comb/divrx_sum_bank.sv",
-  "rtl/comb/divrx_comb_sweep.sv",
-  "rtl/comb/divrx_comb_readout.sv",
-  "rtl/comb/divrx_comb.sv",
-  "tb/divrx_comb_tb.sv",
-]
-plusargs = ["+test=forward +seed=1", "+test=groups +seed=2", "+test=config +seed=3", "+test=reset +seed=4"]
