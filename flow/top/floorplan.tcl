@@ -22,7 +22,10 @@ proc snap {value step} {
 set partition [$db findMaster $partition_master]
 set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
-set channel $channel_max
+# Channels are a whole number of Metal5 tracks, so that each partition's
+# Metal5 clock pin lies on a top track and its trunk enters at full width.
+set metal5_pitch [lindex [dict get $track_grid Metal5] 1]
+set channel [expr {floor($channel_max / $metal5_pitch + 1e-9) * $metal5_pitch}]
 set column_height [expr {4 * $partition_height + 3 * $channel}]
 
 # square die around the column, wide enough for the bands beside it
