@@ -15,7 +15,7 @@ order of events at each port are in the interface description
 
 The RTL was first frozen at commit ``f32f2e3`` with ``LANES`` = 2. The
 sizing rule below was then found unmet, and the RTL is frozen again at commit
-``6a0c5e4`` with ``LANES`` = 3, the RTL of the final layouts. A later change
+``7e7166f`` with ``LANES`` = 3, the RTL of the final layouts. A later change
 to ``rtl/`` needs a reason from a report, a review finding or a failing test,
 written in its commit message, and the coverage of 90% of lines and branches
 is held in CI.
@@ -772,11 +772,15 @@ Clocks
 The core clock enters the top on Metal5 at the middle of the west edge. Its
 trunk runs north and south along the west side of the column on TopMetal1 and
 turns east on Metal5 into the ``core_clk`` pin of each partition, which is on
-Metal5 at the middle of the partition's west edge. The top's tree reaches each
-partition pin early by the partition's own insertion delay, taken from the
-partition's timing model, so that a register inside a partition is clocked
-together with the top's registers. The four partitions are one block, and
-their pins get the same early arrival.
+Metal5 at the middle of the partition's west edge. The partitions' clock pins
+are driven by a branch of their own, a row of stages at the root, a spine
+buffer west of the column and a driver west of each pin. The branch reaches
+each pin early by the partition's own insertion delay, taken from the mean
+register latency that the partition's views give at each corner, so that a
+register inside a partition is clocked together with the top's registers.
+The views are extracted with the technology's via resistance and carry the
+OCV derates in their checks and clock tree tables, as flat timing sees
+them.
 
 Inside the partition the trunk runs east from the pin along the middle of the
 logic band on Metal5 and branches north and south on Metal4 toward the banks'
@@ -890,10 +894,10 @@ Shift runs at 25 MHz (period 40 ns) on both clocks, with ``scan_en`` and
 ``scan_en`` opens every clock gate and holds every SRAM enable at 0, which
 keeps the banks and the buffer unchanged through shift.
 
-A partition chain holds 155 or 156 flip-flops (1,245 over eight chains), and
-a core chain 905 or 906 with its top segment, which shifts in 906 x 40 ns =
-36 us. The FEC chain holds 66. These are the counts of the final layouts in
-``runs/comb_layout.rst`` (run 4) and ``runs/top_layout.rst`` (run 5). The chain net
+A partition chain holds 161 or 162 flip-flops (1,291 over eight chains), and
+a core chain 951 or 952 with its top segment, which shifts in 952 x 40 ns =
+38 us. The FEC chain holds 66. These are the counts of the final layouts at
+``LANES`` = 3 (``runs/lanes3.rst``). The chain net
 between two partitions runs around the upper partition, about 2.4 mm, well
 within the 10 ns that the shift mode gives each scan port outside its level.
 
