@@ -23,3 +23,19 @@ divrx,5,b4b3239,route,0.446,0.000,0.099,0,0,,,third detailed route call closed o
 divrx,5,b4b3239,signoff_try,0.483,0.000,0.057,0,0,257654,49.92,partitions ahead of the top segment in each core chain; SRAMs 0.21 um off the rows; equiv and rtl pass
 divrx_comb,4,2dc46b1,signoff_full,0.745,0.000,0.046,0,0,124876,52.13,SIGNOFF PASS (28 checks) with fresh corners on the kit's Liberty and the partition bench; recorded in runs/signoff.csv
 divrx,5,97e6fb5,signoff_full,0.483,0.000,0.050,0,0,257654,49.92,SIGNOFF PASS (30 checks) with the partition's run standing for its drc and lvs; flat timing misses hold by 0.046 ns at fast aged; 50 trunk faults
+divrx_comb,5,6a0c5e4,place,0.406,0.000,,,,127639,51.31,LANES = 3; 4,545 cells at synthesis; core sized by the run 4 growth factors
+divrx_comb,5,6a0c5e4,cts,0.709,0.000,0.100,,,132950,51.84,128 hold buffers
+divrx_comb,5,6a0c5e4,global_route,0.551,0.000,0.100,0,,,,41 hold buffers
+divrx_comb,5,6a0c5e4,route,0.631,0.000,0.087,0,0,133661,51.91,49 trunk nets pass
+divrx_comb,5,6a0c5e4,signoff_try,0.557,0.000,0.047,0,0,133661,51.91,layout checks pass; bench failed on the bench being rewritten for LANES = 3
+divrx,6,a4ef208,place,0.140,0.000,,,,,,LANES = 3 top on the run 5 partition; old clock flow
+divrx,6,a4ef208,cts,0.569,0.000,0.150,,,,,partition registers 0.12 to 0.16 ns after the top's mean
+divrx,6,a4ef208,global_route,0.163,0.000,0.150,0,,,,
+divrx,6,a4ef208,route,0.179,0.000,0.071,0,0,,,
+divrx,6,a4ef208,signoff_try,0.146,0.000,0.086,0,0,,,slack and electrical only; trunk report fails
+divrx_comb,5,f8bb1ca,signoff_full,0.557,0.000,0.047,0,0,133661,51.91,SIGNOFF PASS (29 checks) with the partition's own bench as the design's; views rewritten on the LEF's via resistance; recorded
+divrx,7,dd095d3,place,0.411,0.000,,,,,,partition branch; channels of 29.82 um on the Metal5 tracks
+divrx,7,dd095d3,cts,0.068,0.000,0.150,,,,,
+divrx,7,dd095d3,global_route,0.108,0.000,0.150,0,,,,
+divrx,7,dd095d3,route,-0.105,-0.105,0.094,0,0,,,trunk nets routed first without timing
+divrx,7,dd095d3,eco,0.207,0.000,0.121,0,0,,,repair on the extracted layout; 6 trunk faults

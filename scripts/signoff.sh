@@ -25,4 +25,7 @@ step scan_flush_top make scan-flush-top SCAN_STAGE=final
 step reset_xcheck make reset-xcheck
 step latency make latency-check
 
+# hand-off views from the signed-off layouts
+step handoff make handoff
+
 finish

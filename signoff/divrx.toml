@@ -116,9 +116,9 @@ stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after placement"
 
 # Each partition draws the power of its own sign-off run (typical corner,
-# workload test), which its timing views do not carry.
+# first run of its own bench), which its timing views do not carry.
 [power]
-macro_mw.divrx_comb = 11.9
+macro_mw.divrx_comb = 20.24
 
 # The kit's extra DRC rules run on one core and take over an hour on this
 # die; a release over 10,000 cells leaves them out as well.
