@@ -59,8 +59,10 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 
 # route the changes
 set trunk_nets [hold_trunk_layers]
+set keepouts [add_turn_keepouts]
 global_route -end_incremental
 route_in_detail $trunk_nets
+remove_keepouts $keepouts
 check_antennas -report_file $report_dir/6_eco_antennas.rpt
 
 # plain fill, no decap

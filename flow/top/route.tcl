@@ -20,6 +20,7 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 set trunk_nets [hold_trunk_layers]
+set keepouts [add_turn_keepouts]
 
 # global routes, then timing on them
 file delete -force $report_dir/5_global_congestion.rpt
@@ -64,6 +65,7 @@ global_connect
 
 # detailed routes
 route_in_detail $trunk_nets
+remove_keepouts $keepouts
 check_antennas -report_file $report_dir/5_route_antennas.rpt
 
 # plain fill, no decap

@@ -90,3 +90,74 @@ proc read_extracted_corners {stem} {
     read_spef -corner $corner $stem.$corner.spef
   }
 }
+
+# Keep the lower trunk layer off the places where a turn up to the upper
+# one could not take the trunk rule: along the north and south edges of the
+# partitions, whose abstract blocks the upper layer, and beyond the ends of
+# the straps on the upper layer. The router puts the via as close to such a
+# shape as the default rule allows, and then writes the wire between the via
+# and the point where the wide wire keeps its spacing at the default width,
+# 2.1 to 2.4 um of it. The keepouts are taken off again before the layout is
+# saved.
+proc add_turn_keepouts {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  lassign $::trunk_layers lower upper
+  set lower_layer [$tech findLayer $lower]
+  set reach [dbu [expr {[dict get $::trunk_spacings $upper] + [dict get $::trunk_widths $upper] / 2.0}]]
+  set core [$block getCoreArea]
+  set boxes {}
+
+  # along the partitions' north and south edges
+  foreach inst [partitions_in_order] {
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}]]
+    lappend boxes [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMin]]
+  }
+
+  # beyond the ends of the straps on the upper layer
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne $upper} {
+          continue
+        }
+        set x_min [$wire xMin]
+        set x_max [$wire xMax]
+        set y_min [$wire yMin]
+        set y_max [$wire yMax]
+        if {$y_max - $y_min >= $x_max - $x_min} {
+          lappend boxes [list [expr {$x_min - $reach}] $y_max [expr {$x_max + $reach}] [expr {$y_max + $reach}]]
+          lappend boxes [list [expr {$x_min - $reach}] [expr {$y_min - $reach}] [expr {$x_max + $reach}] $y_min]
+        } else {
+          lappend boxes [list $x_max [expr {$y_min - $reach}] [expr {$x_max + $reach}] [expr {$y_max + $reach}]]
+          lappend boxes [list [expr {$x_min - $reach}] [expr {$y_min - $reach}] $x_min [expr {$y_max + $reach}]]
+        }
+      }
+    }
+  }
+
+  # clipped to the core
+  set keepouts {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set x1 [expr {max($x1, [$core xMin])}]
+    set y1 [expr {max($y1, [$core yMin])}]
+    set x2 [expr {min($x2, [$core xMax])}]
+    set y2 [expr {min($y2, [$core yMax])}]
+    if {$x2 > $x1 && $y2 > $y1} {
+      lappend keepouts [odb::dbObstruction_create $block $lower_layer $x1 $y1 $x2 $y2]
+    }
+  }
+  puts "route: [llength $keepouts] keepouts on $lower for the turns up to $upper"
+  return $keepouts
+}
+
+proc remove_keepouts {keepouts} {
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
+}
