@@ -54,6 +54,72 @@ proc trunk_nets {} {
   return $nets
 }
 
+# Widest x span between the input and the output pin of a buffer master
+proc pin_reach {master} {
+  set input ""
+  set output ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output [$mterm getBBox]
+    } else {
+      set input [$mterm getBBox]
+    }
+  }
+  return [microns [expr {max([$input xMax] - [$output xMin], [$output xMax] - [$input xMin])}]]
+}
+
+# Resize each tree buffer that a trunk drives and that drives a trunk itself
+# to the smallest size of its family, no weaker than its own, whose input and
+# output pins lie at least reach apart. Both pins take a via stack up to the
+# trunk layers, and on buf_1 and buf_2 the two stacks stand too close for the
+# trunk rule's spacing, so the router stepped one of them aside on Metal2 or
+# Metal4.
+proc widen_trunk_buffers {reach} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set trunks [trunk_nets]
+  set resized 0
+  foreach name $trunks {
+    set driver [net_driver [$block findNet $name]]
+    if {$driver eq "" || ![regexp $::clock_buffer_pattern [[$driver getMaster] getName]]
+        || ![regexp {^(.*_)(\d+)$} [[$driver getMaster] getName] - family size]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || [lsearch -exact $trunks [$input getName]] < 0} {
+      continue
+    }
+    if {[pin_reach [$driver getMaster]] >= $reach} {
+      continue
+    }
+    set best ""
+    set best_size 0
+    foreach lib [$db getLibs] {
+      foreach master [$lib getMasters] {
+        set master_name [$master getName]
+        if {![regexp "^${family}(\\d+)$" $master_name - other] || $other < $size
+            || ![regexp $::clock_buffer_pattern $master_name]
+            || [lsearch -exact $::dont_use_cells $master_name] >= 0
+            || [pin_reach $master] < $reach} {
+          continue
+        }
+        if {$best eq "" || $other < $best_size} {
+          set best $master
+          set best_size $other
+        }
+      }
+    }
+    if {$best ne ""} {
+      $driver swapMaster $best
+      incr resized
+    }
+  }
+  return $resized
+}
+
 # worst transition at the pins of both clock networks, over the loaded corners
 proc report_top_clock_slew {name} {
   set worst 0.0

@@ -171,6 +171,9 @@ foreach port_name [list $clock_port $fec_clock_port] {
 detailed_placement
 puts "cts: $isolated clock gate groups behind buffers of their own"
 
+# Resize the buffers inside the trunks whose pins stand close together.
+puts "cts: [widen_trunk_buffers $trunk_pin_reach] trunk buffers resized for room between their pins"
+
 # Place the tree's buffers under their trunks: a buffer that a trunk net
 # drives from a row nearby moves into the driver's row, where the router
 # keeps the net on the lower trunk layer at full width.
