@@ -54,6 +54,21 @@ proc trunk_nets {} {
   return $nets
 }
 
+# tree buffers that drive or load a trunk net
+proc trunk_buffer_names {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach name [trunk_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp $::clock_buffer_pattern [[$inst getMaster] getName]]} {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
 # Widest x span between the input and the output pin of a buffer master
 proc pin_reach {master} {
   set input ""
@@ -118,6 +133,86 @@ proc widen_trunk_buffers {reach} {
     }
   }
   return $resized
+}
+
+# Upright straps on the upper trunk layer, as {x_min x_max y_min y_max}
+proc upper_straps {} {
+  set upper [lindex $::trunk_layers end]
+  set straps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $upper
+            && [$wire yMax] - [$wire yMin] > [$wire xMax] - [$wire xMin]} {
+          lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+  }
+  return $straps
+}
+
+# Move each trunk buffer along its row, by whole sites and as little as
+# possible, until every pin of it on a trunk lies far enough from the straps
+# on the upper trunk layer for the wide wire to go straight up from it. Under
+# a strap the via stack from the pin turned aside, and the net ran across
+# the buffer's other pin on the lower layer, stepping aside on Metal4 to pass
+# that pin's stack.
+proc clear_trunk_pins {} {
+  set block [ord::get_db_block]
+  set upper [lindex $::trunk_layers end]
+  set reach [dbu [expr {[dict get $::trunk_spacings $upper] + [dict get $::trunk_widths $upper] / 2.0}]]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  set limit [dbu $::trunk_pin_shift]
+  set straps [upper_straps]
+  set trunks {}
+  foreach name [trunk_nets] {
+    dict set trunks $name 1
+  }
+  set moved 0
+  foreach name [trunk_buffer_names] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set near {}
+    foreach strap $straps {
+      lassign $strap x_min x_max y_min y_max
+      if {$y_min < [$box yMax] && $y_max > [$box yMin]} {
+        lappend near [list [expr {$x_min - $reach}] [expr {$x_max + $reach}]]
+      }
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $trunks [$net getName]]} {
+        lappend pins [lindex [pin_centre [$iterm getBBox]] 0]
+      }
+    }
+    foreach shift [list 0 {*}[lmap step [lsearch -all [lrepeat [expr {$limit / $site}] 0] 0] {
+        expr {($step / 2 + 1) * $site * ($step % 2 ? -1 : 1)}
+      }]] {
+      set clear 1
+      foreach pin $pins {
+        foreach band $near {
+          if {$pin + $shift > [lindex $band 0] && $pin + $shift < [lindex $band 1]} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear && [$box xMin] + $shift >= [$core xMin] && [$box xMax] + $shift <= [$core xMax]} {
+        break
+      }
+    }
+    if {$clear && $shift != 0} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift}] $y
+      incr moved
+    }
+  }
+  return $moved
 }
 
 # worst transition at the pins of both clock networks, over the loaded corners

@@ -178,6 +178,11 @@ puts "cts: [widen_trunk_buffers $trunk_pin_reach] trunk buffers resized for room
 # drives from a row nearby moves into the driver's row, where the router
 # keeps the net on the lower trunk layer at full width.
 puts "cts: [align_trunk_loads $trunk_align_span] tree buffers moved into their drivers' rows"
+
+# Move the trunks' buffers off the straps, once more after legalizing.
+puts "cts: [clear_trunk_pins] trunk buffers moved off the straps"
+detailed_placement
+puts "cts: [clear_trunk_pins] trunk buffers moved off the straps after legalizing"
 detailed_placement
 
 # double width and spacing on the trunks, from each root to the nets that

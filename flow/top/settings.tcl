@@ -146,6 +146,7 @@ set trunk_widths {Metal5 0.40 TopMetal1 3.28}
 set trunk_spacings {Metal5 0.42 TopMetal1 3.28}
 set trunk_align_span 40.0
 set trunk_pin_reach 2.0
+set trunk_pin_shift 20.0
 set hold_margin 0.15
 
 # routing
