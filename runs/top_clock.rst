@@ -135,3 +135,105 @@ are single steps of 4 to 19 um in the read-out band, where many trunks run
 side by side, and three are pin access of 2.1 to 2.9 um. The repair stage
 takes one extraction for every step and does not repeat the pin drivers'
 sizing. The picture in ``doc/images`` was not redrawn.
+
+Trunk faults at pins and turns
+------------------------------
+
+After the channel rework the trunk report found 6 faults on 6 of 263 trunk
+nets, all short pieces off the trunk rule:
+
+.. code-block:: text
+
+   clknet_10_0_0_core_clk: 2.1 um on TopMetal1 below 3.28 um
+   clknet_12_0_0_core_clk: 3.8 um on Metal4
+   clknet_12_5_0_core_clk: 2.1 um on Metal4
+   clknet_12_6_0_core_clk: 3.1 um on Metal2
+   clknet_4_0_0_core_clk: 2.4 um on TopMetal1 below 3.28 um
+   clknet_5_1_0_core_clk: 2.4 um on TopMetal1 below 3.28 um
+
+The three TopMetal1 faults lie where a trunk turns from Metal5 up to
+TopMetal1. The router puts the turn's via as close to a TopMetal1 shape as
+the default rule allows, which was 2.5 um from the partition's TopMetal1
+blockage at its north edge (two nets) and just beyond the end of a strap over
+a buffer SRAM (one net). It then writes the wire at the default width until
+the wide wire keeps its 3.28 um spacing, which ends exactly 4.92 um from the
+shape. Metal5 keepouts of that depth along the partitions' north and south
+edges and beyond every TopMetal1 strap end now keep such turns away. The
+keepouts are laid before global routing and taken off before the layout is
+saved, in the route and repair stages alike.
+
+The Metal2 and Metal4 faults are via stacks from a buffer pin that stepped
+aside for 2.1 to 4.6 um. Most had one of two causes. A buffer inside a trunk
+has both pins on trunk nets, and on ``sg13g2_buf_1`` and ``sg13g2_buf_2`` the
+pins are about 1 um apart, too close for two stacks under the rule's
+spacing. Such buffers now take the smallest size of their family whose pins
+lie 2 um apart (19 buffers). A buffer pin under or beside a TopMetal1 strap
+cannot take the wide wire straight up, so the net ran on Metal5 across the
+buffer's other pin and stepped around that pin's stack on Metal4. After the
+tree is built, each trunk buffer now moves along its row by whole sites
+until its trunk pins lie 4.92 um clear of every strap (151 buffers, and 53
+again after legalizing). Placement padding around the trunk buffers was
+tried and dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Faults after routing
+     - Faults after repair
+   * - 0
+     - none
+     - 6 on 6 nets
+     - 6 on 6 nets
+   * - 1
+     - two sites of padding beside trunk buffers
+     - 8
+     -
+   * - 2
+     - padding and Metal5 keepouts
+     - 9
+     -
+   * - 3
+     - keepouts
+     - 9
+     -
+   * - 4
+     - keepouts and resized trunk buffers
+     - 8
+     -
+   * - 5
+     - keepouts, resized buffers and buffers off the straps
+     - 2
+     - 1
+
+No TopMetal1 fault at a partition edge or strap end came back in runs 2
+to 5. Every run's detailed routing left no violations. On run 5, repeated
+from the committed scripts with the same result, the antenna checks found
+nothing and the clock slew check passed (worst 0.256 ns in the flow, 0.5 ns
+allowed). The flow's timing after the repair stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 0
+     - Run 5
+   * - Setup, slow aged
+     - +0.207 ns
+     - +0.178 ns
+   * - Hold, slow / fast / fast aged
+     - +0.395 / +0.121 / +0.127 ns
+     - +0.315 / +0.110 / +0.144 ns
+   * - Partitions' registers against the top's, slow aged
+     - not kept
+     - -0.116 ns
+
+The one fault left is ``clknet_7_0_0_core_clk: 2.1 um on Metal4``, a step in
+the middle of the net. Its TopMetal1 column stands 3.36 um beside the end of
+another trunk's column. The router restarts on more tracks after its first
+pass on the design's tracks, and trunk columns then lie 3.36 um
+apart instead of the 6.84 um of the TopMetal1 tracks, so a turn must keep
+clear of a neighbour's wire end. Sign-off and flat timing were not run on
+this layout, and the partition branch's offset was not compared with the
+layout before.
