@@ -54,6 +54,167 @@ proc trunk_nets {} {
   return $nets
 }
 
+# tree buffers that drive or load a trunk net
+proc trunk_buffer_names {} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach name [trunk_nets] {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp $::clock_buffer_pattern [[$inst getMaster] getName]]} {
+        dict set names [$inst getName] 1
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+# Widest x span between the input and the output pin of a buffer master
+proc pin_reach {master} {
+  set input ""
+  set output ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output [$mterm getBBox]
+    } else {
+      set input [$mterm getBBox]
+    }
+  }
+  return [microns [expr {max([$input xMax] - [$output xMin], [$output xMax] - [$input xMin])}]]
+}
+
+# Resize each tree buffer that a trunk drives and that drives a trunk itself
+# to the smallest size of its family, no weaker than its own, whose input and
+# output pins lie at least reach apart. Both pins take a via stack up to the
+# trunk layers, and on buf_1 and buf_2 the two stacks stand too close for the
+# trunk rule's spacing, so the router stepped one of them aside on Metal2 or
+# Metal4.
+proc widen_trunk_buffers {reach} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set trunks [trunk_nets]
+  set resized 0
+  foreach name $trunks {
+    set driver [net_driver [$block findNet $name]]
+    if {$driver eq "" || ![regexp $::clock_buffer_pattern [[$driver getMaster] getName]]
+        || ![regexp {^(.*_)(\d+)$} [[$driver getMaster] getName] - family size]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL" || [lsearch -exact $trunks [$input getName]] < 0} {
+      continue
+    }
+    if {[pin_reach [$driver getMaster]] >= $reach} {
+      continue
+    }
+    set best ""
+    set best_size 0
+    foreach lib [$db getLibs] {
+      foreach master [$lib getMasters] {
+        set master_name [$master getName]
+        if {![regexp "^${family}(\\d+)$" $master_name - other] || $other < $size
+            || ![regexp $::clock_buffer_pattern $master_name]
+            || [lsearch -exact $::dont_use_cells $master_name] >= 0
+            || [pin_reach $master] < $reach} {
+          continue
+        }
+        if {$best eq "" || $other < $best_size} {
+          set best $master
+          set best_size $other
+        }
+      }
+    }
+    if {$best ne ""} {
+      $driver swapMaster $best
+      incr resized
+    }
+  }
+  return $resized
+}
+
+# Upright straps on the upper trunk layer, as {x_min x_max y_min y_max}
+proc upper_straps {} {
+  set upper [lindex $::trunk_layers end]
+  set straps {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia] && [[$wire getTechLayer] getName] eq $upper
+            && [$wire yMax] - [$wire yMin] > [$wire xMax] - [$wire xMin]} {
+          lappend straps [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+        }
+      }
+    }
+  }
+  return $straps
+}
+
+# Move each trunk buffer along its row, by whole sites and as little as
+# possible, until every pin of it on a trunk lies far enough from the straps
+# on the upper trunk layer for the wide wire to go straight up from it. Under
+# a strap the via stack from the pin turned aside, and the net ran across
+# the buffer's other pin on the lower layer, stepping aside on Metal4 to pass
+# that pin's stack.
+proc clear_trunk_pins {} {
+  set block [ord::get_db_block]
+  set upper [lindex $::trunk_layers end]
+  set reach [dbu [expr {[dict get $::trunk_spacings $upper] + [dict get $::trunk_widths $upper] / 2.0}]]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  set limit [dbu $::trunk_pin_shift]
+  set straps [upper_straps]
+  set trunks {}
+  foreach name [trunk_nets] {
+    dict set trunks $name 1
+  }
+  set moved 0
+  foreach name [trunk_buffer_names] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set near {}
+    foreach strap $straps {
+      lassign $strap x_min x_max y_min y_max
+      if {$y_min < [$box yMax] && $y_max > [$box yMin]} {
+        lappend near [list [expr {$x_min - $reach}] [expr {$x_max + $reach}]]
+      }
+    }
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $trunks [$net getName]]} {
+        lappend pins [lindex [pin_centre [$iterm getBBox]] 0]
+      }
+    }
+    foreach shift [list 0 {*}[lmap step [lsearch -all [lrepeat [expr {$limit / $site}] 0] 0] {
+        expr {($step / 2 + 1) * $site * ($step % 2 ? -1 : 1)}
+      }]] {
+      set clear 1
+      foreach pin $pins {
+        foreach band $near {
+          if {$pin + $shift > [lindex $band 0] && $pin + $shift < [lindex $band 1]} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear && [$box xMin] + $shift >= [$core xMin] && [$box xMax] + $shift <= [$core xMax]} {
+        break
+      }
+    }
+    if {$clear && $shift != 0} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $shift}] $y
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # worst transition at the pins of both clock networks, over the loaded corners
 proc report_top_clock_slew {name} {
   set worst 0.0
