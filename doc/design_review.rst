@@ -310,8 +310,10 @@ rule and the hand-off.
        near pins and vias, and short nets from gates to buffers and runs up
        to 142 um used Metal4.
      - moderate
-     - Fixed in the top's layout scripts, with the trunk rule and layer
-       range held on each trunk net.
+     - The partitions take a clock branch of their own, trunk nets are
+       routed first with their rule, buffers stand clear of the TopMetal1
+       straps, and the channels are a whole number of Metal5 tracks. One
+       fault of 2.1 um on Metal4 remains and stands in the pending list.
      - ``make trunk-report-divrx`` under ``make signoff``
    * - L4
      - The partition's timing views carried no clock insertion, and the top's
