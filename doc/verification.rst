@@ -5,19 +5,19 @@ DIVRX is verified at its two levels by simulation of the RTL against a
 reference model. The top bench ``tb/divrx_tb.sv`` drives the ports of
 ``divrx`` and checks every FIFO word against the model in
 ``tb/divrx_tb_pkg.sv``, which follows the DIVRX specification. It is the own
-bench of both levels, since it reaches the four partitions as
-``dut.u_comb0`` to ``dut.u_comb3``. The partition bench
-``tb/divrx_comb_tb.sv`` drives ``divrx_comb`` at its own ports with traffic
-that the top never sends. The sign-off command counts it for coverage and
-mutants in CI, but not at a release.
+bench of the top, and it reaches the four partitions as ``dut.u_comb0`` to
+``dut.u_comb3``. The partition bench ``tb/divrx_comb_tb.sv`` drives
+``divrx_comb`` at its own ports, also with traffic that the top never sends
+(updates of one word 1 to 3 cycles apart, lone ``sym_first``, copy counts at
+their limit), and it is the partition's own bench, in
+``designs/divrx_comb.json``.
 
 Top bench
 ---------
 
 Every run starts with both resets asserted together. It ends once every
 expected word has arrived, and fails if ``llr_valid`` is still 1 400 cycles
-later. The run list is ``bench.plusargs`` in ``designs/divrx.json`` and
-``designs/divrx_comb.json``, the same twelve runs at both levels.
+later. The run list is ``bench.plusargs`` in ``designs/divrx.json``, twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +127,8 @@ Partition bench and unit tests
    * - ``divrx_comb_tb`` ``reset``, seed 4
      - Resets inside a symbol, during forwarding and inside a read-out, then
        both parities read as zero
+   * - the same four runs with seeds 5 to 8
+     - Other random values, lengths and offsets of the same cases
    * - ``tests/unit`` ``rmw``
      - The zero sweep, and two updates of one word at distances 1 to 4
    * - ``tests/unit`` ``comb1`` to ``comb3``
@@ -184,8 +186,7 @@ Mutant results
 
 The draw depends only on the RTL's text, so every run below judged the
 same 30 mutants over all modules and the same 20 in control logic at each
-level. The figures count the top bench alone, which is what binds at a
-release.
+level. The figures count the top bench alone.
 
 .. list-table::
    :header-rows: 1
@@ -213,22 +214,21 @@ release.
 
 The before figures come from ``build/ci/signoff_divrx_comb`` and
 ``build/ci/signoff_divrx``, and the after figures from
-``build/mut/comb_1`` and ``build/mut/top_1``. With the partition bench
-counted too, the partition catches all 30 and all 20.
-
-The partition stays below its bar at a release. Six of its 30 mutants lie
-in logic that the top's traffic never exercises, and only the partition
-bench catches them (next section). The top bench cannot reach them with any
-input sequence, so the figure can pass at a release only if the partition
-bench is made the partition's own bench, or with a draw that falls
-elsewhere.
+``build/mut/comb_1`` and ``build/mut/top_1``, all with the top bench as the
+partition's own bench. Six of the partition's 30 mutants lie in logic that
+the top's traffic never exercises (next section), so no top test can reach
+them. The partition bench is therefore the partition's own bench now, and
+the partition's whole sign-off (``build/signoff/divrx_comb``) catches 30 of
+30 in the full draw and 20 of 20 in control logic, with lines and branches at
+100% (170 of 170 and 67 of 67).
 
 Surviving mutants
 -----------------
 
-A mutant that only the partition bench catches counts as a survivor at a
-release. Each one below has the test that now catches it, or the reason why
-no input sequence at the ports can change an output.
+Each mutant below survived the top bench. Each has the test that now
+catches it, or the reason why no input sequence at the top's ports can change
+an output. The partition's ones are caught by the partition bench, which is
+the partition's own bench.
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +304,10 @@ Coverage
      - 100% (170 of 170)
      - 98.5% (66 of 67)
      - ``build/mut/comb_1``
-   * - ``divrx_comb``, with the partition bench
-     - 100%
-     - 100%
-     - ``build/mut/comb_1``
+   * - ``divrx_comb``, its own bench
+     - 100% (170 of 170)
+     - 100% (67 of 67)
+     - ``build/signoff/divrx_comb``
    * - ``divrx``
      - 99.7% (606 of 608)
      - 99.2% (245 of 247)
