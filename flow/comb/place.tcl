@@ -11,8 +11,23 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 global_placement -density $place_density -random_seed $place_seed
 stitch_scan_chains
 
-# a buffer at every port that switches, the chain ends included
-buffer_ports
+# A buffer at every port that switches, the chain ends included. The
+# outputs get a strong one, held against downsizing, because the top's wire
+# from a north pin runs along the channel to the first buffer beside the
+# column, and a small driver missed the slew limit there.
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_port_buffer
+set held_outputs 0
+foreach port [get_ports -filter "direction == output"] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $output_port_buffer} {
+      set_dont_touch $cell
+      incr held_outputs
+    }
+  }
+}
+puts "place: $held_outputs output ports driven by $output_port_buffer"
 
 # timed placement with the chains in
 global_placement -incremental -timing_driven -routability_driven \

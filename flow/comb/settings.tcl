@@ -96,6 +96,7 @@ set scan_column_width 100.0
 set scan_last_excluded {*.stage1*}
 
 # placement
+set output_port_buffer sg13g2_buf_4
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set place_density 0.60
