@@ -40,6 +40,11 @@ if {$change != 0} {
   change_branch_stages $change
   detailed_placement
 }
+
+# Repair slew and capacitance on the extracted wires as well. A partition's
+# small output driver runs its wire along the channel to the first buffer
+# beside the column, and the estimates before routing left 1.24 ns there.
+repair_limits
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -skip_cell_moves
 repair_timing -hold -hold_margin $eco_hold_margin
 set held {}
