@@ -37,10 +37,11 @@ report_corner_timing 5_0_global_route
 
 # Limits and hold again on the routed wires, which moved the tree's
 # arrivals. The slew margin covers the step from these estimates to the
-# extracted wires.
+# extracted wires. A scan enable branch along the east strip passed here
+# and read 0.93 ns extracted, so long wires are also split by length.
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_limits -slew_margin $route_slew_margin
+repair_limits -slew_margin $route_slew_margin -max_wire_length $route_max_wire_length
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
