@@ -39,3 +39,15 @@ divrx,7,dd095d3,cts,0.068,0.000,0.150,,,,,
 divrx,7,dd095d3,global_route,0.108,0.000,0.150,0,,,,
 divrx,7,dd095d3,route,-0.105,-0.105,0.094,0,0,,,trunk nets routed first without timing
 divrx,7,dd095d3,eco,0.207,0.000,0.121,0,0,,,repair on the extracted layout; 6 trunk faults
+divrx,7,16e08a3,signoff_try,0.333,0.000,0.113,0,0,280670,49.92,whole sign-off failed electrical: partition scan outputs at 1.24 ns on 700 um channel wires from their sg13g2_buf_1 port buffers; 1 trunk fault
+divrx_comb,6,c2dabb7,place,0.469,0.000,,,,127633,51.31,output ports on held sg13g2_buf_4
+divrx_comb,6,c2dabb7,cts,0.446,0.000,0.100,,,132754,51.82,
+divrx_comb,6,c2dabb7,global_route,0.546,0.000,0.100,0,,,,wires over 500 um split; slew margin 20%
+divrx_comb,6,c2dabb7,route,0.568,0.000,0.070,0,0,133636,51.91,52 trunk nets pass
+divrx_comb,6,c2dabb7,signoff_full,0.578,0.000,0.045,0,0,133636,51.91,SIGNOFF PASS (29 checks); recorded
+divrx,8,c2dabb7,place,0.341,0.000,,,,,,on the run 6 partition
+divrx,8,c2dabb7,cts,0.026,0.000,0.150,,,,,
+divrx,8,c2dabb7,global_route,0.315,0.000,0.150,0,,,,
+divrx,8,c2dabb7,route,0.119,0.000,0.078,0,0,,,22 trunk faults
+divrx,8,c2dabb7,eco,0.186,0.000,0.099,0,0,,,repair with slew and capacitance on the extracted wires
+divrx,8,c2dabb7,signoff_full,0.200,0.000,0.094,0,0,281530,49.92,SIGNOFF PASS (30 checks); recorded; flat timing +0.200/+0.045 ns; 22 trunk faults

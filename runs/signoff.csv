@@ -1,27 +1,27 @@
 name,figure,value
 divrx,bench_symbol_cycles,709
-divrx,cell_area_um2,280938
+divrx,cell_area_um2,281528
 divrx,core_area_um2,9.65556e+06
 divrx,die_area_um2,9.78914e+06
-divrx,excepted_endpoints,794
+divrx,excepted_endpoints,798
 divrx,exceptions,12
-divrx,hold_slack_ns,0.111594
+divrx,hold_slack_ns,0.093503
 divrx,max_delays_ns,47.518
 divrx,period_ns,7.518
-divrx,power_mw,102.614
-divrx,setup_slack_ns,0.403684
+divrx,power_mw,102.593
+divrx,setup_slack_ns,0.199778
 divrx,synth_cells,9463
-divrx,timed_endpoints,11852
-divrx,wire_length_um,1.27441e+06
-divrx_comb,cell_area_um2,133661
+divrx,timed_endpoints,11854
+divrx,wire_length_um,1.25896e+06
+divrx_comb,cell_area_um2,133636
 divrx_comb,core_area_um2,999217
 divrx_comb,die_area_um2,1.04277e+06
 divrx_comb,excepted_endpoints,0
 divrx_comb,exceptions,4
-divrx_comb,hold_slack_ns,0.047217
+divrx_comb,hold_slack_ns,0.044781
 divrx_comb,period_ns,7.518
-divrx_comb,power_mw,20.2366
-divrx_comb,setup_slack_ns,0.557377
+divrx_comb,power_mw,20.2992
+divrx_comb,setup_slack_ns,0.578326
 divrx_comb,synth_cells,4541
 divrx_comb,timed_endpoints,6352
-divrx_comb,wire_length_um,489659
+divrx_comb,wire_length_um,507080
