@@ -112,3 +112,61 @@ report falls to 6 faults.
 
 The die is 3,127.68 by 3,129.84 um, 9,789,000 um2 against the goal of
 10,240,000 um2.
+
+Top, run 7 sign-off, and the partition's outputs
+------------------------------------------------
+
+The whole sign-off of the run 7 top failed ``electrical`` alone. Four scan
+outputs of the partitions reached 1.24 ns of slew against the 0.9 ns limit
+(``u_comb1/scan_out[5]`` the worst). The partition drove each port from an
+``sg13g2_buf_1``, and the top's first buffer stood beside the column, 700 um
+along the channel, because the channels hold no rows after the partitions'
+halos. A slew repair on the extracted wires in the top's repair stage did
+not act on these nets. The partition's output ports now take held
+``sg13g2_buf_4`` port buffers (run 6 of the partition).
+
+That partition first failed its own ``electrical`` check: two scan enable
+pins of the ``psum_data`` registers in the east strip read 0.902 ns, and
+0.930 ns with a 20% slew margin, so the flow's estimate on the global
+routes never saw the miss. The repair on the global routes now also splits
+wires over 500 um, and the partition passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition run 5
+     - Partition run 6
+     - Top run 7
+     - Top run 8
+   * - Sign-off
+     - PASS, 29 checks
+     - PASS, 29 checks
+     - FAIL, ``electrical``
+     - PASS, 30 checks
+   * - Setup, slow aged
+     - +0.557 ns
+     - +0.578 ns
+     - +0.333 ns
+     - +0.200 ns
+   * - Hold
+     - +0.047 ns
+     - +0.045 ns
+     - +0.113 ns
+     - +0.094 ns
+   * - Worst data slew
+     - pass
+     - pass
+     - 1.24 ns
+     - pass
+   * - Top trunk faults
+     -
+     -
+     - 1
+     - 22
+
+The top's trunk faults rose from 1 to 22 with the new partition views,
+which moved the tree and the routes. The pending list keeps the item.
+Flat timing on run 8 passes at every corner and mode: setup +0.200 ns at
+slow aged, hold +0.045 ns at fast, and the partitions' registers lie within
+-0.038 to +0.031 ns of the top's mean.

@@ -18,73 +18,80 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-Figures below come from commit `db7e789` and the runs named in
-[runs/runs.csv](runs/runs.csv): the partition's whole sign-off of its run 4
-layout and the top's whole sign-off of its run 5 layout, both recorded in
-[runs/signoff.csv](runs/signoff.csv), and the project's own checks on the
-same layouts. Timing is the worst over the five corners and both modes.
+The design is built at `LANES` = 3 with the RTL frozen at commit `7e7166f`.
+Figures below come from the layouts and sign-off runs recorded at commit
+`3d3f5ec` (partition run 6 and top run 8 in [runs/runs.csv](runs/runs.csv),
+sign-off figures in [runs/signoff.csv](runs/signoff.csv)) and the project's
+own checks on the same layouts. Timing is the worst over the five corners and
+both modes. [runs/lanes3.rst](runs/lanes3.rst) and
+[runs/top_clock.rst](runs/top_clock.rst) describe the runs.
 
 | Target | Limit | `divrx_comb` | `divrx` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | 29 checks pass, `record` and `lock` fail |
-| Setup slack, slow aged | >= 0 ns | +0.745 ns | +0.230 ns |
-| Hold slack, every corner | >= 0 ns | +0.046 ns (fast) | +0.101 ns; flat timing +0.047 ns (fast) |
-| Clock slew at every clock pin | <= 0.5 ns | 0.216 ns (slow aged) | 0.213 ns (slow aged) |
+| Sign-off verdict | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) |
+| Setup slack, slow aged | >= 0 ns | +0.578 ns | +0.200 ns; flat timing +0.200 ns |
+| Hold slack, every corner | >= 0 ns | +0.045 ns (fast) | +0.094 ns (fast); flat timing +0.045 ns (fast) |
+| Partition registers against the top's, flat | balanced | | -0.038 to +0.031 ns |
+| Clock slew at every clock pin | <= 0.5 ns | pass | pass |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns | pass | pass |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 49 nets, pass | 230 nets, **18 faults on 12** |
-| Utilization, cells and macros over core | 52% | 52.13% | 49.9% (no target) |
-| Outline | 2:1 partition, near-square top | 1,429.4 x 714.4 um | 3,097.9 x 3,099.6 um |
-| Channels between partitions | <= 30 um | | 30 um |
-| Static IR drop per rail | 1.5% each level | 0.070% | 0.116% (0.186% both levels) |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 52 nets, pass | 230 nets, **22 faults on 12** |
+| Utilization, cells and macros over core | 52% | 51.91% | 50.1% (no target) |
+| Outline | 1,080,000 um2; 10,240,000 um2, 3,200 um a side | 1,444.32 x 721.98 um (1,042,770 um2) | 3,127.68 x 3,129.84 um (9,789,138 um2) |
+| Channels between partitions | <= 30 um | | 29.82 um |
+| Static IR drop per rail | 1.5% each level | 0.069% | 0.150% (0.219% both levels) |
 | TopMetal2 spacing (wide lines) | 5 um | | pass, no line over 5 um wide |
 | DRC, LVS, antennas, routing | clean | clean | clean (kit's extra DRC rules left out) |
-| Symbol spacing, full input rate | <= 1,089 cycles | 786 | 786 |
+| Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786) |
 | Buffer read to partial-sum write | <= 11 edges, fixed | 8 | |
 | Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 99.6%, 99.1% |
-| Mutants, all and control | >= 85%, >= 70% | 100%, 95% | 90%, 85% |
-| Cells at synthesis | planned 13,000 and 10,000 | 3,908 | 8,647 of its own |
-| Scan chains, flushed on the netlist | 8 and 8 + 1 | 8 of 155 to 156 | 8 of 905 to 906, 1 of 66 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.2% |
+| Mutants, all and control | >= 85%, >= 70% | 100%, 100% | 93.3%, 85% |
+| Cells at synthesis | planned 13,000 and 10,000, corrected | 4,545 | 9,471 of its own |
+| Scan chains | 8 and 8 + 1 | 8 of 161 or 162 | 8 of 951 or 952, 1 of 66 |
 
 Both levels give SIGNOFF PASS, but the design is not signed off as a whole:
-two of the project's own checks fail, and they stand in
-[signoff/pending](signoff/pending). What is closed
-and what is open is listed below.
+the top's trunk report fails and stands in [signoff/pending](signoff/pending).
 
 ### Closed
 
-- Specification, interface, design review with the findings of every
-  review pass and the floorplan change after the first synthesis.
-- Bit-exact reference model, testbench of twelve runs checked against it,
-  the partition's own bench, unit tests, mutants and coverage in CI.
-- Both levels placed, clocked, routed, filled and streamed to GDS, with the
-  partition's LEF and Liberty for five corners, and the partition signed off
+- Specification, interface, design review (rows R, S, F, A and L) and the
+  verification plan ([doc/verification.rst](doc/verification.rst)).
+- `LANES` = 3, the value that the sizing rule asks for, with per-path
+  groups of three (review row L2), both buffer ports read during
+  accumulation and `eq_ready` low for those 172 cycles (R6). `LANES` 1
+  and 2 stay buildable and run a short workload in CI.
+- Bit-exact reference model, top bench of twelve runs and the partition's
+  own bench, unit tests, mutants and coverage in CI; every surviving mutant
+  of the top is answered in the verification plan.
+- Both levels placed, clocked, routed, filled and streamed to GDS, with
+  the partition's LEF and Liberty for five corners, and both signed off
   (SIGNOFF PASS).
-- RTL freeze at commit `f32f2e3`.
+- Flat timing across the hierarchy meets setup and hold at every corner and
+  in both modes. The partition's views carry its clock insertion with the
+  LEF's via resistance and OCV, and the partitions take a clock branch of
+  their own, balanced on that insertion (review row L4).
+- Own checks that pass on the final layouts: clock slew, the partition's
+  trunk report, TopMetal2 spacing, flat timing, timing with and without the
+  aging derate, IR summary, scan flush, reset and latency.
+- Hand-off views with `make handoff` (below), and the integration guide
+  ([doc/integration.rst](doc/integration.rst)).
 
 ### Open
 
-- The top's trunk report (`make trunk-report-divrx`) finds 18 faults on 12
-  of its 230 clock trunk nets: the nets into the partitions' clock pins,
-  which lie off the top's Metal5 tracks, and single steps of a few trunks in
-  the read-out band, at the default width. The partition's 49 trunk nets
-  pass. See [runs/top_clock.rst](runs/top_clock.rst).
-- The top's setup, hold, clock slew and trunk figures above come from its
-  clock rework in [runs/top_clock.rst](runs/top_clock.rst), whose whole
-  sign-off passed every layout check and failed `record`, which wants a run
-  with `--record` for the new setup slack, and `lock`.
-- The partition came to 3,908 cells, not the planned 13,000, so the banks
-  stand in one column to keep 52% at 2:1 (see the specification,
-  Floorplan). `LANES` = 3, which would come nearer 13,000, is not built.
+- The top's trunk report (`make trunk-report-divrx`) finds 22 faults on 12
+  of its 230 trunk nets, the worst 48.3 um of TopMetal1 at 1.64 um on the
+  partitions' clock spine, where the router tapers the rule near vias and
+  turns. Three rounds of layout fixes took the faults from 67 to 18, 6 and
+  1, but the rebuild on the partition with strong output buffers, which the
+  top's slew limit needed, came out at 22. The count moves with every change
+  of the partition's views.
 - A core reset that cuts a read-out leaves that group without a last word;
   the FEC decoder must drop a group in progress on a core reset.
+- Flat timing reads the partitions' parasitics for the nets that cross into
+  a partition, so its hold at partition inputs is pessimistic by about
+  0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
 - Not run: metal fill, the kit's density rules, its stricter antenna deck,
   and the kit's extra DRC rules at the top.
-- `make signoff` was run in one go from a clean checkout of commit
-  `c92ef35`: both levels gave SIGNOFF PASS (29 and 31 checks, record within
-  2% of `runs/signoff.csv`), and of the project's own checks only the two
-  items above failed, with the same figures.
-
 
 ## Building and testing
 
@@ -92,7 +99,9 @@ The test command is
 
     make ci
 
-It runs the model and script tests, the partition's unit tests, the
+It runs the model and script tests, the partition's unit tests at
+`LANES` 1 to 3, the short workload at `LANES` 1 and 2, the buffer-window
+check, the
 sign-off command's lock, design, bench and mutant checks on both levels, the
 partition's flow through placement with its floorplan and scan check and an
 equivalence proof of the placed netlist, the early sign-off of both levels,
@@ -101,7 +110,7 @@ failed`. `make signoff` rebuilds both levels from the committed files to GDS,
 runs the whole sign-off on each and then the project's own checks (clock
 slew at every clock pin, trunk report, TopMetal2 spacing, flat timing,
 timing with and without the aging derate, IR summary, scan flush, reset and
-latency). Results go to `build/`, which is best made a link to a folder
+latency) and ends with `make handoff`. Results go to `build/`, which is best made a link to a folder
 outside the checkout.
 
 The project needs:
