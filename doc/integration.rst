@@ -6,15 +6,16 @@ modem, built on IHP SG13G2 for 133 MHz at the slow corner (1.08 V, 125 C)
 with the 7% aging derate of the 20-year meter grade. You place one hard
 block, ``divrx``, which holds the symbol buffer, the clip and distribution
 logic, the LLR stage, the LLR FIFO and four copies (``u_comb0`` to
-``u_comb3``) of the combining partition ``divrx_comb``. The partition's own
-views are handed off as well, so that you can time and check the top with the
-partitions as blocks or flat.
+``u_comb3``) of the combining partition ``divrx_comb``. The block is built
+with ``LANES`` = 3, so each partition takes three values a cycle. The
+partition's own views are handed off as well, so that you can time and check
+the top with the partitions as blocks or flat.
 
 This guide gives what you need to place, connect, time and check the block.
 The function behind the ports is in the DIVRX specification, and the order of
-events at each port in the DIVRX interface description. Figures that the next
-build will change are collected in `Figures of the current build`_ and are
-not repeated elsewhere.
+events at each port in the DIVRX interface description. The figures of the
+final layouts are collected in `Figures of the current build`_ and are not
+repeated elsewhere.
 
 Hand-off files
 --------------
@@ -203,6 +204,15 @@ there is only a bound. ``eq_ready`` and ``llr_valid`` come from registers and
 never depend on an input of the same cycle, so no path runs from an input pin
 to an output pin.
 
+During accumulation the top reads the symbol buffer on both of its ports,
+and a buffer write cannot share a port with such a read. ``eq_ready`` is
+therefore 0 for 172 cycles of each symbol, from the cycle before the first
+read to the cycle before the short last beat, and up to 177 cycles when a
+beat that would write a word not yet read is already waiting. A beat that
+you offer in that window, data or configuration, is taken in order once the
+read has ended. The input therefore needs 684 cycles for the 512 beats of a
+symbol, and the spacing measured at full input rate is in the figures table.
+
 ``llr_ready`` must change only at ``fec_clk`` edges, also while ``fec_rst_n``
 is asserted, because it reaches the FIFO's read pointer. Drive it from a
 register with a synchronous reset.
@@ -236,15 +246,15 @@ beside its pin, with 60% of the period outside the partition and 40% inside in
      - west, Metal3
      - 4.511 ns
      - 10 ns
-   * - ``sym_data``
+   * - ``sym_data[35:0]``
      - in
-     - ``LANES`` x 12
+     - 36
      - west, Metal3
      - 4.511 ns
      - 10 ns
-   * - ``sym_erase``
+   * - ``sym_erase[2:0]``
      - in
-     - ``LANES``
+     - 3
      - west, Metal3
      - 4.511 ns
      - 10 ns
@@ -283,7 +293,17 @@ beside its pin, with 60% of the period outside the partition and 40% inside in
 Every partition port is timed against ``core_clk``. ``core_rst_n`` reaches
 the partition from the top's synchronizer and is timed as data.
 ``test_mode`` is not read inside the partition and is kept so that every
-placement receives the same test controls.
+placement receives the same test controls. Every output of the partition is
+driven by an ``sg13g2_buf_4`` port buffer that is held against resizing. The
+top's wire from a north pin runs along the channel to the first top buffer
+beside the column, about 700 um, and a smaller driver missed the 0.9 ns slew
+limit there.
+
+Lane ``l`` of ``sym_data`` is in bits ``12l+11`` to ``12l``, with its erase
+flag in ``sym_erase[l]``. A symbol reaches the partition path by path, 86
+beats each, so 172 beats in all. The last beat of each path is short: lane 0
+carries value 255 of the path, and lanes 1 and 2 carry 0 with ``sym_erase``
+set, from which the partition takes no update.
 
 Clocks
 ------
@@ -316,19 +336,23 @@ The block contains its own clock trees. ``core_clk`` enters at the middle of
 the west edge on Metal5, and its trunk runs along the west side of the
 partition column on TopMetal1 and turns east on Metal5 into each partition's
 ``core_clk`` pin, which is on Metal5 at the middle of the partition's west
-edge. ``fec_clk`` enters on the east edge and clocks only the FEC domain
-beside it. Inside a partition the trunk runs east on Metal5 and branches north
-and south on Metal4. Every trunk net has twice the kit's minimum width and
-spacing (Metal4 and Metal5 0.40 um at 0.42 um, TopMetal1 3.28 um at
-3.28 um).
+edge. The partitions' clock pins are driven by a branch of their own: a row
+of stages at the root buffer, a spine buffer west of the column and a driver
+west of each pin. ``fec_clk`` enters on the east edge and clocks only the FEC
+domain beside it. Inside a partition the trunk runs east on Metal5 and
+branches north and south on Metal4. Every trunk net has twice the kit's
+minimum width and spacing (Metal4 and Metal5 0.40 um at 0.42 um, TopMetal1
+3.28 um at 3.28 um).
 
 The partition's timing view carries its insertion delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The top's tree
-builder takes that delay into the balance and reaches each partition's clock
-pin early by it, so that a register inside a partition is clocked together
-with the top's registers. The four partitions get the same early arrival.
-Flat timing shows how well this holds: the partitions' registers are clocked
-a little after the top's mean, by the amount in the figures table.
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, derated early and
+late by the OCV, and the views give the mean register latency of the
+partition at each corner. The top's branch is sized so that each partition's
+clock pin is reached early by that mean latency, and a register inside a
+partition is then clocked together with the top's registers on average. The
+four partitions get the same early arrival. Flat timing shows how well this
+holds, and the figures table gives the offset of the partitions' mean
+arrival from the top's.
 
 For your tree, the block is a sink at its ``core_clk`` and ``fec_clk`` pins
 with the insertion delay of the mean register arrival, listed for each
@@ -451,7 +475,9 @@ core chains and one FEC chain, so no chain crosses between the clocks.
      - ``scan_out[8]``, from ``u_resets.u_fec_reset.stage2``
 
 No chain ends on the first stage of a synchronizer, and every scan output is
-known after reset. The chain lengths are in the figures table.
+known after reset. A partition chain holds 161 or 162 flip-flops (1,291 over
+its eight chains), and a core chain 951 or 952 with its top segment, which
+shifts in 952 x 40 ns = 38 us at 25 MHz. The FEC chain holds 66.
 
 .. list-table::
    :header-rows: 1
@@ -528,7 +554,7 @@ The block has one supply, ``VDD`` and ``VSS``. The SRAMs' ``VDD!`` and
        75.6 um, west to east across the whole top, partitions included
 
 Connect your grid to the TopMetal2 straps of the top. Most of them run from
-the west edge to the east edge (the count is in the figures table).
+the west edge to the east edge.
 
 The static IR drop limit of 3% per rail is shared between the levels, because
 their drops add. Each level may drop 1.5%, which is 16.2 mV at 1.08 V, and
@@ -542,9 +568,11 @@ Layers and keep-outs
 
 The block uses every routing layer from Metal1 to TopMetal2. Treat the whole
 outline as blocked on all of them, and reach the block only at its pins and
-its TopMetal2 straps. Inside the top, each partition blocks Metal1 to Metal5
-and TopMetal1 over its whole outline, and only the top's TopMetal2 straps
-cross it.
+its TopMetal2 straps. Inside the top, the four partitions stand in a column
+at the centre, ``u_comb0`` at the north end, with channels of 29.82 um
+between them, a whole number of Metal5 tracks. Each partition blocks Metal1
+to Metal5 and TopMetal1 over its whole outline, and only the top's TopMetal2
+straps cross it.
 
 The kit asks for 5 um between two TopMetal2 lines where one of them is wider
 than 5 um and they run side by side for over 50 um. The block's TopMetal2
@@ -586,20 +614,15 @@ benches). The checks below were not run, and you must run them on the chip.
 Known limitations
 -----------------
 
-* Flat timing across the hierarchy misses hold at the fast corners, in both
-  modes, into ``u_comb0/u_config.shadow_weights[1]``, the first flop of
-  partition chain 1, which is fed straight from ``scan_in[1]``. The
-  partitions' registers are clocked a little after the top's mean, and the
-  partition's timing view does not carry that, so the top's own timing does
-  not see it. The fix is a hold buffer on that net at the top. Until then,
-  your path into ``scan_in[1]`` must bring at least the missing amount (see
-  the figures table) of minimum delay beyond the 0 ns that the constraints
-  assume.
-* The top's clock trunk report finds trunk nets partly below double width or
-  off Metal5 and TopMetal1. The router tapers the TopMetal1 rule near pins
-  and vias, and a few short nets from a clock gate to its buffer take
-  Metal4. Clock slew passes at every clock pin. The partition's trunk nets
-  all pass.
+* The top's clock trunk report fails. It finds 22 faults on 12 of the 230
+  trunk nets, the worst 48.3 um of TopMetal1 at 1.64 um and 39.9 um of
+  Metal5 at 0.20 um on ``partition_clock_spine_net``, where the router tapers
+  the trunk rule near vias and turns. Three rounds of layout fixes took the
+  faults from 67 to 18, 6 and 1, and the rebuild on the partition with the
+  strong output buffers, which the top's slew limit needed, came out at 22.
+  The outcome moves with every change of the partition's views, and the item
+  stays open. The partition's 52 trunk nets pass, and clock slew passes at
+  every clock pin of both levels.
 * A core reset during a read-out leaves that group without a last word, and
   your FEC decoder must drop a group in progress on a core reset (see
   Resets).
@@ -612,127 +635,86 @@ Known limitations
   arrival beside the mean at every corner.
 * No abstract or timing view of the top is handed off. Time the top from its
   netlist and parasitics, with the partition's views or flat.
-* The figures below come from ``LANES`` = 2. The design moves to ``LANES`` =
-  3 (see the next section).
-
-Change to ``LANES`` = 3
-~~~~~~~~~~~~~~~~~~~~~~~
-
-The next build has ``LANES`` = 3. The top's ports keep their names, widths
-and budgets, but during accumulation the top reads the symbol buffer on both
-ports, and ``eq_ready`` is low for 172 cycles of each symbol. On each
-partition ``sym_data`` becomes 36 bits and ``sym_erase`` 3 bits, which adds
-13 west pins. The clocks, resets, scan order and grid stay as described
-here. Every row marked in the figures table is refreshed from the new
-runs.
 
 Figures of the current build
 ----------------------------
 
-Every row marked **refresh** changes with the layout and is taken again from
-the runs of the next build. All of them come from ``LANES`` = 2: the
-partition's layout run 4, signed off in ``build/signoff/divrx_comb``, and the
-top's layout run 5, signed off in ``build/signoff/divrx``, with the
-project's own checks on the same layouts. ``timing/timing.csv`` of the
+The figures come from the final layouts at ``LANES`` = 3, signed off in
+``build/signoff/divrx_comb`` (29 checks) and ``build/signoff/divrx`` (30
+checks), both with SIGNOFF PASS, and from the project's own checks and the
+partition's timing views on the same layouts. ``timing/timing.csv`` of the
 hand-off gives the timing rows for the build at hand.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 15 15
+   :widths: 30 25 25 20
 
    * - Figure
      - ``divrx_comb``
      - ``divrx``
      - Source
-     - Status
    * - Outline
-     - 1,429.44 x 714.42 um
-     - 3,097.92 x 3,099.60 um
+     - 1,444.32 x 721.98 um
+     - 3,127.68 x 3,129.84 um
      - sign-off
-     - **refresh**
    * - Cells at synthesis (own, buffers and ties aside)
-     - 3,908
-     - 8,647
+     - 4,407
+     - 9,088
      - sign-off
-     - **refresh**
    * - Cells placed, with tree, repair and hold buffers
-     - 6,420
-     - 14,034
+     - 7,097
+     - 15,558
      - sign-off
-     - **refresh**
    * - Cell area, utilization with macros
-     - 124,876 um2, 52.13%
-     - 257,654 um2, 49.92%
+     - 133,636 um2, 51.91%
+     - 281,528 um2, 50.10%
      - sign-off
-     - **refresh**
    * - Setup slack, slow aged
-     - +0.745 ns
-     - +0.483 ns, and +0.483 ns flat
-     - ``timing.csv``
-     - **refresh**
+     - +0.578 ns
+     - +0.200 ns, and +0.200 ns flat
+     - sign-off, flat timing
    * - Hold slack, worst corner
-     - +0.046 ns (fast)
-     - +0.050 ns (fast), and -0.046 ns flat (fast aged)
-     - ``timing.csv``
-     - **refresh**
+     - +0.045 ns (fast)
+     - +0.094 ns (fast), and +0.045 ns flat (fast)
+     - sign-off, flat timing
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
        typical / fast / fast aged
-     - 1.111 / 1.187 / 0.716 / 0.489 / 0.519 ns
-     - 2.911 / 3.109 / 1.831 / 1.229 / 1.307 ns
+     - 1.096 / 1.171 / 0.701 / 0.472 / 0.501 ns
+     - 2.306 / 2.460 / 1.476 / 1.016 / 1.078 ns
      - sign-off
-     - **refresh**
    * - Mean ``fec_clk`` arrival, same corners
      -
-     - 0.449 / 0.480 / 0.284 / 0.194 / 0.206 ns
+     - 0.457 / 0.488 / 0.291 / 0.200 / 0.213 ns
      - sign-off
-     - **refresh**
-   * - Partition insertion delay in its view, slow aged
-     - 1.33 to 1.76 ns (max), 0.38 to 0.80 ns (min) over input transition
+   * - Mean register latency in the partition's views, same corners
+     - 1.081 / 1.156 / 0.683 / 0.453 / 0.482 ns
      -
      - timing view
-     - **refresh**
-   * - Partition registers after the top's mean, flat
+   * - Partition insertion delay in its view, slow aged
+     - 1.35 to 1.76 ns (max), 0.36 to 0.64 ns (min) over input transition
      -
-     - 0.08 to 0.13 ns
+     - timing view
+   * - Partitions' mean register arrival against the top's, flat
+     -
+     - -0.038 ns (fast) to +0.031 ns (slow aged)
      - flat timing
-     - **refresh**
    * - Clock slew at clock pins, slow aged
-     - 0.216 ns
-     - 0.227 ns
+     - 0.217 ns
+     - 0.231 ns
      - own check
-     - **refresh**
    * - Clock trunk nets
-     - 49, all pass
-     - 249, 41 with faults
+     - 52, all pass
+     - 230, 12 with 22 faults
      - trunk report
-     - **refresh**
-   * - Scan chain length
-     - 155 or 156 (1,245 flops)
-     - 905 or 906 (core), 66 (FEC)
-     - layout
-     - **refresh**
-   * - Shift time of a core chain at 25 MHz
-     -
-     - 36 us
-     - layout
-     - **refresh**
    * - IR drop, VDD and VSS
-     - 0.070% (0.84 mV), 0.059% (0.71 mV)
-     - 0.116% (1.39 mV), 0.113% (1.36 mV), and 0.186% over both levels
-     - sign-off
-     - **refresh**
+     - 0.059% (0.71 mV), 0.069% (0.83 mV)
+     - 0.129% (1.55 mV), 0.150% (1.79 mV), and 0.219% over both levels
+     - sign-off, IR summary
    * - Power at typical, workload test
-     - 11.97 mW
-     - 66.41 mW, partitions included
+     - 20.30 mW
+     - 102.59 mW, partitions included
      - sign-off
-     - **refresh**
-   * - TopMetal2 straps from edge to edge
+   * - Largest symbol spacing at full input rate, workload test
      -
-     - 40 ``VDD``, 41 ``VSS``
-     - layout
-     - **refresh**
-   * - Symbol spacing at full input rate, pattern 0
-     -
-     - 786 cycles (limit 1,089)
+     - 709 cycles (limit 1,089)
      - bench
-     - **refresh**
