@@ -11,7 +11,9 @@ import re
 import sys
 
 BUFFER = re.compile(
-    r"^[ \t]*sg13g2_buf_\d+[ \t]+\S+[ \t]*\(\s*\.A\((?P<input>[^()]+?)\),\s*\.X\((?P<port>(?P<name>\w+)\[\d+\])\)\);[ \t]*\n",
+    r"^[ \t]*sg13g2_buf_\d+[ \t]+\S+[ \t]*\(\s*"
+    r"(?:\.A\((?P<input>[^()]+?)\),\s*\.X\((?P<port>(?P<name>\w+)\[\d+\])\)"
+    r"|\.X\((?P<port2>(?P<name2>\w+)\[\d+\])\),\s*\.A\((?P<input2>[^()]+?)\))\);[ \t]*\n",
     re.M,
 )
 
@@ -30,10 +32,13 @@ def main():
 
     def assign(match):
         nonlocal count
-        if match.group("name") not in args.ports:
+        name = match.group("name") or match.group("name2")
+        port = match.group("port") or match.group("port2")
+        source = match.group("input") or match.group("input2")
+        if name not in args.ports:
             return match.group(0)
         count += 1
-        return f" assign {match.group('port')} = {match.group('input').strip()} ;\n"
+        return f" assign {port} = {source.strip()} ;\n"
 
     text = BUFFER.sub(assign, text)
     if count == 0:
