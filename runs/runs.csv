@@ -51,3 +51,7 @@ divrx,8,c2dabb7,global_route,0.315,0.000,0.150,0,,,,
 divrx,8,c2dabb7,route,0.119,0.000,0.078,0,0,,,22 trunk faults
 divrx,8,c2dabb7,eco,0.186,0.000,0.099,0,0,,,repair with slew and capacitance on the extracted wires
 divrx,8,c2dabb7,signoff_full,0.200,0.000,0.094,0,0,281530,49.92,SIGNOFF PASS (30 checks); recorded; flat timing +0.200/+0.045 ns; 22 trunk faults
+divrx_comb,6,3d3f5ec,release,0.578,0.000,0.045,0,0,133636,51.91,signoff run --release: SIGNOFF PASS (30 checks with record)
+divrx,8,3d3f5ec,release,0.200,0.000,0.094,0,0,281528,50.10,signoff run --release: SIGNOFF PASS (31 checks with record)
+divrx_comb,6,3d3f5ec,signoff_clean,0.578,0.000,0.045,0,0,133636,51.91,make signoff from a clean checkout: SIGNOFF PASS with record
+divrx,8,3d3f5ec,signoff_clean,0.200,0.000,0.094,0,0,281528,50.10,make signoff from a clean checkout: SIGNOFF PASS with record; own checks fail only the top trunk report (22 faults); make handoff passed

@@ -1,0 +1,60 @@
+Release 1.0 runs
+================
+
+Release 1.0 was judged on the layouts of commit ``3d3f5ec``, the sign-off
+of ``runs/lanes3.rst`` (partition run 6, top run 8). Two kinds of run were
+made.
+
+* ``signoff run signoff/NAME.toml --release`` on both levels, in the working
+  build. The partition gave SIGNOFF PASS with 30 checks and the top SIGNOFF
+  PASS with 31, ``record`` within 2% of ``runs/signoff.csv`` at both.
+* ``make signoff`` from a clean checkout of ``3d3f5ec``, which rebuilt both
+  levels from the committed files, ran both whole sign-offs, the own checks
+  and ``make handoff``. Both levels gave SIGNOFF PASS (29 and 30 checks,
+  ``lock`` not applicable there because the checkout lay outside the
+  project's folder), with ``record`` within 2%. Of its ten steps only the own
+  checks' step failed, on the top's trunk report alone (22 faults, as in
+  ``signoff/pending``), and ``make handoff`` built its 29 files.
+
+Verdict lines of the release runs:
+
+.. code-block:: none
+
+   divrx_comb  PASS  coverage     3 of 3 items passed, 197 s
+   divrx_comb  PASS  mutants      2 of 2 items passed, 460 s
+   divrx_comb  PASS  record       14 of 14 items passed, 0 s
+   divrx_comb  SIGNOFF PASS divrx_comb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   divrx       PASS  coverage     3 of 3 items passed, 797 s
+   divrx       PASS  mutants      2 of 2 items passed, 1134 s
+   divrx       PASS  record       16 of 16 items passed, 0 s
+   divrx       SIGNOFF PASS divrx: 31 passed; not applicable: frozen, rebuilt, faults
+
+Timing of the hand-off (``build/handoff/timing/timing.csv`` of the clean
+run, written by ``scripts/handoff_timing.py``), worst slack in ns:
+
+.. code-block:: none
+
+   divrx_comb  func   setup  slow_1p08V_125C          0.719  u_readout.psum_data[28]$_DFF_PN0_/RESET_B
+   divrx_comb  func   setup  slow_1p08V_125C_aged     0.578  u_readout.psum_data[28]$_DFF_PN0_/RESET_B
+   divrx_comb  func   hold   fast_1p32V_m40C          0.045  g_bank[0].u_rmw.u_bank.u_sram.u_macro/B_DIN[1]
+   divrx_comb  func   hold   fast_1p32V_m40C_aged     0.068  g_bank[2].u_rmw.older_data[14]$_DFF_P_/SCD
+   divrx_comb  shift  setup  slow_1p08V_125C         27.712  u_readout.psum_data[28]$_DFF_PN0_/RESET_B
+   divrx_comb  shift  setup  slow_1p08V_125C_aged    27.571  u_readout.psum_data[28]$_DFF_PN0_/RESET_B
+   divrx_comb  shift  hold   fast_1p32V_m40C          0.064  g_bank[2].u_rmw.older_data[14]$_DFF_P_/SCD
+   divrx_comb  shift  hold   fast_1p32V_m40C_aged     0.068  g_bank[2].u_rmw.older_data[14]$_DFF_P_/SCD
+   divrx       func   setup  slow_1p08V_125C          0.419  u_input.eq_ready$_DFF_PP0_/D
+   divrx       func   setup  slow_1p08V_125C_aged     0.200  u_input.eq_ready$_DFF_PP0_/D
+   divrx       func   hold   fast_1p32V_m40C          0.094  u_readout3.u_sram.u_macro/B_DIN[1]
+   divrx       func   hold   fast_1p32V_m40C_aged     0.128  u_readout3.u_sram.u_macro/B_DIN[1]
+   divrx       shift  setup  slow_1p08V_125C         25.836  u_llr_fifo.llr_data[6]$_DFFE_PP_/D
+   divrx       shift  setup  slow_1p08V_125C_aged    25.581  u_llr_fifo.llr_data[6]$_DFFE_PP_/D
+   divrx       shift  hold   fast_1p32V_m40C          0.129  u_input.pend_weights[59]$_DFF_P_/SCD
+   divrx       shift  hold   fast_1p32V_m40C_aged     0.135  u_input.pend_weights[59]$_DFF_P_/SCD
+   flat        func   setup  slow_1p08V_125C          0.419  u_input.eq_ready$_DFF_PP0_/D
+   flat        func   setup  slow_1p08V_125C_aged     0.200  u_input.eq_ready$_DFF_PP0_/D
+   flat        func   hold   fast_1p32V_m40C          0.045  u_comb0/g_bank[0].u_rmw.u_bank.u_sram.u_macro/B_DIN[1]
+   flat        func   hold   fast_1p32V_m40C_aged     0.068  u_comb0/g_bank[2].u_rmw.older_data[14]$_DFF_P_/SCD
+   flat        shift  setup  slow_1p08V_125C         25.836  u_llr_fifo.llr_data[6]$_DFFE_PP_/D
+   flat        shift  setup  slow_1p08V_125C_aged    25.581  u_llr_fifo.llr_data[6]$_DFFE_PP_/D
+   flat        shift  hold   fast_1p32V_m40C          0.064  u_comb0/g_bank[2].u_rmw.older_data[14]$_DFF_P_/SCD
+   flat        shift  hold   fast_1p32V_m40C_aged     0.068  u_comb0/g_bank[2].u_rmw.older_data[14]$_DFF_P_/SCD

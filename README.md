@@ -93,6 +93,28 @@ the top's trunk report fails and stands in [signoff/pending](signoff/pending).
 - Not run: metal fill, the kit's density rules, its stricter antenna deck,
   and the kit's extra DRC rules at the top.
 
+## Release 1.0
+
+Release 1.0 is the source of commit `05a7c3c`, whose layouts are those of
+`3d3f5ec` (no script that builds a layout changed between them), with the
+records and documents committed after it. What was run
+([runs/release.rst](runs/release.rst)):
+
+- `signoff run signoff/NAME.toml --release`: `divrx_comb` SIGNOFF PASS
+  (30 checks), `divrx` SIGNOFF PASS (31 checks).
+- `make signoff` from a clean checkout of `3d3f5ec`: both levels SIGNOFF
+  PASS with `record` within 2%, scan flush, reset and latency pass, and
+  `make handoff` built every view. The own checks' step failed on the top's
+  trunk report alone.
+- CI (`.ci/run`) on a clean checkout of `05a7c3c` with an empty `HOME`:
+  18 passed, 0 failed.
+
+The release carries one open row, `trunk_report_divrx` in
+[signoff/pending](signoff/pending): 22 faults on 12 of the top's 230 clock
+trunk nets, where the router tapers the double-width rule near vias and
+turns. The sign-off command's own checks all pass at the release bars, but
+the design is not signed off as a whole while that row is open.
+
 ## Building and testing
 
 The test command is
