@@ -332,8 +332,8 @@ rule and the hand-off.
      - moderate
      - The hand-off writes constraints with every value resolved to plain
        SDC and reads them back once in the layout tool.
-     - ``make handoff``, which reads each hand-off SDC back in the router.
-       It is run by hand, in neither CI nor ``make signoff``.
+     - ``make handoff``, the last step of ``make signoff``, which reads
+       each hand-off SDC back in the router
    * - L6
      - Mutants of the top survived the bench, so some of its logic is not
        shown to be observed.
