@@ -90,7 +90,8 @@ divrx_SDC := constraints/divrx.func.sdc
 divrx_SDC_FILES := $(divrx_SDC) constraints/divrx.common.sdc
 divrx_VIEWS = $(COMB_VIEWS) $(COMB)/final.v
 divrx_GDS := $(COMB)/final.gds
-divrx_STAGE_FILES := flow/top/clock.tcl flow/top/scan.tcl flow/top/routing.tcl
+divrx_STAGE_FILES := flow/top/clock.tcl flow/top/scan.tcl flow/top/routing.tcl scripts/trunk_report.py \
+  flow/top/widen.tcl scripts/widen_trunks.py tools/widen.sh
 
 include tools/tools.mk
 

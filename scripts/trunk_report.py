@@ -239,6 +239,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--faulty", help="file that gets each trunk net with faults and their kinds "
+                        "(narrow, off for wire off the trunk layers), one net a line")
     args = parser.parse_args()
 
     ports, trunk_layers = LEVELS[args.level]
@@ -266,12 +268,16 @@ def main():
     print(f"{len(trunks)} trunk nets, {leaves} leaf nets")
     faults = [f"{port}: no clock tree, its network holds no buffer or inverter" for port in ports if port not in buffered]
     faults += [f"{name}: no clock tree below it, it drives {sinks} sinks" for name, sinks in crowded.items()]
+    faulty = []
     rows = [("net", "clock", "driver", "buffers", "sinks", "rule", "wiring (layer um@width)", "access um", "verdict")]
     for name, (port, driver, buffers, sinks) in sorted(trunks.items(), key=lambda item: (item[1][0], item[0])):
         wiring, access, problems = judge(nets[name], rules, widths, trunk_layers)
         rows.append((name, port, driver, buffers, sinks, nets[name]["rule"] or "-", wiring, f"{access:.1f}",
                      "; ".join(problems) or "ok"))
         faults += [f"{name}: {problem}" for problem in problems]
+        if problems:
+            kinds = sorted({"narrow" if " below " in problem else "off" for problem in problems})
+            faulty.append(f"{name} {','.join(kinds)}")
 
     # report
     least = ", ".join(f"{layer} {2 * widths[layer]:.2f} um" for layer in trunk_layers)
@@ -292,6 +298,8 @@ def main():
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")
+    if args.faulty:
+        Path(args.faulty).write_text("".join(f"{line}\n" for line in faulty))
     print("\n".join(table(rows)[:1] + [line for line in table(rows)[1:] if not line.endswith("  ok")][:40]))
     print(f"report written to {out}")
     if faults:

@@ -202,7 +202,8 @@ proc clear_trunk_pins {} {
           }
         }
       }
-      if {$clear && [$box xMin] + $shift >= [$core xMin] && [$box xMax] + $shift <= [$core xMax]} {
+      if {$clear && [$box xMin] + $shift >= [$core xMin] && [$box xMax] + $shift <= [$core xMax]
+          && ($shift == 0 || ![in_spine_corridor $name [expr {[$box xMin] + $shift}] [expr {[$box xMax] + $shift}]])} {
         break
       }
     }
@@ -519,6 +520,42 @@ proc align_trunk_loads {span} {
           incr moved
         }
       }
+    }
+  }
+  return $moved
+}
+
+# Keep the top tree's own buffers out of a corridor along the column's west
+# side, which the partitions' spine and pin drivers take. A tree buffer in
+# the corridor set its input and output trunks on the spine's tracks there:
+# the spine crossed the tree's chain of inverters at one of them, and the
+# via stacks of the three nets met beside its pins, one stepping onto Metal4.
+proc spine_corridor {} {
+  set column [tcl::mathfunc::min {*}[lmap inst [partitions_in_order] {[$inst getBBox] xMin}]]
+  return [list [expr {$column - [dbu $::spine_corridor]}] $column]
+}
+
+proc in_spine_corridor {name x_min x_max} {
+  if {[string match clock_drive_* $name] || $name eq $::branch_spine_name
+      || [string match $::branch_stage_prefix* $name]} {
+    return 0
+  }
+  lassign [spine_corridor] edge column
+  return [expr {$x_max > $edge && $x_min < $column}]
+}
+
+proc clear_spine_corridor {} {
+  set block [ord::get_db_block]
+  lassign [spine_corridor] edge column
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved 0
+  foreach name [trunk_buffer_names] {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    if {[in_spine_corridor $name [$box xMin] [$box xMax]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x - ([$box xMax] - $edge) - $site}] $y
+      incr moved
     }
   }
   return $moved

@@ -179,6 +179,9 @@ puts "cts: [widen_trunk_buffers $trunk_pin_reach] trunk buffers resized for room
 # keeps the net on the lower trunk layer at full width.
 puts "cts: [align_trunk_loads $trunk_align_span] tree buffers moved into their drivers' rows"
 
+# Leave the corridor beside the column to the partitions' spine.
+puts "cts: [clear_spine_corridor] tree buffers moved out of the spine's corridor"
+
 # Move the trunks' buffers off the straps, once more after legalizing.
 puts "cts: [clear_trunk_pins] trunk buffers moved off the straps"
 detailed_placement

@@ -67,6 +67,7 @@ set trunk_nets [hold_trunk_layers]
 set keepouts [add_turn_keepouts]
 global_route -end_incremental
 route_in_detail $trunk_nets
+repair_trunk_routes 6_eco $trunk_rounds $trunk_nets
 remove_keepouts $keepouts
 check_antennas -report_file $report_dir/6_eco_antennas.rpt
 
@@ -77,11 +78,12 @@ check_placement -verbose
 check_supplies {VDD VSS}
 
 tee -file $report_dir/6_eco_area.txt -quiet {report_design_area}
-save_stage final
+save_stage 6_eco
 write_verilog $build_dir/final.v
 
-# timing on extracted wires, after the database is written
-read_extracted_corners $build_dir/final
+# timing on extracted wires, after the database is written; the widening
+# step (flow/top/widen.tcl) then writes the final layout
+read_extracted_corners $build_dir/6_eco
 report_corner_timing 6_eco
 report_top_clock_slew 6_eco
 report_partition_clock 6_eco

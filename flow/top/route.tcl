@@ -65,6 +65,8 @@ global_connect
 
 # detailed routes
 route_in_detail $trunk_nets
+reroute_trunks $trunk_nets
+repair_trunk_routes 5_route $trunk_rounds $trunk_nets
 remove_keepouts $keepouts
 check_antennas -report_file $report_dir/5_route_antennas.rpt
 

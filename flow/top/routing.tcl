@@ -161,3 +161,120 @@ proc remove_keepouts {keepouts} {
     odb::dbObstruction_destroy $keepout
   }
 }
+
+# Trunk nets with faults, from the trunk report (scripts/trunk_report.py) on
+# a DEF of the session, as a dictionary of net and fault kinds: narrow for
+# wire at the default width, off for wire off the trunk layers.
+proc trunk_faults {stem} {
+  set def $::build_dir/${stem}_trunks.def
+  set report $::report_dir/${stem}_trunks.txt
+  set list $::report_dir/${stem}_trunks.nets
+  write_def $def
+  set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
+  if {[catch {exec $python scripts/trunk_report.py --level $::design --def $def --lef {*}$::lef_files \
+      --out $report --faulty $list} output]} {
+    if {![string match "*trunk report: FAIL*" $output] || [string match "*cannot run*" $output]} {
+      error "trunk report did not run: $output"
+    }
+  }
+  file delete $def
+  set faults {}
+  set stream [open $list]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {[llength $line] == 2} {
+      dict set faults [lindex $line 0] [split [lindex $line 1] ,]
+    } elseif {$line ne ""} {
+      error "unread line in $list: $line"
+    }
+  }
+  close $stream
+  return $faults
+}
+
+# trunk nets and the trunk nets on the other side of their tree buffers
+proc trunk_neighbours {names trunk_nets} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach name $names {
+    dict set found $name 1
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {![regexp $::clock_buffer_pattern [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set net [$other getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getName] in $trunk_nets} {
+          dict set found [$net getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+proc off_layer_nets {faults} {
+  return [dict keys [dict filter $faults script {name kinds} {expr {"off" in $kinds}}]]
+}
+
+# Route every trunk net again, first and on its own, with the rest of the
+# layout in place. The router's first pass over the whole top leaves
+# thousands of violations on Metal2 and then starts again on tracks at a
+# finer pitch, TopMetal1 at 3.36 um instead of the trunk rule's 6.84. Trunk
+# wires one fine track apart cannot keep the rule's spacing, and the router
+# writes them at the default width (TAPER) and steps them aside on Metal4.
+# Routed again into a layout without violations, the trunks keep to the
+# design's tracks: on the run-8 route, 22 faults on 12 nets became 7 on 5.
+proc reroute_trunks {trunk_nets} {
+  set block [ord::get_db_block]
+  foreach name $trunk_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  route_in_detail $trunk_nets
+}
+
+# Route the trunk nets whose wire leaves the trunk layers once more, each
+# round kept only where it leaves fewer such nets and no violation. Wire at
+# the default width is left to the widening step after the repair stage
+# (scripts/widen_trunks.py), which restores the rule's width wherever the
+# rule's spacing holds. Such a step onto Metal4 lies where the via stacks of
+# a tree buffer's input and output meet, so once a round is taken back, the
+# next one routes each such net together with the trunk nets of its driver's
+# input and its loads' outputs.
+proc repair_trunk_routes {stem rounds trunk_nets} {
+  set block [ord::get_db_block]
+  set faults [trunk_faults $stem]
+  puts "route: [dict size $faults] trunk nets with faults, [llength [off_layer_nets $faults]] of them off the trunk layers"
+  set neighbours 0
+  for {set round 1} {$round <= $rounds && [llength [off_layer_nets $faults]] > 0} {incr round} {
+    set names [off_layer_nets $faults]
+    if {$neighbours} {
+      set names [trunk_neighbours $names $trunk_nets]
+    }
+    open_trial
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    route_in_detail $trunk_nets
+    set after [trunk_faults $stem]
+    if {[llength [off_layer_nets $after]] < [llength [off_layer_nets $faults]] && [route_violations] == 0} {
+      keep_trial
+      set faults $after
+      puts "route: round $round kept, [dict size $faults] trunk nets with faults, [llength [off_layer_nets $faults]] off the trunk layers"
+    } else {
+      undo_trial
+      puts "route: round $round taken back, it left [dict size $after] trunk nets with faults, [llength [off_layer_nets $after]] off the trunk layers"
+      if {$neighbours} {
+        break
+      }
+      set neighbours 1
+    }
+  }
+  return $faults
+}

@@ -137,6 +137,8 @@ set branch_stages 6
 set branch_spine_name partition_clock_spine
 set branch_spine_buffer sg13g2_buf_16
 set branch_spine_offset 40.0
+# x span west of the column left to the spine and the pin drivers
+set spine_corridor 30.0
 set balance_corner slow
 set balance_tolerance 0.02
 set partition_clock_view $partition_dir/divrx_comb_slow_1p08V_125C_aged.clock
@@ -154,6 +156,8 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 50
 set route_slew_margin 20
 set route_calls 5
+# rounds of routing the trunk nets off their layers again
+set trunk_rounds 3
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
