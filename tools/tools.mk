@@ -47,8 +47,11 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
 	$(call run_layout,$*,5_route,route)
 
+# the top's repair stage, then the widening of its tapered trunk wires
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call run_layout,divrx,6_eco,eco)
+	SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT='$(LAYOUT)' LAYOUT_FLAGS='$(LAYOUT_FLAGS)' PYTHON=$(PYTHON) \
+	  tools/widen.sh $(TOP) clock_trunk 'Metal5 TopMetal1'
 
 # views of a level: the abstract, then one session for each corner's timing view
 define run_views
