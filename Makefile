@@ -302,6 +302,11 @@ tm2-spacing:
 flat-timing:
 	$(call run_layout_check,divrx,scripts/flat_timing.tcl,$(timing_source))
 
+# the kit's antenna deck with diodes counted only where they join a layer's
+# own metal, on each level's final GDS
+strict-antenna-%:
+	$(PYTHON) scripts/strict_antenna.py --gds $(BUILD)/$*/final.gds --top $* --work $(BUILD)/checks/strict_antenna
+
 timing-aging-%:
 	$(call run_layout_check,$*,scripts/timing_aging.tcl,$(timing_source))
 
@@ -313,7 +318,7 @@ ir-summary:
 
 # every one of them, with the failures named at the end
 SIGNOFF_SCRIPTS := check-clock-slew-divrx_comb check-clock-slew-divrx trunk-report-divrx_comb trunk-report-divrx \
-  tm2-spacing flat-timing timing-aging ir-summary
+  tm2-spacing flat-timing timing-aging ir-summary strict-antenna-divrx_comb strict-antenna-divrx
 
 signoff-scripts:
 	failed=""; for target in $(SIGNOFF_SCRIPTS); do $(MAKE) -k --no-print-directory $$target || failed="$$failed $$target"; done; \
