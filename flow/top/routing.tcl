@@ -223,8 +223,9 @@ proc off_layer_nets {faults} {
 # finer pitch, TopMetal1 at 3.36 um instead of the trunk rule's 6.84. Trunk
 # wires one fine track apart cannot keep the rule's spacing, and the router
 # writes them at the default width (TAPER) and steps them aside on Metal4.
-# Routed again into a layout without violations, the trunks keep to the
-# design's tracks: on the run-8 route, 22 faults on 12 nets became 7 on 5.
+# Routed again as the only open nets of a routed layout, the trunks meet far
+# fewer such conflicts, though they stay on the finer grid: on the route of
+# top run 8, 22 faults on 12 nets became 7 on 5.
 proc reroute_trunks {trunk_nets} {
   set block [ord::get_db_block]
   foreach name $trunk_nets {
