@@ -312,9 +312,18 @@ rule and the hand-off.
      - moderate
      - The partitions take a clock branch of their own, trunk nets are
        routed first with their rule, buffers stand clear of the TopMetal1
-       straps, and the channels are a whole number of Metal5 tracks. One
-       fault of 2.1 um on Metal4 remains and stands in the pending list.
-     - ``make trunk-report-divrx`` under ``make signoff``
+       straps, and the channels are a whole number of Metal5 tracks. The
+       router's first pass restarts on finer tracks (TopMetal1 at 3.36 um
+       against the rule's 6.84 um), where trunk wires cannot keep the rule's
+       spacing, and it writes trunk wire near pins at the default width over
+       up to four wide tracks. Every trunk net is now routed again into the
+       routed layout, nets off the trunk layers get trial rounds kept only
+       when they gain, the top tree's buffers stay out of a corridor beside
+       the column that the spine takes, and the tapered trunk wires are
+       widened wherever the layout tool's rule check allows. The trunk
+       report passes on all 230 trunk nets (``runs/trunks.rst``).
+     - ``make trunk-report-divrx`` under ``make signoff``; the whole
+       sign-off's drc and lvs on the widened layout
    * - L4
      - The partition's timing views carried no clock insertion, and the top's
        tree balanced the partitions' clock pins without it. Flat timing

@@ -607,22 +607,16 @@ benches). The checks below were not run, and you must run them on the chip.
        main rules, and the partition passed the main and the extra rules in
        its own run. The top's DRC takes the partitions and the SRAMs as
        black boxes and does not check inside them.
-   * - The kit's stricter antenna deck
+   * - The kit's antenna deck as it stands
      - The sign-off's antenna check uses the ratios of the kit's technology
-       LEF, and the stricter deck is not among the decks that it runs.
+       LEF. ``make signoff`` runs a stricter copy of the kit's antenna deck
+       on both levels' GDS, which counts a diode only where it joins a
+       layer's own metal, and it found no marker; the kit's deck itself,
+       which passes anything that the stricter copy passes, was not run.
 
 Known limitations
 -----------------
 
-* The top's clock trunk report fails. It finds 22 faults on 12 of the 230
-  trunk nets, the worst 48.3 um of TopMetal1 at 1.64 um and 39.9 um of
-  Metal5 at 0.20 um on ``partition_clock_spine_net``, where the router tapers
-  the trunk rule near vias and turns. Three rounds of layout fixes took the
-  faults from 67 to 18, 6 and 1, and the rebuild on the partition with the
-  strong output buffers, which the top's slew limit needed, came out at 22.
-  The outcome moves with every change of the partition's views, and the item
-  stays open. The partition's 52 trunk nets pass, and clock slew passes at
-  every clock pin of both levels.
 * A core reset during a read-out leaves that group without a last word, and
   your FEC decoder must drop a group in progress on a core reset (see
   Resets).
@@ -663,24 +657,24 @@ hand-off gives the timing rows for the build at hand.
      - sign-off
    * - Cells placed, with tree, repair and hold buffers
      - 7,097
-     - 15,558
+     - 15,575
      - sign-off
    * - Cell area, utilization with macros
      - 133,636 um2, 51.91%
-     - 281,528 um2, 50.10%
+     - 281,624 um2, 50.10%
      - sign-off
    * - Setup slack, slow aged
      - +0.578 ns
-     - +0.200 ns, and +0.200 ns flat
+     - +0.199 ns, and +0.199 ns flat
      - sign-off, flat timing
    * - Hold slack, worst corner
      - +0.045 ns (fast)
-     - +0.094 ns (fast), and +0.045 ns flat (fast)
+     - +0.103 ns (fast), and +0.045 ns flat (fast)
      - sign-off, flat timing
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
        typical / fast / fast aged
      - 1.096 / 1.171 / 0.701 / 0.472 / 0.501 ns
-     - 2.306 / 2.460 / 1.476 / 1.016 / 1.078 ns
+     - 2.304 / 2.457 / 1.471 / 1.010 / 1.072 ns
      - sign-off
    * - Mean ``fec_clk`` arrival, same corners
      -
@@ -696,23 +690,23 @@ hand-off gives the timing rows for the build at hand.
      - timing view
    * - Partitions' mean register arrival against the top's, flat
      -
-     - -0.038 ns (fast) to +0.031 ns (slow aged)
+     - -0.047 ns (fast) to +0.008 ns (slow aged)
      - flat timing
    * - Clock slew at clock pins, slow aged
      - 0.217 ns
-     - 0.231 ns
+     - 0.230 ns
      - own check
    * - Clock trunk nets
      - 52, all pass
-     - 230, 12 with 22 faults
+     - 230, all pass
      - trunk report
    * - IR drop, VDD and VSS
      - 0.059% (0.71 mV), 0.069% (0.83 mV)
-     - 0.129% (1.55 mV), 0.150% (1.79 mV), and 0.219% over both levels
+     - 0.121% (1.45 mV), 0.147% (1.77 mV), and 0.217% over both levels
      - sign-off, IR summary
    * - Power at typical, workload test
      - 20.30 mW
-     - 102.59 mW, partitions included
+     - 102.60 mW, partitions included
      - sign-off
    * - Largest symbol spacing at full input rate, workload test
      -

@@ -171,6 +171,19 @@ Own check scripts
    * - ``make scan-flush-comb``, ``make scan-flush-top``
      - A pattern flushed through every chain of the final netlists
      - ``make signoff``
+   * - ``tests/test_widen_trunks.py``
+     - ``scripts/widen_trunks.py`` on hand-written DEF and rule-check
+       cases: tapered trunk wires widened on the trunk layers only, wires at
+       a violation kept, a notch patched, and a failure on a report that it
+       cannot read and on a rule without widths
+     - CI
+   * - ``make strict-antenna-divrx_comb``, ``make strict-antenna-divrx``
+       (``scripts/strict_antenna.py``)
+     - The kit's antenna deck, with a diode counted only where it joins a
+       layer's own metal, on each level's final GDS: no marker.
+       ``tests/test_strict_antenna.py`` (CI) sees it fail on a report with a
+       marker and on a missing report
+     - ``make signoff``
 
 Each bench run ends with ``BENCH PASS`` or ``BENCH FAIL``, and a run that
 does not reach its end is stopped by its 4 ms watchdog and fails. To run

@@ -55,3 +55,8 @@ divrx_comb,6,3d3f5ec,release,0.578,0.000,0.045,0,0,133636,51.91,signoff run --re
 divrx,8,3d3f5ec,release,0.200,0.000,0.094,0,0,281528,50.10,signoff run --release: SIGNOFF PASS (31 checks with record)
 divrx_comb,6,3d3f5ec,signoff_clean,0.578,0.000,0.045,0,0,133636,51.91,make signoff from a clean checkout: SIGNOFF PASS with record
 divrx,8,3d3f5ec,signoff_clean,0.200,0.000,0.094,0,0,281528,50.10,make signoff from a clean checkout: SIGNOFF PASS with record; own checks fail only the top trunk report (22 faults); make handoff passed
+divrx,9,6b45754,cts,0.026,0.000,0.150,,,,,26 tree buffers moved out of the spine's 30 um corridor
+divrx,9,6b45754,global_route,0.319,0.000,0.150,0,,,,
+divrx,9,6b45754,route,0.130,0.000,0.082,0,0,,,trunk nets routed again after the whole route; trial rounds for nets off the trunk layers
+divrx,9,6b45754,eco,0.188,0.000,0.114,0,0,,,repair rounds kept one trunk round; widening step clean on its second try; trunk report 0 faults of 230 nets
+divrx,9,6b45754,signoff_full,0.199,0.000,0.103,0,0,281624,50.10,SIGNOFF PASS (30 checks); recorded; flat timing +0.199/+0.045 ns; all own checks pass

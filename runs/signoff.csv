@@ -1,18 +1,18 @@
 name,figure,value
 divrx,bench_symbol_cycles,709
-divrx,cell_area_um2,281528
+divrx,cell_area_um2,281624
 divrx,core_area_um2,9.65556e+06
 divrx,die_area_um2,9.78914e+06
-divrx,excepted_endpoints,798
+divrx,excepted_endpoints,800
 divrx,exceptions,12
-divrx,hold_slack_ns,0.093503
+divrx,hold_slack_ns,0.103119
 divrx,max_delays_ns,47.518
 divrx,period_ns,7.518
-divrx,power_mw,102.593
-divrx,setup_slack_ns,0.199778
+divrx,power_mw,102.598
+divrx,setup_slack_ns,0.198926
 divrx,synth_cells,9463
-divrx,timed_endpoints,11854
-divrx,wire_length_um,1.25896e+06
+divrx,timed_endpoints,11855
+divrx,wire_length_um,1.25969e+06
 divrx_comb,cell_area_um2,133636
 divrx_comb,core_area_um2,999217
 divrx_comb,die_area_um2,1.04277e+06

@@ -19,28 +19,31 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is built at `LANES` = 3 with the RTL frozen at commit `7e7166f`.
-Figures below come from the layouts and sign-off runs recorded at commit
-`3d3f5ec` (partition run 6 and top run 8 in [runs/runs.csv](runs/runs.csv),
-sign-off figures in [runs/signoff.csv](runs/signoff.csv)) and the project's
-own checks on the same layouts. Timing is the worst over the five corners and
-both modes. [runs/lanes3.rst](runs/lanes3.rst) and
-[runs/top_clock.rst](runs/top_clock.rst) describe the runs.
+Figures below come from the layouts built by the scripts of commit
+`6b45754`: partition run 6 (the same layout as at `3d3f5ec`) and top run 9
+in [runs/runs.csv](runs/runs.csv), both signed off whole on those layouts
+with the figures recorded in [runs/signoff.csv](runs/signoff.csv), and from
+the project's own checks on the same layouts. Timing is the worst over the
+five corners and both modes. [runs/lanes3.rst](runs/lanes3.rst),
+[runs/top_clock.rst](runs/top_clock.rst) and [runs/trunks.rst](runs/trunks.rst)
+describe the runs.
 
 | Target | Limit | `divrx_comb` | `divrx` |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) |
-| Setup slack, slow aged | >= 0 ns | +0.578 ns | +0.200 ns; flat timing +0.200 ns |
-| Hold slack, every corner | >= 0 ns | +0.045 ns (fast) | +0.094 ns (fast); flat timing +0.045 ns (fast) |
-| Partition registers against the top's, flat | balanced | | -0.038 to +0.031 ns |
+| Setup slack, slow aged | >= 0 ns | +0.578 ns | +0.199 ns; flat timing +0.199 ns |
+| Hold slack, every corner | >= 0 ns | +0.045 ns (fast) | +0.103 ns (fast); flat timing +0.045 ns (fast) |
+| Partition registers against the top's, flat | balanced | | -0.047 to +0.008 ns |
 | Clock slew at every clock pin | <= 0.5 ns | pass | pass |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns | pass | pass |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 52 nets, pass | 230 nets, **22 faults on 12** |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 52 nets, pass | 230 nets, pass |
 | Utilization, cells and macros over core | 52% | 51.91% | 50.1% (no target) |
 | Outline | 1,080,000 um2; 10,240,000 um2, 3,200 um a side | 1,444.32 x 721.98 um (1,042,770 um2) | 3,127.68 x 3,129.84 um (9,789,138 um2) |
 | Channels between partitions | <= 30 um | | 29.82 um |
-| Static IR drop per rail | 1.5% each level | 0.069% | 0.150% (0.219% both levels) |
+| Static IR drop per rail | 1.5% each level | 0.069% | 0.147% (0.217% both levels) |
 | TopMetal2 spacing (wide lines) | 5 um | | pass, no line over 5 um wide |
 | DRC, LVS, antennas, routing | clean | clean | clean (kit's extra DRC rules left out) |
+| Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers |
 | Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786) |
 | Buffer read to partial-sum write | <= 11 edges, fixed | 8 | |
 | Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 |
@@ -49,8 +52,8 @@ both modes. [runs/lanes3.rst](runs/lanes3.rst) and
 | Cells at synthesis | planned 13,000 and 10,000, corrected | 4,545 | 9,471 of its own |
 | Scan chains | 8 and 8 + 1 | 8 of 161 or 162 | 8 of 951 or 952, 1 of 66 |
 
-Both levels give SIGNOFF PASS, but the design is not signed off as a whole:
-the top's trunk report fails and stands in [signoff/pending](signoff/pending).
+Both levels give SIGNOFF PASS, every own check passes on the final layouts,
+and [signoff/pending](signoff/pending) is empty.
 
 ### Closed
 
@@ -70,28 +73,28 @@ the top's trunk report fails and stands in [signoff/pending](signoff/pending).
   in both modes. The partition's views carry its clock insertion with the
   LEF's via resistance and OCV, and the partitions take a clock branch of
   their own, balanced on that insertion (review row L4).
-- Own checks that pass on the final layouts: clock slew, the partition's
-  trunk report, TopMetal2 spacing, flat timing, timing with and without the
-  aging derate, IR summary, scan flush, reset and latency.
+- Own checks that pass on the final layouts: clock slew, the trunk reports
+  of both levels, TopMetal2 spacing, flat timing, timing with and without
+  the aging derate, IR summary, the stricter antenna deck, scan flush,
+  reset and latency.
+- Every clock trunk on its layers at double width at both levels. The top
+  routes its trunk nets again into the routed layout, keeps its tree's
+  buffers out of the spine's corridor and widens the trunk wires that the
+  router wrote at the default width wherever the layout tool's rule check
+  allows ([runs/trunks.rst](runs/trunks.rst), review row L3).
 - Hand-off views with `make handoff` (below), and the integration guide
   ([doc/integration.rst](doc/integration.rst)).
 
 ### Open
 
-- The top's trunk report (`make trunk-report-divrx`) finds 22 faults on 12
-  of its 230 trunk nets, the worst 48.3 um of TopMetal1 at 1.64 um on the
-  partitions' clock spine, where the router tapers the rule near vias and
-  turns. Three rounds of layout fixes took the faults from 67 to 18, 6 and
-  1, but the rebuild on the partition with strong output buffers, which the
-  top's slew limit needed, came out at 22. The count moves with every change
-  of the partition's views.
 - A core reset that cuts a read-out leaves that group without a last word;
   the FEC decoder must drop a group in progress on a core reset.
 - Flat timing reads the partitions' parasitics for the nets that cross into
   a partition, so its hold at partition inputs is pessimistic by about
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
-- Not run: metal fill, the kit's density rules, its stricter antenna deck,
-  and the kit's extra DRC rules at the top.
+- Not run: metal fill and the kit's density rules, which belong to the
+  chip's fill run. The kit's extra DRC rules at the top are not part of
+  `make signoff` (see below).
 
 ## Release 1.0
 
@@ -109,11 +112,11 @@ records and documents committed after it. What was run
 - CI (`.ci/run`) on a clean checkout of `05a7c3c` with an empty `HOME`:
   18 passed, 0 failed.
 
-The release carries one open row, `trunk_report_divrx` in
-[signoff/pending](signoff/pending): 22 faults on 12 of the top's 230 clock
-trunk nets, where the router tapers the double-width rule near vias and
-turns. The sign-off command's own checks all pass at the release bars, but
-the design is not signed off as a whole while that row is open.
+The release carried one open row, `trunk_report_divrx`: 22 faults on 12 of
+the top's 230 clock trunk nets, where the router tapered the double-width
+rule. Commits `3e1da63` to `6b45754` close it on a new top layout (top run
+9, [runs/trunks.rst](runs/trunks.rst)); the figures in the status table are
+from that layout, not from release 1.0.
 
 ## Building and testing
 
@@ -131,8 +134,8 @@ and the reset and latency simulations. It ends with a line `N passed, N
 failed`. `make signoff` rebuilds both levels from the committed files to GDS,
 runs the whole sign-off on each and then the project's own checks (clock
 slew at every clock pin, trunk report, TopMetal2 spacing, flat timing,
-timing with and without the aging derate, IR summary, scan flush, reset and
-latency) and ends with `make handoff`. Results go to `build/`, which is best made a link to a folder
+timing with and without the aging derate, IR summary, the stricter antenna
+deck, scan flush, reset and latency) and ends with `make handoff`. Results go to `build/`, which is best made a link to a folder
 outside the checkout.
 
 The project needs:
