@@ -92,9 +92,9 @@ and [signoff/pending](signoff/pending) is empty.
 - Flat timing reads the partitions' parasitics for the nets that cross into
   a partition, so its hold at partition inputs is pessimistic by about
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
-- Not run: metal fill and the kit's density rules, which belong to the
-  chip's fill run. The kit's extra DRC rules at the top are not part of
-  `make signoff` (see below).
+- Not run under `make signoff`: metal fill and the kit's density rules,
+  which belong to the chip's fill run, and the kit's extra DRC rules at the
+  top, which take over an hour on one core.
 
 ## Release 1.0
 
