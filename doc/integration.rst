@@ -588,7 +588,8 @@ Checks not run by sign-off
 
 Both levels pass the sign-off command (placement, routing, antenna, grid,
 IR, DRC, LVS, timing at five corners in both modes, equivalence and the
-benches). The checks below were not run, and you must run them on the chip.
+benches). The checks below are not part of those runs. Each row says what
+was run in their place, if anything; run them on the chip.
 
 .. list-table::
    :header-rows: 1
@@ -604,15 +605,17 @@ benches). The checks below were not run, and you must run them on the chip.
    * - The kit's extra DRC rules, at the top
      - They run on one core and take over an hour on the 3.1 mm die, and a
        release over 10,000 cells leaves them out. The top passed the kit's
-       main rules, and the partition passed the main and the extra rules in
-       its own run. The top's DRC takes the partitions and the SRAMs as
-       black boxes and does not check inside them.
+       main rules in its sign-off, and the extra rules in one run of the
+       sign-off's drc check of their own on the same layout (3,841 s, no
+       marker); the partition passed the main and the extra rules in its own
+       run. The top's DRC takes the partitions and the SRAMs as black boxes
+       and does not check inside them.
    * - The kit's antenna deck as it stands
      - The sign-off's antenna check uses the ratios of the kit's technology
        LEF. ``make signoff`` runs a stricter copy of the kit's antenna deck
        on both levels' GDS, which counts a diode only where it joins a
-       layer's own metal, and it found no marker; the kit's deck itself,
-       which passes anything that the stricter copy passes, was not run.
+       layer's own metal, and it found no marker. The kit's deck itself
+       was not run.
 
 Known limitations
 -----------------

@@ -60,3 +60,5 @@ divrx,9,6b45754,global_route,0.319,0.000,0.150,0,,,,
 divrx,9,6b45754,route,0.130,0.000,0.082,0,0,,,trunk nets routed again after the whole route; trial rounds for nets off the trunk layers
 divrx,9,6b45754,eco,0.188,0.000,0.114,0,0,,,repair rounds kept one trunk round; widening step clean on its second try; trunk report 0 faults of 230 nets
 divrx,9,6b45754,signoff_full,0.199,0.000,0.103,0,0,281624,50.10,SIGNOFF PASS (30 checks); recorded; flat timing +0.199/+0.045 ns; all own checks pass
+divrx_comb,6,6a73fd5,signoff_clean,0.578,0.000,0.045,0,0,133636,51.91,make signoff from a clean checkout: SIGNOFF PASS with record
+divrx,9,6a73fd5,signoff_clean,0.199,0.000,0.103,0,0,281624,50.10,make signoff from a clean checkout: SIGNOFF PASS with record; all own checks pass (trunk reports and stricter antenna deck included); make handoff passed; 10 of 10 steps

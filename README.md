@@ -42,7 +42,7 @@ describe the runs.
 | Channels between partitions | <= 30 um | | 29.82 um |
 | Static IR drop per rail | 1.5% each level | 0.069% | 0.147% (0.217% both levels) |
 | TopMetal2 spacing (wide lines) | 5 um | | pass, no line over 5 um wide |
-| DRC, LVS, antennas, routing | clean | clean | clean (kit's extra DRC rules left out) |
+| DRC, LVS, antennas, routing | clean | clean | clean (kit's extra DRC rules in one run of their own) |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers |
 | Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786) |
 | Buffer read to partial-sum write | <= 11 edges, fixed | 8 | |
@@ -53,7 +53,11 @@ describe the runs.
 | Scan chains | 8 and 8 + 1 | 8 of 161 or 162 | 8 of 951 or 952, 1 of 66 |
 
 Both levels give SIGNOFF PASS, every own check passes on the final layouts,
-and [signoff/pending](signoff/pending) is empty.
+and [signoff/pending](signoff/pending) is empty. `make signoff` from a clean
+checkout of commit `6a73fd5` rebuilt both layouts (the top's `final.def`
+byte for byte the same as top run 9's), gave both levels SIGNOFF PASS with
+`record` within 2%, passed every own check and built the hand-off: 10 of 10
+steps, in about 50 minutes.
 
 ### Closed
 
@@ -92,9 +96,11 @@ and [signoff/pending](signoff/pending) is empty.
 - Flat timing reads the partitions' parasitics for the nets that cross into
   a partition, so its hold at partition inputs is pessimistic by about
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
-- Not run under `make signoff`: metal fill and the kit's density rules,
-  which belong to the chip's fill run, and the kit's extra DRC rules at the
-  top, which take over an hour on one core.
+- Not run: metal fill and the kit's density rules, which belong to the
+  chip's fill run. The kit's extra DRC rules at the top take over an hour
+  on one core and are not part of `make signoff`; one run of the sign-off's
+  drc check with them on the final top passed
+  ([runs/extra_drc.rst](runs/extra_drc.rst)).
 
 ## Release 1.0
 
