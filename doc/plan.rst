@@ -812,7 +812,11 @@ width and spacing.
      - 3.28 um
 
 A project script reports every trunk net with its layers and width, and a
-trunk net off these layers or below double width is a failure.
+trunk net off these layers or below double width is a failure. The pins of
+cells and buffers are on Metal1 and Metal2, so a trunk must leave its layers
+and its width for the via stack and a short stub at each pin. A piece of wire
+up to 2.0 um long off the trunk layers or at the default width is therefore
+counted as pin access. A longer piece is trunk wire and must follow the rule.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``divrx_clock_gate``
 wrapper, with ``scan_en`` on the gate's test enable. Every gate then passes

@@ -20,6 +20,7 @@ step age_liberty "$PYTHON" tests/test_age_liberty.py
 step interleaver "$PYTHON" scripts/check_interleaver.py
 step interleaver_self_test "$PYTHON" scripts/check_interleaver.py --self-test
 step widen_trunks "$PYTHON" -m pytest -q tests/test_widen_trunks.py
+step trunk_report "$PYTHON" -m pytest -q tests/test_trunk_report.py
 step strict_antenna "$PYTHON" -m pytest -q tests/test_strict_antenna.py
 
 # partition unit tests

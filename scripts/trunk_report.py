@@ -139,9 +139,11 @@ def parse_wiring(tokens, at, units, vias, widths, net):
             at += token == "VIRTUAL"
             end = tokens.index(")", at)
             x, y = tokens[at + 1:at + 3]
-            new = (point[0] if x == "*" else float(x) / units, point[1] if y == "*" else float(y) / units)
+            # Keep points in DEF units and divide the length once. Points in microns can put a piece of
+            # exactly ACCESS_LENGTH a rounding error above it (30.02 to 32.02 um).
+            new = (point[0] if x == "*" else float(x), point[1] if y == "*" else float(y))
             if point is not None and token == "(" and new != point:
-                net["wires"].append((layer, taper, abs(new[0] - point[0]) + abs(new[1] - point[1])))
+                net["wires"].append((layer, taper, (abs(new[0] - point[0]) + abs(new[1] - point[1])) / units))
             point = new
             at = end + 1
         else:
@@ -198,9 +200,9 @@ def clock_network(ports, masters, nets, outputs):
 
 
 def judge(net, rules, widths, trunk_layers):
-    """Wiring in words, pin access length and faults of one trunk net."""
+    """Wiring in words, pin access length, longest access piece as (length, layer) and faults of one trunk net."""
     rule = rules.get(net["rule"], {})
-    layers, access, narrow, off = {}, 0.0, {}, {}
+    layers, access, longest, narrow, off = {}, 0.0, None, {}, {}
     for layer, taper, length in net["wires"]:
         width = widths[layer]
         if taper is None:
@@ -215,6 +217,8 @@ def judge(net, rules, widths, trunk_layers):
             continue
         if length <= ACCESS_LENGTH:
             access += length
+            if longest is None or length > longest[0]:
+                longest = (length, layer)
         elif layer in trunk_layers:
             narrow[layer] = narrow.get(layer, 0.0) + length
         else:
@@ -225,7 +229,7 @@ def judge(net, rules, widths, trunk_layers):
     faults = [] if net["wires"] else ["not routed"]
     faults += [f"{length:.1f} um on {layer} below {2 * widths[layer]:.2f} um" for layer, length in narrow.items()]
     faults += [f"{length:.1f} um on {layer}" for layer, length in off.items()]
-    return wiring or "-", access, faults
+    return wiring or "-", access, longest, faults
 
 
 def table(rows):
@@ -269,15 +273,27 @@ def main():
     faults = [f"{port}: no clock tree, its network holds no buffer or inverter" for port in ports if port not in buffered]
     faults += [f"{name}: no clock tree below it, it drives {sinks} sinks" for name, sinks in crowded.items()]
     faulty = []
+    total_access, longest_access = 0.0, None
     rows = [("net", "clock", "driver", "buffers", "sinks", "rule", "wiring (layer um@width)", "access um", "verdict")]
     for name, (port, driver, buffers, sinks) in sorted(trunks.items(), key=lambda item: (item[1][0], item[0])):
-        wiring, access, problems = judge(nets[name], rules, widths, trunk_layers)
+        wiring, access, longest, problems = judge(nets[name], rules, widths, trunk_layers)
+        total_access += access
+        if longest and (longest_access is None or longest[0] > longest_access[0]):
+            longest_access = (*longest, name)
         rows.append((name, port, driver, buffers, sinks, nets[name]["rule"] or "-", wiring, f"{access:.1f}",
                      "; ".join(problems) or "ok"))
         faults += [f"{name}: {problem}" for problem in problems]
         if problems:
             kinds = sorted({"narrow" if " below " in problem else "off" for problem in problems})
             faulty.append(f"{name} {','.join(kinds)}")
+
+    # pin access over the level
+    if longest_access:
+        length, layer, name = longest_access
+        access_line = (f"Pin access {total_access:.1f} um in all, longest piece {length:.3f} um "
+                       f"on {layer} of {name}")
+    else:
+        access_line = "Pin access 0.0 um in all, no access pieces"
 
     # report
     least = ", ".join(f"{layer} {2 * widths[layer]:.2f} um" for layer in trunk_layers)
@@ -292,6 +308,7 @@ def main():
         "",
         *table(rows),
         "",
+        access_line,
         f"{len(trunks)} trunk nets, {leaves} leaf nets, {len(faults)} faults",
         *faults,
     ]
@@ -301,6 +318,7 @@ def main():
     if args.faulty:
         Path(args.faulty).write_text("".join(f"{line}\n" for line in faulty))
     print("\n".join(table(rows)[:1] + [line for line in table(rows)[1:] if not line.endswith("  ok")][:40]))
+    print(access_line)
     print(f"report written to {out}")
     if faults:
         for fault in faults[:20]:
