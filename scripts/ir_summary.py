@@ -12,6 +12,8 @@ RAIL_LIMIT = 3.0
 LEVEL_LIMIT = 1.5
 PARTITIONS = ["u_comb0", "u_comb1", "u_comb2", "u_comb3"]
 CURRENT_TOLERANCE = 0.01
+# figures in the configuration carry two decimals
+POWER_ROUNDING = 0.005
 
 
 def fail_run(message):
@@ -129,6 +131,13 @@ def main():
           f"= {levels_sum:.3f} mW, {expected:.2f} mA")
     if abs(current - expected) > CURRENT_TOLERANCE * expected:
         failures.append(f"the top draws {current:.2f} mA, the levels' power {expected:.2f} mA")
+
+    # the power that the top counts for each partition against its own run
+    counted = (levels["top"]["power"] - own) / len(PARTITIONS)
+    measured = levels["partition"]["power"]
+    print(f"partition: the top counts {counted:.3f} mW each, its own run measures {measured:.3f} mW")
+    if counted < measured - POWER_ROUNDING:
+        failures.append(f"the top counts {counted:.3f} mW for each partition, below the {measured:.3f} mW of its run")
 
     if failures:
         for failure in failures:
