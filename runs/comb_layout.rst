@@ -74,9 +74,9 @@ buffer beside the clock pin, gives each group of clock gates a buffer of its
 own, and holds the trunk nets to Metal4 and Metal5 through the router's
 layer range for single nets. The growth was set from run 1. Every trial
 check passed, but global routing still exceeded its adjusted capacity at the
-west mouth of channel A, where the banks' address and data enter::
-
-    [INFO GRT-9010] 33 gcell edges exceed the adjusted capacity by 34 tracks; all have free tracks.
+west mouth of channel A, where the banks' address and data enter: 33 gcell
+edges over it by 34 tracks in all, each with free tracks left (the router's
+message is in ``tools/log_excerpts.rst``).
 
 Run 3 cuts Metal3 by 0.3 instead of 0.5. The larger cut is meant to leave
 pin access room and to speed up detailed routing at some 40,000 cells, and

@@ -15,14 +15,14 @@ Cause
 
 * The router's first pass over the whole top left 4,970 violations, most of
   them Metal2 shorts and spacing at cell pins, and the router then started
-  again "on more tracks" (DRT-9923). Every TopMetal1 wire of the routed top
+  again on a finer set of tracks of its own. Every TopMetal1 wire of the routed top
   lay at 1.46 + 3.36 k um, none on the design's TopMetal1 tracks at a pitch
   of 6.84 um, the pitch of the trunk rule's wide wires. Two trunk wires one
   fine track apart cannot keep the rule's 3.28 um spacing, and the router
-  writes the wire there at the default width (DEF ``TAPER``; DRT-9920).
+  writes the wire there at the default width (DEF ``TAPER``).
 * Near each pin of a trunk net the router writes the wire at the default
-  width over several tracks, whether or not the rule fits there (DRT-9919:
-  240.7 um of wire of 8 nets; DRT-9922: 370 um of trunk wire as ``TAPER``).
+  width over several tracks, whether or not the rule fits there (240.7 um of
+  wire of 8 nets near pins, and 370 um of trunk wire as ``TAPER`` in all).
   On TopMetal1 that reach is up to 27.7 um, four of its wide tracks, and a
   rule check of the same layout with that wire widened found nothing on 33
   of 45 such pieces.
@@ -34,7 +34,9 @@ Trials
 
 Each trial started from the committed stage database of the layout above,
 in a scratch copy of the build, and was judged by the trunk report on its
-routed DEF. The rule check is laypnr's (``detailed_route -check_only``).
+routed DEF. The rule check is the router's own, run on the layout without
+routing. The router's messages behind this record are in
+``tools/log_excerpts.rst``.
 The last fault before T8 lay where the spine changed from one TopMetal1
 track to another beside the inverter ``clkbuf_7_0_0_core_clk``, whose input
 came down the first track from the north and whose output left on the
