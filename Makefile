@@ -312,6 +312,10 @@ timing-aging-%:
 
 timing-aging: timing-aging-divrx_comb timing-aging-divrx
 
+# endpoints that each timing exception of the top covers
+exception-endpoints:
+	$(call run_layout_check,divrx,scripts/exception_endpoints.tcl,$(timing_source))
+
 ir-summary:
 	$(PYTHON) scripts/ir_summary.py --top $(SIGNOFF_OUT_divrx)/report.json \
 	  --partition $(SIGNOFF_OUT_divrx_comb)/report.json
@@ -325,7 +329,7 @@ signoff-scripts:
 	if [ -n "$$failed" ]; then echo "signoff scripts: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff scripts: PASS"
 
-.PHONY: tm2-spacing flat-timing timing-aging ir-summary signoff-scripts
+.PHONY: tm2-spacing flat-timing timing-aging exception-endpoints ir-summary signoff-scripts
 
 # continuous integration: the README's test command
 ci:

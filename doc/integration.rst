@@ -332,6 +332,63 @@ the FIFO storage and two-stage synchronizers are crossed. These paths are
 bounded by a maximum delay of 7.518 ns without clock latency, and hold is not
 checked between the clocks because their phase is free.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The top's constraints hold eight exceptions, the same in both modes
+(``constraints/divrx.common.sdc``): a maximum delay and a hold false path for
+each of the two clock crossings and for each raw reset. No path inside one
+clock has an exception. ``make exception-endpoints`` lists the endpoints of
+each bound on the final netlist at the slow aged corner
+(``build/checks_layout/divrx/exceptions/exception_endpoints.txt``), and the
+hold false paths have the same start and end points as the bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - Exception
+     - ``func``
+     - ``shift``
+     - Endpoints, and why the exception is safe
+   * - ``core_clk`` to ``fec_clk``, maximum delay 7.518 ns without clock
+       latency, hold not checked
+     - 40
+     - 40
+     - ``llr_data`` (32), the first stages of the write pointer's
+       synchronizer (6), the clear request's and the request flag's first
+       stages (2). A FIFO word is read into ``llr_data`` only after the
+       synchronized write pointer shows it written, two ``fec_clk`` edges or
+       more after the write, and the Gray pointer changes one bit a word, so
+       only the skew between its bits needs a bound.
+   * - ``fec_clk`` to ``core_clk``, the same
+     - 7
+     - 7
+     - the first stages of the read pointer's synchronizer (6) and of the
+       clear acknowledgment (1), for the same reason.
+   * - ``core_rst_n``, maximum delay 7.518 ns, removal not checked
+     - 15
+     - 263
+     - In ``func`` the two reset synchronizer stages, the flip-flops of the
+       pointer clear handshake, and the data pins of the ``test_mode``
+       bypass mux and a diode, which end there. In ``shift`` ``test_mode``
+       bypasses the synchronizers, so the raw reset reaches every core-domain
+       flip-flop with a reset, the partitions' ``core_rst_n`` pins and the
+       diodes on that net. The reset is asserted asynchronously and released
+       through the synchronizer, so its release is timed from the
+       synchronizer's last stage, not from the pin. In ``test_mode`` the
+       tester holds the reset far longer than the bound (see Resets).
+   * - ``fec_rst_n``, the same
+     - 14
+     - 14
+     - the FEC reset synchronizer, the handshake flip-flops and the bypass
+       mux's data pin, for the same reason.
+
+That is 76 endpoints in ``func`` and 324 in ``shift``, 400 over both modes
+for the bounds. Sign-off's figures count 12 exceptions and 800 excepted
+endpoints over both modes, with the hold exceptions counted beside the
+bounds. The partition has no exception.
+
 The block contains its own clock trees. ``core_clk`` enters at the middle of
 the west edge on Metal5, and its trunk runs along the west side of the
 partition column on TopMetal1 and turns east on Metal5 into each partition's
