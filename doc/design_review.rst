@@ -9,7 +9,8 @@ the group and reset rules, and F1 to F7 from a third pass over the floorplan,
 the budgets, the latency chains and the resets. A1 records the change of the
 partition floorplan after the first synthesis. L1 to L6 come from a reading of
 the signed-off layouts at ``LANES`` = 2 against the sizing rule, the trunk
-rule and the hand-off.
+rule and the hand-off. T1 to T5 come from a review of what landed for
+release 1.0 and of the closed trunks.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +352,65 @@ rule and the hand-off.
        no input sequence can change an output. The design is not changed.
      - mutant runs of the sign-off command in CI, with each survivor
        answered in the DIVRX verification plan (Surviving mutants)
+   * - T1
+     - The trunk report counts a piece of up to 2.0 um that is off the trunk
+       layers or at the default width as pin access, and the
+       specification's trunk rule does not state it. A trunk could then
+       leave its layers by up to 2.0 um at any number of places unseen.
+     - minor
+     - The Clocks section states the allowance, its figure and its reason.
+       The report prints each level's longest access piece and total access
+       (top 1.260 um and 79.6 um, partition 1.470 um and 60.2 um), and
+       reads lengths in DEF units, so a piece of exactly 2.0 um is not read
+       as longer.
+     - ``tests/test_trunk_report.py`` in CI (fails on a 2.1 um piece off the
+       trunk layers and on a 2.1 um narrow piece, passes at 2.0 um);
+       ``make trunk-report-divrx`` and ``-divrx_comb`` under
+       ``make signoff``
+   * - T2
+     - The router's first pass over the top leaves about 4,990 violations
+       and restarts on finer tracks, where it tapers trunk wires that the
+       widening step then mends in the routed DEF. The cause of the
+       first-pass violations was not known.
+     - moderate
+     - Mapped on the top of run 9: nearly all are Metal2 at the pins of
+       cells with several close inputs, spread with the cells over the
+       read-out band, the LLR stage and the input stage, and none at the
+       partitions or on the trunks. A free site beside the ten densest
+       masters took the first pass to 3,777 and the router kept the
+       design's tracks, but it then wrote 4,092 um of trunk wire at the
+       default width. The restart is not what tapers the trunks, so the
+       layout of run 9 and its widening step stay.
+     - ``runs/route_first_pass.rst``, ``scripts/route_violation_map.py``;
+       ``make trunk-report-divrx`` under ``make signoff``
+   * - T3
+     - Run records named the place-and-route tool and quoted its messages
+       outside ``tools/``.
+     - minor
+     - The records speak of the router and describe its messages. The
+       lines themselves, the rule-check command and the stop-file option
+       stand in ``tools/log_excerpts.rst``. No other file outside
+       ``tools/`` names the four team tools.
+     - a search of every file outside ``tools/`` for the tools' names and
+       message codes, run for this release
+   * - T4
+     - The top counted each partition at 20.24 mW, while the partition's own
+       run measures 20.30 mW, so the top's IR and power figures rested on
+       less power than measured.
+     - minor
+     - The top counts 20.30 mW, the partition run's figure rounded up, and
+       the IR summary fails when the top counts less than the partition's
+       run (it failed so on the 20.24 mW report).
+     - ``make ir-summary`` under ``make signoff``; the top's whole
+       sign-off run
+   * - T5
+     - The top's sign-off counts 800 excepted endpoints, and neither the
+       README nor the integration guide said which they are.
+     - minor
+     - The integration guide lists the eight exceptions of each mode, the
+       endpoints that each covers and why each is safe.
+     - ``make exception-endpoints`` (DIVRX integration guide, Timing
+       exceptions)
 
 Checked without a finding
 -------------------------
