@@ -387,7 +387,10 @@ hold false paths have the same start and end points as the bounds.
 That is 76 endpoints in ``func`` and 324 in ``shift``, 400 over both modes
 for the bounds. Sign-off's figures count 12 exceptions and 800 excepted
 endpoints over both modes, with the hold exceptions counted beside the
-bounds. The partition has no exception.
+bounds. The partition's constraints hold no maximum delay, false path or
+multicycle path, only the case analysis of ``scan_en`` and ``test_mode`` in
+each mode, and its sign-off counts four exceptions with no excepted
+endpoint.
 
 The block contains its own clock trees. ``core_clk`` enters at the middle of
 the west edge on Metal5, and its trunk runs along the west side of the
