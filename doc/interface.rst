@@ -403,9 +403,12 @@ Resets
        during the first four ``core_clk`` edges, until the write side's
        synchronous reset takes hold, and those words are delivered. The
        partial word is dropped, the write pointer holds, and the FEC side
-       goes on delivering the committed words. The committed words of a
-       group that was being read out arrive without a last word (bit 31),
-       and the next group follows them directly.
+       goes on delivering the committed words. If a group was being read
+       out and had at least one word committed without its last word, the
+       core side commits the closing word ``0xE0820820`` (bits 31 and 30
+       set, every field -32) once it leaves reset and the FIFO has a free
+       word, before any word of the next group. The specification's LLR
+       stage section gives the closing word's edge cases.
    * - ``fec_rst_n`` alone
      - ``llr_valid`` falls within four ``fec_clk`` edges, when the read
        side's synchronous reset takes hold. A word taken before then is
@@ -413,13 +416,15 @@ Resets
        release the oldest unread word comes first. The core side goes on
        until the FIFO is full.
    * - Both, overlapping by 2 ns or more
-     - Both pointers are cleared and every word in the FIFO is dropped.
+     - Both pointers are cleared and every word in the FIFO is dropped. No
+       closing word follows.
        Both domains stay in reset until the clear handshake has completed,
        about eight edges of each clock after the overlap ends, even if both
        resets have ended.
    * - Both, overlapping by less than 2 ns
      - Both pointers are cleared, or neither is. The two pointers always
-       agree.
+       agree. If neither is cleared, a cut group gets its closing word as
+       after ``core_rst_n`` alone.
 
 .. list-table::
    :header-rows: 1

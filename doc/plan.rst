@@ -20,6 +20,12 @@ to ``rtl/`` needs a reason from a report, a review finding or a failing test,
 written in its commit message, and the coverage of 90% of lines and branches
 is held in CI.
 
+Release 1.2 changes the frozen RTL for review row F1, the closing word after
+a core reset that cuts a read-out. The change is kept as a patch in ``eco/``
+that the build applies to a copy of ``rtl/``, so ``rtl/`` stays the RTL of
+the released layout of 1.1, and the change reaches the layout as a
+functional ECO on that routed database.
+
 Levels and clocks
 -----------------
 
@@ -273,8 +279,9 @@ read out until it completes or a mark comes.
 A core reset loses every group that was open or being read out when it was
 asserted, and accumulation resumes at the next group start mark. If the reset
 cuts a read-out, the FIFO words of that group that were already complete are
-still delivered, and the group has no last word (bit 31). The FEC decoder
-must therefore drop a group in progress when the core domain is reset.
+still delivered, and the core side then ends the group with a closing word
+(see LLR stage). Every group that has a word in the FIFO therefore ends with
+exactly one word that has bit 31 set.
 
 Top units
 ---------
@@ -372,6 +379,89 @@ group are written in the order of their bit numbers, five to a FIFO word.
      - last word of the group
 
 A group of 1,024 LLRs fills 205 words. Field 4 of the last word holds 0.
+
+Closing word
+^^^^^^^^^^^^
+
+A core reset can cut a group's read-out after some of its words are
+committed. After such a reset the core side commits one closing word that
+ends the cut group, before any word of a later group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the closing word
+     - Content
+   * - 29 to 0
+     - every field at the erased code -32 (``0x20``)
+   * - 30
+     - 1, the group is incomplete
+   * - 31
+     - 1, the group ends here
+
+The closing word is ``0xE0820820``. It differs from a group's own last word
+in field 4, which the last word always holds at 0, so the FEC decoder can
+tell a cut group from a complete one or from one read out early by a mark.
+Its 1 to 204 words before the closing word are the cut group's first LLRs,
+and the decoder can decode or drop them as it chooses.
+
+Two core-domain flip-flops of the LLR stage hold the state. Both are scan
+flops on a core chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Set
+     - Cleared
+   * - ``group_open``
+     - when a word without bit 31 is committed
+     - when a word with bit 31 is committed (a last word or the closing
+       word), and by the FIFO pointer clear. It takes no core reset, so it
+       lives through a core reset alone.
+   * - ``close_due``
+     - by the write side's synchronous reset copy
+     - when the closing word is committed, and in the first cycle after the
+       reset in which no group is open
+
+The closing word is committed at the first ``core_clk`` edge at which the
+write side is out of reset, ``group_open`` and ``close_due`` are both 1, and
+the FIFO has a free word, as the core side counts it from the synchronized
+read pointer. It is written into all five fields of the word at the write
+pointer in one cycle, over any fields of the dropped partial word, and the
+write pointer advances. While ``close_due`` and ``group_open`` are both 1 the
+read-out issues no ``psum_rd`` that opens a word, so no word of a later group
+can come first. A read-out starts no earlier than 512 cycles after the reset,
+so the wait matters only while the FIFO is full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core reset
+     - Closing word
+   * - before the first word of a group is committed
+     - none, the group is lost with no word in the FIFO
+   * - after the last word of a group is committed
+     - none, the group is complete
+   * - between the first and the last word
+     - one, after the committed words
+   * - while the FIFO is full and ``llr_ready`` is 0
+     - one, committed once the FEC side has taken a word
+   * - in the cycle of the closing word, or while it waits
+     - one. The closing word is written in a single edge. A reset whose
+       synchronous copy is asserted at that edge stops it, and it is
+       committed after the next release.
+   * - twice in a row, before the closing word of the first
+     - one, after the second release
+   * - together with ``fec_rst_n``, overlapping by 2 ns or more
+     - none. The pointer clear empties the FIFO and clears ``group_open``,
+       as at power-up.
+   * - together with ``fec_rst_n``, overlapping by less than 2 ns
+     - none if the pointers are cleared, otherwise one as for a core reset
+       alone
+   * - ``fec_rst_n`` alone
+     - none, the core side goes on and the group stays open until its last
+       word
 
 ``psum_rd`` paces the read-out so that the FIFO never overflows. A FIFO word
 counts as occupied from its first field, so a read is issued only while
@@ -581,7 +671,8 @@ pointer's inputs. In ``test_mode`` the synchronizers are bypassed.
    * - ``core_rst_n`` alone
      - 8 ``core_clk`` cycles
      - ``eq_ready`` 0, open groups lost, the partial FIFO word dropped,
-       write pointer held, zero sweep after release
+       write pointer held, zero sweep after release, a closing word after
+       release if a group's read-out was cut
    * - ``fec_rst_n`` alone
      - 8 ``fec_clk`` cycles
      - ``llr_valid`` 0 from the second ``fec_clk`` edge after assertion
