@@ -13,7 +13,7 @@ EQUIVALENCE ?= eqcheck
 # netlist of one level, with the stages kept for the equivalence check
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
 	@mkdir -p $(@D)/logs
-	$(SYNTH) $(SYNTH_SCRIPT) -top $* -out $(@D) -threads $(THREADS) \
+	$(SYNTH) $(SYNTH_SCRIPT) -top $(or $($*_TOP),$*) -out $(@D) -threads $(THREADS) \
 	  -sdc $($*_SDC) -sdc_dir $(SDC_DIR) $(addprefix -lib ,$(SLOW_LIBS)) \
 	  $(addprefix -lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) \
 	  $(foreach cell,$(DONT_USE),-dont_use '$(cell)') $(addprefix -parameter ,$($*_PARAMETERS)) $(addprefix -define ,$(RTL_DEFINES)) \
@@ -52,6 +52,13 @@ $(TOP)/final.odb: $(TOP)/final.stamp
 	$(call run_layout,divrx,6_eco,eco)
 	SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT='$(LAYOUT)' LAYOUT_FLAGS='$(LAYOUT_FLAGS)' PYTHON=$(PYTHON) \
 	  tools/widen.sh $(TOP) clock_trunk 'Metal5 TopMetal1'
+
+# the functional ECO's route with every other wire held, in tries
+$(BUILD)/divrx_eco/2_spliced.def: $(BUILD)/divrx_eco/2_route.stamp
+	@mkdir -p $(@D)/logs $(@D)/reports
+	LAYOUT='$(LAYOUT)' LAYOUT_FLAGS='$(LAYOUT_FLAGS)' PYTHON=$(PYTHON) SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  tools/eco_route.sh $(@D) $$(sed -n 's/^set eco_top_layer //p' flow/top/eco_settings.tcl) \
+	  $$(sed -n 's/^set eco_free_margin //p' flow/top/eco_settings.tcl)
 
 # views of a level: the abstract, then one session for each corner's timing view
 define run_views
