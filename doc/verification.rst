@@ -17,7 +17,16 @@ Top bench
 
 Every run starts with both resets asserted together. It ends once every
 expected word has arrived, and fails if ``llr_valid`` is still 1 400 cycles
-later. The run list is ``bench.plusargs`` in ``designs/divrx.json``, twelve runs.
+later. The run list is ``bench.plusargs`` in ``designs/divrx_eco.json``,
+twelve runs, which is as many as the sign-off command takes. The cases of the
+closing word are therefore parts of one run, ``closing``, and each part can
+also be run on its own by its name (``+test=closing_full``, for example).
+The bench of release 1.2 is ``tb/`` with the patch
+``eco/closing_word_bench.patch``, run on the patched sources in
+``build/divrx_eco/src``. Release 1.1's bench in ``tb/`` still runs on
+``rtl/`` with the list in ``designs/divrx.json``, which has ``fec_reset``
+seed 11 where release 1.2 has ``closing`` and accepts a cut group without a
+closing word.
 
 .. list-table::
    :header-rows: 1
@@ -54,9 +63,10 @@ later. The run list is ``bench.plusargs`` in ``designs/divrx.json``, twelve runs
        FIFO full, while it drains, at fills of 1, 3 and 31 words and inside
        a packet. After each comes a mark, a symbol without a mark, or a mark
        with a one-beat symbol taken at the release.
-     - At least 31 words of a full FIFO delivered after the reset, and the
-       cut group's committed words accepted without a last word
-   * - ``fec_reset``, seeds 6 and 11
+     - At least 31 words of a full FIFO delivered after the reset, the
+       closing word after every group cut after its first word, and at
+       least one such group in the run
+   * - ``fec_reset``, seed 6
      - Twelve FEC resets: during a read-out, at fills of 1, 3 and 31 words,
        with the read-out stalled, and while a full FIFO drains
      - ``llr_valid`` 0 from the fifth FEC edge of the reset, and every word
@@ -78,11 +88,76 @@ later. The run list is ``bench.plusargs`` in ``designs/divrx.json``, twelve runs
        offsets of the accumulation read and a few cycles either side
      - Every offset reached, ``eq_ready`` low for at least 172 cycles,
        every symbol whole, and the rise of ``eq_ready`` described below
+   * - ``closing``, seed 12
+     - The eight parts below in turn, 100 core resets in all
+     - The closing word where the specification's table of core resets
+       puts it, and nowhere else
+
+Each part of ``closing`` reads out groups of one symbol of pattern 0 and
+offers each symbol 600 cycles after the latest release, so that the read-out
+starts a fixed number of cycles after the symbol's last beat. A part first
+times the arrival of a group's first and last words at the FEC port, and
+places its resets from that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Part
+     - What it drives
+     - What it checks beyond the common checks
+   * - ``closing_before_first``
+     - 16 core resets, one a cycle, from 16 cycles before the first word
+       arrives
+     - Groups lost with no word and no closing word, groups cut after 1 to
+       3 words with one, and no later reset leaving fewer words
+   * - ``closing_after_last``
+     - 16 core resets, one a cycle, from 16 cycles before the last word
+       arrives
+     - Groups cut after 201 to 204 words with a closing word, complete
+       groups without one
+   * - ``closing_middle``
+     - Core resets once word 0, 1, 2, 60, 130 or 195 has arrived
+     - One closing word after more words than had arrived and fewer than
+       205
+   * - ``closing_full``
+     - A core reset with ``llr_ready`` 0 and 32 complete words in the FIFO.
+       The next group is offered, and after 1,000 cycles the FEC side takes
+       one word, later all of them. Then the same with 31 complete words and
+       a partial one, after the FEC side has taken the group's first word.
+     - The 32 (or 31) old words, then the closing word, then the next group
+   * - ``closing_waiting``
+     - A second core reset while the closing word waits on a full FIFO, and
+       second resets 5 to 40 ns after the FEC side frees a word for it
+     - Exactly one closing word after the 32 words of the cut group
+   * - ``closing_twice``
+     - Two core resets in a row during a read-out, the second 0.5 to 8
+       cycles after the first release
+     - Exactly one closing word, seen both before the second reset and
+       after its release over the sweep
+   * - ``closing_both_reset``
+     - Both resets after a cut read-out, overlapping by 2 to 60 ns in the
+       three orders, both resets while a closing word waits, and an overlap
+       of about 1 ns
+     - No closing word and ``llr_valid`` 0 after an overlap of 2 ns or more.
+       After the short overlap, a closing word or none.
+   * - ``closing_fec_reset``
+     - ``fec_rst_n`` alone during read-outs, and while a closing word waits
+       on a full FIFO, with ``llr_ready`` 1 and then 0 through the reset
+     - The group completed with its own last word and no closing word. The
+       oldest word first after the release, and one closing word after the
+       32 words of the cut group.
 
 The common checks run in every cycle of every run:
 
-* Every FIFO word equals the model's, in order, with the words of a cut
-  group allowed as a prefix after a core reset.
+* Every FIFO word equals the model's, in order. After a core reset the
+  words of the cut group are allowed as a prefix, followed by the closing
+  word ``0xE0820820`` if the prefix holds 1 to 204 words of the group. A
+  closing word anywhere else fails. After both resets with an overlap under
+  2 ns the closing word may be missing, since the pointers may have been
+  cleared.
+* Every group that has a word at the FEC port ends there with exactly one
+  word that has bit 31, unless both resets cleared the FIFO.
 * ``eq_ready`` is 0 while ``core_rst_n`` is low, and it never changes with
   the inputs of its own cycle. The same holds for ``llr_valid``.
 * A configuration beat between symbols of the right length is held off only
@@ -100,8 +175,18 @@ read, its beat 1 waits on buffer word 0 and is released at 198 cycles,
 because the read limit of the buffer lifts only at the read's end. The run
 fails if either distance varies over its windows.
 
-The twelve runs take about 11 s of CPU together, against the 40 s that the
-sign-off command allows, and no run takes more than 2 s.
+The twelve runs take 14 to 17 s of CPU together, against the 40 s that the
+sign-off command allows, and no run takes more than about 3 s (``closing``,
+1.31 ms simulated). The symbol generator is a class in ``tb/divrx_tb_pkg.sv``,
+because its methods are compiled once, where the bench's own functions are
+copied into every call.
+
+The closing-word checks were seen to fail on the RTL of release 1.1, which
+has no closing word. There ``core_reset`` (seeds 5 and 10), ``closing`` and
+seven of its eight parts fail with ``has no closing word``, in both
+simulators. ``closing_both_reset`` passes there, as it should, and fails with
+``closing word ... with no group cut`` once ``group_open`` is kept through the
+pointer clear.
 
 Partition bench and unit tests
 ------------------------------
@@ -147,7 +232,8 @@ Own check scripts
      - Runs in
    * - ``model/test_model.py``
      - The reference model on worked cases of the specification, from the
-       bit address of one value to packets inside a symbol
+       bit address of one value to packets inside a symbol, and the words
+       that the FEC side receives of a group cut after 0 to 205 words
      - CI
    * - ``scripts/check_interleaver.py``
      - Every pattern, slice and partition: each slice a permutation, the
@@ -192,7 +278,9 @@ the benches with coverage and mutants as CI does, use:
 .. code-block:: none
 
    signoff run signoff/divrx_comb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut/comb
-   signoff run signoff/divrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut/top
+   signoff run signoff/divrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut/top_1
+   make eco-sources
+   signoff run signoff/divrx_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut/top
 
 Mutant results
 --------------
@@ -234,6 +322,47 @@ them. The partition bench is therefore the partition's own bench now, and
 the partition's whole sign-off (``build/signoff/divrx_comb``) catches 30 of
 30 in the full draw and 20 of 20 in control logic, with lines and branches at
 100% (170 of 170 and 67 of 67).
+
+Release 1.2 changes the ``room`` expression of the LLR stage for the closing
+word, and the control draw of the top takes a new mutant there (99,
+``issue_new_word`` stuck at 0, caught by ``vectors``). The later control
+mutants move up by one number, and the full draw is unchanged. With the run
+list above, ``signoff run signoff/divrx_eco.toml --only bench,coverage,mutants``
+catches 28 of 30 (93.3%) in the full draw and 17 of 20 (85.0%) in control
+logic, the figures of release 1.1, and the survivors are the same five.
+
+Draws 2 and 3 (``--seed 2`` and ``--seed 3``) catch 26 of 30 in the full
+draw, and 19 of 20 and 20 of 20 in control logic. Draw 2 puts two mutants
+into the closing word's logic (``group_open`` kept after a last word, and a
+bit of ``claim_ptr`` stuck where the closing word is counted), and both are
+caught. Their other survivors lie in logic that release 1.2 leaves
+unchanged. Because a draw seldom lands on the closing word, its logic was
+also changed by hand, with the assertions of the LLR stage taken out as the
+mutant check takes them out. The ``closing`` run catches every change below
+but the last.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change in ``divrx_llr.sv``
+     - Caught by
+   * - ``group_open`` not cleared by the pointer clear
+     - ``closing_both_reset``
+   * - ``group_open`` not cleared by the closing word
+     - ``closing_twice``, ``closing_waiting``
+   * - Closing word committed without a free FIFO word
+     - ``closing_fec_reset``, with ``llr_ready`` 0 through the FEC reset
+   * - Read-out not held back while the closing word waits
+     - ``closing_full``, ``closing_waiting``
+   * - Bit 30 missing from the closing word
+     - ``core_reset``, and every part of ``closing`` but
+       ``closing_both_reset``
+   * - Closing word committed while the write side is in reset
+     - ``closing_twice``, ``closing_both_reset``
+   * - ``close_due`` cleared only when no group is open
+     - None. ``group_open`` falls with the closing word, so ``close_due``
+       falls one cycle later, and no word can be committed in between.
 
 Surviving mutants
 -----------------
@@ -284,20 +413,20 @@ the partition's own bench.
        are reset, so it is 0 from the first clock edge of the reset. The
        interface requires both clocks to run through every reset of at
        least 8 cycles, and the next stage is held in reset until then.
-   * - ``divrx`` 99
+   * - ``divrx_eco`` 100, ``divrx`` 99
      - ``complete`` loaded in every idle cycle instead of only when a
        symbol is accepted
      - None. ``complete`` is read only at the last accumulation beat, and
        the sequencer leaves its idle state only in a cycle that accepts a
        symbol, so the value taken last before any accumulation is the same.
-   * - ``divrx`` 105
+   * - ``divrx_eco`` 106, ``divrx`` 105
      - The symbol control shadow register of ``u_comb3`` loads at address 4
        without ``cfg_valid``
      - None. The sequencer's write count is 4 only in the last cycle of its
        configuration writes, with ``cfg_valid`` at 1. A core reset in that
        cycle leaves address 4 for one edge, while the partition is held in
        reset.
-   * - ``divrx`` 106
+   * - ``divrx_eco`` 107, ``divrx`` 106
      - Bit 7 of the beat counter set outside accumulation
      - None. The counter is cleared as each read starts, and outside
        accumulation it reaches only ``rd_first``, which the read-out units
@@ -321,13 +450,17 @@ Coverage
      - 100% (170 of 170)
      - 100% (67 of 67)
      - ``build/signoff/divrx_comb``
-   * - ``divrx``
+   * - ``divrx``, release 1.1
      - 99.7% (606 of 608)
      - 99.2% (245 of 247)
      - ``build/mut/top_1``
+   * - ``divrx``, release 1.2
+     - 99.7% (620 of 622)
+     - 99.2% (254 of 256)
+     - ``build/mut/top``
 
-The figures are the same as in ``build/ci``. The points not covered by the
-top bench are:
+The closing word's logic is covered in full, so the points not covered by
+the top bench are the same in both releases:
 
 .. list-table::
    :header-rows: 1

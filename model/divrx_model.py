@@ -41,6 +41,9 @@ COUNT_MAX = 7
 LLR_MAX = 31
 LLR_ERASED = -32
 
+# every field erased, with bits 31 and 30 set
+CLOSING_WORD = FLAG_LAST | FLAG_INCOMPLETE | sum((LLR_ERASED & 0x3F) << (6 * i) for i in range(LLRS_PER_WORD))
+
 
 def clamp(value, low, high):
     return max(low, min(high, value))
@@ -114,6 +117,22 @@ def pack_group(llrs, incomplete):
         words.append(word)
     words[-1] |= FLAG_LAST
     return words
+
+
+def cut_read_out(words, committed):
+    """Words that the FEC side receives of a group whose read-out a core reset cuts.
+
+    committed is the number of the group's words in the FIFO when the write
+    side's reset takes hold. A group cut after its first word and before its
+    last is ended by the closing word."""
+    if len(words) != GROUP_WORDS:
+        raise ValueError(f"a group has {GROUP_WORDS} words, not {len(words)}")
+    if not 0 <= committed <= GROUP_WORDS:
+        raise ValueError(f"{committed} words committed, 0 to {GROUP_WORDS} expected")
+    delivered = list(words[:committed])
+    if 0 < committed < GROUP_WORDS:
+        delivered.append(CLOSING_WORD)
+    return delivered
 
 
 def weight_fields(weights):

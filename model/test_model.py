@@ -7,8 +7,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from divrx_model import (  # noqa: E402
-    LANES, LLR_ERASED, Receiver, add_copy, beat_line, clip_threshold, interleave, is_erased, item_beats,
-    pack_group, partition_beats, quantize, run, weigh, weight_fields)
+    CLOSING_WORD, LANES, LLR_ERASED, Receiver, add_copy, beat_line, clip_threshold, cut_read_out, interleave,
+    is_erased, item_beats, pack_group, partition_beats, quantize, run, weigh, weight_fields)
 
 LAST = 0x80000000
 INCOMPLETE = 0x40000000
@@ -289,6 +289,48 @@ def test_packet_inside_a_symbol_belongs_to_that_symbol():
     assert len(words) == 410
     assert words[0] == 31
     assert words[205] == 31
+
+
+def test_closing_word_value():
+    assert CLOSING_WORD == 0xE0820820
+    assert CLOSING_WORD & (LAST | INCOMPLETE) == LAST | INCOMPLETE
+    assert [field(CLOSING_WORD, i) for i in range(5)] == [LLR_ERASED] * 5
+
+    # a group read out early with every bit erased ends with field 4 at 0
+    erased = pack_group([LLR_ERASED] * 1024, incomplete=True)
+    assert erased[204] == 0xC0820820
+    assert CLOSING_WORD not in erased
+
+
+def test_cut_read_out_ends_the_group_once():
+    words = run([mark(), symbol(values={(0, 3): 200, (1, 9): -150})])
+    assert len(words) == 205
+    assert cut_read_out(words, 0) == []
+    assert cut_read_out(words, 1) == [words[0], CLOSING_WORD]
+    assert cut_read_out(words, 100) == words[:100] + [CLOSING_WORD]
+    assert cut_read_out(words, 204) == words[:204] + [CLOSING_WORD]
+    assert cut_read_out(words, 205) == words
+
+    # every cut point gives one word with bit 31, and only at the end
+    for committed in range(1, 206):
+        delivered = cut_read_out(words, committed)
+        assert [word >> 31 for word in delivered] == [0] * (len(delivered) - 1) + [1]
+        assert len(delivered) == min(committed + 1, 205)
+
+
+def test_cut_read_out_rejects_bad_counts():
+    words = pack_group([0] * 1024, incomplete=False)
+    for committed in (-1, 206):
+        try:
+            cut_read_out(words, committed)
+        except ValueError:
+            continue
+        raise AssertionError(f"{committed} words accepted")
+    try:
+        cut_read_out(words[:204], 10)
+    except ValueError:
+        return
+    raise AssertionError("a group of 204 words accepted")
 
 
 def test_command_line_matches_model(tmp_path):
