@@ -1,5 +1,62 @@
-Release 1.0 runs
-================
+Release runs
+============
+
+Release 1.1
+-----------
+
+Release 1.1 is the source of commit ``0ee5ef8``: the layouts of partition
+run 6 and top run 9 (scripts of ``6b45754``), with review rows T1 to T5. Two
+kinds of run were made.
+
+* ``signoff run signoff/NAME.toml --release`` on both levels, in the working
+  build, on those layouts. ``divrx_comb`` gave SIGNOFF PASS with 30 checks
+  and ``divrx`` SIGNOFF PASS with 31, ``record`` within 2% of
+  ``runs/signoff.csv`` at both. The top now counts each partition at
+  20.30 mW (review row T4), so its power reads 102.84 mW against the
+  recorded 102.60 mW.
+* ``make signoff`` from a clean checkout of ``0ee5ef8`` beside the lock, in
+  one go: 10 of 10 steps passed in 2,391 s (40 minutes). It rebuilt both
+  layouts, the top's ``final.def`` byte for byte that of top run 9 (SHA-256
+  ``866b198a...``) and the partition's that of run 6 (``b6fb2ff3...``), gave
+  both levels SIGNOFF PASS with ``lock`` and ``record`` (30 and 31 checks),
+  passed every own check and built the hand-off.
+
+Steps of the clean run (``build/signoff_steps``):
+
+.. code-block:: none
+
+   signoff: layout_divrx_comb passed in 16 s
+   signoff: signoff_divrx_comb passed in 291 s
+   signoff: layout_divrx passed in 189 s
+   signoff: signoff_divrx passed in 718 s
+   signoff: scripts passed in 920 s
+   signoff: scan_flush_comb passed in 1 s
+   signoff: scan_flush_top passed in 7 s
+   signoff: reset_xcheck passed in 0 s
+   signoff: latency passed in 1 s
+   signoff: handoff passed in 248 s
+   10 passed, 0 failed
+
+Verdict lines of the release runs:
+
+.. code-block:: none
+
+   divrx_comb  PASS  drc          3 of 3 items passed, 344 s
+   divrx_comb  PASS  record       14 of 14 items passed, 0 s
+   divrx_comb  SIGNOFF PASS divrx_comb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   divrx       PASS  drc          3 of 3 items passed, 794 s
+   divrx       PASS  record       16 of 16 items passed, 0 s
+   divrx       SIGNOFF PASS divrx: 31 passed; not applicable: frozen, rebuilt, faults
+
+Own checks of the clean run: clock slew, both trunk reports (230 and 52
+nets; pin access 79.6 um in all at the top, longest piece 1.260 um, and
+60.2 um in the partition, longest 1.470 um), TopMetal2 spacing, flat timing
+(setup +0.199 ns, hold +0.045 ns), aging, IR summary (0.148% top, 0.069%
+partition, 0.217% on VSS over both), the stricter antenna deck (0 markers at
+both levels), scan flush, reset and latency, all PASS.
+
+Release 1.0
+-----------
 
 Release 1.0 was judged on the layouts of commit ``3d3f5ec``, the sign-off
 of ``runs/lanes3.rst`` (partition run 6, top run 8). Two kinds of run were

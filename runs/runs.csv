@@ -62,3 +62,8 @@ divrx,9,6b45754,eco,0.188,0.000,0.114,0,0,,,repair rounds kept one trunk round; 
 divrx,9,6b45754,signoff_full,0.199,0.000,0.103,0,0,281624,50.10,SIGNOFF PASS (30 checks); recorded; flat timing +0.199/+0.045 ns; all own checks pass
 divrx_comb,6,6a73fd5,signoff_clean,0.578,0.000,0.045,0,0,133636,51.91,make signoff from a clean checkout: SIGNOFF PASS with record
 divrx,9,6a73fd5,signoff_clean,0.199,0.000,0.103,0,0,281624,50.10,make signoff from a clean checkout: SIGNOFF PASS with record; all own checks pass (trunk reports and stricter antenna deck included); make handoff passed; 10 of 10 steps
+divrx,9-pad,6b45754,route,0.324,0.000,0.117,0,0,,50.30,trial (runs/route_first_pass.rst): one free site beside the ten densest masters; first pass 3777 violations and no restart; 4092 um of trunk wire at the default width and 43 trunk faults; dropped
+divrx_comb,6,0ee5ef8,release,0.578,0.000,0.045,0,0,133636,51.91,release 1.1: signoff run --release: SIGNOFF PASS (30 checks with record)
+divrx,9,0ee5ef8,release,0.199,0.000,0.103,0,0,281624,50.10,release 1.1: signoff run --release: SIGNOFF PASS (31 checks with record); power 102.84 mW with the partition at 20.30 mW
+divrx_comb,6,0ee5ef8,signoff_clean,0.578,0.000,0.045,0,0,133636,51.91,release 1.1: make signoff from a clean checkout beside the lock: SIGNOFF PASS with lock and record
+divrx,9,0ee5ef8,signoff_clean,0.199,0.000,0.103,0,0,281624,50.10,release 1.1: make signoff from a clean checkout: SIGNOFF PASS with lock and record; final.def as top run 9; every own check and make handoff passed; 10 of 10 steps in 2391 s

@@ -19,28 +19,28 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is built at `LANES` = 3 with the RTL frozen at commit `7e7166f`.
-Figures below come from the layouts built by the scripts of commit
-`6b45754`: partition run 6 (the same layout as at `3d3f5ec`) and top run 9
-in [runs/runs.csv](runs/runs.csv), both signed off whole on those layouts
-with the figures recorded in [runs/signoff.csv](runs/signoff.csv), and from
-the project's own checks on the same layouts. Timing is the worst over the
-five corners and both modes. [runs/lanes3.rst](runs/lanes3.rst),
-[runs/top_clock.rst](runs/top_clock.rst) and [runs/trunks.rst](runs/trunks.rst)
-describe the runs.
+The table gives release 1.1 (source commit `0ee5ef8`): the layouts of
+partition run 6 and top run 9 in [runs/runs.csv](runs/runs.csv), as `make
+signoff` rebuilt them from a clean checkout of `0ee5ef8`, with the figures of
+that run ([runs/release.rst](runs/release.rst)) and of the project's own
+checks on the same layouts. Timing is the worst over the five corners and
+both modes. [runs/lanes3.rst](runs/lanes3.rst),
+[runs/top_clock.rst](runs/top_clock.rst), [runs/trunks.rst](runs/trunks.rst)
+and [runs/route_first_pass.rst](runs/route_first_pass.rst) describe the runs.
 
 | Target | Limit | `divrx_comb` | `divrx` |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) |
+| Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) |
 | Setup slack, slow aged | >= 0 ns | +0.578 ns | +0.199 ns; flat timing +0.199 ns |
 | Hold slack, every corner | >= 0 ns | +0.045 ns (fast) | +0.103 ns (fast); flat timing +0.045 ns (fast) |
 | Partition registers against the top's, flat | balanced | | -0.047 to +0.008 ns |
 | Clock slew at every clock pin | <= 0.5 ns | pass | pass |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns | pass | pass |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 52 nets, pass | 230 nets, pass |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 52 nets, pass (pin access up to 1.470 um) | 230 nets, pass (pin access up to 1.260 um) |
 | Utilization, cells and macros over core | 52% | 51.91% | 50.1% (no target) |
 | Outline | 1,080,000 um2; 10,240,000 um2, 3,200 um a side | 1,444.32 x 721.98 um (1,042,770 um2) | 3,127.68 x 3,129.84 um (9,789,138 um2) |
 | Channels between partitions | <= 30 um | | 29.82 um |
-| Static IR drop per rail | 1.5% each level | 0.069% | 0.147% (0.217% both levels) |
+| Static IR drop per rail | 1.5% each level | 0.069% | 0.148% (0.217% both levels), each partition counted at 20.30 mW |
 | TopMetal2 spacing (wide lines) | 5 um | | pass, no line over 5 um wide |
 | DRC, LVS, antennas, routing | clean | clean | clean (kit's extra DRC rules in one run of their own) |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers |
@@ -54,10 +54,10 @@ describe the runs.
 
 Both levels give SIGNOFF PASS, every own check passes on the final layouts,
 and [signoff/pending](signoff/pending) is empty. `make signoff` from a clean
-checkout of commit `6a73fd5` rebuilt both layouts (the top's `final.def`
-byte for byte the same as top run 9's), gave both levels SIGNOFF PASS with
-`record` within 2%, passed every own check and built the hand-off: 10 of 10
-steps, in about 50 minutes.
+checkout of commit `0ee5ef8` beside the lock rebuilt both layouts (the top's
+`final.def` byte for byte the same as top run 9's), gave both levels
+SIGNOFF PASS with `lock` and `record`, passed every own check and built the
+hand-off: 10 of 10 steps, in 40 minutes.
 
 ### Closed
 
@@ -101,6 +101,35 @@ steps, in about 50 minutes.
   on one core and are not part of `make signoff`; one run of the sign-off's
   drc check with them on the final top passed
   ([runs/extra_drc.rst](runs/extra_drc.rst)).
+
+## Release 1.1
+
+Release 1.1 is the source of commit `0ee5ef8`, on the layouts of partition
+run 6 and top run 9. It closes the one open row of release 1.0, with the
+records and documents committed after it.
+
+- The top's trunk report: 22 faults on 12 of 230 trunk nets at release 1.0,
+  0 faults on all 230 now. Every trunk net is routed again into the routed
+  layout, nets off the trunk layers get trial rounds, the tree's buffers
+  stay out of the spine's corridor, and the trunk wires that the router
+  wrote at the default width are widened where the rule check allows
+  ([runs/trunks.rst](runs/trunks.rst)). Flat hold went from -0.046 ns to
+  +0.045 ns on the way.
+- Review rows T1 to T5 ([doc/design_review.rst](doc/design_review.rst)):
+  the trunk rule's 2.0 um pin-access allowance in the specification, with
+  each level's longest access piece reported and a CI test at 2.1 um; a map
+  of the router's first-pass violations and one trial against them, which
+  kept run 9 ([runs/route_first_pass.rst](runs/route_first_pass.rst)); the
+  tools' messages moved into `tools/`; the partition counted at the top at
+  its own run's 20.30 mW; the top's timing exceptions and their endpoints
+  in the integration guide.
+- What was run ([runs/release.rst](runs/release.rst)): `signoff run
+  signoff/NAME.toml --release` gave `divrx_comb` SIGNOFF PASS (30 checks)
+  and `divrx` SIGNOFF PASS (31 checks), `record` within 2%; `make signoff`
+  from a clean checkout of `0ee5ef8` passed 10 of 10 steps in 40 minutes.
+- Still open: metal fill and the kit's density rules (the chip's fill run),
+  the cut group without a last word after a core reset (review row F1),
+  and the pessimism of flat timing at partition inputs.
 
 ## Release 1.0
 
