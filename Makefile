@@ -177,6 +177,111 @@ COMB_VIEWS := $(COMB)/views/divrx_comb.lef $(foreach corner,$(VIEW_CORNERS),$(CO
 $(COMB_VIEWS) &: $(COMB)/views.stamp
 	$(call run_views,divrx_comb)
 
+# Release 1.2: a functional ECO on the routed top of release 1.1. The RTL
+# change is a patch in eco/ applied to a copy of the sources; rtl/ and the
+# stages above stay as released and rebuild release 1.1's top, whose
+# final.def must match the released one before the ECO starts.
+ECO := $(BUILD)/divrx_eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+RELEASE_1_1_TOP_SHA256 := 866b198a1bfbe4471772654d078f97c820cebaf4a8068af0d5cb86203bfd3353
+divrx_eco_TOP := divrx
+divrx_eco_FLOW := top
+divrx_eco_RTL := $(addprefix $(ECO)/src/,$(divrx_RTL))
+divrx_eco_BLACKBOXES := $(divrx_BLACKBOXES)
+divrx_eco_CLOCKS := $(divrx_CLOCKS)
+divrx_eco_SDC := $(divrx_SDC)
+divrx_eco_SDC_FILES := $(divrx_SDC_FILES)
+ECO_STAGE_FILES := flow/common.tcl flow/top/settings.tcl flow/top/eco_settings.tcl flow/top/scan.tcl flow/top/routing.tcl \
+  $(LAYOUT_HOOKS)
+
+# the changed sources: rtl/ and tb/ with the patches applied
+$(ECO)/src/stamp: $(ECO_PATCHES) $(divrx_RTL) $(sort $(wildcard tb/*.sv)) FORCE
+	$(call stamp)
+
+$(ECO)/src/done: $(ECO)/src/stamp
+	rm -rf $(ECO)/src/rtl $(ECO)/src/tb
+	cp -r rtl tb $(ECO)/src/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO)/src -p1 --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+$(divrx_eco_RTL): $(ECO)/src/done ;
+
+# the released top, held to release 1.1
+$(ECO)/base.ok: $(TOP)/final.def
+	@mkdir -p $(@D)
+	echo "$(RELEASE_1_1_TOP_SHA256)  $<" | sha256sum -c
+	touch $@
+
+# the edits that give the released netlist the changed function
+$(ECO)/changes.stamp: $(ECO)/base.ok $(TOP)/final.v $(ECO)/synth.v scripts/eco_netlist.py $(SLOW_LIBS) FORCE
+	$(call stamp)
+
+$(ECO)/changes.txt: $(ECO)/changes.stamp
+	@mkdir -p $(ECO)/logs
+	$(PYTHON) scripts/eco_netlist.py --released $(TOP)/final.v --new $(ECO)/synth.v --liberty $(firstword $(SLOW_LIBS)) \
+	  --lef $(SRAM_LEF) $(COMB)/views/divrx_comb.lef --out $@ --verilog $(ECO)/eco_netlist.v 2>&1 | tee $(ECO)/logs/eco_netlist.log
+
+# edits, scan and placement on the released database
+$(ECO)/1_edit.stamp: $(ECO)/changes.txt $(TOP)/final.odb flow/top/eco_function.tcl $(ECO_STAGE_FILES) $(SLOW_LIBS) FORCE
+	$(call stamp)
+
+$(ECO)/1_edit.odb: export ECO_DIR := $(ECO)
+$(ECO)/1_edit.odb: export ECO_CHANGES := $(ECO)/changes.txt
+$(ECO)/1_edit.odb: $(ECO)/1_edit.stamp
+	$(call run_layout,divrx_eco,1_edit,eco_function)
+
+# the touched nets and their neighbours routed with every other wire held,
+# in tries (the rule is in tools/tools.mk)
+$(ECO)/2_route.stamp: $(ECO)/1_edit.def scripts/hold_nets_def.py flow/top/eco_route.tcl flow/top/eco_check.tcl \
+    tools/eco_route.sh $(ECO_STAGE_FILES) FORCE
+	$(call stamp)
+
+# the whole layout checked, filled and timed
+$(ECO)/final.stamp: $(ECO)/2_spliced.def flow/top/eco_finish.tcl $(ECO_STAGE_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) FORCE
+	$(call stamp)
+
+$(ECO)/final.odb: export ECO_DIR := $(ECO)
+$(ECO)/final.odb: export ECO_SPLICED_DEF := $(ECO)/2_spliced.def
+$(ECO)/final.odb: $(ECO)/final.stamp
+	$(call run_layout,divrx_eco,3_finish,eco_finish)
+
+$(ECO)/final.v: $(ECO)/final.odb ;
+
+$(ECO)/final.gds: $(ECO)/final.def scripts/merge_gds.py $(divrx_GDS)
+	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@ --lef $(TOP_LEFS) \
+	  --gds $(CELL_GDS) $(SRAM_GDS) $(divrx_GDS) --map $(PLATFORM_DIR)/sg13g2.map --top divrx
+
+# the frozen check's exceptions, committed, against the change list
+eco-frozen-check: $(ECO)/changes.txt
+	$(PYTHON) scripts/eco_frozen_except.py --changes $< --check signoff/divrx_eco.frozen.toml
+
+# the own checks on the ECO's layout and sign-off run, and the simulations
+# on its sources
+ECO_CHECKS := CHECK_TOP=$(ECO) SIGNOFF_OUT_divrx=$(BUILD)/signoff/divrx_eco
+ECO_SCRIPTS := check-clock-slew-divrx trunk-report-divrx tm2-spacing flat-timing timing-aging-divrx ir-summary \
+  strict-antenna-divrx
+signoff-scripts-eco:
+	$(MAKE) --no-print-directory signoff-scripts SIGNOFF_SCRIPTS='$(ECO_SCRIPTS)' $(ECO_CHECKS)
+
+scan-flush-eco: $(ECO)/final.odb $(COMB)/final.odb
+	$(check_env) $(PYTHON) scripts/scan_flush.py $(ECO)/final.v $(COMB)/final.v --work $(CHECKS)/scan_flush_eco
+
+reset-xcheck-eco: $(ECO)/src/done
+	$(check_env) $(PYTHON) scripts/reset_xcheck.py --rtl $(ECO)/src/rtl --work $(CHECKS)/reset_xcheck_eco
+
+latency-check-eco: $(ECO)/src/done
+	$(check_env) $(PYTHON) scripts/latency_check.py --rtl $(ECO)/src/rtl --work $(CHECKS)/latency_eco
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff $(ECO_CHECKS) HANDOFF_TOP=$(ECO)
+
+eco-sources: $(ECO)/src/done
+synth-eco: $(ECO)/synth.v
+layout-eco: $(ECO)/final.gds
+
+.PHONY: eco-sources synth-eco layout-eco eco-frozen-check signoff-scripts-eco scan-flush-eco reset-xcheck-eco \
+  latency-check-eco handoff-eco
+
 # layout picture for the documents
 image_target = $(if $(filter divrx,$(1)),image-top,image-comb)
 doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl scripts/tag_png.py
@@ -286,17 +391,20 @@ CHECK_LEVEL=$(1) CHECK_TOOL=$(OPENROAD) THREADS=$(THREADS) $(3) \
   $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(BUILD)/checks_layout/$(1)/$(basename $(notdir $(2))).log $(2)
 endef
 level_lefs = $(if $(filter divrx,$(1)),$(TOP_LEFS),$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))
-check_layout = $(or $(LAYOUT_DEF),$(BUILD)/$(1)/final.def)
+# the top's layout folder that the checks read: the ECO's for release 1.2
+CHECK_TOP ?= $(TOP)
+level_dir = $(if $(filter divrx,$(1)),$(CHECK_TOP),$(BUILD)/$(1))
+check_layout = $(or $(LAYOUT_DEF),$(call level_dir,$(1))/final.def)
 
 check-clock-slew-%:
 	$(call run_layout_check,$*,scripts/clock_slew.tcl,CHECK_DEF=$(call check_layout,$*))
 
 trunk-report-%:
 	$(PYTHON) scripts/trunk_report.py --level $* --def $(call check_layout,$*) \
-	  --lef $(call level_lefs,$*) --out $(if $(LAYOUT_DEF),$(BUILD)/checks_layout/$*/trunks.txt,$(BUILD)/$*/reports/trunks.txt)
+	  --lef $(call level_lefs,$*) --out $(if $(LAYOUT_DEF),$(BUILD)/checks_layout/$*/trunks.txt,$(call level_dir,$*)/reports/trunks.txt)
 
 tm2-spacing:
-	$(PYTHON) scripts/tm2_spacing.py $(or $(LAYOUT_DEF),$(TOP)/final.gds) --top divrx \
+	$(PYTHON) scripts/tm2_spacing.py $(or $(LAYOUT_DEF),$(CHECK_TOP)/final.gds) --top divrx \
 	  --lef $(TOP_LEFS) --map $(PLATFORM_DIR)/sg13g2.map
 
 flat-timing:
@@ -305,7 +413,7 @@ flat-timing:
 # the kit's antenna deck with diodes counted only where they join a layer's
 # own metal, on each level's final GDS
 strict-antenna-%:
-	$(PYTHON) scripts/strict_antenna.py --gds $(BUILD)/$*/final.gds --top $* --work $(BUILD)/checks/strict_antenna
+	$(PYTHON) scripts/strict_antenna.py --gds $(call level_dir,$*)/final.gds --top $* --work $(BUILD)/checks/strict_antenna
 
 timing-aging-%:
 	$(call run_layout_check,$*,scripts/timing_aging.tcl,$(timing_source))
@@ -321,7 +429,7 @@ ir-summary:
 	  --partition $(SIGNOFF_OUT_divrx_comb)/report.json
 
 # every one of them, with the failures named at the end
-SIGNOFF_SCRIPTS := check-clock-slew-divrx_comb check-clock-slew-divrx trunk-report-divrx_comb trunk-report-divrx \
+SIGNOFF_SCRIPTS ?= check-clock-slew-divrx_comb check-clock-slew-divrx trunk-report-divrx_comb trunk-report-divrx \
   tm2-spacing flat-timing timing-aging ir-summary strict-antenna-divrx_comb strict-antenna-divrx
 
 signoff-scripts:
@@ -347,6 +455,8 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_RUNS := $(SIGNOFF_OUT_divrx_comb) $(SIGNOFF_OUT_divrx)
+# the top's layout folder: the ECO's for release 1.2
+HANDOFF_TOP ?= $(TOP)
 HANDOFF_SDCS := $(foreach level,divrx_comb divrx,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc))
 HANDOFF_TRUNKS := $(HANDOFF)/reports/trunks_divrx_comb.txt $(HANDOFF)/reports/trunks_divrx.txt
 handoff_level = $(firstword $(subst ., ,$(notdir $(1))))
@@ -358,7 +468,7 @@ handoff_libs = $(SLOW_LIBS) $(if $(filter divrx,$(1)),$(HANDOFF)/divrx_comb/divr
 # against the inputs of its sign-off run
 $(HANDOFF_WORK)/collected: scripts/handoff.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/handoff.py collect --build $(BUILD) --signoff $(HANDOFF_RUNS) --out $(HANDOFF)
+	$(PYTHON_EXE) scripts/handoff.py collect --build $(BUILD) --signoff $(HANDOFF_RUNS) --out $(HANDOFF) --top-dir $(HANDOFF_TOP)
 	touch $@
 
 # clock references of the port budgets, with all five corners in one session
@@ -403,13 +513,14 @@ $(HANDOFF)/timing/timing.csv $(HANDOFF)/timing/divrx_comb.rpt $(HANDOFF)/timing/
 # The trunk report's own verdict is part of the hand-off, so only a report
 # that could not be written stops it.
 $(HANDOFF)/reports/trunks_%.txt: $(HANDOFF_WORK)/collected scripts/trunk_report.py
-	{ $(PYTHON) scripts/trunk_report.py --level $* --def $(BUILD)/$*/final.def --lef $(call level_lefs,$*) --out $@ \
+	{ $(PYTHON) scripts/trunk_report.py --level $* --def $(if $(filter divrx,$*),$(HANDOFF_TOP),$(BUILD)/$*)/final.def \
+	  --lef $(call level_lefs,$*) --out $@ \
 	  2>&1 | tee $(HANDOFF_WORK)/trunks_$*.log; } || tail -n 1 $(HANDOFF_WORK)/trunks_$*.log | grep -qx 'trunk report: FAIL'
 	test -s $@
 
 $(HANDOFF)/MANIFEST.csv: $(HANDOFF_WORK)/collected $(HANDOFF_SDCS) $(HANDOFF)/reports/sdc_readback.txt \
     $(HANDOFF)/timing/timing.csv $(HANDOFF_TRUNKS) scripts/handoff.py
-	$(PYTHON_EXE) scripts/handoff.py manifest --build $(BUILD) --signoff $(HANDOFF_RUNS) --out $(HANDOFF)
+	$(PYTHON_EXE) scripts/handoff.py manifest --build $(BUILD) --signoff $(HANDOFF_RUNS) --out $(HANDOFF) --top-dir $(HANDOFF_TOP)
 
 # every time from the start, so that no file of an earlier hand-off remains
 handoff:

@@ -39,13 +39,14 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def entries(build, signoff):
+def entries(build, signoff, top_dir=None):
     """Every hand-off file: (file, level, kind, corner or mode, source, run)."""
     rows = []
     for level in LEVELS:
         run = signoff[level]
         out = f"{level}/{level}"
-        rows.append((f"{out}.gds", level, "layout", "-", f"{build}/{level}/final.gds", run))
+        folder = top_dir if level == "divrx" and top_dir else f"{build}/{level}"
+        rows.append((f"{out}.gds", level, "layout", "-", f"{folder}/final.gds", run))
         if level == PARTITION:
             rows.append((f"{out}.lef", level, "abstract", "-", f"{build}/{level}/views/{level}.lef", run))
             for corner in CORNERS:
@@ -58,7 +59,7 @@ def entries(build, signoff):
                          f"{run}/parasitics/{corner}.spef", run))
         for mode in MODES:
             rows.append((f"{out}.{mode}.sdc", level, "constraints", mode, f"constraints/{level}.{mode}.sdc", run))
-        rows.append((f"reports/trunks_{level}.txt", level, "clock trunk report", "-", f"{build}/{level}/final.def", run))
+        rows.append((f"reports/trunks_{level}.txt", level, "clock trunk report", "-", f"{folder}/final.def", run))
         rows.append((f"timing/{level}.rpt", level, "timing excerpts", "func shift",
                      f"{build}/checks_layout/{level}/aging", run))
     rows.append(("timing/flat.rpt", "divrx with divrx_comb", "timing excerpts", "func shift",
@@ -131,7 +132,7 @@ def collect(args):
     known = signed_inputs(signoff)
     out = Path(args.out)
     copied = 0
-    for name, level, kind, corner, source, run in entries(args.build, signoff):
+    for name, level, kind, corner, source, run in entries(args.build, signoff, args.top_dir):
         if kind not in ("layout", "abstract", "timing view", "gate netlist", "gate netlist with supply pins", "parasitics"):
             continue
         path = Path(source)
@@ -158,7 +159,7 @@ def manifest(args):
     if describe.returncode != 0:
         fail(f"git describe failed: {describe.stderr.strip()}")
     commit = describe.stdout.strip()
-    rows = entries(args.build, signoff)
+    rows = entries(args.build, signoff, args.top_dir)
     for name, level, kind, corner, source, run in rows:
         if Path(source).is_file():
             verify_signed(source, known, args.build)
@@ -185,8 +186,10 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--signoff", nargs=2, required=True, metavar=("PARTITION_RUN", "TOP_RUN"))
     parser.add_argument("--out", required=True)
+    parser.add_argument("--top-dir", help="build folder of the top's layout; default BUILD/divrx")
     args = parser.parse_args()
     args.build = args.build.rstrip("/")
+    args.top_dir = args.top_dir.rstrip("/") if args.top_dir else None
     {"collect": collect, "manifest": manifest}[args.step](args)
 
 
