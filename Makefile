@@ -258,8 +258,9 @@ eco-frozen-check: $(ECO)/changes.txt
 # the own checks on the ECO's layout and sign-off run, and the simulations
 # on its sources
 ECO_CHECKS := CHECK_TOP=$(ECO) SIGNOFF_OUT_divrx=$(BUILD)/signoff/divrx_eco
+eco_timing = CHECK_SOURCE=signoff CHECK_SIGNOFF_divrx_comb=$(SIGNOFF_OUT_divrx_comb) CHECK_SIGNOFF_divrx=$(BUILD)/signoff/divrx_eco
 ECO_SCRIPTS := check-clock-slew-divrx trunk-report-divrx tm2-spacing flat-timing timing-aging-divrx ir-summary \
-  strict-antenna-divrx
+  strict-antenna-divrx eco-paths
 signoff-scripts-eco:
 	$(MAKE) --no-print-directory signoff-scripts SIGNOFF_SCRIPTS='$(ECO_SCRIPTS)' $(ECO_CHECKS)
 
@@ -272,6 +273,13 @@ reset-xcheck-eco: $(ECO)/src/done
 latency-check-eco: $(ECO)/src/done
 	$(check_env) $(PYTHON) scripts/latency_check.py --rtl $(ECO)/src/rtl --work $(CHECKS)/latency_eco
 
+# worst setup at slow aged and hold at fast through the ECO's new cells
+eco-paths:
+	$(call run_layout_check,divrx,scripts/eco_paths.tcl,$(eco_timing) CHECK_CORNER=slow_1p08V_125C_aged \
+	  CHECK_SIDE=setup ECO_NEW_CELLS=$(ECO)/new_cells.txt)
+	$(call run_layout_check,divrx,scripts/eco_paths.tcl,$(eco_timing) CHECK_CORNER=fast_1p32V_m40C \
+	  CHECK_SIDE=hold ECO_NEW_CELLS=$(ECO)/new_cells.txt)
+
 handoff-eco:
 	$(MAKE) --no-print-directory handoff $(ECO_CHECKS) HANDOFF_TOP=$(ECO)
 
@@ -280,7 +288,7 @@ synth-eco: $(ECO)/synth.v
 layout-eco: $(ECO)/final.gds
 
 .PHONY: eco-sources synth-eco layout-eco eco-frozen-check signoff-scripts-eco scan-flush-eco reset-xcheck-eco \
-  latency-check-eco handoff-eco
+  latency-check-eco eco-paths handoff-eco
 
 # layout picture for the documents
 image_target = $(if $(filter divrx,$(1)),image-top,image-comb)

@@ -337,6 +337,11 @@ set stream [open $build_dir/touched_nets.txt w]
 puts $stream [join $rerouted "\n"]
 close $stream
 
+# the new cells, for the report of the paths through them
+set stream [open $build_dir/new_cells.txt w]
+puts $stream [join [lsort [lmap inst $added {$inst getName}]] "\n"]
+close $stream
+
 # the cells that the new wires reach, whose neighbouring wire may have to move
 set reached [dict create]
 foreach inst $added {
