@@ -175,13 +175,16 @@ release 1.0 and of the closed trunks.
        before a last word and loses the next group too. The specification
        says instead that such a group is never sent.
      - moderate
-     - Not fixed in the design. The specification now states that the cut
-       group's complete words are delivered without a last word, and that
-       the FEC decoder drops a group in progress when the core domain is
-       reset. A closing word (bits 30 and 31 set, committed after the reset)
-       would remove the rule and stays open.
-     - ``tb`` core_reset (reset during a read-out), which accepts the cut
-       group as it is now, and a check of the closing word is planned
+     - Fixed in release 1.2. After a core reset that cuts a read-out, the
+       core side commits a closing word (bits 31 and 30 set, every field
+       -32) before any word of the next group, so every group in the FIFO
+       ends with one word with bit 31. Two flip-flops of the LLR stage hold
+       the state, one of them outside the core reset. The change is an RTL
+       patch in ``eco/`` and a functional ECO on release 1.1's routed top.
+     - ``tb`` core_reset and closing runs on the patched sources, the model's
+       closing-word tests, the ECO top's whole sign-off (``equiv`` and
+       ``rtl`` against the patched RTL, ``frozen`` against release 1.1)
+       under ``make signoff``
    * - F2
      - The specification says that no ``sym_valid`` can come within 512
        cycles of a core reset, because a whole symbol must arrive first. A

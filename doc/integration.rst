@@ -20,8 +20,11 @@ repeated elsewhere.
 Hand-off files
 --------------
 
-``make handoff`` writes every file below into ``build/handoff/`` from the
-final layouts and the sign-off runs of both levels. It stops if a sign-off
+``make handoff-eco`` writes every file below into ``build/handoff/`` from
+the final layouts and the sign-off runs of release 1.2: the partition's, and
+the top's after the functional ECO (``build/divrx_eco``,
+``build/signoff/divrx_eco``). ``make handoff`` writes the same files for
+release 1.1's top. It stops if a sign-off
 run is missing or did not pass, if a layout or view changed after the
 sign-off run that judged it, or if a constraints file does not read back
 clean on its netlist. ``build/handoff/MANIFEST.csv`` lists each file
@@ -477,11 +480,14 @@ window), and ``eq_ready`` rises at the next edge. The first symbol is
 discarded unless it carries a group start mark. After ``fec_rst_n`` rises,
 the read side leaves reset at the fourth or fifth ``fec_clk`` edge.
 
-A core reset that cuts the read-out of a group does not send that group's
-last word. The FIFO words of the group that were complete are still
-delivered, without bit 31 set, and the next group follows them directly.
-Your FEC decoder must therefore drop a group in progress whenever the core
-domain is reset.
+A core reset that cuts the read-out of a group ends that group with a
+closing word. The FIFO words of the group that were complete are still
+delivered, and once the core domain leaves reset and the FIFO has a free
+word, the core side commits the closing word ``0xE0820820`` before any word
+of the next group. Every group that has a word in the FIFO therefore ends
+with exactly one word with bit 31 set. A reset that comes before a group's
+first word or after its last word sends no closing word, and neither does a
+pointer clear by both resets together, which empties the FIFO.
 
 LLR FIFO at the FEC side
 ------------------------
@@ -504,7 +510,10 @@ taken.
      - last word of the group
 
 A group of 1,024 LLRs fills 205 words, and field 4 of its last word holds 0.
-An LLR is a 6-bit two's complement value from -31 to 31. The code -32 marks a
+A closing word has bits 31 and 30 set and every field at -32, so its field 4
+is never 0, and you can tell it from a group's own last word by that field.
+The 1 to 204 words before it are the cut group's first LLRs, which you can
+decode as a group read out incomplete or drop. An LLR is a 6-bit two's complement value from -31 to 31. The code -32 marks a
 bit of which every copy was erased, and you take it as an LLR of 0 with
 nothing received. With ``llr_ready`` held at 1 the FIFO never fills, since a
 read-out makes about 53 million words a second. If you hold ``llr_ready``
@@ -537,7 +546,8 @@ core chains and one FEC chain, so no chain crosses between the clocks.
 No chain ends on the first stage of a synchronizer, and every scan output is
 known after reset. A partition chain holds 161 or 162 flip-flops (1,291 over
 its eight chains), and a core chain 951 or 952 with its top segment, which
-shifts in 952 x 40 ns = 38 us at 25 MHz. The FEC chain holds 66.
+shifts in 952 x 40 ns = 38 us at 25 MHz. In release 1.2 chain 4 holds 954,
+since the ECO put its two new flops there. The FEC chain holds 66.
 
 .. list-table::
    :header-rows: 1
@@ -680,9 +690,6 @@ was run in their place, if anything; run them on the chip.
 Known limitations
 -----------------
 
-* A core reset during a read-out leaves that group without a last word, and
-  your FEC decoder must drop a group in progress on a core reset (see
-  Resets).
 * No SRAM test pin reaches a port, so the SRAM arrays are not tested by any
   access from outside the block, and scan does not cover them.
 * Each SDC holds one reference register for all corners. Sign-off times one

@@ -992,7 +992,9 @@ keeps the banks and the buffer unchanged through shift.
 A partition chain holds 161 or 162 flip-flops (1,291 over eight chains), and
 a core chain 951 or 952 with its top segment, which shifts in 952 x 40 ns =
 38 us. The FEC chain holds 66. These are the counts of the final layouts at
-``LANES`` = 3 (``runs/lanes3.rst``). The chain net
+``LANES`` = 3 (``runs/lanes3.rst``). The functional ECO of release 1.2 puts
+its two new flops into core chain 4, each after the scan flop nearest to it,
+so chain 4 holds 954 and shifts in 38 us (``runs/eco.rst``). The chain net
 between two partitions runs around the upper partition, about 2.4 mm, well
 within the 10 ns that the shift mode gives each scan port outside its level.
 

@@ -25,3 +25,17 @@ divrx_comb,setup_slack_ns,0.578326
 divrx_comb,synth_cells,4541
 divrx_comb,timed_endpoints,6352
 divrx_comb,wire_length_um,507080
+divrx_eco,bench_symbol_cycles,709
+divrx_eco,cell_area_um2,283823
+divrx_eco,core_area_um2,9.65556e+06
+divrx_eco,die_area_um2,9.78914e+06
+divrx_eco,excepted_endpoints,800
+divrx_eco,exceptions,12
+divrx_eco,hold_slack_ns,0.103119
+divrx_eco,max_delays_ns,47.518
+divrx_eco,period_ns,7.518
+divrx_eco,power_mw,102.991
+divrx_eco,setup_slack_ns,0.266543
+divrx_eco,synth_cells,9425
+divrx_eco,timed_endpoints,11863
+divrx_eco,wire_length_um,1.31511e+06
