@@ -50,9 +50,8 @@ set slack [get_property $path slack]
 set report $folder/$corner.$side.rpt
 report_checks -path_delay $delay -through $pins -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $report
-puts [format "%s: %s %s through %d new cells, worst slack %.3f ns, %s to %s, in %s" $name $corner $side \
-  [llength $names] $slack [get_full_name [get_property $path startpoint]] \
-  [get_full_name [get_property $path endpoint]] $report]
+puts [format "%s: %s %s through %d new cells, worst slack %.3f ns at %s, in %s" $name $corner $side \
+  [llength $names] $slack [get_full_name [get_property $path endpoint]] $report]
 if {$slack < 0} {
   puts "$name: FAIL"
   exit 1
