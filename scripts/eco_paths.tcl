@@ -45,13 +45,16 @@ set paths [find_timing_paths -path_delay $delay -through $pins -group_path_count
 if {[llength $paths] == 0} {
   fail_run $name "no path through the [llength $names] new cells"
 }
+# Read the path's figures before any report, which frees the path ends that
+# find_timing_paths returned.
 set path [lindex $paths 0]
 set slack [get_property $path slack]
+set endpoint [get_full_name [get_property $path endpoint]]
 set report $folder/$corner.$side.rpt
 report_checks -path_delay $delay -through $pins -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
   -format full_clock_expanded -fields {slew capacitance fanout} -digits 3 > $report
 puts [format "%s: %s %s through %d new cells, worst slack %.3f ns at %s, in %s" $name $corner $side \
-  [llength $names] $slack [get_full_name [get_property $path endpoint]] $report]
+  [llength $names] $slack $endpoint $report]
 if {$slack < 0} {
   puts "$name: FAIL"
   exit 1
