@@ -703,10 +703,12 @@ Known limitations
 Figures of the current build
 ----------------------------
 
-The figures come from the final layouts at ``LANES`` = 3, signed off in
-``build/signoff/divrx_comb`` (29 checks) and ``build/signoff/divrx`` (30
-checks), both with SIGNOFF PASS, and from the project's own checks and the
-partition's timing views on the same layouts. ``timing/timing.csv`` of the
+The figures are those of release 1.2 at ``LANES`` = 3: the partition,
+signed off in ``build/signoff/divrx_comb`` (30 checks), and the top after
+the functional ECO, signed off in ``build/signoff/divrx_eco`` (32 checks with
+``--release``), both with SIGNOFF PASS, with the project's own checks and the
+partition's timing views on the same layouts. ``runs/eco.rst`` compares the
+top with release 1.1's. ``timing/timing.csv`` of the
 hand-off gives the timing rows for the build at hand.
 
 .. list-table::
@@ -723,19 +725,19 @@ hand-off gives the timing rows for the build at hand.
      - sign-off
    * - Cells at synthesis (own, buffers and ties aside)
      - 4,407
-     - 9,088
+     - 8,998 (the patched sources)
      - sign-off
    * - Cells placed, with tree, repair and hold buffers
      - 7,097
-     - 15,575
+     - 15,790
      - sign-off
    * - Cell area, utilization with macros
      - 133,636 um2, 51.91%
-     - 281,624 um2, 50.10%
+     - 283,823 um2, 50.13%
      - sign-off
    * - Setup slack, slow aged
      - +0.578 ns
-     - +0.199 ns, and +0.199 ns flat
+     - +0.267 ns, and +0.267 ns flat
      - sign-off, flat timing
    * - Hold slack, worst corner
      - +0.045 ns (fast)
@@ -744,11 +746,11 @@ hand-off gives the timing rows for the build at hand.
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
        typical / fast / fast aged
      - 1.096 / 1.171 / 0.701 / 0.472 / 0.501 ns
-     - 2.304 / 2.457 / 1.471 / 1.010 / 1.072 ns
+     - 2.311 / 2.465 / 1.475 / 1.012 / 1.074 ns
      - sign-off
    * - Mean ``fec_clk`` arrival, same corners
      -
-     - 0.457 / 0.488 / 0.291 / 0.200 / 0.213 ns
+     - 0.463 / 0.494 / 0.295 / 0.203 / 0.216 ns
      - sign-off
    * - Mean register latency in the partition's views, same corners
      - 1.081 / 1.156 / 0.683 / 0.453 / 0.482 ns
@@ -760,11 +762,11 @@ hand-off gives the timing rows for the build at hand.
      - timing view
    * - Partitions' mean register arrival against the top's, flat
      -
-     - -0.047 ns (fast) to +0.008 ns (slow aged)
+     - -0.050 ns (fast aged) to -0.001 ns (slow aged)
      - flat timing
    * - Clock slew at clock pins, slow aged
      - 0.217 ns
-     - 0.230 ns
+     - 0.234 ns
      - own check
    * - Clock trunk nets
      - 52, all pass
@@ -776,7 +778,7 @@ hand-off gives the timing rows for the build at hand.
      - sign-off, IR summary
    * - Power at typical, workload test
      - 20.30 mW
-     - 102.60 mW, partitions included
+     - 102.99 mW, partitions included
      - sign-off
    * - Largest symbol spacing at full input rate, workload test
      -

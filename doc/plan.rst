@@ -24,7 +24,8 @@ Release 1.2 changes the frozen RTL for review row F1, the closing word after
 a core reset that cuts a read-out. The change is kept as a patch in ``eco/``
 that the build applies to a copy of ``rtl/``, so ``rtl/`` stays the RTL of
 the released layout of 1.1, and the change reaches the layout as a
-functional ECO on that routed database.
+functional ECO on that routed database. The patched RTL is frozen at commit
+``b06cf80``, where ``eco/closing_word.patch`` was added.
 
 Levels and clocks
 -----------------

@@ -1,6 +1,76 @@
 Release runs
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 is the source of commit ``71c78ba``: the partition of run 6,
+unchanged, and the top after the functional ECO of ``runs/eco.rst`` on
+release 1.1's routed top. The release runs judged the layouts built by the
+scripts of ``4be3420``; the commits after it change only the report of the
+paths through the ECO's cells.
+
+* ``signoff run signoff/divrx_comb.toml --release`` gave SIGNOFF PASS with
+  30 checks, and ``signoff run signoff/divrx_eco.toml --release`` SIGNOFF
+  PASS with 32, ``record`` within 2% of ``runs/signoff.csv`` at both, the
+  ECO top's figures recorded by a whole run with ``--record`` on the same
+  layout.
+* ``make signoff`` from a clean checkout of ``71c78ba`` beside the lock, in
+  one go: 16 of 16 steps passed in 4,274 s (71 minutes). It rebuilt release
+  1.1's top byte for byte (``final.def`` ``866b198a...``), then the ECO top
+  byte for byte as signed off (``5fd91e8f...``), gave the partition, release
+  1.1's top and the ECO top SIGNOFF PASS with ``lock`` and ``record`` (30,
+  31 and 32 checks), passed every own check on both tops and built the
+  hand-off from the ECO top. Against release 1.1's clean run, the
+  partition's GDS, LEF, netlists and five Liberty views in the hand-off are
+  byte for byte the same (SHA-256 in ``MANIFEST.csv``); its SPEF differ in
+  their date line and its SDC in the commit of their header.
+
+Steps of the clean run (``build/signoff_steps``):
+
+.. code-block:: none
+
+   signoff: layout_divrx_comb passed in 20 s
+   signoff: signoff_divrx_comb passed in 304 s
+   signoff: layout_divrx passed in 203 s
+   signoff: signoff_divrx passed in 752 s
+   signoff: scripts passed in 943 s
+   signoff: scan_flush_comb passed in 1 s
+   signoff: scan_flush_top passed in 7 s
+   signoff: reset_xcheck passed in 0 s
+   signoff: latency passed in 0 s
+   signoff: layout_divrx_eco passed in 261 s
+   signoff: signoff_divrx_eco passed in 692 s
+   signoff: scripts_eco passed in 812 s
+   signoff: scan_flush_eco passed in 7 s
+   signoff: reset_xcheck_eco passed in 1 s
+   signoff: latency_eco passed in 1 s
+   signoff: handoff passed in 270 s
+   16 passed, 0 failed
+
+Own checks on the ECO top in that run: clock slew (worst 0.234 ns), trunk
+report (230 nets, pin access 79.6 um in all as at release 1.1), TopMetal2
+spacing, flat timing (setup +0.267 ns, hold +0.045 ns), aging, IR summary
+(0.148% top, 0.217% over both levels), the stricter antenna deck (0
+markers), the paths through the ECO's cells (+0.267 ns setup at slow aged,
++0.158 ns hold at fast), scan flush (chain 4 of 954 flops), reset and
+latency on the patched sources, all PASS.
+
+Verdict lines of the release runs:
+
+.. code-block:: none
+
+   divrx_comb  PASS  drc          3 of 3 items passed, 344 s
+   divrx_comb  PASS  record       14 of 14 items passed, 0 s
+   divrx_comb  SIGNOFF PASS divrx_comb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   divrx_eco   PASS  equiv        6 of 6 items passed, 22 s
+   divrx_eco   PASS  frozen       6 of 6 items passed, 116 s
+   divrx_eco   PASS  rtl          6 of 6 items passed, 206 s
+   divrx_eco   PASS  drc          3 of 3 items passed, 697 s
+   divrx_eco   PASS  mutants      2 of 2 items passed, 745 s
+   divrx_eco   PASS  record       16 of 16 items passed, 0 s
+   divrx_eco   SIGNOFF PASS divrx_eco: 32 passed; not applicable: rebuilt, faults
+
 Release 1.1
 -----------
 

@@ -67,3 +67,10 @@ divrx_comb,6,0ee5ef8,release,0.578,0.000,0.045,0,0,133636,51.91,release 1.1: sig
 divrx,9,0ee5ef8,release,0.199,0.000,0.103,0,0,281624,50.10,release 1.1: signoff run --release: SIGNOFF PASS (31 checks with record); power 102.84 mW with the partition at 20.30 mW
 divrx_comb,6,0ee5ef8,signoff_clean,0.578,0.000,0.045,0,0,133636,51.91,release 1.1: make signoff from a clean checkout beside the lock: SIGNOFF PASS with lock and record
 divrx,9,0ee5ef8,signoff_clean,0.199,0.000,0.103,0,0,281624,50.10,release 1.1: make signoff from a clean checkout: SIGNOFF PASS with lock and record; final.def as top run 9; every own check and make handoff passed; 10 of 10 steps in 2391 s
+divrx_eco,1,3cd3bb2,signoff_try,0.267,0.000,0.103,0,0,283823,50.13,first whole ECO sign-off on the exact change list: 31 checks pass; record has no row yet; earlier change lists that reused nets by pattern failed equiv on 810 registers (runs/eco.rst)
+divrx_eco,1,4be3420,signoff_full,0.267,0.000,0.103,0,0,283823,50.13,signoff run --record: SIGNOFF PASS (31 checks); frozen: 802 cells added, 576 removed, 0 resized or moved, 3356 nets rerouted
+divrx_comb,6,4be3420,release,0.578,0.000,0.045,0,0,133636,51.91,release 1.2: signoff run --release: SIGNOFF PASS (30 checks with record); partition unchanged
+divrx_eco,1,4be3420,release,0.267,0.000,0.103,0,0,283823,50.13,release 1.2: signoff run --release: SIGNOFF PASS (32 checks with record and frozen)
+divrx_comb,6,71c78ba,signoff_clean,0.578,0.000,0.045,0,0,133636,51.91,release 1.2: make signoff from a clean checkout beside the lock: SIGNOFF PASS with lock and record; hand-off GDS/LEF/netlists/Liberty as release 1.1's
+divrx,9,71c78ba,signoff_clean,0.199,0.000,0.103,0,0,281624,50.10,release 1.2: release 1.1's top rebuilt byte for byte: SIGNOFF PASS with lock and record
+divrx_eco,1,71c78ba,signoff_clean,0.267,0.000,0.103,0,0,283823,50.13,release 1.2: make signoff from a clean checkout: ECO top byte for byte as signed off; SIGNOFF PASS (32 checks) with lock and record; own checks and make handoff-eco passed; 16 of 16 steps in 4274 s

@@ -19,50 +19,58 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 The design is built at `LANES` = 3 with the RTL frozen at commit `7e7166f`.
-The table gives release 1.1 (source commit `0ee5ef8`): the layouts of
-partition run 6 and top run 9 in [runs/runs.csv](runs/runs.csv), as `make
-signoff` rebuilt them from a clean checkout of `0ee5ef8`, with the figures of
-that run ([runs/release.rst](runs/release.rst)) and of the project's own
-checks on the same layouts. Timing is the worst over the five corners and
-both modes. [runs/lanes3.rst](runs/lanes3.rst),
-[runs/top_clock.rst](runs/top_clock.rst), [runs/trunks.rst](runs/trunks.rst)
-and [runs/route_first_pass.rst](runs/route_first_pass.rst) describe the runs.
+Release 1.2 adds the closing word of review row F1: its RTL and bench
+changes are patches in [eco/](eco), and it reaches the layout as a
+functional ECO of release 1.1's routed top, with the partition unchanged
+([runs/eco.rst](runs/eco.rst)). The table gives release 1.2 (source commit
+`71c78ba`): the partition of run 6 and the ECO top, as `make signoff`
+rebuilt them from a clean checkout of `71c78ba`, with the figures of that
+run ([runs/release.rst](runs/release.rst)) and of the project's own checks on
+the same layouts. Timing is the worst over the five corners and both modes.
+[runs/lanes3.rst](runs/lanes3.rst), [runs/top_clock.rst](runs/top_clock.rst),
+[runs/trunks.rst](runs/trunks.rst),
+[runs/route_first_pass.rst](runs/route_first_pass.rst) and
+[runs/eco.rst](runs/eco.rst) describe the runs.
 
-| Target | Limit | `divrx_comb` | `divrx` |
+| Target | Limit | `divrx_comb` | `divrx` (ECO top, `divrx_eco`) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) |
-| Setup slack, slow aged | >= 0 ns | +0.578 ns | +0.199 ns; flat timing +0.199 ns |
+| Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (32 checks, `frozen` against release 1.1) |
+| Setup slack, slow aged | >= 0 ns | +0.578 ns | +0.267 ns; flat timing +0.267 ns |
 | Hold slack, every corner | >= 0 ns | +0.045 ns (fast) | +0.103 ns (fast); flat timing +0.045 ns (fast) |
-| Partition registers against the top's, flat | balanced | | -0.047 to +0.008 ns |
-| Clock slew at every clock pin | <= 0.5 ns | pass | pass |
+| Worst paths through the ECO's cells | >= 0 ns | | +0.267 ns setup (slow aged), +0.158 ns hold (fast) |
+| Partition registers against the top's, flat | balanced | | -0.050 to -0.001 ns |
+| Clock slew at every clock pin | <= 0.5 ns | pass, 0.217 ns | pass, 0.234 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns | pass | pass |
 | Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 52 nets, pass (pin access up to 1.470 um) | 230 nets, pass (pin access up to 1.260 um) |
-| Utilization, cells and macros over core | 52% | 51.91% | 50.1% (no target) |
+| Utilization, cells and macros over core | 52% | 51.91% | 50.13% (no target) |
 | Outline | 1,080,000 um2; 10,240,000 um2, 3,200 um a side | 1,444.32 x 721.98 um (1,042,770 um2) | 3,127.68 x 3,129.84 um (9,789,138 um2) |
 | Channels between partitions | <= 30 um | | 29.82 um |
 | Static IR drop per rail | 1.5% each level | 0.069% | 0.148% (0.217% both levels), each partition counted at 20.30 mW |
 | TopMetal2 spacing (wide lines) | 5 um | | pass, no line over 5 um wide |
-| DRC, LVS, antennas, routing | clean | clean | clean (kit's extra DRC rules in one run of their own) |
+| DRC, LVS, antennas, routing | clean | clean | clean (kit's extra DRC rules in one run of their own, on release 1.1) |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers |
 | Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786) |
 | Buffer read to partial-sum write | <= 11 edges, fixed | 8 | |
 | Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.2% |
 | Mutants, all and control | >= 85%, >= 70% | 100%, 100% | 93.3%, 85% |
-| Cells at synthesis | planned 13,000 and 10,000, corrected | 4,545 | 9,471 of its own |
-| Scan chains | 8 and 8 + 1 | 8 of 161 or 162 | 8 of 951 or 952, 1 of 66 |
+| Cells at synthesis | planned 13,000 and 10,000, corrected | 4,545 | 9,425 of its own (release 1.1: 9,471) |
+| ECO size | | unchanged | 802 cells added, 576 removed, none resized or moved, 3,356 nets rerouted |
+| Scan chains | 8 and 8 + 1 | 8 of 161 or 162 | 8 of 951 to 954, 1 of 66 |
 
 Both levels give SIGNOFF PASS, every own check passes on the final layouts,
 and [signoff/pending](signoff/pending) is empty. `make signoff` from a clean
-checkout of commit `0ee5ef8` beside the lock rebuilt both layouts (the top's
-`final.def` byte for byte the same as top run 9's), gave both levels
-SIGNOFF PASS with `lock` and `record`, passed every own check and built the
-hand-off: 10 of 10 steps, in 40 minutes.
+checkout of commit `71c78ba` beside the lock rebuilt release 1.1's top (its
+`final.def` byte for byte that of top run 9) and then the ECO top (byte for
+byte the one that was signed off), gave all three sign-offs SIGNOFF PASS
+with `lock` and `record` (partition 30 checks, release 1.1 top 31, ECO top
+32), passed every own check and built the hand-off from the ECO top: 16 of
+16 steps, in 71 minutes.
 
 ### Closed
 
-- Specification, interface, design review (rows R, S, F, A and L) and the
-  verification plan ([doc/verification.rst](doc/verification.rst)).
+- Specification, interface, design review (rows R, S, F, A, L and T) and
+  the verification plan ([doc/verification.rst](doc/verification.rst)).
 - `LANES` = 3, the value that the sizing rule asks for, with per-path
   groups of three (review row L2), both buffer ports read during
   accumulation and `eq_ready` low for those 172 cycles (R6). `LANES` 1
@@ -86,21 +94,63 @@ hand-off: 10 of 10 steps, in 40 minutes.
   buffers out of the spine's corridor and widens the trunk wires that the
   router wrote at the default width wherever the layout tool's rule check
   allows ([runs/trunks.rst](runs/trunks.rst), review row L3).
-- Hand-off views with `make handoff` (below), and the integration guide
+- The closing word after a core reset that cuts a read-out (review row F1,
+  release 1.2): specified, modelled, tested by the bench's `core_reset` and
+  `closing` runs on the patched sources, and put into the released top by
+  a scripted functional ECO whose netlist is proved equal to the new
+  synthesis, with placement, clock tree, pins and outline held to release
+  1.1 and the partition untouched ([runs/eco.rst](runs/eco.rst)).
+- Hand-off views with `make handoff-eco` (below), and the integration guide
   ([doc/integration.rst](doc/integration.rst)).
 
 ### Open
 
-- A core reset that cuts a read-out leaves that group without a last word;
-  the FEC decoder must drop a group in progress on a core reset.
 - Flat timing reads the partitions' parasitics for the nets that cross into
   a partition, so its hold at partition inputs is pessimistic by about
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
 - Not run: metal fill and the kit's density rules, which belong to the
   chip's fill run. The kit's extra DRC rules at the top take over an hour
   on one core and are not part of `make signoff`; one run of the sign-off's
-  drc check with them on the final top passed
-  ([runs/extra_drc.rst](runs/extra_drc.rst)).
+  drc check with them on release 1.1's top passed
+  ([runs/extra_drc.rst](runs/extra_drc.rst)) and was not repeated on the
+  ECO top.
+- The ECO's new cells start at the middle of the pins that they join; 54
+  of them started over a partition or an SRAM and were legalized up to
+  678 um away. Timing passes with them, but a start beside the nearest free
+  row would keep such cells closer to their logic. The ECO's repair on
+  placement estimates also put 36 buffers on released nets that the ECO
+  did not change ([runs/eco.rst](runs/eco.rst)).
+
+## Release 1.2
+
+Release 1.2 is the source of commit `71c78ba`. It adds the closing word of
+review row F1: after a core reset that cuts a group's read-out, the core
+side commits `0xE0820820` (bits 31 and 30 set, every field -32) before any
+word of the next group, so the FEC decoder no longer has to drop a group in
+progress on a core reset. The RTL stays frozen; the change is
+`eco/closing_word.patch`, with `eco/closing_word_bench.patch` for the bench,
+applied by `make eco-sources` to a copy of the sources. The patched RTL is
+frozen at commit `b06cf80`, with review row F1 as its reason.
+
+- The released design stays buildable: `make layout-eco` rebuilds release
+  1.1's top from `rtl/`, holds its `final.def` to the released SHA-256
+  (`866b198a...`), and then applies the ECO in `build/divrx_eco`. Two runs
+  of the ECO gave the same `final.def`.
+- ECO size (sign-off's frozen check against release 1.1's `final.def`): 802
+  cells added, 576 removed, none resized or moved, 3,356 nets rerouted;
+  two new flops in scan chain 4 (954 flops). Setup +0.199 ns before and
+  +0.267 ns after, hold +0.103 ns both.
+- What was run ([runs/release.rst](runs/release.rst)): `signoff run
+  signoff/divrx_comb.toml --release` SIGNOFF PASS (30 checks); `signoff run
+  signoff/divrx_eco.toml --release` SIGNOFF PASS (32 checks, `record`
+  included); `make signoff` from a clean checkout of `71c78ba` passed 16 of
+  16 steps in 4,274 s. The partition's hand-off files (GDS, LEF, netlists,
+  the five Liberty views) are byte for byte those of release 1.1's
+  manifest; its SPEF differ only in their date line and its SDC in the
+  commit named in their header.
+- Still open: metal fill and the kit's density rules, the pessimism of flat
+  timing at partition inputs, the far start of some of the ECO's new cells
+  and the 36 buffers of its repair on released nets (above).
 
 ## Release 1.1
 
@@ -127,9 +177,12 @@ records and documents committed after it.
   signoff/NAME.toml --release` gave `divrx_comb` SIGNOFF PASS (30 checks)
   and `divrx` SIGNOFF PASS (31 checks), `record` within 2%; `make signoff`
   from a clean checkout of `0ee5ef8` passed 10 of 10 steps in 40 minutes.
-- Still open: metal fill and the kit's density rules (the chip's fill run),
-  the cut group without a last word after a core reset (review row F1),
-  and the pessimism of flat timing at partition inputs.
+- Still open at release 1.1: metal fill and the kit's density rules (the
+  chip's fill run), the cut group without a last word after a core reset
+  (review row F1, closed by release 1.2), and the pessimism of flat timing
+  at partition inputs. The status table above is release 1.2's; release
+  1.1's top gave setup +0.199 ns, hold +0.103 ns, flat hold +0.045 ns,
+  IR 0.148%, clock slew 0.230 ns and 230 trunk nets passing.
 
 ## Release 1.0
 
@@ -159,19 +212,21 @@ The test command is
 
     make ci
 
-It runs the model and script tests, the partition's unit tests at
-`LANES` 1 to 3, the short workload at `LANES` 1 and 2, the buffer-window
-check, the
-sign-off command's lock, design, bench and mutant checks on both levels, the
-partition's flow through placement with its floorplan and scan check and an
-equivalence proof of the placed netlist, the early sign-off of both levels,
-and the reset and latency simulations. It ends with a line `N passed, N
-failed`. `make signoff` rebuilds both levels from the committed files to GDS,
-runs the whole sign-off on each and then the project's own checks (clock
-slew at every clock pin, trunk report, TopMetal2 spacing, flat timing,
-timing with and without the aging derate, IR summary, the stricter antenna
-deck, scan flush, reset and latency) and ends with `make handoff`. Results go to `build/`, which is best made a link to a folder
-outside the checkout.
+It runs the model and script tests, the partition's unit tests at `LANES` 1 to
+3, the short workload at `LANES` 1 and 2, the buffer-window check, the
+sign-off command's lock, design, bench and mutant checks on both levels and on
+release 1.2's patched sources, the partition's flow through placement with its
+floorplan and scan check and an equivalence proof of the placed netlist, the
+early sign-off of both levels and of the patched synthesis, and the reset and
+latency simulations of both sources. It ends with a line `N passed, N failed`.
+`make signoff` rebuilds both levels from the committed files to GDS, runs the
+whole sign-off on each and then the project's own checks (clock slew at every
+clock pin, trunk report, TopMetal2 spacing, flat timing, timing with and
+without the aging derate, IR summary, the stricter antenna deck, scan flush,
+reset and latency), then builds release 1.2's ECO on the released top with its
+own whole sign-off and the same checks, and ends with `make handoff-eco`.
+Results go to `build/`, which is best made a link to a folder outside the
+checkout.
 
 The project needs:
 
@@ -187,11 +242,12 @@ The project needs:
 
 ## Hand-off
 
-    make handoff
+    make handoff-eco
 
 builds every view that chip integration needs into `build/handoff/`, from
 the final layouts and the sign-off runs in `build/signoff/divrx_comb` and
-`build/signoff/divrx`, so it runs after `make signoff`. It stops on a missing
+`build/signoff/divrx_eco` (release 1.2's top), so it runs after `make
+signoff`. `make handoff` builds the same views of release 1.1's top. It stops on a missing
 or failed sign-off run, on a layout or view that changed after sign-off, and
 on constraints that do not read back clean. The integration guide
 ([doc/integration.rst](doc/integration.rst)) describes how to use them.
