@@ -12,6 +12,8 @@ distribution logic, the LLR stage and the FIFO; the combining partition
 
 ![Top-level layout](doc/images/divrx.png)
 
+The picture is release 1.1's top, drawn by `make image-top`.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and the order of
 events at them are in [doc/interface.rst](doc/interface.rst), and the review
 of the plan is [doc/design_review.rst](doc/design_review.rst).
