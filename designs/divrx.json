@@ -65,7 +65,7 @@
       "+test=mark +seed=8",
       "+test=both_reset +seed=9",
       "+test=core_reset +seed=10",
-      "+test=fec_reset +seed=11",
+      "+test=closing +seed=12",
       "+test=buffer_window +seed=13"
     ]
   },

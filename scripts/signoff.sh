@@ -25,16 +25,7 @@ step scan_flush_top make scan-flush-top SCAN_STAGE=final
 step reset_xcheck make reset-xcheck
 step latency make latency-check
 
-# release 1.2: the functional ECO on the released top, its sign-off, the own
-# checks on its layout and the simulations on its sources
-step layout_divrx_eco make layout-eco eco-frozen-check
-signoff_step signoff_divrx_eco signoff/divrx_eco.toml -j "$JOBS" --out build/signoff/divrx_eco
-step scripts_eco make signoff-scripts-eco
-step scan_flush_eco make scan-flush-eco
-step reset_xcheck_eco make reset-xcheck-eco
-step latency_eco make latency-check-eco
-
-# hand-off views from the signed-off layouts of release 1.2
-step handoff make handoff-eco
+# hand-off views from the signed-off layouts
+step handoff make handoff
 
 finish

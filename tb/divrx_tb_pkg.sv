@@ -10,6 +10,9 @@ package divrx_tb_pkg;
   localparam int PARTITIONS = 4;
   localparam int GROUP_WORDS = 205;
 
+  // ends a group cut by a core reset: every field -32, bits 31 and 30 set
+  localparam logic [31:0] CLOSING_WORD = {2'b11, {5{6'h20}}};
+
   localparam logic [7:0] ADDR_CLIP = 8'h01;
   localparam logic [7:0] ADDR_PATTERN = 8'h02;
   localparam logic [7:0] ADDR_SHIFT = 8'h03;
@@ -88,6 +91,51 @@ package divrx_tb_pkg;
     if (value > high) return high;
     return value;
   endfunction
+
+  // value kinds of a generated symbol
+  localparam int NOISE = 0;
+  localparam int IMPULSE = 1;
+  localparam int LOUD = 2;
+  localparam int FULL_SCALE = 3;
+  localparam int QUIET = 4;
+
+  // Kinds 8 to 11 keep only the values of partition kind - 8 small, so that
+  // clip factor 1 erases every other value and the copies of a bit fall in
+  // that one partition.
+  localparam int ONE_PARTITION = 8;
+
+  // Data beats of a generated symbol. The generator is a class, because a
+  // class method is compiled once where a module function is copied into
+  // every call, and symbols are pushed from many places.
+  class symbol_source;
+    static function logic [11:0] value(int kind, int partition);
+      int v;
+      if (kind >= ONE_PARTITION) begin
+        if (partition == kind - ONE_PARTITION) v = random_range(-400, 400);
+        else v = random_range(0, 1) ? random_range(1900, 2047) : -random_range(1900, 2048);
+        return 12'(v);
+      end
+      case (kind)
+        QUIET: v = random_range(-40, 40);
+        IMPULSE: begin
+          if (random_range(0, 99) < 3) v = random_range(0, 1) ? random_range(1600, 2047) : -random_range(1600, 2048);
+          else v = random_range(-200, 200) + random_range(-200, 200) + random_range(-200, 200);
+        end
+        LOUD: v = random_range(0, 1) ? random_range(1500, 2047) : -random_range(1500, 2048);
+        FULL_SCALE: v = -2048;
+        default: v = random_range(-300, 300) + random_range(-300, 300) + random_range(-300, 300);
+      endcase
+      return 12'(v);
+    endfunction
+
+    static function void make(int kind, int beats, ref logic [47:0] data[$]);
+      logic [47:0] beat;
+      for (int q = 0; q < beats; q++) begin
+        for (int i = 0; i < 4; i++) beat[12*i +: 12] = value(kind, i);
+        data.push_back(beat);
+      end
+    endfunction
+  endclass
 
   function automatic config_t reset_config();
     config_t c;

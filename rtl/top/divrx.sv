@@ -404,6 +404,7 @@ module divrx
       .readout_incomplete(readout_incomplete),
       .readout_shift     (readout_shift),
       .psum_issue        (psum_issue),
+      .write_clear       (write_clear),
       .room              (room),
       .wr_ptr            (wr_ptr),
       .rd_ptr            (rd_ptr_core),
