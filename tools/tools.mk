@@ -44,21 +44,16 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.stamp
 $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 	$(call run_layout,$*,5_route,route)
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/5_route.stamp
-	$(call run_layout,$*,5_route,route)
+# the top's global route, its trunk and signal routes, and its final layout
+$(TOP)/5_global.odb: $(TOP)/5_global.stamp
+	$(call run_layout,divrx,5_global,route)
 
-# the top's repair stage, then the widening of its tapered trunk wires
-$(TOP)/final.odb: $(TOP)/final.stamp
-	$(call run_layout,divrx,6_eco,eco)
-	SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT='$(LAYOUT)' LAYOUT_FLAGS='$(LAYOUT_FLAGS)' PYTHON=$(PYTHON) \
-	  tools/widen.sh $(TOP) clock_trunk 'Metal5 TopMetal1'
-
-# the functional ECO's route with every other wire held, in tries
-$(BUILD)/divrx_eco/2_spliced.def: $(BUILD)/divrx_eco/2_route.stamp
-	@mkdir -p $(@D)/logs $(@D)/reports
+$(TOP)/5_spliced.def: $(TOP)/5_spliced.stamp
 	LAYOUT='$(LAYOUT)' LAYOUT_FLAGS='$(LAYOUT_FLAGS)' PYTHON=$(PYTHON) SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-	  tools/eco_route.sh $(@D) $$(sed -n 's/^set eco_top_layer //p' flow/top/eco_settings.tcl) \
-	  $$(sed -n 's/^set eco_free_margin //p' flow/top/eco_settings.tcl)
+	  tools/trunk_route.sh $(TOP) flow/top/settings.tcl
+
+$(TOP)/final.odb: $(TOP)/final.stamp
+	$(call run_layout,divrx,6_finish,finish)
 
 # views of a level: the abstract, then one session for each corner's timing view
 define run_views

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# The top's clock trunks routed alone, held while the signal nets route, and
+# written back under the trunk rule (scripts/trunk_wiring.py). The layout
+# tool routes the trunks in a technology copy whose trunk layers have the
+# rule's width and spacing as their own, then the signal nets with the
+# trunks held as fixed metal; the spliced layout is checked against the
+# kit's rules and must be clean. Arguments: the level's build folder and its
+# settings file.
+set -euo pipefail
+dir=$1
+settings=$2
+python=${PYTHON:-python3}
+layout=${LAYOUT:-laypnr}
+flags=${LAYOUT_FLAGS:--threads 4 -no_splash -exit}
+work=$dir/trunks
+rm -rf "$work" "$dir/5_spliced.def"
+mkdir -p "$work" "$dir/logs"
+
+setting() {
+  sed -n "s/^set $1 {\(.*\)}\$/\1/p; s/^set $1 \([^{ ]*\)\$/\1/p" "$settings"
+}
+rule=$(setting trunk_rule)
+read -r -a widths <<< "$(setting trunk_widths)"
+read -r -a spacings <<< "$(setting trunk_spacings)"
+read -r -a kit <<< "$(setting trunk_kit_spacings)"
+items=()
+kit_items=()
+for ((i = 0; i < ${#widths[@]}; i += 2)); do
+  items+=("${widths[i]}:${widths[i + 1]}:${spacings[i + 1]}")
+  kit_items+=("${kit[i]}=${kit[i + 1]}")
+done
+if [[ -z $rule || ${#items[@]} -eq 0 || ${#kit_items[@]} -ne ${#items[@]} ]]; then
+  echo "trunk route: FAIL, cannot run: no trunk rule in $settings"
+  exit 1
+fi
+cp "$dir/trunk_nets.txt" "$work/trunk_nets.txt"
+
+"$python" scripts/trunk_wiring.py tech --lef "$TECH_LEF" --rule "${items[@]}" --out "$work/wide_tech.lef"
+"$python" scripts/trunk_wiring.py alone --def "$dir/5_global.def" --nets "$work/trunk_nets.txt" --out "$work/alone.def"
+TRUNK_DIR=$work TRUNK_TECH_LEF=$work/wide_tech.lef \
+  $layout $flags -log "$dir/logs/5_trunks.log" flow/top/trunk_route.tcl
+"$python" scripts/trunk_wiring.py hold --def "$dir/5_global.def" --routed "$work/routed.def" --nets "$work/trunk_nets.txt" \
+  --lef "$TECH_LEF" --wide-lef "$work/wide_tech.lef" --rule "${items[@]}" --kit-spacing "${kit_items[@]}" --out "$work/held.def"
+TRUNK_DIR=$work $layout $flags -log "$dir/logs/5_signals.log" flow/top/signal_route.tcl
+"$python" scripts/trunk_wiring.py splice --def "$work/signals.def" --routed "$work/routed.def" --nets "$work/trunk_nets.txt" \
+  --rule-name "$rule" --out "$work/spliced.def"
+report=$dir/reports/5_spliced.drc.rpt
+mkdir -p "$dir/reports"
+CHECK_ROUTE_DEF=$work/spliced.def CHECK_ROUTE_DRC=$report \
+  $layout $flags -log "$dir/logs/5_spliced_check.log" flow/top/route_check.tcl
+if grep -q '^violation type' "$report"; then
+  echo "trunk route: FAIL, $(grep -c '^violation type' "$report") routing violations in the spliced layout, see $report"
+  exit 1
+fi
+mv "$work/spliced.def" "$dir/5_spliced.def"
+echo "trunk route: the spliced layout is clean"
