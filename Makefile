@@ -90,8 +90,9 @@ divrx_SDC := constraints/divrx.func.sdc
 divrx_SDC_FILES := $(divrx_SDC) constraints/divrx.common.sdc
 divrx_VIEWS = $(COMB_VIEWS) $(COMB)/final.v
 divrx_GDS := $(COMB)/final.gds
-divrx_STAGE_FILES := flow/top/clock.tcl flow/top/scan.tcl flow/top/routing.tcl scripts/trunk_report.py \
-  flow/top/widen.tcl scripts/widen_trunks.py tools/widen.sh
+divrx_STAGE_FILES := flow/top/clock.tcl flow/top/scan.tcl flow/top/routing.tcl
+TRUNK_ROUTE_FILES := tools/trunk_route.sh scripts/trunk_wiring.py scripts/hold_nets_def.py flow/top/trunk_route.tcl \
+  flow/top/signal_route.tcl flow/top/route_check.tcl
 
 include tools/tools.mk
 
@@ -136,14 +137,19 @@ $(BUILD)/%/final.stamp: $(BUILD)/%/4_cts.def $$($$*_SDC_FILES) $$($$*_VIEWS) $(S
     flow/$$($$*_FLOW)/settings.tcl flow/$$($$*_FLOW)/route.tcl $$($$*_STAGE_FILES) $(LAYOUT_HOOKS) FORCE
 	$(call stamp)
 
-# The top is routed, then repaired on its extracted wires in a stage of its
-# own, which writes its final layout.
-$(TOP)/5_route.stamp: $(TOP)/4_cts.def $(divrx_SDC_FILES) $(divrx_VIEWS) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) flow/common.tcl \
+# The top is routed globally and repaired on the global routes; its trunks
+# are then routed alone and held while the signal nets route
+# (tools/trunk_route.sh), and the spliced layout is filled and timed.
+$(TOP)/5_global.stamp: $(TOP)/4_cts.def $(divrx_SDC_FILES) $(divrx_VIEWS) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) flow/common.tcl \
     flow/top/settings.tcl flow/top/route.tcl $(divrx_STAGE_FILES) $(LAYOUT_HOOKS) FORCE
 	$(call stamp)
 
-$(TOP)/final.stamp: $(TOP)/5_route.def $(divrx_SDC_FILES) $(divrx_VIEWS) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) flow/common.tcl \
-    flow/top/settings.tcl flow/top/eco.tcl $(divrx_STAGE_FILES) $(LAYOUT_HOOKS) FORCE
+$(TOP)/5_spliced.stamp: $(TOP)/5_global.def $(divrx_VIEWS) flow/common.tcl flow/top/settings.tcl $(TRUNK_ROUTE_FILES) \
+    $(LAYOUT_HOOKS) FORCE
+	$(call stamp)
+
+$(TOP)/final.stamp: $(TOP)/5_spliced.def $(divrx_SDC_FILES) $(divrx_VIEWS) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) flow/common.tcl \
+    flow/top/settings.tcl flow/top/finish.tcl $(divrx_STAGE_FILES) $(LAYOUT_HOOKS) FORCE
 	$(call stamp)
 
 # Timing views read the constraints without the driving cell, which would
@@ -177,118 +183,26 @@ COMB_VIEWS := $(COMB)/views/divrx_comb.lef $(foreach corner,$(VIEW_CORNERS),$(CO
 $(COMB_VIEWS) &: $(COMB)/views.stamp
 	$(call run_views,divrx_comb)
 
-# Release 1.2: a functional ECO on the routed top of release 1.1. The RTL
-# change is a patch in eco/ applied to a copy of the sources; rtl/ and the
-# stages above stay as released and rebuild release 1.1's top, whose
-# final.def must match the released one before the ECO starts.
-ECO := $(BUILD)/divrx_eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.2 rebuilt from the repository's history: the tree of its release
+# commit is read into a folder of the build, which rebuilds release 1.1's
+# top and then the functional ECO on it with the scripts of that commit.
+# Each final.def is held to its released SHA-256. The closing word is in
+# rtl/ since release 1.3, so the tree of this commit cannot make either.
+RELEASE_1_2_COMMIT := 71c78ba
 RELEASE_1_1_TOP_SHA256 := 866b198a1bfbe4471772654d078f97c820cebaf4a8068af0d5cb86203bfd3353
-divrx_eco_TOP := divrx
-divrx_eco_FLOW := top
-divrx_eco_RTL := $(addprefix $(ECO)/src/,$(divrx_RTL))
-divrx_eco_BLACKBOXES := $(divrx_BLACKBOXES)
-divrx_eco_CLOCKS := $(divrx_CLOCKS)
-divrx_eco_SDC := $(divrx_SDC)
-divrx_eco_SDC_FILES := $(divrx_SDC_FILES)
-ECO_STAGE_FILES := flow/common.tcl flow/top/settings.tcl flow/top/eco_settings.tcl flow/top/scan.tcl flow/top/routing.tcl \
-  $(LAYOUT_HOOKS)
+RELEASE_1_2_TOP_SHA256 := 5fd91e8fc680b8066a906315add0dfe834406197ce59ceb2aabc66c6ec418618
+RELEASE_1_2 := $(BUILD)/release_1_2
+rebuild-1.2:
+	rm -rf $(RELEASE_1_2)
+	mkdir -p $(RELEASE_1_2)/src
+	git archive --format=tar $(RELEASE_1_2_COMMIT) | tar -x -C $(RELEASE_1_2)/src
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2)/src layout-comb layout-top THREADS=$(THREADS)
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2)/src layout-eco THREADS=$(THREADS)
+	echo "$(RELEASE_1_1_TOP_SHA256)  $(RELEASE_1_2)/src/build/divrx/final.def" | sha256sum -c
+	echo "$(RELEASE_1_2_TOP_SHA256)  $(RELEASE_1_2)/src/build/divrx_eco/final.def" | sha256sum -c
+	@echo "rebuild-1.2: PASS, release 1.1's top and release 1.2's ECO top as released"
 
-# the changed sources: rtl/ and tb/ with the patches applied
-$(ECO)/src/stamp: $(ECO_PATCHES) $(divrx_RTL) $(sort $(wildcard tb/*.sv)) FORCE
-	$(call stamp)
-
-$(ECO)/src/done: $(ECO)/src/stamp
-	rm -rf $(ECO)/src/rtl $(ECO)/src/tb
-	cp -r rtl tb $(ECO)/src/
-	for patch in $(ECO_PATCHES); do patch -d $(ECO)/src -p1 --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-$(divrx_eco_RTL): $(ECO)/src/done ;
-
-# the released top, held to release 1.1
-$(ECO)/base.ok: $(TOP)/final.def
-	@mkdir -p $(@D)
-	echo "$(RELEASE_1_1_TOP_SHA256)  $<" | sha256sum -c
-	touch $@
-
-# the edits that give the released netlist the changed function
-$(ECO)/changes.stamp: $(ECO)/base.ok $(TOP)/final.v $(ECO)/synth.v scripts/eco_netlist.py $(SLOW_LIBS) FORCE
-	$(call stamp)
-
-$(ECO)/changes.txt: $(ECO)/changes.stamp
-	@mkdir -p $(ECO)/logs
-	$(PYTHON) scripts/eco_netlist.py --released $(TOP)/final.v --new $(ECO)/synth.v --liberty $(firstword $(SLOW_LIBS)) \
-	  --lef $(SRAM_LEF) $(COMB)/views/divrx_comb.lef --out $@ --verilog $(ECO)/eco_netlist.v 2>&1 | tee $(ECO)/logs/eco_netlist.log
-
-# edits, scan and placement on the released database
-$(ECO)/1_edit.stamp: $(ECO)/changes.txt $(TOP)/final.odb flow/top/eco_function.tcl $(ECO_STAGE_FILES) $(SLOW_LIBS) FORCE
-	$(call stamp)
-
-$(ECO)/1_edit.odb: export ECO_DIR := $(ECO)
-$(ECO)/1_edit.odb: export ECO_CHANGES := $(ECO)/changes.txt
-$(ECO)/1_edit.odb: $(ECO)/1_edit.stamp
-	$(call run_layout,divrx_eco,1_edit,eco_function)
-
-# the touched nets and their neighbours routed with every other wire held,
-# in tries (the rule is in tools/tools.mk)
-$(ECO)/2_route.stamp: $(ECO)/1_edit.def scripts/hold_nets_def.py flow/top/eco_route.tcl flow/top/eco_check.tcl \
-    tools/eco_route.sh $(ECO_STAGE_FILES) FORCE
-	$(call stamp)
-
-# the whole layout checked, filled and timed
-$(ECO)/final.stamp: $(ECO)/2_spliced.def flow/top/eco_finish.tcl $(ECO_STAGE_FILES) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) FORCE
-	$(call stamp)
-
-$(ECO)/final.odb: export ECO_DIR := $(ECO)
-$(ECO)/final.odb: export ECO_SPLICED_DEF := $(ECO)/2_spliced.def
-$(ECO)/final.odb: $(ECO)/final.stamp
-	$(call run_layout,divrx_eco,3_finish,eco_finish)
-
-$(ECO)/final.v: $(ECO)/final.odb ;
-
-$(ECO)/final.gds: $(ECO)/final.def scripts/merge_gds.py $(divrx_GDS)
-	$(PYTHON_EXE) scripts/merge_gds.py --def $< --out $@ --lef $(TOP_LEFS) \
-	  --gds $(CELL_GDS) $(SRAM_GDS) $(divrx_GDS) --map $(PLATFORM_DIR)/sg13g2.map --top divrx
-
-# the frozen check's exceptions, committed, against the change list
-eco-frozen-check: $(ECO)/changes.txt
-	$(PYTHON) scripts/eco_frozen_except.py --changes $< --check signoff/divrx_eco.frozen.toml
-
-# the own checks on the ECO's layout and sign-off run, and the simulations
-# on its sources
-ECO_CHECKS := CHECK_TOP=$(ECO) SIGNOFF_OUT_divrx=$(BUILD)/signoff/divrx_eco
-eco_timing = CHECK_SOURCE=signoff CHECK_SIGNOFF_divrx_comb=$(SIGNOFF_OUT_divrx_comb) CHECK_SIGNOFF_divrx=$(BUILD)/signoff/divrx_eco
-ECO_SCRIPTS := check-clock-slew-divrx trunk-report-divrx tm2-spacing flat-timing timing-aging-divrx ir-summary \
-  strict-antenna-divrx eco-paths
-signoff-scripts-eco:
-	$(MAKE) --no-print-directory signoff-scripts SIGNOFF_SCRIPTS='$(ECO_SCRIPTS)' $(ECO_CHECKS)
-
-scan-flush-eco: $(ECO)/final.odb $(COMB)/final.odb
-	$(check_env) $(PYTHON) scripts/scan_flush.py $(ECO)/final.v $(COMB)/final.v --work $(CHECKS)/scan_flush_eco
-
-reset-xcheck-eco: $(ECO)/src/done
-	$(check_env) $(PYTHON) scripts/reset_xcheck.py --rtl $(ECO)/src/rtl --work $(CHECKS)/reset_xcheck_eco
-
-latency-check-eco: $(ECO)/src/done
-	$(check_env) $(PYTHON) scripts/latency_check.py --rtl $(ECO)/src/rtl --work $(CHECKS)/latency_eco
-
-# worst setup at slow aged and hold at fast through the ECO's new cells
-eco-paths:
-	$(call run_layout_check,divrx,scripts/eco_paths.tcl,$(eco_timing) CHECK_CORNER=slow_1p08V_125C_aged \
-	  CHECK_SIDE=setup ECO_NEW_CELLS=$(ECO)/new_cells.txt)
-	$(call run_layout_check,divrx,scripts/eco_paths.tcl,$(eco_timing) CHECK_CORNER=fast_1p32V_m40C \
-	  CHECK_SIDE=hold ECO_NEW_CELLS=$(ECO)/new_cells.txt)
-
-handoff-eco:
-	$(MAKE) --no-print-directory handoff $(ECO_CHECKS) HANDOFF_TOP=$(ECO)
-
-eco-sources: $(ECO)/src/done
-synth-eco: $(ECO)/synth.v
-layout-eco: $(ECO)/final.gds
-
-.PHONY: eco-sources synth-eco layout-eco eco-frozen-check signoff-scripts-eco scan-flush-eco reset-xcheck-eco \
-  latency-check-eco eco-paths handoff-eco
+.PHONY: rebuild-1.2
 
 # layout picture for the documents
 image_target = $(if $(filter divrx,$(1)),image-top,image-comb)
@@ -319,8 +233,7 @@ floorplan-top: $(TOP)/1_floorplan.odb
 pdn-top: $(TOP)/2_pdn.odb
 place-top: $(TOP)/3_place.odb
 cts-top: $(TOP)/4_cts.odb
-route-top: $(TOP)/5_route.odb
-eco-top: $(TOP)/final.odb
+route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 image-top: doc/images/divrx.png
 layout-top: gds-top
@@ -357,7 +270,7 @@ FORCE:
 
 .PHONY: FORCE libs synth-comb synth-top floorplan-comb pdn-comb place-comb abstract-comb \
   cts-comb route-comb gds-comb views-comb image-comb layout-comb check-comb-place floorplan-top pdn-top place-top \
-  cts-top route-top eco-top gds-top image-top layout-top check-comb check-top-place check-top equiv-comb equiv-top ci-flow
+  cts-top route-top gds-top image-top layout-top check-comb check-top-place check-top equiv-comb equiv-top ci-flow
 
 # simulation checks: scan flush of a netlist, reset from an unknown state,
 # and the latencies at the SRAM pins
@@ -411,6 +324,18 @@ trunk-report-%:
 	$(PYTHON) scripts/trunk_report.py --level $* --def $(call check_layout,$*) \
 	  --lef $(call level_lefs,$*) --out $(if $(LAYOUT_DEF),$(BUILD)/checks_layout/$*/trunks.txt,$(call level_dir,$*)/reports/trunks.txt)
 
+# A setting of a level's flow, braces dropped. The settings read the
+# environment of a layout run, so they are read here as text, not sourced.
+flow_setting = $$(awk -v name=$(2) '$$1 == "set" && $$2 == name {found = 1; $$1 = $$2 = ""} \
+  found {text = text " " $$0; if (gsub(/[{]/, "&", text) == gsub(/[}]/, "&", text)) {gsub(/[{}]/, "", text); print text; exit}}' \
+  flow/$($(1)_FLOW)/settings.tcl)
+spare_rule = --mix "$(call flow_setting,$(1),spare_cluster)" --distance "$(call flow_setting,$(1),spare_distance)"
+
+# spare clusters of each level against its cluster mix and distance rule
+spare-map-%:
+	$(PYTHON) scripts/spare_map.py --level $* --def $(call check_layout,$*) --lef $(CELL_LEF) $(call spare_rule,$*) \
+	  --out $(if $(LAYOUT_DEF),$(BUILD)/checks_layout/$*/spares.txt,$(call level_dir,$*)/reports/spares.txt)
+
 tm2-spacing:
 	$(PYTHON) scripts/tm2_spacing.py $(or $(LAYOUT_DEF),$(CHECK_TOP)/final.gds) --top divrx \
 	  --lef $(TOP_LEFS) --map $(PLATFORM_DIR)/sg13g2.map
@@ -438,6 +363,7 @@ ir-summary:
 
 # every one of them, with the failures named at the end
 SIGNOFF_SCRIPTS ?= check-clock-slew-divrx_comb check-clock-slew-divrx trunk-report-divrx_comb trunk-report-divrx \
+  spare-map-divrx_comb spare-map-divrx \
   tm2-spacing flat-timing timing-aging ir-summary strict-antenna-divrx_comb strict-antenna-divrx
 
 signoff-scripts:
@@ -459,7 +385,8 @@ signoff:
 
 # Hand-off for chip integration: the views of both levels from the final
 # layouts and their sign-off runs, plain constraints read back on the
-# netlists, timing with and without aging, the trunk reports and a manifest
+# netlists, timing with and without aging, the trunk reports, the spare maps
+# and a manifest
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_RUNS := $(SIGNOFF_OUT_divrx_comb) $(SIGNOFF_OUT_divrx)
@@ -467,6 +394,7 @@ HANDOFF_RUNS := $(SIGNOFF_OUT_divrx_comb) $(SIGNOFF_OUT_divrx)
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_SDCS := $(foreach level,divrx_comb divrx,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc))
 HANDOFF_TRUNKS := $(HANDOFF)/reports/trunks_divrx_comb.txt $(HANDOFF)/reports/trunks_divrx.txt
+HANDOFF_SPARES := $(HANDOFF)/reports/spares_divrx_comb.txt $(HANDOFF)/reports/spares_divrx.txt
 handoff_level = $(firstword $(subst ., ,$(notdir $(1))))
 handoff_mode = $(lastword $(subst ., ,$(1)))
 handoff_lefs = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(if $(filter divrx,$(1)),$(HANDOFF)/divrx_comb/divrx_comb.lef)
@@ -526,8 +454,14 @@ $(HANDOFF)/reports/trunks_%.txt: $(HANDOFF_WORK)/collected scripts/trunk_report.
 	  2>&1 | tee $(HANDOFF_WORK)/trunks_$*.log; } || tail -n 1 $(HANDOFF_WORK)/trunks_$*.log | grep -qx 'trunk report: FAIL'
 	test -s $@
 
+# Spares that break their rule need a new layout before integration, so a
+# failing spare map stops the hand-off.
+$(HANDOFF)/reports/spares_%.txt: $(HANDOFF_WORK)/collected scripts/spare_map.py flow/$$($$*_FLOW)/settings.tcl
+	$(PYTHON) scripts/spare_map.py --level $* --def $(if $(filter divrx,$*),$(HANDOFF_TOP),$(BUILD)/$*)/final.def \
+	  --lef $(CELL_LEF) $(call spare_rule,$*) --out $@ 2>&1 | tee $(HANDOFF_WORK)/spares_$*.log
+
 $(HANDOFF)/MANIFEST.csv: $(HANDOFF_WORK)/collected $(HANDOFF_SDCS) $(HANDOFF)/reports/sdc_readback.txt \
-    $(HANDOFF)/timing/timing.csv $(HANDOFF_TRUNKS) scripts/handoff.py
+    $(HANDOFF)/timing/timing.csv $(HANDOFF_TRUNKS) $(HANDOFF_SPARES) scripts/handoff.py
 	$(PYTHON_EXE) scripts/handoff.py manifest --build $(BUILD) --signoff $(HANDOFF_RUNS) --out $(HANDOFF) --top-dir $(HANDOFF_TOP)
 
 # every time from the start, so that no file of an earlier hand-off remains

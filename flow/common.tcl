@@ -301,3 +301,176 @@ proc check_supplies {nets} {
   }
   puts "every supply pin is connected, and [join $nets { and }] are connected grids"
 }
+
+# Spare cells (the specification, Spare cells). The core is cut into a grid
+# of spare_grid tiles (columns and rows), and each tile gets one cluster of the masters in
+# spare_cluster at its centre, or at the free point nearest it where the
+# centre lies on a macro or partition; a tile that macros cover whole gets
+# none. Every input is tied low by the cluster's own tie cells, at most
+# spare_tie_fanout loads each, and every output stays open. The spares are
+# named spare_cNNN_MASTER_K, their tie cells sparetie_cNNN_K and the tie
+# nets the same, so that 'get_cells spare_*' finds every spare. Logic spares
+# and tie cells are held from sizing and removal here; the flops only after
+# the clock tree, since a held flop stops the tree builder.
+proc spare_blocked {x y boxes} {
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc insert_spares {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set core [$block getCoreArea]
+  set halo [dbu $::spare_macro_halo]
+  set search [dbu $::spare_search_step]
+  set margin [dbu [expr {2 * $::spare_row_height}]]
+  # macros and partitions, with a halo and room for the cluster's rows
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo - $margin}] [expr {[$box yMin] - $halo - $margin}] \
+        [expr {[$box xMax] + $halo + $margin}] [expr {[$box yMax] + $halo + $margin}]]
+    }
+  }
+  lassign $::spare_grid columns rows
+  set tile_x [expr {[$core dx] / $columns}]
+  set tile_y [expr {[$core dy] / $rows}]
+  set tie_master [$db findMaster $::spare_tie_master]
+  set tie_pin $::spare_tie_pin
+  set cluster 0
+  set spares 0
+  for {set j 0} {$j < $rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      set x1 [expr {[$core xMin] + $i * $tile_x}]
+      set y1 [expr {[$core yMin] + $j * $tile_y}]
+      set x2 [expr {$i == $columns - 1 ? [$core xMax] : $x1 + $tile_x}]
+      set y2 [expr {$j == $rows - 1 ? [$core yMax] : $y1 + $tile_y}]
+      set cx [expr {($x1 + $x2) / 2}]
+      set cy [expr {($y1 + $y2) / 2}]
+      # the free point of the tile nearest its centre, away from the core's edge
+      set best ""
+      set best_distance inf
+      for {set y [expr {$y1 + $search / 2}]} {$y < $y2} {incr y $search} {
+        for {set x [expr {$x1 + $search / 2}]} {$x < $x2} {incr x $search} {
+          if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin \
+              || $y < [$core yMin] + $margin || $y > [$core yMax] - $margin || [spare_blocked $x $y $boxes]} {
+            continue
+          }
+          set distance [expr {hypot($x - $cx, $y - $cy)}]
+          if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $x $y]
+          }
+        }
+      }
+      if {$best eq ""} {
+        continue
+      }
+      lassign $best ax ay
+      set tag [format c%03d $cluster]
+      # the cluster's cells in a block of rows around the anchor
+      set insts {}
+      set index 0
+      foreach master_name $::spare_cluster {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} {
+          error "spare master $master_name not found"
+        }
+        set count [llength [lsearch -all -exact [lrange $::spare_cluster 0 $index] $master_name]]
+        set short [string map {sg13g2_ ""} $master_name]
+        set inst [odb::dbInst_create $block $master spare_${tag}_${short}_[expr {$count - 1}]]
+        lappend insts $inst
+        incr index
+      }
+      # inputs, tied in groups of spare_tie_fanout
+      set inputs {}
+      foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+          }
+        }
+      }
+      set ties {}
+      for {set first 0} {$first < [llength $inputs]} {incr first $::spare_tie_fanout} {
+        set k [llength $ties]
+        set tie [odb::dbInst_create $block $tie_master sparetie_${tag}_$k]
+        set net [odb::dbNet_create $block sparetie_${tag}_$k]
+        [$tie findITerm $tie_pin] connect $net
+        foreach iterm [lrange $inputs $first [expr {$first + $::spare_tie_fanout - 1}]] {
+          $iterm connect $net
+        }
+        lappend ties $tie
+      }
+      set row_height [dbu $::spare_row_height]
+      set column_step [dbu $::spare_column_step]
+      set k 0
+      foreach inst [concat $ties $insts] {
+        set x [expr {$ax + ($k % $::spare_columns) * $column_step - $::spare_columns * $column_step / 2}]
+        set y [expr {$ay + ($k / $::spare_columns) * $row_height - $row_height}]
+        $inst setLocation [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}] \
+          [expr {max([$core yMin], min($y, [$core yMax] - [[$inst getMaster] getHeight]))}]
+        $inst setPlacementStatus PLACED
+        incr k
+      }
+      foreach inst [concat $ties $insts] {
+        if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+          set_dont_touch [get_cells [$inst getName]]
+        }
+      }
+      foreach tie $ties {
+        set_dont_touch [get_nets [$tie getName]]
+      }
+      incr cluster
+      incr spares [llength $insts]
+    }
+  }
+  puts "spares: $spares spare cells in $cluster clusters of [llength $::spare_cluster], on a grid of $columns x $rows tiles"
+  return $cluster
+}
+
+# hold the spare flops from sizing and removal, once the clock tree is built
+proc hold_spare_flops {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr held
+    }
+  }
+  puts "spares: $held spare flops held"
+}
+
+# Violations of a router's report that involve a net of the given list
+# (inside 1) or a net outside it (inside 0). A violation that names no net
+# counts in both.
+proc report_violations {report names inside} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set listed [dict create]
+  foreach name $names {
+    dict set listed $name 1
+  }
+  set count 0
+  foreach block [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    set nets [regexp -all -inline {net:(\S+)} $block]
+    if {[llength $nets] == 0} {
+      incr count
+      continue
+    }
+    foreach {- net} $nets {
+      if {[dict exists $listed $net] == $inside} {
+        incr count
+        break
+      }
+    }
+  }
+  return $count
+}

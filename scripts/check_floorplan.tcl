@@ -548,18 +548,31 @@ if {[dict exists $target trunk_layers] && $wired} {
 }
 
 # scan: every flop a scan flop
+# The spare flops (named spare_*) stay off the chains by design, with every
+# input tied low (the specification, Spare cells); they are counted apart and
+# must have no net on their clock and scan pins other than a spare tie.
 set scan_cells [dict values $scan_masters]
 set plain 0
 set flops 0
+set spare_flops 0
+set spare_faults 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master in $scan_cells} {
+  if {[string match spare_* [$inst getName]] && $master in $scan_cells} {
+    incr spare_flops
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || ![string match sparetie_* [[$iterm getNet] getName]])} {
+        incr spare_faults
+      }
+    }
+  } elseif {$master in $scan_cells} {
     incr flops
   } elseif {[string match $plain_flop_pattern $master]} {
     incr plain
   }
 }
 item scan_flops [expr {$plain == 0 && $flops > 0}] "$flops scan flops, $plain flops without scan"
+item spare_flops [expr {$spare_faults == 0}] "$spare_flops spare flops off the chains, $spare_faults of their inputs not on a spare tie"
 
 # Scan loads of a net: SCD pins, a partition's scan input and scan outputs,
 # through the buffers and inverter pairs that repair puts on the way.

@@ -19,8 +19,9 @@ step model "$PYTHON" -m pytest -q model/test_model.py
 step age_liberty "$PYTHON" tests/test_age_liberty.py
 step interleaver "$PYTHON" scripts/check_interleaver.py
 step interleaver_self_test "$PYTHON" scripts/check_interleaver.py --self-test
-step widen_trunks "$PYTHON" -m pytest -q tests/test_widen_trunks.py
 step trunk_report "$PYTHON" -m pytest -q tests/test_trunk_report.py
+step trunk_wiring "$PYTHON" -m pytest -q tests/test_trunk_wiring.py
+step spare_map "$PYTHON" -m pytest -q tests/test_spare_map.py
 step strict_antenna "$PYTHON" -m pytest -q tests/test_strict_antenna.py
 
 # partition unit tests
@@ -29,10 +30,6 @@ step unit env UNIT_BUILD_DIR=build/ci/unit tests/unit/run.sh
 # bench, coverage and mutants on both levels
 signoff_step signoff_divrx_comb signoff/divrx_comb.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/ci/signoff_divrx_comb
 signoff_step signoff_divrx signoff/divrx.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/ci/signoff_divrx
-
-# release 1.2: the patched sources with their bench, coverage and mutants
-step eco_sources make eco-sources
-signoff_step signoff_divrx_eco signoff/divrx_eco.toml --only lock,design,bench,coverage,mutants -j "$JOBS" --out build/ci/signoff_divrx_eco
 
 # partition through global placement, with its floorplan and scan check
 step flow_comb make place-comb check-comb-place
@@ -44,14 +41,10 @@ step synth_top make synth-top
 # constraints at every level before routing
 signoff_step early_divrx_comb signoff/divrx_comb.toml --early build/divrx_comb/3_place.def -j "$JOBS" --out build/ci/early_divrx_comb
 signoff_step early_divrx signoff/divrx.toml --early build/divrx/synth.v -j "$JOBS" --out build/ci/early_divrx
-step synth_eco make synth-eco
-signoff_step early_divrx_eco signoff/divrx_eco.toml --early build/divrx_eco/synth.v -j "$JOBS" --out build/ci/early_divrx_eco
 
 # own simulation checks on the RTL
 step reset_xcheck make reset-xcheck
 step latency make latency-check
-step reset_xcheck_eco make reset-xcheck-eco
-step latency_eco make latency-check-eco
 step buffer_window "$PYTHON" scripts/buffer_window_check.py --work build/ci/buffer_window
 
 # short workload runs of the top at the lane counts that are not built

@@ -60,6 +60,7 @@ def entries(build, signoff, top_dir=None):
         for mode in MODES:
             rows.append((f"{out}.{mode}.sdc", level, "constraints", mode, f"constraints/{level}.{mode}.sdc", run))
         rows.append((f"reports/trunks_{level}.txt", level, "clock trunk report", "-", f"{folder}/final.def", run))
+        rows.append((f"reports/spares_{level}.txt", level, "spare cell map", "-", f"{folder}/final.def", run))
         rows.append((f"timing/{level}.rpt", level, "timing excerpts", "func shift",
                      f"{build}/checks_layout/{level}/aging", run))
     rows.append(("timing/flat.rpt", "divrx with divrx_comb", "timing excerpts", "func shift",

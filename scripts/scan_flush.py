@@ -352,9 +352,14 @@ def run(arguments):
         print(f"chain {chain}: length {len(flops)} ({segments(flops)}{inverted})", flush=True)
 
     # find flip-flops that no chain reaches
+    # spare flops (instances named spare_*) stay off the chains by design
+    # (the specification, Spare cells) and are counted apart
     all_flops = list(design.flops(top))
+    spares = [name for name in all_flops if name.split(".")[-1].startswith("spare_")]
+    all_flops = [name for name in all_flops if name not in spares]
     off_chain = [name for name in all_flops if name not in on_chain]
-    print(f"scan_flush: {len(all_flops)} flip-flops, {len(on_chain)} on chains, {len(off_chain)} on none")
+    print(f"scan_flush: {len(all_flops)} flip-flops, {len(on_chain)} on chains, {len(off_chain)} on none; "
+          f"{len(spares)} spare flops left out")
     for name in off_chain[:10]:
         print(f"  not on a chain: {name}")
     if off_chain:

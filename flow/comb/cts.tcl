@@ -13,6 +13,7 @@ estimate_parasitics -placement
 # the tree's own rules have stopped repair after the tree.
 clock_tree_synthesis -sink_clustering_size $clock_sink_cluster -apply_ndr none
 report_cts -out_file $report_dir/4_cts_tree.txt
+hold_spare_flops
 
 # Move the root buffer beside the clock pin, so that the port's net stays
 # short and the trunk rule holds from the pin onward. The router narrows a

@@ -125,7 +125,7 @@ proc port_names {patterns} {
 set middle_y [expr {$die_height / 2.0}]
 set north_low [expr {$core_left + $pin_edge_margin}]
 set north_high [expr {$column_x - $bank_halo_x - $pin_edge_margin}]
-place_pin -pin_name $clock_port -layer $clock_pin_layer \
+place_pin -pin_name $clock_port -layer $clock_pin_layer -pin_size $clock_pin_size \
   -location [list 0 $middle_y] -force_to_die_boundary
 set_io_pin_constraint -pin_names [port_names $west_ports] \
   -region left:[expr {$middle_y - $west_span / 2}]-[expr {$middle_y + $west_span / 2}]

@@ -61,6 +61,10 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set clock_port core_clk
 set clock_pin_layer Metal5
+# The clock pin is as wide as the trunk rule's Metal5 wire, so that the
+# trunk keeps the rule into the pin: a wire of the rule's width into a pin of
+# the default width overlapped the partition's blockage around it.
+set clock_pin_size {0.72 0.40}
 set west_ports {sym_valid sym_first sym_data* sym_erase*}
 set east_ports {psum_rd psum_valid psum_data*}
 set north_ports {core_rst_n part_id* cfg_valid cfg_addr* cfg_data* scan_en test_mode scan_in* scan_out*}
@@ -120,3 +124,19 @@ set route_slew_margin 20
 set route_max_wire_length 500
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# Spare cells (the specification, Spare cells): one cluster in each tile of
+# the core that macros do not cover whole, every input tied low, outputs
+# open, and every logic cell within spare_distance of a cluster
+set spare_cluster {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nand2_1 sg13g2_nand3_1
+  sg13g2_a22oi_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xnor2_1 sg13g2_buf_8 sg13g2_sdfrbpq_1}
+set spare_grid {5 2}
+set spare_macro_halo 10.0
+set spare_search_step 10.0
+set spare_tie_master sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_tie_fanout 8
+set spare_distance 250.0
+set spare_columns 5
+set spare_column_step 6.0
+set spare_row_height 3.78

@@ -24,6 +24,7 @@ foreach inst [partitions_in_order] {
 # Build both trees with no rule of their own: the trunk rule follows below.
 clock_tree_synthesis -sink_clustering_size $clock_sink_cluster -apply_ndr none
 report_cts -out_file $report_dir/4_cts_tree.txt
+hold_spare_flops
 
 # Move each root buffer beside its clock pin, so that the port's net stays
 # short and the trunk rule holds from the pin onward.

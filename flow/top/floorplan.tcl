@@ -111,7 +111,8 @@ set low_y [expr {$middle_y - $pin_span / 2.0}]
 set high_y [expr {$middle_y + $pin_span / 2.0}]
 set low_x [expr {$middle_x - $pin_span / 2.0}]
 set high_x [expr {$middle_x + $pin_span / 2.0}]
-place_pin -pin_name $clock_port -layer $clock_pin_layer -location [list 0 $middle_y] -force_to_die_boundary
+place_pin -pin_name $clock_port -layer $clock_pin_layer -pin_size $clock_pin_size -location [list 0 $middle_y] \
+  -force_to_die_boundary
 set_io_pin_constraint -pin_names [port_names $west_ports] -region left:$low_y-$high_y
 set_io_pin_constraint -pin_names [port_names $east_ports] -region right:$low_y-$high_y
 set_io_pin_constraint -pin_names [port_names $north_ports] -region top:$low_x-$high_x

@@ -100,6 +100,9 @@ global_placement -incremental -timing_driven -routability_driven \
 check_constrained
 check_macros
 
+# spare clusters on the global placement, legalized with the rest
+insert_spares
+
 # limits, then legal rows
 estimate_parasitics -placement
 repair_limits

@@ -1,4 +1,4 @@
-# Top routing and fill
+# Top global routing, with the repairs on the global routes
 
 source flow/top/settings.tcl
 source flow/common.tcl
@@ -20,7 +20,6 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 set trunk_nets [hold_trunk_layers]
-set keepouts [add_turn_keepouts]
 
 # global routes, then timing on them
 file delete -force $report_dir/5_global_congestion.rpt
@@ -49,6 +48,10 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_limits -slew_margin $route_slew_margin
 estimate_parasitics -global_routing
+# Setup with a margin on the global routes: no repair follows on the
+# extracted wires, since the trunks and the signal nets are routed once.
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -63,24 +66,12 @@ repair_antennas $antenna_cell -ratio_margin $antenna_margin -diode_only
 check_placement -verbose
 global_connect
 
-# detailed routes
-route_in_detail $trunk_nets
-reroute_trunks $trunk_nets
-repair_trunk_routes 5_route $trunk_rounds $trunk_nets
-remove_keepouts $keepouts
-check_antennas -report_file $report_dir/5_route_antennas.rpt
-
-# plain fill, no decap
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-check_supplies {VDD VSS}
-
-tee -file $report_dir/5_route_area.txt -quiet {report_design_area}
-save_stage 5_route
-
-# timing on extracted wires, after the database is written
-read_extracted_corners $build_dir/5_route
-report_corner_timing 5_route
-report_top_clock_slew 5_route
-report_partition_clock 5_route
+# The detailed routes follow in tools/trunk_route.sh: the trunk nets alone
+# first, then the signal nets with the trunks held.
+set trunk_nets [trunk_nets]
+set stream [open $build_dir/trunk_nets.txt w]
+puts $stream [join [lsort $trunk_nets] "\n"]
+close $stream
+puts "route: [llength $trunk_nets] trunk nets written to $build_dir/trunk_nets.txt"
+tee -file $report_dir/5_global_area.txt -quiet {report_design_area}
+save_stage 5_global

@@ -59,6 +59,10 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 set clock_port core_clk
 set clock_pin_layer Metal5
+# The clock pin is as wide as the trunk rule's Metal5 wire, so that the
+# trunk keeps the rule into the pin: a wire of the rule's width into a pin of
+# the default width overlapped the partition's blockage around it.
+set clock_pin_size {0.72 0.40}
 set west_ports {core_rst_n eq_*}
 set east_ports {fec_clk fec_rst_n llr_*}
 set north_ports {scan_en test_mode scan_in* scan_out*}
@@ -146,6 +150,9 @@ set trunk_rule clock_trunk
 set trunk_layers {Metal5 TopMetal1}
 set trunk_widths {Metal5 0.40 TopMetal1 3.28}
 set trunk_spacings {Metal5 0.42 TopMetal1 3.28}
+# the kit's spacing beside a wire of the rule's width, to which the trunk
+# route's hold adds the rest of the rule's spacing
+set trunk_kit_spacings {Metal5 0.24 TopMetal1 1.64}
 set trunk_align_span 40.0
 set trunk_pin_reach 2.0
 set trunk_pin_shift 20.0
@@ -155,9 +162,10 @@ set hold_margin 0.15
 set antenna_cell sg13g2_antennanp
 set antenna_margin 50
 set route_slew_margin 20
+set route_setup_margin 0.3
 set route_calls 5
-# rounds of routing the trunk nets off their layers again
-set trunk_rounds 3
+# nets within this many um of a violation that the next call routes afresh
+set free_margin 2.0
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
@@ -165,6 +173,19 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # rules, as the sign-off timing scales its maximum and minimum parasitics
 set corner_capacitance {slow 1.12 fast 0.88 fast_aged 0.88}
 
-# timing repair on the extracted layout
-set eco_setup_margin 0.05
-set eco_hold_margin 0.05
+
+# Spare cells (the specification, Spare cells): one cluster in each tile of
+# the core that macros do not cover whole, every input tied low, outputs
+# open, and every logic cell within spare_distance of a cluster
+set spare_cluster {sg13g2_inv_2 sg13g2_inv_2 sg13g2_nor2_1 sg13g2_nor2_1 sg13g2_nand2_1 sg13g2_nand3_1
+  sg13g2_a22oi_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xnor2_1 sg13g2_buf_8 sg13g2_sdfrbpq_1}
+set spare_grid {5 5}
+set spare_macro_halo 10.0
+set spare_search_step 10.0
+set spare_tie_master sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_tie_fanout 8
+set spare_distance 500.0
+set spare_columns 5
+set spare_column_step 6.0
+set spare_row_height 3.78

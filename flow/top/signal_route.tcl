@@ -1,0 +1,82 @@
+# Top signal nets routed with the clock trunks held as fixed metal, widened
+# by the trunk rule's extra spacing on the trunk layers
+# (scripts/trunk_wiring.py hold)
+
+source flow/top/settings.tcl
+source flow/common.tcl
+
+set trunk_dir $::env(TRUNK_DIR)
+foreach lef $lef_files {
+  read_lef $lef
+}
+read_def $trunk_dir/held.def
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The held trunks, widened by the margin, stand closer to each other than
+# the kit's rule allows; those violations go once the trunks are written
+# back at their own width, so only violations of a signal net count here.
+# The spliced layout is checked whole (flow/top/route_check.tcl).
+# The nets that a violation names, and those of every standard cell within
+# margin um of it, lose their wires; held nets and supplies are never freed.
+proc free_violation_nets {report held margin} {
+  set block [ord::get_db_block]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set skip [dict create]
+  foreach name $held {
+    dict set skip $name 1
+  }
+  set names [dict create]
+  set reach [dbu $margin]
+  foreach {- srcs x1 y1 x2 y2} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(\s*([-\d.]+), ([-\d.]+)\s*\) - \(\s*([-\d.]+), ([-\d.]+)\s*\)} $text] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $srcs] {
+      dict set names $name 1
+    }
+    set box [odb::new_Rect [expr {[dbu $x1] - $reach}] [expr {[dbu $y1] - $reach}] \
+      [expr {[dbu $x2] + $reach}] [expr {[dbu $y2] + $reach}]]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock] && [[[$inst getBBox] getBox] overlaps $box]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            dict set names [[$iterm getNet] getName] 1
+          }
+        }
+      }
+    }
+  }
+  set freed 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $skip $name] || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr freed
+    }
+  }
+  return $freed
+}
+
+set stream [open $trunk_dir/trunk_nets.txt]
+set held [split [string trim [read $stream]]]
+close $stream
+global_route -congestion_report_file $trunk_dir/signal_congestion.rpt
+for {set call 1} {$call <= $route_calls} {incr call} {
+  detailed_route -output_drc $trunk_dir/signal_drc.rpt -bottom_routing_layer Metal1 \
+    -top_routing_layer $max_routing_layer -no_timing -verbose 1
+  set violations [report_violations $trunk_dir/signal_drc.rpt [concat $held VDD VSS] 0]
+  puts "trunks: signal route call $call leaves $violations violations on signal nets"
+  if {$violations == 0} {
+    break
+  }
+  # The next call starts again on the nets at and beside each violation:
+  # their wires go, and the router takes their pins afresh.
+  puts "trunks: [free_violation_nets $trunk_dir/signal_drc.rpt [concat $held VDD VSS] $free_margin] nets freed beside the violations"
+}
+write_def $trunk_dir/signals.def

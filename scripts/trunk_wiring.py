@@ -1,0 +1,293 @@
+#!/usr/bin/env python3
+"""Clock trunks routed on their own, held while the signal nets route
+
+The top's trunk rule (the specification, Clocks) asks for double width and
+spacing on Metal5 and TopMetal1. Routed under a non-default rule among the
+signal nets, the router writes a trunk at the default width near each pin
+and wherever two trunks meet off the wide grid. Here the trunks are routed
+alone, in a copy of the technology whose trunk layers have the rule's width
+and spacing as their own, so that no piece of them is tapered; their wiring
+is then held as fixed metal, widened by the rule's extra spacing on the trunk
+layers, while the signal nets route in the kit's own technology, and is
+finally written back as the trunk nets' own routed wiring under the rule.
+
+tech:   writes the technology copy: the trunk layers' width and spacing set
+        to the rule's.
+alone:  writes a DEF that holds the trunk nets alone, without their rule.
+hold:   writes the layout with the routed trunks as special wiring, widened
+        by the rule's extra spacing on the trunk layers, for the signal route.
+splice: writes the signal-routed layout with the trunk wiring back as the
+        trunk nets' routed wiring under the rule.
+"""
+
+import argparse
+import re
+import sys
+
+from hold_nets_def import layer_widths, special_wiring, split_nets
+
+
+def fail(message):
+    print(f"trunk wiring: FAIL, cannot run: {message}")
+    sys.exit(1)
+
+
+def read_text(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def write_text(path, text):
+    with open(path, "w") as out:
+        out.write(text)
+
+
+def section(text, name, required=True):
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\n", text, re.M | re.S)
+    if not match and required:
+        fail(f"no {name} section")
+    return match
+
+
+def replace_section(text, name, body_lines):
+    match = section(text, name)
+    body = "".join(line.rstrip("\n") + "\n" for line in body_lines)
+    return text[:match.start()] + f"{name} {len(body_lines)} ;\n{body}END {name}\n" + text[match.end():]
+
+
+def read_rule(items):
+    """{layer: width in um} and {layer: spacing in um} from LAYER:WIDTH:SPACING items"""
+    widths, spacings = {}, {}
+    for item in items:
+        try:
+            layer, width, spacing = item.split(":")
+            widths[layer], spacings[layer] = float(width), float(spacing)
+        except ValueError:
+            fail(f"unread rule item {item}, not LAYER:WIDTH:SPACING")
+    if not widths:
+        fail("no rule")
+    return widths, spacings
+
+
+def names_of(path):
+    names = read_text(path).split()
+    if not names:
+        fail(f"no nets in {path}")
+    return set(names)
+
+
+def tech(args):
+    """technology copy with the rule's width and spacing on the trunk layers"""
+    text = read_text(args.lef)
+    widths, spacings = read_rule(args.rule)
+    for layer in widths:
+        match = re.search(rf"^LAYER {layer}\s*\n(.*?)^END {layer}\b", text, re.M | re.S)
+        if not match or not re.search(r"TYPE\s+ROUTING", match[1]):
+            fail(f"no routing layer {layer} in {args.lef}")
+        body = match[1]
+        body, count = re.subn(r"^(\s*WIDTH\s+)[\d.]+(\s*;)", rf"\g<1>{widths[layer]:.3f}\2", body, count=1, flags=re.M)
+        if count != 1:
+            fail(f"no width of {layer}")
+        # one spacing for every width and run length: the rule's
+        body, tables = re.subn(r"^\s*SPACINGTABLE\b.*?;\s*$", f"  SPACING {spacings[layer]:.3f} ;", body,
+                               flags=re.M | re.S)
+        body, plain = re.subn(r"^(\s*SPACING\s+)[\d.]+(\s*;)", rf"\g<1>{spacings[layer]:.3f}\2", body, flags=re.M)
+        if tables + plain == 0:
+            fail(f"no spacing of {layer}")
+        text = text[:match.start(1)] + body + text[match.end(1):]
+    write_text(args.out, "# Run-time copy of the kit's technology LEF written by scripts/trunk_wiring.py tech:\n"
+               "# the trunk layers' width and spacing are the trunk rule's.\n" + text)
+    print(f"trunk wiring: technology with the trunk rule on {', '.join(widths)} written to {args.out}")
+
+
+def alone(args):
+    """the layout with the trunk nets alone and no rule on them"""
+    text = read_text(args.def_file)
+    names = names_of(args.nets)
+    kept = []
+    for name, statement in split_nets(section(text, "NETS")[2]):
+        if name in names:
+            statement = re.sub(r"\s*\+ NONDEFAULTRULE \S+", "", statement)
+            statement = re.sub(r"\s*\+ ROUTED .*?(?=\n\s*\+ (?!ROUTED)|\s*;\s*$)", "", statement, flags=re.S)
+            kept.append(statement)
+    if len(kept) != len(names):
+        fail(f"{len(names) - len(kept)} trunk nets are not in {args.def_file}")
+    write_text(args.out, replace_section(text, "NETS", kept))
+    print(f"trunk wiring: {len(kept)} trunk nets alone in {args.out}")
+
+
+def via_definitions(text):
+    match = section(text, "VIAS", required=False)
+    if not match:
+        return {}
+    return {m[1]: m[0] for m in re.finditer(r"^\s*- (\S+)(.*?);\s*$", match[2], re.M | re.S)}
+
+
+def merge_vias(text, extra):
+    """the DEF with the vias of another DEF that it lacks; a name that means
+    another via in each stops the run"""
+    own = via_definitions(text)
+    added = []
+    for name, definition in extra.items():
+        if name in own:
+            if own[name].split() != definition.split():
+                fail(f"via {name} differs between the two layouts")
+            continue
+        added.append(definition)
+    if not added:
+        return text
+    lines = list(own.values()) + added
+    if section(text, "VIAS", required=False):
+        return replace_section(text, "VIAS", lines)
+    at = re.search(r"^COMPONENTS \d+ ;", text, re.M).start()
+    return text[:at] + f"VIAS {len(lines)} ;\n" + "".join(l.rstrip() + "\n" for l in lines) + "END VIAS\n\n" + text[at:]
+
+
+def trunk_statements(routed_text, names):
+    routed = {name: statement for name, statement in split_nets(section(routed_text, "NETS")[2]) if name in names}
+    if set(routed) != names:
+        fail(f"the trunk route lacks {len(names - set(routed))} trunk nets")
+    unrouted = sorted(name for name, statement in routed.items() if "+ ROUTED" not in statement)
+    if unrouted:
+        fail(f"{len(unrouted)} trunk nets have no wiring, such as {unrouted[0]}")
+    tapered = sorted(name for name, statement in routed.items() if "TAPER" in statement)
+    if tapered:
+        fail(f"{len(tapered)} trunk nets are tapered in the trunk route, such as {tapered[0]}")
+    return routed
+
+
+def hold(args):
+    """the layout with the routed trunks held as special wiring, widened by
+    the rule's extra spacing on the trunk layers"""
+    text = read_text(args.def_file)
+    routed_text = read_text(args.routed)
+    names = names_of(args.nets)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    wide = {layer: round(width * units) for layer, width in layer_widths(args.wide_lef).items()}
+    widths, spacings = read_rule(args.rule)
+    # the kit's spacing at the rule's width, against which the margin is added
+    kit_spacing = {}
+    for item in args.kit_spacing:
+        try:
+            layer, value = item.split("=")
+            kit_spacing[layer] = float(value)
+        except ValueError:
+            fail(f"unread kit spacing {item}, not LAYER=UM")
+    if set(kit_spacing) != set(widths):
+        fail("--kit-spacing needs one value for each trunk layer")
+    margin = {layer: round((spacings[layer] - kit_spacing[layer]) * units) for layer in widths}
+    routed = trunk_statements(routed_text, names)
+    nets_match = section(text, "NETS")
+    missing = names - {name for name, _ in split_nets(nets_match[2])}
+    if missing:
+        fail(f"{len(missing)} trunk nets are not in {args.def_file}, such as {sorted(missing)[0]}")
+    wired = {layer for statement in routed.values() for layer in re.findall(r"(?:\+ ROUTED|\bNEW) (\S+)", statement)}
+    if wired - set(wide):
+        fail(f"no width of {sorted(wired - set(wide))[0]} in {args.wide_lef}")
+    kept, held = [], []
+    for name, statement in split_nets(nets_match[2]):
+        if name not in names:
+            kept.append(statement)
+            continue
+        trunk = routed[name]
+        pins = re.match(r"\s*- \S+(.*?)(?=\n\s*\+|\s*;\s*$|\s*\+)", statement, re.S)[1]
+        trunk_pins = re.match(r"\s*- \S+(.*?)(?=\n\s*\+|\s*;\s*$|\s*\+)", trunk, re.S)[1]
+        if re.sub(r"\s+", " ", pins).strip() != re.sub(r"\s+", " ", trunk_pins).strip():
+            fail(f"trunk net {name} has other pins in the trunk route")
+        lines = []
+        for line in special_wiring(trunk, wide, {}):
+            tokens = line.split()
+            layer, width = tokens[0], int(tokens[1])
+            if layer in margin and width > 0 and "(" in line and line.count("(") == 2:
+                # a wire on a trunk layer: wider by the margin on each side,
+                # and longer by it at each end
+                width += 2 * margin[layer]
+                width += width % 2
+                half = width // 2
+                line = re.sub(r"\( (-?\d+) (-?\d+) \d+ \)", rf"( \1 \2 {half} )", f"{layer} {width}" + line[line.index(" (", len(layer)):])
+            lines.append(line)
+        use = re.search(r"\+ USE (\S+)", statement)
+        entry = f"    - {name}{pins}" + (f" + USE {use[1]}" if use else "")
+        for index, line in enumerate(lines):
+            entry += f"\n      {'+ ROUTED' if index == 0 else 'NEW'} {line}"
+        held.append(entry + " ;")
+    specials = section(text, "SPECIALNETS")
+    special_lines = [m[0] for m in re.finditer(r"^\s*- (\S+).*?;\s*$", specials[2], re.M | re.S)]
+    text = text[:nets_match.start()] + f"NETS {len(kept)} ;\n" + "".join(s.rstrip() + "\n" for s in kept) + \
+        "END NETS\n" + text[nets_match.end():]
+    text = replace_section(text, "SPECIALNETS", special_lines + held)
+    text = merge_vias(text, via_definitions(routed_text))
+    write_text(args.out, text)
+    print(f"trunk wiring: {len(held)} trunk nets held as special wiring "
+          f"(margins {', '.join(f'{layer} {margin[layer] / units:.3f} um' for layer in margin)}), "
+          f"{len(kept)} nets left to route, in {args.out}")
+
+
+def splice(args):
+    """the routed layout with the trunk wiring back under the rule"""
+    text = read_text(args.def_file)
+    routed_text = read_text(args.routed)
+    names = names_of(args.nets)
+    routed = trunk_statements(routed_text, names)
+    specials = section(text, "SPECIALNETS")
+    special_lines = []
+    found = set()
+    for match in re.finditer(r"^\s*- (\S+).*?;\s*$", specials[2], re.M | re.S):
+        if match[1] in names:
+            found.add(match[1])
+        else:
+            special_lines.append(match[0])
+    if found != names:
+        fail(f"{len(names - found)} trunk nets are not held in {args.def_file}")
+    nets_match = section(text, "NETS")
+    statements = [statement for name, statement in split_nets(nets_match[2])]
+    if names & {name for name, _ in split_nets(nets_match[2])}:
+        fail("trunk nets are both held and routed")
+    for name in sorted(names):
+        statement = routed[name].rstrip()
+        statement = re.sub(r"\s*;\s*$", "", statement)
+        if "+ USE CLOCK" not in statement:
+            statement += " + USE CLOCK"
+        statements.append(f"{statement}\n      + NONDEFAULTRULE {args.rule_name} ;")
+    text = text[:nets_match.start()] + f"NETS {len(statements)} ;\n" + \
+        "".join(s.rstrip() + "\n" for s in statements) + "END NETS\n" + text[nets_match.end():]
+    text = replace_section(text, "SPECIALNETS", special_lines)
+    text = merge_vias(text, via_definitions(routed_text))
+    write_text(args.out, text)
+    print(f"trunk wiring: {len(names)} trunk nets written back under {args.rule_name} in {args.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    p = commands.add_parser("tech")
+    p.add_argument("--lef", required=True, help="the kit's technology LEF")
+    p.add_argument("--rule", nargs="+", required=True, help="LAYER:WIDTH:SPACING in um for each trunk layer")
+    p.add_argument("--out", required=True)
+    p = commands.add_parser("alone")
+    p.add_argument("--def", dest="def_file", required=True)
+    p.add_argument("--nets", required=True, help="file of the trunk nets")
+    p.add_argument("--out", required=True)
+    p = commands.add_parser("hold")
+    p.add_argument("--def", dest="def_file", required=True)
+    p.add_argument("--routed", required=True, help="the trunk route")
+    p.add_argument("--nets", required=True)
+    p.add_argument("--lef", required=True, help="the kit's technology LEF")
+    p.add_argument("--wide-lef", required=True, help="the technology copy of the trunk route")
+    p.add_argument("--rule", nargs="+", required=True, help="LAYER:WIDTH:SPACING in um for each trunk layer")
+    p.add_argument("--kit-spacing", nargs="+", required=True, help="LAYER=UM: the kit's spacing at the rule's width")
+    p.add_argument("--out", required=True)
+    p = commands.add_parser("splice")
+    p.add_argument("--def", dest="def_file", required=True, help="the signal-routed layout")
+    p.add_argument("--routed", required=True, help="the trunk route")
+    p.add_argument("--nets", required=True)
+    p.add_argument("--rule-name", required=True)
+    p.add_argument("--out", required=True)
+    args = parser.parse_args()
+    return {"tech": tech, "alone": alone, "hold": hold, "splice": splice}[args.command](args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
