@@ -6,17 +6,6 @@ proc hold_net_layers {names low high} {
   puts "hooks: [llength $names] nets held to $low-$high"
 }
 
-# Trials that a later step keeps or takes back, wires and all
-proc open_trial {} {
-  begin_trial
-}
-proc keep_trial {} {
-  end_trial -keep
-}
-proc undo_trial {} {
-  end_trial -undo
-}
-
 # the routing rule check of the design as it stands, into a report of the
 # detailed router's format; nothing is routed
 proc check_routing_rules {report} {
