@@ -39,10 +39,15 @@ cp "$dir/trunk_nets.txt" "$work/trunk_nets.txt"
 "$python" scripts/trunk_wiring.py alone --def "$dir/5_global.def" --nets "$work/trunk_nets.txt" --out "$work/alone.def"
 TRUNK_DIR=$work TRUNK_TECH_LEF=$work/wide_tech.lef \
   $layout $flags -log "$dir/logs/5_trunks.log" flow/top/trunk_route.tcl
-"$python" scripts/trunk_wiring.py hold --def "$dir/5_global.def" --routed "$work/routed.def" --nets "$work/trunk_nets.txt" \
+# A trunk that the trunk route takes off the trunk layers for more than the
+# pin-access allowance is routed with the signal nets under its rule instead.
+"$python" scripts/trunk_wiring.py offlayer --def "$work/routed.def" --nets "$work/trunk_nets.txt" \
+  --layers $(setting trunk_layers) --access "$(setting trunk_access)" --out "$work/rule_nets.txt"
+grep -vxF -f "$work/rule_nets.txt" "$work/trunk_nets.txt" > "$work/held_nets.txt" || true
+"$python" scripts/trunk_wiring.py hold --def "$dir/5_global.def" --routed "$work/routed.def" --nets "$work/held_nets.txt" \
   --lef "$TECH_LEF" --wide-lef "$work/wide_tech.lef" --rule "${items[@]}" --kit-spacing "${kit_items[@]}" --out "$work/held.def"
 TRUNK_DIR=$work $layout $flags -log "$dir/logs/5_signals.log" flow/top/signal_route.tcl
-"$python" scripts/trunk_wiring.py splice --def "$work/signals.def" --routed "$work/routed.def" --nets "$work/trunk_nets.txt" \
+"$python" scripts/trunk_wiring.py splice --def "$work/signals.def" --routed "$work/routed.def" --nets "$work/held_nets.txt" \
   --rule-name "$rule" --out "$work/spliced.def"
 report=$dir/reports/5_spliced.drc.rpt
 mkdir -p "$dir/reports"
