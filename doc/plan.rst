@@ -20,12 +20,14 @@ to ``rtl/`` needs a reason from a report, a review finding or a failing test,
 written in its commit message, and the coverage of 90% of lines and branches
 is held in CI.
 
-Release 1.2 changes the frozen RTL for review row F1, the closing word after
-a core reset that cuts a read-out. The change is kept as a patch in ``eco/``
-that the build applies to a copy of ``rtl/``, so ``rtl/`` stays the RTL of
-the released layout of 1.1, and the change reaches the layout as a
-functional ECO on that routed database. The patched RTL is frozen at commit
-``b06cf80``, where ``eco/closing_word.patch`` was added.
+Release 1.2 changed the frozen RTL for review row F1, the closing word after
+a core reset that cuts a read-out. The change was a patch that the build
+applied to a copy of ``rtl/``, and it reached the layout as a functional ECO
+on release 1.1's routed top. Release 1.3 folds that patch into ``rtl/`` and
+its bench patch into ``tb/``, with review row F1 as the reason, and the RTL
+is frozen at the commit of the fold, ``7f63f47``. Release 1.2 stays
+buildable from the repository's history: ``make rebuild-1.2`` reads the tree
+of its release commit and rebuilds release 1.1's top and then the ECO on it.
 
 Levels and clocks
 -----------------
@@ -967,7 +969,8 @@ rings and straps included.
 Scan
 ----
 
-Every flip-flop is on a scan chain. The partition has eight chains. The top
+Every flip-flop but the spare flops (see Spare cells) is on a scan chain. The
+partition has eight chains. The top
 has eight core chains and one FEC chain. Core chain ``i`` starts at
 ``scan_in[i]``, runs through chain ``i`` of ``u_comb0``, ``u_comb1``,
 ``u_comb2`` and ``u_comb3`` in column order, then through the top's
@@ -998,6 +1001,94 @@ its two new flops into core chain 4, each after the scan flop nearest to it,
 so chain 4 holds 954 and shifts in 38 us (``runs/eco.rst``). The chain net
 between two partitions runs around the upper partition, about 2.4 mm, well
 within the 10 ns that the shift mode gives each scan port outside its level.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made in the metal
+layers alone (review row U1). The flow inserts them after the last global
+placement and before legalization, so they count in the utilization, and
+holds them from sizing and removal.
+
+The mix follows the cells that fixes of this design used. The functional ECO
+of release 1.2 added 662 logic cells: 177 NOR2, 136 inverters, 114 NAND
+(two-, three- and four-input, with and without an inverted input), 72 AOI, 36
+OAI, 30 buffers, 16 XOR or XNOR and 2 flip-flops with reset, the rest AND
+and OR (``runs/eco.rst``). A cluster holds 13 spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - For
+   * - ``sg13g2_inv_2``
+     - 2
+     - inverters, the second most used
+   * - ``sg13g2_nor2_1``
+     - 2
+     - NOR, the most used
+   * - ``sg13g2_nand2_1``, ``sg13g2_nand3_1``
+     - 1 each
+     - NAND
+   * - ``sg13g2_a22oi_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - AOI
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - OAI
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, which would take three gates
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - XOR or XNOR (an inverter turns one into the other)
+   * - ``sg13g2_buf_8``
+     - 1
+     - a driver for a long wire
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a scan flop with reset, the design's register
+
+The core is cut into a grid of tiles, 5 x 2 in the partition (289 x 361 um)
+and 5 x 5 at the top (626 x 626 um). Each tile gets one cluster at its
+centre, or at the free point nearest it (on a 10 um grid, 10 um from any
+macro or partition) where the centre lies on one; a tile that macros or
+partitions cover whole gets none. The rule is that every logic cell has a
+cluster's centre within 250 um in the partition and within 500 um at the top.
+
+The count is about 2% of the level's cells, which the grid sets: the
+partition has 10 clusters, 130 spares against about 7,100 cells (1.8%), and
+the top 22 clusters, 286 spares against about 15,000 cells of its own (1.9%).
+A finer grid would add clusters where a fix finds one within reach already,
+and a coarser one would break the distance rule at the corners of the tiles.
+
+Every input of a spare, the flop's clock, reset, scan enable and scan input
+included, is tied low by the cluster's own ``sg13g2_tielo`` cells, four of
+them with at most eight loads each (the kit's fanout limit). Every output is
+left open. The spare flop, with its reset held, keeps its output at 0.
+
+The spare flops stay off the clock tree and off the scan chains. On the tree
+a flop would load a leaf net and enter its balance, and on a chain it would
+lengthen the chain and the test patterns by a flop that never captures; tied
+low it draws no clock power. A change that uses a spare flop must connect its
+clock pin to a leaf net of its domain and time the new sink, drive its reset
+from the domain's reset, and either stitch it into the nearest chain, with the
+chain's new length in this section and the scan flush run again, or list it as
+a flop off the chains with its reason. The floorplan and scan check and the
+scan flush count the spare flops apart and fail if any of their inputs is on
+a net other than a spare tie.
+
+The spares are named ``spare_cNNN_CELL_K`` (cluster ``NNN``, cell without
+the ``sg13g2_`` prefix, copy ``K``), so that ``get_cells spare_*`` finds every
+one of them; their tie cells are ``sparetie_cNNN_K`` and the tie nets
+``sparetie_cNNN_K_lo``. The logic
+spares and tie cells are held (``set_dont_touch``) when they are inserted, the
+flops once the clock tree is built, since the tree builder stops on a held
+flop. The spare map (``make spare-map-LEVEL``) lists every spare with its
+cell, place and the tie net of each input, and checks the mix, the ties, the
+open outputs and the distance rule on the final layout; it is part of the
+hand-off.
 
 Timing budgets
 --------------

@@ -309,7 +309,7 @@ proc check_supplies {nets} {
 # none. Every input is tied low by the cluster's own tie cells, at most
 # spare_tie_fanout loads each, and every output stays open. The spares are
 # named spare_cNNN_MASTER_K, their tie cells sparetie_cNNN_K and the tie
-# nets the same, so that 'get_cells spare_*' finds every spare. Logic spares
+# nets sparetie_cNNN_K_lo (a netlist cannot give a cell and a net one name), so that 'get_cells spare_*' finds every spare. Logic spares
 # and tie cells are held from sizing and removal here; the flops only after
 # the clock tree, since a held flop stops the tree builder.
 proc spare_blocked {x y boxes} {
@@ -401,7 +401,7 @@ proc insert_spares {} {
       for {set first 0} {$first < [llength $inputs]} {incr first $::spare_tie_fanout} {
         set k [llength $ties]
         set tie [odb::dbInst_create $block $tie_master sparetie_${tag}_$k]
-        set net [odb::dbNet_create $block sparetie_${tag}_$k]
+        set net [odb::dbNet_create $block sparetie_${tag}_${k}_lo]
         [$tie findITerm $tie_pin] connect $net
         foreach iterm [lrange $inputs $first [expr {$first + $::spare_tie_fanout - 1}]] {
           $iterm connect $net
@@ -425,7 +425,7 @@ proc insert_spares {} {
         }
       }
       foreach tie $ties {
-        set_dont_touch [get_nets [$tie getName]]
+        set_dont_touch [get_nets [$tie getName]_lo]
       }
       incr cluster
       incr spares [llength $insts]

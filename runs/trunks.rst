@@ -164,3 +164,83 @@ The layout of trial T5, with its two Metal4 steps, had passed a whole
 sign-off before (``signoff run signoff/divrx.toml -j 8 --out
 build/signoff_try/top9``: SIGNOFF PASS, 31 checks, drc and lvs on 22
 widened wire pieces); that run was not recorded.
+
+Release 1.3: trunks routed to their rule by the flow
+----------------------------------------------------
+
+Release 1.1 and 1.2 met the top's trunk rule only through the widening step,
+which edited the routed DEF after routing, and the padded-cell trial of
+review row T2 showed that this does not carry to another layout (4,092 um of
+trunk wire at the default width and 43 trunk faults on 42 nets,
+``runs/route_first_pass.rst``). Release 1.3 builds the trunks to their rule
+in the flow, and the widening step has left it (review row U2). The issue
+that asked for this bounded the work at three attempts; the first one held.
+
+Attempt 1: the trunks routed alone, then held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two causes of the tapered trunk wire (Cause, above) are the router's: it
+writes a wire under a non-default rule at the default width near each pin,
+and it leaves the wide tracks when the signal nets crowd the first pass.
+Neither applies to a net that carries no rule and is routed alone. The flow
+(``tools/trunk_route.sh``, ``scripts/trunk_wiring.py``) therefore takes the
+top from its global-route stage (``5_global``, with the repairs and antenna
+diodes on the global routes) through four steps:
+
+1. ``trunk_wiring.py tech`` writes a run-time copy of the kit's technology
+   LEF in the build folder whose Metal5 and TopMetal1 have the trunk rule's
+   width and spacing as their own (0.40 and 0.42 um, 3.28 and 3.28 um).
+2. ``trunk_wiring.py alone`` keeps the trunk nets alone, without their
+   rule; ``flow/top/trunk_route.tcl`` routes them in the copy, nets in one
+   row on Metal5 and the others on Metal5 and TopMetal1, as before. Only
+   violations that touch a trunk net count there: the copy's rule also
+   flags the power grid and the partitions' pins, which the kit's rule lets
+   stand closer.
+3. ``trunk_wiring.py hold`` writes the layout with the routed trunks as
+   special wiring, widened on the trunk layers by the rule's extra spacing
+   over the kit's (0.18 um on Metal5, 1.64 um on TopMetal1, per side), so
+   that the signal nets keep the rule's spacing from them;
+   ``flow/top/signal_route.tcl`` routes the signal nets around them.
+4. ``trunk_wiring.py splice`` writes the trunks back as their nets' routed
+   wiring under the rule, and ``flow/top/route_check.tcl`` checks the
+   spliced layout against the kit's rules; a violation stops the flow.
+   ``flow/top/finish.tcl`` then fills the layout and times it on its
+   extraction.
+
+What the first runs showed:
+
+* The trunk route on the layout of release 1.2's floorplan with the spares
+  (scratch run from the global-route stage) left 235 violations, of which
+  five touched a trunk: four shorts where the 0.40 um Metal5 wire entered
+  a partition's ``core_clk`` pin, which was 0.20 um wide, and overlapped
+  the partition's blockage around it, and the top's own ``core_clk`` pin
+  below the rule's width. The other 230 were the power grid and the
+  partitions' pins against the copy's rule. The clock pins of both levels
+  are now 0.40 um wide (``clock_pin_size``), a change of the pins that this
+  report called for; the partition is laid out again with it.
+* With the pins changed, the trunk route leaves 0 violations on trunk nets,
+  and the spliced layout 0 violations against the kit's rules. The trunk
+  report finds 240 trunk nets on Metal5 and TopMetal1 at double width, 0
+  faults, and the final DEF holds no ``TAPER``.
+* On the layouts with the final spare grid, the signal route left one to
+  seven violations at the pin edge of the buffer SRAM ``u_readout3``
+  (Metal2 at its address and BIST tie pins) that no call cleared: one
+  layout took five calls, the next circled round them for over ten minutes
+  in its first call. Routed from the same global-route stage with no trunk
+  held, the signal nets came out clean in the first call; held without the
+  margin, the violations stayed; held with the one trunk
+  ``clknet_10_0_0_core_clk`` free, whose TopMetal1 wire ran 90 um along
+  that pin edge 5 to 8 um from it, they went. The trunk route now keeps the
+  trunk layers 20 um off each buffer SRAM's pin edge
+  (``trunk_macro_clearance``), and on that layout the trunk route, the
+  signal route (one call) and the check of the spliced layout came out clean
+  in 67 s. Each signal route call is also bounded to 300 s and draws its own
+  seed, and a further call first frees the wires of the signal nets at and
+  beside each violation (within 2 um).
+* The top had a repair stage on its extracted wires before; the trunks and
+  the signal nets are now routed once, so setup is repaired with a margin
+  of 0.3 ns on the global routes instead.
+
+The partition's router writes its trunk wire at the default width only at
+pins, within the 2.0 um pin-access allowance (longest piece 1.68 um), and its
+trunk report passes; its flow is unchanged.

@@ -10,9 +10,11 @@ from pathlib import Path
 
 LEVELS = ("divrx_comb", "divrx")
 
-# spare_cNNN_<master without sg13g2_>_<k> and sparetie_cNNN_<k>
+# spare_cNNN_<master without sg13g2_>_<k> and sparetie_cNNN_<k>, whose net is
+# sparetie_cNNN_<k>_lo
 SPARE = re.compile(r"^spare_(c\d+)_(\w+)_(\d+)$")
 TIE = re.compile(r"^sparetie_(c\d+)_(\d+)$")
+TIE_NET = re.compile(r"^sparetie_(c\d+)_(\d+)_lo$")
 TIE_MASTER = "sg13g2_tielo"
 TIE_PIN = "L_LO"
 TIE_LOADS = 8
@@ -253,14 +255,14 @@ def main():
         for pin in macro["inputs"]:
             on = pin_nets.get((name, pin), [])
             component["ties"].append(f"{pin}={','.join(on) or '-'}")
-            tie = TIE.match(on[0]) if len(on) == 1 else None
+            tie = TIE_NET.match(on[0]) if len(on) == 1 else None
             if not on:
                 faults.append(("input", f"{name} {pin} is open"))
             elif len(on) > 1:
                 faults.append(("input", f"{name} {pin} is on {len(on)} nets: {', '.join(on)}"))
             elif not tie or tie[1] != cluster:
                 faults.append(("input", f"{name} {pin} is on {on[0]}, not a tie net of {cluster}"))
-            elif on[0] not in ties or (on[0], TIE_PIN) not in nets[on[0]]:
+            elif on[0][:-len("_lo")] not in ties or (on[0][:-len("_lo")], TIE_PIN) not in nets[on[0]]:
                 faults.append(("input", f"{name} {pin} is on {on[0]}, which its tie cell does not drive"))
         for pin in macro["outputs"]:
             for net in pin_nets.get((name, pin), []):
@@ -275,10 +277,10 @@ def main():
         on = pin_nets.get((name, TIE_PIN), [])
         component["net"] = on[0] if len(on) == 1 else ",".join(on) or "-"
         component["loads"] = 0
-        if on != [name]:
-            faults.append(("tie", f"{name} {TIE_PIN} is on {component['net']}, not on the net {name}"))
+        if on != [f"{name}_lo"]:
+            faults.append(("tie", f"{name} {TIE_PIN} is on {component['net']}, not on the net {name}_lo"))
             continue
-        loads = [(instance, pin) for instance, pin in nets[name] if (instance, pin) != (name, TIE_PIN)]
+        loads = [(instance, pin) for instance, pin in nets[f"{name}_lo"] if (instance, pin) != (name, TIE_PIN)]
         component["loads"] = len(loads)
         strangers = [f"{instance} {pin}" for instance, pin in loads
                      if instance not in spares or spares[instance]["cluster"] != cluster

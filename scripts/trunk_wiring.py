@@ -259,6 +259,47 @@ def splice(args):
     print(f"trunk wiring: {len(names)} trunk nets written back under {args.rule_name} in {args.out}")
 
 
+def offlayer(args):
+    """the trunk nets of the trunk route with a wire piece off the trunk
+    layers that is longer than the pin-access allowance"""
+    text = read_text(args.def_file)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    names = names_of(args.nets)
+    routed = trunk_statements(text, names)
+    allowance = round(args.access * units)
+    faulty = {}
+    for name, statement in sorted(routed.items()):
+        wiring = re.search(r"\+ ROUTED (.*?)(?=\n\s*\+ (?!ROUTED)|\s*;\s*$)", statement, re.S)[1]
+        for piece in re.split(r"\bNEW\b", wiring):
+            tokens = piece.replace("(", " ( ").replace(")", " ) ").split()
+            layer, at, point = tokens[0], 1, None
+            while at < len(tokens):
+                if tokens[at] == "(":
+                    end = tokens.index(")", at)
+                    x, y = tokens[at + 1:at + 3]
+                    new = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
+                    if point is not None:
+                        length = abs(new[0] - point[0]) + abs(new[1] - point[1])
+                        if layer not in args.layers and length > allowance:
+                            faulty[name] = max(faulty.get(name, 0), length)
+                    point = new
+                    at = end + 1
+                elif tokens[at] == "RECT":
+                    at += 6
+                elif tokens[at] in ("MASK", "STYLE"):
+                    at += 2
+                elif at == len(tokens) - 1 or tokens[at + 1] in ("MASK",):
+                    # a via at the end of the piece
+                    at += 1 if at == len(tokens) - 1 else 3
+                else:
+                    fail(f"unread wiring of {name}: {piece.strip()}")
+    write_text(args.out, "".join(f"{name}\n" for name in sorted(faulty)))
+    for name, length in sorted(faulty.items()):
+        print(f"trunk wiring: {name} leaves the trunk layers for {length / units:.2f} um")
+    print(f"trunk wiring: {len(faulty)} of {len(names)} trunk nets leave the trunk layers for more than "
+          f"{args.access} um, listed in {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -285,8 +326,14 @@ def main():
     p.add_argument("--nets", required=True)
     p.add_argument("--rule-name", required=True)
     p.add_argument("--out", required=True)
+    p = commands.add_parser("offlayer")
+    p.add_argument("--def", dest="def_file", required=True, help="the trunk route")
+    p.add_argument("--nets", required=True)
+    p.add_argument("--layers", nargs="+", required=True, help="the trunk layers")
+    p.add_argument("--access", type=float, required=True, help="the pin-access allowance in um")
+    p.add_argument("--out", required=True, help="file that gets the nets")
     args = parser.parse_args()
-    return {"tech": tech, "alone": alone, "hold": hold, "splice": splice}[args.command](args)
+    return {"tech": tech, "alone": alone, "hold": hold, "splice": splice, "offlayer": offlayer}[args.command](args)
 
 
 if __name__ == "__main__":

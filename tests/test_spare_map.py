@@ -42,7 +42,7 @@ def test_clusters_of_the_mix_pass():
     assert "Faults: 0" in lines
     flop = next(line for line in lines if line.split()[1:2] == ["spare_c000_dfrbpq_1_0"])
     assert flop.split() == ["c000", "spare_c000_dfrbpq_1_0", "sg13g2_dfrbpq_1", "143.00", "102.06", "149.48", "103.95",
-                            "FS", "CLK=sparetie_c000_0", "D=sparetie_c000_1", "RESET_B=sparetie_c000_1"]
+                            "FS", "CLK=sparetie_c000_0_lo", "D=sparetie_c000_1_lo", "RESET_B=sparetie_c000_1_lo"]
     assert any(line.split()[:2] == ["c001", "447.42"] for line in lines)
 
 
@@ -89,7 +89,7 @@ def test_fails_on_a_tie_net_with_nine_loads():
     assert result.returncode == 1
     assert verdict(result) == "spare map: FAIL, 1 tie cell fault"
     assert "  sparetie_c000_0 ties 9 loads, more than 8" in report.splitlines()
-    assert "drives sparetie_c000_0, 9 loads" in report
+    assert "drives sparetie_c000_0_lo, 9 loads" in report
 
 
 def test_cannot_run_on_a_garbled_layout():

@@ -560,3 +560,85 @@ proc clear_spine_corridor {} {
   }
   return $moved
 }
+
+# Put every tree buffer that a trunk net drives from a row within span into
+# its driver's row, beside the driver or the nearest free place of that row,
+# and lock the drivers and those loads, from the roots down, so that the
+# legalizer moves the other cells instead. A trunk whose pins lie in one row
+# runs on the lower trunk layer alone. Returns the locked cells.
+proc lock_trunk_rows {span} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set core [$block getCoreArea]
+  set taken [dict create]
+  set locked [dict create]
+  # the free x nearest to x in a row for a cell of width w, on the sites
+  proc free_x {taken row x w site core} {
+    set intervals [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
+    for {set step 0} {$step < 400} {incr step} {
+      foreach sign {1 -1} {
+        set candidate [expr {$x + $sign * $step * $site}]
+        if {$candidate < [$core xMin] || $candidate + $w > [$core xMax]} {
+          continue
+        }
+        set free 1
+        foreach interval $intervals {
+          lassign $interval x1 x2
+          if {$candidate < $x2 && $x1 < $candidate + $w} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          return $candidate
+        }
+      }
+    }
+    return ""
+  }
+  proc lock_at {inst x row orient} {
+    upvar taken taken locked locked
+    # the orientation first: setting it moves the cell about its origin
+    $inst setOrient $orient
+    $inst setLocation $x $row
+    $inst setPlacementStatus LOCKED
+    dict lappend taken $row [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
+    dict set locked [$inst getName] $inst
+  }
+  foreach port [list $::clock_port $::fec_clock_port] {
+    dict for {name kind} [top_clock_network $port] {
+      if {$kind ne "trunk"} {
+        continue
+      }
+      set net [$block findNet $name]
+      set driver [net_driver $net]
+      if {$driver eq "" || ![regexp $::clock_buffer_pattern [[$driver getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] dx row
+      if {![dict exists $locked [$driver getName]]} {
+        set x [free_x $taken $row $dx [[$driver getMaster] getWidth] $site $core]
+        if {$x eq ""} {
+          continue
+        }
+        lock_at $driver $x $row [$driver getOrient]
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp $::clock_buffer_pattern [[$inst getMaster] getName]] \
+            || [dict exists $locked [$inst getName]]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {abs([microns [expr {$y - $row}]]) > $span} {
+          continue
+        }
+        set x [free_x $taken $row $x [[$inst getMaster] getWidth] $site $core]
+        if {$x ne ""} {
+          lock_at $inst $x $row [$driver getOrient]
+        }
+      }
+    }
+  }
+  return [dict values $locked]
+}

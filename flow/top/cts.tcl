@@ -189,6 +189,15 @@ detailed_placement
 puts "cts: [clear_trunk_pins] trunk buffers moved off the straps after legalizing"
 detailed_placement
 
+# Legalizing put some loads back into a row beside their driver's, where the
+# trunk would need an upright jog of a few microns that the trunk layers
+# cannot give (runs/trunks.rst). The trunks' buffers are put into their
+# drivers' rows once more and stay locked from here on, so that no later
+# legalization moves them out again.
+set locked [lock_trunk_rows $trunk_align_span]
+detailed_placement
+puts "cts: [llength $locked] trunk buffers locked in their drivers' rows"
+
 # double width and spacing on the trunks, from each root to the nets that
 # feed the leaf buffers, and the nets into the partitions' clock pins
 create_ndr -name $trunk_rule -width $trunk_widths -spacing $trunk_spacings

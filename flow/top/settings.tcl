@@ -153,6 +153,11 @@ set trunk_spacings {Metal5 0.42 TopMetal1 3.28}
 # the kit's spacing beside a wire of the rule's width, to which the trunk
 # route's hold adds the rest of the rule's spacing
 set trunk_kit_spacings {Metal5 0.24 TopMetal1 1.64}
+# distance that the trunks keep from a buffer SRAM's pin edge
+set trunk_macro_clearance 20.0
+# longest wire off the trunk layers that counts as pin access (the
+# specification, Clocks)
+set trunk_access 2.0
 set trunk_align_span 40.0
 set trunk_pin_reach 2.0
 set trunk_pin_shift 20.0

@@ -18,8 +18,9 @@ dict for {layer adjustment} $layer_adjustments {
 # the kit's rule allows; those violations go once the trunks are written
 # back at their own width, so only violations of a signal net count here.
 # The spliced layout is checked whole (flow/top/route_check.tcl).
-# The nets that a violation names, and those of every standard cell within
-# margin um of it, lose their wires; held nets and supplies are never freed.
+# The nets that a violation of a signal net names, and those of every
+# standard cell within margin um of it, lose their wires; held nets and
+# supplies are never freed.
 proc free_violation_nets {report held margin} {
   set block [ord::get_db_block]
   set stream [open $report]
@@ -33,7 +34,21 @@ proc free_violation_nets {report held margin} {
   set reach [dbu $margin]
   foreach {- srcs x1 y1 x2 y2} [regexp -all -inline \
       {srcs:([^\n]*)\n\s*bbox = \(\s*([-\d.]+), ([-\d.]+)\s*\) - \(\s*([-\d.]+), ([-\d.]+)\s*\)} $text] {
+    # a violation between held nets goes with the splice
+    set named {}
     foreach {- name} [regexp -all -inline {net:(\S+)} $srcs] {
+      lappend named $name
+    }
+    set counts [expr {[llength $named] == 0}]
+    foreach name $named {
+      if {![dict exists $skip $name]} {
+        set counts 1
+      }
+    }
+    if {!$counts} {
+      continue
+    }
+    foreach name $named {
       dict set names $name 1
     }
     set box [odb::new_Rect [expr {[dbu $x1] - $reach}] [expr {[dbu $y1] - $reach}] \
@@ -63,13 +78,28 @@ proc free_violation_nets {report held margin} {
   return $freed
 }
 
-set stream [open $trunk_dir/trunk_nets.txt]
+set stream [open $trunk_dir/held_nets.txt]
 set held [split [string trim [read $stream]]]
 close $stream
+
+# Trunks that the trunk route took off the trunk layers are routed here under
+# their rule, held to the trunk layers as in the route of the whole top.
+set stream [open $trunk_dir/rule_nets.txt]
+set rule_nets [split [string trim [read $stream]]]
+close $stream
+if {[llength $rule_nets] > 0 && [llength [info commands hold_net_layers]] > 0} {
+  hold_net_layers $rule_nets [lindex $trunk_layers 0] [lindex $trunk_layers end]
+}
+puts "trunks: [llength $held] trunk nets held, [llength $rule_nets] routed here under their rule"
 global_route -congestion_report_file $trunk_dir/signal_congestion.rpt
+# Each call is bounded in time and draws its own seed: one call circled round
+# a few violations at an SRAM's pin edge for over ten minutes, and the next
+# one starts on other choices.
+set call_time_limit 300
 for {set call 1} {$call <= $route_calls} {incr call} {
   detailed_route -output_drc $trunk_dir/signal_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer $max_routing_layer -no_timing -verbose 1
+    -top_routing_layer $max_routing_layer -no_timing -verbose 1 \
+    -droute_time_limit $call_time_limit -or_seed [expr {$call - 1}]
   set violations [report_violations $trunk_dir/signal_drc.rpt [concat $held VDD VSS] 0]
   puts "trunks: signal route call $call leaves $violations violations on signal nets"
   if {$violations == 0} {

@@ -42,16 +42,16 @@ PINS 4 ;
       + PORT + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 600000 60000 ) N ;
 END PINS
 NETS 12 ;
-    - sparetie_c000_0 ( sparetie_c000_0 L_LO ) ( spare_c000_inv_1_0 A ) ( spare_c000_inv_1_1 A ) ( spare_c000_nand2_1_0 A )
+    - sparetie_c000_0_lo ( sparetie_c000_0 L_LO ) ( spare_c000_inv_1_0 A ) ( spare_c000_inv_1_1 A ) ( spare_c000_nand2_1_0 A )
       ( spare_c000_nand2_1_0 B ) ( spare_c000_a21oi_1_0 A1 ) ( spare_c000_a21oi_1_0 A2 ) ( spare_c000_a21oi_1_0 B1 )
       ( spare_c000_dfrbpq_1_0 CLK ) + USE SIGNAL
       + ROUTED Metal2 ( 141000 99500 ) ( * 103000 ) Via1_XY
       NEW Metal1 ( 141000 103000 ) ( 150000 * ) ;
-    - sparetie_c000_1 ( sparetie_c000_1 L_LO ) ( spare_c000_dfrbpq_1_0 D ) ( spare_c000_dfrbpq_1_0 RESET_B ) + USE SIGNAL ;
-    - sparetie_c001_0 ( sparetie_c001_0 L_LO ) ( spare_c001_inv_1_0 A ) ( spare_c001_inv_1_1 A ) ( spare_c001_nand2_1_0 A )
+    - sparetie_c000_1_lo ( sparetie_c000_1 L_LO ) ( spare_c000_dfrbpq_1_0 D ) ( spare_c000_dfrbpq_1_0 RESET_B ) + USE SIGNAL ;
+    - sparetie_c001_0_lo ( sparetie_c001_0 L_LO ) ( spare_c001_inv_1_0 A ) ( spare_c001_inv_1_1 A ) ( spare_c001_nand2_1_0 A )
       ( spare_c001_nand2_1_0 B ) ( spare_c001_a21oi_1_0 A1 ) ( spare_c001_a21oi_1_0 A2 ) ( spare_c001_a21oi_1_0 B1 )
       ( spare_c001_dfrbpq_1_0 CLK ) + USE SIGNAL ;
-    - sparetie_c001_1 ( sparetie_c001_1 L_LO ) ( spare_c001_dfrbpq_1_0 D ) + USE SIGNAL ;
+    - sparetie_c001_1_lo ( sparetie_c001_1 L_LO ) ( spare_c001_dfrbpq_1_0 D ) + USE SIGNAL ;
     - spare_c000_inv_1_0_Y ( spare_c000_inv_1_0 Y ) + USE SIGNAL ;
     - clk ( PIN clk ) ( u_reg CLK ) + USE CLOCK ;
     - in ( PIN in ) ( u_left A ) + USE SIGNAL ;
