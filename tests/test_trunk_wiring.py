@@ -251,3 +251,41 @@ def test_splice_fails_on_a_via_name_with_two_definitions(tmp_path):
 
 if __name__ == "__main__":
     sys.exit(pytest.main([__file__, "-q"]))
+
+
+def offlayer(folder, text):
+    layout = folder / "trunk_route.def"
+    layout.write_text(text)
+    out = folder / "rule_nets.txt"
+    result = run("offlayer", "--def", layout, "--nets", nets_file(folder), "--layers", "Metal5", "TopMetal1",
+                 "--access", "2.0", "--out", out)
+    return result, out
+
+
+def test_offlayer_lists_no_net_whose_pieces_off_the_trunk_layers_are_short(tmp_path):
+    result, out = offlayer(tmp_path, (CASES / "routed.def").read_text())
+    assert result.returncode == 0
+    assert verdict(result).startswith("trunk wiring: 0 of 2 trunk nets leave the trunk layers")
+    assert out.read_text() == ""
+
+
+def test_offlayer_lists_a_net_with_a_piece_off_the_trunk_layers_over_the_allowance(tmp_path):
+    # core_clk's Metal3 piece grows from 0.5 um to 2.5 um; 2.0 um stays access
+    text = (CASES / "routed.def").read_text().replace("NEW Metal3 ( 30500 81200 ) ( 30000 * ) ;",
+                                                      "NEW Metal3 ( 30500 81200 ) ( 28000 * ) ;")
+    result, out = offlayer(tmp_path, text)
+    assert result.returncode == 0
+    assert "trunk wiring: core_clk leaves the trunk layers for 2.50 um" in result.stdout
+    assert out.read_text() == "core_clk\n"
+    text = (CASES / "routed.def").read_text().replace("NEW Metal3 ( 30500 81200 ) ( 30000 * ) ;",
+                                                      "NEW Metal3 ( 30500 81200 ) ( 28500 * ) ;")
+    result, out = offlayer(tmp_path, text)
+    assert out.read_text() == ""
+
+
+def test_offlayer_fails_on_wiring_it_cannot_read(tmp_path):
+    text = (CASES / "routed.def").read_text().replace("NEW Metal4 ( 30500 80000 ) ( * 81200 ) Via3_XY",
+                                                      "NEW Metal4 ( 30500 80000 ) Via3_XY ( * 81200 )")
+    result, _ = offlayer(tmp_path, text)
+    assert result.returncode == 1
+    assert verdict(result).startswith("trunk wiring: FAIL, cannot run: unread wiring of core_clk")
