@@ -312,7 +312,7 @@ CHECK_LEVEL=$(1) CHECK_TOOL=$(OPENROAD) THREADS=$(THREADS) $(3) \
   $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $(BUILD)/checks_layout/$(1)/$(basename $(notdir $(2))).log $(2)
 endef
 level_lefs = $(if $(filter divrx,$(1)),$(TOP_LEFS),$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF))
-# the top's layout folder that the checks read: the ECO's for release 1.2
+# the top's layout folder that the checks read
 CHECK_TOP ?= $(TOP)
 level_dir = $(if $(filter divrx,$(1)),$(CHECK_TOP),$(BUILD)/$(1))
 check_layout = $(or $(LAYOUT_DEF),$(call level_dir,$(1))/final.def)
@@ -390,7 +390,7 @@ signoff:
 HANDOFF := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_RUNS := $(SIGNOFF_OUT_divrx_comb) $(SIGNOFF_OUT_divrx)
-# the top's layout folder: the ECO's for release 1.2
+# the top's layout folder
 HANDOFF_TOP ?= $(TOP)
 HANDOFF_SDCS := $(foreach level,divrx_comb divrx,$(foreach mode,func shift,$(HANDOFF)/$(level)/$(level).$(mode).sdc))
 HANDOFF_TRUNKS := $(HANDOFF)/reports/trunks_divrx_comb.txt $(HANDOFF)/reports/trunks_divrx.txt

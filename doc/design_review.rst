@@ -10,7 +10,8 @@ the budgets, the latency chains and the resets. A1 records the change of the
 partition floorplan after the first synthesis. L1 to L6 come from a reading of
 the signed-off layouts at ``LANES`` = 2 against the sizing rule, the trunk
 rule and the hand-off. T1 to T5 come from a review of what landed for
-release 1.0 and of the closed trunks.
+release 1.0 and of the closed trunks, and U1 to U3 from the review of
+release 1.2 that opened release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -414,6 +415,43 @@ release 1.0 and of the closed trunks.
        endpoints that each covers and why each is safe.
      - ``make exception-endpoints`` (DIVRX integration guide, Timing
        exceptions)
+   * - U1
+     - Neither level carries a spare cell, so no fix can be made in the
+       metal layers alone: every later change needs new placement.
+     - moderate
+     - Release 1.3 inserts a cluster of 13 spares (inverters, NAND, NOR,
+       AOI, OAI, MUX2, XNOR, a strong buffer and a scan flop with reset),
+       chosen from release 1.2's change list, in every tile of a grid over
+       the core after the last global placement: 10 clusters (130 spares)
+       in the partition, 22 (286) at the top, inputs tied low, outputs open,
+       flops off the tree and the chains, held from sizing and removal. The
+       specification (Spare cells) gives the rule that every logic cell has
+       a cluster within 250 um (partition) or 500 um (top), and the
+       integration guide says how a metal-only change uses them.
+     - ``make spare-map-divrx_comb`` and ``-divrx`` under ``make signoff``
+       (fails on a layout with one cluster removed, ``runs/spares.rst``
+       records the probe); ``tests/test_spare_map.py`` in CI; the spare
+       maps in the hand-off
+   * - U2
+     - The top's trunk rule was met only by editing the routed DEF after
+       routing (the widening step), which the padded-cell trial of T2
+       showed does not carry to another layout.
+     - moderate
+     - The flow routes the top's trunks alone in a technology copy with the
+       rule as the trunk layers' own width and spacing, holds them while
+       the signal nets route and writes them back under the rule; the few
+       trunks that this route takes off their layers are routed with the
+       signal nets under their rule. The widening step has left the flow.
+     - ``make trunk-report-divrx`` under ``make signoff`` (243 trunk nets,
+       0 faults); ``tests/test_trunk_wiring.py`` in CI;
+       ``runs/trunks.rst`` (Release 1.3)
+   * - U3
+     - The kit's extra DRC rules were run on release 1.1's top, not on the
+       released 1.2 top.
+     - minor
+     - They are run once on the release 1.3 top, as for release 1.1, and the
+       verdict is recorded.
+     - ``runs/extra_drc.rst`` (Release 1.3)
 
 Checked without a finding
 -------------------------

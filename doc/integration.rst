@@ -20,11 +20,8 @@ repeated elsewhere.
 Hand-off files
 --------------
 
-``make handoff-eco`` writes every file below into ``build/handoff/`` from
-the final layouts and the sign-off runs of release 1.2: the partition's, and
-the top's after the functional ECO (``build/divrx_eco``,
-``build/signoff/divrx_eco``). ``make handoff`` writes the same files for
-release 1.1's top. It stops if a sign-off
+``make handoff`` writes every file below into ``build/handoff/`` from the
+final layouts and the sign-off runs of release 1.3. It stops if a sign-off
 run is missing or did not pass, if a layout or view changed after the
 sign-off run that judged it, or if a constraints file does not read back
 clean on its netlist. ``build/handoff/MANIFEST.csv`` lists each file
@@ -65,6 +62,9 @@ run folder it was taken from, its source and its SHA-256.
      - the same figures with the worst path of every path group
    * - ``reports/trunks_divrx_comb.txt``, ``trunks_divrx.txt``
      - every clock trunk net with its layers, widths and verdict
+   * - ``reports/spares_divrx_comb.txt``, ``spares_divrx.txt``
+     - every spare cell with its cluster, cell, place and tie nets (see
+       `Spare cells`_)
    * - ``reports/sdc_readback.txt``
      - the result of reading each SDC back on its netlist
 
@@ -523,7 +523,7 @@ low, the read-out pauses without loss, the block stops taking symbols, and
 Scan
 ----
 
-Every flip-flop is on a scan chain, with no compression. The top has eight
+Every flip-flop but the spare flops is on a scan chain, with no compression. The top has eight
 core chains and one FEC chain, so no chain crosses between the clocks.
 
 .. list-table::
@@ -597,6 +597,46 @@ their test pins reaches a port, and each is tied in the wrapper as below.
      - 0
    * - ``B_DOUT``
      - open
+
+Spare cells
+-----------
+
+Both levels carry spare cells for a fix in the metal layers alone. Each
+cluster holds two ``sg13g2_inv_2``, two ``sg13g2_nor2_1``, one each of
+``sg13g2_nand2_1``, ``sg13g2_nand3_1``, ``sg13g2_a22oi_1``,
+``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+``sg13g2_xnor2_1`` and ``sg13g2_buf_8``, and one scan flop with reset,
+``sg13g2_sdfrbpq_1``, with four ``sg13g2_tielo`` cells of its own. The
+partition has 10 clusters (130 spares), so each of the four placements has
+them, and the top 22 (286). Every logic cell has a cluster within 250 um in
+the partition and within 500 um at the top.
+
+``reports/spares_divrx_comb.txt`` and ``reports/spares_divrx.txt`` of the
+hand-off are the spare maps: each spare with its cluster, cell, place and
+the tie net of each input, and each cluster's centre. ``get_cells spare_*``
+finds every spare in a netlist or database; the tie cells are
+``sparetie_cNNN_K`` and their nets ``sparetie_cNNN_K_lo``.
+
+A metal-only change that uses a spare:
+
+1. Pick the spares from the map of the level nearest the logic to change.
+   A change inside the partition changes all four placements, since they are
+   one hardened block.
+2. Take each used input off its tie net and onto its new net, and connect
+   the output; leave every unused spare and tie as it is. Keep the spares'
+   ``dont_touch`` so that no repair sizes or removes the rest.
+3. A spare flop stays off the clock tree and the scan chains until it is
+   used. Its clock pin then goes to a leaf net of its domain, its reset to
+   the domain's synchronous reset net, and its scan pins into the nearest
+   chain (or, with a reason, off the chains); the chain lengths in the Scan
+   section change, and the scan flush must be run again.
+4. Route the changed nets with every other wire held, check the routing
+   rules and time the result on its extraction; the new sinks and chain
+   links are the frozen check's exceptions. Release 1.2's functional ECO
+   used this way of routing, from its release commit ``71c78ba``
+   (``tools/eco_route.sh`` and ``scripts/hold_nets_def.py`` there).
+5. Compare every layer below Metal1 of the new GDS with the released one:
+   a metal-only change leaves them unchanged.
 
 Power
 -----

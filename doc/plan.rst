@@ -1059,7 +1059,7 @@ cluster's centre within 250 um in the partition and within 500 um at the top.
 
 The count is about 2% of the level's cells, which the grid sets: the
 partition has 10 clusters, 130 spares against about 7,100 cells (1.8%), and
-the top 22 clusters, 286 spares against about 15,000 cells of its own (1.9%).
+the top 22 clusters, 286 spares against about 14,400 cells of its own (2.0%).
 A finer grid would add clusters where a fix finds one within reach already,
 and a coarser one would break the distance rule at the corners of the tiles.
 

@@ -17,16 +17,14 @@ Top bench
 
 Every run starts with both resets asserted together. It ends once every
 expected word has arrived, and fails if ``llr_valid`` is still 1 400 cycles
-later. The run list is ``bench.plusargs`` in ``designs/divrx_eco.json``,
+later. The run list is ``bench.plusargs`` in ``designs/divrx.json``,
 twelve runs, which is as many as the sign-off command takes. The cases of the
 closing word are therefore parts of one run, ``closing``, and each part can
 also be run on its own by its name (``+test=closing_full``, for example).
-The bench of release 1.2 is ``tb/`` with the patch
-``eco/closing_word_bench.patch``, run on the patched sources in
-``build/divrx_eco/src``. Release 1.1's bench in ``tb/`` still runs on
-``rtl/`` with the list in ``designs/divrx.json``, which has ``fec_reset``
-seed 11 where release 1.2 has ``closing`` and accepts a cut group without a
-closing word.
+Release 1.3 folds the closing word and its bench into ``rtl/`` and ``tb/``,
+so the bench and the list of release 1.2 are now the bench and list of the
+RTL of record; ``closing`` seed 12 stands where release 1.1 ran
+``fec_reset`` a second time (seed 11).
 
 .. list-table::
    :header-rows: 1
@@ -257,12 +255,24 @@ Own check scripts
    * - ``make scan-flush-comb``, ``make scan-flush-top``
      - A pattern flushed through every chain of the final netlists
      - ``make signoff``
-   * - ``tests/test_widen_trunks.py``
-     - ``scripts/widen_trunks.py`` on hand-written DEF and rule-check
-       cases: tapered trunk wires widened on the trunk layers only, wires at
-       a violation kept, a notch patched, and a failure on a report that it
-       cannot read and on a rule without widths
+   * - ``tests/test_trunk_wiring.py``
+     - ``scripts/trunk_wiring.py`` on hand-written LEF and DEF cases: the
+       rule set on the trunk layers only, the trunks alone, held widened by
+       the margin, spliced back under the rule, the list of trunks off their
+       layers, and a failure on a tapered, unrouted or missing trunk, a via
+       name with two definitions and wiring it cannot read
      - CI
+   * - ``tests/test_spare_map.py``
+     - ``scripts/spare_map.py`` on hand-written cases: a passing layout, and
+       a failure on a layout with one cluster removed, an open input, a
+       connected output, a missing master, a tie net with nine loads and a
+       DEF it cannot read
+     - CI
+   * - ``make spare-map-divrx_comb``, ``make spare-map-divrx``
+     - The spare map of each final layout: mix, ties, open outputs and the
+       distance rule; seen failing on each level's layout with one cluster
+       removed (``runs/spares.rst``)
+     - ``make signoff``
    * - ``make strict-antenna-divrx_comb``, ``make strict-antenna-divrx``
        (``scripts/strict_antenna.py``)
      - The kit's antenna deck, with a diode counted only where it joins a
@@ -278,9 +288,7 @@ the benches with coverage and mutants as CI does, use:
 .. code-block:: none
 
    signoff run signoff/divrx_comb.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut/comb
-   signoff run signoff/divrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut/top_1
-   make eco-sources
-   signoff run signoff/divrx_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut/top
+   signoff run signoff/divrx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/mut/top
 
 Mutant results
 --------------
@@ -330,6 +338,14 @@ mutants move up by one number, and the full draw is unchanged. With the run
 list above, ``signoff run signoff/divrx_eco.toml --only bench,coverage,mutants``
 catches 28 of 30 (93.3%) in the full draw and 17 of 20 (85.0%) in control
 logic, the figures of release 1.1, and the survivors are the same five.
+
+On the folded sources of release 1.3 (commit ``7f63f47``), ``signoff run
+signoff/divrx.toml --only lock,design,bench,coverage,mutants -j 4`` passed 16
+of 16 bench items and caught 28 of 30 (93.3%) in the full draw and 17 of 20
+(85.0%) in control logic, with lines at 99.7% (620 of 622) and branches at
+99.2% (254 of 256). The survivors are the same five as release 1.2's, all
+answered below, so the fold brings no new survivor. The partition's sources
+did not change.
 
 Draws 2 and 3 (``--seed 2`` and ``--seed 3``) catch 26 of 30 in the full
 draw, and 19 of 20 and 20 of 20 in control logic. Draw 2 puts two mutants
@@ -413,20 +429,23 @@ the partition's own bench.
        are reset, so it is 0 from the first clock edge of the reset. The
        interface requires both clocks to run through every reset of at
        least 8 cycles, and the next stage is held in reset until then.
-   * - ``divrx_eco`` 100, ``divrx`` 99
+   * - ``divrx`` 100 (release 1.2's ``divrx_eco`` 100, release 1.1's ``divrx``
+       99)
      - ``complete`` loaded in every idle cycle instead of only when a
        symbol is accepted
      - None. ``complete`` is read only at the last accumulation beat, and
        the sequencer leaves its idle state only in a cycle that accepts a
        symbol, so the value taken last before any accumulation is the same.
-   * - ``divrx_eco`` 106, ``divrx`` 105
+   * - ``divrx`` 106 (release 1.2's ``divrx_eco`` 106, release 1.1's ``divrx``
+       105)
      - The symbol control shadow register of ``u_comb3`` loads at address 4
        without ``cfg_valid``
      - None. The sequencer's write count is 4 only in the last cycle of its
        configuration writes, with ``cfg_valid`` at 1. A core reset in that
        cycle leaves address 4 for one edge, while the partition is held in
        reset.
-   * - ``divrx_eco`` 107, ``divrx`` 106
+   * - ``divrx`` 107 (release 1.2's ``divrx_eco`` 107, release 1.1's ``divrx``
+       106)
      - Bit 7 of the beat counter set outside accumulation
      - None. The counter is cleared as each read starts, and outside
        accumulation it reaches only ``rd_first``, which the read-out units

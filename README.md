@@ -214,19 +214,22 @@ The test command is
 
     make ci
 
-It runs the model and script tests, the partition's unit tests at `LANES` 1 to
-3, the short workload at `LANES` 1 and 2, the buffer-window check, the
-sign-off command's lock, design, bench and mutant checks on both levels and on
-release 1.2's patched sources, the partition's flow through placement with its
+It runs the model and script tests (the trunk report, the trunk route's DEF
+steps, the spare map, the stricter antenna deck and the Liberty ageing), the
+partition's unit tests at `LANES` 1 to 3, the short workload at `LANES` 1 and
+2, the buffer-window check, the sign-off command's lock, design, bench and
+mutant checks on both levels, the partition's flow through placement with its
 floorplan and scan check and an equivalence proof of the placed netlist, the
-early sign-off of both levels and of the patched synthesis, and the reset and
-latency simulations of both sources. It ends with a line `N passed, N failed`.
-`make signoff` rebuilds both levels from the committed files to GDS, runs the
-whole sign-off on each and then the project's own checks (clock slew at every
-clock pin, trunk report, TopMetal2 spacing, flat timing, timing with and
-without the aging derate, IR summary, the stricter antenna deck, scan flush,
-reset and latency), then builds release 1.2's ECO on the released top with its
-own whole sign-off and the same checks, and ends with `make handoff-eco`.
+early sign-off of both levels, and the reset and latency simulations. It ends
+with a line `N passed, N failed`. `make signoff` rebuilds both levels of the
+current release from the committed files to GDS, runs the whole sign-off on
+each and then the project's own checks (clock slew at every clock pin, trunk
+reports, spare maps, TopMetal2 spacing, flat timing, timing with and without
+the aging derate, IR summary, the stricter antenna deck, scan flush, reset and
+latency), and ends with `make handoff`. `make rebuild-1.2` rebuilds release
+1.1's top and release 1.2's ECO top from the tree of commit `71c78ba` and
+holds each `final.def` to its released SHA-256; it needs the repository's
+history and is not part of `make signoff`.
 Results go to `build/`, which is best made a link to a folder outside the
 checkout.
 
@@ -244,15 +247,15 @@ The project needs:
 
 ## Hand-off
 
-    make handoff-eco
+    make handoff
 
 builds every view that chip integration needs into `build/handoff/`, from
 the final layouts and the sign-off runs in `build/signoff/divrx_comb` and
-`build/signoff/divrx_eco` (release 1.2's top), so it runs after `make
-signoff`. `make handoff` builds the same views of release 1.1's top. It stops on a missing
-or failed sign-off run, on a layout or view that changed after sign-off, and
-on constraints that do not read back clean. The integration guide
-([doc/integration.rst](doc/integration.rst)) describes how to use them.
+`build/signoff/divrx`, so it runs after `make signoff`. It stops on a
+missing or failed sign-off run, on a layout or view that changed after
+sign-off, on a failing spare map and on constraints that do not read back
+clean. The integration guide ([doc/integration.rst](doc/integration.rst))
+describes how to use them.
 
 | File in `build/handoff/` | For |
 |---|---|
@@ -266,6 +269,7 @@ on constraints that do not read back clean. The integration guide
 | `LEVEL/LEVEL.{func,shift}.sdc` | plain constraints of each level and mode, with no sign-off procedure to source |
 | `timing/timing.csv`, `timing/*.rpt` | setup at slow and slow aged, hold at fast and fast aged, each level and flat, with the worst paths |
 | `reports/trunks_*.txt` | every clock trunk net of each level with its layers, widths and verdict |
+| `reports/spares_*.txt` | the spare map of each level: every spare cell with its cluster, cell, place and tie nets |
 | `reports/sdc_readback.txt` | each SDC read back on its netlist in the router |
 
 With `THREADS=2 CHECK_JOBS=2` it takes about five minutes, most of it in
