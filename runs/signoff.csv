@@ -1,30 +1,30 @@
 name,figure,value
 divrx,bench_symbol_cycles,709
-divrx,cell_area_um2,281624
+divrx,cell_area_um2,285587
 divrx,core_area_um2,9.65556e+06
 divrx,die_area_um2,9.78914e+06
-divrx,excepted_endpoints,800
+divrx,excepted_endpoints,796
 divrx,exceptions,12
-divrx,hold_slack_ns,0.103119
+divrx,hold_slack_ns,0.076188
 divrx,max_delays_ns,47.518
 divrx,period_ns,7.518
-divrx,power_mw,102.598
-divrx,setup_slack_ns,0.198926
-divrx,synth_cells,9463
-divrx,timed_endpoints,11855
-divrx,wire_length_um,1.25969e+06
-divrx_comb,cell_area_um2,133636
+divrx,power_mw,102.749
+divrx,setup_slack_ns,0.271138
+divrx,synth_cells,9425
+divrx,timed_endpoints,11861
+divrx,wire_length_um,1.22321e+06
+divrx_comb,cell_area_um2,136381
 divrx_comb,core_area_um2,999217
 divrx_comb,die_area_um2,1.04277e+06
 divrx_comb,excepted_endpoints,0
 divrx_comb,exceptions,4
-divrx_comb,hold_slack_ns,0.044781
+divrx_comb,hold_slack_ns,0.054846
 divrx_comb,period_ns,7.518
-divrx_comb,power_mw,20.2992
-divrx_comb,setup_slack_ns,0.578326
+divrx_comb,power_mw,20.3141
+divrx_comb,setup_slack_ns,0.577081
 divrx_comb,synth_cells,4541
 divrx_comb,timed_endpoints,6352
-divrx_comb,wire_length_um,507080
+divrx_comb,wire_length_um,509176
 divrx_eco,bench_symbol_cycles,709
 divrx_eco,cell_area_um2,283823
 divrx_eco,core_area_um2,9.65556e+06
