@@ -545,9 +545,8 @@ core chains and one FEC chain, so no chain crosses between the clocks.
 
 No chain ends on the first stage of a synchronizer, and every scan output is
 known after reset. A partition chain holds 161 or 162 flip-flops (1,291 over
-its eight chains), and a core chain 951 or 952 with its top segment, which
-shifts in 952 x 40 ns = 38 us at 25 MHz. In release 1.2 chain 4 holds 954,
-since the ECO put its two new flops there. The FEC chain holds 66.
+its eight chains), and a core chain 949 to 957 with its top segment; the
+longest shifts in 957 x 40 ns = 38 us at 25 MHz. The FEC chain holds 66.
 
 .. list-table::
    :header-rows: 1

@@ -993,12 +993,12 @@ Shift runs at 25 MHz (period 40 ns) on both clocks, with ``scan_en`` and
 ``scan_en`` opens every clock gate and holds every SRAM enable at 0, which
 keeps the banks and the buffer unchanged through shift.
 
-A partition chain holds 161 or 162 flip-flops (1,291 over eight chains), and
-a core chain 951 or 952 with its top segment, which shifts in 952 x 40 ns =
-38 us. The FEC chain holds 66. These are the counts of the final layouts at
-``LANES`` = 3 (``runs/lanes3.rst``). The functional ECO of release 1.2 puts
-its two new flops into core chain 4, each after the scan flop nearest to it,
-so chain 4 holds 954 and shifts in 38 us (``runs/eco.rst``). The chain net
+A partition chain holds 161 or 162 flip-flops (1,291 over eight chains). In
+release 1.3 the top's segments are stitched again with the closing word's two
+flops in the RTL, so a core chain holds 949 to 957 with its top segment, and
+the longest shifts in 957 x 40 ns = 38 us; the FEC chain holds 66. These are
+the counts of the final layouts that ``make scan-flush-top`` flushes, with
+the 62 spare flops (10 in each partition, 22 at the top) left out. The chain net
 between two partitions runs around the upper partition, about 2.4 mm, well
 within the 10 ns that the shift mode gives each scan port outside its level.
 

@@ -74,3 +74,5 @@ divrx_eco,1,4be3420,release,0.267,0.000,0.103,0,0,283823,50.13,release 1.2: sign
 divrx_comb,6,71c78ba,signoff_clean,0.578,0.000,0.045,0,0,133636,51.91,release 1.2: make signoff from a clean checkout beside the lock: SIGNOFF PASS with lock and record; hand-off GDS/LEF/netlists/Liberty as release 1.1's
 divrx,9,71c78ba,signoff_clean,0.199,0.000,0.103,0,0,281624,50.10,release 1.2: release 1.1's top rebuilt byte for byte: SIGNOFF PASS with lock and record
 divrx_eco,1,71c78ba,signoff_clean,0.267,0.000,0.103,0,0,283823,50.13,release 1.2: make signoff from a clean checkout: ECO top byte for byte as signed off; SIGNOFF PASS (32 checks) with lock and record; own checks and make handoff-eco passed; 16 of 16 steps in 4274 s
+divrx_comb,7,41e4ea0,signoff_full,0.577,0.000,0.055,0,0,136381,52.19,release 1.3 partition: 10 spare clusters (130 spares); clock pin 0.40 um wide; signoff run --record: SIGNOFF PASS (29 checks)
+divrx,10,41e4ea0,signoff_full,0.271,0.000,0.076,0,0,285587,50.14,release 1.3 top: folded closing word; 22 spare clusters (286 spares); trunks routed alone and held (3 of 243 with the signal nets under their rule); no widening; trunk report 0 faults; signoff run --record: SIGNOFF PASS (30 checks)

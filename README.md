@@ -12,7 +12,7 @@ distribution logic, the LLR stage and the FIFO; the combining partition
 
 ![Top-level layout](doc/images/divrx.png)
 
-The picture is release 1.1's top, drawn by `make image-top`.
+The picture is release 1.3's top, drawn by `make image-top`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and the order of
 events at them are in [doc/interface.rst](doc/interface.rst), and the review
@@ -20,58 +20,51 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is built at `LANES` = 3 with the RTL frozen at commit `7e7166f`.
-Release 1.2 adds the closing word of review row F1: its RTL and bench
-changes are patches in [eco/](eco), and it reaches the layout as a
-functional ECO of release 1.1's routed top, with the partition unchanged
-([runs/eco.rst](runs/eco.rst)). The table gives release 1.2 (source commit
-`71c78ba`): the partition of run 6 and the ECO top, as `make signoff`
-rebuilt them from a clean checkout of `71c78ba`, with the figures of that
-run ([runs/release.rst](runs/release.rst)) and of the project's own checks on
-the same layouts. Timing is the worst over the five corners and both modes.
-[runs/lanes3.rst](runs/lanes3.rst), [runs/top_clock.rst](runs/top_clock.rst),
-[runs/trunks.rst](runs/trunks.rst),
-[runs/route_first_pass.rst](runs/route_first_pass.rst) and
-[runs/eco.rst](runs/eco.rst) describe the runs.
+The design is built at `LANES` = 3. Release 1.3 folds the closing word of
+review row F1 into `rtl/` and `tb/`, with the RTL frozen again at commit
+`7f63f47`, lays out both levels again with spare cells, and routes the top's
+clock trunks to their rule in the flow, without the widening step of
+releases 1.1 and 1.2. The table gives release 1.3: both levels as the flow
+of commit `41e4ea0` built them, with the figures of their whole sign-off
+runs (recorded in [runs/signoff.csv](runs/signoff.csv)) and of the project's
+own checks on the same layouts; the last column gives release 1.2. The
+release runs are recorded in [runs/release.rst](runs/release.rst). Timing is the worst over the
+five corners and both modes. [runs/spares.rst](runs/spares.rst),
+[runs/trunks.rst](runs/trunks.rst), [runs/lanes3.rst](runs/lanes3.rst),
+[runs/top_clock.rst](runs/top_clock.rst) and [runs/eco.rst](runs/eco.rst)
+describe the runs.
 
-| Target | Limit | `divrx_comb` | `divrx` (ECO top, `divrx_eco`) |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (32 checks, `frozen` against release 1.1) |
-| Setup slack, slow aged | >= 0 ns | +0.578 ns | +0.267 ns; flat timing +0.267 ns |
-| Hold slack, every corner | >= 0 ns | +0.045 ns (fast) | +0.103 ns (fast); flat timing +0.045 ns (fast) |
-| Worst paths through the ECO's cells | >= 0 ns | | +0.267 ns setup (slow aged), +0.158 ns hold (fast) |
-| Partition registers against the top's, flat | balanced | | -0.050 to -0.001 ns |
-| Clock slew at every clock pin | <= 0.5 ns | pass, 0.217 ns | pass, 0.234 ns |
-| Data slew, capacitance, fanout | Liberty, 0.9 ns | pass | pass |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 52 nets, pass (pin access up to 1.470 um) | 230 nets, pass (pin access up to 1.260 um) |
-| Utilization, cells and macros over core | 52% | 51.91% | 50.13% (no target) |
-| Outline | 1,080,000 um2; 10,240,000 um2, 3,200 um a side | 1,444.32 x 721.98 um (1,042,770 um2) | 3,127.68 x 3,129.84 um (9,789,138 um2) |
-| Channels between partitions | <= 30 um | | 29.82 um |
-| Static IR drop per rail | 1.5% each level | 0.069% | 0.148% (0.217% both levels), each partition counted at 20.30 mW |
-| TopMetal2 spacing (wide lines) | 5 um | | pass, no line over 5 um wide |
-| DRC, LVS, antennas, routing | clean | clean | clean (kit's extra DRC rules in one run of their own, on release 1.1) |
-| Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers |
-| Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786) |
-| Buffer read to partial-sum write | <= 11 edges, fixed | 8 | |
-| Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.2% |
-| Mutants, all and control | >= 85%, >= 70% | 100%, 100% | 93.3%, 85% |
-| Cells at synthesis | planned 13,000 and 10,000, corrected | 4,545 | 9,425 of its own (release 1.1: 9,471) |
-| ECO size | | unchanged | 802 cells added, 576 removed, none resized or moved, 3,356 nets rerouted |
-| Scan chains | 8 and 8 + 1 | 8 of 161 or 162 | 8 of 951 to 954, 1 of 66 |
+| Target | Limit | `divrx_comb` | `divrx` | Release 1.2 (partition / ECO top) |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (30 / 32 checks) |
+| Setup slack, slow aged | >= 0 ns | +0.577 ns | +0.271 ns; flat timing +0.271 ns | +0.578 / +0.267 ns |
+| Hold slack, every corner | >= 0 ns | +0.055 ns (fast) | +0.076 ns (fast); flat timing +0.061 ns (fast) | +0.045 / +0.103 ns |
+| Clock slew at every clock pin | <= 0.5 ns | pass, 0.207 ns | pass, 0.208 ns | 0.217 / 0.234 ns |
+| Data slew, capacitance, fanout | Liberty, 0.9 ns | pass | pass | pass |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 41 nets, pass (pin access up to 1.470 um) | 243 nets, pass, routed to the rule by the flow (pin access up to 1.440 um) | 52 / 230 nets, the top's after the widening step |
+| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters (1.8%), worst 225.2 of 250 um | 286 in 22 clusters (2.0%), worst 420.8 of 500 um | none |
+| Utilization, cells and macros over core | 52% within half a point | 52.19% | 50.14% (no target) | 51.91% / 50.13% |
+| Outline | 1,080,000 um2; 10,240,000 um2, 3,200 um a side | 1,444.32 x 721.98 um (1,042,770 um2) | 3,127.68 x 3,129.84 um (9,789,138 um2) | the same |
+| Cells placed | | 7,303 | 15,659 | 7,097 / 15,790 |
+| Static IR drop per rail | 1.5% each level | 0.071% | 0.213% (0.278% both levels), each partition counted at 20.32 mW | 0.069% / 0.148% (0.217% both) |
+| Power, typical corner, workload | | 20.31 mW | 102.75 mW (each partition at 20.32 mW) | 20.30 / 102.99 mW |
+| TopMetal2 spacing (wide lines) | 5 um | | pass, no line over 5 um wide | pass |
+| DRC, LVS, antennas, routing | clean | clean | clean; kit's extra DRC rules in one run of their own (runs/extra_drc.rst) | clean (extra rules run on release 1.1 only) |
+| Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers | 0 / 0 markers |
+| Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786) | 709 |
+| Buffer read to partial-sum write | <= 11 edges, fixed | 8 | | 8 |
+| Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 | 6 |
+| Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.2% | the same |
+| Mutants, all and control | >= 85%, >= 70% | 100%, 100% | 93.3%, 85% | the same |
+| Cells at synthesis | planned 13,000 and 10,000, corrected | 4,541 | 9,425 of its own | 4,545 / 9,425 |
+| Scan chains | 8 and 8 + 1 | 8 of 161 or 162 | 8 of 949 to 957, 1 of 66 | 8 of 951 to 954, 1 of 66 |
 
 Both levels give SIGNOFF PASS, every own check passes on the final layouts,
-and [signoff/pending](signoff/pending) is empty. `make signoff` from a clean
-checkout of commit `71c78ba` beside the lock rebuilt release 1.1's top (its
-`final.def` byte for byte that of top run 9) and then the ECO top (byte for
-byte the one that was signed off), gave all three sign-offs SIGNOFF PASS
-with `lock` and `record` (partition 30 checks, release 1.1 top 31, ECO top
-32), passed every own check and built the hand-off from the ECO top: 16 of
-16 steps, in 71 minutes.
+and [signoff/pending](signoff/pending) is empty.
 
 ### Closed
 
-- Specification, interface, design review (rows R, S, F, A, L and T) and
+- Specification, interface, design review (rows R, S, F, A, L, T and U) and
   the verification plan ([doc/verification.rst](doc/verification.rst)).
 - `LANES` = 3, the value that the sizing rule asks for, with per-path
   groups of three (review row L2), both buffer ports read during
@@ -80,29 +73,34 @@ with `lock` and `record` (partition 30 checks, release 1.1 top 31, ECO top
 - Bit-exact reference model, top bench of twelve runs and the partition's
   own bench, unit tests, mutants and coverage in CI; every surviving mutant
   of the top is answered in the verification plan.
+- The closing word after a core reset that cuts a read-out (review row F1):
+  in the RTL and bench of record since release 1.3, tested by the bench's
+  `core_reset` and `closing` runs.
 - Both levels placed, clocked, routed, filled and streamed to GDS, with
   the partition's LEF and Liberty for five corners, and both signed off
   (SIGNOFF PASS).
+- Spare cells at both levels (review row U1): clusters of 13 on a grid,
+  inputs tied low, outputs open, flops off the tree and the chains, every
+  logic cell within 250 um (partition) or 500 um (top) of a cluster; the
+  spare maps check it and go into the hand-off
+  ([runs/spares.rst](runs/spares.rst)).
+- Every clock trunk on its layers at double width at both levels, built so
+  by the flow (review row U2): the top routes its trunks alone in a
+  technology copy with the rule as the trunk layers' own, holds them while
+  the signal nets route and writes them back under the rule
+  ([runs/trunks.rst](runs/trunks.rst)). The widening step is gone.
 - Flat timing across the hierarchy meets setup and hold at every corner and
   in both modes. The partition's views carry its clock insertion with the
   LEF's via resistance and OCV, and the partitions take a clock branch of
   their own, balanced on that insertion (review row L4).
 - Own checks that pass on the final layouts: clock slew, the trunk reports
-  of both levels, TopMetal2 spacing, flat timing, timing with and without
-  the aging derate, IR summary, the stricter antenna deck, scan flush,
-  reset and latency.
-- Every clock trunk on its layers at double width at both levels. The top
-  routes its trunk nets again into the routed layout, keeps its tree's
-  buffers out of the spine's corridor and widens the trunk wires that the
-  router wrote at the default width wherever the layout tool's rule check
-  allows ([runs/trunks.rst](runs/trunks.rst), review row L3).
-- The closing word after a core reset that cuts a read-out (review row F1,
-  release 1.2): specified, modelled, tested by the bench's `core_reset` and
-  `closing` runs on the patched sources, and put into the released top by
-  a scripted functional ECO whose netlist is proved equal to the new
-  synthesis, with placement, clock tree, pins and outline held to release
-  1.1 and the partition untouched ([runs/eco.rst](runs/eco.rst)).
-- Hand-off views with `make handoff-eco` (below), and the integration guide
+  and spare maps of both levels, TopMetal2 spacing, flat timing, timing with
+  and without the aging derate, IR summary, the stricter antenna deck, scan
+  flush, reset and latency.
+- Release 1.2 stays buildable: `make rebuild-1.2` rebuilds release 1.1's top
+  and the 1.2 ECO top from commit `71c78ba`'s tree, each held to its released
+  `final.def` SHA-256.
+- Hand-off views with `make handoff` (below), and the integration guide
   ([doc/integration.rst](doc/integration.rst)).
 
 ### Open
@@ -112,20 +110,65 @@ with `lock` and `record` (partition 30 checks, release 1.1 top 31, ECO top
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
 - Not run: metal fill and the kit's density rules, which belong to the
   chip's fill run. The kit's extra DRC rules at the top take over an hour
-  on one core and are not part of `make signoff`; one run of the sign-off's
-  drc check with them on release 1.1's top passed
-  ([runs/extra_drc.rst](runs/extra_drc.rst)) and was not repeated on the
-  ECO top.
-- The ECO's new cells start at the middle of the pins that they join; 54
-  of them started over a partition or an SRAM and were legalized up to
-  678 um away. Timing passes with them, but a start beside the nearest free
-  row would keep such cells closer to their logic. The ECO's repair on
-  placement estimates also put 36 buffers on released nets that the ECO
-  did not change ([runs/eco.rst](runs/eco.rst)).
+  on one core and are not part of `make signoff`; they were run once on the
+  release 1.3 top (review row U3, [runs/extra_drc.rst](runs/extra_drc.rst)).
+- Three of the top's 243 trunk nets, where trunk buffers stand a few
+  microns apart, leave the trunk layers in the trunk route alone; the flow
+  routes them with the signal nets under their rule, where they keep to
+  the trunk layers with pin access within the allowance. A later layout
+  could meet a spot that neither route serves; the trunk report would then
+  fail ([runs/trunks.rst](runs/trunks.rst)).
+
+## Release 1.3
+
+Release 1.3 is an all-layer revision of
+both levels on release 1.2's floorplans.
+
+- Closing word in the RTL: `eco/closing_word.patch` and its bench patch are
+  folded into `rtl/` and `tb/`, and the RTL freeze moves to the fold
+  (`7f63f47`), with review row F1 as its reason. On the folded sources the
+  top's bench passes 16 of 16 items, mutants 93.3% and 85% with release
+  1.2's five survivors, coverage 99.7% and 99.2%.
+- Release 1.2 is kept as its release commit's tree: `make rebuild-1.2`
+  reads commit `71c78ba` from the repository's history into
+  `build/release_1_2`, rebuilds release 1.1's top and then the ECO top
+  there, and holds each `final.def` to its released SHA-256 (`866b198a...`,
+  `5fd91e8f...`).: run once for release 1.3, see [runs/release.rst](runs/release.rst).
+- Spare cells: the partition carries 10 clusters (130 spares, 1.8% of its
+  cells) and the top 22 (286, 2.0%), on 5 x 2 and 5 x 5 grids; the worst
+  logic cell is 225.2 um (rule 250 um) and 420.8 um (rule 500 um) from a
+  cluster. The partition's utilization is 52.19% (release 1.2: 51.91%).
+  The spare map fails on each level's layout with one cluster removed.
+- Trunks: the top routes its trunk nets alone in a technology copy with the
+  trunk rule as the trunk layers' own width and spacing, holds them while
+  the signal nets route, and writes them back under the rule; trunks that
+  the alone route takes off their layers (3 of 243) are routed with the
+  signal nets under their rule. The trunk layers keep 20 um off the buffer
+  SRAMs' pin edges, the clock pins of both levels are 0.40 um wide, and the
+  trunk buffers are locked in their drivers' rows after the clock tree. The
+  trunk report finds 243 nets and 0 faults without the widening step, which
+  has left the flow (one attempt of the three that bounded this part;
+  [runs/trunks.rst](runs/trunks.rst)). The partition's trunks pass as
+  before.
+- Figures against release 1.2 (partition / top): setup +0.578 to +0.577 ns
+  and +0.267 to +0.271 ns, hold +0.045 to +0.055 ns and +0.103 to +0.076 ns
+  (27 ps less at the top, under the 50 ps that would need a reason), power
+  20.30 to 20.31 mW and 102.99 to 102.75 mW, IR drop 0.148% to 0.213% at
+  the top (worst at a diode at 772, 1414 um) and 0.217% to 0.278% over both
+  levels, far within 1.5% a level.
+- Kit's extra DRC rules on the release 1.3 top: one run of the sign-off's
+  drc check with them, recorded in [runs/extra_drc.rst](runs/extra_drc.rst).
+- What was run: the release runs of both levels and `make signoff` from a
+  clean checkout are in [runs/release.rst](runs/release.rst).
+- The README's layout picture is the release 1.3 top.
+- Still open: metal fill and the kit's density rules, the pessimism of flat
+  timing at partition inputs, and the three trunk nets that depend on the
+  second route (above).
 
 ## Release 1.2
 
-Release 1.2 is the source of commit `71c78ba`. It adds the closing word of
+Release 1.2 is the source of commit `71c78ba`. Its commands below run in that
+commit's tree, which `make rebuild-1.2` reads from the repository's history. It adds the closing word of
 review row F1: after a core reset that cuts a group's read-out, the core
 side commits `0xE0820820` (bits 31 and 30 set, every field -32) before any
 word of the next group, so the FEC decoder no longer has to drop a group in
