@@ -715,9 +715,9 @@ was run in their place, if anything; run them on the chip.
      - They run on one core and take over an hour on the 3.1 mm die, and a
        release over 10,000 cells leaves them out. The top passed the kit's
        main rules in its sign-off, and the extra rules in one run of the
-       sign-off's drc check of their own on the same layout (3,841 s, no
-       marker); the partition passed the main and the extra rules in its own
-       run. The top's DRC takes the partitions and the SRAMs as black boxes
+       sign-off's drc check of their own on the same layout (release 1.3,
+       3,572 s, no marker); the partition passed the main and the extra
+       rules in its own run. The top's DRC takes the partitions and the SRAMs as black boxes
        and does not check inside them.
    * - The kit's antenna deck as it stands
      - The sign-off's antenna check uses the ratios of the kit's technology
@@ -742,13 +742,12 @@ Known limitations
 Figures of the current build
 ----------------------------
 
-The figures are those of release 1.2 at ``LANES`` = 3: the partition,
-signed off in ``build/signoff/divrx_comb`` (30 checks), and the top after
-the functional ECO, signed off in ``build/signoff/divrx_eco`` (32 checks with
-``--release``), both with SIGNOFF PASS, with the project's own checks and the
-partition's timing views on the same layouts. ``runs/eco.rst`` compares the
-top with release 1.1's. ``timing/timing.csv`` of the
-hand-off gives the timing rows for the build at hand.
+The figures are those of release 1.3 at ``LANES`` = 3: the partition and the
+top, signed off in ``build/signoff/divrx_comb`` and ``build/signoff/divrx``
+(30 and 31 checks with ``--release``), both with SIGNOFF PASS, with the
+project's own checks and the partition's timing views on the same layouts.
+``runs/release.rst`` compares them with release 1.2's. ``timing/timing.csv``
+of the hand-off gives the timing rows for the build at hand.
 
 .. list-table::
    :header-rows: 1
@@ -764,60 +763,64 @@ hand-off gives the timing rows for the build at hand.
      - sign-off
    * - Cells at synthesis (own, buffers and ties aside)
      - 4,407
-     - 8,998 (the patched sources)
+     - 8,998
      - sign-off
-   * - Cells placed, with tree, repair and hold buffers
-     - 7,097
-     - 15,790
+   * - Cells placed, with tree, repair, hold buffers and spares
+     - 7,303
+     - 15,659
      - sign-off
+   * - Spare cells, clusters
+     - 130, 10
+     - 286, 22
+     - spare map
    * - Cell area, utilization with macros
-     - 133,636 um2, 51.91%
-     - 283,823 um2, 50.13%
+     - 136,381 um2, 52.19%
+     - 285,587 um2, 50.14%
      - sign-off
    * - Setup slack, slow aged
-     - +0.578 ns
-     - +0.267 ns, and +0.267 ns flat
+     - +0.577 ns
+     - +0.271 ns, and +0.271 ns flat
      - sign-off, flat timing
    * - Hold slack, worst corner
-     - +0.045 ns (fast)
-     - +0.103 ns (fast), and +0.045 ns flat (fast)
+     - +0.055 ns (fast)
+     - +0.076 ns (fast), and +0.061 ns flat (fast)
      - sign-off, flat timing
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
        typical / fast / fast aged
-     - 1.096 / 1.171 / 0.701 / 0.472 / 0.501 ns
-     - 2.311 / 2.465 / 1.475 / 1.012 / 1.074 ns
+     - 1.154 / 1.232 / 0.764 / 0.537 / 0.567 ns
+     - 2.191 / 2.338 / 1.396 / 0.953 / 1.012 ns
      - sign-off
    * - Mean ``fec_clk`` arrival, same corners
      -
-     - 0.463 / 0.494 / 0.295 / 0.203 / 0.216 ns
+     - 0.421 / 0.449 / 0.269 / 0.186 / 0.198 ns
      - sign-off
    * - Mean register latency in the partition's views, same corners
-     - 1.081 / 1.156 / 0.683 / 0.453 / 0.482 ns
+     - 1.139 / 1.217 / 0.745 / 0.516 / 0.547 ns
      -
      - timing view
    * - Partition insertion delay in its view, slow aged
-     - 1.35 to 1.76 ns (max), 0.36 to 0.64 ns (min) over input transition
+     - 1.44 to 1.83 ns (max), 0.37 to 0.66 ns (min) over input transition
      -
      - timing view
    * - Partitions' mean register arrival against the top's, flat
      -
-     - -0.050 ns (fast aged) to -0.001 ns (slow aged)
+     - -0.130 ns (slow aged) to -0.037 ns (fast)
      - flat timing
-   * - Clock slew at clock pins, slow aged
-     - 0.217 ns
-     - 0.234 ns
+   * - Clock slew at clock pins, worst corner
+     - 0.207 ns
+     - 0.208 ns
      - own check
    * - Clock trunk nets
-     - 52, all pass
-     - 230, all pass
+     - 41, all pass
+     - 243, all pass
      - trunk report
    * - IR drop, VDD and VSS
-     - 0.059% (0.71 mV), 0.069% (0.83 mV)
-     - 0.121% (1.45 mV), 0.147% (1.77 mV), and 0.217% over both levels
+     - 0.065% (0.78 mV), 0.071% (0.85 mV)
+     - 0.213% (2.56 mV), 0.125% (1.50 mV), and 0.278% over both levels
      - sign-off, IR summary
    * - Power at typical, workload test
-     - 20.30 mW
-     - 102.99 mW, partitions included
+     - 20.31 mW
+     - 102.75 mW, partitions included
      - sign-off
    * - Largest symbol spacing at full input rate, workload test
      -

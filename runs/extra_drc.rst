@@ -1,6 +1,9 @@
 Kit's extra DRC rules at the top
 ================================
 
+Release 1.1
+-----------
+
 The top's sign-off configuration leaves the kit's extra DRC rules out
 (``[decks] extra_rules = false``), as a release of over 10,000 cells does,
 because they run on one core for over an hour. They were run once on the
@@ -19,3 +22,25 @@ checked, since the layout holds no metal fill.
 
 The run is not part of ``make signoff``, and the committed configuration is
 unchanged.
+
+Release 1.3
+-----------
+
+Review row U3: the extra rules were not run on release 1.2's ECO top. They
+were run once on the release 1.3 top, the same ``final.def`` and
+``final.gds`` that the release runs judged (GDS SHA-256 ``4b702e19...``),
+from a scratch checkout of ``7d1f595`` (with the top configuration of
+``5d3948f``, which differs only in the partition power figure) whose
+``build/`` held copies of the
+layout, the partition's views and GDS and the aged Liberty, with the same
+one-key copy of the configuration::
+
+    sed 's/^extra_rules = false/extra_rules = true/' signoff/divrx.toml > build/divrx_extra_rules.toml
+    signoff run build/divrx_extra_rules.toml --only drc -j 2 --out build/signoff_try/drc_extra
+
+Result: ``PASS  drc  3 of 3 items passed, 3572 s`` (862 rules run, against 590
+without the extra rules in the release run), and the extra rules' report
+(``drc/extra.lyrdb``) holds no marker, nor do the main decks' reports. As
+before, the partitions and the buffer SRAMs are black boxes there, the
+partition passed the main and extra rules in its own sign-off, and density
+was not checked, since the layout holds no metal fill.

@@ -1,6 +1,141 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 is the source of commit ``c91bd9b``: both levels laid out again
+from the folded RTL with spare cells, on release 1.2's floorplans, and the
+top's trunks routed to their rule by the flow (``runs/spares.rst``,
+``runs/trunks.rst``). The layouts are those of partition run 7 and top run
+10 in ``runs/runs.csv`` (flow of ``41e4ea0``; the commits after it change
+tests, documents and the top's partition power figure only).
+
+Release 1.3 against release 1.2, from the whole sign-off runs of both
+(``runs/signoff.csv``) and the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``divrx_comb`` 1.2
+     - ``divrx_comb`` 1.3
+     - ``divrx`` 1.2 (ECO top)
+     - ``divrx`` 1.3
+   * - Cells placed
+     - 7,097
+     - 7,303
+     - 15,790
+     - 15,659
+   * - Spares (clusters)
+     - none
+     - 130 (10)
+     - none
+     - 286 (22)
+   * - Cell area, utilization
+     - 133,636 um2, 51.91%
+     - 136,381 um2, 52.19%
+     - 283,823 um2, 50.13%
+     - 285,587 um2, 50.14%
+   * - Setup, slow aged
+     - +0.578 ns
+     - +0.577 ns
+     - +0.267 ns
+     - +0.271 ns
+   * - Hold, worst corner
+     - +0.045 ns
+     - +0.055 ns
+     - +0.103 ns
+     - +0.076 ns
+   * - Flat timing, setup / hold
+     -
+     -
+     - +0.267 / +0.045 ns
+     - +0.271 / +0.061 ns
+   * - Partitions' registers against the top's, flat
+     -
+     -
+     - -0.050 to -0.001 ns
+     - -0.130 (slow aged) to -0.037 ns (fast)
+   * - Clock slew, worst clock pin
+     - 0.217 ns
+     - 0.207 ns
+     - 0.234 ns
+     - 0.208 ns
+   * - Static IR drop, worst rail
+     - 0.069%
+     - 0.071%
+     - 0.148% (0.217% both levels)
+     - 0.213% (0.278% both levels)
+   * - Power, typical, workload
+     - 20.30 mW
+     - 20.31 mW
+     - 102.99 mW
+     - 102.75 mW
+   * - Trunk report
+     - 52 nets, pass
+     - 41 nets, pass
+     - 230 nets, pass after widening
+     - 243 nets, pass, no widening
+
+No setup or hold figure moves by more than 50 ps: the largest change is the
+top's hold, 27 ps less, still +0.076 ns at the fast corner. The partitions'
+registers are now clocked up to 0.130 ns ahead of the top's at the slow
+corners, where release 1.2 had 0.050 ns. The branch to the partitions is
+balanced on the global routes, before the trunks are routed; where the
+offset grows after that was not traced. Flat timing meets setup and hold
+at every corner with this offset (+0.271 and +0.061 ns).
+
+* ``signoff run signoff/divrx_comb.toml --release`` gave SIGNOFF PASS with
+  30 checks, and ``signoff run signoff/divrx.toml --release`` SIGNOFF PASS
+  with 31, ``record`` within 2% of ``runs/signoff.csv`` at both, whose rows
+  the whole runs with ``--record`` on the same layouts wrote.
+* ``make rebuild-1.2`` from a clean checkout of ``c91bd9b`` rebuilt release
+  1.1's top and release 1.2's ECO top from commit ``71c78ba``'s tree in
+  559 s, and both ``final.def`` match their released SHA-256
+  (``866b198a...`` and ``5fd91e8f...``).
+* ``make signoff`` from a clean checkout of ``c91bd9b`` beside the lock,
+  with an empty build folder, in one go: 10 of 10 steps passed in 3,308 s
+  (55 minutes). Both layouts came out byte for byte as signed off (top
+  ``final.def`` ``6fc104bd...``, partition ``7e1deecc...``), both levels
+  gave SIGNOFF PASS with ``lock`` and ``record`` (30 and 31 checks), every
+  own check passed (trunk reports 41 and 243 nets, spare maps, flat timing,
+  IR summary, strict antenna 0 markers, scan flush, reset, latency), and
+  ``make handoff`` wrote 31 files with both spare maps.
+
+Steps of the clean run (``build/signoff_steps``):
+
+.. code-block:: none
+
+   signoff: layout_divrx_comb passed in 18 s
+   signoff: signoff_divrx_comb passed in 380 s
+   signoff: layout_divrx passed in 115 s
+   signoff: signoff_divrx passed in 810 s
+   signoff: scripts passed in 1529 s
+   signoff: scan_flush_comb passed in 2 s
+   signoff: scan_flush_top passed in 11 s
+   signoff: reset_xcheck passed in 0 s
+   signoff: latency passed in 1 s
+   signoff: handoff passed in 442 s
+   10 passed, 0 failed
+
+Verdict lines of the release runs:
+
+.. code-block:: none
+
+   divrx_comb  PASS  equiv        6 of 6 items passed, 18 s
+   divrx_comb  PASS  rtl          6 of 6 items passed, 139 s
+   divrx_comb  PASS  drc          3 of 3 items passed, 330 s
+   divrx_comb  PASS  record       14 of 14 items passed, 0 s
+   divrx_comb  SIGNOFF PASS divrx_comb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   divrx       PASS  equiv        6 of 6 items passed, 75 s
+   divrx       PASS  rtl          7 of 7 items passed, 301 s
+   divrx       PASS  lvs          11 of 11 items passed, 558 s
+   divrx       PASS  mutants      2 of 2 items passed, 643 s
+   divrx       PASS  drc          3 of 3 items passed, 679 s
+   divrx       PASS  record       16 of 16 items passed, 0 s
+   divrx       SIGNOFF PASS divrx: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.2
 -----------
 

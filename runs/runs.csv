@@ -76,3 +76,7 @@ divrx,9,71c78ba,signoff_clean,0.199,0.000,0.103,0,0,281624,50.10,release 1.2: re
 divrx_eco,1,71c78ba,signoff_clean,0.267,0.000,0.103,0,0,283823,50.13,release 1.2: make signoff from a clean checkout: ECO top byte for byte as signed off; SIGNOFF PASS (32 checks) with lock and record; own checks and make handoff-eco passed; 16 of 16 steps in 4274 s
 divrx_comb,7,41e4ea0,signoff_full,0.577,0.000,0.055,0,0,136381,52.19,release 1.3 partition: 10 spare clusters (130 spares); clock pin 0.40 um wide; signoff run --record: SIGNOFF PASS (29 checks)
 divrx,10,41e4ea0,signoff_full,0.271,0.000,0.076,0,0,285587,50.14,release 1.3 top: folded closing word; 22 spare clusters (286 spares); trunks routed alone and held (3 of 243 with the signal nets under their rule); no widening; trunk report 0 faults; signoff run --record: SIGNOFF PASS (30 checks)
+divrx_comb,7,c91bd9b,release,0.577,0.000,0.055,0,0,136381,52.19,release 1.3: signoff run --release: SIGNOFF PASS (30 checks with record)
+divrx,10,c91bd9b,release,0.271,0.000,0.076,0,0,285587,50.14,release 1.3: signoff run --release: SIGNOFF PASS (31 checks with record)
+divrx_comb,7,c91bd9b,signoff_clean,0.577,0.000,0.055,0,0,136381,52.19,release 1.3: make signoff from a clean checkout beside the lock: final.def as signed off; SIGNOFF PASS with lock and record
+divrx,10,c91bd9b,signoff_clean,0.271,0.000,0.076,0,0,285587,50.14,release 1.3: make signoff from a clean checkout: final.def as signed off; SIGNOFF PASS (31 checks) with lock and record; own checks and make handoff passed; 10 of 10 steps in 3308 s; make rebuild-1.2 passed (both released hashes)

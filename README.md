@@ -24,11 +24,11 @@ The design is built at `LANES` = 3. Release 1.3 folds the closing word of
 review row F1 into `rtl/` and `tb/`, with the RTL frozen again at commit
 `7f63f47`, lays out both levels again with spare cells, and routes the top's
 clock trunks to their rule in the flow, without the widening step of
-releases 1.1 and 1.2. The table gives release 1.3: both levels as the flow
-of commit `41e4ea0` built them, with the figures of their whole sign-off
-runs (recorded in [runs/signoff.csv](runs/signoff.csv)) and of the project's
-own checks on the same layouts; the last column gives release 1.2. The
-release runs are recorded in [runs/release.rst](runs/release.rst). Timing is the worst over the
+releases 1.1 and 1.2. The table gives release 1.3 (source commit
+`c91bd9b`): both levels as `make signoff` rebuilt them from a clean checkout
+of `c91bd9b`, with the figures of that run
+([runs/release.rst](runs/release.rst)) and of the project's own checks on the
+same layouts; the last column gives release 1.2. Timing is the worst over the
 five corners and both modes. [runs/spares.rst](runs/spares.rst),
 [runs/trunks.rst](runs/trunks.rst), [runs/lanes3.rst](runs/lanes3.rst),
 [runs/top_clock.rst](runs/top_clock.rst) and [runs/eco.rst](runs/eco.rst)
@@ -39,6 +39,7 @@ describe the runs.
 | Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (30 / 32 checks) |
 | Setup slack, slow aged | >= 0 ns | +0.577 ns | +0.271 ns; flat timing +0.271 ns | +0.578 / +0.267 ns |
 | Hold slack, every corner | >= 0 ns | +0.055 ns (fast) | +0.076 ns (fast); flat timing +0.061 ns (fast) | +0.045 / +0.103 ns |
+| Partition registers against the top's, flat | | | -0.130 ns (slow aged) to -0.037 ns (fast) | -0.050 to -0.001 ns |
 | Clock slew at every clock pin | <= 0.5 ns | pass, 0.207 ns | pass, 0.208 ns | 0.217 / 0.234 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns | pass | pass | pass |
 | Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 41 nets, pass (pin access up to 1.470 um) | 243 nets, pass, routed to the rule by the flow (pin access up to 1.440 um) | 52 / 230 nets, the top's after the widening step |
@@ -49,7 +50,7 @@ describe the runs.
 | Static IR drop per rail | 1.5% each level | 0.071% | 0.213% (0.278% both levels), each partition counted at 20.32 mW | 0.069% / 0.148% (0.217% both) |
 | Power, typical corner, workload | | 20.31 mW | 102.75 mW (each partition at 20.32 mW) | 20.30 / 102.99 mW |
 | TopMetal2 spacing (wide lines) | 5 um | | pass, no line over 5 um wide | pass |
-| DRC, LVS, antennas, routing | clean | clean | clean; kit's extra DRC rules in one run of their own (runs/extra_drc.rst) | clean (extra rules run on release 1.1 only) |
+| DRC, LVS, antennas, routing | clean | clean | clean; kit's extra DRC rules in one run of their own, no marker | clean (extra rules run on release 1.1 only) |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers | 0 / 0 markers |
 | Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786) | 709 |
 | Buffer read to partial-sum write | <= 11 edges, fixed | 8 | | 8 |
@@ -60,7 +61,11 @@ describe the runs.
 | Scan chains | 8 and 8 + 1 | 8 of 161 or 162 | 8 of 949 to 957, 1 of 66 | 8 of 951 to 954, 1 of 66 |
 
 Both levels give SIGNOFF PASS, every own check passes on the final layouts,
-and [signoff/pending](signoff/pending) is empty.
+and [signoff/pending](signoff/pending) is empty. `make signoff` from a clean
+checkout of commit `c91bd9b` beside the lock built both layouts byte for
+byte as signed off, gave both SIGNOFF PASS with `lock` and `record`
+(partition 30 checks, top 31), passed every own check and built the
+hand-off: 10 of 10 steps, in 55 minutes.
 
 ### Closed
 
@@ -112,6 +117,11 @@ and [signoff/pending](signoff/pending) is empty.
   chip's fill run. The kit's extra DRC rules at the top take over an hour
   on one core and are not part of `make signoff`; they were run once on the
   release 1.3 top (review row U3, [runs/extra_drc.rst](runs/extra_drc.rst)).
+- The partitions' registers are clocked up to 0.130 ns ahead of the top's
+  at the slow corners (release 1.2: 0.050 ns). The branch is balanced on
+  the global routes, before the trunks are routed, and where the offset
+  grows after that was not traced; flat timing passes with it
+  ([runs/release.rst](runs/release.rst)).
 - Three of the top's 243 trunk nets, where trunk buffers stand a few
   microns apart, leave the trunk layers in the trunk route alone; the flow
   routes them with the signal nets under their rule, where they keep to
@@ -121,7 +131,7 @@ and [signoff/pending](signoff/pending) is empty.
 
 ## Release 1.3
 
-Release 1.3 is an all-layer revision of
+Release 1.3 is the source of commit `c91bd9b`, an all-layer revision of
 both levels on release 1.2's floorplans.
 
 - Closing word in the RTL: `eco/closing_word.patch` and its bench patch are
@@ -133,7 +143,9 @@ both levels on release 1.2's floorplans.
   reads commit `71c78ba` from the repository's history into
   `build/release_1_2`, rebuilds release 1.1's top and then the ECO top
   there, and holds each `final.def` to its released SHA-256 (`866b198a...`,
-  `5fd91e8f...`).: run once for release 1.3, see [runs/release.rst](runs/release.rst).
+  `5fd91e8f...`).: run once for release 1.3 from a clean
+  checkout of `c91bd9b`, both hashes matched
+  ([runs/release.rst](runs/release.rst)).
 - Spare cells: the partition carries 10 clusters (130 spares, 1.8% of its
   cells) and the top 22 (286, 2.0%), on 5 x 2 and 5 x 5 grids; the worst
   logic cell is 225.2 um (rule 250 um) and 420.8 um (rule 500 um) from a
@@ -156,10 +168,15 @@ both levels on release 1.2's floorplans.
   20.30 to 20.31 mW and 102.99 to 102.75 mW, IR drop 0.148% to 0.213% at
   the top (worst at a diode at 772, 1414 um) and 0.217% to 0.278% over both
   levels, far within 1.5% a level.
-- Kit's extra DRC rules on the release 1.3 top: one run of the sign-off's
-  drc check with them, recorded in [runs/extra_drc.rst](runs/extra_drc.rst).
-- What was run: the release runs of both levels and `make signoff` from a
-  clean checkout are in [runs/release.rst](runs/release.rst).
+- Kit's extra DRC rules on the release 1.3 top (review row U3): one run of
+  the sign-off's drc check with them, PASS in 3,572 s with no marker
+  ([runs/extra_drc.rst](runs/extra_drc.rst)).
+- What was run ([runs/release.rst](runs/release.rst)): `signoff run
+  signoff/divrx_comb.toml --release` SIGNOFF PASS (30 checks) and `signoff
+  run signoff/divrx.toml --release` SIGNOFF PASS (31 checks), `record`
+  included; `make signoff` from a clean checkout of `c91bd9b` passed 10 of
+  10 steps in 3,308 s; `make rebuild-1.2` from the same checkout passed in
+  559 s.
 - The README's layout picture is the release 1.3 top.
 - Still open: metal fill and the kit's density rules, the pessimism of flat
   timing at partition inputs, and the three trunk nets that depend on the
@@ -330,7 +347,7 @@ the aging and flat timing sessions. It starts from an empty
 | `constraints/` | SDC per level and mode (`func`, `shift`) |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
 | `tools/` | tool commands, synthesis script, make rules and versions |
-| `scripts/` | aged Liberty, interleaver check, floorplan, scan, clock, trunk and timing checks |
+| `scripts/` | aged Liberty, interleaver check, floorplan, scan, clock, trunk route and report, spare map and timing checks |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `designs/` | design descriptions read by the sign-off command |
 | `runs/` | run table and records of the runs that decided something |
