@@ -57,7 +57,7 @@ describe the runs.
 | Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 | 6 |
 | Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.2% | the same |
 | Mutants, all and control | >= 85%, >= 70% | 100%, 100% | 93.3%, 85% | the same |
-| Cells at synthesis | planned 13,000 and 10,000, corrected | 4,541 | 9,425 of its own | 4,545 / 9,425 |
+| Cells at synthesis | planned 13,000 and 10,000, corrected | 4,541 | 9,425 of its own | 4,541 / 9,425 |
 | Scan chains | 8 and 8 + 1 | 8 of 161 or 162 | 8 of 949 to 957, 1 of 66 | 8 of 951 to 954, 1 of 66 |
 
 Both levels give SIGNOFF PASS, every own check passes on the final layouts,
