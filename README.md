@@ -122,6 +122,11 @@ hand-off: 10 of 10 steps, in 55 minutes.
   the global routes, before the trunks are routed, and where the offset
   grows after that was not traced; flat timing passes with it
   ([runs/release.rst](runs/release.rst)).
+- The partition keeps its router's route under the trunk rule: the router
+  writes its trunk wire at the default width (`TAPER`) only at pins, within
+  the 2.0 um pin-access allowance (longest piece 1.470 um), and the trunk
+  report passes, so the top's trunk route was not applied there. A layout
+  in which the partition's router tapers longer pieces would need it.
 - Three of the top's 243 trunk nets, where trunk buffers stand a few
   microns apart, leave the trunk layers in the trunk route alone; the flow
   routes them with the signal nets under their rule, where they keep to
