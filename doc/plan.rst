@@ -1090,6 +1090,185 @@ cell, place and the tie net of each input, and checks the mix, the ties, the
 open outputs and the distance rule on the final layout; it is part of the
 hand-off.
 
+Memory test
+-----------
+
+Release 2.0 adds a memory built-in self-test (MBIST) at both levels through
+the SRAMs' own test ports (architecture, section Memory test (release 2.0);
+review rows B1 to B6). Each ``RM_IHPSG13_2P_256x32_c2_bm_bist`` takes, for
+each port, a second set of inputs (``*_BIST_ADDR``, ``_DIN``, ``_BM``,
+``_MEN``, ``_WEN``, ``_REN``, ``_CLK``) in place of the functional ones while
+that port's ``*_BIST_EN`` is 1, with the same timing. The outputs stay
+``A_DOUT`` and ``B_DOUT``. The function, the functional ports and both fixed
+latencies do not change, and the functional data paths get no added logic:
+the test's multiplexer is the macro's own.
+
+Ports
+~~~~~
+
+Both levels have the same three ports, on ``core_clk``, on their north edge
+beside the scan and test pins:
+
+* ``bist_start`` (in): a 0 to 1 change starts the test;
+* ``bist_done`` (out): 1 once every memory of the level (at the top: of the
+  top and the four partitions) has finished; held until a core reset;
+* ``bist_fail`` (out): 1 once any memory of the level (at the top: of any
+  level) has failed a compare; held until a core reset. It is read when
+  ``bist_done`` is 1.
+
+At the top, ``bist_start`` is registered beside its pin; that register feeds
+the top's controller and the four partitions' ``bist_start``, where each
+partition registers it again at its input. ``bist_done`` is the AND and
+``bist_fail`` the OR of the top's own result and the four partitions' ports,
+taken before an output register beside each pin, so the run along the column
+has a whole cycle (review row B3). Both are sticky, so the extra cycle costs
+nothing. A partition drives its ``bist_done`` and ``bist_fail`` straight from
+registers. The top's budget in ``func`` is 3.4 ns in and out against the mean
+``core_clk`` arrival, like ``eq_*``; ``shift`` gives every port 10 ns.
+
+Structure
+~~~~~~~~~
+
+Each level has one controller (``u_bist_ctrl``: sequencer, address counter,
+background) and, beside each macro's pin edge, a register stage (``u_bist``
+in ``divrx_sum_bank`` at the partition, in ``divrx_readout`` at the top). The
+controller sends a compact command (operation, port, address, data and mask
+codes) to every stage of its level at once; the stage registers it and drives
+the macro's test pins from its registers, making the 32-bit data word, mask
+and expected value locally from the codes. The command reaches every stage in
+one cycle.
+
+Read data is compared at the functional read register beside the macro: the
+bank's read register in the partition, ``captured`` (bits 11:0 and 27:16) and,
+at ``LANES`` = 3, ``captured_b`` at the top. These registers load on every
+cycle, so they also take test reads, and the macro's ``DOUT`` bits get no
+added load. The buffer SRAMs' bits 15:12 and 31:28 have no functional
+register; the test adds capture flops for them on each port that it reads
+(review row B4), so every bit of every read port is compared. A read is
+issued by the stage on edge t, the macro reads on edge t + 1, the read
+register takes ``DOUT`` on edge t + 2 and the compare sets the memory's fail
+flag on edge t + 3.
+
+Each memory has a sticky fail flag (``u_bist.fail_flag``), a scan flop with
+the core reset. ``*_BIST_CLK`` takes the same clock net as its port's
+``*_CLK``; the SRAMs' clock has no gate, so no clock is added. ``*_DLY`` is
+tied to 1. Every test flop is on a scan chain.
+
+Each macro's two ``*_BIST_EN`` pins are driven by one ``sg13g2_buf_8``
+(``u_bist.u_en_driver``, held through synthesis and layout) from the stage's
+enable register (review row B6). The kit's Liberty has no timing check on
+``*_BIST_EN`` and gives the pin a few fF, while the LEF gives it a large gate.
+The buffer drives about 32 times a minimum inverter; the quiet cycles below
+give the pins two whole cycles (15 ns) to settle on each change, against a
+buffer output transition under 0.2 ns at the Liberty's load, so even ten times
+the listed load settles in a small part of that margin. The sign-off slew
+check covers the driver's output.
+
+Operation
+~~~~~~~~~
+
+A start is a 0 to 1 change of the registered ``bist_start``, seen with
+``scan_en`` at 0 and the core out of reset: the level must have seen
+``bist_start`` at 0 on an edge after the reset before the 1 counts. The test
+starts whatever the function is doing, in every level at once (the
+partitions one cycle after the top, through their input register). Every
+case gives the same result:
+
+* function idle, during a symbol's input, during an accumulation read or
+  during a read-out: the test starts on the next edge; the symbol, the
+  accumulation or the read-out in progress is abandoned;
+* ``bist_start`` held at 1: one test; a fall and a new rise during the test or
+  after it are ignored until a core reset; ``bist_start`` held at 1 through a
+  core reset starts nothing until it has fallen and risen again;
+* a core reset during the test aborts it: every test register returns to 0,
+  so ``bist_done`` and ``bist_fail`` read 0, and the reset ends the test mode;
+* an FEC reset during the test touches only the FEC side; the test goes on;
+* ``scan_en`` at 1 during the test holds every enable of both sets at 0, as it
+  holds the functional ones, and sets every fail flag of the level: a test
+  cut by ``scan_en`` always reports a fail. On silicon the shift replaces the
+  controller's state as well, so such a test is void either way; a core reset
+  and a new start repeat it;
+* ``test_mode`` only selects the reset path (see Resets) and does not change
+  the test;
+* the FIFO and the FEC side: from the start ``eq_ready`` is 0, no
+  ``psum_rd`` is issued and no LLR word is written; words already committed
+  to the FIFO are still delivered to the FEC side;
+* return to function: only through a core reset. The functional state,
+  SRAM contents included, is lost: the reset's zero sweep clears the banks as
+  after any reset, and the buffer is written before it is read.
+
+The controller turns every enable of both sets off around each change of
+``*_BIST_EN``: at the start it holds the functional enables at 0 (the same
+gate as ``scan_en``) for two cycles, raises ``*_BIST_EN``, and issues the
+first operation two cycles later; at the end it stops after the last compare,
+lowers ``*_BIST_EN`` two cycles after the last operation and raises
+``bist_done`` two cycles after that. The functional enables stay held until a
+core reset. A core reset clears ``*_BIST_EN`` at once and a scan load can
+change it from a scan flop, so there the macro's rule of a quiet cycle on
+each side cannot hold and that macro's contents become undefined (review row
+B5). This is allowed because the function writes every word before it reads
+it after a reset (the zero sweep of the banks, the buffer's writes before its
+reads). An assertion in the SRAM wrapper flags any operation of either set,
+on the edge before or after a change of ``*_BIST_EN``, in every bench run
+outside reset and scan.
+
+Algorithm
+~~~~~~~~~
+
+March C- (⇕w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇕r0), ten operations per word,
+one operation per cycle, run once with a solid background (0 for "0",
+all ones for "1") and once with a checkerboard (0x55555555 on even and
+0xAAAAAAAA on odd addresses for "0", the complement for "1"):
+
+* partition banks (port B only writes; its ``B_DOUT`` is open): the two
+  Marches through port A, then the two Marches again with every write through
+  port B and every read through port A, in separate cycles;
+* top buffer SRAMs at ``LANES`` = 3 (both ports read in function): the two
+  Marches through port A, then through port B; at ``LANES`` = 1 and 2 the top
+  runs the partition's sequence;
+* then a mask pass, ascending, per word: write 0 through port B with the full
+  mask, write all ones through port B with mask 0xAAAAAAAA, read (expect
+  0xAAAAAAAA), write 0 through port B with mask 0x55555555, read (expect
+  0xAAAAAAAA). The reads go through the ports that the function reads
+  (port A in the partition, ports A and B at the top at ``LANES`` = 3).
+
+Partition: 4 x 2,560 + 5 x 256 = 11,520 operations; top at ``LANES`` = 3:
+4 x 2,560 + 7 x 256 = 12,032. With the start, quiet and compare cycles that
+is about 11,530 and 12,045 ``core_clk`` cycles, 91 us at 133 MHz; the bench
+FIGURE ``bist_cycles`` gives the measured count from the start to
+``bist_done``.
+
+Faults detected, for every word and bit through each port that the function
+uses: stuck-at 0 and 1, transition faults, coupling faults between two words
+(inversion, idempotent and state), address decoder faults (two addresses to
+one word, an address to no word), a read fault on one port only, a port B
+write that also writes a second word, and a mask bit that is ignored or stuck.
+Not detected: the read path of the banks' port B, which the function never
+uses and which has no register to compare at (review row B2); faults within
+one word's bits that March C- does not sensitize (linked and neighbourhood
+pattern-sensitive faults); retention faults (no pause); faults of the
+``*_BIST_*`` pins themselves that keep the functional inputs selected, which
+show as a fail because the test's writes are lost; the ``*_DLY`` timing
+setting.
+
+Fail flags on the scan chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow puts the fail flags at fixed places on chain 0, so that a scan unload
+after the test says which memory failed. Positions count from the chain's
+scan input, 0 first; in an unload of a chain of length L, the flop at position
+p reaches the scan output after L - 1 - p shift clocks.
+
+* Partition: the flag of bank k (``g_bank[k]``) is at position k of chain 0
+  (positions 0 to 3).
+* Top: chain 0 runs through chain 0 of ``u_comb0`` to ``u_comb3`` (each of
+  length L0, the partition's chain 0), so partition n's bank k flag is at
+  position n x L0 + k; the flags of ``u_readout0`` to ``u_readout3`` follow at
+  positions 4 x L0 to 4 x L0 + 3, the first flops of the top's segment.
+
+The chain lengths of a layout are in the hand-off's scan report; the scan
+flush reads the flags' positions back from the final netlists.
+
 Timing budgets
 --------------
 
