@@ -4,6 +4,8 @@
     "rtl/comb/divrx_comb_pkg.sv",
     "rtl/lib/divrx_clock_gate.sv",
     "rtl/lib/divrx_sram_2p.sv",
+    "rtl/lib/divrx_bist_ctrl.sv",
+    "rtl/lib/divrx_bist_stage.sv",
     "rtl/comb/divrx_comb_input.sv",
     "rtl/comb/divrx_comb_config.sv",
     "rtl/comb/divrx_comb_weight.sv",

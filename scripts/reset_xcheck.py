@@ -18,7 +18,8 @@ MEMORY = "i_SRAM_2P_behavioral_bm_bist.mem_arr"
 
 # Ports are known from the release on. State must be known once the pointer
 # clear handshake has had its time, about eight edges of each clock.
-CORE_PORTS = [("eq_ready", 1), ("scan_out", None)] + [(f"u_comb{j}.psum_valid", 0) for j in range(PARTITIONS)]
+CORE_PORTS = [("eq_ready", 1), ("scan_out", None), ("bist_done", 0), ("bist_fail", 0)] + \
+    [(f"u_comb{j}.psum_valid", 0) for j in range(PARTITIONS)]
 FEC_PORTS = [("llr_valid", 0)]
 CORE_STATE = [
     ("u_resets.clear_flag", 0), ("u_resets.flag_meta", 0), ("u_resets.flag_seen", 0),

@@ -76,6 +76,15 @@ output_ns = [0.0, 4.0]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
 
+# Memory test control and result, on core_clk (release 2.0)
+[[timing.port]]
+name = ["bist_*"]
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
 # Drive and load of every other port
 [[timing.port]]
 name = ["*"]
@@ -98,7 +107,7 @@ figure = "bench_max_symbol_cycles"
 max = 1089
 
 # Outline: a near-square top around the column of four partitions, at most
-# 3,200 um on a side
+# 3,250 um on a side (release 2.0: partitions grown by the memory test)
 [[goal]]
 figure = "die_area_um2"
-max = 10240000
+max = 10560000

@@ -53,7 +53,8 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
 
 # Outline: the partition's core sized for 52% utilization (standard cells and
-# sum banks over the core) at LANES = 3, with the edge margins of the layout
+# sum banks over the core) at LANES = 3, with the edge margins of the layout,
+# and room for up to 38,000 um2 of memory test cells (release 2.0)
 [[goal]]
 figure = "die_area_um2"
-max = 1080000
+max = 1120000

@@ -21,6 +21,9 @@ module divrx_comb
     input  logic                cfg_valid,
     input  logic [2:0]          cfg_addr,
     input  logic [31:0]         cfg_data,
+    input  logic                bist_start,
+    output logic                bist_done,
+    output logic                bist_fail,
     input  logic                scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
     // The reset arrives synchronized and the chains are stitched after
@@ -44,6 +47,7 @@ module divrx_comb
   logic                   cfg_valid_q;
   logic [2:0]             cfg_addr_q;
   logic [31:0]            cfg_data_q;
+  logic                   bist_start_q;
   logic                   first;
 
   logic [LANES-1:0][4:0]  weight_index;
@@ -70,32 +74,41 @@ module divrx_comb
   logic                   sweep_en;
   logic [7:0]             sweep_word;
 
+  logic [17:0]            bist_command;
+  logic [3:0]             bank_fail;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // The banks take the hold from their own stages.
+  logic                   test_hold;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   assign scan_out = '0;
 
   // register the pins
   divrx_comb_input #(
       .LANES(LANES)
   ) u_input (
-      .clk        (core_clk),
-      .rst_n      (core_rst_n),
-      .sym_valid  (sym_valid),
-      .sym_first  (sym_first),
-      .sym_data   (sym_data),
-      .sym_erase  (sym_erase),
-      .psum_rd    (psum_rd),
-      .part_id    (part_id),
-      .cfg_valid  (cfg_valid),
-      .cfg_addr   (cfg_addr),
-      .cfg_data   (cfg_data),
-      .sym_valid_q(sym_valid_q),
-      .sym_first_q(sym_first_q),
-      .sym_data_q (sym_data_q),
-      .sym_erase_q(sym_erase_q),
-      .psum_rd_q  (psum_rd_q),
-      .part_id_q  (part_id_q),
-      .cfg_valid_q(cfg_valid_q),
-      .cfg_addr_q (cfg_addr_q),
-      .cfg_data_q (cfg_data_q)
+      .clk         (core_clk),
+      .rst_n       (core_rst_n),
+      .sym_valid   (sym_valid),
+      .sym_first   (sym_first),
+      .sym_data    (sym_data),
+      .sym_erase   (sym_erase),
+      .psum_rd     (psum_rd),
+      .part_id     (part_id),
+      .cfg_valid   (cfg_valid),
+      .cfg_addr    (cfg_addr),
+      .cfg_data    (cfg_data),
+      .bist_start  (bist_start),
+      .sym_valid_q (sym_valid_q),
+      .sym_first_q (sym_first_q),
+      .sym_data_q  (sym_data_q),
+      .sym_erase_q (sym_erase_q),
+      .psum_rd_q   (psum_rd_q),
+      .part_id_q   (part_id_q),
+      .cfg_valid_q (cfg_valid_q),
+      .cfg_addr_q  (cfg_addr_q),
+      .cfg_data_q  (cfg_data_q),
+      .bist_start_q(bist_start_q)
   );
 
   assign first = sym_valid_q && sym_first_q;
@@ -178,7 +191,9 @@ module divrx_comb
         .readout_used(readout_used[k]),
         .sweep_en    (sweep_en),
         .sweep_word  (sweep_word),
-        .bank_data   (bank_data[k])
+        .bank_data   (bank_data[k]),
+        .bist_command(bist_command),
+        .bist_fail   (bank_fail[k])
     );
   end
 
@@ -203,6 +218,24 @@ module divrx_comb
       .readout_used(readout_used),
       .psum_valid  (psum_valid),
       .psum_data   (psum_data)
+  );
+
+  // Memory test. At the top the input register's first value after a reset
+  // is the reset value of the top's pin register, so the controller takes
+  // the start from the second edge on.
+  divrx_bist_ctrl #(
+      .READ_B(1'b0),
+      .SETTLE(2)
+  ) u_bist_ctrl (
+      .clk    (core_clk),
+      .rst_n  (core_rst_n),
+      .scan_en(scan_en),
+      .start  (bist_start_q),
+      .flags  (bank_fail),
+      .hold   (test_hold),
+      .command(bist_command),
+      .done   (bist_done),
+      .fail   (bist_fail)
   );
 
 endmodule

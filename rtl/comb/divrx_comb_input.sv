@@ -13,6 +13,7 @@ module divrx_comb_input #(
     input  logic                  cfg_valid,
     input  logic [2:0]            cfg_addr,
     input  logic [31:0]           cfg_data,
+    input  logic                  bist_start,
     output logic                  sym_valid_q,
     output logic                  sym_first_q,
     output logic [LANES*12-1:0]   sym_data_q,
@@ -21,7 +22,8 @@ module divrx_comb_input #(
     output logic [1:0]            part_id_q,
     output logic                  cfg_valid_q,
     output logic [2:0]            cfg_addr_q,
-    output logic [31:0]           cfg_data_q
+    output logic [31:0]           cfg_data_q,
+    output logic                  bist_start_q
 );
 
   // register the strobes
@@ -31,11 +33,13 @@ module divrx_comb_input #(
       sym_first_q <= 1'b0;
       psum_rd_q <= 1'b0;
       cfg_valid_q <= 1'b0;
+      bist_start_q <= 1'b0;
     end else begin
       sym_valid_q <= sym_valid;
       sym_first_q <= sym_first;
       psum_rd_q <= psum_rd;
       cfg_valid_q <= cfg_valid;
+      bist_start_q <= bist_start;
     end
   end
 

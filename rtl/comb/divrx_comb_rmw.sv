@@ -12,7 +12,9 @@ module divrx_comb_rmw (
     input  logic        readout_used,
     input  logic        sweep_en,
     input  logic [7:0]  sweep_word,
-    output logic [31:0] bank_data
+    output logic [31:0] bank_data,
+    input  logic [17:0] bist_command,
+    output logic        bist_fail
 );
 
   logic        read_valid;
@@ -50,17 +52,19 @@ module divrx_comb_rmw (
 
   // share port A between accumulation and read-out
   divrx_sum_bank u_bank (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .scan_en(scan_en),
-      .rd_en  (update_valid || readout_en),
-      .rd_addr(update_valid ? update_word : readout_word),
-      .rd_data(bank_data),
-      .rd_used((merge_valid && merge_forward == 3'b000) || readout_used),
-      .wr_en  (write_en),
-      .wr_addr(write_word),
-      .wr_data(write_data),
-      .wr_mask({{16{write_halves[1]}}, {16{write_halves[0]}}})
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .rd_en       (update_valid || readout_en),
+      .rd_addr     (update_valid ? update_word : readout_word),
+      .rd_data     (bank_data),
+      .rd_used     ((merge_valid && merge_forward == 3'b000) || readout_used),
+      .wr_en       (write_en),
+      .wr_addr     (write_word),
+      .wr_data     (write_data),
+      .wr_mask     ({{16{write_halves[1]}}, {16{write_halves[0]}}}),
+      .bist_command(bist_command),
+      .bist_fail   (bist_fail)
   );
 
   // register the update at the read edge

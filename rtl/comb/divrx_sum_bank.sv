@@ -10,7 +10,9 @@ module divrx_sum_bank (
     input  logic        wr_en,
     input  logic [7:0]  wr_addr,
     input  logic [31:0] wr_data,
-    input  logic [31:0] wr_mask
+    input  logic [31:0] wr_mask,
+    input  logic [17:0] bist_command,
+    output logic        bist_fail
 );
 
   logic [31:0] sram_data;
@@ -19,19 +21,43 @@ module divrx_sum_bank (
   logic [31:0] unused_b_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic        hold;
+  logic        test_enable;
+  logic [7:0]  test_addr;
+  logic [31:0] test_data;
+  logic [31:0] test_mask;
+  logic        test_a_men;
+  logic        test_a_wen;
+  logic        test_a_ren;
+  logic        test_b_men;
+  logic        test_b_wen;
+  logic        test_b_ren;
+
   divrx_sram_2p u_sram (
-      .clk      (clk),
-      .scan_en  (scan_en),
-      .rd_en    (rd_en),
-      .rd_addr  (rd_addr),
-      .rd_data  (sram_data),
-      .wr_en    (wr_en),
-      .wr_addr  (wr_addr),
-      .wr_data  (wr_data),
-      .wr_mask  (wr_mask),
-      .rd_b_en  (1'b0),
-      .rd_b_addr(8'd0),
-      .rd_b_data(unused_b_data)
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .hold       (hold),
+      .rd_en      (rd_en),
+      .rd_addr    (rd_addr),
+      .rd_data    (sram_data),
+      .wr_en      (wr_en),
+      .wr_addr    (wr_addr),
+      .wr_data    (wr_data),
+      .wr_mask    (wr_mask),
+      .rd_b_en    (1'b0),
+      .rd_b_addr  (8'd0),
+      .rd_b_data  (unused_b_data),
+      .test_enable(test_enable),
+      .test_addr  (test_addr),
+      .test_data  (test_data),
+      .test_mask  (test_mask),
+      .test_a_men (test_a_men),
+      .test_a_wen (test_a_wen),
+      .test_a_ren (test_a_ren),
+      .test_b_men (test_b_men),
+      .test_b_wen (test_b_wen),
+      .test_b_ren (test_b_ren)
   );
 
   // capture read data beside the macro
@@ -39,11 +65,39 @@ module divrx_sum_bank (
     rd_data <= sram_data;
   end
 
+  // Port B only writes, so the test reads through port A at the read
+  // register.
+  divrx_bist_stage #(
+      .READ_B  (1'b0),
+      .OWN_BITS('0)
+  ) u_bist (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .command    (bist_command),
+      .hold       (hold),
+      .test_enable(test_enable),
+      .test_addr  (test_addr),
+      .test_data  (test_data),
+      .test_mask  (test_mask),
+      .a_men      (test_a_men),
+      .a_wen      (test_a_wen),
+      .a_ren      (test_a_ren),
+      .b_men      (test_b_men),
+      .b_wen      (test_b_wen),
+      .b_ren      (test_b_ren),
+      .a_dout     ('0),
+      .a_word     (rd_data),
+      .b_dout     ('0),
+      .b_word     ('0),
+      .fail       (bist_fail)
+  );
+
   // assertions
   // Port A data is undefined when port B writes the same word on the read
   // edge, so rd_used, which marks the cycle that takes rd_data, must be low
   // two edges later.
-  assert property (@(posedge clk) disable iff (!rst_n) !(rd_used && $past(rd_en && wr_en && !scan_en && rd_addr == wr_addr, 2)))
+  assert property (@(posedge clk) disable iff (!rst_n) !(rd_used && $past(rd_en && wr_en && !scan_en && !hold && rd_addr == wr_addr, 2)))
   else $error("read of word %0d met a write on the same edge and its data was used", $past(rd_addr, 2));
 
 endmodule

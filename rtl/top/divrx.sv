@@ -16,6 +16,9 @@ module divrx
     output logic        llr_valid,
     input  logic        llr_ready,
     output logic [31:0] llr_data,
+    input  logic        bist_start,
+    output logic        bist_done,
+    output logic        bist_fail,
     input  logic        scan_en,
     input  logic        test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
@@ -98,6 +101,15 @@ module divrx
 
   logic [2:0][7:0]           scan_link;
 
+  logic                      bist_start_q;
+  logic                      test_hold;
+  logic [17:0]               bist_command;
+  logic                      test_done;
+  logic                      test_fail;
+  logic [3:0]                readout_fail;
+  logic [3:0]                comb_done;
+  logic [3:0]                comb_fail;
+
   // resets
   divrx_resets u_resets (
       .core_clk        (core_clk),
@@ -117,6 +129,7 @@ module divrx
       .core_clk     (core_clk),
       .rst_n        (core_rst_sync_n),
       .scan_en      (scan_en),
+      .test_hold    (test_hold),
       .eq_valid     (eq_valid),
       .eq_ready     (eq_ready),
       .eq_data      (eq_data),
@@ -174,6 +187,7 @@ module divrx
   ) u_sequencer (
       .core_clk          (core_clk),
       .rst_n             (core_rst_sync_n),
+      .test_hold         (test_hold),
       .pend_valid        (pend_valid),
       .pend_wrong        (pend_wrong),
       .pend_mark         (pend_mark),
@@ -213,101 +227,109 @@ module divrx
   divrx_readout #(
       .LANES(LANES)
   ) u_readout0 (
-      .core_clk  (core_clk),
-      .rst_n     (core_rst_sync_n),
-      .scan_en   (scan_en),
-      .wr_en     (buffer_wr_en),
-      .wr_addr   (buffer_wr_addr),
-      .wr_data   (buffer_wr_data[31:0]),
-      .rd_en     (rd_en),
-      .rd_addr   (rd_addr),
-      .rd_high   (rd_high),
-      .rd_b_en   (rd_b_en),
-      .rd_b_addr (rd_b_addr),
-      .rd_short  (rd_short),
-      .rd_first  (rd_first),
-      .clip_level(clip_level),
-      .clip_on   (clip_on),
-      .erase_all (erase_all),
-      .sym_valid (sym_valid[0]),
-      .sym_first (sym_first[0]),
-      .sym_data  (sym_data[0]),
-      .sym_erase (sym_erase[0])
+      .core_clk    (core_clk),
+      .rst_n       (core_rst_sync_n),
+      .scan_en     (scan_en),
+      .wr_en       (buffer_wr_en),
+      .wr_addr     (buffer_wr_addr),
+      .wr_data     (buffer_wr_data[31:0]),
+      .rd_en       (rd_en),
+      .rd_addr     (rd_addr),
+      .rd_high     (rd_high),
+      .rd_b_en     (rd_b_en),
+      .rd_b_addr   (rd_b_addr),
+      .rd_short    (rd_short),
+      .rd_first    (rd_first),
+      .clip_level  (clip_level),
+      .clip_on     (clip_on),
+      .erase_all   (erase_all),
+      .sym_valid   (sym_valid[0]),
+      .sym_first   (sym_first[0]),
+      .sym_data    (sym_data[0]),
+      .sym_erase   (sym_erase[0]),
+      .bist_command(bist_command),
+      .bist_fail   (readout_fail[0])
   );
 
   divrx_readout #(
       .LANES(LANES)
   ) u_readout1 (
-      .core_clk  (core_clk),
-      .rst_n     (core_rst_sync_n),
-      .scan_en   (scan_en),
-      .wr_en     (buffer_wr_en),
-      .wr_addr   (buffer_wr_addr),
-      .wr_data   (buffer_wr_data[63:32]),
-      .rd_en     (rd_en),
-      .rd_addr   (rd_addr),
-      .rd_high   (rd_high),
-      .rd_b_en   (rd_b_en),
-      .rd_b_addr (rd_b_addr),
-      .rd_short  (rd_short),
-      .rd_first  (rd_first),
-      .clip_level(clip_level),
-      .clip_on   (clip_on),
-      .erase_all (erase_all),
-      .sym_valid (sym_valid[1]),
-      .sym_first (sym_first[1]),
-      .sym_data  (sym_data[1]),
-      .sym_erase (sym_erase[1])
+      .core_clk    (core_clk),
+      .rst_n       (core_rst_sync_n),
+      .scan_en     (scan_en),
+      .wr_en       (buffer_wr_en),
+      .wr_addr     (buffer_wr_addr),
+      .wr_data     (buffer_wr_data[63:32]),
+      .rd_en       (rd_en),
+      .rd_addr     (rd_addr),
+      .rd_high     (rd_high),
+      .rd_b_en     (rd_b_en),
+      .rd_b_addr   (rd_b_addr),
+      .rd_short    (rd_short),
+      .rd_first    (rd_first),
+      .clip_level  (clip_level),
+      .clip_on     (clip_on),
+      .erase_all   (erase_all),
+      .sym_valid   (sym_valid[1]),
+      .sym_first   (sym_first[1]),
+      .sym_data    (sym_data[1]),
+      .sym_erase   (sym_erase[1]),
+      .bist_command(bist_command),
+      .bist_fail   (readout_fail[1])
   );
 
   divrx_readout #(
       .LANES(LANES)
   ) u_readout2 (
-      .core_clk  (core_clk),
-      .rst_n     (core_rst_sync_n),
-      .scan_en   (scan_en),
-      .wr_en     (buffer_wr_en),
-      .wr_addr   (buffer_wr_addr),
-      .wr_data   (buffer_wr_data[95:64]),
-      .rd_en     (rd_en),
-      .rd_addr   (rd_addr),
-      .rd_high   (rd_high),
-      .rd_b_en   (rd_b_en),
-      .rd_b_addr (rd_b_addr),
-      .rd_short  (rd_short),
-      .rd_first  (rd_first),
-      .clip_level(clip_level),
-      .clip_on   (clip_on),
-      .erase_all (erase_all),
-      .sym_valid (sym_valid[2]),
-      .sym_first (sym_first[2]),
-      .sym_data  (sym_data[2]),
-      .sym_erase (sym_erase[2])
+      .core_clk    (core_clk),
+      .rst_n       (core_rst_sync_n),
+      .scan_en     (scan_en),
+      .wr_en       (buffer_wr_en),
+      .wr_addr     (buffer_wr_addr),
+      .wr_data     (buffer_wr_data[95:64]),
+      .rd_en       (rd_en),
+      .rd_addr     (rd_addr),
+      .rd_high     (rd_high),
+      .rd_b_en     (rd_b_en),
+      .rd_b_addr   (rd_b_addr),
+      .rd_short    (rd_short),
+      .rd_first    (rd_first),
+      .clip_level  (clip_level),
+      .clip_on     (clip_on),
+      .erase_all   (erase_all),
+      .sym_valid   (sym_valid[2]),
+      .sym_first   (sym_first[2]),
+      .sym_data    (sym_data[2]),
+      .sym_erase   (sym_erase[2]),
+      .bist_command(bist_command),
+      .bist_fail   (readout_fail[2])
   );
 
   divrx_readout #(
       .LANES(LANES)
   ) u_readout3 (
-      .core_clk  (core_clk),
-      .rst_n     (core_rst_sync_n),
-      .scan_en   (scan_en),
-      .wr_en     (buffer_wr_en),
-      .wr_addr   (buffer_wr_addr),
-      .wr_data   (buffer_wr_data[127:96]),
-      .rd_en     (rd_en),
-      .rd_addr   (rd_addr),
-      .rd_high   (rd_high),
-      .rd_b_en   (rd_b_en),
-      .rd_b_addr (rd_b_addr),
-      .rd_short  (rd_short),
-      .rd_first  (rd_first),
-      .clip_level(clip_level),
-      .clip_on   (clip_on),
-      .erase_all (erase_all),
-      .sym_valid (sym_valid[3]),
-      .sym_first (sym_first[3]),
-      .sym_data  (sym_data[3]),
-      .sym_erase (sym_erase[3])
+      .core_clk    (core_clk),
+      .rst_n       (core_rst_sync_n),
+      .scan_en     (scan_en),
+      .wr_en       (buffer_wr_en),
+      .wr_addr     (buffer_wr_addr),
+      .wr_data     (buffer_wr_data[127:96]),
+      .rd_en       (rd_en),
+      .rd_addr     (rd_addr),
+      .rd_high     (rd_high),
+      .rd_b_en     (rd_b_en),
+      .rd_b_addr   (rd_b_addr),
+      .rd_short    (rd_short),
+      .rd_first    (rd_first),
+      .clip_level  (clip_level),
+      .clip_on     (clip_on),
+      .erase_all   (erase_all),
+      .sym_valid   (sym_valid[3]),
+      .sym_first   (sym_first[3]),
+      .sym_data    (sym_data[3]),
+      .sym_erase   (sym_erase[3]),
+      .bist_command(bist_command),
+      .bist_fail   (readout_fail[3])
   );
 
   // partitions, scan chains 0 to 7 run through them in column order
@@ -325,6 +347,9 @@ module divrx
       .cfg_valid (cfg_valid),
       .cfg_addr  (cfg_addr),
       .cfg_data  (cfg_data),
+      .bist_start(bist_start_q),
+      .bist_done (comb_done[0]),
+      .bist_fail (comb_fail[0]),
       .scan_en   (scan_en),
       .test_mode (test_mode),
       .scan_in   (scan_in[7:0]),
@@ -345,6 +370,9 @@ module divrx
       .cfg_valid (cfg_valid),
       .cfg_addr  (cfg_addr),
       .cfg_data  (cfg_data),
+      .bist_start(bist_start_q),
+      .bist_done (comb_done[1]),
+      .bist_fail (comb_fail[1]),
       .scan_en   (scan_en),
       .test_mode (test_mode),
       .scan_in   (scan_link[0]),
@@ -365,6 +393,9 @@ module divrx
       .cfg_valid (cfg_valid),
       .cfg_addr  (cfg_addr),
       .cfg_data  (cfg_data),
+      .bist_start(bist_start_q),
+      .bist_done (comb_done[2]),
+      .bist_fail (comb_fail[2]),
       .scan_en   (scan_en),
       .test_mode (test_mode),
       .scan_in   (scan_link[1]),
@@ -385,6 +416,9 @@ module divrx
       .cfg_valid (cfg_valid),
       .cfg_addr  (cfg_addr),
       .cfg_data  (cfg_data),
+      .bist_start(bist_start_q),
+      .bist_done (comb_done[3]),
+      .bist_fail (comb_fail[3]),
       .scan_en   (scan_en),
       .test_mode (test_mode),
       .scan_in   (scan_link[2]),
@@ -398,6 +432,7 @@ module divrx
       .core_clk          (core_clk),
       .write_rst_n       (core_write_rst_n),
       .raw_rst_n         (core_rst_n),
+      .test_hold         (test_hold),
       .psum_valid        (psum_valid[0]),
       .psum_data         (psum_data),
       .readout_start     (readout_start),
@@ -432,6 +467,35 @@ module divrx
       .llr_valid      (llr_valid),
       .llr_ready      (llr_ready),
       .llr_data       (llr_data)
+  );
+
+  // Memory test. The pins are registered beside them, and the results of
+  // the four partitions meet the top's own ahead of the output registers.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      bist_start_q <= 1'b0;
+      bist_done <= 1'b0;
+      bist_fail <= 1'b0;
+    end else begin
+      bist_start_q <= bist_start;
+      bist_done <= test_done & (&comb_done);
+      bist_fail <= test_fail | (|comb_fail);
+    end
+  end
+
+  divrx_bist_ctrl #(
+      .READ_B(LANES == 3),
+      .SETTLE(1)
+  ) u_bist_ctrl (
+      .clk    (core_clk),
+      .rst_n  (core_rst_sync_n),
+      .scan_en(scan_en),
+      .start  (bist_start_q),
+      .flags  (readout_fail),
+      .hold   (test_hold),
+      .command(bist_command),
+      .done   (test_done),
+      .fail   (test_fail)
   );
 
   // assertions

@@ -3,6 +3,7 @@ module divrx_input (
     input  logic          core_clk,
     input  logic          rst_n,
     input  logic          scan_en,
+    input  logic          test_hold,
     input  logic          eq_valid,
     output logic          eq_ready,
     input  logic [47:0]   eq_data,
@@ -231,7 +232,7 @@ module divrx_input (
     if (!rst_n) begin
       eq_ready <= 1'b0;
     end else begin
-      eq_ready <= next_free & ~hold_end & ~end_waiting_d & ~buffer_busy;
+      eq_ready <= next_free & ~hold_end & ~end_waiting_d & ~buffer_busy & ~test_hold;
     end
   end
 

@@ -3,6 +3,7 @@ module divrx_llr (
     input  logic         core_clk,
     input  logic         write_rst_n,
     input  logic         raw_rst_n,
+    input  logic         test_hold,
     input  logic         psum_valid,
     input  logic [127:0] psum_data,
     input  logic         readout_start,
@@ -48,6 +49,7 @@ module divrx_llr (
   logic             close_due;
   logic             close_pending;
   logic             close_word;
+  logic             llr_write;
 
   // The valid bits and field counters feed the write pointer, so they take
   // the synchronously asserted reset.
@@ -111,14 +113,15 @@ module divrx_llr (
     end
   end
 
-  // edge 6, fields of the FIFO words
+  // edge 6, fields of the FIFO words, none during a memory test
+  assign llr_write = llr_valid && !test_hold;
   assign second_field = field == 3'd4 ? 3'd0 : field + 3'd1;
   assign last_pair = pair == LAST_PAIR;
 
   // The erased code of the closing word follows close_pending, not
   // close_word, to keep the read pointer's synchronizer off the storage inputs.
   for (genvar k = 0; k < 5; k++) begin : g_field
-    assign field_enable[k] = (llr_valid && (field == 3'(k) || second_field == 3'(k) || (k == 4 && last_pair))) || close_word;
+    assign field_enable[k] = (llr_write && (field == 3'(k) || second_field == 3'(k) || (k == 4 && last_pair))) || close_word;
 
     always_comb begin
       if (close_pending) begin
@@ -135,7 +138,7 @@ module divrx_llr (
 
   assign field_next_word = field == 3'd4;
   assign flag_data = {(field == 3'd0 && pair == LAST_WORD_PAIR) || close_pending, incomplete || close_pending};
-  assign word_done = (llr_valid && (field == 3'd3 || field == 3'd4 || last_pair)) || close_word;
+  assign word_done = (llr_write && (field == 3'd3 || field == 3'd4 || last_pair)) || close_word;
 
   always_ff @(posedge core_clk) begin
     if (!write_rst_n) begin
@@ -179,7 +182,7 @@ module divrx_llr (
 
   // close a group cut by a core reset
   assign close_pending = close_due && group_open;
-  assign close_word = write_rst_n && close_pending && !claimed[5];
+  assign close_word = write_rst_n && close_pending && !claimed[5] && !test_hold;
 
   // group_open takes no core reset, because it must outlive the reset that
   // cuts the group. The pointer clear empties the FIFO, so it clears the flag.

@@ -3,7 +3,10 @@ module divrx_readout #(
     parameter int LANES = 3
 ) (
     input  logic                core_clk,
+    /* verilator lint_off SYNCASYNCNET */
+    // The SRAM wrapper's assertion reads the reset in its disable iff.
     input  logic                rst_n,
+    /* verilator lint_on SYNCASYNCNET */
     input  logic                scan_en,
     input  logic                wr_en,
     input  logic [7:0]          wr_addr,
@@ -25,14 +28,19 @@ module divrx_readout #(
     output logic                sym_valid,
     output logic                sym_first,
     output logic [LANES*12-1:0] sym_data,
-    output logic [LANES-1:0]    sym_erase
+    output logic [LANES-1:0]    sym_erase,
+    input  logic [17:0]         bist_command,
+    output logic                bist_fail
 );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Bits 15 to 12 and 31 to 28 of a buffer word are always 0.
+  // Bits 15 to 12 and 31 to 28 of a buffer word are always 0 in function
+  // and reach only the memory test.
   logic [31:0]             rd_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Only three lanes read port B.
   logic [31:0]             rd_b_data;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]             read_b_word;
   logic                    read_valid;
   logic                    read_first;
   logic [1:0][11:0]        captured;
@@ -41,19 +49,43 @@ module divrx_readout #(
   logic [LANES-1:0][11:0]  value;
   logic [LANES-1:0]        absent;
 
+  logic                    hold;
+  logic                    test_enable;
+  logic [7:0]              test_addr;
+  logic [31:0]             test_data;
+  logic [31:0]             test_mask;
+  logic                    test_a_men;
+  logic                    test_a_wen;
+  logic                    test_a_ren;
+  logic                    test_b_men;
+  logic                    test_b_wen;
+  logic                    test_b_ren;
+
   divrx_sram_2p u_sram (
-      .clk    (core_clk),
-      .scan_en(scan_en),
-      .rd_en  (rd_en),
-      .rd_addr(rd_addr),
-      .rd_data(rd_data),
-      .wr_en  (wr_en),
-      .wr_addr(wr_addr),
-      .wr_data(wr_data),
-      .wr_mask  ('1),
-      .rd_b_en  (LANES == 3 ? rd_b_en : 1'b0),
-      .rd_b_addr(rd_b_addr),
-      .rd_b_data(rd_b_data)
+      .clk        (core_clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .hold       (hold),
+      .rd_en      (rd_en),
+      .rd_addr    (rd_addr),
+      .rd_data    (rd_data),
+      .wr_en      (wr_en),
+      .wr_addr    (wr_addr),
+      .wr_data    (wr_data),
+      .wr_mask    ('1),
+      .rd_b_en    (LANES == 3 ? rd_b_en : 1'b0),
+      .rd_b_addr  (rd_b_addr),
+      .rd_b_data  (rd_b_data),
+      .test_enable(test_enable),
+      .test_addr  (test_addr),
+      .test_data  (test_data),
+      .test_mask  (test_mask),
+      .test_a_men (test_a_men),
+      .test_a_wen (test_a_wen),
+      .test_a_ren (test_a_ren),
+      .test_b_men (test_b_men),
+      .test_b_wen (test_b_wen),
+      .test_b_ren (test_b_ren)
   );
 
   // follow the read beside the SRAM
@@ -101,9 +133,11 @@ module divrx_readout #(
     assign value[1] = captured_high ? captured_b[0] : captured[1];
     assign value[2] = captured_high ? captured_b[1] : captured_b[0];
     assign absent = {{2{captured_short}}, 1'b0};
+    assign read_b_word = {4'd0, captured_b[1], 4'd0, captured_b[0]};
   end else if (LANES == 2) begin : g_two_lanes
     assign value = captured;
     assign absent = '0;
+    assign read_b_word = '0;
   end else begin : g_one_lane
     logic read_high;
     logic captured_high;
@@ -115,6 +149,7 @@ module divrx_readout #(
 
     assign value[0] = captured_high ? captured[1] : captured[0];
     assign absent = '0;
+    assign read_b_word = '0;
   end
 
   // clip and drive the partition
@@ -140,5 +175,33 @@ module divrx_readout #(
       sym_first <= captured_valid & captured_first;
     end
   end
+
+  // Memory test. The read registers hold bits 11 to 0 and 27 to 16, and
+  // the stage captures the other bits of each port that it reads.
+  divrx_bist_stage #(
+      .READ_B  (LANES == 3),
+      .OWN_BITS(32'hf000_f000)
+  ) u_bist (
+      .clk        (core_clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .command    (bist_command),
+      .hold       (hold),
+      .test_enable(test_enable),
+      .test_addr  (test_addr),
+      .test_data  (test_data),
+      .test_mask  (test_mask),
+      .a_men      (test_a_men),
+      .a_wen      (test_a_wen),
+      .a_ren      (test_a_ren),
+      .b_men      (test_b_men),
+      .b_wen      (test_b_wen),
+      .b_ren      (test_b_ren),
+      .a_dout     (rd_data),
+      .a_word     ({4'd0, captured[1], 4'd0, captured[0]}),
+      .b_dout     (rd_b_data),
+      .b_word     (read_b_word),
+      .fail       (bist_fail)
+  );
 
 endmodule

@@ -4,6 +4,7 @@ module divrx_sequencer #(
 ) (
     input  logic         core_clk,
     input  logic         rst_n,
+    input  logic         test_hold,
     input  logic         pend_valid,
     input  logic         pend_wrong,
     input  logic         pend_mark,
@@ -98,7 +99,7 @@ module divrx_sequencer #(
 
   assign last_beat = state == ACCUM && beat == LAST_BEAT;
   assign flush_done = state == FLUSH && gap == FLUSH_CYCLES;
-  assign psum_issue = state == READOUT && room;
+  assign psum_issue = state == READOUT && room && !test_hold;
   assign readout_start = flush_done;
 
   always_ff @(posedge core_clk or negedge rst_n) begin

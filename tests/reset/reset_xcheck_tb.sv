@@ -21,6 +21,8 @@ module reset_xcheck_tb;
   wire         llr_valid;
   wire  [31:0] llr_data;
   wire  [8:0]  scan_out;
+  wire         bist_done;
+  wire         bist_fail;
 
   divrx dut (
       .core_clk  (core_clk),
@@ -35,6 +37,9 @@ module reset_xcheck_tb;
       .llr_valid (llr_valid),
       .llr_ready (llr_ready),
       .llr_data  (llr_data),
+      .bist_start(1'b0),
+      .bist_done (bist_done),
+      .bist_fail (bist_fail),
       .scan_en   (scan_en),
       .test_mode (test_mode),
       .scan_in   (scan_in),

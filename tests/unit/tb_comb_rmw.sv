@@ -34,7 +34,9 @@ module tb_comb_rmw;
       .readout_used(readout_used),
       .sweep_en    (sweep_en),
       .sweep_word  (sweep_word),
-      .bank_data   (bank_data)
+      .bank_data   (bank_data),
+      .bist_command(18'd0),
+      .bist_fail   ()
   );
 
   // read-out data is taken two edges after the read
