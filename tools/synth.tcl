@@ -42,6 +42,13 @@ read_rtl {*}$read_args $options(-rtl)
 link_design $top
 read_sdc -read_dir [lindex $options(-sdc_dir) end] [lindex $options(-sdc) end]
 
+# keep the memory test enable drivers, one beside each macro
+set enable_drivers [get_cells -hierarchical -quiet *u_en_driver]
+if {[llength $enable_drivers] > 0} {
+  set_dont_touch $enable_drivers
+}
+puts "memory test enable drivers kept: [llength $enable_drivers]"
+
 synthesize -stages $out/synth_stages
 write_netlist $out/synth.v
 
