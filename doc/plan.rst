@@ -1167,9 +1167,14 @@ check covers the driver's output.
 Operation
 ~~~~~~~~~
 
-A start is a 0 to 1 change of the registered ``bist_start``, seen with
-``scan_en`` at 0 and the core out of reset: the level must have seen
-``bist_start`` at 0 on an edge after the reset before the 1 counts. The test
+A start is a 0 to 1 change of the registered ``bist_start``, seen with the
+core out of reset: the level must have seen ``bist_start`` at 0 on an edge
+after the reset before a 1 counts. The top counts from the first edge after
+the reset, a partition from the second, since a partition's first sample is
+the reset value of the top's pin register. A 1 that arrives while ``scan_en``
+is 1 waits: the test starts on the first edge with ``scan_en`` at 0 if
+``bist_start`` is still 1, so the top and the partitions, which see the pin
+one edge apart, still agree. The test
 starts whatever the function is doing, in every level at once (the
 partitions one cycle after the top, through their input register). Every
 case gives the same result:
@@ -1246,10 +1251,12 @@ write that also writes a second word, and a mask bit that is ignored or stuck.
 Not detected: the read path of the banks' port B, which the function never
 uses and which has no register to compare at (review row B2); faults within
 one word's bits that March C- does not sensitize (linked and neighbourhood
-pattern-sensitive faults); retention faults (no pause); faults of the
-``*_BIST_*`` pins themselves that keep the functional inputs selected, which
-show as a fail because the test's writes are lost; the ``*_DLY`` timing
-setting.
+pattern-sensitive faults); retention faults (no pause); the macros'
+functional inputs and the functional side of the macro's input multiplexer,
+which the test does not use while ``*_BIST_EN`` is 1; the ``*_DLY`` timing
+setting. A fault of a macro's ``*_BIST_*`` pins that keeps the functional
+inputs selected shows as a fail of that memory, since the test's writes are
+lost.
 
 Fail flags on the scan chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1266,8 +1273,12 @@ p reaches the scan output after L - 1 - p shift clocks.
   position n x L0 + k; the flags of ``u_readout0`` to ``u_readout3`` follow at
   positions 4 x L0 to 4 x L0 + 3, the first flops of the top's segment.
 
-The chain lengths of a layout are in the hand-off's scan report; the scan
-flush reads the flags' positions back from the final netlists.
+The scan flush (``make scan-flush-LEVEL``) traces the chains of the final
+netlists, gives their lengths and checks the flags' positions against this
+rule. An unload shifts every core chain, the FIFO's write pointer included,
+so after it the block returns to function only through both resets together,
+as at power-up. A core reset that ends a test which cut a read-out acts as
+any core reset (see Closing word).
 
 Timing budgets
 --------------
