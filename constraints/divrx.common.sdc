@@ -63,6 +63,15 @@ set_input_delay {*}$core_outside -min 0.0 $equalizer_inputs
 set_output_delay {*}$core_outside -max $core_budget [get_ports eq_ready]
 set_output_delay {*}$core_outside -min 0.0 [get_ports eq_ready]
 
+# Memory test
+# The test ports get the equalizer's budget, since each has a register
+# beside its pin.
+set_input_delay {*}$core_outside -max $core_budget [get_ports bist_start]
+set_input_delay {*}$core_outside -min 0.0 [get_ports bist_start]
+set memory_test_outputs [get_ports {bist_done bist_fail}]
+set_output_delay {*}$core_outside -max $core_budget $memory_test_outputs
+set_output_delay {*}$core_outside -min 0.0 $memory_test_outputs
+
 # FEC interface
 set_input_delay {*}$fec_outside -max $fec_budget [get_ports llr_ready]
 set_input_delay {*}$fec_outside -min 0.0 [get_ports llr_ready]

@@ -41,3 +41,18 @@ set_input_delay {*}$core_outside -max $input_budget $north_inputs
 set_input_delay {*}$core_outside -min 0.0 $north_inputs
 set_output_delay {*}$core_outside -max $output_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
+
+# North edge, memory test
+# At the top, bist_start leaves a register beside the top's own pin and runs
+# down the column to every partition, which registers it again at its input.
+# The column run takes the outside share, and the partition needs only the
+# wire to that register inside.
+set_input_delay {*}$core_outside -max $input_budget [get_ports bist_start]
+set_input_delay {*}$core_outside -min 0.0 [get_ports bist_start]
+# bist_done and bist_fail leave registers here and meet the top's own result
+# in an AND and an OR ahead of the top's output registers, so the outside
+# share carries the column run and the gate, and the inside share only
+# clock to output and the wire to the pin.
+set memory_test_outputs [get_ports {bist_done bist_fail}]
+set_output_delay {*}$core_outside -max $output_budget $memory_test_outputs
+set_output_delay {*}$core_outside -min 0.0 $memory_test_outputs

@@ -447,6 +447,110 @@ proc hold_spare_flops {} {
   puts "spares: $held spare flops held"
 }
 
+# memory test enable drivers, one for each macro, found by name
+proc enable_drivers {} {
+  set drivers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $::enable_driver_pattern [$inst getName]]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] ne $::enable_driver_master} {
+      error "enable driver [$inst getName] is a [[$inst getMaster] getName], not $::enable_driver_master"
+    }
+    lappend drivers $inst
+  }
+  if {[llength $drivers] != $::enable_driver_count} {
+    error "found [llength $drivers] enable drivers, not $::enable_driver_count"
+  }
+  return $drivers
+}
+
+# the macro pins that a driver's output reaches, all on one macro
+proc driven_macro_pins {inst} {
+  set pins {}
+  set net [[$inst findITerm X] getNet]
+  if {$net ne "NULL"} {
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+        lappend pins $load
+      }
+    }
+  }
+  set macros [lsort -unique [lmap pin $pins {[$pin getInst] getName}]]
+  if {[llength $macros] != 1} {
+    error "enable driver [$inst getName] reaches [llength $macros] macros, not one"
+  }
+  return $pins
+}
+
+# Hold each enable driver and its output net from sizing, removal and
+# buffering. The Liberty gives the BIST_EN pins a few fF while the LEF shows
+# a large gate, so repair would shrink the driver.
+proc hold_enable_drivers {} {
+  foreach inst [enable_drivers] {
+    driven_macro_pins $inst
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+  }
+  puts "enable drivers: $::enable_driver_count held with their output nets"
+}
+
+# Move each enable driver out from its macro's pin edge, opposite the middle
+# of the pins it drives, to be legalized with the rest.
+proc place_enable_drivers {} {
+  set offset [dbu $::enable_driver_offset]
+  foreach inst [enable_drivers] {
+    set pins [driven_macro_pins $inst]
+    set box [[[lindex $pins 0] getInst] getBBox]
+    set x 0
+    set y 0
+    foreach pin $pins {
+      set pin_box [$pin getBBox]
+      incr x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 / [llength $pins]}]
+      incr y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2 / [llength $pins]}]
+    }
+    set edges [list \
+      west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+      south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $edges] 0]
+    switch $edge {
+      west {set x [expr {[$box xMin] - $offset}]}
+      east {set x [expr {[$box xMax] + $offset}]}
+      south {set y [expr {[$box yMin] - $offset}]}
+      north {set y [expr {[$box yMax] + $offset}]}
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+  puts "enable drivers: $::enable_driver_count placed $::enable_driver_offset um out from their macros' pin edges"
+}
+
+# distance from each enable driver's output to the farthest pin it drives
+proc report_enable_drivers {name} {
+  file mkdir $::report_dir
+  set file [open $::report_dir/${name}_enable_drivers.txt w]
+  set worst 0.0
+  foreach inst [enable_drivers] {
+    set output [[$inst findITerm X] getBBox]
+    set far 0.0
+    set names {}
+    foreach pin [driven_macro_pins $inst] {
+      set pin_box [$pin getBBox]
+      set distance [microns [expr {abs(([$pin_box xMin] + [$pin_box xMax] - [$output xMin] - [$output xMax]) / 2) \
+        + abs(([$pin_box yMin] + [$pin_box yMax] - [$output yMin] - [$output yMax]) / 2)}]]
+      set far [expr {max($far, $distance)}]
+      lappend names [[$pin getMTerm] getName]
+    }
+    set macro [[[lindex [driven_macro_pins $inst] 0] getInst] getName]
+    puts $file [format "%s %s %.1f um to %s of %s" [$inst getName] [[$inst getMaster] getName] $far [join $names {, }] $macro]
+    set worst [expr {max($worst, $far)}]
+  }
+  puts $file [format "worst %.1f um" $worst]
+  close $file
+  puts [format "enable drivers after %s: farthest pin %.1f um away" $name $worst]
+}
+
 # Violations of a router's report that involve a net of the given list
 # (inside 1) or a net outside it (inside 0). A violation that names no net
 # counts in both.

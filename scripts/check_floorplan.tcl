@@ -7,23 +7,23 @@ set flow_dir [dict get {divrx_comb flow/comb divrx flow/top} $level]
 source $flow_dir/settings.tcl
 
 # Targets. The partition core is sized for 52% on the final layout, from the
-# placed cells and the growth measured up to the final layout, so 1 point
-# either way is allowed; a wider band would pass a core sized from the wrong
-# area. A placed layout is judged by its expected final figure.
+# placed cells and the growth measured up to the final layout, so half a
+# point either way is allowed; a wider band would pass a core sized from the
+# wrong area. A placed layout is judged by its expected final figure.
 set targets {
   divrx_comb {
-    utilization 52.0 utilization_tolerance 1.0
+    utilization 52.0 utilization_tolerance 0.5
     aspect 2.0 aspect_tolerance 0.01
     column {0 R0 1 MX 2 R0 3 MX}
     strip {20.0 40.0} bank_gap_max 10.0 middle_span 200.0
-    chains 8 max_signal_layer Metal5 supply_pin_layer TopMetal1
+    chains 8 max_signal_layer Metal5 supply_pin_layer TopMetal1 enable_driver_reach 40.0
     trunk_layers {Metal4 Metal5} trunk_width_factor 2.0 trunk_stub 3.0
   }
   divrx {
     aspect 1.0 aspect_tolerance 0.05
     partitions 4 channel_max 30.0 buffer_orientation R90
     middle_span 400.0
-    chains 9 max_signal_layer TopMetal2 supply_pin_layer TopMetal2
+    chains 9 max_signal_layer TopMetal2 supply_pin_layer TopMetal2 enable_driver_reach 40.0
     wide_line 5.0 wide_run 50.0 wide_spacing 5.0
   }
 }
@@ -621,6 +621,7 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
   set crossed 0
   set inverted 0
   set last ""
+  set sequence {}
   set end "no net at $scan_in_port\[$chain\]"
   while {$net ne "NULL"} {
     set loads [scan_loads $net]
@@ -639,10 +640,12 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     if {$kind eq "partition"} {
       lassign $object inst pin
       incr crossed
+      lappend sequence [list partition [$inst getName] $pin]
       set net [[$inst findITerm [string map [list $scan_in_port $scan_out_port] $pin]] getNet]
       continue
     }
     set last $object
+    lappend sequence [list flop [$last getName]]
     incr length
     if {$length > $flops} {
       set end "a loop"
@@ -664,11 +667,78 @@ for {set chain 0} {$chain < [dict get $target chains]} {incr chain} {
     append text ", ending on a synchronizer's first stage"
   }
   item chain$chain $pass $text
+  set chain_sequence($chain) $sequence
   incr chained $length
   incr complete $pass
 }
 item chains [expr {$complete == [dict get $target chains] && $chained == $flops}] \
   "$complete of [dict get $target chains] chains complete, $chained of $flops scan flops on them"
+
+# Memory test enable drivers, unsized and beside the macro pins they drive
+set drivers 0
+set faults {}
+set reach 0.0
+foreach inst [$block getInsts] {
+  if {![string match $enable_driver_pattern [$inst getName]]} {
+    continue
+  }
+  incr drivers
+  if {[[$inst getMaster] getName] ne $enable_driver_master} {
+    lappend faults "[$inst getName] is a [[$inst getMaster] getName]"
+  }
+  set output [$inst findITerm X]
+  set macros {}
+  if {[$output getNet] ne "NULL"} {
+    set from [$output getBBox]
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal] || ![[[$load getInst] getMaster] isBlock]} {
+        continue
+      }
+      lappend macros [[$load getInst] getName]
+      set to [$load getBBox]
+      set distance [um [expr {abs(([$to xMin] + [$to xMax] - [$from xMin] - [$from xMax]) / 2) \
+        + abs(([$to yMin] + [$to yMax] - [$from yMin] - [$from yMax]) / 2)}]]
+      set reach [expr {max($reach, $distance)}]
+    }
+  }
+  if {[llength [lsort -unique $macros]] != 1} {
+    lappend faults "[$inst getName] drives pins of [llength [lsort -unique $macros]] macros"
+  }
+}
+set limit [dict get $target enable_driver_reach]
+item enable_drivers [expr {$drivers == $enable_driver_count && [llength $faults] == 0 && $reach <= $limit}] \
+  [format "%d of %d drivers, farthest macro pin %.1f um away, at most %.1f%s" $drivers $enable_driver_count $reach $limit \
+    [expr {[llength $faults] ? "; [join $faults {; }]" : {}}]]
+
+# Fail flags of the memory test at the head of chain 0: at the partition
+# the flag of bank k at position k, at the top the flags of the read-out
+# units first after the partitions' chain 0 in column order.
+set flags {}
+set flag_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $scan_cells && [string match $fail_flag_pattern [$inst getName]]} {
+    incr flag_count
+    if {[regexp $fail_flag_number [$inst getName] - number]} {
+      dict set flags $number [$inst getName]
+    }
+  }
+}
+set expected {}
+if {$level eq "divrx"} {
+  foreach number [lsort -integer [dict keys $partitions]] {
+    lappend expected [list partition [[dict get $partitions $number] getName] "$scan_in_port\[0\]"]
+  }
+}
+foreach number [lsort -integer [dict keys $flags]] {
+  lappend expected [list flop [dict get $flags $number]]
+}
+set head [expr {[info exists chain_sequence(0)] ? [lrange $chain_sequence(0) 0 [expr {[llength $expected] - 1}]] : {}}]
+proc stop_names {stops} {
+  return [join [lmap stop $stops {lindex $stop 1}] {, }]
+}
+set pass [expr {$flag_count == $fail_flag_count && [dict size $flags] == $fail_flag_count && $head eq $expected}]
+item fail_flags $pass [expr {$pass ? "chain 0 starts [stop_names $head]" \
+  : "$flag_count flags, [dict size $flags] numbered, of $fail_flag_count; chain 0 starts [stop_names $head], expected [stop_names $expected]"}]
 
 if {$failures > 0} {
   puts "floorplan check: $failures items missed"

@@ -13,6 +13,10 @@ from simulation import CELL_LIBERTY, ROOT, SimulationError, model_files, simulat
 
 FLUSH = "0011"
 PERIOD_NS = 40
+FLAGS_PER_LEVEL = 4
+FAIL_FLAG = re.compile(r"u_bist\..*fail_flag")
+PARTITION = re.compile(r"^(u_comb\d+)\.")
+MEMORY_NUMBER = re.compile(r"(?:^|\.)g_bank\[(\d+)\]\.|^u_readout(\d+)\.")
 
 
 class ChainError(Exception):
@@ -182,6 +186,58 @@ def segments(flops):
     return ", ".join(f"{level} {counts[level]}" for level in order)
 
 
+def check_fail_flags(top, chain0, all_flops):
+    """Memory test fail flags against their places on chain 0.
+
+    Each partition's chain 0 carries the flag of bank k at its position k,
+    and the top's segment starts with the flags of u_readout0 to u_readout3,
+    so partition n's bank k is at n * L0 + k and read-out k at 4 * L0 + k,
+    where L0 is the length of a partition's chain 0.
+    """
+    failures = []
+    names = [prefix + name for prefix, name in chain0]
+    position = {name: index for index, name in enumerate(names)}
+    partition_lengths = Counter(prefix.split(".")[0] for prefix, _ in chain0 if prefix)
+    if len(set(partition_lengths.values())) > 1:
+        failures.append(f"partition segments of chain 0 differ in length: {dict(partition_lengths)}")
+    partition_length = max(partition_lengths.values(), default=0)
+    partition_order = [int(re.search(r"\d+$", level).group()) for level in partition_lengths]
+    if partition_order != list(range(len(partition_order))):
+        failures.append(f"chain 0 crosses the partitions out of order: {', '.join(partition_lengths)}")
+    own_start = sum(partition_lengths.values())
+
+    levels = {}
+    for name in all_flops:
+        if not FAIL_FLAG.search(name):
+            continue
+        match = PARTITION.match(name)
+        level = match.group(1) if match else top
+        local = name[len(match.group(0)):] if match else name
+        number = MEMORY_NUMBER.search(local)
+        if number is None:
+            failures.append(f"fail flag {name} has no bank or read-out number")
+            continue
+        levels.setdefault(level, {})[int(number.group(1) or number.group(2))] = name
+    if not levels:
+        failures.append("no fail flag found")
+
+    print(f"fail flags: chain 0 of length {len(names)}, partition chain 0 of length {partition_length}")
+    for level, flags in sorted(levels.items(), key=lambda item: (item[0] == top, item[0])):
+        if sorted(flags) != list(range(FLAGS_PER_LEVEL)):
+            failures.append(f"{level} has fail flags {sorted(flags)}, not 0 to {FLAGS_PER_LEVEL - 1}")
+        start = own_start if level == top else int(re.search(r"\d+$", level).group()) * partition_length
+        for number, name in sorted(flags.items()):
+            expected = start + number
+            found = position.get(name)
+            where = "on no place of chain 0" if found is None else f"at {found}"
+            verdict = "ok" if found == expected else "WRONG"
+            unload = f", out after {len(names) - 1 - found} shift clocks" if found is not None else ""
+            print(f"  {level} memory {number}: {name} {where}, expected {expected}{unload} {verdict}")
+            if found != expected:
+                failures.append(f"fail flag {name} {where} of chain 0, expected {expected}")
+    return failures
+
+
 def write_bench(path, module, cycles, width):
     ports = []
     declarations = []
@@ -330,6 +386,7 @@ def run(arguments):
     chain_ins = module.bits("scan_in")
     failures = []
     lengths = {}
+    traced = {}
     parities = {}
     on_chain = set()
     for scan_in in sorted(chain_ins, key=lambda bit: int(re.search(r"(\d+)\]$", bit).group(1)) if "[" in bit else 0):
@@ -346,6 +403,7 @@ def run(arguments):
             failures.append(f"chain {chain} is empty")
             continue
         lengths[chain] = len(flops)
+        traced[chain] = flops
         parities[chain] = parity
         on_chain.update(prefix + name for prefix, name in flops)
         inverted = ", inverted" if parity else ""
@@ -364,6 +422,12 @@ def run(arguments):
         print(f"  not on a chain: {name}")
     if off_chain:
         failures.append(f"{len(off_chain)} flip-flops on no chain")
+
+    # fail flags at their places on chain 0
+    if 0 in traced:
+        failures += check_fail_flags(top, traced[0], all_flops)
+    else:
+        failures.append("chain 0 was not traced, so the fail flags are unchecked")
     if not lengths:
         return failures
 
@@ -431,7 +495,7 @@ def main():
     if failures:
         print("FAIL scan_flush: " + "; ".join(failures))
         return 1
-    print("PASS scan_flush: every chain shifts intact")
+    print("PASS scan_flush: every chain shifts intact, the fail flags at their places")
     return 0
 
 

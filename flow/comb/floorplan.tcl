@@ -8,6 +8,9 @@ load_netlist
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# hold the enable drivers of the memory test
+hold_enable_drivers
+
 # Sum cell and macro area as the design will stand after the scan swap and
 # the tie repair: each flop as its scan twin, each tie once for every load.
 set cell_area 0.0

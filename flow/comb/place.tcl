@@ -38,11 +38,15 @@ check_macros
 # spare clusters on the global placement, legalized with the rest
 insert_spares
 
+# put the enable drivers at their macros' pins
+place_enable_drivers
+
 # limits, then legal rows
 estimate_parasitics -placement
 repair_limits
 detailed_placement
 check_placement -verbose
+report_enable_drivers 3_place
 global_connect
 check_supplies {VDD VSS}
 

@@ -169,18 +169,49 @@ proc scan_flops {} {
   return $flops
 }
 
-# Link the scan flops into chains by place, cut into equal parts.
+# Fail flags of the memory test in memory order, found by name, with the
+# bank or read-out number taken from the path
+proc fail_flags {flops} {
+  set flags {}
+  foreach inst $flops {
+    set name [$inst getName]
+    if {![string match $::fail_flag_pattern $name]} {
+      continue
+    }
+    if {![regexp $::fail_flag_number $name - number] || [dict exists $flags $number]} {
+      error "fail flag $name has no memory number of its own"
+    }
+    dict set flags $number $inst
+  }
+  if {[dict size $flags] != $::fail_flag_count} {
+    error "found [dict size $flags] fail flags, not $::fail_flag_count"
+  }
+  return [lmap number [lsort -integer [dict keys $flags]] {dict get $flags $number}]
+}
+
+# Link the scan flops into chains by place, cut into equal parts. Chain 0
+# starts with the fail flags in bank order, so that an unload names the
+# failing bank, and takes that many fewer placed flops.
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
-  set ordered [order_by_place [scan_flops]]
-  set count [llength $ordered]
+  set flops [scan_flops]
+  set flags [fail_flags $flops]
+  set ordered [order_by_place [lmap inst $flops {if {$inst in $flags} continue; set inst}]]
+  set count [llength $flops]
   set chains $::scan_chain_count
+  set first 0
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $count / $chains}]
-    set last [expr {($chain + 1) * $count / $chains - 1}]
-    set members [fix_chain_end [lrange $ordered $first $last]]
+    set lead [expr {$chain == 0 ? $flags : {}}]
+    set length [expr {($chain + 1) * $count / $chains - $chain * $count / $chains}]
+    set placed [expr {$length - [llength $lead]}]
+    if {$placed < 1} {
+      error "chain $chain of $length flops has no room beside the fail flags"
+    }
+    set members [concat $lead [fix_chain_end [lrange $ordered $first [expr {$first + $placed - 1}]]]]
+    incr first $placed
     set net [link_chain scan_chain$chain [port_net $block "$::scan_in_port\[$chain\]"] $members]
     drive_scan_output [$block findBTerm "$::scan_out_port\[$chain\]"] $net
     puts "scan: chain $chain has [llength $members] flops, from [[lindex $members 0] getName] to [[lindex $members end] getName]"
   }
+  puts "scan: fail flags at positions 0 to [expr {[llength $flags] - 1}] of chain 0: [join [lmap inst $flags {$inst getName}] {, }]"
 }

@@ -2,7 +2,9 @@
 
 # design
 set design divrx_comb
-set build_dir build/divrx_comb
+# Make passes its build folder on when BUILD is given on its command line.
+set build_root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set build_dir $build_root/divrx_comb
 set report_dir $build_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set netlist $build_dir/synth.v
@@ -67,7 +69,7 @@ set clock_pin_layer Metal5
 set clock_pin_size {0.72 0.40}
 set west_ports {sym_valid sym_first sym_data* sym_erase*}
 set east_ports {psum_rd psum_valid psum_data*}
-set north_ports {core_rst_n part_id* cfg_valid cfg_addr* cfg_data* scan_en test_mode scan_in* scan_out*}
+set north_ports {core_rst_n part_id* cfg_valid cfg_addr* cfg_data* scan_en test_mode scan_in* scan_out* bist_*}
 set west_span 160.0
 set east_span 160.0
 set pin_edge_margin 5.0
@@ -98,6 +100,18 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_column_width 100.0
 set scan_last_excluded {*.stage1*}
+
+# memory test fail flags, which lead chain 0 in bank order
+set fail_flag_pattern {*u_bist*fail_flag*}
+set fail_flag_number $bank_pattern
+set fail_flag_count 4
+
+# Memory test enable drivers, one for each macro, held through layout and
+# placed a little beyond the bank halo out from the pin edge
+set enable_driver_pattern {*u_bist.u_en_driver}
+set enable_driver_master sg13g2_buf_8
+set enable_driver_count 4
+set enable_driver_offset 12.0
 
 # placement
 set output_port_buffer sg13g2_buf_4

@@ -8,6 +8,9 @@ load_netlist
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# hold the enable drivers of the memory test
+hold_enable_drivers
+
 foreach library [$db getLibs] {
   if {[$library findSite $site] ne "NULL"} {
     set site_width [microns [[$library findSite $site] getWidth]]

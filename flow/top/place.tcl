@@ -103,11 +103,59 @@ check_macros
 # spare clusters on the global placement, legalized with the rest
 insert_spares
 
+# put the enable drivers at their macros' pins
+place_enable_drivers
+
+# The memory test ports' registers beside their pins, with the port buffers
+# between. The placer draws the output registers toward the partitions,
+# while the column run must fall before them to get a whole cycle.
+proc port_path {port} {
+  set input [expr {[$port getIoType] eq "INPUT"}]
+  set net [$port getNet]
+  set path {}
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_s?df} $master]} {
+        return [concat $path [list $inst]]
+      }
+      if {[regexp {^sg13g2_buf_[0-9]+$} $master]} {
+        lappend path $inst
+        set next [[$inst findITerm [expr {$input ? "X" : "A"}]] getNet]
+      }
+    }
+    set net $next
+  }
+  error "no register behind port [$port getName]"
+}
+set die [$block getDieArea]
+set offset [dbu $pin_register_offset]
+foreach name $pin_register_ports {
+  set port [$block findBTerm $name]
+  set pin [$port getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$die xMin] + $offset), [$die xMax] - $offset)}]
+  set y [expr {min(max($y, [$die yMin] + $offset), [$die yMax] - $offset)}]
+  set path [port_path $port]
+  foreach inst $path {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  puts "place: [[lindex $path end] getName] beside $name, [expr {[llength $path] - 1}] port buffers"
+}
+
 # limits, then legal rows
 estimate_parasitics -placement
 repair_limits
 detailed_placement
 check_placement -verbose
+report_enable_drivers 3_place
 global_connect
 check_supplies {VDD VSS}
 

@@ -55,10 +55,11 @@ proc has_reset {inst} {
 }
 
 # Length of each partition chain. The partition cuts its flops into equal
-# parts in chain order, so the lengths follow from its flop count.
+# parts in chain order, so the lengths follow from its flop count. Its spare
+# flops are on no chain.
 proc partition_chain_lengths {} {
   set file [open $::partition_netlist]
-  set flops [regexp -all -line {^\s*sg13g2_sdfrbp} [read $file]]
+  set flops [regexp -all -line {^\s*sg13g2_sdfrbp\S*\s+(?!\s|spare_)} [read $file]]
   close $file
   if {$flops == 0} {
     error "no scan flops in $::partition_netlist"
@@ -109,8 +110,9 @@ proc finish_chain {port net last} {
 # The partitions' own inputs thus stay as the RTL has them, and the scan
 # output is known after reset, where the partitions' chains end on data
 # registers without reset. The segments are cut so that every chain holds
-# the same count of flops. The FEC flops form a chain of their own, with the
-# same kind of end.
+# the same count of flops. The fail flags of the read-out units lead the
+# top's segment of chain 0 in read-out order, right behind the partitions'
+# flags. The FEC flops form a chain of their own, with the same kind of end.
 proc stitch_scan_chains {} {
   set block [ord::get_db_block]
   set core_flops {}
@@ -126,6 +128,8 @@ proc stitch_scan_chains {} {
     }
   }
   set partitions [partitions_in_order]
+  set flags [fail_flags $core_flops]
+  set core_flops [lmap inst $core_flops {if {$inst in $flags} continue; set inst}]
 
   # one end flop for each core chain
   set chains $::core_chain_count
@@ -138,7 +142,7 @@ proc stitch_scan_chains {} {
 
   # top segments that even out the chains
   set lengths [partition_chain_lengths]
-  set total [expr {[llength $core_flops] + $chains}]
+  set total [expr {[llength $core_flops] + [llength $flags] + $chains}]
   foreach length $lengths {
     incr total [expr {[llength $partitions] * $length}]
   }
@@ -148,8 +152,9 @@ proc stitch_scan_chains {} {
     lappend segments [expr {$share - [llength $partitions] * [lindex $lengths $chain] - 1}]
   }
   set ordered [order_by_place $core_flops]
-  if {[tcl::mathop::+ {*}$segments] != [llength $ordered] || [tcl::mathfunc::min {*}$segments] < 1} {
-    error "top segments {$segments} do not fit [llength $ordered] core flops"
+  if {[tcl::mathop::+ {*}$segments] != [llength $ordered] + [llength $flags] || [tcl::mathfunc::min {*}$segments] < 1
+      || [lindex $segments 0] <= [llength $flags]} {
+    error "top segments {$segments} do not fit [llength $ordered] core flops and [llength $flags] fail flags"
   }
 
   # The last partition's scan output keeps its net under a name of its own:
@@ -157,8 +162,10 @@ proc stitch_scan_chains {} {
   set first 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set count [lindex $segments $chain]
-    set members [lrange $ordered $first [expr {$first + $count - 1}]]
-    incr first $count
+    set lead [expr {$chain == 0 ? $flags : {}}]
+    set placed [expr {$count - [llength $lead]}]
+    set members [concat $lead [lrange $ordered $first [expr {$first + $placed - 1}]]]
+    incr first $placed
     set port [$block findBTerm "$::scan_out_port\[$chain\]"]
     set net [$port getNet]
     $port disconnect
@@ -168,6 +175,10 @@ proc stitch_scan_chains {} {
     set length [expr {$count + 1 + [llength $partitions] * [lindex $lengths $chain]}]
     puts "scan: chain $chain has [llength $partitions] partitions, $count top flops and [$last getName] at its end, $length flops"
   }
+  set partition_length [lindex $lengths 0]
+  puts [format "scan: fail flags at positions %d to %d of chain 0, after %d partition chains of %d: %s" \
+    [expr {[llength $partitions] * $partition_length}] [expr {[llength $partitions] * $partition_length + [llength $flags] - 1}] \
+    [llength $partitions] $partition_length [join [lmap inst $flags {$inst getName}] {, }]]
 
   set chain $::fec_chain
   set port [$block findBTerm "$::scan_out_port\[$chain\]"]

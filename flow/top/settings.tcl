@@ -2,12 +2,14 @@
 
 # design
 set design divrx
-set build_dir build/divrx
+# Make passes its build folder on when BUILD is given on its command line.
+set build_root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set build_dir $build_root/divrx
 set report_dir $build_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set netlist $build_dir/synth.v
 set sdc_file $::env(SDC_FILE)
-set partition_dir build/divrx_comb/views
+set partition_dir $build_root/divrx_comb/views
 set lef_files [list $::env(TECH_LEF) $::env(CELL_LEF) $::env(SRAM_LEF) $partition_dir/divrx_comb.lef]
 set liberty_files [concat $::env(SLOW_LIBS) [list $partition_dir/divrx_comb_slow_1p08V_125C_aged.lib]]
 set fast_liberty_files [concat [expr {[info exists ::env(FAST_LIBS)] ? $::env(FAST_LIBS) : {}}] \
@@ -65,7 +67,7 @@ set clock_pin_layer Metal5
 set clock_pin_size {0.72 0.40}
 set west_ports {core_rst_n eq_*}
 set east_ports {fec_clk fec_rst_n llr_*}
-set north_ports {scan_en test_mode scan_in* scan_out*}
+set north_ports {scan_en test_mode scan_in* scan_out* bist_*}
 set pin_span 400.0
 
 # power grid
@@ -109,7 +111,19 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_column_width 150.0
 set scan_last_excluded {*.stage1* *_meta*}
-set partition_netlist build/divrx_comb/final.v
+
+# memory test fail flags, which lead chain 0 in read-out order
+set fail_flag_pattern {*u_bist*fail_flag*}
+set fail_flag_number $sram_pattern
+set fail_flag_count 4
+set partition_netlist $build_root/divrx_comb/final.v
+
+# Memory test enable drivers, one for each macro, held through layout and
+# placed a little beyond the macro halo out from the pin edge
+set enable_driver_pattern {*u_bist.u_en_driver}
+set enable_driver_master sg13g2_buf_8
+set enable_driver_count 4
+set enable_driver_offset 12.0
 
 # placement
 set min_routing_layer Metal2
@@ -118,6 +132,9 @@ set place_density 0.60
 set place_seed 1
 set output_buffer sg13g2_buf_4
 set output_buffer_offset 12.0
+# memory test ports, each with a register beside its pin
+set pin_register_ports {bist_start bist_done bist_fail}
+set pin_register_offset 15.0
 set branch_buffer sg13g2_buf_1
 
 # clock tree
