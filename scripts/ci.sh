@@ -46,6 +46,7 @@ signoff_step early_divrx signoff/divrx.toml --early build/divrx/synth.v -j "$JOB
 step reset_xcheck make reset-xcheck
 step latency make latency-check
 step buffer_window "$PYTHON" scripts/buffer_window_check.py --work build/ci/buffer_window
+step bist_faults "$PYTHON" scripts/bist_faults.py --work build/ci/bist_faults
 
 # short workload runs of the top at the lane counts that are not built
 step workload_lanes1 "$PYTHON" scripts/lanes_workload.py --lanes 1 --work build/ci/lanes_workload
