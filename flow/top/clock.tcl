@@ -561,6 +561,72 @@ proc clear_spine_corridor {} {
   return $moved
 }
 
+# Strip beside each buffer SRAM's pin edge, trunk_macro_clearance wide, that
+# the trunk layers keep clear (see flow/top/trunk_route.tcl). Returns the
+# strips as {x1 y1 x2 y2} in database units and the side of each.
+proc sram_pin_strips {} {
+  set block [ord::get_db_block]
+  set clear [dbu $::trunk_macro_clearance]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set edges [dict create west 0 east 0 south 0 north 0]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      lassign [pin_centre [$iterm getBBox]] x y
+      set near [dict create west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+        south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+      dict incr edges [lindex [lsort -stride 2 -index 1 -integer $near] 0]
+    }
+    set side [lindex [lsort -stride 2 -index 1 -integer -decreasing $edges] 0]
+    switch $side {
+      west {set rect [list [expr {[$box xMin] - $clear}] [$box yMin] [$box xMin] [$box yMax]]}
+      east {set rect [list [$box xMax] [$box yMin] [expr {[$box xMax] + $clear}] [$box yMax]]}
+      south {set rect [list [$box xMin] [expr {[$box yMin] - $clear}] [$box xMax] [$box yMin]]}
+      north {set rect [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $clear}]]}
+    }
+    lappend strips [list $rect $side]
+  }
+  return $strips
+}
+
+# Move the trunks' buffers out of the SRAM pin-edge strips, away from the
+# macro. A buffer there has its pins under the trunk layers' keepout, and
+# the trunk route alone cannot reach them (runs/trunks.rst, release 2.0).
+proc clear_sram_strips {} {
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved 0
+  foreach name [trunk_buffer_names] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach strip [sram_pin_strips] {
+      lassign $strip rect side
+      lassign $rect x1 y1 x2 y2
+      set box [$inst getBBox]
+      if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      switch $side {
+        east {$inst setLocation [expr {$x + ($x2 - [$box xMin]) + $site}] $y}
+        west {$inst setLocation [expr {$x - ([$box xMax] - $x1) - $site}] $y}
+        default {continue}
+      }
+      incr moved
+      break
+    }
+  }
+  return $moved
+}
+
 # Put every tree buffer that a trunk net drives from a row within span into
 # its driver's row, beside the driver or the nearest free place of that row,
 # and lock the drivers and those loads, from the roots down, so that the
@@ -572,13 +638,43 @@ proc lock_trunk_rows {span} {
   set core [$block getCoreArea]
   set taken [dict create]
   set locked [dict create]
+  set segments [dict create]
+  foreach block_row [$block getRows] {
+    set box [$block_row getBBox]
+    dict lappend segments [lindex [$block_row getOrigin] 1] [list [$box xMin] [$box xMax]]
+  }
+  # the SRAM pin-edge strips count as taken in every row that they cross
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach strip [sram_pin_strips] {
+    lassign [lindex $strip 0] x1 y1 x2 y2
+    foreach block_row [$block getRows] {
+      set row [lindex [$block_row getOrigin] 1]
+      if {$row + $row_height > $y1 && $row < $y2} {
+        dict lappend taken $row [list $x1 $x2]
+      }
+    }
+  }
   # the free x nearest to x in a row for a cell of width w, on the sites
   proc free_x {taken row x w site core} {
+    upvar segments segments
     set intervals [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
+    set spans [expr {[dict exists $segments $row] ? [dict get $segments $row] : {}}]
     for {set step 0} {$step < 400} {incr step} {
       foreach sign {1 -1} {
         set candidate [expr {$x + $sign * $step * $site}]
         if {$candidate < [$core xMin] || $candidate + $w > [$core xMax]} {
+          continue
+        }
+        # only inside a row segment: rows stop short of the macros' halos
+        set inside 0
+        foreach span $spans {
+          lassign $span x1 x2
+          if {$candidate >= $x1 && $candidate + $w <= $x2} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
           continue
         }
         set free 1

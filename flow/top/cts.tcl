@@ -182,6 +182,7 @@ puts "cts: [align_trunk_loads $trunk_align_span] tree buffers moved into their d
 
 # Leave the corridor beside the column to the partitions' spine.
 puts "cts: [clear_spine_corridor] tree buffers moved out of the spine's corridor"
+puts "cts: [clear_sram_strips] trunk buffers moved out of the SRAM pin-edge strips"
 
 # Move the trunks' buffers off the straps, once more after legalizing.
 puts "cts: [clear_trunk_pins] trunk buffers moved off the straps"

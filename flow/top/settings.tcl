@@ -33,7 +33,13 @@ set east_band_min 300.0
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_pattern {^u_readout([0-3])\.}
 set sram_orientation R90
-set readout_gap 80.0
+# Gap between a buffer SRAM's pin edge and its partition. It holds the
+# 20 um strip that the trunks keep clear, the read-out and memory-test
+# registers beside the pins with their leaf buffers, the tree's trunks down
+# the column, and the spine's corridor. At 80 um the memory test's registers
+# crowded the trunks' buffers there and the trunk route alone overflowed
+# (runs/trunks.rst, release 2.0).
+set readout_gap 100.0
 # The SRAMs stand half a Metal3 pitch above a row boundary. On the boundary,
 # the router reached two neighbouring address pins of one SRAM only with a
 # Metal2 spacing fault, in every call.

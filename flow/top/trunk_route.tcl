@@ -43,33 +43,10 @@ foreach name $names {
 # SRAM's pins that no call cleared, and the same layout routed clean with that
 # one trunk free (runs/trunks.rst).
 set tech [ord::get_db_tech]
-set clear [dbu $trunk_macro_clearance]
 set strips 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} {
-    continue
-  }
-  set box [$inst getBBox]
-  set edges [dict create west 0 east 0 south 0 north 0]
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] && ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lassign [pin_centre [$iterm getBBox]] x y
-    set near [dict create west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
-      south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
-    set side [lindex [lsort -stride 2 -index 1 -integer $near] 0]
-    dict incr edges $side
-  }
-  set side [lindex [lsort -stride 2 -index 1 -integer -decreasing $edges] 0]
-  switch $side {
-    west {set rect [list [expr {[$box xMin] - $clear}] [$box yMin] [$box xMin] [$box yMax]]}
-    east {set rect [list [$box xMax] [$box yMin] [expr {[$box xMax] + $clear}] [$box yMax]]}
-    south {set rect [list [$box xMin] [expr {[$box yMin] - $clear}] [$box xMax] [$box yMin]]}
-    north {set rect [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $clear}]]}
-  }
+foreach strip [sram_pin_strips] {
   foreach layer $trunk_layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$rect
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lindex $strip 0]
   }
   incr strips
 }
