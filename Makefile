@@ -204,6 +204,25 @@ rebuild-1.2:
 
 .PHONY: rebuild-1.2
 
+# Release 1.3 rebuilt from its release commit's tree in the same way: both
+# levels laid out there, each final.def held to its released SHA-256. The
+# inner make is given BUILD=build because a BUILD on the command line would
+# reach it through MAKEFLAGS and move its layouts out of the tree.
+RELEASE_1_3_COMMIT := c91bd9b
+RELEASE_1_3_COMB_SHA256 := 7e1deecce9e1926b5e1261cf5d808bdffda1665b95761cb679a91e5e963da990
+RELEASE_1_3_TOP_SHA256 := 6fc104bdad648159f22668617c566fa8469172719f8a0f3ed12bacf59ffd46a4
+RELEASE_1_3 := $(BUILD)/release_1_3
+rebuild-1.3:
+	rm -rf $(RELEASE_1_3)
+	mkdir -p $(RELEASE_1_3)/src
+	git archive --format=tar $(RELEASE_1_3_COMMIT) | tar -x -C $(RELEASE_1_3)/src
+	$(MAKE) --no-print-directory -C $(RELEASE_1_3)/src layout-comb layout-top BUILD=build THREADS=$(THREADS)
+	echo "$(RELEASE_1_3_COMB_SHA256)  $(RELEASE_1_3)/src/build/divrx_comb/final.def" | sha256sum -c
+	echo "$(RELEASE_1_3_TOP_SHA256)  $(RELEASE_1_3)/src/build/divrx/final.def" | sha256sum -c
+	@echo "rebuild-1.3: PASS, both levels of release 1.3 as released"
+
+.PHONY: rebuild-1.3
+
 # layout picture for the documents
 image_target = $(if $(filter divrx,$(1)),image-top,image-comb)
 doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl scripts/tag_png.py
@@ -283,6 +302,12 @@ scan-flush-comb: $(COMB)/$(SCAN_STAGE).odb
 
 scan-flush-top: $(TOP)/$(SCAN_STAGE).odb $(COMB)/$(SCAN_STAGE).odb
 	$(check_env) $(PYTHON) scripts/scan_flush.py $(TOP)/$(SCAN_STAGE).v $(COMB)/$(SCAN_STAGE).v --work $(CHECKS)/scan_flush_top
+
+# memory test with SRAM faults on the stitched top, flags read by an unload
+bist-unload: $(TOP)/$(SCAN_STAGE).odb $(COMB)/$(SCAN_STAGE).odb
+	$(check_env) $(PYTHON) scripts/bist_unload.py $(TOP)/$(SCAN_STAGE).v $(COMB)/$(SCAN_STAGE).v --work $(CHECKS)/bist_unload
+
+.PHONY: bist-unload
 
 reset-xcheck:
 	$(check_env) $(PYTHON) scripts/reset_xcheck.py --work $(CHECKS)/reset_xcheck
