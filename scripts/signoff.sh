@@ -22,6 +22,7 @@ signoff_step signoff_divrx signoff/divrx.toml -j "$JOBS" --out build/signoff/div
 step scripts make signoff-scripts
 step scan_flush_comb make scan-flush-comb SCAN_STAGE=final
 step scan_flush_top make scan-flush-top SCAN_STAGE=final
+step bist_unload make bist-unload SCAN_STAGE=final
 step reset_xcheck make reset-xcheck
 step latency make latency-check
 
