@@ -35,7 +35,9 @@ proc estimate_on_global_routes {} {
   global_route -start_incremental
 }
 global_route -start_incremental
+estimate_with_lef_vias
 balance_partition_branch $balance_corner estimate_on_global_routes $balance_tolerance
+source $platform_dir/setRC.tcl
 set trunk_nets [hold_trunk_layers]
 global_route -end_incremental
 estimate_parasitics -global_routing

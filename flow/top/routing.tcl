@@ -34,9 +34,11 @@ proc hold_trunk_layers {} {
 # corner's parasitics: the cut layers at the resistance of the technology
 # LEF, which the database holds at the wire estimates' far lower values, and
 # the capacitance scaled to the corner.
-proc read_extracted_corners {stem} {
+# the cut layers' resistance per cut in the technology LEF, in ohms
+proc lef_cut_resistances {} {
   set lef [open $::env(TECH_LEF)]
   set layer ""
+  set cuts [dict create]
   foreach line [split [read $lef] "\n"] {
     if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line - layer]} {
       set cut 0
@@ -45,12 +47,35 @@ proc read_extracted_corners {stem} {
     } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
       set cut 1
     } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line - ohms]} {
-      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      dict set cuts $layer $ohms
     } elseif {[regexp "^\\s*END\\s+$layer\\s*$" $line]} {
       set layer ""
     }
   }
   close $lef
+  if {[dict size $cuts] == 0} {
+    error "no cut resistance in $::env(TECH_LEF)"
+  }
+  return $cuts
+}
+
+# Wire estimates with the LEF's via resistance, ten times the platform's,
+# where the tree's arrivals are compared with the partitions' views: the
+# platform's vias left the partitions' registers 0.13 ns ahead of the top's
+# once extracted (design review row V2, runs/clock_v2.rst). The contact
+# layer keeps the platform's value, as the balance probe was run that way.
+proc estimate_with_lef_vias {} {
+  dict for {layer ohms} [lef_cut_resistances] {
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}
+
+proc read_extracted_corners {stem} {
+  dict for {layer ohms} [lef_cut_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
   write_spef $stem.spef
   set input [open $stem.spef]

@@ -151,7 +151,9 @@ set gated_leaf_buffer sg13g2_buf_4
 set clock_sink_cluster 8
 set pin_driver sg13g2_buf_8
 set pin_driver_offset 15.0
-set pin_driver_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A buf_16 pin driver did not fit beside its partition's clock pin
+# (DPL-0004 on clock_drive_u_combN once the balance chose it).
+set pin_driver_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
 # Partitions' clock branch: stages in a row beside the root buffer, and a
 # spine buffer west of the column that drives the pin drivers. The branch is
