@@ -1,0 +1,113 @@
+Partition clock offset (review row V2)
+======================================
+
+Release 1.3 clocked the partitions' registers up to 0.130 ns ahead of the
+top's at the slow corners (release 1.2: 0.050 ns, at the fast corners). This
+record traces where the offset comes from and gives the fix that the 2.0 flow
+carries.
+
+Trace on release 1.3
+--------------------
+
+Inputs: the 1.3 layouts and sign-off files (commit ``c91bd9b``), the
+netlists and SPEFs linked flat as ``scripts/flat_timing.tcl`` links them, in
+OpenROAD sessions. Arrivals are the midpoint of early and late with the SRAM
+clock pins left out, as the branch balance counts them; flat timing's own
+late figure is in brackets. Slow aged corner, ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 23 23 24
+
+   * - Point
+     - Balance (global routes, platform vias)
+     - Global routes, LEF vias
+     - Sign-off extraction, flat
+   * - Top registers, mean
+     - 2.196
+     - 2.286
+     - 2.338 (late 2.487)
+   * - Partition clock pin
+     - 0.985
+     - 1.013
+     - 1.014 to 1.018
+   * - Latency inside the partition
+     - 1.217 (view)
+     - 1.217
+     - 1.188
+   * - Partition registers
+     - 2.202
+     - 2.230
+     - 2.202 to 2.205
+   * - Partitions against the top
+     - +0.006
+     - -0.056
+     - -0.134 (late -0.130)
+
+The slow corner repeats the pattern (-0.128, late -0.124). Of the -0.140 ns
+between the balance and sign-off:
+
+* the top's tree, estimate to extraction, -0.142 ns: the wire estimate takes
+  the platform's via resistance of 2 ohm a cut, the technology LEF (which
+  extraction uses) 20 ohm; that accounts for -0.090 ns, and wire RC for the
+  other -0.052 ns;
+* the partitions' branch, estimate to extraction, +0.031 ns (vias +0.028);
+* the partition's view against flat timing, -0.029 ns: the view's own
+  extraction is 0.051 ns slower than sign-off's, and its ideal slew at the
+  pin is 0.022 ns faster than the 0.042 ns slew of the routed pin.
+
+Ruled out: aging on one side only (both sides take the aged libraries, and
+the unaged slow corner shows the same offset), OCV on the view (both use the
+early and late midpoint), a corner mismatch. Release 1.2 balanced on the same
+estimate but re-balanced after routing in a repair stage that release 1.3
+removed with the trunk rework; its flat offsets were -0.007, -0.002, -0.026,
+-0.050 and -0.050 ns (slow, slow aged, typ, fast, fast aged), release 1.3's
+-0.124, -0.130, -0.060, -0.037 and -0.040 ns.
+
+Trial and fix
+-------------
+
+A copy of the 1.3 tree balanced with the LEF's via resistance in the
+estimate gave +0.006, +0.008, +0.021, +0.018 and +0.018 ns, flat setup at
+slow aged +0.271 -> +0.295 ns, hold unchanged (+0.061 ns), the trunk report
+passing. The balance then chose a ``sg13g2_buf_16`` pin driver, which did not
+fit beside a partition's clock pin (DPL-0004), so the branch's pin drivers
+stop at ``sg13g2_buf_8``.
+
+The 2.0 flow carries both changes (``flow/top/route.tcl``,
+``flow/top/routing.tcl``, ``flow/top/settings.tcl``). On the 2.0 layouts,
+flat timing on the flow's own extraction (``make flat-timing
+CHECK_SOURCE=flow``), mean ``core_clk`` arrival of the partitions' registers
+against the top's, ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - 2.0 top
+     - slow
+     - slow aged
+     - typ
+     - fast
+     - fast aged
+   * - without the fix
+     - -0.118
+     - -0.126
+     - -0.067
+     - -0.049
+     - -0.052
+   * - with the fix
+     - +0.005
+     - +0.006
+     - +0.010
+     - +0.003
+     - +0.003
+
+Flat setup at slow aged +0.483 -> +0.511 ns, hold +0.067 ns at the fast
+corner in both. The balance settled on three stages with ``sg13g2_buf_8``
+drivers, +0.069 ns off on the estimate.
+
+Still open: the estimate stays 0.052 ns short on the top's tree and the view
+0.029 ns long; here the step between two stage counts absorbed both. A layout
+that balances to 0 on the estimate would land near -0.08 ns in flat timing.
+The release run's figures are in ``runs/release.rst``.
