@@ -117,11 +117,11 @@ reason = "the scan flops are swapped in and the chains stitched after placement"
 
 # Each partition draws the power of its own sign-off run (typical corner,
 # first run of its own bench), which its timing views do not carry. The
-# partition of release 1.3 measures 20.314 mW (figure power_mw of divrx_comb
+# partition of release 2.0 measures 21.571 mW (figure power_mw of divrx_comb
 # in runs/signoff.csv), taken here rounded up. The IR summary fails if this
 # figure falls below the partition's run.
 [power]
-macro_mw.divrx_comb = 20.32
+macro_mw.divrx_comb = 21.58
 
 # The kit's extra DRC rules run on one core and take over an hour on this
 # die; a release over 10,000 cells leaves them out as well.
