@@ -200,12 +200,24 @@ Top ports
      - north, Metal4
      - 1.0 ns, ``fec_clk``
      - 10 ns, ``fec_clk``
+   * - ``bist_start``
+     - in
+     - 1
+     - north, Metal4
+     - 3.4 ns, ``core_clk``
+     - 10 ns, ``core_clk``
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 2
+     - north, Metal4
+     - 3.4 ns, ``core_clk``
+     - 10 ns, ``core_clk``
 
 Each group of pins stands at the middle of its edge. The scan ports carry no
 data in ``func``, where ``scan_en`` holds every chain off, so their budget
-there is only a bound. ``eq_ready`` and ``llr_valid`` come from registers and
-never depend on an input of the same cycle, so no path runs from an input pin
-to an output pin.
+there is only a bound. ``eq_ready``, ``llr_valid``, ``bist_done`` and
+``bist_fail`` come from registers and never depend on an input of the same
+cycle, so no path runs from an input pin to an output pin.
 
 During accumulation the top reads the symbol buffer on both of its ports,
 and a buffer write cannot share a port with such a read. ``eq_ready`` is
@@ -292,6 +304,18 @@ beside its pin, with 60% of the period outside the partition and 40% inside in
      - north, Metal4
      - held at 0
      - held at 1
+   * - ``bist_start``
+     - in
+     - 1
+     - north, Metal4
+     - 4.511 ns
+     - 10 ns
+   * - ``bist_done``, ``bist_fail``
+     - out
+     - 2
+     - north, Metal4
+     - 4.511 ns
+     - 10 ns
 
 Every partition port is timed against ``core_clk``. ``core_rst_n`` reaches
 the partition from the top's synchronizer and is timed as data.
@@ -544,9 +568,11 @@ core chains and one FEC chain, so no chain crosses between the clocks.
      - ``scan_out[8]``, from ``u_resets.u_fec_reset.stage2``
 
 No chain ends on the first stage of a synchronizer, and every scan output is
-known after reset. A partition chain holds 161 or 162 flip-flops (1,291 over
-its eight chains), and a core chain 949 to 957 with its top segment; the
-longest shifts in 957 x 40 ns = 38 us at 25 MHz. The FEC chain holds 66.
+known after reset. In release 1.3 a partition chain holds 161 or 162
+flip-flops (1,291 over its eight chains), and a core chain 949 to 957 with its
+top segment, so the longest shifts in 957 x 40 ns = 38 us at 25 MHz. The FEC
+chain holds 66. The memory test's flip-flops lengthen the core chains of
+release 2.0, whose lengths are TBD until its layouts.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +583,7 @@ longest shifts in 957 x 40 ns = 38 us at 25 MHz. The FEC chain holds 66.
    * - ``scan_en``
      - 0
      - 1, so that every scan flop takes the chain, every clock gate passes
-       the clock and every SRAM enable is held at 0
+       the clock and every SRAM enable of both input sets is held at 0
    * - ``test_mode``
      - 0
      - 1, so that the reset synchronizers are bypassed and the tester
@@ -566,36 +592,134 @@ longest shifts in 957 x 40 ns = 38 us at 25 MHz. The FEC chain holds 66.
      - 133 MHz, 100 MHz
      - 25 MHz each, from the tester
 
-Because every SRAM enable is held at 0 while ``scan_en`` is 1, the banks and
-the buffer keep their contents through shift. The partitions clear their
-banks after every core reset.
+No SRAM reads or writes while ``scan_en`` is 1. A scan load can still change
+a macro's ``*_BIST_EN`` from its scan flop, and that macro's contents are then
+undefined (design review, row B5). The function does not depend on them,
+because after every core reset the partitions clear their banks and the
+buffer is written before it is read.
 
-SRAM test pins
---------------
+Memory test
+-----------
 
-The block holds 20 SRAMs of the kit's ``RM_IHPSG13_2P_256x32_c2_bm_bist``:
-four symbol buffers at the top and four sum banks in each partition. None of
-their test pins reaches a port, and each is tied in the wrapper as below.
+The block tests its own SRAMs. Each level has a memory built-in self-test
+that drives the macros' own test ports and runs March C- at ``core_clk`` rate
+on all 20 SRAMs at once, four buffer SRAMs at the top and four sum banks in
+each partition. You start it and read its result at three top ports,
+``bist_start``, ``bist_done`` and ``bist_fail``, which stand on the north edge
+beside the scan and test pins. The algorithm and every mode change are in the
+specification's Memory test section, and what you see at the ports in the
+DIVRX interface description, section Memory test.
+
+Running the test
+~~~~~~~~~~~~~~~~
+
+1. Start with the core out of reset, ``scan_en`` and ``test_mode`` at 0,
+   ``bist_start`` at 0 since before the last release of ``core_rst_n``, and
+   ``core_clk`` at 133 MHz. The test starts from any state of the function,
+   so a running block needs no reset first.
+2. Keep ``bist_start`` at 0 for at least 8 ``core_clk`` cycles after the
+   release, then raise it. The core domain leaves reset at the second or
+   third edge after the release, and the level must then see a 0 through the
+   pin register and the partitions' input register before a rise counts as a
+   start.
+3. Wait for ``bist_done``. Keep ``scan_en`` at 0 and ``core_rst_n`` high
+   until then, because a reset aborts the test and ``scan_en`` makes it
+   report a fail.
+4. Read ``bist_fail``. At 0 every memory passed. At 1, find the memory with a
+   scan unload (below) before any core reset, which would clear the flags.
+5. Return to function with a core reset, or after an unload with both resets
+   together (below).
+
+The specification counts 12,032 operations at the top at ``LANES`` = 3 and
+11,520 in a partition. With the start, the quiet cycles around the switch of
+the test inputs and the last compares, ``bist_done`` comes about 12,045
+cycles after the start, which is 12,045 x 7.518 ns = 90.6 us at 133 MHz. The
+measured count is TBD. Wait for ``bist_done`` rather than for a fixed time,
+and allow a margin over the measured count before you treat a missing
+``bist_done`` as a fault.
+
+``bist_start`` starts one test per core reset. To run the test again, assert
+a core reset, bring ``bist_start`` to 0 if it is still at 1, and follow the
+steps above. A rise while ``bist_done`` is 1, or during the test, is ignored.
+
+Which memory failed
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM has a sticky fail flag on core chain 0, at a fixed position that
+counts from ``scan_in[0]``, 0 first. The chain runs through chain 0 of
+``u_comb0`` to ``u_comb3``, each of length ``L0``, and then through the top's
+segment, which begins with the four buffer SRAMs' flags. In an unload of
+chain 0 of length ``L``, the bit at ``scan_out[0]`` before the first shift
+clock is bit 0, and the flop at position ``p`` arrives as bit ``L - 1 - p``.
 
 .. list-table::
    :header-rows: 1
 
-   * - SRAM pins
-     - Tie
-   * - ``A_BIST_EN``, ``B_BIST_EN``, ``A_BIST_CLK``, ``B_BIST_CLK``
-     - 0
-   * - ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN`` and the same on port B
-     - 0
-   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM`` and the same on port B
-     - all bits 0
-   * - ``A_DLY``, ``B_DLY``
-     - 1
-   * - ``A_WEN``, ``A_DIN``, ``A_BM`` (port A only reads)
-     - 0
-   * - ``B_REN`` (port B only writes)
-     - 0
-   * - ``B_DOUT``
-     - open
+   * - Memory (``n`` and ``k`` from 0 to 3)
+     - Position on chain 0
+     - Bit of the unload
+   * - bank ``k`` of ``u_comb<n>``
+     - ``n x L0 + k``
+     - ``L - 1 - n x L0 - k``
+   * - buffer SRAM beside ``u_comb<n>`` (``u_readout<n>``)
+     - ``4 x L0 + n``
+     - ``L - 1 - 4 x L0 - n``
+
+A flag bit of 1 marks the memory that failed. Bank 2 of ``u_comb1``, for
+example, is at position ``L0 + 2`` and arrives as bit ``L - 3 - L0``. The
+lengths ``L0`` and ``L`` of release 2.0 are TBD until its layouts.
+
+To unload, leave ``core_rst_n`` high, set ``test_mode`` and ``scan_en`` to 1,
+run ``core_clk`` at 25 MHz and record ``scan_out[0]`` before the first shift
+clock and after each of the next ``L - 1``. The unload shifts every core
+chain, and the FIFO's write pointer and the closing word's flops with them,
+and a core reset alone leaves the write pointer as it is. Set ``scan_en`` and
+``test_mode`` back to 0 and assert both resets together as at power-up, for
+at least 8 ``fec_clk`` cycles, so that both FIFO pointers are cleared. Words
+still in the FIFO are lost.
+
+Not tested
+~~~~~~~~~~
+
+The test covers every word and bit through each port that the function
+uses. The specification lists what it does not find:
+
+* the read path of the banks' port B, which the function never uses and
+  which has no register to compare at (design review, row B2)
+* faults within one word's bits that March C- does not sensitize, such as
+  linked and neighbourhood pattern-sensitive faults
+* retention faults, since the test has no pause
+* the ``*_DLY`` timing setting, which is tied to 1
+
+A fault of a macro's own test pins that keeps its functional inputs selected
+loses the test's writes and shows as a fail of that memory. Scan does not
+cover the arrays.
+
+Back to function
+~~~~~~~~~~~~~~~~
+
+The block takes no beat and writes no LLR word from the start of the test
+until the core reset that ends it. Words already in the FIFO are still
+delivered, so keep ``fec_clk`` running if you want them. The core reset
+returns the block to function with its state lost, SRAM contents included.
+The banks are swept as after any reset, and the first symbol is discarded
+unless it carries a group start mark.
+
+Timing and pins
+~~~~~~~~~~~~~~~
+
+The test runs at ``core_clk`` rate in ``func``. The three top ports have the
+budget of the ``eq_*`` ports, 3.4 ns in and out against the mean
+``core_clk`` arrival, and 10 ns in ``shift``. ``bist_start`` is registered
+beside its pin, and ``bist_done`` and ``bist_fail`` leave from registers
+beside theirs, with the AND and OR of the partitions' results taken before
+those registers. Drive ``bist_start`` from a register of yours, clocked at
+the block's mean arrival like the registers that face ``eq_*``.
+
+Each macro's ``*_BIST_*`` inputs are driven from registers of the test
+beside its pin edge, its ``*_BIST_CLK`` takes its port's clock net, and both
+``*_BIST_EN`` pins of a macro are driven by one ``sg13g2_buf_8``. ``A_DLY``
+and ``B_DLY`` are tied to 1.
 
 Spare cells
 -----------
@@ -729,8 +853,6 @@ was run in their place, if anything; run them on the chip.
 Known limitations
 -----------------
 
-* No SRAM test pin reaches a port, so the SRAM arrays are not tested by any
-  access from outside the block, and scan does not cover them.
 * Each SDC holds one reference register for all corners. Sign-off times one
   corner at a time and picks the register nearest the mean at that corner,
   so a budget in these files can differ from sign-off's by the difference

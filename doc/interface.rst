@@ -95,6 +95,21 @@ Top ports
      - 9
      - shift
      - chains 0 to 7 core, chain 8 FEC
+   * - ``bist_start``
+     - in
+     - 1
+     - core
+     - memory test start, on a change from 0 to 1
+   * - ``bist_done``
+     - out
+     - 1
+     - core
+     - memory test finished in both levels
+   * - ``bist_fail``
+     - out
+     - 1
+     - core
+     - a memory of either level failed, read when ``bist_done`` is 1
 
 Partition ports
 ---------------
@@ -195,6 +210,21 @@ Partition ports
      - 8
      - north
      - scan chain outputs
+   * - ``bist_start``
+     - in
+     - 1
+     - north
+     - memory test start, on a change from 0 to 1
+   * - ``bist_done``
+     - out
+     - 1
+     - north
+     - memory test of the four banks finished
+   * - ``bist_fail``
+     - out
+     - 1
+     - north
+     - a bank failed, read when ``bist_done`` is 1
 
 Transfer formats
 ----------------
@@ -269,9 +299,7 @@ Sum banks
      - Never at the same time. The sweep runs in the first 256 cycles after
        a core reset, and no symbol or read-out begins within 512 cycles of
        the reset's end. ``psum_rd`` comes at least 8 cycles after the last
-       ``sym_valid`` of a group, and the configuration writes of the next
-       symbol come after the last ``psum_rd`` and before that symbol's
-       ``sym_first``.
+       ``sym_valid`` of a group.
    * - Read-out of one group and accumulation of the next
      - They use words of opposite parity ``g``, so they never touch the same
        word.
@@ -316,6 +344,16 @@ Configuration and symbols
      - The top writes the shadow registers only after the ``sym_first`` of
        one symbol and before that of the next. A write in the cycle of
        ``sym_first`` would reach the following symbol.
+   * - A symbol's configuration writes and a read-out
+     - After a complete group, the sequencer sends the next symbol's five
+       writes once the group's last ``psum_rd`` has gone. A group start mark
+       that closes an open group reverses this: the mark symbol's writes come
+       first, then the early read-out's 512 ``psum_rd``, then the symbol's
+       ``sym_first``. The order is harmless, because the writes load only the
+       shadow registers, and the read-out takes its parity from the active
+       configuration, which keeps the closed group's until that
+       ``sym_first``. The testbench's ``mark`` run reads groups out early this
+       way, and every LLR matches the reference model.
 
 Input and buffer
 ~~~~~~~~~~~~~~~~
@@ -470,3 +508,49 @@ Resets
 Both clocks must run while a reset is asserted and until the handshake has
 completed, because the synchronous copies and the handshake advance only on
 clock edges. A reset shorter than its minimum is outside this description.
+
+Memory test
+~~~~~~~~~~~
+
+``bist_start``, ``bist_done`` and ``bist_fail`` are sampled and driven at
+``core_clk`` edges. The test, its algorithm and its cycle count are defined
+in the specification's Memory test section. The table gives what you see at
+the ports of the top. A partition follows the same rules at its own ports
+for its four banks, one cycle after the top, because its ``bist_start``
+passes the top's pin register and then its own input register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Request
+     - What you see
+   * - ``bist_start`` rises, with ``scan_en`` at 0 and the core out of reset
+     - The test starts at the next edge, whatever the function is doing. It
+       counts only if ``bist_start`` was seen at 0 on an edge after the last
+       core reset. A fall and a new rise during or after the test are
+       ignored, and a ``bist_start`` held at 1 through a core reset starts
+       nothing until it has fallen and risen again.
+   * - Function in progress at the start
+     - The symbol being taken, the accumulation and the read-out are
+       abandoned. From the start until the next core reset ``eq_ready`` is
+       0, no ``psum_rd`` is issued and no LLR word is written. Words already
+       committed to the FIFO are still delivered to the FEC side.
+   * - End of the test
+     - ``bist_done`` rises once every memory of both levels has finished.
+       ``bist_fail`` is 1 if any memory failed a compare. It can rise before
+       ``bist_done``, so you read it only when ``bist_done`` is 1. Both hold
+       until a core reset.
+   * - ``core_rst_n`` during the test
+     - The test is aborted, and ``bist_done`` and ``bist_fail`` read 0.
+   * - ``core_rst_n`` after the test
+     - The block returns to function as after any core reset. This is the
+       only way back. The functional state is lost, SRAM contents included,
+       and the zero sweep clears the banks.
+   * - ``scan_en`` at 1 during the test
+     - Every SRAM enable of both input sets is held at 0 and every fail flag
+       is set, so the test reports a fail. Repeat it after a core reset and a new start.
+   * - ``fec_rst_n`` during the test
+     - Only the FEC side is reset. The test goes on.
+   * - ``test_mode``
+     - Selects the reset path only and does not change the test.
