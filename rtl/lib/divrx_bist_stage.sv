@@ -163,11 +163,12 @@ module divrx_bist_stage #(
     assign fails_b = 1'b0;
   end
 
-  // A shift during the test always reports a fail.
+  // A shift during the test always reports a fail, from the controller's first
+  // edge of the test on.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_flag <= 1'b0;
-    end else if ((run && scan_en) || fails_a || fails_b) begin
+    end else if (((run || run_next) && scan_en) || fails_a || fails_b) begin
       fail_flag <= 1'b1;
     end
   end
