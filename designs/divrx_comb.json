@@ -45,7 +45,11 @@
       "+test=forward +seed=5",
       "+test=groups +seed=6",
       "+test=config +seed=7",
-      "+test=reset +seed=8"
+      "+test=reset +seed=8",
+      "+test=bist +seed=9",
+      "+test=bist_modes +seed=10",
+      "+test=bist_abort +seed=11",
+      "+test=bist_scan +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

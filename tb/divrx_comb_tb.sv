@@ -25,6 +25,14 @@ module divrx_comb_tb;
   localparam int COUNT_MAX = 7;
   localparam int WATCHDOG_CYCLES = 400000;
 
+  // Memory test. A test takes one operation per cycle and a few cycles of
+  // start, quiet time and compare, so its length is bounded loosely.
+  localparam int BIST_OPERATIONS = 4 * 2560 + 5 * 256;
+  localparam int BIST_SLACK = 40;
+  localparam int BIST_LONGEST = BIST_OPERATIONS + BIST_SLACK;
+  localparam int BIST_HOLD = 600;
+  localparam int ACCUMULATION_EDGES = 6;
+
   // value mixes
   localparam int MIXED = 0;
   localparam int SMALL = 1;
@@ -35,6 +43,12 @@ module divrx_comb_tb;
   // weight mixes
   localparam int ANY_WEIGHT = 0;
   localparam int HEAVY = 1;
+
+  // memory test states
+  localparam int BIST_IDLE = 0;
+  localparam int BIST_RUN = 1;
+  localparam int BIST_DONE = 2;
+  localparam int BIST_LOST = 3;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -53,6 +67,9 @@ module divrx_comb_tb;
   logic        test_mode = 1'b0;
   logic [7:0]  scan_in = '0;
   logic [7:0]  scan_out;
+  logic        bist_start = 1'b0;
+  logic        bist_done;
+  logic        bist_fail;
 
   divrx_comb dut (
       .core_clk  (core_clk),
@@ -71,7 +88,10 @@ module divrx_comb_tb;
       .scan_en   (scan_en),
       .test_mode (test_mode),
       .scan_in   (scan_in),
-      .scan_out  (scan_out)
+      .scan_out  (scan_out),
+      .bist_start(bist_start),
+      .bist_done (bist_done),
+      .bist_fail (bist_fail)
   );
 
   // run settings
@@ -129,6 +149,30 @@ module divrx_comb_tb;
   int words_checked = 0;
   int words_nonzero = 0;
   int resets = 0;
+
+  // reference of the memory test
+  int bist_state = BIST_IDLE;
+  bit bist_armed = 0;
+  bit bist_used = 0;
+  bit bist_cut = 0;
+  logic bist_result = 1'b0;
+  bit bist_waiting = 0;
+  int bist_edges = 0;
+  int bist_cut_edges = 0;
+  int bist_start_cycle = 0;
+  int bist_cycles = 0;
+  int bist_tests = 0;
+  int bist_passes = 0;
+  int bist_cut_fails = 0;
+  int test_mode_percent = 0;
+  int loose_q[$];
+
+  // what the function was doing at each start
+  int starts_idle = 0;
+  int starts_beat = 0;
+  int starts_accumulating = 0;
+  int starts_reading = 0;
+  int starts_sweeping = 0;
 
   // Messages
 
@@ -238,6 +282,7 @@ module divrx_comb_tb;
     due_q.delete();
     index_q.delete();
     word_q.delete();
+    loose_q.delete();
   endfunction
 
   function automatic void add_copy(int g, int b, int u);
@@ -310,6 +355,10 @@ module divrx_comb_tb;
 
   function automatic void take_read();
     int g;
+    if (bist_state != BIST_IDLE) begin
+      loose_q.push_back(cycle + 1 + READ_EDGES);
+      return;
+    end
     if (cycle - release_cycle < SWEEP_WAIT) fail("bench: read inside the zero sweep");
     if (cycle - last_beat_cycle < READ_GAP) fail("bench: read too soon after a beat");
     if (!active_set || active[4][5] != shadow[4][5]) fail("bench: read-out parity not settled");
@@ -324,7 +373,60 @@ module divrx_comb_tb;
     read_index = (read_index + 1) % READS;
   endfunction
 
+  // A start needs bist_start at 0 on an edge after the reset, the first one
+  // aside, since in the chip that sample is the reset value of the top's pin
+  // register. Only the first rise after a reset counts. The test begins on
+  // the next edge with scan_en at 0, so each edge of scan_en before it moves
+  // bist_done one cycle later. Reads in flight at the start are abandoned,
+  // so their outputs are no longer judged.
+  function automatic void bist_edge();
+    if (!core_rst_n) begin
+      bist_state = BIST_IDLE;
+      bist_armed = 0;
+      bist_used = 0;
+      bist_cut = 0;
+      bist_cut_edges = 0;
+      bist_waiting = 0;
+      bist_edges = 0;
+      return;
+    end
+    bist_edges++;
+
+    if (bist_state == BIST_RUN && bist_waiting) begin
+      if (scan_en) begin
+        if (!bist_start) fail("bench: bist_start fell before the test began");
+        bist_start_cycle++;
+      end else begin
+        bist_waiting = 0;
+      end
+    end else if (bist_state == BIST_RUN && scan_en) begin
+      bist_cut = 1;
+      bist_cut_edges++;
+    end
+
+    if (!bist_start) begin
+      if (bist_edges >= 2) bist_armed = 1;
+    end else if (bist_armed && !bist_used) begin
+      bist_used = 1;
+      bist_state = BIST_RUN;
+      bist_start_cycle = cycle;
+      bist_waiting = 1;
+      bist_tests++;
+      if (cycle - release_cycle < SWEEP_WAIT / 2) starts_sweeping++;
+      else if (sym_valid) starts_beat++;
+      else if (cycle - last_beat_cycle <= ACCUMULATION_EDGES) starts_accumulating++;
+      else if (psum_rd || due_q.size() > 0) starts_reading++;
+      else starts_idle++;
+      while (due_q.size() > 0) begin
+        loose_q.push_back(due_q.pop_front());
+        void'(index_q.pop_front());
+        void'(word_q.pop_front());
+      end
+    end
+  endfunction
+
   function automatic void model_edge();
+    bist_edge();
     if (!core_rst_n) begin
       clear_model();
       in_reset = 1;
@@ -374,9 +476,65 @@ module divrx_comb_tb;
                        index % READS, index / READS, psum_data, expected, expected[31:29],
                        $signed(expected[28:16]), expected[15:13], $signed(expected[12:0])));
       end
+    end else if (loose_q.size() > 0 && loose_q[0] == cycle) begin
+      void'(loose_q.pop_front());
     end else if (psum_valid !== 1'b0) begin
       fail($sformatf("psum_valid %b without a read", psum_valid));
     end
+  endfunction
+
+  // bist_done and bist_fail in every cycle. Before done, bist_fail is only
+  // judged on a test that scan_en has not cut.
+  function automatic void check_bist();
+    int taken, longest;
+    if (in_reset) begin
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+        fail($sformatf("bist_done %b, bist_fail %b in reset, expected 0", bist_done, bist_fail));
+      return;
+    end
+    if (!core_rst_n) return;
+    taken = cycle - 1 - bist_start_cycle;
+    case (bist_state)
+      BIST_RUN: begin
+        longest = BIST_LONGEST + bist_cut_edges;
+        if (bist_done === 1'b1) begin
+          bist_state = BIST_DONE;
+          note($sformatf("bist_done after %0d cycles, bist_fail %b", taken, bist_fail));
+          if (taken < BIST_OPERATIONS || taken > longest)
+            fail($sformatf("memory test took %0d cycles, expected %0d to %0d", taken, BIST_OPERATIONS, longest));
+          bist_result = bist_fail;
+          if (bist_fail !== bist_cut)
+            fail($sformatf("bist_fail %b at bist_done, expected %b", bist_fail, bist_cut));
+          else if (bist_cut) bist_cut_fails++;
+          else bist_passes++;
+          if (!bist_cut) begin
+            if (bist_cycles == 0) begin
+              bist_cycles = taken;
+              $display("FIGURE bist_cycles %0d", taken);
+            end else if (taken != bist_cycles) begin
+              fail($sformatf("memory test took %0d cycles, the first one of this run %0d", taken, bist_cycles));
+            end
+          end
+        end else if (bist_done !== 1'b0) begin
+          fail($sformatf("bist_done %b during the test", bist_done));
+        end else if (taken > longest) begin
+          fail($sformatf("no bist_done %0d cycles after the start", taken));
+          bist_state = BIST_LOST;
+        end else if (!bist_cut && bist_fail !== 1'b0) begin
+          fail($sformatf("bist_fail %b during a test of fault-free memories", bist_fail));
+        end
+      end
+      BIST_DONE: begin
+        if (bist_done !== 1'b1 || bist_fail !== bist_result)
+          fail($sformatf("bist_done %b, bist_fail %b after the test, expected them held at 1 and %b", bist_done,
+                         bist_fail, bist_result));
+      end
+      BIST_IDLE: begin
+        if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+          fail($sformatf("bist_done %b, bist_fail %b with no test since the reset", bist_done, bist_fail));
+      end
+      default: ;
+    endcase
   endfunction
 
   // Drivers
@@ -389,7 +547,10 @@ module divrx_comb_tb;
     cycle++;
   end
 
-  always @(negedge core_clk) check_outputs();
+  always @(negedge core_clk) begin
+    check_outputs();
+    check_bist();
+  end
 
   task automatic tick();
     @(negedge core_clk);
@@ -665,8 +826,9 @@ module divrx_comb_tb;
   endtask
 
   // Resets the partition, lets the zero sweep run and writes every shadow
-  // register before the sweep window ends.
-  task automatic reset_partition(int partition);
+  // register before the sweep window ends. With first_low, bist_start is 0
+  // on the first edge after the release only.
+  task automatic reset_partition(int partition, bit first_low = 0);
     int length;
     length = 8 + random_below(5);
     pending_q.delete();
@@ -682,6 +844,7 @@ module divrx_comb_tb;
     queue_config(random_control(random_below(2)));
     for (int n = 0; n < SWEEP_WAIT; n++) begin
       rest_inputs();
+      if (first_low && n < 2) bist_start = n == 1;
       if (n >= SWEEP_WAIT - 100 && chance(30)) emit_pending();
       tick();
     end
@@ -905,6 +1068,362 @@ module divrx_comb_tb;
     note("reset inside a read-out done");
   endtask
 
+  // Memory test
+
+  // Raises bist_start for the next edge, which must start a test.
+  task automatic raise_start();
+    bist_start = 1'b1;
+    rest_inputs();
+    tick();
+    if (bist_state != BIST_RUN) fail("bench: bist_start rose but no test is due");
+  endtask
+
+  // Waits for bist_done with the function idle. bist_start falls and rises
+  // again on as many random cycles, and falls for good high_cycles after the
+  // start when that is given.
+  task automatic await_done(int changes = 0, int high_cycles = -1);
+    int at[$];
+    int flipped, elapsed;
+    logic level;
+    for (int i = 0; i < changes; i++) at.push_back(1 + random_below(BIST_OPERATIONS - 20));
+    at.sort();
+    flipped = 0;
+    while (bist_state == BIST_RUN) begin
+      elapsed = cycle - bist_start_cycle;
+      rest_inputs();
+      level = high_cycles < 0 || elapsed <= high_cycles;
+      if (at.size() > 0 && elapsed >= at[0]) begin
+        void'(at.pop_front());
+        flipped = 1 + random_below(4);
+      end
+      bist_start = flipped > 0 ? !level : level;
+      if (flipped > 0) flipped--;
+      if (test_mode_percent > 0 && chance(test_mode_percent)) test_mode = !test_mode;
+      tick();
+    end
+    test_mode = 1'b0;
+  endtask
+
+  // Holds the function idle for a number of cycles, with as many falls and
+  // rises of bist_start, which must not start a test.
+  task automatic hold_start(int cycles, int changes);
+    int at[$];
+    for (int i = 0; i < changes; i++) at.push_back(random_below(cycles - 8));
+    at.sort();
+    for (int n = 0; n < cycles; n++) begin
+      rest_inputs();
+      if (at.size() > 0 && n >= at[0]) begin
+        void'(at.pop_front());
+        bist_start = ~bist_start;
+        tick();
+        rest_inputs();
+        bist_start = ~bist_start;
+      end
+      tick();
+    end
+  endtask
+
+  // Collects psum_data of the valid outputs of one pass of reads.
+  task automatic read_pass(ref logic [31:0] words[$]);
+    words.delete();
+    for (int n = 0; n < READS + READ_EDGES + 2; n++) begin
+      rest_inputs();
+      psum_rd = n < READS;
+      tick();
+      if (psum_valid === 1'b1) words.push_back(psum_data);
+    end
+  endtask
+
+  // After the test the function reaches no memory until a reset, so a
+  // read-out clears nothing and a second one returns the same words.
+  task automatic read_twice();
+    logic [31:0] first[$];
+    logic [31:0] second[$];
+    int differ;
+    read_pass(first);
+    read_pass(second);
+    differ = 0;
+    for (int n = 0; n < first.size() && n < second.size(); n++) differ += first[n] !== second[n];
+    if (first.size() != second.size() || differ > 0)
+      fail($sformatf("read-outs after the test differ: %0d and %0d words, %0d differ", first.size(), second.size(),
+                     differ));
+    note($sformatf("two read-outs after the test: %0d words each, %0d differ", first.size(), differ));
+  endtask
+
+  // Idles until the test has run for elapsed cycles.
+  task automatic idle_until(int elapsed);
+    while (cycle - bist_start_cycle < elapsed) idle(1);
+  endtask
+
+  task automatic require_pass(string what);
+    if (bist_state != BIST_DONE) fail({"no bist_done after ", what});
+    note({what, " done"});
+  endtask
+
+  // Runs symbols and read-outs of both parities until the given number of
+  // cycles has passed since the reset, starting with the zero sweep's result.
+  task automatic workload_for(int cycles);
+    int parity;
+    read_out(0);
+    read_out(1);
+    parity = random_below(2);
+    while (cycle - release_cycle < cycles) begin
+      queue_config(random_control(parity));
+      send_symbol(SYMBOL_BEATS);
+      restart_chain(2 + random_below(6), 4);
+      send_symbol(SYMBOL_BEATS);
+      read_out(parity);
+      parity = 1 - parity;
+    end
+    read_out(parity);
+    read_out(1 - parity);
+  endtask
+
+  // A core reset, then the zero sweep's result and a normal workload.
+  task automatic return_to_function();
+    int parity;
+    bist_start = 1'b0;
+    reset_partition(random_below(4));
+    read_out(0);
+    read_out(1);
+    parity = random_below(2);
+    queue_config(random_control(parity));
+    send_symbol(SYMBOL_BEATS);
+    restart_chain(4 + random_below(6), 4);
+    queue_config(random_control(parity));
+    send_symbol(SYMBOL_BEATS);
+    read_out(parity);
+    read_out(parity);
+    note("workload after the test done");
+  endtask
+
+  // Starts the test at a given beat of a symbol; beats go on for up to
+  // three cycles, as they would in flight from the top.
+  task automatic start_in_symbol();
+    int at, length;
+    queue_config(random_control(random_below(2)));
+    flush_pending();
+    at = 8 + random_below(SYMBOL_BEATS - 16);
+    length = at + 1 + random_below(4);
+    fork
+      send_symbol(length);
+      begin
+        repeat (at) tick();
+        bist_start = 1'b1;
+      end
+    join
+    if (bist_state != BIST_RUN) fail("bench: no test started inside the symbol");
+  endtask
+
+  // Starts the test while the last beats of a symbol are still being
+  // accumulated.
+  task automatic start_in_accumulation();
+    queue_config(random_control(random_below(2)));
+    send_symbol(SYMBOL_BEATS);
+    restart_chain(2 + random_below(4), 3);
+    idle(random_below(3));
+    raise_start();
+  endtask
+
+  // Starts the test on an edge with a read, after some of a read-out; reads
+  // go on for up to two cycles.
+  task automatic start_in_readout();
+    int parity;
+    parity = random_below(2);
+    queue_config(random_control(parity));
+    send_symbol(SYMBOL_BEATS);
+    read_out(parity, 20 + random_below(READS - 40));
+    rest_inputs();
+    psum_rd = 1'b1;
+    bist_start = 1'b1;
+    tick();
+    for (int n = random_below(3); n > 0; n--) begin
+      rest_inputs();
+      psum_rd = 1'b1;
+      tick();
+    end
+    if (bist_state != BIST_RUN) fail("bench: no test started inside the read-out");
+  endtask
+
+  // Starts the test during the zero sweep after a reset.
+  task automatic start_in_sweep();
+    bist_start = 1'b0;
+    pending_q.delete();
+    for (int n = 0; n < 8 + random_below(5); n++) begin
+      rest_inputs();
+      core_rst_n = 1'b0;
+      tick();
+    end
+    core_rst_n = 1'b1;
+    resets++;
+    idle(4 + random_below(200));
+    raise_start();
+  endtask
+
+  task automatic run_bist();
+    reset_partition(random_below(4));
+
+    // one test with bist_start held, then falls and rises after it
+    idle(1 + random_below(20));
+    raise_start();
+    await_done();
+    require_pass("test with bist_start held");
+    hold_start(BIST_HOLD, 0);
+    hold_start(BIST_HOLD, 3);
+    note("bist_start after the test ignored");
+    read_twice();
+
+    // bist_start held through a reset starts nothing
+    reset_partition(random_below(4));
+    workload_for(BIST_LONGEST + 200);
+    note("bist_start held through a reset ignored");
+
+    // nor does a 0 on the first edge after the reset alone
+    reset_partition(random_below(4), 1);
+    workload_for(BIST_LONGEST + 200);
+    note("bist_start at 0 on the first edge after a reset alone ignored");
+
+    // a new rise starts a test that ignores falls and rises
+    bist_start = 1'b0;
+    idle(1 + random_below(4));
+    raise_start();
+    await_done(4);
+    require_pass("test with falls and rises of bist_start");
+    hold_start(BIST_HOLD, 2);
+
+    return_to_function();
+  endtask
+
+  task automatic run_bist_modes();
+    reset_partition(random_below(4));
+
+    // a start with the function idle and both parities in use
+    queue_config(random_control(0));
+    send_symbol(SYMBOL_BEATS);
+    queue_config(random_control(1));
+    send_symbol(SYMBOL_BEATS);
+    idle(ACCUMULATION_EDGES + random_below(20));
+    raise_start();
+    await_done(0, random_below(30));
+    require_pass("test started with the function idle");
+
+    reset_partition(random_below(4));
+    start_in_symbol();
+    await_done(0, random_below(30));
+    require_pass("test started inside a symbol");
+
+    reset_partition(random_below(4));
+    start_in_accumulation();
+    await_done(0, random_below(30));
+    require_pass("test started during an accumulation");
+
+    reset_partition(random_below(4));
+    start_in_readout();
+    await_done(0, random_below(30));
+    require_pass("test started inside a read-out");
+
+    start_in_sweep();
+    await_done(0, random_below(30));
+    require_pass("test started during the zero sweep");
+
+    return_to_function();
+
+    require(starts_idle > 0, "a test started with the function idle");
+    require(starts_beat > 0, "a test started on a beat");
+    require(starts_accumulating > 0, "a test started during an accumulation");
+    require(starts_reading > 0, "a test started during a read-out");
+    require(starts_sweeping > 0, "a test started during the zero sweep");
+  endtask
+
+  task automatic run_bist_abort();
+    reset_partition(random_below(4));
+    raise_start();
+    await_done(0, random_below(30));
+    require_pass("test before the aborts");
+
+    // a reset in the start's quiet cycles, then no test
+    reset_partition(random_below(4));
+    idle(1 + random_below(10));
+    raise_start();
+    idle(random_below(8));
+    bist_start = 1'b0;
+    reset_partition(random_below(4));
+    workload_for(BIST_LONGEST + 200);
+    note("reset early in the test done");
+
+    // a reset in the middle with bist_start held, then no test until a rise
+    idle(1 + random_below(10));
+    raise_start();
+    idle_until(100 + random_below(BIST_OPERATIONS - 200));
+    reset_partition(random_below(4));
+    workload_for(BIST_LONGEST + 200);
+    bist_start = 1'b0;
+    idle(1 + random_below(4));
+    raise_start();
+    await_done(0, random_below(30));
+    require_pass("test after a reset in the middle");
+
+    // a reset in the last cycles before bist_done
+    reset_partition(random_below(4));
+    idle(1 + random_below(10));
+    raise_start();
+    idle_until(bist_cycles - random_below(12));
+    bist_start = 1'b0;
+    reset_partition(random_below(4));
+    workload_for(BIST_LONGEST + 200);
+    note("reset late in the test done");
+  endtask
+
+  task automatic run_bist_scan();
+    // a test with test_mode toggling
+    reset_partition(random_below(4));
+    raise_start();
+    test_mode_percent = 2;
+    await_done(0, random_below(30));
+    test_mode_percent = 0;
+    require_pass("test with test_mode toggling");
+
+    // scan_en in the middle of the test, in its last cycles, and on the one
+    // edge after the test began
+    for (int place = 0; place < 3; place++) begin
+      reset_partition(random_below(4));
+      raise_start();
+      case (place)
+        0: idle_until(100 + random_below(BIST_OPERATIONS - 200));
+        1: idle_until(bist_cycles - 10 - random_below(6));
+        default: idle(1);
+      endcase
+      note($sformatf("scan_en from the test's edge %0d", cycle - bist_start_cycle));
+      for (int n = place == 2 ? 1 : 1 + random_below(8); n > 0; n--) begin
+        rest_inputs();
+        scan_en = 1'b1;
+        tick();
+      end
+      scan_en = 1'b0;
+      await_done(0, random_below(30));
+      case (place)
+        0: require_pass("test cut by scan_en");
+        1: require_pass("test cut by scan_en in its last cycles");
+        default: require_pass("test cut by scan_en on its second edge");
+      endcase
+      hold_start(BIST_HOLD, 1);
+    end
+    if (bist_cut_fails != 3) fail($sformatf("%0d of three tests cut by scan_en reported a fail", bist_cut_fails));
+
+    // a rise under scan_en waits for it to fall, and the test then passes
+    reset_partition(random_below(4));
+    scan_en = 1'b1;
+    idle(1 + random_below(4));
+    bist_start = 1'b1;
+    idle(1 + random_below(6));
+    scan_en = 1'b0;
+    if (bist_state != BIST_RUN) fail("bench: no start under scan_en");
+    await_done(0, random_below(30));
+    require_pass("test started under scan_en");
+
+    return_to_function();
+  endtask
+
   // Main sequence
 
   initial begin
@@ -945,6 +1464,10 @@ module divrx_comb_tb;
       "groups": run_groups();
       "config": run_config();
       "reset": run_reset();
+      "bist": run_bist();
+      "bist_modes": run_bist_modes();
+      "bist_abort": run_bist_abort();
+      "bist_scan": run_bist_scan();
       default: fail({"unknown test ", test_name});
     endcase
     note($sformatf("near updates by distance 1 to 4, same half: %0d %0d %0d %0d, other half: %0d %0d %0d %0d",
