@@ -535,9 +535,15 @@ proc spine_corridor {} {
   return [list [expr {$column - [dbu $::spine_corridor]}] $column]
 }
 
+# the partitions' branch: spine, stages and pin drivers, which stand in the
+# corridor
+proc branch_buffer {name} {
+  return [expr {[string match clock_drive_* $name] || $name eq $::branch_spine_name
+    || [string match $::branch_stage_prefix* $name]}]
+}
+
 proc in_spine_corridor {name x_min x_max} {
-  if {[string match clock_drive_* $name] || $name eq $::branch_spine_name
-      || [string match $::branch_stage_prefix* $name]} {
+  if {[branch_buffer $name]} {
     return 0
   }
   lassign [spine_corridor] edge column
@@ -596,11 +602,14 @@ proc sram_pin_strips {} {
 }
 
 # Move the trunks' buffers out of the SRAM pin-edge strips, away from the
-# macro. A buffer there has its pins under the trunk layers' keepout, and
-# the trunk route alone cannot reach them (runs/trunks.rst, release 2.0).
+# macro, and trunk_strip_margin beyond. A buffer in a strip has its pins
+# under the trunk layers' keepout, and one right at its edge has them within
+# the trunk rule's spacing of it: the trunk route alone reached neither
+# (runs/trunks.rst, release 2.0).
 proc clear_sram_strips {} {
   set block [ord::get_db_block]
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set margin [dbu $::trunk_strip_margin]
   set moved 0
   foreach name [trunk_buffer_names] {
     set inst [$block findInst $name]
@@ -610,6 +619,8 @@ proc clear_sram_strips {} {
     foreach strip [sram_pin_strips] {
       lassign $strip rect side
       lassign $rect x1 y1 x2 y2
+      set x1 [expr {$x1 - $margin}]
+      set x2 [expr {$x2 + $margin}]
       set box [$inst getBBox]
       if {[$box xMax] <= $x1 || [$box xMin] >= $x2 || [$box yMax] <= $y1 || [$box yMin] >= $y2} {
         continue
@@ -643,10 +654,48 @@ proc lock_trunk_rows {span} {
     set box [$block_row getBBox]
     dict lappend segments [lindex [$block_row getOrigin] 1] [list [$box xMin] [$box xMax]]
   }
+  # The bands around the straps on the upper trunk layer count as taken too:
+  # clear_trunk_pins moved the buffers' pins out of them, and a buffer put
+  # back under a strap here had its via stack turned aside onto the lower
+  # layers (runs/trunks.rst, release 2.0).
+  set upper [lindex $::trunk_layers end]
+  set reach [dbu [expr {[dict get $::trunk_spacings $upper] + [dict get $::trunk_widths $upper] / 2.0}]]
+  set rows_y [lsort -unique -integer [lmap block_row [$block getRows] {lindex [$block_row getOrigin] 1}]]
+  set strap_row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach strap [upper_straps] {
+    lassign $strap x_min x_max y_min y_max
+    foreach row $rows_y {
+      if {$row + $strap_row_height > $y_min && $row < $y_max} {
+        dict lappend taken $row [list [expr {$x_min - $reach}] [expr {$x_max + $reach}]]
+      }
+    }
+  }
+  # so does the spine's corridor beside the column, which clear_spine_corridor
+  # emptied of the tree's own buffers
+  set corridor_span [spine_corridor]
+  set ignore_corridor 0
+  # So do the margins beside each buffer SRAM's halo: a buffer there has
+  # its pins in a routing cell that the macro's straps leave without a free
+  # track on the lower trunk layer (runs/trunks.rst, release 2.0).
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    set box [$inst getBBox]
+    set reach [dbu [expr {$::macro_halo + $::trunk_strip_margin}]]
+    foreach row $rows_y {
+      if {$row + $strap_row_height > [$box yMin] - $reach && $row < [$box yMax] + $reach} {
+        dict lappend taken $row [list [expr {[$box xMin] - $reach}] [expr {[$box xMax] + $reach}]]
+      }
+    }
+  }
   # the SRAM pin-edge strips count as taken in every row that they cross
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set margin [dbu $::trunk_strip_margin]
   foreach strip [sram_pin_strips] {
     lassign [lindex $strip 0] x1 y1 x2 y2
+    set x1 [expr {$x1 - $margin}]
+    set x2 [expr {$x2 + $margin}]
     foreach block_row [$block getRows] {
       set row [lindex [$block_row getOrigin] 1]
       if {$row + $row_height > $y1 && $row < $y2} {
@@ -656,7 +705,7 @@ proc lock_trunk_rows {span} {
   }
   # the free x nearest to x in a row for a cell of width w, on the sites
   proc free_x {taken row x w site core} {
-    upvar segments segments
+    upvar segments segments corridor_span corridor_span ignore_corridor ignore_corridor
     set intervals [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}]
     set spans [expr {[dict exists $segments $row] ? [dict get $segments $row] : {}}]
     for {set step 0} {$step < 400} {incr step} {
@@ -675,6 +724,10 @@ proc lock_trunk_rows {span} {
           }
         }
         if {!$inside} {
+          continue
+        }
+        if {!$ignore_corridor && $candidate < [lindex $corridor_span 1]
+            && $candidate + $w > [lindex $corridor_span 0]} {
           continue
         }
         set free 1
@@ -713,6 +766,7 @@ proc lock_trunk_rows {span} {
       }
       lassign [$driver getLocation] dx row
       if {![dict exists $locked [$driver getName]]} {
+        set ignore_corridor [branch_buffer [$driver getName]]
         set x [free_x $taken $row $dx [[$driver getMaster] getWidth] $site $core]
         if {$x eq ""} {
           continue
@@ -729,6 +783,7 @@ proc lock_trunk_rows {span} {
         if {abs([microns [expr {$y - $row}]]) > $span} {
           continue
         }
+        set ignore_corridor [branch_buffer [$inst getName]]
         set x [free_x $taken $row $x [[$inst getMaster] getWidth] $site $core]
         if {$x ne ""} {
           lock_at $inst $x $row [$driver getOrient]

@@ -180,6 +180,9 @@ set trunk_spacings {Metal5 0.42 TopMetal1 3.28}
 set trunk_kit_spacings {Metal5 0.24 TopMetal1 1.64}
 # distance that the trunks keep from a buffer SRAM's pin edge
 set trunk_macro_clearance 20.0
+# room that the trunks' buffers keep from that strip, the width and spacing
+# of the rule's TopMetal1 wire
+set trunk_strip_margin 6.6
 # longest wire off the trunk layers that counts as pin access (the
 # specification, Clocks)
 set trunk_access 2.0
