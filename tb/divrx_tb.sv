@@ -28,6 +28,18 @@ module divrx_tb;
   localparam bit BOTH_PORTS = LANES == 3;
   localparam real FEC_PERIOD = 10.0;
 
+  // Memory test length in core edges, from the first edge that sees
+  // bist_start at 1 to the first that sees bist_done at 1. Beside the
+  // operations it holds the pin registers, the four quiet cycles ahead of
+  // the first operation, the stage register and the four after the last.
+  // At LANES 3 the top's sequence is the longest. At 1 and 2 every level
+  // runs the partition's, and the partitions run one edge behind the top.
+  localparam int BIST_OPERATIONS = BOTH_PORTS ? 4 * 2560 + 7 * 256 : 4 * 2560 + 5 * 256;
+  localparam int BIST_CYCLES = BIST_OPERATIONS + (BOTH_PORTS ? 11 : 12);
+
+  // edges after the start at which eq_ready may still be 1
+  localparam int BIST_HOLD_EDGES = 3;
+
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
   logic        eq_valid = 1'b0;
@@ -44,6 +56,9 @@ module divrx_tb;
   logic        test_mode = 1'b0;
   logic [8:0]  scan_in = '0;
   logic [8:0]  scan_out;
+  logic        bist_start = 1'b0;
+  logic        bist_done;
+  logic        bist_fail;
 
   divrx dut (
       .core_clk  (core_clk),
@@ -61,7 +76,10 @@ module divrx_tb;
       .scan_en   (scan_en),
       .test_mode (test_mode),
       .scan_in   (scan_in),
-      .scan_out  (scan_out)
+      .scan_out  (scan_out),
+      .bist_start(bist_start),
+      .bist_done (bist_done),
+      .bist_fail (bist_fail)
   );
 
   // run settings
@@ -153,6 +171,29 @@ module divrx_tb;
   logic [32:0] vector_llr[4096];
   logic [32:0] vector_count[2];
 
+  // memory test monitor
+  bit bist_low_before = 0;
+  bit bist_started = 0;
+  bit bist_running = 0;
+  bit bist_fail_allowed = 0;
+  int unsigned bist_edge = 0;
+  int unsigned bist_start_edge = 0;
+  int unsigned release_edges = 0;
+  int bist_cycles = -1;
+  int bist_figure = -1;
+  int unsigned bist_tests = 0;
+  int unsigned bist_completed = 0;
+  int unsigned bist_aborted = 0;
+  logic bist_done_before = 1'b0;
+  logic bist_fail_before = 1'b0;
+
+  // spacing after a group start mark inside an open group (review row V4)
+  int unsigned early_reads_seen = 0;
+  int mark_watch = 0;
+  bit mark_queued = 0;
+  int unsigned mark_in_group_spacings = 0;
+  int unsigned mark_in_group_max = 0;
+
   function automatic string stamp();
     return $sformatf("%10.1f ns", $realtime);
   endfunction
@@ -170,6 +211,11 @@ module divrx_tb;
 
   task automatic finish_run();
     if (test_name == "workload") $display("FIGURE symbol_cycles %0d", max_spacing);
+    if (test_name == "mark" && mark_in_group_spacings > 0) $display("FIGURE mark_in_group_cycles %0d", mark_in_group_max);
+    if (test_name == "vectors" && bist_figure >= 0) $display("FIGURE bist_cycles %0d", bist_figure);
+    if (bist_tests > 0)
+      $display("%s  %0d memory tests started, %0d done, %0d aborted by a core reset", stamp(), bist_tests,
+               bist_completed, bist_aborted);
     $display("%s  %0d beats, %0d data symbols (%0d discarded, %0d of the wrong length), %0d values erased",
              stamp(), beats_taken, data_symbols, model.symbols_discarded, model.symbols_wrong, model.values_erased);
     $display("%s  %0d core resets, %0d groups, %0d words and %0d closing words received, %0d errors",
@@ -242,7 +288,7 @@ module divrx_tb;
       // only by the accumulation read of both buffer ports, once the core
       // domain has left reset.
       if (eq_valid && eq_cfg && eq_ready !== 1'b1 && core_ready_seen && !after_wrong_length
-          && model.beats_in == 0 && !model.discarding && !in_read_window())
+          && model.beats_in == 0 && !model.discarding && !in_read_window() && !bist_started)
         fail($sformatf("configuration beat (address %h) held off at core cycle %0d", eq_data[47:40], core_cycle));
     end else begin
       ready_last_edge = 1'b0;
@@ -255,6 +301,58 @@ module divrx_tb;
     return BOTH_PORTS && fall_cycle > symbol_end_cycle && rise_cycle <= fall_cycle
            && core_cycle - fall_cycle < READ_CYCLES;
   endfunction
+
+  // Memory test monitor. It applies the start rule at the pins: a start is
+  // bist_start at 1 on an edge after one at 0, with scan_en at 0, once per
+  // core reset. The edges just after a release are not taken as a 0, since
+  // the reset synchronizer may still hold the level there.
+  always @(posedge core_clk) begin
+    bist_edge++;
+    if (!powered) begin
+      release_edges = 0;
+    end else if (core_rst_n !== 1'b1) begin
+      release_edges = 0;
+      bist_low_before = 0;
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+        fail($sformatf("bist_done %b and bist_fail %b while core_rst_n is low", bist_done, bist_fail));
+    end else begin
+      release_edges++;
+      if ((bist_done !== 1'b0 && bist_done !== 1'b1) || (bist_fail !== 1'b0 && bist_fail !== 1'b1)) begin
+        fail($sformatf("bist_done %b and bist_fail %b at core edge %0d", bist_done, bist_fail, bist_edge));
+      end else begin
+        if (bist_done_before === 1'b1 && bist_done === 1'b0) fail("bist_done fell without a core reset");
+        if (bist_fail_before === 1'b1 && bist_fail === 1'b0) fail("bist_fail fell without a core reset");
+        if (bist_fail === 1'b1 && bist_fail_before !== 1'b1 && !bist_fail_allowed)
+          fail($sformatf("bist_fail rose at core edge %0d with fault-free memories", bist_edge));
+        if (bist_done === 1'b1 && bist_done_before !== 1'b1) begin
+          if (!bist_running) begin
+            fail($sformatf("bist_done rose at core edge %0d with no memory test running", bist_edge));
+          end else begin
+            bist_running = 0;
+            bist_completed++;
+            bist_cycles = bist_edge - bist_start_edge;
+            if (!bist_fail_allowed && bist_cycles != BIST_CYCLES)
+              fail($sformatf("memory test done after %0d core cycles, %0d expected", bist_cycles, BIST_CYCLES));
+          end
+        end
+      end
+
+      if (bist_start === 1'b1 && bist_low_before && scan_en === 1'b0 && !bist_started) begin
+        bist_started = 1;
+        bist_running = 1;
+        bist_start_edge = bist_edge;
+        bist_tests++;
+      end
+      bist_low_before = bist_start === 1'b0 && release_edges > 2;
+
+      // the function stays held until the next core reset
+      if (bist_started && bist_edge - bist_start_edge >= BIST_HOLD_EDGES && eq_ready !== 1'b0)
+        fail($sformatf("eq_ready is %b %0d core cycles after the memory test started", eq_ready,
+                       bist_edge - bist_start_edge));
+    end
+    bist_done_before = bist_done;
+    bist_fail_before = bist_fail;
+  end
 
   always @(negedge core_clk) begin
     core_ready_before = eq_ready;
@@ -297,10 +395,33 @@ module divrx_tb;
           fail($sformatf("data symbol %0d starts %0d core cycles after the previous one",
                          data_symbols, core_cycle - last_first_cycle));
       end
+      if (spacing_known && mark_watch > 0) begin
+        if (mark_queued) begin
+          mark_in_group_spacings++;
+          if (core_cycle - last_first_cycle > mark_in_group_max) mark_in_group_max = core_cycle - last_first_cycle;
+        end
+        mark_watch--;
+        mark_queued = symbol_queued(SYMBOL_BEATS - 1);
+      end
       last_first_cycle = core_cycle;
       spacing_known = 1;
     end
+
+    // A mark that reads out an open group delays the next two symbols. Each
+    // spacing counts only if its symbol was queued in time, so that no idle
+    // input is measured.
+    if (model.early_reads != early_reads_seen) begin
+      early_reads_seen = model.early_reads;
+      mark_watch = 2;
+      mark_queued = symbol_queued(0);
+    end
     collect_words();
+  endfunction
+
+  // a data beat queued at the given place or later
+  function automatic bit symbol_queued(int from);
+    for (int i = from; i < stim_q.size(); i++) if (!stim_q[i][49]) return 1;
+    return 0;
   endfunction
 
   // move the model's new words to the scoreboard
@@ -502,6 +623,13 @@ module divrx_tb;
     core_resets++;
     epoch++;
     old_words_after_reset = 0;
+    if (bist_running) begin
+      bist_aborted++;
+      note("memory test aborted by the core reset");
+    end
+    bist_running = 0;
+    bist_started = 0;
+    mark_watch = 0;
     model.reset();
     symbols_wrong_seen = model.symbols_wrong;
     clear_input();
@@ -962,44 +1090,46 @@ module divrx_tb;
     string cases[5] = '{"basic", "patterns", "clip_r10", "badlen", "mark_early"};
     valid_gap_percent = 5;
     ready_mode = READY_RANDOM;
-    for (int c = 0; c < 5; c++) begin
-      string path;
-      int beats;
-      path = {"tests/cases/", cases[c]};
+    for (int c = 0; c < 5; c++) play_case(cases[c], c > 0);
+  endtask
 
-      // Fill with values that no file line can give, so that a missing or
-      // short file is seen in a two-state simulator too.
-      for (int i = 0; i < 2; i++) vector_count[i] = '1;
-      $readmemh({path, ".count.hex"}, vector_count);
-      if (vector_count[0][32] !== 1'b0 || vector_count[1][32] !== 1'b0) abort({"cannot read ", path, ".count.hex"});
-      beats = int'(vector_count[0][31:0]);
-      vector_words = int'(vector_count[1][31:0]);
-      if (beats < 1 || beats > 16383 || vector_words > 4095) abort({"bad counts in ", path, ".count.hex"});
-      for (int i = 0; i <= beats; i++) vector_stim[i] = '1;
-      for (int i = 0; i <= vector_words; i++) vector_llr[i] = '1;
-      $readmemh({path, ".stim.hex"}, vector_stim);
-      $readmemh({path, ".llr.hex"}, vector_llr);
-      if (vector_stim[beats-1][51:50] !== 2'b00 || vector_stim[beats][51:50] !== 2'b11)
-        abort({path, ".stim.hex does not hold the number of beats that its count gives"});
-      if ((vector_words > 0 && vector_llr[vector_words-1][32] !== 1'b0) || vector_llr[vector_words][32] !== 1'b1)
-        abort({path, ".llr.hex does not hold the number of words that its count gives"});
+  task automatic play_case(string name, bit after_reset);
+    string path;
+    int beats;
+    path = {"tests/cases/", name};
 
-      // each case starts from a core reset, as the model does
-      if (c > 0) core_reset_pulse(AFTER_NOTHING, 0);
-      note($sformatf("case %s: %0d beats, %0d words", cases[c], beats, vector_words));
-      vector_model_index = 0;
-      vector_rx_index = 0;
-      vector_active = 1;
-      for (int i = 0; i < beats; i++) stim_q.push_back(vector_stim[i][49:0]);
-      wait_input();
-      if (vector_model_index != vector_words)
-        fail($sformatf("bench model gives %0d words for %s, the file %0d", vector_model_index, cases[c], vector_words));
-      wait_words();
-      if (vector_rx_index != vector_words)
-        fail($sformatf("%0d words received for %s, the file has %0d", vector_rx_index, cases[c], vector_words));
-      drain();
-      vector_active = 0;
-    end
+    // Fill with values that no file line can give, so that a missing or
+    // short file is seen in a two-state simulator too.
+    for (int i = 0; i < 2; i++) vector_count[i] = '1;
+    $readmemh({path, ".count.hex"}, vector_count);
+    if (vector_count[0][32] !== 1'b0 || vector_count[1][32] !== 1'b0) abort({"cannot read ", path, ".count.hex"});
+    beats = int'(vector_count[0][31:0]);
+    vector_words = int'(vector_count[1][31:0]);
+    if (beats < 1 || beats > 16383 || vector_words > 4095) abort({"bad counts in ", path, ".count.hex"});
+    for (int i = 0; i <= beats; i++) vector_stim[i] = '1;
+    for (int i = 0; i <= vector_words; i++) vector_llr[i] = '1;
+    $readmemh({path, ".stim.hex"}, vector_stim);
+    $readmemh({path, ".llr.hex"}, vector_llr);
+    if (vector_stim[beats-1][51:50] !== 2'b00 || vector_stim[beats][51:50] !== 2'b11)
+      abort({path, ".stim.hex does not hold the number of beats that its count gives"});
+    if ((vector_words > 0 && vector_llr[vector_words-1][32] !== 1'b0) || vector_llr[vector_words][32] !== 1'b1)
+      abort({path, ".llr.hex does not hold the number of words that its count gives"});
+
+    // each case starts from a core reset, as the model does
+    if (after_reset) core_reset_pulse(AFTER_NOTHING, 0);
+    note($sformatf("case %s: %0d beats, %0d words", name, beats, vector_words));
+    vector_model_index = 0;
+    vector_rx_index = 0;
+    vector_active = 1;
+    for (int i = 0; i < beats; i++) stim_q.push_back(vector_stim[i][49:0]);
+    wait_input();
+    if (vector_model_index != vector_words)
+      fail($sformatf("bench model gives %0d words for %s, the file %0d", vector_model_index, name, vector_words));
+    wait_words();
+    if (vector_rx_index != vector_words)
+      fail($sformatf("%0d words received for %s, the file has %0d", vector_rx_index, name, vector_words));
+    drain();
+    vector_active = 0;
   endtask
 
   // reset in one of several states, then a mark and a new group
@@ -1370,6 +1500,10 @@ module divrx_tb;
     end_packet();
     for (int s = 0; s < 4; s++) put_symbol(QUIET);
     drain();
+
+    note($sformatf("%0d symbol spacings after a mark inside an open group, the largest %0d core cycles",
+                   mark_in_group_spacings, mark_in_group_max));
+    if (mark_in_group_spacings == 0) fail("no symbol spacing measured after a mark inside an open group");
   endtask
 
   // Offer the next beat in every cycle of the accumulation read (review
@@ -1853,6 +1987,294 @@ module divrx_tb;
     run_closing_fec_reset();
   endtask
 
+  // Memory test phases. Each run adds its own case after its other parts,
+  // and every case ends with a core reset and a group checked against the
+  // model, so that the function is seen to return after the test.
+
+  task automatic bist_begin(string text);
+    note(text);
+    if (bist_start !== 1'b0) begin
+      @(negedge core_clk);
+      bist_start = 1'b0;
+    end
+    @(negedge core_clk);
+    bist_start = 1'b1;
+    @(negedge core_clk);
+    if (!bist_running) fail("bench fault: bist_start rose outside the start rule");
+  endtask
+
+  task automatic bist_wait(bit fail_expected);
+    int cycles;
+    cycles = 0;
+    while (bist_running) begin
+      @(negedge core_clk);
+      cycles++;
+      if (cycles > BIST_CYCLES + 2000) abort($sformatf("bist_done still 0 after %0d core cycles", cycles));
+    end
+    if (bist_fail !== fail_expected)
+      fail($sformatf("bist_fail is %b at bist_done, %b expected", bist_fail, fail_expected));
+    note($sformatf("memory test done after %0d core cycles, bist_fail %b", bist_cycles, bist_fail));
+  endtask
+
+  task automatic bist_return(int pattern);
+    note($sformatf("core reset, then a group of pattern %0d", pattern));
+    core_reset_pulse(AFTER_MARK, pattern);
+    for (int s = 0; s < group_size(pattern); s++) put_symbol(s % 2 ? IMPULSE : NOISE);
+    drain();
+  endtask
+
+  // The FIFO holds 32 complete words of a stalled read-out, and exactly
+  // these reach the FEC side once llr_ready rises during the test.
+  task automatic bist_stalled_read_out();
+    int group;
+    int unsigned received;
+    int unsigned closings;
+    drain();
+    put_pattern(0);
+    end_packet();
+    closings = closings_received;
+    stall_group(0, group);
+    received = words_received;
+    bist_begin("memory test with a read-out stalled on a full FIFO");
+    wait_core(random_range(200, 2000));
+    ready_mode = READY_ON;
+    wait_fec(200);
+    if (words_received - received != 32)
+      fail($sformatf("%0d words delivered after the start, the 32 of the full FIFO expected", words_received - received));
+    received = words_received;
+    bist_wait(0);
+    if (words_received != received || llr_valid !== 1'b0) fail("LLR word written during the memory test");
+    bist_return(1);
+    if (closings_received != closings + 1) fail("no closing word for the read-out that the memory test cut");
+  endtask
+
+  task automatic bist_during_input();
+    int unsigned taken;
+    int unsigned received;
+    drain();
+    put_symbol(NOISE);
+    put_symbol(IMPULSE);
+    wait_beats_in(random_range(20, 480));
+    received = words_received;
+    bist_begin($sformatf("memory test started at beat %0d of a symbol", model.beats_in));
+    wait_core(BIST_HOLD_EDGES);
+    taken = beats_taken;
+    bist_wait(0);
+    if (eq_valid !== 1'b1) fail("bench fault: no beat offered during the memory test");
+    if (beats_taken != taken) fail($sformatf("%0d beats taken during the memory test", beats_taken - taken));
+    if (words_received != received) fail("LLR word written during the memory test");
+    bist_return(2);
+  endtask
+
+  task automatic bist_idle();
+    drain();
+    wait_core(50);
+    bist_begin("memory test with the function idle");
+    bist_wait(0);
+    bist_figure = bist_cycles;
+    play_case("basic", 1);
+  endtask
+
+  // a core reset aborts the test, and bist_start held through it starts nothing
+  task automatic bist_core_reset();
+    drain();
+    bist_begin("core reset during a memory test, bist_start held at 1 through it");
+    wait_core(random_range(100, BIST_CYCLES - 200));
+    core_reset_pulse(AFTER_MARK, 1);
+    put_symbol(NOISE);
+    put_symbol(IMPULSE);
+    drain();
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0) fail("bist_done or bist_fail set after an aborted test");
+
+    // the new start holds the function, and a second reset aborts it too
+    bist_begin("memory test after bist_start fell and rose again");
+    wait_core(random_range(100, 1000));
+    bist_return(0);
+  endtask
+
+  task automatic bist_start_changes();
+    drain();
+    bist_begin("bist_start lowered and raised during a memory test");
+    for (int i = 0; i < 4; i++) begin
+      wait_core(random_range(1, 2500));
+      bist_start = ~bist_start;
+    end
+    bist_wait(0);
+
+    note("bist_start lowered and raised after the test");
+    for (int i = 0; i < 4; i++) begin
+      wait_core(random_range(1, 60));
+      bist_start = ~bist_start;
+    end
+    wait_core(300);
+    if (bist_done !== 1'b1) fail("bist_done fell after bist_start changed");
+
+    note("core reset with bist_start held at 1");
+    core_reset_pulse(AFTER_MARK, 0);
+    put_symbol(NOISE);
+    drain();
+
+    // raise bist_start again while the reset is asserted
+    bist_begin("core reset in the first cycles of a memory test");
+    wait_core(random_range(1, 8));
+    bist_start = 1'b0;
+    fork
+      core_reset_pulse(AFTER_MARK, 1);
+      begin
+        #(4.0 * core_period);
+        bist_start = 1'b1;
+      end
+    join
+    put_symbol(NOISE);
+    put_symbol(LOUD);
+    drain();
+    bist_start = 1'b0;
+  endtask
+
+  // The FIFO holds 32 words with llr_ready low. An FEC reset inside the
+  // test delivers them all after its release, and the test completes.
+  task automatic bist_fec_reset();
+    int group;
+    int unsigned received;
+    int unsigned closings;
+    drain();
+    closings = closings_received;
+    stall_group(0, group);
+    received = words_received;
+    bist_begin("memory test with 32 words in the FIFO");
+    wait_core(random_range(300, 6000));
+    note("FEC reset during the memory test");
+    fec_reset_pulse(random_range(0, 1));
+    ready_mode = READY_ON;
+    wait_fec(200);
+    if (words_received - received != 32)
+      fail($sformatf("%0d words delivered after the start, the 32 of the full FIFO expected", words_received - received));
+    received = words_received;
+    bist_wait(0);
+    if (words_received != received) fail("LLR word written during the memory test");
+    bist_return(0);
+    if (closings_received != closings + 1) fail("no closing word for the read-out that the memory test cut");
+  endtask
+
+  task automatic bist_test_mode();
+    drain();
+    bist_begin("test_mode raised during a memory test");
+    wait_core(random_range(100, 6000));
+    test_mode = 1'b1;
+    bist_wait(0);
+    test_mode = 1'b0;
+    bist_return(1);
+
+    bist_begin("both resets during a memory test");
+    wait_core(random_range(100, 3000));
+    both_reset_pulse(random_range(0, 2), 5.0, 0);
+    wait_core(100);
+    if (llr_valid !== 1'b0) fail("llr_valid is 1 after both resets with no word written");
+    put_symbol(NOISE);
+    drain();
+  endtask
+
+  // A test cut by scan_en reports a fail. The core reset clears it, which
+  // the monitor sees at the release.
+  task automatic bist_scan_enable();
+    drain();
+    bist_begin("scan_en raised during a memory test");
+    wait_core(random_range(100, 8000));
+    bist_fail_allowed = 1;
+    scan_en = 1'b1;
+    wait_core(random_range(1, 40));
+    scan_en = 1'b0;
+    bist_wait(1);
+    core_reset_pulse(AFTER_MARK, 0);
+    bist_fail_allowed = 0;
+    put_symbol(NOISE);
+    drain();
+  endtask
+
+  // A symbol of pattern 0 is read for accumulation, and the test starts
+  // inside that read, so none of its words may come.
+  task automatic bist_during_accumulation();
+    int unsigned end_cycle;
+    int unsigned received;
+    int cycles;
+    drain();
+    put_pattern(0);
+    end_packet();
+    put_symbol(NOISE);
+    wait_input();
+    end_cycle = symbol_end_cycle;
+    cycles = 0;
+    if (BOTH_PORTS) begin
+      while (fall_cycle <= end_cycle && cycles < 1000) begin
+        @(negedge core_clk);
+        cycles++;
+      end
+      wait_core(random_range(4, READ_CYCLES - 24));
+      if (!in_read_window()) fail("bench fault: the memory test starts outside the accumulation read");
+    end else begin
+      while (core_cycle < end_cycle + 26 + READ_CYCLES / 2) @(negedge core_clk);
+    end
+    received = words_received;
+    bist_begin($sformatf("memory test started %0d core cycles after the symbol's last beat", core_cycle - end_cycle));
+    bist_wait(0);
+    if (words_received != received)
+      fail($sformatf("%0d words of the abandoned symbol delivered", words_received - received));
+    bist_return(2);
+  endtask
+
+  // Words committed before the start drain at one per FEC cycle, so none
+  // may come 60 FEC cycles after the start.
+  task automatic bist_during_read_out();
+    int group;
+    int unsigned end_cycle;
+    int unsigned received;
+    int unsigned closings;
+    int delivered;
+    start_closing("memory test during a read-out with llr_ready high");
+    closings = closings_received;
+    read_group(group, end_cycle);
+    wait_received(group, random_range(5, 150));
+    received = words_received;
+    bist_begin($sformatf("memory test started after word %0d of group %0d", last_word_index, group));
+    wait_fec(60);
+    note($sformatf("%0d words delivered after the start", words_received - received));
+    received = words_received;
+    bist_wait(0);
+    if (words_received != received)
+      fail($sformatf("%0d words delivered later than 60 FEC cycles after the start", words_received - received));
+    core_reset_pulse(AFTER_MARK, 0);
+    settle_reset(closings, delivered);
+    put_symbol(NOISE);
+    drain();
+  endtask
+
+  // Start one cycle wide, inside the zero sweep after a core reset
+  task automatic bist_in_sweep();
+    drain();
+    core_reset_pulse(AFTER_NOTHING, 0);
+    wait_core(20);
+    bist_begin("memory test started inside the zero sweep, bist_start at 1 for one cycle");
+    bist_start = 1'b0;
+    bist_wait(0);
+    bist_return(1);
+  endtask
+
+  task automatic run_memory_test();
+    check_spacing = 0;
+    case (test_name)
+      "backpressure": bist_stalled_read_out();
+      "config": bist_during_input();
+      "vectors": bist_idle();
+      "core_reset": if (seed % 2) bist_core_reset(); else bist_start_changes();
+      "fec_reset": bist_fec_reset();
+      "both_reset": if (seed / 2 % 2) bist_test_mode(); else bist_scan_enable();
+      "mark": bist_during_accumulation();
+      "closing": bist_during_read_out();
+      "buffer_window": bist_in_sweep();
+      default: ;
+    endcase
+  endtask
+
   // Main sequence
 
   initial begin
@@ -1898,6 +2320,7 @@ module divrx_tb;
       "closing_fec_reset": run_closing_fec_reset();
       default: fail({"unknown test ", test_name});
     endcase
+    run_memory_test();
     finish_run();
   end
 

@@ -172,6 +172,7 @@ package divrx_tb_pkg;
     int symbols_discarded;
     int symbols_wrong;
     int values_erased;
+    int early_reads;
     int group_words[$];
     logic [31:0] words[$];
 
@@ -180,6 +181,7 @@ package divrx_tb_pkg;
       symbols_discarded = 0;
       symbols_wrong = 0;
       values_erased = 0;
+      early_reads = 0;
       reset();
     endfunction
 
@@ -257,7 +259,10 @@ package divrx_tb_pkg;
       // early read-out of an open group
       if (symbol_mark) begin
         aligned = 1;
-        if (group_open) read_out(1);
+        if (group_open) begin
+          read_out(1);
+          early_reads++;
+        end
       end
 
       if (!group_open) begin
