@@ -79,6 +79,7 @@ CASES = [
     Case("divrx", "address_alias", "u_readout3", word=1, other_word=129),
     Case("divrx", "mask_ignored", "u_readout0", bit=5, port="b"),
     Case("divrx", "read_stuck", "u_readout1", bit=29, value=1, port="b"),
+    Case("divrx", "read_stuck", "u_readout3", bit=2, value=1, port="a"),
     Case("divrx", "stuck_at", f"u_comb2.{bank(1)}", word=44, bit=9, value=1),
     Case("divrx", "coupling_set", f"u_comb2.{bank(1)}", word=3, bit=15, other_word=201, other_bit=15),
     Case("divrx", "write_twice", f"u_comb2.{bank(1)}", word=100, other_word=37, port="b"),
