@@ -11,7 +11,10 @@ partition floorplan after the first synthesis. L1 to L6 come from a reading of
 the signed-off layouts at ``LANES`` = 2 against the sizing rule, the trunk
 rule and the hand-off. T1 to T5 come from a review of what landed for
 release 1.0 and of the closed trunks, and U1 to U3 from the review of
-release 1.2 that opened release 1.3.
+release 1.2 that opened release 1.3. B1 to B6 come from the reading of the
+memory test's plan against the requirements, the released design and the
+SRAM's datasheet, Liberty and LEF, and V1 to V4 from the review of release
+1.3 that opened release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -452,6 +455,109 @@ release 1.2 that opened release 1.3.
      - They are run once on the release 1.3 top, as for release 1.1, and the
        verdict is recorded.
      - ``runs/extra_drc.rst`` (Release 1.3)
+   * - B1
+     - At 52% the partition outgrows its die-area goal of 1,080,000 um2 with
+       more than about 17,000 um2 of test cells, and its column outgrows a
+       3,200 um top: the goal row fails.
+     - serious
+     - The specification's die-area goals become 1,120,000 um2 (partition)
+       and 10,560,000 um2 (top, 3,250 um square), room for twice the
+       estimated test cells. Utilization stays at 52% within half a point,
+       so the outline follows the cells: 515 test cells in each partition
+       give 1,459.68 by 729.54 um (1,064,895 um2) at 52.28%, and the top
+       stays 3,157.92 by 3,160.08 um.
+     - ``signoff run`` goal rows at both levels; ``make check-comb``
+       (utilization within half a point of 52%)
+   * - B2
+     - In the partition, port B only writes and its ``B_DOUT`` is open, so a
+       March through port B compares nothing, and a port B write that also
+       writes a second word passes.
+     - serious
+     - The banks run the March through port A, then with every write
+       through port B and every read through port A, in separate cycles.
+       The banks' port B read path is unused and untested, as the
+       specification (Memory test) says.
+     - ``scripts/bist_faults.py`` in CI: a port B write that also writes a
+       second word, caught with the right bank's flag (partition bank 1, and
+       ``u_comb2`` bank 1 at the top)
+   * - B3
+     - ``bist_done`` and ``bist_fail`` from ``u_comb3`` through an AND and an
+       OR to a north pin with a 3.4 ns budget: about 3.3 mm of route in
+       3.9 ns.
+     - serious
+     - A register beside each of the three top pins, placed there by the
+       flow; the AND and the OR lie before the output registers, so the run
+       along the column has a whole cycle.
+     - Sign-off setup on the ``bist_*`` ports in ``func`` at the slow aged
+       corner (``runs/release.rst``, release 2.0)
+   * - B4
+     - The top registers only bits 11:0 and 27:16 of each buffer read port,
+       so a stuck bit 13 of a buffer SRAM passes the test.
+     - minor
+     - Capture flops for the buffer SRAMs' bits 15:12 and 31:28 on each port
+       that the test reads, so every bit of every read port is compared.
+     - ``scripts/bist_faults.py``: bit 13 of ``u_readout3`` stuck, caught
+       with its flag; ``make bist-unload`` reads that flag through a scan
+       unload of the stitched top
+   * - B5
+     - A core reset clears ``*_BIST_EN`` next to an enabled cycle and a scan
+       load changes it from a scan flop, so the macro's quiet cycle on each
+       side cannot hold and its contents become undefined.
+     - minor
+     - Allowed and stated in the specification, since the function writes
+       every word before it reads it after a reset. The SRAM wrapper's
+       assertion flags any operation on the edge before or after a change of
+       ``*_BIST_EN`` outside reset and scan.
+     - The wrapper assertion in every bench run; ``tb_comb`` runs
+       bist_abort (core reset during the test) and bist_scan (``scan_en``
+       during the test), and the top bench's runs of the same cases
+   * - B6
+     - The kit's Liberty has no check on ``*_BIST_EN`` and gives it a few
+       fF, while the LEF shows a large gate, so neither timing nor slew sees
+       the pin's load.
+     - minor
+     - One ``sg13g2_buf_8`` beside each macro drives both pins, held through
+       synthesis and layout and placed 12 um out from the pins; the
+       specification gives its margin (two quiet cycles, 15 ns, against a
+       transition under 0.2 ns).
+     - ``make check-comb`` and ``check-top`` (driver at most 40 um from its
+       farther pin); sign-off slew check at the driver
+   * - V1
+     - No memory test: the SRAMs' test ports are tied off, scan does not
+       cover the arrays, and a chip cannot reach the 16 inside the hardened
+       partition.
+     - moderate
+     - Release 2.0 adds the memory test at both levels (specification,
+       Memory test). The RTL freeze moves to the commit that completes the
+       test logic.
+     - Rows B1 to B6; bench runs and ``scripts/bist_faults.py``
+   * - V2
+     - The partitions' registers are clocked up to 0.130 ns ahead of the
+       top's at the slow corners in release 1.3 (release 1.2: 0.050 ns at
+       the fast corners), and where it grows was not traced.
+     - minor
+     - Traced: the partitions' branch was balanced on wire estimates with
+       the platform's via resistance, a tenth of the technology LEF's, and
+       nothing balanced it again after routing. The 2.0 flow balances with
+       the LEF's vias: the offset is within 0.010 ns at every corner.
+     - ``runs/clock_v2.rst``; ``make flat-timing`` (mean arrivals at every
+       corner)
+   * - V3
+     - The interface contract says that a mark symbol's configuration writes
+       follow the early read-out's last ``psum_rd``; the sequencer sends them
+       before it.
+     - minor
+     - The contract now says what the RTL does, and why it is harmless: the
+       writes load shadow registers that become active at ``sym_first``.
+     - Top bench run mark (groups read out early, compared word by word)
+   * - V4
+     - A group start mark inside an open group makes that symbol take about
+       1,300 cycles; the specification does not claim the 1,089-cycle limit
+       for it, but no run measured it and the README did not list it.
+     - minor
+     - Measured by a bench run with a figure of its own and listed in the
+       README's open items with that figure.
+     - Top bench run mark (FIGURE ``mark_in_group_cycles``)
 
 Checked without a finding
 -------------------------

@@ -244,3 +244,95 @@ What the first runs showed:
 The partition's router writes its trunk wire at the default width only at
 pins, within the 2.0 um pin-access allowance (longest piece 1.68 um), and its
 trunk report passes; its flow is unchanged.
+
+Release 2.0: the memory test's registers beside the buffer SRAMs
+----------------------------------------------------------------
+
+Release 2.0 puts a register stage of the memory test beside each buffer
+SRAM's pin edge and a controller at the top, 232 more registers, so the
+tree gains leaf buffers in the gap between the SRAMs and the partitions and
+west of the SRAMs: 263 trunk nets against 243. Runs on the release 2.0 RTL
+from the same placement flow, each from its CTS stage on
+(``make layout-top``, four threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Flow
+     - Trunk route alone
+     - Trunks routed with the signal nets
+     - Trunk report faults
+   * - 1.3 flow, read-out gap 80 um
+     - overflow (GRT-0116), stops
+     - -
+     - -
+   * - trunk buffers moved out of the SRAM pin-edge strips, locked
+       placement inside row segments, gap 100 um
+     - 6 nets off their layers
+     - 6
+     - 4 on 3 nets
+   * - and a margin of one rule wire (6.6 um) beside the strips
+     - 4 off
+     - 4
+     - 2 on 2 nets
+   * - the same on the RTL with the scan_en fix (new placement)
+     - 11 off
+     - 11
+     - 1
+   * - locked buffers also clear of the upper straps' bands
+     - 9 off
+     - 9
+     - 3 on 3 nets
+   * - and a 2.4 um gap between locked buffers
+     - overflow: the gap pushed loads into the spine's corridor
+     - -
+     - -
+   * - the spine's corridor taken for locked buffers (no gap)
+     - 11 off
+     - 11
+     - 3 on 3 nets
+   * - read-out gap back to 80 um with these
+     - overflow in the gap beside the strips
+     - -
+     - -
+   * - gap 100 um, column 20 um east of the middle
+     - overflow at the SRAMs' west halos
+     - -
+     - -
+   * - gap 100 um, locked buffers also clear of each SRAM's halo by the
+       same margin (the flow as committed)
+     - 5 off
+     - 5
+     - 2 on 2 nets
+
+What the layouts showed:
+
+* At the read-out gap of 80 um, the tree's buffers stood inside the 20 um
+  strip that the trunk layers keep clear of a buffer SRAM's pin edge, or at
+  its very edge, where the wide wire cannot come down to their pins: the
+  route alone reported zero capacity there. The locked placement now treats
+  the strips, with a margin of one rule wire, the straps' bands, the
+  spine's corridor and the SRAMs' halos as taken, and stays inside row
+  segments (a locked buffer between two SRAMs had stood outside any row,
+  DPL-0004).
+* The nets that still leave their layers in the route alone do so at the
+  pins of locked ``sg13g2_buf_4`` loads in the gap east of the SRAMs
+  (2.52 um on Metal4, from the input pin to a Metal5 track six tracks
+  away) and in clusters of leaf-driving buffers west of the SRAMs (5.8 to
+  9.6 um on Metal3). The A and X pins of ``sg13g2_buf_4`` stand 0.68 um
+  apart, closer than two via stacks and a wire under the rule's spacing
+  need, which is the likely cause of the first kind.
+* Routed with the signal nets under their rule, three of the five come out
+  within the pin-access allowance, and two keep a narrow piece:
+  ``clknet_13_0_0_core_clk`` 2.3 um of TopMetal1 below 3.28 um and
+  ``clknet_13_1_0_core_clk`` 3.8 um on Metal2 (allowance 2.0 um).
+
+* Mirroring each locked trunk buffer so that its output pin faces its loads
+  (47 buffers mirrored) left the same five nets off their layers by the
+  same lengths, so the cause above is not the whole story; the change is
+  not kept.
+
+Open: the top trunk report of release 2.0 fails on these two nets. Not
+tried: a second route alone for the nets that leave their layers, with the
+first route's trunks held.
