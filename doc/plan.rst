@@ -29,6 +29,12 @@ is frozen at the commit of the fold, ``7f63f47``. Release 1.2 stays
 buildable from the repository's history: ``make rebuild-1.2`` reads the tree
 of its release commit and rebuilds release 1.1's top and then the ECO on it.
 
+Release 2.0 adds the memory test (see Memory test) for design review row V1,
+and the RTL is frozen at ``cd49f6a``, the commit that completes its test
+logic. Release 1.3 stays buildable as well: ``make rebuild-1.3`` lays out
+both levels from the tree of its release commit and holds each final DEF to
+its released SHA-256.
+
 Levels and clocks
 -----------------
 
