@@ -623,8 +623,9 @@ Running the test
    pin register and the partitions' input register before a rise counts as a
    start.
 3. Wait for ``bist_done``. Keep ``scan_en`` at 0 and ``core_rst_n`` high
-   until then, because a reset aborts the test and ``scan_en`` makes it
-   report a fail.
+   until then, because a reset aborts the test and ``scan_en`` voids it:
+   the shift scrambles the test registers, and only both resets together
+   bring them back to a known state.
 4. Read ``bist_fail``. At 0 every memory passed. At 1, find the memory with a
    scan unload (below) before any core reset, which would clear the flags.
 5. Return to function with a core reset, or after an unload with both resets

@@ -548,8 +548,11 @@ passes the top's pin register and then its own input register.
        only way back. The functional state is lost, SRAM contents included,
        and the zero sweep clears the banks.
    * - ``scan_en`` at 1 during the test
-     - Every SRAM enable of both input sets is held at 0 and every fail flag
-       is set, so the test reports a fail. Repeat it after a core reset and a new start.
+     - Every SRAM enable of both input sets is held at 0 and the test is
+       void: on the layouts the shift scrambles the test registers, so
+       ``bist_done`` and ``bist_fail`` are undefined until a reset (in the
+       RTL every fail flag is set). Repeat the test after both resets and a
+       new start.
    * - ``fec_rst_n`` during the test
      - Only the FEC side is reset. The test goes on.
    * - ``test_mode``

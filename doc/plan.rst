@@ -1195,10 +1195,15 @@ case gives the same result:
   so ``bist_done`` and ``bist_fail`` read 0, and the reset ends the test mode;
 * an FEC reset during the test touches only the FEC side; the test goes on;
 * ``scan_en`` at 1 during the test holds every enable of both sets at 0, as it
-  holds the functional ones, and sets every fail flag of the level: a test
-  cut by ``scan_en`` always reports a fail. On silicon the shift replaces the
-  controller's state as well, so such a test is void either way; a core reset
-  and a new start repeat it;
+  holds the functional ones, and voids the test. On the layouts, and on
+  silicon, the clock then shifts every chain, so the controllers, the stages
+  and the fail flags take their chain neighbours' values, and what
+  ``bist_done`` and ``bist_fail`` show is undefined until the next reset (the
+  gate-level runs of the bench saw the test hang and end with a pass). In
+  the RTL, which has no chains, every fail flag of the level is set from the
+  controller's first edge of the test on. A test cut by ``scan_en`` is
+  repeated after a reset (both resets, after a shift; see Fail flags on the
+  scan chains);
 * ``test_mode`` only selects the reset path (see Resets) and does not change
   the test;
 * the FIFO and the FEC side: from the start ``eq_ready`` is 0, no
