@@ -218,6 +218,102 @@ Partition bench and unit tests
      - The partition at ``LANES`` = 1, 2 and 3 from random bank contents,
        with a reset inside a group
 
+Memory test (release 2.0)
+-------------------------
+
+Both benches check ``bist_done`` and ``bist_fail`` at the ports on every
+edge of every run, against the start rule of the specification (Memory
+test): both 0 in reset and with no test since the reset, held once done, and
+a test of fixed length (11,529 edges in the partition; 12,043 at the top at
+``LANES`` = 3, from the first edge with ``bist_start`` at 1 to the first with
+``bist_done`` at 1). At the top, ``eq_ready`` must stay 0 from the third edge
+after a start until the next reset. Every memory-test phase ends with a
+reset and the run's model-checked traffic. The SRAM wrapper's assertion of
+the quiet cycles around ``*_BIST_EN`` (review row B5) runs in every run.
+
+Where ``scan_en`` rises while the clock runs, the benches make no claim on
+the ports until the next reset: the sign-off's gate-level runs on the final
+netlists shift the chains there, which scrambles the test registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - Memory-test phase
+   * - ``divrx_comb_tb`` ``bist``, seed 9
+     - Pass from idle with ``bist_start`` held (one test), falls and rises
+       during and after the test ignored, two read-outs after the test
+       return the same words, held through a reset and a single 0 on the
+       first edge after a reset start nothing; ``FIGURE bist_cycles``
+   * - ``divrx_comb_tb`` ``bist_modes``, seed 10
+     - Starts idle, on a symbol beat, during an accumulation, on a read and
+       in the zero sweep, each a pass of the same length
+   * - ``divrx_comb_tb`` ``bist_abort``, seed 11
+     - Core resets in the start's quiet cycles, mid-test (with
+       ``bist_start`` held through the reset) and in the last cycles: done
+       and fail 0, no test afterwards until a new rise
+   * - ``divrx_comb_tb`` ``bist_scan``, seed 12
+     - ``test_mode`` toggled during a test (a pass), ``scan_en`` pulses
+       mid-test, in the last cycles and on the test's second edge, each
+       followed by a reset and a clean test
+   * - ``divrx_tb`` ``workload``, seed 1
+     - None (the monitor only)
+   * - ``divrx_tb`` ``backpressure``, seed 2
+     - Start with a read-out stalled on a full FIFO: the 32 committed words
+       reach the FEC side, none after; closing word after the reset
+   * - ``divrx_tb`` ``config``, seed 3
+     - Start during a symbol's input: no beat or word after the start
+   * - ``divrx_tb`` ``vectors``, seed 4
+     - Start with the function idle, a pass, ``FIGURE bist_cycles``
+   * - ``divrx_tb`` ``core_reset``, seed 5
+     - Core reset during the test with ``bist_start`` held through it; a
+       fall and a rise then start a new test
+   * - ``divrx_tb`` ``fec_reset``, seed 6
+     - FEC reset during the test with 32 words in the FIFO: all delivered,
+       the test passes
+   * - ``divrx_tb`` ``both_reset``, seed 7
+     - ``test_mode`` raised during the test (a pass); both resets during a
+       test abort it
+   * - ``divrx_tb`` ``mark``, seed 8
+     - Start inside an accumulation read: no word of that symbol; and the
+       time of a symbol behind a group start mark inside an open group,
+       ``FIGURE mark_in_group_cycles`` (review row V4)
+   * - ``divrx_tb`` ``both_reset``, seed 9
+     - A ``scan_en`` pulse during the test, then both resets and a clean
+       test
+   * - ``divrx_tb`` ``core_reset``, seed 10
+     - ``bist_start`` toggled during and after the test, a reset with it
+       held, and a reset in the test's first cycles with a rise inside it
+   * - ``divrx_tb`` ``closing``, seed 12
+     - Start during a read-out with ``llr_ready`` 1: the words stop, none
+       during the test; closing word after the reset
+   * - ``divrx_tb`` ``buffer_window``, seed 13
+     - A one-cycle start inside the zero sweep after a reset: a pass
+
+The faults are injected by project runs outside the sign-off benches, which
+may not reach inside the design:
+
+* ``scripts/bist_faults.py`` (CI) binds ``tb/divrx_sram_fault.sv`` into the
+  kit's SRAM model and runs ``tb/divrx_bist_fault_tb.sv`` at each level: a
+  fault-free pass and, each in one memory, a bit stuck at 0 and at 1, a bit
+  that cannot rise or fall, two coupling faults between words, two
+  addresses to one word, an ignored mask bit, a port B write that also
+  writes a second word (review row B2), a read fault on one port only
+  (port B of ``u_readout1``, port A of ``u_readout3``) and bit 13 of a
+  buffer SRAM stuck (review row B4). Each must fail the test with that
+  memory's flag alone (read by hierarchy) and ``bist_fail`` at 1; 24 runs in
+  about 5 s. ``--self-test`` shows it rejecting seven broken outputs and two
+  wrong expectations.
+* ``make bist-unload`` (``make signoff``) runs the memory test on the
+  stitched final netlists of the top and the partitions with a fault-free
+  case and three faults (bit 13 of ``u_readout3``, a bank of ``u_comb1`` and
+  one of ``u_comb0``), then unloads chain 0 at the shift period and decodes
+  the flags at the positions that the chain trace and the specification's
+  rule both give: only the faulty memory's flag is 1. ``--self-test`` shows
+  it rejecting 15 bad inputs (wrong memory, positions off by one, a short
+  unload, no ``bist_done``).
+
 Own check scripts
 -----------------
 
