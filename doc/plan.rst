@@ -721,23 +721,24 @@ Partition
 The partition's core is sized for a utilization of 52%, which counts standard
 cells and macros over the core area, without fill, taps or decap, as the
 layout tool's design-area report counts it on the final layout. Synthesis
-gives 4,545 cells at ``LANES`` = 3 (see Sizing), with 125,810 um2 of standard
-cells after the scan swap. Placement repair, the clock tree, timing repair and
+gives 5,060 cells at ``LANES`` = 3 with the memory test (release 1.3: 4,545),
+with 135,162 um2 of standard cells after the scan swap. Placement repair, the clock tree, timing repair and
 hold buffers add to that, so the core is sized from the netlist's area times
 the growth measured on the layouts, 1.019 to placement and 1.047 from there to
 the final layout (``runs/comb_layout.rst``).
 
 .. code-block:: none
 
-   cells    125,810 um2 x 1.019 x 1.047            134,226 um2
+   cells    135,162 um2 x 1.019 x 1.047            144,203 um2
    banks    4 x 702.83 x 136.97 um2               385,067 um2
-   core     (134,226 + 385,067) / 0.52            998,640 um2
-   height   sqrt(998,640 / 2), on the row grid        706.86 um
-   width    2 x 706.86, on the site grid            1,413.60 um
+   core     (144,203 + 385,067) / 0.52          1,017,827 um2
+   height   sqrt(1,017,827 / 2), on the row grid      714.42 um
+   width    2 x 714.42, on the site grid            1,428.96 um
 
-The die adds 15.36 um east and west and 7.56 um north and south, 1,444.32 by
-721.98 um, which is 1,042,780 um2. The final layout of run 5 holds
-133,661 um2 of cells in a core of 999,217 um2, which is 51.91%.
+The die adds 15.36 um east and west and 7.56 um north and south, 1,459.68 by
+729.54 um, which is 1,064,895 um2 (release 1.3: 1,444.32 by 721.98 um). The
+final layout of release 2.0 holds 148,008 um2 of cells in a core of
+1,020,878 um2, which is 52.22% (``make check-comb``).
 
 Two rows of two banks would need a core at least 2 x 702.83 = 1,406 um wide
 before any pin gap or keep-out, which at 2:1 is 988,000 um2 and leaves the
@@ -770,10 +771,10 @@ spare in height.
      - north, into channel B
 
 The banks take 4 x 136.97 = 548 um of the height, which leaves 159 um for
-the two channels (77.6 and 78.5 um) and a gap of 2.9 um between the pinless
-edges of banks 1 and 2. Each channel holds
-the read-modify-write pipelines and capture registers of its two banks, along
-their pin edges. A strip of 30 um between the column and the east edge
+the two channels (81.4 and 82.3 um in release 2.0) and a gap of 2.9 um
+between the pinless edges of banks 1 and 2. Each channel holds
+the read-modify-write pipelines, capture registers and memory-test stages of
+its two banks, along their pin edges. A strip of 30 um between the column and the east edge
 holds the read-out select and the ``psum_*`` registers, beside the east pins.
 The block west of the column, 681 um wide, holds the input registers,
 the weighting, the bit-address logic, the crossbar and the configuration
@@ -800,8 +801,9 @@ registers.
      - middle of the edge
    * - north
      - ``core_rst_n``, ``part_id``, ``cfg_*``, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
-     - 57
+       ``scan_in``, ``scan_out``, ``bist_start``, ``bist_done``,
+       ``bist_fail``
+     - 60
      - over the west block
 
 The bit address runs from the west block into the channels, up to about
@@ -815,14 +817,16 @@ Top
 
 The four partitions stand in a column at the centre of the top, in R0, with
 ``u_comb0`` at the north end and ``u_comb3`` at the south end. Plain channels
-of at most 30 um lie between them. With a partition outline of 1,444.32
-by 721.98 um (the core above and its margins), the column is
-4 x 721.98 + 3 x 30 = 2,978 um tall. With a margin of 75 um at each end for
-the scan pins and the ends of the straps, the top is 3,128.16 by 3,129.84 um.
+of at most 30 um lie between them. With a partition outline of 1,459.68
+by 729.54 um (the core above and its margins), the column is
+4 x 729.54 + 3 x 29.82 = 3,007.6 um tall. With a margin of 75 um at each end
+for the scan pins and the ends of the straps, the top is 3,157.92 by
+3,160.08 um (release 1.3: 3,127.68 by 3,129.84 um).
 
 The width beside the column is not what sets this size. West of each partition
 stands its buffer SRAM, 136.97 um wide when turned, with a 10 um keep-out and
-an 80 um band for the read-out unit, and the input stage needs room at the
+a 100 um band (80 um before release 2.0) for the read-out unit and the
+memory-test stage beside its pins, and the input stage needs room at the
 middle, about 450 um in all. East of the column the LLR stage and the FIFO
 need about 300 um. The sum of 1,444 + 450 + 300 = 2,194 um is well below the
 height. The height therefore sets the side, and about 460 um stays free on
@@ -857,14 +861,15 @@ east side of the column to the LLR stage, up to about 1.5 mm.
        ``llr_data``
      - 36
    * - north, middle
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - 20
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``, ``bist_start``,
+       ``bist_done``, ``bist_fail``
+     - 23
 
 A partition blocks Metal1 to Metal5 and TopMetal1. Top nets go around it or
 through the channels, and only the TopMetal2 straps cross it. Each channel
-carries the 57 nets that end at the north pins of the partition below it. At a
+carries the 60 nets that end at the north pins of the partition below it. At a
 track pitch of 0.42 um a 30 um channel has about 71 tracks on each of Metal3
-and Metal5, and these nets take about 40% of them.
+and Metal5, and these nets take about 42% of them.
 
 Clocks
 ------
@@ -999,12 +1004,13 @@ Shift runs at 25 MHz (period 40 ns) on both clocks, with ``scan_en`` and
 ``scan_en`` opens every clock gate and holds every SRAM enable at 0, which
 keeps the banks and the buffer unchanged through shift.
 
-A partition chain holds 161 or 162 flip-flops (1,291 over eight chains). In
-release 1.3 the top's segments are stitched again with the closing word's two
-flops in the RTL, so a core chain holds 949 to 957 with its top segment, and
-the longest shifts in 957 x 40 ns = 38 us; the FEC chain holds 66. These are
-the counts of the final layouts that ``make scan-flush-top`` flushes, with
-the 62 spare flops (10 in each partition, 22 at the top) left out. The chain net
+In release 2.0 a partition chain holds 180 or 181 flip-flops (1,446 over
+eight chains; release 1.3: 161 or 162), and a core chain holds 1,058 or 1,059
+with its top segment (release 1.3: 949 to 957), so the longest shifts in
+1,059 x 40 ns = 42 us; the FEC chain holds 66. These are the counts of the
+final layouts that ``make scan-flush-top`` flushes, with the 62 spare flops
+(10 in each partition, 22 at the top) left out. The memory test's fail flags
+stand at fixed places on chain 0 (see Memory test). The chain net
 between two partitions runs around the upper partition, about 2.4 mm, well
 within the 10 ns that the shift mode gives each scan port outside its level.
 
@@ -1130,7 +1136,9 @@ taken before an output register beside each pin, so the run along the column
 has a whole cycle (review row B3). Both are sticky, so the extra cycle costs
 nothing. A partition drives its ``bist_done`` and ``bist_fail`` straight from
 registers. The top's budget in ``func`` is 3.4 ns in and out against the mean
-``core_clk`` arrival, like ``eq_*``; ``shift`` gives every port 10 ns.
+``core_clk`` arrival, like ``eq_*``; ``shift`` gives every port 10 ns. A
+partition's ``bist_*`` take the split of its other pins, 60% of the period
+outside (4.511 ns) and 40% inside.
 
 Structure
 ~~~~~~~~~
@@ -1375,6 +1383,11 @@ or ``u_comb3`` to the LLR stage, about 1.5 mm.
      - ``core_clk``
      - 0 to 3.4 ns
      - 3.89 ns
+   * - ``bist_*`` (top)
+     - ``func``
+     - ``core_clk``
+     - 0 to 3.4 ns
+     - 3.89 ns
    * - ``llr_*``
      - ``func``
      - ``fec_clk``
@@ -1395,7 +1408,8 @@ Port delays count from the mean clock arrival at the level's registers. Every
 port is driven by ``sg13g2_buf_4`` and loaded with 10 fF. A path from a top
 input pin to a top output pin would have 7.518 - 2 x 3.4 - 0.23 = 0.49 ns, so
 ``eq_ready`` and ``llr_valid`` come from registers and never depend on an
-input of the same cycle.
+input of the same cycle; so do ``bist_done`` and ``bist_fail``, from the
+registers beside their pins.
 
 Crossings
 ~~~~~~~~~
