@@ -568,11 +568,10 @@ core chains and one FEC chain, so no chain crosses between the clocks.
      - ``scan_out[8]``, from ``u_resets.u_fec_reset.stage2``
 
 No chain ends on the first stage of a synchronizer, and every scan output is
-known after reset. In release 1.3 a partition chain holds 161 or 162
-flip-flops (1,291 over its eight chains), and a core chain 949 to 957 with its
-top segment, so the longest shifts in 957 x 40 ns = 38 us at 25 MHz. The FEC
-chain holds 66. The memory test's flip-flops lengthen the core chains of
-release 2.0, whose lengths are TBD until its layouts.
+known after reset. In release 2.0 a partition chain holds 180 or 181
+flip-flops (1,446 over its eight chains), and a core chain 1,058 or 1,059 with
+its top segment, so the longest shifts in 1,059 x 40 ns = 42 us at 25 MHz
+(release 1.3: 161 or 162, and 949 to 957). The FEC chain holds 66.
 
 .. list-table::
    :header-rows: 1
@@ -635,7 +634,10 @@ The specification counts 12,032 operations at the top at ``LANES`` = 3 and
 11,520 in a partition. With the start, the quiet cycles around the switch of
 the test inputs and the last compares, ``bist_done`` comes about 12,045
 cycles after the start, which is 12,045 x 7.518 ns = 90.6 us at 133 MHz. The
-measured count is TBD. Wait for ``bist_done`` rather than for a fixed time,
+top bench measures 12,043 cycles from the first edge with ``bist_start`` at
+1 to the first with ``bist_done`` at 1 (90.5 us), and the partition bench
+11,529 for a partition alone (``FIGURE bist_cycles`` of the sign-off runs in
+``runs/release.rst``). Wait for ``bist_done`` rather than for a fixed time,
 and allow a margin over the measured count before you treat a missing
 ``bist_done`` as a fault.
 
@@ -668,7 +670,9 @@ clock is bit 0, and the flop at position ``p`` arrives as bit ``L - 1 - p``.
 
 A flag bit of 1 marks the memory that failed. Bank 2 of ``u_comb1``, for
 example, is at position ``L0 + 2`` and arrives as bit ``L - 3 - L0``. The
-lengths ``L0`` and ``L`` of release 2.0 are TBD until its layouts.
+release 2.0 layouts give ``L0`` = 180 and ``L`` = 1,058, so bank 2 of
+``u_comb1`` is bit 875 of the unload and ``u_readout3`` (position 723) bit
+334, as ``make bist-unload`` reads them.
 
 To unload, leave ``core_rst_n`` high, set ``test_mode`` and ``scan_en`` to 1,
 run ``core_clk`` at 25 MHz and record ``scan_out[0]`` before the first shift
