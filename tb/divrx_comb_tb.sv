@@ -154,18 +154,18 @@ module divrx_comb_tb;
   int bist_state = BIST_IDLE;
   bit bist_armed = 0;
   bit bist_used = 0;
-  bit bist_cut = 0;
   logic bist_result = 1'b0;
   bit bist_waiting = 0;
   int bist_edges = 0;
-  int bist_cut_edges = 0;
   int bist_start_cycle = 0;
   int bist_cycles = 0;
   int bist_tests = 0;
   int bist_passes = 0;
-  int bist_cut_fails = 0;
   int test_mode_percent = 0;
   int loose_q[$];
+
+  // set by an edge with scan_en at 1, cleared by a core reset
+  bit shifted = 0;
 
   // what the function was doing at each start
   int starts_idle = 0;
@@ -384,8 +384,6 @@ module divrx_comb_tb;
       bist_state = BIST_IDLE;
       bist_armed = 0;
       bist_used = 0;
-      bist_cut = 0;
-      bist_cut_edges = 0;
       bist_waiting = 0;
       bist_edges = 0;
       return;
@@ -399,9 +397,6 @@ module divrx_comb_tb;
       end else begin
         bist_waiting = 0;
       end
-    end else if (bist_state == BIST_RUN && scan_en) begin
-      bist_cut = 1;
-      bist_cut_edges++;
     end
 
     if (!bist_start) begin
@@ -430,8 +425,14 @@ module divrx_comb_tb;
     if (!core_rst_n) begin
       clear_model();
       in_reset = 1;
+      shifted = 0;
       return;
     end
+
+    // On a netlist this edge shifts every scan chain, the test registers
+    // included, so no output is defined until the next core reset.
+    if (scan_en) shifted = 1;
+
     if (in_reset) begin
       in_reset = 0;
       release_cycle = cycle;
@@ -461,7 +462,7 @@ module divrx_comb_tb;
   function automatic void check_outputs();
     logic [31:0] expected;
     int index;
-    if (!core_rst_n) return;
+    if (!core_rst_n || shifted) return;
     if (due_q.size() > 0 && due_q[0] == cycle) begin
       expected = word_q.pop_front();
       index = index_q.pop_front();
@@ -483,8 +484,8 @@ module divrx_comb_tb;
     end
   endfunction
 
-  // bist_done and bist_fail in every cycle. Before done, bist_fail is only
-  // judged on a test that scan_en has not cut.
+  // bist_done and bist_fail in every cycle from the reset on, until an edge
+  // with scan_en at 1
   function automatic void check_bist();
     int taken, longest;
     if (in_reset) begin
@@ -492,35 +493,31 @@ module divrx_comb_tb;
         fail($sformatf("bist_done %b, bist_fail %b in reset, expected 0", bist_done, bist_fail));
       return;
     end
-    if (!core_rst_n) return;
+    if (!core_rst_n || shifted) return;
     taken = cycle - 1 - bist_start_cycle;
     case (bist_state)
       BIST_RUN: begin
-        longest = BIST_LONGEST + bist_cut_edges;
+        longest = BIST_LONGEST;
         if (bist_done === 1'b1) begin
           bist_state = BIST_DONE;
           note($sformatf("bist_done after %0d cycles, bist_fail %b", taken, bist_fail));
           if (taken < BIST_OPERATIONS || taken > longest)
             fail($sformatf("memory test took %0d cycles, expected %0d to %0d", taken, BIST_OPERATIONS, longest));
           bist_result = bist_fail;
-          if (bist_fail !== bist_cut)
-            fail($sformatf("bist_fail %b at bist_done, expected %b", bist_fail, bist_cut));
-          else if (bist_cut) bist_cut_fails++;
+          if (bist_fail !== 1'b0) fail($sformatf("bist_fail %b at bist_done, expected 0", bist_fail));
           else bist_passes++;
-          if (!bist_cut) begin
-            if (bist_cycles == 0) begin
-              bist_cycles = taken;
-              $display("FIGURE bist_cycles %0d", taken);
-            end else if (taken != bist_cycles) begin
-              fail($sformatf("memory test took %0d cycles, the first one of this run %0d", taken, bist_cycles));
-            end
+          if (bist_cycles == 0) begin
+            bist_cycles = taken;
+            $display("FIGURE bist_cycles %0d", taken);
+          end else if (taken != bist_cycles) begin
+            fail($sformatf("memory test took %0d cycles, the first one of this run %0d", taken, bist_cycles));
           end
         end else if (bist_done !== 1'b0) begin
           fail($sformatf("bist_done %b during the test", bist_done));
         end else if (taken > longest) begin
           fail($sformatf("no bist_done %0d cycles after the start", taken));
           bist_state = BIST_LOST;
-        end else if (!bist_cut && bist_fail !== 1'b0) begin
+        end else if (bist_fail !== 1'b0) begin
           fail($sformatf("bist_fail %b during a test of fault-free memories", bist_fail));
         end
       end
@@ -1374,6 +1371,26 @@ module divrx_comb_tb;
     note("reset late in the test done");
   endtask
 
+  // After a shift the outputs say nothing, so wait a fixed time, long enough
+  // for the RTL to finish the test, and never for bist_done. A core reset
+  // must then clear bist_done and bist_fail, and a new test must pass.
+  task automatic repeat_after_shift(string what);
+    int high_cycles;
+    high_cycles = 1 + random_below(30);
+    while (cycle - bist_start_cycle < BIST_LONGEST) begin
+      rest_inputs();
+      if (cycle - bist_start_cycle > high_cycles) bist_start = 1'b0;
+      tick();
+    end
+    bist_start = 1'b0;
+    note({what, ": outputs not judged until the reset"});
+    reset_partition(random_below(4));
+    raise_start();
+    await_done(0, random_below(30));
+    require_pass({"test repeated after ", what});
+    return_to_function();
+  endtask
+
   task automatic run_bist_scan();
     // a test with test_mode toggling
     reset_partition(random_below(4));
@@ -1400,17 +1417,15 @@ module divrx_comb_tb;
         tick();
       end
       scan_en = 1'b0;
-      await_done(0, random_below(30));
       case (place)
-        0: require_pass("test cut by scan_en");
-        1: require_pass("test cut by scan_en in its last cycles");
-        default: require_pass("test cut by scan_en on its second edge");
+        0: repeat_after_shift("a test cut by scan_en");
+        1: repeat_after_shift("a test cut by scan_en in its last cycles");
+        default: repeat_after_shift("a test cut by scan_en on its second edge");
       endcase
-      hold_start(BIST_HOLD, 1);
     end
-    if (bist_cut_fails != 3) fail($sformatf("%0d of three tests cut by scan_en reported a fail", bist_cut_fails));
 
-    // a rise under scan_en waits for it to fall, and the test then passes
+    // A rise under scan_en waits for it to fall. The edges under scan_en
+    // shift a netlist's chains as well, so that test is not judged either.
     reset_partition(random_below(4));
     scan_en = 1'b1;
     idle(1 + random_below(4));
@@ -1418,10 +1433,7 @@ module divrx_comb_tb;
     idle(1 + random_below(6));
     scan_en = 1'b0;
     if (bist_state != BIST_RUN) fail("bench: no start under scan_en");
-    await_done(0, random_below(30));
-    require_pass("test started under scan_en");
-
-    return_to_function();
+    repeat_after_shift("a test started under scan_en");
   endtask
 
   // Main sequence
