@@ -92,6 +92,7 @@ module divrx_tb;
   real fec_edge_time = 0.0;
   bit powered = 0;
   bit finished = 0;
+  bit outputs_undefined = 0;
   int errors = 0;
 
   divrx_model model = new();
@@ -175,7 +176,6 @@ module divrx_tb;
   bit bist_low_before = 0;
   bit bist_started = 0;
   bit bist_running = 0;
-  bit bist_fail_allowed = 0;
   int unsigned bist_edge = 0;
   int unsigned bist_start_edge = 0;
   int unsigned release_edges = 0;
@@ -184,6 +184,7 @@ module divrx_tb;
   int unsigned bist_tests = 0;
   int unsigned bist_completed = 0;
   int unsigned bist_aborted = 0;
+  int unsigned bist_cut = 0;
   logic bist_done_before = 1'b0;
   logic bist_fail_before = 1'b0;
 
@@ -216,6 +217,7 @@ module divrx_tb;
     if (bist_tests > 0)
       $display("%s  %0d memory tests started, %0d done, %0d aborted by a core reset", stamp(), bist_tests,
                bist_completed, bist_aborted);
+    if (bist_cut > 0) $display("%s  %0d memory tests cut by scan_en", stamp(), bist_cut);
     $display("%s  %0d beats, %0d data symbols (%0d discarded, %0d of the wrong length), %0d values erased",
              stamp(), beats_taken, data_symbols, model.symbols_discarded, model.symbols_wrong, model.values_erased);
     $display("%s  %0d core resets, %0d groups, %0d words and %0d closing words received, %0d errors",
@@ -268,7 +270,9 @@ module divrx_tb;
 
   always @(posedge core_clk) begin
     core_cycle++;
-    if (core_rst_n !== 1'b1) begin
+    if (outputs_undefined) begin
+      ready_last_edge = 1'b0;
+    end else if (core_rst_n !== 1'b1) begin
       if (powered && eq_ready !== 1'b0) fail($sformatf("eq_ready is %b while core_rst_n is low", eq_ready));
     end else if (powered) begin
       if (eq_ready !== 1'b0 && eq_ready !== 1'b1) fail($sformatf("eq_ready is %b", eq_ready));
@@ -313,26 +317,28 @@ module divrx_tb;
     end else if (core_rst_n !== 1'b1) begin
       release_edges = 0;
       bist_low_before = 0;
-      if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      if (!outputs_undefined && (bist_done !== 1'b0 || bist_fail !== 1'b0))
         fail($sformatf("bist_done %b and bist_fail %b while core_rst_n is low", bist_done, bist_fail));
     end else begin
       release_edges++;
-      if ((bist_done !== 1'b0 && bist_done !== 1'b1) || (bist_fail !== 1'b0 && bist_fail !== 1'b1)) begin
-        fail($sformatf("bist_done %b and bist_fail %b at core edge %0d", bist_done, bist_fail, bist_edge));
-      end else begin
-        if (bist_done_before === 1'b1 && bist_done === 1'b0) fail("bist_done fell without a core reset");
-        if (bist_fail_before === 1'b1 && bist_fail === 1'b0) fail("bist_fail fell without a core reset");
-        if (bist_fail === 1'b1 && bist_fail_before !== 1'b1 && !bist_fail_allowed)
-          fail($sformatf("bist_fail rose at core edge %0d with fault-free memories", bist_edge));
-        if (bist_done === 1'b1 && bist_done_before !== 1'b1) begin
-          if (!bist_running) begin
-            fail($sformatf("bist_done rose at core edge %0d with no memory test running", bist_edge));
-          end else begin
-            bist_running = 0;
-            bist_completed++;
-            bist_cycles = bist_edge - bist_start_edge;
-            if (!bist_fail_allowed && bist_cycles != BIST_CYCLES)
-              fail($sformatf("memory test done after %0d core cycles, %0d expected", bist_cycles, BIST_CYCLES));
+      if (!outputs_undefined) begin
+        if ((bist_done !== 1'b0 && bist_done !== 1'b1) || (bist_fail !== 1'b0 && bist_fail !== 1'b1)) begin
+          fail($sformatf("bist_done %b and bist_fail %b at core edge %0d", bist_done, bist_fail, bist_edge));
+        end else begin
+          if (bist_done_before === 1'b1 && bist_done === 1'b0) fail("bist_done fell without a core reset");
+          if (bist_fail_before === 1'b1 && bist_fail === 1'b0) fail("bist_fail fell without a core reset");
+          if (bist_fail === 1'b1 && bist_fail_before !== 1'b1)
+            fail($sformatf("bist_fail rose at core edge %0d with fault-free memories", bist_edge));
+          if (bist_done === 1'b1 && bist_done_before !== 1'b1) begin
+            if (!bist_running) begin
+              fail($sformatf("bist_done rose at core edge %0d with no memory test running", bist_edge));
+            end else begin
+              bist_running = 0;
+              bist_completed++;
+              bist_cycles = bist_edge - bist_start_edge;
+              if (bist_cycles != BIST_CYCLES)
+                fail($sformatf("memory test done after %0d core cycles, %0d expected", bist_cycles, BIST_CYCLES));
+            end
           end
         end
       end
@@ -346,7 +352,7 @@ module divrx_tb;
       bist_low_before = bist_start === 1'b0 && release_edges > 2;
 
       // the function stays held until the next core reset
-      if (bist_started && bist_edge - bist_start_edge >= BIST_HOLD_EDGES && eq_ready !== 1'b0)
+      if (!outputs_undefined && bist_started && bist_edge - bist_start_edge >= BIST_HOLD_EDGES && eq_ready !== 1'b0)
         fail($sformatf("eq_ready is %b %0d core cycles after the memory test started", eq_ready,
                        bist_edge - bist_start_edge));
     end
@@ -453,7 +459,9 @@ module divrx_tb;
 
   always @(posedge fec_clk) begin
     fec_cycle++;
-    if (fec_rst_n !== 1'b1) begin
+    if (outputs_undefined) begin
+      hold_valid = 0;
+    end else if (fec_rst_n !== 1'b1) begin
       // llr_valid falls within four edges, and a word taken before is delivered
       fec_edges_in_reset++;
       if (powered && fec_edges_in_reset <= 4 && llr_valid === 1'b1 && llr_ready) receive_word(llr_data);
@@ -2174,19 +2182,33 @@ module divrx_tb;
     drain();
   endtask
 
-  // A test cut by scan_en reports a fail. The core reset clears it, which
-  // the monitor sees at the release.
+  // On the netlists scan_en shifts every flop on the chains, the test
+  // registers and FIFO pointers included, so the outputs go unchecked from
+  // the pulse until both resets. The RTL sets the fail flags instead.
   task automatic bist_scan_enable();
     drain();
     bist_begin("scan_en raised during a memory test");
     wait_core(random_range(100, 8000));
-    bist_fail_allowed = 1;
+    outputs_undefined = 1;
+    bist_running = 0;
+    bist_cut++;
     scan_en = 1'b1;
     wait_core(random_range(1, 40));
     scan_en = 1'b0;
-    bist_wait(1);
+    note("memory test cut by scan_en, outputs unchecked until both resets");
+    wait_core(50);
+
+    // return to function through both resets together
+    both_reset_pulse(TOGETHER, 0.0, 0);
+    outputs_undefined = 0;
+    if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+      fail($sformatf("bist_done %b and bist_fail %b after both resets", bist_done, bist_fail));
+    drain();
+
+    // repeat the test in full
+    bist_begin("memory test repeated after both resets");
+    bist_wait(0);
     core_reset_pulse(AFTER_MARK, 0);
-    bist_fail_allowed = 0;
     put_symbol(NOISE);
     drain();
   endtask
