@@ -11,6 +11,53 @@ set db [ord::get_db]
 # hold the enable drivers of the memory test
 hold_enable_drivers
 
+# A buffer SRAM's A_BIST_DIN[n] and B_BIST_DIN[n] pins stand 0.25 um apart,
+# and the memory test drives both from one net. The router joined such pairs
+# with pin stubs 0.16 um apart, which the kit's deck flags as Metal2 notches
+# (M2.b, 14 at the buffer SRAMs' pin edges, runs/release.rst): each net's
+# port B pins take a buffer of their own, so that the two pins of a pair are
+# on different nets and keep the spacing rule.
+proc split_bist_data_nets {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::bist_split_buffer]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    set groups [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [string match B_BIST_DIN* [[$iterm getMTerm] getName]]} {
+        dict lappend groups [$net getName] $iterm
+      }
+    }
+    dict for {name iterms} $groups {
+      set net [$block findNet $name]
+      set shared 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $inst && [string match A_BIST_DIN* [[$iterm getMTerm] getName]]} {
+          set shared 1
+        }
+      }
+      if {!$shared} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master "bist_din_b_split_$split"]
+      set port_b [odb::dbNet_create $block "bist_din_b_split_${split}_net"]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $port_b
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $port_b
+      incr split
+    }
+  }
+  puts "floorplan: $split memory-test data nets split at the buffer SRAMs' port B pins"
+}
+split_bist_data_nets
+
 foreach library [$db getLibs] {
   if {[$library findSite $site] ne "NULL"} {
     set site_width [microns [[$library findSite $site] getWidth]]
