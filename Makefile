@@ -303,6 +303,13 @@ scan-flush-comb: $(COMB)/$(SCAN_STAGE).odb
 scan-flush-top: $(TOP)/$(SCAN_STAGE).odb $(COMB)/$(SCAN_STAGE).odb
 	$(check_env) $(PYTHON) scripts/scan_flush.py $(TOP)/$(SCAN_STAGE).v $(COMB)/$(SCAN_STAGE).v --work $(CHECKS)/scan_flush_top
 
+# global-route congestion along the SRAM pin edges of a level (runs/release.rst)
+pin-edge-congestion-%: $(BUILD)/%/final.odb
+	@mkdir -p $(CHECKS)/$*
+	CONG_ODB=$(BUILD)/$*/5_1_global_route.odb CONG_OUT=$(CHECKS)/$*/pin_edge_congestion.txt \
+	  $(LAYOUT) $(LAYOUT_FLAGS) -log $(CHECKS)/$*/pin_edge_congestion.log scripts/pin_edge_congestion.tcl
+	cat $(CHECKS)/$*/pin_edge_congestion.txt
+
 # memory test with SRAM faults on the stitched top, flags read by an unload
 bist-unload: $(TOP)/$(SCAN_STAGE).odb $(COMB)/$(SCAN_STAGE).odb
 	$(check_env) $(PYTHON) scripts/bist_unload.py $(TOP)/$(SCAN_STAGE).v $(COMB)/$(SCAN_STAGE).v --work $(CHECKS)/bist_unload
