@@ -91,3 +91,89 @@ proc read_extracted_corners {stem} {
     read_spef -corner $corner $stem.$corner.spef
   }
 }
+
+# Slew of the routed signal nets, fixed in place (a scripted ECO on the routed
+# layout): the extracted routes are timed, and the driver of every net over
+# limit_ns takes the next size of its cell where that size fits on the same
+# sites. A detour of the detailed router in the crowded read-out gap left a
+# sg13g2_nor4_1 driving 153 um at 0.93 ns against the limit of 0.9 ns, where
+# the global route had given 0.39 ns (runs/release.rst, release 2.0).
+# Returns the nets whose wires were taken off for the router.
+proc repair_routed_slew {stem skip limit_ns} {
+  set block [ord::get_db_block]
+  read_extracted_corners $stem
+  set_max_transition $limit_ns [current_design]
+  set report $stem.slew.rpt
+  tee -file $report -quiet {report_check_types -max_slew -violators}
+  set stream [open $report]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set skipped [dict create]
+  foreach name $skip {
+    dict set skipped $name 1
+  }
+  set drivers [dict create]
+  foreach line $lines {
+    if {![regexp {^\s*(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line - inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "slew repair: no instance $inst_name in the report line '$line'"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {[dict exists $skipped [$net getName]] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  set touched [dict create]
+  dict for {name inst} $drivers {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch] || ![regexp {^(.*)_(\d+)$} [$master getName] - family size]} {
+      puts "slew repair: $name ([$master getName]) left as it is"
+      continue
+    }
+    set larger ""
+    foreach library [[ord::get_db] getLibs] {
+      foreach candidate [$library getMasters] {
+        if {[regexp "^${family}_(\\d+)\$" [$candidate getName] - other] && $other > $size
+            && [lsearch -exact $::dont_use_cells [$candidate getName]] < 0
+            && ($larger eq "" || $other < [lindex $larger 1])} {
+          set larger [list $candidate $other]
+        }
+      }
+    }
+    if {$larger eq ""} {
+      error "slew repair: no larger size of [$master getName] for $name"
+    }
+    set candidate [lindex $larger 0]
+    set box [$inst getBBox]
+    set room [odb::new_Rect [$box xMin] [$box yMin] [expr {[$box xMin] + [$candidate getWidth]}] [$box yMax]]
+    foreach other [$block getInsts] {
+      if {$other ne $inst && [[[$other getBBox] getBox] overlaps $room]
+          && ![string match *Filler* [[$other getMaster] getName]]} {
+        error "slew repair: [$candidate getName] for $name does not fit beside [$other getName]"
+      }
+    }
+    $inst swapMaster $candidate
+    puts "slew repair: $name [$master getName] -> [$candidate getName]"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict keys $touched]
+}

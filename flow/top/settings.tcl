@@ -197,6 +197,9 @@ set hold_margin 0.15
 set antenna_cell sg13g2_antennanp
 set antenna_margin 50
 set route_slew_margin 20
+# data slew that the repair on the routed signal nets holds, below the
+# specification's 0.9 ns for the step from its extraction to sign-off's
+set routed_slew_limit 0.85
 set route_setup_margin 0.3
 set route_calls 5
 # nets within this many um of a violation that the next call routes afresh

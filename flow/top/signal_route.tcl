@@ -96,17 +96,43 @@ global_route -congestion_report_file $trunk_dir/signal_congestion.rpt
 # a few violations at an SRAM's pin edge for over ten minutes, and the next
 # one starts on other choices.
 set call_time_limit 300
-for {set call 1} {$call <= $route_calls} {incr call} {
-  detailed_route -output_drc $trunk_dir/signal_drc.rpt -bottom_routing_layer Metal1 \
-    -top_routing_layer $max_routing_layer -no_timing -verbose 1 \
-    -droute_time_limit $call_time_limit -or_seed [expr {$call - 1}]
-  set violations [report_violations $trunk_dir/signal_drc.rpt [concat $held VDD VSS] 0]
-  puts "trunks: signal route call $call leaves $violations violations on signal nets"
-  if {$violations == 0} {
-    break
+proc route_signal_calls {first} {
+  global trunk_dir max_routing_layer held route_calls call_time_limit free_margin
+  for {set call $first} {$call <= $route_calls} {incr call} {
+    detailed_route -output_drc $trunk_dir/signal_drc.rpt -bottom_routing_layer Metal1 \
+      -top_routing_layer $max_routing_layer -no_timing -verbose 1 \
+      -droute_time_limit $call_time_limit -or_seed [expr {$call - 1}]
+    set violations [report_violations $trunk_dir/signal_drc.rpt [concat $held VDD VSS] 0]
+    puts "trunks: signal route call $call leaves $violations violations on signal nets"
+    if {$violations == 0} {
+      return $call
+    }
+    # The next call starts again on the nets at and beside each violation:
+    # their wires go, and the router takes their pins afresh.
+    puts "trunks: [free_violation_nets $trunk_dir/signal_drc.rpt [concat $held VDD VSS] $free_margin] nets freed beside the violations"
   }
-  # The next call starts again on the nets at and beside each violation:
-  # their wires go, and the router takes their pins afresh.
-  puts "trunks: [free_violation_nets $trunk_dir/signal_drc.rpt [concat $held VDD VSS] $free_margin] nets freed beside the violations"
+  return $call
+}
+set last_call [route_signal_calls 1]
+
+# Slew on the extracted signal routes, with the trunks still held, and the
+# nets of the resized drivers routed again (flow/top/routing.tcl)
+source flow/top/routing.tcl
+define_corners slow fast fast_aged
+foreach {corner files} [list slow $liberty_files fast $fast_liberty_files fast_aged $fast_aged_liberty_files] {
+  foreach liberty $files {
+    read_liberty -corner $corner $liberty
+  }
+}
+set ::clock_tree_built 1
+read_constraints
+set_corner
+set_propagated_clock [all_clocks]
+global_route -start_incremental
+set touched [repair_routed_slew $trunk_dir/eco [concat $held VDD VSS] $routed_slew_limit]
+global_route -end_incremental
+puts "trunks: slew repair routes [llength $touched] nets again"
+if {[llength $touched] > 0} {
+  route_signal_calls [expr {$last_call + 1}]
 }
 write_def $trunk_dir/signals.def
