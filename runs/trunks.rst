@@ -301,10 +301,15 @@ from the same placement flow, each from its CTS stage on
      - -
      - -
    * - gap 100 um, locked buffers also clear of each SRAM's halo by the
-       same margin (the flow as committed)
+       same margin
      - 5 off
      - 5
      - 2 on 2 nets
+   * - the same with the buffer SRAMs' port B test data nets split (the
+       release 2.0 layout, with its slew repair)
+     - 3 off
+     - 3
+     - 1 (``clknet_11_0_0_core_clk``, 4.2 um on Metal4)
 
 What the layouts showed:
 
@@ -323,16 +328,18 @@ What the layouts showed:
   9.6 um on Metal3). The A and X pins of ``sg13g2_buf_4`` stand 0.68 um
   apart, closer than two via stacks and a wire under the rule's spacing
   need, which is the likely cause of the first kind.
-* Routed with the signal nets under their rule, three of the five come out
-  within the pin-access allowance, and two keep a narrow piece:
-  ``clknet_13_0_0_core_clk`` 2.3 um of TopMetal1 below 3.28 um and
-  ``clknet_13_1_0_core_clk`` 3.8 um on Metal2 (allowance 2.0 um).
+* Routed with the signal nets under their rule, most of these come out
+  within the pin-access allowance, and one or two keep a narrow or
+  off-layer piece of 2.1 to 7.9 um (allowance 2.0 um). On the release 2.0
+  layout three trunks take that route, and ``clknet_11_0_0_core_clk``
+  keeps 4.2 um on Metal4.
 
 * Mirroring each locked trunk buffer so that its output pin faces its loads
   (47 buffers mirrored) left the same five nets off their layers by the
   same lengths, so the cause above is not the whole story; the change is
   not kept.
 
-Open: the top trunk report of release 2.0 fails on these two nets. Not
+Open: the top trunk report of release 2.0 fails on that net (263 trunk
+nets, 1 fault). Not
 tried: a second route alone for the nets that leave their layers, with the
 first route's trunks held.
