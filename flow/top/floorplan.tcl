@@ -16,7 +16,7 @@ hold_enable_drivers
 # with pin stubs 0.16 um apart, which the kit's deck flags as Metal2 notches
 # (M2.b, 14 at the buffer SRAMs' pin edges, runs/release.rst): each net's
 # port B pins take a buffer of their own, so that the two pins of a pair are
-# on different nets and keep the spacing rule.
+# on different nets and keep the spacing rule. Placement holds them.
 proc split_bist_data_nets {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::bist_split_buffer]

@@ -7,6 +7,18 @@ source flow/top/scan.tcl
 load_stage 2_pdn
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Hold the port B halves of the memory-test data nets (flow/top/floorplan.tcl)
+# with their buffers, or the repairs' buffering joins the two halves again.
+set held_halves 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match bist_din_b_split_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+    incr held_halves
+  }
+}
+puts "place: $held_halves memory-test data net halves held"
+
 # first placement, by which the chains are stitched
 global_placement -density $place_density -random_seed $place_seed
 stitch_scan_chains

@@ -101,7 +101,14 @@ proc read_extracted_corners {stem} {
 # Returns the nets whose wires were taken off for the router.
 proc repair_routed_slew {stem skip limit_ns} {
   set block [ord::get_db_block]
-  read_extracted_corners $stem
+  # The held trunks are drawn wider than their wires by the rule's extra
+  # spacing, and the extractor refuses a layout where they meet a signal
+  # wire. The repair then stands aside, and sign-off's slew check on the
+  # final layout is the judge.
+  if {[catch {read_extracted_corners $stem} message]} {
+    puts "slew repair: not run, the held layout was not extracted ($message)"
+    return {}
+  }
   set_max_transition $limit_ns [current_design]
   set report $stem.slew.rpt
   tee -file $report -quiet {report_check_types -max_slew -violators}
