@@ -15,8 +15,9 @@ hold_enable_drivers
 # and the memory test drives both from one net. The router joined such pairs
 # with pin stubs 0.16 um apart, which the kit's deck flags as Metal2 notches
 # (M2.b, 14 at the buffer SRAMs' pin edges, runs/release.rst): each net's
-# port B pins take a buffer of their own, so that the two pins of a pair are
-# on different nets and keep the spacing rule. Placement holds them.
+# port B pins take buffers of their own, bist_split_fanout neighbouring pins
+# each, so that the two pins of a pair are on different nets and keep the
+# spacing rule. Placement holds them.
 proc split_bist_data_nets {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::bist_split_buffer]
@@ -43,18 +44,24 @@ proc split_bist_data_nets {} {
       if {!$shared} {
         continue
       }
-      set buffer [odb::dbInst_create $block $master "bist_din_b_split_$split"]
-      set port_b [odb::dbNet_create $block "bist_din_b_split_${split}_net"]
-      foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $port_b
+      # in groups along the pin edge, within the fanout limit
+      set ordered [lsort -command {apply {{a b} {
+        expr {[[[$a getMTerm] getBBox] xMin] - [[[$b getMTerm] getBBox] xMin]}
+      }}} $iterms]
+      for {set first 0} {$first < [llength $ordered]} {incr first $::bist_split_fanout} {
+        set buffer [odb::dbInst_create $block $master "bist_din_b_split_$split"]
+        set port_b [odb::dbNet_create $block "bist_din_b_split_${split}_net"]
+        foreach iterm [lrange $ordered $first [expr {$first + $::bist_split_fanout - 1}]] {
+          $iterm disconnect
+          $iterm connect $port_b
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $port_b
+        incr split
       }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $port_b
-      incr split
     }
   }
-  puts "floorplan: $split memory-test data nets split at the buffer SRAMs' port B pins"
+  puts "floorplan: $split buffers on the port B halves of the memory-test data nets at the buffer SRAMs"
 }
 split_bist_data_nets
 

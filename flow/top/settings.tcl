@@ -33,7 +33,9 @@ set east_band_min 300.0
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set sram_pattern {^u_readout([0-3])\.}
 # buffer of the port B half of each memory-test data net at a buffer SRAM
-set bist_split_buffer sg13g2_buf_2
+set bist_split_buffer sg13g2_buf_4
+# pins that each of them drives, the specification's fanout limit
+set bist_split_fanout 8
 set sram_orientation R90
 # Gap between a buffer SRAM's pin edge and its partition. It holds the
 # 20 um strip that the trunks keep clear, the read-out and memory-test
