@@ -305,11 +305,20 @@ from the same placement flow, each from its CTS stage on
      - 5 off
      - 5
      - 2 on 2 nets
-   * - the same with the buffer SRAMs' port B test data nets split (the
-       release 2.0 layout, with its slew repair)
+   * - the same with the buffer SRAMs' port B test data nets split
      - 3 off
      - 3
      - 1 (``clknet_11_0_0_core_clk``, 4.2 um on Metal4)
+   * - the split halves held through placement, a buffer for each port B
+       half (256 trunk nets)
+     - 1 off (2.52 um)
+     - 1
+     - 1 (``clknet_13_2_0_core_clk``, 2.3 um of TopMetal1 below 3.28 um)
+   * - a buffer for every 8 pins of a port B half (the release 2.0 layout,
+       227 trunk nets)
+     - 4 off
+     - 4
+     - 1 (``clknet_12_2_0_core_clk``, 2.5 um on Metal4)
 
 What the layouts showed:
 
@@ -331,15 +340,15 @@ What the layouts showed:
 * Routed with the signal nets under their rule, most of these come out
   within the pin-access allowance, and one or two keep a narrow or
   off-layer piece of 2.1 to 7.9 um (allowance 2.0 um). On the release 2.0
-  layout three trunks take that route, and ``clknet_11_0_0_core_clk``
-  keeps 4.2 um on Metal4.
+  layout four trunks take that route, and ``clknet_12_2_0_core_clk`` keeps
+  2.5 um on Metal4 near a pin.
 
 * Mirroring each locked trunk buffer so that its output pin faces its loads
   (47 buffers mirrored) left the same five nets off their layers by the
   same lengths, so the cause above is not the whole story; the change is
   not kept.
 
-Open: the top trunk report of release 2.0 fails on that net (263 trunk
-nets, 1 fault). Not
+Open: the top trunk report of release 2.0 fails on that net (227 trunk
+nets, 1 fault); the partition's passes (48 trunk nets). Not
 tried: a second route alone for the nets that leave their layers, with the
 first route's trunks held.
