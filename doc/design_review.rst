@@ -463,9 +463,10 @@ SRAM's datasheet, Liberty and LEF, and V1 to V4 from the review of release
      - The specification's die-area goals become 1,120,000 um2 (partition)
        and 10,560,000 um2 (top, 3,250 um square), room for twice the
        estimated test cells. Utilization stays at 52% within half a point,
-       so the outline follows the cells: 515 test cells in each partition
-       give 1,459.68 by 729.54 um (1,064,895 um2) at 52.28%, and the top
-       stays 3,157.92 by 3,160.08 um.
+       so the outline follows the cells: with 540 test cells in each
+       partition at the first synthesis, 1,459.68 by 729.54 um
+       (1,064,895 um2) at 52.22%, and the top 3,157.92 by 3,160.08 um
+       (9,979,318 um2).
      - ``signoff run`` goal rows at both levels; ``make check-comb``
        (utilization within half a point of 52%)
    * - B2
@@ -489,7 +490,9 @@ SRAM's datasheet, Liberty and LEF, and V1 to V4 from the review of release
        flow; the AND and the OR lie before the output registers, so the run
        along the column has a whole cycle.
      - Sign-off setup on the ``bist_*`` ports in ``func`` at the slow aged
-       corner (``runs/release.rst``, release 2.0)
+       corner, within the slack check that passes at +0.540 ns; on the
+       flow's extraction ``bist_start`` +2.11 ns, ``bist_done`` +2.55 ns,
+       ``bist_fail`` +2.81 ns (``runs/release.rst``, release 2.0)
    * - B4
      - The top registers only bits 11:0 and 27:16 of each buffer read port,
        so a stuck bit 13 of a buffer SRAM passes the test.
@@ -539,7 +542,10 @@ SRAM's datasheet, Liberty and LEF, and V1 to V4 from the review of release
      - Traced: the partitions' branch was balanced on wire estimates with
        the platform's via resistance, a tenth of the technology LEF's, and
        nothing balanced it again after routing. The 2.0 flow balances with
-       the LEF's vias: the offset is within 0.010 ns at every corner.
+       the LEF's vias, which removes about 0.04 ns at the slow corners:
+       -0.092 ns at slow aged on the release layout (1.3: -0.130 ns). The
+       rest, the estimate's remaining shortfall on the top's tree and the
+       view's extraction, is measured and stays open.
      - ``runs/clock_v2.rst``; ``make flat-timing`` (mean arrivals at every
        corner)
    * - V3

@@ -21,7 +21,7 @@ Hand-off files
 --------------
 
 ``make handoff`` writes every file below into ``build/handoff/`` from the
-final layouts and the sign-off runs of release 1.3. It stops if a sign-off
+final layouts and the sign-off runs of release 2.0. It stops if a sign-off
 run is missing or did not pass, if a layout or view changed after the
 sign-off run that judged it, or if a constraints file does not read back
 clean on its netlist. ``build/handoff/MANIFEST.csv`` lists each file
@@ -841,13 +841,16 @@ was run in their place, if anything; run them on the chip.
    * - The kit's density rules
      - They are judged after metal fill, which the block does not have.
    * - The kit's extra DRC rules, at the top
-     - They run on one core and take over an hour on the 3.1 mm die, and a
+     - They run on one core and take over an hour on the 3.2 mm die, and a
        release over 10,000 cells leaves them out. The top passed the kit's
-       main rules in its sign-off, and the extra rules in one run of the
-       sign-off's drc check of their own on the same layout (release 1.3,
-       3,572 s, no marker); the partition passed the main and the extra
-       rules in its own run. The top's DRC takes the partitions and the SRAMs as black boxes
-       and does not check inside them.
+       main rules in its sign-off. The extra rules were run once on the
+       release 1.3 top, in a separate run of the sign-off's drc check on the
+       layout that its release runs judged (3,572 s, no marker), and are
+       being run in the same way on the release 2.0 top, with the result in
+       ``runs/extra_drc.rst``.
+       The partition passed the main and the extra rules in its own run. The
+       top's DRC takes the partitions and the SRAMs as black boxes and does
+       not check inside them.
    * - The kit's antenna deck as it stands
      - The sign-off's antenna check uses the ratios of the kit's technology
        LEF. ``make signoff`` runs a stricter copy of the kit's antenna deck
@@ -869,11 +872,13 @@ Known limitations
 Figures of the current build
 ----------------------------
 
-The figures are those of release 1.3 at ``LANES`` = 3: the partition and the
-top, signed off in ``build/signoff/divrx_comb`` and ``build/signoff/divrx``
-(30 and 31 checks with ``--release``), both with SIGNOFF PASS, with the
-project's own checks and the partition's timing views on the same layouts.
-``runs/release.rst`` compares them with release 1.2's. ``timing/timing.csv``
+The figures are those of release 2.0 at ``LANES`` = 3, the source of commit
+``6d674aa``, as a ``make signoff`` in a clean checkout of that commit gave
+them. The partition and the top were signed off there in
+``build/signoff/divrx_comb`` and ``build/signoff/divrx`` with SIGNOFF PASS
+(30 and 31 checks, ``lock`` and ``record`` included), and the project's own
+checks and the partition's timing views were taken on the same layouts.
+``runs/release.rst`` compares them with release 1.3's. ``timing/timing.csv``
 of the hand-off gives the timing rows for the build at hand.
 
 .. list-table::
@@ -885,70 +890,78 @@ of the hand-off gives the timing rows for the build at hand.
      - ``divrx``
      - Source
    * - Outline
-     - 1,444.32 x 721.98 um
-     - 3,127.68 x 3,129.84 um
+     - 1,459.68 x 729.54 um
+     - 3,157.92 x 3,160.08 um
      - sign-off
    * - Cells at synthesis (own, buffers and ties aside)
-     - 4,407
-     - 8,998
-     - sign-off
+     - 4,910
+     - 9,821
+     - synthesis
+   * - Memory-test cells at the first synthesis
+     - 540
+     - 832
+     - synthesis
    * - Cells placed, with tree, repair, hold buffers and spares
-     - 7,303
-     - 15,659
+     - 7,533
+     - 16,468
      - sign-off
    * - Spare cells, clusters
      - 130, 10
      - 286, 22
      - spare map
    * - Cell area, utilization with macros
-     - 136,381 um2, 52.19%
-     - 285,587 um2, 50.14%
+     - 148,008 um2, 52.22%
+     - 309,050 um2, 50.32%
      - sign-off
    * - Setup slack, slow aged
-     - +0.577 ns
-     - +0.271 ns, and +0.271 ns flat
+     - +0.528 ns
+     - +0.540 ns, and +0.534 ns flat
      - sign-off, flat timing
    * - Hold slack, worst corner
-     - +0.055 ns (fast)
-     - +0.076 ns (fast), and +0.061 ns flat (fast)
+     - +0.015 ns (fast)
+     - +0.129 ns (fast), and +0.015 ns (fast) flat
      - sign-off, flat timing
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
        typical / fast / fast aged
-     - 1.154 / 1.232 / 0.764 / 0.537 / 0.567 ns
-     - 2.191 / 2.338 / 1.396 / 0.953 / 1.012 ns
+     - 1.136 / 1.212 / 0.736 / 0.503 / 0.533 ns
+     - 2.628 / 2.804 / 1.671 / 1.145 / 1.217 ns
      - sign-off
    * - Mean ``fec_clk`` arrival, same corners
      -
-     - 0.421 / 0.449 / 0.269 / 0.186 / 0.198 ns
+     - 0.435 / 0.465 / 0.277 / 0.191 / 0.203 ns
      - sign-off
    * - Mean register latency in the partition's views, same corners
-     - 1.139 / 1.217 / 0.745 / 0.516 / 0.547 ns
+     - 1.107 / 1.182 / 0.709 / 0.479 / 0.509 ns
      -
      - timing view
    * - Partition insertion delay in its view, slow aged
-     - 1.44 to 1.83 ns (max), 0.37 to 0.66 ns (min) over input transition
+     - 1.32 to 1.74 ns (max), 0.42 to 0.71 ns (min) over input transition
      -
      - timing view
    * - Partitions' mean register arrival against the top's, flat
      -
-     - -0.130 ns (slow aged) to -0.037 ns (fast)
+     - -0.092 ns (slow aged) to -0.066 ns (typical, fast)
      - flat timing
    * - Clock slew at clock pins, worst corner
-     - 0.207 ns
-     - 0.208 ns
+     - 0.287 ns
+     - 0.225 ns
      - own check
    * - Clock trunk nets
-     - 41, all pass
-     - 243, all pass
+     - 48, all pass
+     - 227, 1 fault open (``clknet_12_2_0_core_clk``, 2.5 um on Metal4)
      - trunk report
    * - IR drop, VDD and VSS
-     - 0.065% (0.78 mV), 0.071% (0.85 mV)
-     - 0.213% (2.56 mV), 0.125% (1.50 mV), and 0.278% over both levels
+     - 0.056% (0.68 mV), 0.075% (0.90 mV)
+     - 0.195% (2.34 mV), 0.181% (2.17 mV), and 0.256% over both levels
      - sign-off, IR summary
    * - Power at typical, workload test
-     - 20.31 mW
-     - 102.75 mW, partitions included
+     - 21.48 mW
+     - 110.15 mW, partitions included
      - sign-off
+   * - Memory test length, ``bist_start`` to ``bist_done``
+     - 11,529 cycles, partition alone
+     - 12,043 cycles (90.5 us)
+     - bench
    * - Largest symbol spacing at full input rate, workload test
      -
      - 709 cycles (limit 1,089)

@@ -476,6 +476,14 @@ but the last.
      - None. ``group_open`` falls with the closing word, so ``close_due``
        falls one cycle later, and no word can be committed in between.
 
+Release 2.0 adds the memory test's RTL to the draw. The partition's whole
+sign-off run of release 2.0 (``build/signoff/divrx_comb``) catches 28 of 30
+(93.3%) in the full draw and 20 of 20 in control logic (4 more set aside by
+the sign-off's rule for RAM pins), with lines at 99.1% (320 of 323) and
+branches at 99.2% (127 of 128). The top's catches 27 of 30 (90%) in the full draw (one more set aside by the rule for RAM
+pins) and 19 of 20 (95%) in control logic (``build/signoff/divrx``), with lines at
+99.75% (801 of 803) and branches at 99.69% (324 of 325). The survivors are answered below.
+
 Surviving mutants
 -----------------
 
@@ -501,7 +509,7 @@ the partition's own bench.
      - Caught by ``mark``. The one-beat symbol behind a full one brings new
        weights into the pending slot before the full symbol's ``sym_first``,
        and the full symbol's LLRs change.
-   * - ``divrx`` 6, ``divrx_comb`` 22, 23 and 32
+   * - ``divrx`` 6 (release 2.0's 8), ``divrx_comb`` 22, 23 and 32
      - Forwarded data bits stuck (``written_data``, ``older_data``), or
        forwarding from the write register lost
      - None. Forwarding acts only on two updates of one word 1 to 3 cycles
@@ -525,8 +533,8 @@ the partition's own bench.
        are reset, so it is 0 from the first clock edge of the reset. The
        interface requires both clocks to run through every reset of at
        least 8 cycles, and the next stage is held in reset until then.
-   * - ``divrx`` 100 (release 1.2's ``divrx_eco`` 100, release 1.1's ``divrx``
-       99)
+   * - ``divrx`` 100 (release 2.0's 102, release 1.2's ``divrx_eco`` 100,
+       release 1.1's ``divrx`` 99)
      - ``complete`` loaded in every idle cycle instead of only when a
        symbol is accepted
      - None. ``complete`` is read only at the last accumulation beat, and
@@ -546,6 +554,30 @@ the partition's own bench.
      - None. The counter is cleared as each read starts, and outside
        accumulation it reaches only ``rd_first``, which the read-out units
        use only with ``rd_en``.
+   * - ``divrx_comb`` 20 (release 2.0)
+     - ``u_bist_ctrl.addr[0]`` inverted
+     - None at the ports. Every test access, write and read, goes to the
+       neighbouring word, so each word is still written before it is read
+       at the same address, and fault-free memories compare equal. Two
+       words swapped in every access are the same test in another order.
+   * - ``divrx_comb`` 29 (release 2.0)
+     - A bank's read enable held at 1 outside updates and read-outs
+     - None. The extra reads of port A go to the word of the update or
+       read-out address, and no register takes their data into an output:
+       the merge uses ``bank_data`` only with ``merge_valid``, and the
+       read-out only with ``readout_used``.
+   * - ``divrx`` 0 (release 2.0)
+     - The compare pipeline ``check_a`` of a stage (``u_comb3`` bank 3)
+       loses its reset
+     - None. Its input, the stage's read enable, is reset, and the clock
+       runs through every reset of at least 8 cycles, so ``check_a`` is 0
+       from the second edge of the reset on.
+   * - ``divrx`` 26 (release 2.0)
+     - ``u_readout3``'s port A compare stuck off
+     - Caught by ``scripts/bist_faults.py``'s port A read fault in
+       ``u_readout3`` (port B fine), which fails with the mutant applied by
+       hand; a sign-off bench cannot inject a memory fault, since it may
+       not reach inside the design.
 
 Coverage
 --------
@@ -573,6 +605,14 @@ Coverage
      - 99.7% (620 of 622)
      - 99.2% (254 of 256)
      - ``build/mut/top``
+   * - ``divrx_comb``, release 2.0, its own bench
+     - 99.1% (320 of 323)
+     - 99.2% (127 of 128)
+     - ``build/signoff/divrx_comb``
+   * - ``divrx``, release 2.0
+     - 99.75% (801 of 803)
+     - 99.69% (324 of 325)
+     - ``build/signoff/divrx``
 
 The closing word's logic is covered in full, so the points not covered by
 the top bench are the same in both releases:
@@ -587,6 +627,12 @@ the top bench are the same in both releases:
      - No partition holds more than 4 copies of a bit under any pattern, as
        ``check_interleaver.py`` shows. The partition bench's ``groups`` run
        covers it.
-   * - ``divrx_sequencer.sv`` lines 166 and 167, the ``default`` state
+   * - ``divrx_bist_ctrl.sv`` lines 207 to 209 (partition only), the mask
+       pass's reads through port B
+     - The partition's controller is built without port B reads
+       (``READ_B`` = 0), so no input reaches them there; the top's
+       controller runs them, and the top bench covers them.
+   * - ``divrx_sequencer.sv`` lines 166 and 167 (167 and 168 in release
+       2.0), the ``default`` state
      - The state register has six codes, and no input leads to the other
        two.

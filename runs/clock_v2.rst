@@ -107,7 +107,43 @@ Flat setup at slow aged +0.483 -> +0.511 ns, hold +0.067 ns at the fast
 corner in both. The balance settled on three stages with ``sg13g2_buf_8``
 drivers, +0.069 ns off on the estimate.
 
-Still open: the estimate stays 0.052 ns short on the top's tree and the view
-0.029 ns long; here the step between two stage counts absorbed both. A layout
-that balances to 0 on the estimate would land near -0.08 ns in flat timing.
-The release run's figures are in ``runs/release.rst``.
+That layout stopped its balance at +0.069 ns on the estimate, where the
+step between two stage counts absorbed what the estimate still misses: 0.052
+ns short on the top's tree and 0.029 ns long in the partition's view (trace
+above).
+
+The release 2.0 layout balanced to -0.002 to -0.011 ns on the estimate (six
+stages), and flat timing on sign-off's parasitics of the clean-checkout
+``make signoff`` (``runs/release.rst``) gives the partitions' registers
+against the top's mean:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 14 16
+
+   * - Release
+     - slow
+     - slow aged
+     - typ
+     - fast
+     - fast aged
+   * - 1.3
+     - -0.124
+     - -0.130
+     - -0.060
+     - -0.037
+     - -0.040
+   * - 2.0
+     - -0.090
+     - -0.092
+     - -0.066
+     - -0.065
+     - -0.069
+
+So the fix removes the via part of the offset (0.04 ns at the slow
+corners), and what stays is the residual that the trace measured: a layout
+that balances to 0 on the estimate lands near -0.08 to -0.09 ns in flat
+timing. Flat timing passes with it (setup +0.534 ns at slow aged, hold
++0.015 ns at fast). Still open: balancing on the extracted tree, or on a
+target that carries the measured residual, would remove it; neither was
+tried on the release layout.
