@@ -44,3 +44,22 @@ without the extra rules in the release run), and the extra rules' report
 before, the partitions and the buffer SRAMs are black boxes there, the
 partition passed the main and extra rules in its own sign-off, and density
 was not checked, since the layout holds no metal fill.
+
+Release 2.0
+-----------
+
+The extra rules were run once on the release 2.0 top, the
+``final.def`` and ``final.gds``
+of the release runs (top ``final.def`` ``dd275454...``, which the
+clean-checkout ``make signoff`` of ``6d674aa`` rebuilt byte for byte; GDS
+SHA-256 ``2f31674d...``), in the build folder of the release runs, with the
+same one-key copy of the configuration::
+
+    sed 's/^extra_rules = false/extra_rules = true/' signoff/divrx.toml > build/divrx_extra_rules.toml
+    signoff run build/divrx_extra_rules.toml --only drc -j 2 --out build/signoff_try/drc_extra
+
+Result: ``PASS  drc  3 of 3 items passed, 4484 s``, and ``drc/extra.lyrdb``
+holds no marker. The partitions and the buffer SRAMs are black boxes there,
+as in every top run; density was not checked. An earlier start of the same
+run on a layout that was then replaced was stopped and is not counted.
+

@@ -1,6 +1,214 @@
 Release runs
 ============
 
+Release 2.0
+-----------
+
+Release 2.0 is the source of commit ``6d674aa``: the memory test at both levels
+(specification, Memory test; review rows B1 to B6 and V1), both levels laid
+out again, the partitions' clock branch balanced with the technology LEF's
+via resistance (row V2, ``runs/clock_v2.rst``), and the top's trunk flow
+extended for the test's registers (``runs/trunks.rst``, Release 2.0).
+
+Test logic at the first synthesis (hierarchy kept), against the estimates of
+the specification: 540 cells in each partition (controller 165, four stages
+of about 94; estimate about 900) and 832 at the top (controller 179, four
+stages of about 164, the three pin registers; estimate about 1,100); 155 and
+232 flip-flops. The flat synthesis gives 5,060 cells for the partition
+(release 1.3: 4,545) and 10,297 for the top (9,433); the sign-off's synthesis
+count is 5,056 and 10,293.
+
+Release 2.0 against release 1.3, from the whole sign-off runs (``runs/signoff.csv``)
+and the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``divrx_comb`` 1.3
+     - ``divrx_comb`` 2.0
+     - ``divrx`` 1.3
+     - ``divrx`` 2.0
+   * - Cells placed
+     - 7,303
+     - 7,533
+     - 15,659
+     - 16,468
+   * - Memory test cells at the first synthesis
+     - none
+     - 540
+     - none
+     - 832
+   * - Spares (clusters), worst logic cell from a cluster
+     - 130 (10), 225.2 um
+     - 130 (10), 226.9 um
+     - 286 (22), 420.8 um
+     - 286 (22), 430.1 um
+   * - Cell area, utilization
+     - 136,381 um2, 52.19%
+     - 148,008 um2, 52.22%
+     - 285,587 um2, 50.14%
+     - 309,050 um2, 50.32%
+   * - Outline
+     - 1,444.32 x 721.98 um
+     - 1,459.68 x 729.54 um
+     - 3,127.68 x 3,129.84 um
+     - 3,157.92 x 3,160.08 um
+   * - Setup, slow aged
+     - +0.577 ns
+     - +0.528 ns
+     - +0.271 ns
+     - +0.540 ns
+   * - Hold, worst corner
+     - +0.055 ns
+     - +0.015 ns
+     - +0.076 ns
+     - +0.129 ns
+   * - Flat timing, setup / hold
+     -
+     -
+     - +0.271 / +0.061 ns
+     - +0.534 / +0.015 ns
+   * - Partitions' registers against the top's, flat
+     -
+     -
+     - -0.130 to -0.037 ns
+     - -0.092 ns (slow aged) to -0.065 ns (fast), open
+   * - Clock slew, worst clock pin
+     - 0.207 ns
+     - 0.287 ns
+     - 0.208 ns
+     - 0.225 ns
+   * - Static IR drop, worst rail
+     - 0.071%
+     - 0.075%
+     - 0.213% (0.278% both levels)
+     - 0.195% (0.256% both levels)
+   * - Power, typical, workload
+     - 20.31 mW
+     - 21.48 mW
+     - 102.75 mW
+     - 110.15 mW
+   * - Trunk report
+     - 41 nets, pass
+     - 48 nets, pass
+     - 243 nets, pass
+     - 227 nets, 1 fault (open)
+
+No setup or hold figure falls by more than 50 ps. The partition's setup
+moves from +0.577 to +0.528 ns (49 ps) and its hold from +0.055 to
++0.015 ns (40 ps): the test's stages add registers along the bank pin edges,
+where the partition's fastest paths into the SRAMs lie, and the worst hold
+path is the functional write data into bank 3's ``B_DIN`` at the fast corner (``g_bank[3].u_rmw.write_data[1]``), a path the memory test does not touch: the partition was placed again with the test's cells, and the hold repair meets its margin there. The top gains setup (+0.271 to +0.540 ns) and hold (+0.076 to +0.129 ns).
+
+The top's memory-test ports (review row B3), timed in a scratch session of
+the flow's timing procedures on the release top's ``final.odb`` and its own
+extraction, at the slow aged corner: ``bist_start`` into its pin register
++2.11 ns, ``bist_done`` +2.55 ns and ``bist_fail`` +2.81 ns out, against the
+3.4 ns budget; hold +0.23 and +0.15 ns at the fast corner. Sign-off's slack
+check, which passes, includes these paths.
+
+Congestion along the SRAM pin edges (``make pin-edge-congestion-LEVEL``:
+the global routes' usage over capacity in the two rows of 7.2 um gcells
+outside each pin edge, mean and max, with the flow's capacity cuts counted
+as used):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``divrx_comb`` 1.3
+     - ``divrx_comb`` 2.0
+     - ``divrx`` 1.3
+     - ``divrx`` 2.0
+   * - Metal2
+     - 0.764 / 1.000
+     - 0.767 / 1.000
+     - 0.931 / 1.067
+     - 0.974 / 1.067
+   * - Metal3
+     - 0.664 / 1.000
+     - 0.712 / 1.000
+     - 0.518 / 1.000
+     - 0.396 / 0.824
+   * - Metal4
+     - 0.354 / 1.000
+     - 0.366 / 1.000
+     - 0.696 / 1.000
+     - 0.794 / 1.067
+   * - Metal5
+     - 0.548 / 1.000
+     - 0.592 / 1.000
+     - 0.295 / 0.647
+     - 0.210 / 0.471
+   * - Overflow, band / block
+     - 0 / 0
+     - 0 / 0
+     - 1 / 1 track
+     - 3 / 12 tracks
+
+The partition's test stages fill its bank channels a little more and leave
+no overflow. At the top the vertical layers of the read-out gap, already
+full in 1.3, overflow by 12 tracks after global routing, which the
+detailed route clears; the gap is the place to watch.
+
+Two faults that sign-off found on the way, and their fixes in the flow:
+
+* The kit's deck found 14 Metal2 notches (M2.b) at the buffer SRAMs' pin
+  edges: ``A_BIST_DIN[n]`` and ``B_BIST_DIN[n]`` stand 0.25 um apart and the
+  test drives both from one net, and the router joined each such pair with
+  stubs 0.16 um apart. Each data net's port B pins now take a buffer of
+  their own, held through placement (8 nets), so the two pins of a pair are
+  on different nets; no net joins them on the release layout. The
+  partition's banks have the same pins and passed the deck.
+* A detour of the detailed route in the read-out gap left a
+  ``sg13g2_nor4_1`` driving 153 um at 0.93 ns against 0.9 ns (0.39 ns on the
+  global route). The signal route now times its extracted routes and
+  resizes such a driver in place, routing its nets again; on an intermediate
+  layout it changed that cell to ``sg13g2_nor4_2`` and sign-off's slew check
+  passed. On the release layout the extractor refused the layout with the
+  trunks held wide (RCX-0577), so the repair stood aside and sign-off's
+  slew check judged the layout: it passed (31 of 31 items).
+
+* ``signoff run signoff/divrx_comb.toml --release`` gave SIGNOFF PASS with
+  30 checks, ``record`` within 2% of ``runs/signoff.csv``, whose rows the
+  whole runs with ``--record`` on the same layouts wrote;
+  ``signoff run signoff/divrx.toml --release`` gave SIGNOFF PASS with 31 checks, ``record`` within 2% as well.
+* ``make signoff`` from a clean checkout of ``6d674aa`` beside the lock, with
+  an empty build folder, in one go: 10 of 11 steps passed in 4,162 s (69
+  minutes). Both layouts came out byte for byte as the record runs judged
+  them (top ``final.def`` ``dd275454...``, partition ``4c42707c...``), both
+  levels gave SIGNOFF PASS with ``lock`` and ``record`` (30 and 31 checks),
+  and the own-check step failed on the top's trunk report alone (227 nets,
+  1 fault, ``runs/trunks.rst``); the partition's trunk report (48 nets),
+  both spare maps, TopMetal2 spacing, flat timing (setup +0.534 ns, hold
+  +0.015 ns), timing with and without aging, the IR summary (0.256% over
+  both levels) and the strict antenna deck (0 markers) passed, and so did
+  the scan flush, the memory test's scan unload, reset, latency and ``make
+  handoff`` (31 files with both spare maps).
+* ``make rebuild-1.3`` from the release commit rebuilt both release 1.3
+  layouts from ``c91bd9b``'s tree in 128 s, both ``final.def`` as released
+  (``7e1deecc...`` and ``6fc104bd...``). With the partition's hash given as
+  the top's it failed (``final.def: FAILED``, make exit 2).
+
+Steps of the clean run (``build/signoff_steps``):
+
+.. code-block:: none
+
+   signoff: layout_divrx_comb passed in 20 s
+   signoff: signoff_divrx_comb passed in 522 s
+   signoff: layout_divrx passed in 155 s
+   signoff: signoff_divrx passed in 991 s
+   signoff: scripts FAILED in 1834 s, last lines of build/signoff_steps/scripts.log:
+   signoff: scan_flush_comb passed in 2 s
+   signoff: scan_flush_top passed in 12 s
+   signoff: bist_unload passed in 25 s
+   signoff: reset_xcheck passed in 0 s
+   signoff: latency passed in 1 s
+   signoff: handoff passed in 600 s
+   10 passed, 1 failed
+
+
 Release 1.3
 -----------
 

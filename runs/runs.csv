@@ -80,3 +80,9 @@ divrx_comb,7,c91bd9b,release,0.577,0.000,0.055,0,0,136381,52.19,release 1.3: sig
 divrx,10,c91bd9b,release,0.271,0.000,0.076,0,0,285587,50.14,release 1.3: signoff run --release: SIGNOFF PASS (31 checks with record)
 divrx_comb,7,c91bd9b,signoff_clean,0.577,0.000,0.055,0,0,136381,52.19,release 1.3: make signoff from a clean checkout beside the lock: final.def as signed off; SIGNOFF PASS with lock and record
 divrx,10,c91bd9b,signoff_clean,0.271,0.000,0.076,0,0,285587,50.14,release 1.3: make signoff from a clean checkout: final.def as signed off; SIGNOFF PASS (31 checks) with lock and record; own checks and make handoff passed; 10 of 10 steps in 3308 s; make rebuild-1.2 passed (both released hashes)
+divrx_comb,8,6d674aa,signoff,0.528,0.000,0.015,0,0,148008,52.22,release 2.0: memory test; whole run with --record: SIGNOFF PASS (29 checks)
+divrx,11,6d674aa,signoff,0.540,0.000,0.129,12,0,309050,50.32,release 2.0: memory test; whole run with --record: SIGNOFF PASS (30 checks); GR overflow 12 in the read-out gap cleared by DR; trunk report 1 fault (open)
+divrx_comb,8,6d674aa,signoff_clean,0.528,0.000,0.015,0,0,148008,52.22,release 2.0: make signoff from a clean checkout beside the lock: final.def as the record run's; SIGNOFF PASS (30 checks) with lock and record
+divrx,11,6d674aa,signoff_clean,0.540,0.000,0.129,12,0,309050,50.32,release 2.0: make signoff from a clean checkout: final.def as the record run's; SIGNOFF PASS (31 checks) with lock and record
+divrx_comb,8,6d674aa,release,0.528,0.000,0.015,0,0,148008,52.22,release 2.0: signoff run --release: SIGNOFF PASS (30 checks with record)
+divrx,11,6d674aa,release,0.540,0.000,0.129,12,0,309050,50.32,release 2.0: signoff run --release: SIGNOFF PASS (31 checks with record); make rebuild-1.3 passed (both released hashes); kit's extra DRC rules PASS in 4484 s

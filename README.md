@@ -12,7 +12,7 @@ distribution logic, the LLR stage and the FIFO; the combining partition
 
 ![Top-level layout](doc/images/divrx.png)
 
-The picture is release 1.3's top, drawn by `make image-top`.
+The picture is release 2.0's top, drawn by `make image-top`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and the order of
 events at them are in [doc/interface.rst](doc/interface.rst), and the review
@@ -20,119 +20,207 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is built at `LANES` = 3. Release 1.3 folds the closing word of
-review row F1 into `rtl/` and `tb/`, with the RTL frozen again at commit
-`7f63f47`, lays out both levels again with spare cells, and routes the top's
-clock trunks to their rule in the flow, without the widening step of
-releases 1.1 and 1.2. The table gives release 1.3 (source commit
-`c91bd9b`): both levels as `make signoff` rebuilt them from a clean checkout
-of `c91bd9b`, with the figures of that run
-([runs/release.rst](runs/release.rst)) and of the project's own checks on the
-same layouts; the last column gives release 1.2. Timing is the worst over the
-five corners and both modes. [runs/spares.rst](runs/spares.rst),
-[runs/trunks.rst](runs/trunks.rst), [runs/lanes3.rst](runs/lanes3.rst),
-[runs/top_clock.rst](runs/top_clock.rst) and [runs/eco.rst](runs/eco.rst)
+The design is built at `LANES` = 3. Release 2.0 adds a memory built-in
+self-test through the SRAMs' own test ports at both levels (specification,
+Memory test; review rows B1 to B6 and V1), with new ports `bist_start`,
+`bist_done` and `bist_fail`, and the RTL frozen again at commit `cd49f6a`.
+The table gives release 2.0 (source commit `6d674aa`): both levels as
+`make signoff` rebuilt them from a clean checkout of `6d674aa`, with the
+figures of that run ([runs/release.rst](runs/release.rst)) and of the
+project's own checks on the same layouts; the last column gives release 1.3.
+Timing is the worst over the five corners and both modes.
+[runs/trunks.rst](runs/trunks.rst), [runs/clock_v2.rst](runs/clock_v2.rst),
+[runs/spares.rst](runs/spares.rst) and [runs/release.rst](runs/release.rst)
 describe the runs.
 
-| Target | Limit | `divrx_comb` | `divrx` | Release 1.2 (partition / ECO top) |
+| Target | Limit | `divrx_comb` | `divrx` | Release 1.3 (partition / top) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (30 / 32 checks) |
-| Setup slack, slow aged | >= 0 ns | +0.577 ns | +0.271 ns; flat timing +0.271 ns | +0.578 / +0.267 ns |
-| Hold slack, every corner | >= 0 ns | +0.055 ns (fast) | +0.076 ns (fast); flat timing +0.061 ns (fast) | +0.045 / +0.103 ns |
-| Partition registers against the top's, flat | | | -0.130 ns (slow aged) to -0.037 ns (fast) | -0.050 to -0.001 ns |
-| Clock slew at every clock pin | <= 0.5 ns | pass, 0.207 ns | pass, 0.208 ns | 0.217 / 0.234 ns |
-| Data slew, capacitance, fanout | Liberty, 0.9 ns | pass | pass | pass |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 41 nets, pass (pin access up to 1.470 um) | 243 nets, pass, routed to the rule by the flow (pin access up to 1.440 um) | 52 / 230 nets, the top's after the widening step |
-| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters (1.8%), worst 225.2 of 250 um | 286 in 22 clusters (2.0%), worst 420.8 of 500 um | none |
-| Utilization, cells and macros over core | 52% within half a point | 52.19% | 50.14% (no target) | 51.91% / 50.13% |
-| Outline | 1,080,000 um2; 10,240,000 um2, 3,200 um a side | 1,444.32 x 721.98 um (1,042,770 um2) | 3,127.68 x 3,129.84 um (9,789,138 um2) | the same |
-| Cells placed | | 7,303 | 15,659 | 7,097 / 15,790 |
-| Static IR drop per rail | 1.5% each level | 0.071% | 0.213% (0.278% both levels), each partition counted at 20.32 mW | 0.069% / 0.148% (0.217% both) |
-| Power, typical corner, workload | | 20.31 mW | 102.75 mW (each partition at 20.32 mW) | 20.30 / 102.99 mW |
-| TopMetal2 spacing (wide lines) | 5 um | | pass, no line over 5 um wide | pass |
-| DRC, LVS, antennas, routing | clean | clean | clean; kit's extra DRC rules in one run of their own, no marker | clean (extra rules run on release 1.1 only) |
+| Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (30 / 31 checks) |
+| Setup slack, slow aged | >= 0 ns | +0.528 ns | +0.540 ns; flat timing +0.534 ns | +0.577 / +0.271 ns |
+| Hold slack, every corner | >= 0 ns | +0.015 ns (fast) | +0.129 ns (fast); flat timing +0.015 ns (fast) | +0.055 / +0.076 ns |
+| Partition registers against the top's, flat | | | -0.092 ns (slow aged) to -0.065 ns (fast), open | -0.130 to -0.037 ns |
+| Memory test ports `bist_*` in `func`, slow aged | 3.4 ns at the top | pass, in the sign-off's slack check | pass; +2.11 ns in, +2.55 and +2.81 ns out on the flow's extraction | none |
+| Clock slew at every clock pin | <= 0.5 ns | pass, 0.287 ns | pass, 0.225 ns | 0.207 / 0.208 ns |
+| Data slew, capacitance, fanout | Liberty, 0.9 ns, 8 | pass | pass | pass |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 48 nets, pass | 227 nets, **1 fault** (2.5 um on Metal4, open) | 41 / 243 nets, pass |
+| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 226.9 of 250 um | 286 in 22 clusters, worst 430.1 of 500 um | 130 / 286 |
+| Utilization, cells and macros over core | 52% within half a point | 52.22% | 50.32% (no target) | 52.19% / 50.14% |
+| Outline | 1,120,000 um2; 10,560,000 um2, 3,250 um a side | 1,459.68 x 729.54 um (1,064,895 um2) | 3,157.92 x 3,160.08 um (9,979,318 um2) | 1,042,770 / 9,789,138 um2 |
+| Cells placed | | 7,533 | 16,468 | 7,303 / 15,659 |
+| Memory test cells at synthesis | about 900 and 1,100 | 540 | 832 | none |
+| Memory test length | | 11,529 cycles | 12,043 cycles (90.5 us) | none |
+| Static IR drop per rail | 1.5% each level | 0.075% | 0.195% (0.256% both levels), each partition counted at 21.58 mW | 0.071% / 0.213% |
+| Power, typical corner, workload | | 21.48 mW | 110.15 mW (each partition at 21.58 mW) | 20.31 / 102.75 mW |
+| TopMetal2 spacing (wide lines) | 5 um | | pass | pass |
+| DRC, LVS, antennas, routing | clean | clean | clean; kit's extra DRC rules in one run of their own, no marker | clean |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers | 0 / 0 markers |
-| Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786) | 709 |
+| Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786); 1,206 behind a group start mark in an open group (not claimed, row V4) | 709 |
 | Buffer read to partial-sum write | <= 11 edges, fixed | 8 | | 8 |
 | Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 | 6 |
-| Coverage, lines and branches | >= 90% | 100%, 100% | 99.7%, 99.2% | the same |
-| Mutants, all and control | >= 85%, >= 70% | 100%, 100% | 93.3%, 85% | the same |
-| Cells at synthesis | planned 13,000 and 10,000, corrected | 4,541 | 9,425 of its own | 4,541 / 9,425 |
-| Scan chains | 8 and 8 + 1 | 8 of 161 or 162 | 8 of 949 to 957, 1 of 66 | 8 of 951 to 954, 1 of 66 |
+| Coverage, lines and branches | >= 90% | 99.1%, 99.2% | 99.75%, 99.69% | 100% / 99.7%, 100% / 99.2% |
+| Mutants, all and control | >= 85%, >= 70% | 93.3%, 100% | 90%, 95% | 100% / 93.3%, 100% / 85% |
+| Cells at synthesis | planned 13,000 and 10,000, corrected | 5,056 | 10,293 of its own | 4,541 / 9,425 |
+| Scan chains | 8 and 8 + 1 | 8 of 180 or 181 | 8 of 1,058 or 1,059, 1 of 66 | 8 of 161 or 162; 949 to 957 |
 
-Both levels give SIGNOFF PASS, every own check passes on the final layouts,
-and [signoff/pending](signoff/pending) is empty. `make signoff` from a clean
-checkout of commit `c91bd9b` beside the lock built both layouts byte for
-byte as signed off, gave both SIGNOFF PASS with `lock` and `record`
-(partition 30 checks, top 31), passed every own check and built the
-hand-off: 10 of 10 steps, in 55 minutes.
+Both levels give SIGNOFF PASS and [signoff/pending](signoff/pending) is
+empty. `make signoff` from a clean checkout of commit `6d674aa` beside the
+lock built both layouts byte for byte as the record runs had them (top
+`final.def` `dd275454...`, partition `4c42707c...`), gave both SIGNOFF PASS
+with `lock` and `record` (partition 30 checks, top 31), and passed 10 of its
+11 steps in 4,162 s: the own-check step failed on the top's trunk report
+alone (one fault, open below); every other own check, the scan flush, the
+memory test's scan unload, reset, latency and `make handoff` (31 files)
+passed.
 
 ### Closed
 
-- Specification, interface, design review (rows R, S, F, A, L, T and U) and
-  the verification plan ([doc/verification.rst](doc/verification.rst)).
-- `LANES` = 3, the value that the sizing rule asks for, with per-path
-  groups of three (review row L2), both buffer ports read during
-  accumulation and `eq_ready` low for those 172 cycles (R6). `LANES` 1
-  and 2 stay buildable and run a short workload in CI.
-- Bit-exact reference model, top bench of twelve runs and the partition's
-  own bench, unit tests, mutants and coverage in CI; every surviving mutant
-  of the top is answered in the verification plan.
-- The closing word after a core reset that cuts a read-out (review row F1):
-  in the RTL and bench of record since release 1.3, tested by the bench's
-  `core_reset` and `closing` runs.
-- Both levels placed, clocked, routed, filled and streamed to GDS, with
-  the partition's LEF and Liberty for five corners, and both signed off
-  (SIGNOFF PASS).
-- Spare cells at both levels (review row U1): clusters of 13 on a grid,
-  inputs tied low, outputs open, flops off the tree and the chains, every
-  logic cell within 250 um (partition) or 500 um (top) of a cluster; the
-  spare maps check it and go into the hand-off
-  ([runs/spares.rst](runs/spares.rst)).
-- Every clock trunk on its layers at double width at both levels, built so
-  by the flow (review row U2): the top routes its trunks alone in a
-  technology copy with the rule as the trunk layers' own, holds them while
-  the signal nets route and writes them back under the rule
-  ([runs/trunks.rst](runs/trunks.rst)). The widening step is gone.
-- Flat timing across the hierarchy meets setup and hold at every corner and
-  in both modes. The partition's views carry its clock insertion with the
-  LEF's via resistance and OCV, and the partitions take a clock branch of
-  their own, balanced on that insertion (review row L4).
-- Own checks that pass on the final layouts: clock slew, the trunk reports
-  and spare maps of both levels, TopMetal2 spacing, flat timing, timing with
-  and without the aging derate, IR summary, the stricter antenna deck, scan
-  flush, reset and latency.
-- Release 1.2 stays buildable: `make rebuild-1.2` rebuilds release 1.1's top
-  and the 1.2 ECO top from commit `71c78ba`'s tree, each held to its released
-  `final.def` SHA-256.
+- Specification, interface, design review (rows R, S, F, A, L, T, U, B and
+  V) and the verification plan ([doc/verification.rst](doc/verification.rst)).
+- Memory test (rows B1 to B6, V1): one controller per level and a register
+  stage beside each of the 20 SRAMs, March C- with a solid and a
+  checkerboard background through each port that the function uses, then a
+  mask pass; 11,529 cycles in a partition and 12,043 at the top (90.5 us at
+  133 MHz). Compare at the functional read registers, with capture flops
+  for the buffer SRAMs' bits 15:12 and 31:28; a sticky fail flag per memory
+  at a fixed place on scan chain 0; a `sg13g2_buf_8` on each macro's test
+  enables; quiet cycles around every change of the test enables, checked by
+  the SRAM wrapper's assertion in every bench run.
+- Both benches run every mode change of the specification's Memory test
+  section in their existing run lists (top) and four new runs (partition),
+  with the ports checked on every edge of every run; the fault runs
+  (`scripts/bist_faults.py`, CI) fail the test with the right memory's flag
+  for each fault class, and `make bist-unload` reads the flags of three
+  faulty memories through a scan unload of the stitched final netlists.
+- Row V2 traced: the partitions' branch was balanced on wire estimates with
+  the platform's via resistance, a tenth of the technology LEF's; the flow
+  now balances with the LEF's vias, which removes about 0.04 ns
+  ([runs/clock_v2.rst](runs/clock_v2.rst)). What stays is listed under
+  Open.
+- Row V3: the interface contract says that a mark symbol's configuration
+  writes come before the early read-out, as the sequencer sends them.
+- Row V4: measured by the top bench's `mark` run (below, under Open).
+- `LANES` = 3, the value that the sizing rule asks for; `LANES` 1 and 2
+  stay buildable and run a short workload in CI.
+- Both levels placed, clocked, routed, filled and streamed to GDS, with the
+  partition's LEF and Liberty for five corners, and both signed off (SIGNOFF
+  PASS); spare cells at both levels with their rule; flat timing across the
+  hierarchy meets setup and hold at every corner and in both modes.
+- Releases 1.2 and 1.3 stay buildable: `make rebuild-1.2` and `make
+  rebuild-1.3` lay them out from their release commits' trees and hold each
+  `final.def` to its released SHA-256.
 - Hand-off views with `make handoff` (below), and the integration guide
-  ([doc/integration.rst](doc/integration.rst)).
+  ([doc/integration.rst](doc/integration.rst)), which says how a chip runs
+  the memory test and reads its flags.
 
 ### Open
 
+- The top's trunk report fails on one of its 256 trunk nets:
+  `clknet_13_2_0_core_clk` keeps 2.3 um of TopMetal1 below the rule's
+  3.28 um near a pin (allowance 2.0 um). The memory test's registers put
+  more of the tree's buffers beside the buffer SRAMs and west of them; the
+  trunk route alone takes this trunk off its layers there (2.52 um on
+  Metal4), and the second route, with the signal nets under the rule,
+  leaves this one piece
+  ([runs/trunks.rst](runs/trunks.rst), Release 2.0). Sign-off does not check
+  the trunk rule, so both levels still give SIGNOFF PASS; `make signoff`
+  reports its own-check step as failed for this report alone.
+- A group start mark inside an open group makes the symbol behind it take
+  1,206 cycles between symbol starts (top bench, `mark` run, `FIGURE
+  mark_in_group_cycles`), beyond the 1,089 cycles of the symbol-spacing
+  goal. The specification does not claim the goal for this case (review row
+  V4); the goal's own figure, 709 cycles, is the workload's.
+- The read-out gap between the buffer SRAMs and the partitions is the
+  block's most crowded routing: the top's global routes overflow by 12
+  tracks there (release 1.3: 1), which the detailed route clears
+  (`make pin-edge-congestion-divrx`). A detour of the detailed route in that
+  gap once left a slew of 0.93 ns against 0.9 ns; the flow's slew repair on
+  the routed signal nets resizes such a driver, but it stands aside when the
+  extractor refuses the layout with the trunks held wide, as it did on the
+  release 2.0 layout, where sign-off's slew check is the judge.
+- The memory test does not test the banks' port B read path, which the
+  function never uses, retention, or faults that March C- does not
+  sensitize (specification, Memory test). In simulation a compare of read
+  data that is unknown (x) does not set a flag; silicon has no such value,
+  and no fault run gives one.
 - Flat timing reads the partitions' parasitics for the nets that cross into
   a partition, so its hold at partition inputs is pessimistic by about
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
+- The partitions' registers are clocked 0.092 ns ahead of the top's at the
+  slow aged corner (-0.065 to -0.092 ns over the corners; release 1.3:
+  -0.130 ns). The balance now uses the LEF's via resistance, and the rest is
+  the estimate's remaining shortfall on the top's tree (0.05 ns) and the
+  view's extraction (0.03 ns), measured in
+  [runs/clock_v2.rst](runs/clock_v2.rst); flat timing passes with it.
 - Not run: metal fill and the kit's density rules, which belong to the
-  chip's fill run. The kit's extra DRC rules at the top take over an hour
-  on one core and are not part of `make signoff`; they were run once on the
-  release 1.3 top (review row U3, [runs/extra_drc.rst](runs/extra_drc.rst)).
-- The partitions' registers are clocked up to 0.130 ns ahead of the top's
-  at the slow corners (release 1.2: 0.050 ns). The branch is balanced on
-  the global routes, before the trunks are routed, and where the offset
-  grows after that was not traced; flat timing passes with it
-  ([runs/release.rst](runs/release.rst)).
-- The partition keeps its router's route under the trunk rule: the router
-  writes its trunk wire at the default width (`TAPER`) only at pins, within
-  the 2.0 um pin-access allowance (longest piece 1.470 um), and the trunk
-  report passes, so the top's trunk route was not applied there. A layout
-  in which the partition's router tapers longer pieces would need it.
-- Three of the top's 243 trunk nets, where trunk buffers stand a few
-  microns apart, leave the trunk layers in the trunk route alone; the flow
-  routes them with the signal nets under their rule, where they keep to
-  the trunk layers with pin access within the allowance. A later layout
-  could meet a spot that neither route serves; the trunk report would then
-  fail ([runs/trunks.rst](runs/trunks.rst)).
+  chip's fill run. The kit's extra DRC rules take over an hour on one core
+  and are not part of `make signoff`; they were run once on the release 2.0
+  top and passed with no marker in 4,484 s
+  ([runs/extra_drc.rst](runs/extra_drc.rst)).
+- The partition keeps its router's route under the trunk rule: its trunk
+  wire at the default width stands only at pins, within the 2.0 um
+  pin-access allowance, and its trunk report passes.
+
+## Release 2.0
+
+Release 2.0 is the source of commit `6d674aa`: the memory test at both
+levels and both levels laid out again.
+
+- Memory test (specification, Memory test; review rows B1 to B6): ports
+  `bist_start`, `bist_done` and `bist_fail` at both levels on the north
+  edges; one controller per level and a register stage beside each of the 20
+  SRAMs; March C- (solid and checkerboard) through each port that the
+  function uses, then a mask pass; compare at the functional read registers
+  with capture flops for the buffer SRAMs' bits 15:12 and 31:28; a sticky
+  fail flag per memory at a fixed place on chain 0; a `sg13g2_buf_8` on each
+  macro's test enables; the function held from the start until a core reset.
+  540 cells in each partition and 832 at the top at the first synthesis
+  (estimates about 900 and 1,100). 11,529 cycles in a partition, 12,043 at
+  the top (90.5 us at 133 MHz). RTL frozen at `cd49f6a` (row V1).
+- Benches: the partition bench gains four runs (pass, start in every state
+  of the function, resets, `scan_en` and `test_mode`), the top bench a
+  memory-test phase in each of its twelve runs, and both check the ports on
+  every edge; `FIGURE bist_cycles` 11,529 and 12,043, `FIGURE
+  mark_in_group_cycles` 1,206 (row V4). `scripts/bist_faults.py` (CI) fails
+  the test with the right memory's flag for a bit stuck at 0 and 1, a bit
+  that cannot rise or fall, coupling faults, two addresses to one word, an
+  ignored mask bit, a port B double write, a read fault on one port only and
+  a stuck bit 13 of a buffer SRAM; `make bist-unload` reads three faulty
+  memories' flags through a scan unload of the stitched final netlists.
+  Mutants 93.3% / 100% (partition) and 90% / 95% (top), coverage 99.1% /
+  99.2% and 99.75% / 99.69%; every survivor is answered in the
+  verification plan.
+- Layout: the partition's outline follows the cells at 52.22%
+  (1,459.68 x 729.54 um), the top stays 3,157.92 x 3,160.08 um with a read-out
+  gap of 100 um (80 um before); the top's three `bist_*` registers stand
+  beside their pins (row B3). The trunk flow keeps the tree's buffers out of
+  the SRAMs' pin-edge strips, halos, strap bands and the spine's corridor,
+  and the buffer SRAMs' port B test data pins take buffers of their own,
+  which cleared 14 Metal2 notches of the kit's deck. A slew repair on the
+  routed signal nets is part of the signal route.
+- Row V2: the partitions' clock branch is balanced with the technology
+  LEF's via resistance; the partitions' registers are clocked 0.092 ns ahead
+  of the top's at slow aged (release 1.3: 0.130 ns), the rest traced to the
+  estimate and the view and left open ([runs/clock_v2.rst](runs/clock_v2.rst)).
+- Row V3: the interface contract now says that a mark symbol's
+  configuration writes come before the early read-out.
+- Figures beside release 1.3 (partition / top): setup +0.577 to +0.528 ns
+  and +0.271 to +0.540 ns; hold +0.055 to +0.015 ns and +0.076 to +0.129 ns
+  (no loss over 50 ps; [runs/release.rst](runs/release.rst)); power 20.31
+  to 21.48 mW and 102.75 to 110.15 mW; IR drop 0.071% to 0.075% and 0.213%
+  to 0.195%; utilization 52.19% to 52.22%; outlines 1,042,770 to 1,064,895
+  um2 and 9,789,138 to 9,979,318 um2.
+- `make rebuild-1.3` rebuilds both release 1.3 layouts from commit
+  `c91bd9b`'s tree and holds each `final.def` to its released SHA-256:
+  `make rebuild-1.3` at the release commit passed in 128 s, both hashes as released.
+- What was run ([runs/release.rst](runs/release.rst)): `signoff run signoff/divrx_comb.toml --release`
+  SIGNOFF PASS (30 checks, `record` included); `signoff run
+  signoff/divrx.toml --release` SIGNOFF PASS (31 checks, `record` included); `make signoff` from a clean
+  checkout of `6d674aa`, 10 of 11 steps in 4,162 s (above); `make
+  rebuild-1.3` passed; CI on a clean checkout of `d4f30e3` (the sources of
+  `6d674aa`) with an empty HOME, 23 passed and 0 failed.
+- Still open: the top trunk report's one fault, the symbol behind a group
+  start mark inside an open group (1,206 cycles), the crowded read-out gap,
+  metal fill and density, and the other items above.
 
 ## Release 1.3
 
@@ -282,19 +370,23 @@ The test command is
 It runs the model and script tests (the trunk report, the trunk route's DEF
 steps, the spare map, the stricter antenna deck and the Liberty ageing), the
 partition's unit tests at `LANES` 1 to 3, the short workload at `LANES` 1 and
-2, the buffer-window check, the sign-off command's lock, design, bench and
-mutant checks on both levels, the partition's flow through placement with its
+2, the buffer-window check, the memory test against SRAM faults at both
+levels (`scripts/bist_faults.py`), the sign-off command's lock, design, bench,
+coverage and mutant checks on both levels, the partition's flow through placement with its
 floorplan and scan check and an equivalence proof of the placed netlist, the
 early sign-off of both levels, and the reset and latency simulations. It ends
 with a line `N passed, N failed`. `make signoff` rebuilds both levels of the
 current release from the committed files to GDS, runs the whole sign-off on
 each and then the project's own checks (clock slew at every clock pin, trunk
 reports, spare maps, TopMetal2 spacing, flat timing, timing with and without
-the aging derate, IR summary, the stricter antenna deck, scan flush, reset and
-latency), and ends with `make handoff`. `make rebuild-1.2` rebuilds release
-1.1's top and release 1.2's ECO top from the tree of commit `71c78ba` and
-holds each `final.def` to its released SHA-256; it needs the repository's
-history and is not part of `make signoff`.
+the aging derate, IR summary, the stricter antenna deck, scan flush, the
+memory test with a scan unload of its flags, reset and latency), and ends
+with `make handoff`. `make rebuild-1.2` rebuilds release 1.1's top and
+release 1.2's ECO top from the tree of commit `71c78ba`, and `make
+rebuild-1.3` both levels of release 1.3 from commit `c91bd9b`'s tree, each
+held to its released `final.def` SHA-256; they need the repository's
+history and are not part of `make signoff`. `make pin-edge-congestion-LEVEL`
+gives the global routes' use of the tracks along the SRAM pin edges.
 Results go to `build/`, which is best made a link to a folder outside the
 checkout.
 
