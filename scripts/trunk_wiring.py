@@ -18,6 +18,11 @@ hold:   writes the layout with the routed trunks as special wiring, widened
         by the rule's extra spacing on the trunk layers, for the signal route.
 splice: writes the signal-routed layout with the trunk wiring back as the
         trunk nets' routed wiring under the rule.
+offlayer: lists the trunk nets that the trunk route takes off the trunk
+        layers for more than the pin-access allowance.
+mirror: writes the layout with the tree buffer beside each such piece
+        mirrored in its row, which moves its input pin from under the trunk
+        that crowded it.
 """
 
 import argparse
@@ -259,15 +264,11 @@ def splice(args):
     print(f"trunk wiring: {len(names)} trunk nets written back under {args.rule_name} in {args.out}")
 
 
-def offlayer(args):
-    """the trunk nets of the trunk route with a wire piece off the trunk
-    layers that is longer than the pin-access allowance"""
-    text = read_text(args.def_file)
-    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
-    names = names_of(args.nets)
+def offlayer_pieces(text, names, layers, allowance):
+    """{net: [(length, first point, last point)]} of the pieces of the trunk
+    nets off the trunk layers that are longer than the allowance, in DEF units"""
     routed = trunk_statements(text, names)
-    allowance = round(args.access * units)
-    faulty = {}
+    pieces = {}
     for name, statement in sorted(routed.items()):
         wiring = re.search(r"\+ ROUTED (.*?)(?=\n\s*\+ (?!ROUTED)|\s*;\s*$)", statement, re.S)[1]
         for piece in re.split(r"\bNEW\b", wiring):
@@ -280,8 +281,8 @@ def offlayer(args):
                     new = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
                     if point is not None:
                         length = abs(new[0] - point[0]) + abs(new[1] - point[1])
-                        if layer not in args.layers and length > allowance:
-                            faulty[name] = max(faulty.get(name, 0), length)
+                        if layer not in layers and length > allowance:
+                            pieces.setdefault(name, []).append((length, point, new))
                     point = new
                     at = end + 1
                 elif tokens[at] == "RECT":
@@ -293,11 +294,83 @@ def offlayer(args):
                     at += 1 if at == len(tokens) - 1 else 3
                 else:
                     fail(f"unread wiring of {name}: {piece.strip()}")
+    return pieces
+
+
+def offlayer(args):
+    """the trunk nets of the trunk route with a wire piece off the trunk
+    layers that is longer than the pin-access allowance"""
+    text = read_text(args.def_file)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    names = names_of(args.nets)
+    pieces = offlayer_pieces(text, names, args.layers, round(args.access * units))
+    faulty = {name: max(length for length, _, _ in found) for name, found in pieces.items()}
     write_text(args.out, "".join(f"{name}\n" for name in sorted(faulty)))
     for name, length in sorted(faulty.items()):
         print(f"trunk wiring: {name} leaves the trunk layers for {length / units:.2f} um")
     print(f"trunk wiring: {len(faulty)} of {len(names)} trunk nets leave the trunk layers for more than "
           f"{args.access} um, listed in {args.out}")
+
+
+def macro_sizes(path):
+    """{macro: (width, height)} in um from a cell LEF"""
+    sizes = {name: (float(width), float(height)) for name, width, height in re.findall(
+        r"^MACRO\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", read_text(path), re.M | re.S)}
+    if not sizes:
+        fail(f"no macro with a size in {path}")
+    return sizes
+
+
+def mirror(args):
+    """the layout with the tree buffer at each off-layer piece mirrored in its row"""
+    routed_text = read_text(args.routed)
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", routed_text)[1])
+    names = names_of(args.nets)
+    pieces = offlayer_pieces(routed_text, names, args.layers, round(args.access * units))
+    missing = sorted(names - set(pieces))
+    if missing:
+        fail(f"no piece off the trunk layers over {args.access} um on {', '.join(missing)}")
+    sizes = macro_sizes(args.cell_lef)
+    pattern = re.compile(args.cells)
+    text = read_text(args.def_file)
+    components = section(text, "COMPONENTS")
+    placed = {}
+    for match in re.finditer(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|LOCKED) \( (-?\d+) (-?\d+) \) (\S+)",
+                             components[2], re.M):
+        placed[match[1]] = (match[2], int(match[3]), int(match[4]), match[5])
+    flips = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
+    chosen = {}
+    routed = trunk_statements(routed_text, names)
+    for name in sorted(pieces):
+        loads = [instance for instance, _ in re.findall(r"\( (\S+) (\S+) \)", routed[name].split("+")[0])
+                 if instance != "PIN" and instance in placed and pattern.match(placed[instance][0])]
+        for _, first, last in pieces[name]:
+            def distance(instance):
+                master, x, y, _ = placed[instance]
+                if master not in sizes:
+                    fail(f"no size of {master} in {args.cell_lef}")
+                width, height = (round(size * units) for size in sizes[master])
+                return min(max(x - px, 0, px - x - width) + max(y - py, 0, py - y - height) for px, py in (first, last))
+            if not loads:
+                fail(f"no tree buffer on {name}")
+            nearest = min(loads, key=lambda instance: (distance(instance), instance))
+            if distance(nearest) > round(args.reach * units):
+                print(f"trunk wiring: no tree buffer of {name} within {args.reach} um of its piece at "
+                      f"({first[0] / units:.2f}, {first[1] / units:.2f})")
+                continue
+            chosen.setdefault(nearest, name)
+    body = components[2]
+    for instance, name in sorted(chosen.items()):
+        orient = placed[instance][3]
+        if orient not in flips:
+            fail(f"{instance} stands in {orient}, not in a row's orientation")
+        body, count = re.subn(rf"^(\s*- {re.escape(instance)} \S+ .*?\( -?\d+ -?\d+ \) ){orient}\b",
+                              rf"\g<1>{flips[orient]}", body, count=1, flags=re.M)
+        if count != 1:
+            fail(f"cannot mirror {instance}")
+        print(f"trunk wiring: {instance} mirrored from {orient} to {flips[orient]} at the off-layer piece of {name}")
+    write_text(args.out, text[:components.start(2)] + body + text[components.end(2):])
+    print(f"trunk wiring: {len(chosen)} tree buffers mirrored, layout written to {args.out}")
 
 
 def main():
@@ -332,8 +405,19 @@ def main():
     p.add_argument("--layers", nargs="+", required=True, help="the trunk layers")
     p.add_argument("--access", type=float, required=True, help="the pin-access allowance in um")
     p.add_argument("--out", required=True, help="file that gets the nets")
+    p = commands.add_parser("mirror")
+    p.add_argument("--def", dest="def_file", required=True, help="the placed layout")
+    p.add_argument("--routed", required=True, help="the trunk route")
+    p.add_argument("--nets", required=True, help="the nets that leave the trunk layers")
+    p.add_argument("--layers", nargs="+", required=True, help="the trunk layers")
+    p.add_argument("--access", type=float, required=True, help="the pin-access allowance in um")
+    p.add_argument("--cell-lef", required=True, help="the cells' LEF, for their sizes")
+    p.add_argument("--cells", required=True, help="regular expression of the tree's buffer masters")
+    p.add_argument("--reach", type=float, default=1.0, help="largest distance in um from a piece to its buffer")
+    p.add_argument("--out", required=True)
     args = parser.parse_args()
-    return {"tech": tech, "alone": alone, "hold": hold, "splice": splice, "offlayer": offlayer}[args.command](args)
+    return {"tech": tech, "alone": alone, "hold": hold, "splice": splice, "offlayer": offlayer,
+            "mirror": mirror}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -249,9 +249,6 @@ def test_splice_fails_on_a_via_name_with_two_definitions(tmp_path):
     assert not out.exists()
 
 
-if __name__ == "__main__":
-    sys.exit(pytest.main([__file__, "-q"]))
-
 
 def offlayer(folder, text):
     layout = folder / "trunk_route.def"
@@ -289,3 +286,68 @@ def test_offlayer_fails_on_wiring_it_cannot_read(tmp_path):
     result, _ = offlayer(tmp_path, text)
     assert result.returncode == 1
     assert verdict(result).startswith("trunk wiring: FAIL, cannot run: unread wiring of core_clk")
+
+
+# mirrored tree buffers
+
+LONG_PIECE = ("NEW Metal3 ( 30500 81200 ) ( 30000 * ) ;", "NEW Metal3 ( 30500 81200 ) ( 28000 * ) ;")
+
+
+def mirror(folder, routed_text, layout_text=None, names=("core_clk",)):
+    routed = folder / "trunk_route.def"
+    routed.write_text(routed_text)
+    layout = folder / "placed.def"
+    layout.write_text(layout_text or (CASES / "global.def").read_text())
+    out = folder / "mirrored.def"
+    result = run("mirror", "--def", layout, "--routed", routed, "--nets", nets_file(folder, list(names)),
+                 "--layers", "Metal5", "TopMetal1", "--access", "2.0", "--cell-lef", CASES / "cells.lef",
+                 "--cells", r"^sg13g2_(buf|inv)_[0-9]+$", "--out", out)
+    return result, out
+
+
+def test_mirror_flips_the_tree_buffer_at_a_long_piece(tmp_path):
+    # core_clk's 2.5 um Metal3 piece starts on root_core's input
+    result, out = mirror(tmp_path, (CASES / "routed.def").read_text().replace(*LONG_PIECE))
+    assert result.returncode == 0
+    assert "trunk wiring: root_core mirrored from N to FN at the off-layer piece of core_clk" in result.stdout
+    assert verdict(result) == f"trunk wiring: 1 tree buffers mirrored, layout written to {out}"
+    kit = (CASES / "global.def").read_text()
+    assert out.read_text() == kit.replace("- root_core sg13g2_buf_4 + PLACED ( 29600 79600 ) N ;",
+                                          "- root_core sg13g2_buf_4 + PLACED ( 29600 79600 ) FN ;")
+
+
+def test_mirror_flips_back_and_keeps_the_other_orientations(tmp_path):
+    layout = (CASES / "global.def").read_text().replace("( 29600 79600 ) N ;", "( 29600 79600 ) FS ;")
+    result, out = mirror(tmp_path, (CASES / "routed.def").read_text().replace(*LONG_PIECE), layout)
+    assert result.returncode == 0
+    assert out.read_text() == layout.replace("( 29600 79600 ) FS ;", "( 29600 79600 ) S ;")
+
+
+def test_mirror_leaves_a_piece_far_from_every_tree_buffer(tmp_path):
+    # the TopMetal1 wire taken down to Metal4 runs 9.6 um or more from root_core
+    text = (CASES / "routed.def").read_text().replace("NEW TopMetal1 ( 20000 50000 ) ( * 80000 )",
+                                                      "NEW Metal4 ( 20000 50000 ) ( * 70000 )")
+    result, out = mirror(tmp_path, text)
+    assert result.returncode == 0
+    assert "trunk wiring: no tree buffer of core_clk within 1.0 um of its piece at (20.00, 50.00)" in result.stdout
+    assert verdict(result) == f"trunk wiring: 0 tree buffers mirrored, layout written to {out}"
+    assert out.read_text() == (CASES / "global.def").read_text()
+
+
+def test_mirror_fails_on_a_listed_net_without_a_long_piece(tmp_path):
+    result, out = mirror(tmp_path, (CASES / "routed.def").read_text())
+    assert result.returncode == 1
+    assert verdict(result) == "trunk wiring: FAIL, cannot run: no piece off the trunk layers over 2.0 um on core_clk"
+    assert not out.exists()
+
+
+def test_mirror_fails_on_a_buffer_outside_the_row_orientations(tmp_path):
+    layout = (CASES / "global.def").read_text().replace("( 29600 79600 ) N ;", "( 29600 79600 ) E ;")
+    result, out = mirror(tmp_path, (CASES / "routed.def").read_text().replace(*LONG_PIECE), layout)
+    assert result.returncode == 1
+    assert verdict(result) == "trunk wiring: FAIL, cannot run: root_core stands in E, not in a row's orientation"
+    assert not out.exists()
+
+
+if __name__ == "__main__":
+    sys.exit(pytest.main([__file__, "-q"]))

@@ -190,6 +190,9 @@ set trunk_strip_margin 6.6
 # longest wire off the trunk layers that counts as pin access (the
 # specification, Clocks)
 set trunk_access 2.0
+# rounds of the trunk route that mirror the tree buffers at the pieces off
+# the trunk layers (tools/trunk_route.sh)
+set trunk_mirror_rounds 4
 set trunk_align_span 40.0
 set trunk_pin_reach 2.0
 set trunk_pin_shift 20.0
