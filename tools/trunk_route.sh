@@ -29,22 +29,48 @@ for ((i = 0; i < ${#widths[@]}; i += 2)); do
   items+=("${widths[i]}:${widths[i + 1]}:${spacings[i + 1]}")
   kit_items+=("${kit[i]}=${kit[i + 1]}")
 done
-if [[ -z $rule || ${#items[@]} -eq 0 || ${#kit_items[@]} -ne ${#items[@]} ]]; then
+rounds=$(setting trunk_mirror_rounds)
+if [[ -z $rule || ${#items[@]} -eq 0 || ${#kit_items[@]} -ne ${#items[@]} || ! $rounds =~ ^[1-9][0-9]*$ ]]; then
   echo "trunk route: FAIL, cannot run: no trunk rule in $settings"
   exit 1
 fi
 cp "$dir/trunk_nets.txt" "$work/trunk_nets.txt"
+cp "$dir/5_global.def" "$work/placed.def"
 
 "$python" scripts/trunk_wiring.py tech --lef "$TECH_LEF" --rule "${items[@]}" --out "$work/wide_tech.lef"
-"$python" scripts/trunk_wiring.py alone --def "$dir/5_global.def" --nets "$work/trunk_nets.txt" --out "$work/alone.def"
-TRUNK_DIR=$work TRUNK_TECH_LEF=$work/wide_tech.lef \
-  $layout $flags -log "$dir/logs/5_trunks.log" flow/top/trunk_route.tcl
 # A trunk that the trunk route takes off the trunk layers for more than the
-# pin-access allowance is routed with the signal nets under its rule instead.
-"$python" scripts/trunk_wiring.py offlayer --def "$work/routed.def" --nets "$work/trunk_nets.txt" \
-  --layers $(setting trunk_layers) --access "$(setting trunk_access)" --out "$work/rule_nets.txt"
+# pin-access allowance had its piece at a tree buffer's pin under another
+# trunk, mostly the buffer's own output. Each round mirrors the buffer at
+# each such piece and routes the trunks again, while the count falls; the
+# nets still off their layers are routed with the signal nets under their
+# rule.
+best=""
+for ((round = 1; round <= rounds; round++)); do
+  "$python" scripts/trunk_wiring.py alone --def "$work/placed.def" --nets "$work/trunk_nets.txt" --out "$work/alone.def"
+  TRUNK_DIR=$work TRUNK_TECH_LEF=$work/wide_tech.lef \
+    $layout $flags -log "$dir/logs/5_trunks_$round.log" flow/top/trunk_route.tcl
+  "$python" scripts/trunk_wiring.py offlayer --def "$work/routed.def" --nets "$work/trunk_nets.txt" \
+    --layers $(setting trunk_layers) --access "$(setting trunk_access)" --out "$work/rule_nets.txt"
+  count=$(wc -l < "$work/rule_nets.txt")
+  echo "trunk route: round $round leaves $count trunk nets off their layers"
+  if [[ -n $best && $count -ge $best ]]; then
+    cp "$work/kept/"* "$work/"
+    echo "trunk route: round $round gains nothing, round $((round - 1)) kept"
+    break
+  fi
+  best=$count
+  mkdir -p "$work/kept"
+  cp "$work/placed.def" "$work/routed.def" "$work/rule_nets.txt" "$work/kept/"
+  if ((count == 0 || round == rounds)); then
+    break
+  fi
+  "$python" scripts/trunk_wiring.py mirror --def "$work/kept/placed.def" --routed "$work/routed.def" \
+    --nets "$work/rule_nets.txt" --layers $(setting trunk_layers) --access "$(setting trunk_access)" \
+    --cell-lef "$CELL_LEF" --cells "$(setting clock_buffer_pattern)" --out "$work/placed.def"
+done
+rm -rf "$work/kept"
 grep -vxF -f "$work/rule_nets.txt" "$work/trunk_nets.txt" > "$work/held_nets.txt" || true
-"$python" scripts/trunk_wiring.py hold --def "$dir/5_global.def" --routed "$work/routed.def" --nets "$work/held_nets.txt" \
+"$python" scripts/trunk_wiring.py hold --def "$work/placed.def" --routed "$work/routed.def" --nets "$work/held_nets.txt" \
   --lef "$TECH_LEF" --wide-lef "$work/wide_tech.lef" --rule "${items[@]}" --kit-spacing "${kit_items[@]}" --out "$work/held.def"
 TRUNK_DIR=$work $layout $flags -log "$dir/logs/5_signals.log" flow/top/signal_route.tcl
 "$python" scripts/trunk_wiring.py splice --def "$work/signals.def" --routed "$work/routed.def" --nets "$work/held_nets.txt" \
