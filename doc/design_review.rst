@@ -445,9 +445,12 @@ SRAM's datasheet, Liberty and LEF, and V1 to V4 from the review of release
        the signal nets route and writes them back under the rule; the few
        trunks that this route takes off their layers are routed with the
        signal nets under their rule. The widening step has left the flow.
-     - ``make trunk-report-divrx`` under ``make signoff`` (243 trunk nets,
-       0 faults); ``tests/test_trunk_wiring.py`` in CI;
-       ``runs/trunks.rst`` (Release 1.3)
+       Since release 2.0 the trunk route runs in rounds that mirror the
+       tree buffer at each piece off the layers first.
+     - ``make trunk-report-divrx`` under ``make signoff`` (243 trunk nets
+       at release 1.3 and 227 at release 2.0, 0 faults);
+       ``tests/test_trunk_wiring.py`` in CI; ``runs/trunks.rst`` (Release
+       1.3, Release 2.0)
    * - U3
      - The kit's extra DRC rules were run on release 1.1's top, not on the
        released 1.2 top.

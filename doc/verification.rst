@@ -355,8 +355,11 @@ Own check scripts
      - ``scripts/trunk_wiring.py`` on hand-written LEF and DEF cases: the
        rule set on the trunk layers only, the trunks alone, held widened by
        the margin, spliced back under the rule, the list of trunks off their
-       layers, and a failure on a tapered, unrouted or missing trunk, a via
-       name with two definitions and wiring it cannot read
+       layers, the tree buffer mirrored at a long piece off the layers (and
+       none beside a piece far from every buffer), and a failure on a
+       tapered, unrouted or missing trunk, a via name with two definitions,
+       wiring it cannot read, a listed net without a long piece and a buffer
+       outside the rows' orientations
      - CI
    * - ``tests/test_spare_map.py``
      - ``scripts/spare_map.py`` on hand-written cases: a passing layout, and

@@ -7,14 +7,14 @@ divrx,core_area_um2,9.84441e+06
 divrx,die_area_um2,9.97928e+06
 divrx,excepted_endpoints,1262
 divrx,exceptions,12
-divrx,hold_slack_ns,0.129248
+divrx,hold_slack_ns,0.110487
 divrx,max_delays_ns,47.518
 divrx,period_ns,7.518
-divrx,power_mw,110.149
-divrx,setup_slack_ns,0.539783
+divrx,power_mw,110.154
+divrx,setup_slack_ns,0.482959
 divrx,synth_cells,10293
 divrx,timed_endpoints,13864
-divrx,wire_length_um,1.41237e+06
+divrx,wire_length_um,1.41303e+06
 divrx_comb,bench_bist_cycles,11529
 divrx_comb,cell_area_um2,148008
 divrx_comb,core_area_um2,1.02088e+06

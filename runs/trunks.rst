@@ -348,7 +348,112 @@ What the layouts showed:
   same lengths, so the cause above is not the whole story; the change is
   not kept.
 
-Open: the top trunk report of release 2.0 fails on that net (227 trunk
-nets, 1 fault); the partition's passes (48 trunk nets). Not
-tried: a second route alone for the nets that leave their layers, with the
-first route's trunks held.
+The first release 2.0 build (commit ``6d674aa``) kept that fault; the
+partition's report passed (48 trunk nets).
+
+Release 2.0: tree buffers mirrored at the off-layer pieces
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four pieces that the trunk route alone took off the trunk layers on the
+first 2.0 placement, read from its routed DEF beside the cells and the other
+trunks' wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Net
+     - Piece
+     - What stood over the pin
+   * - ``clknet_12_2_0_core_clk``
+     - 2.10 um, Metal4
+     - The input pin of ``clkbuf_13_2_0_core_clk`` (``sg13g2_buf_4``, N)
+       lay under the buffer's own output trunk, which ran on Metal5 along
+       the pin row from its output pin, west of the input, to its load
+       abutting on the east.
+   * - ``clknet_14_5_0_core_clk``
+     - 2.52 um, Metal4
+     - The output trunk of ``clkbuf_15_8__f_core_clk`` came down from
+       TopMetal1 straight over the buffer's own input pin.
+   * - ``clknet_9_2_0_core_clk``
+     - 2.10 um, Metal4
+     - The way to the input pin of ``clkbuf_10_3_0_core_clk`` crossed
+       another trunk's Metal5 wire one row track away, under it on Metal4.
+   * - ``clknet_2_1__f__00459_``
+     - 2.40 um, Metal3
+     - Another clock's trunk ran on Metal5 along the pin row over the output
+       pin of ``clkbuf_2_1__f__00459_``.
+
+Trials, each a trunk route alone from the same placement in a scratch
+build (about 20 s each):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Trunk nets off their layers
+   * - none
+     - 4
+   * - ``clkbuf_13_2_0_core_clk`` mirrored in its row by hand
+     - 3, ``clknet_12_2_0_core_clk`` on its layers
+   * - that, with the router's seeds 1 to 4
+     - the same 3 for every seed
+   * - that, with the three nets routed first (``-first_nets``)
+     - the same 3
+   * - that, and one more buffer beside a piece mirrored by hand
+       (``clkbuf_15_8__f_core_clk``, ``clkbuf_leaf_9__00459_`` or
+       ``clkbuf_10_3_0_core_clk``)
+     - 2 each time, the mirrored buffer's net on its layers
+   * - that, and all three of them mirrored
+     - 0
+
+With ``clkbuf_13_2_0_core_clk`` alone mirrored, the whole flow from the
+global-route stage on left three nets to the signal route under their rule,
+and one of them came out with 2.9 um on Metal4 (``clknet_2_1__f__00459_``):
+the faults arise where such nets are routed among the signal nets.
+
+A mirrored buffer keeps its place and its row's orientation (N and FN, S
+and FS), so its input and output pins change sides and nothing else moves.
+``tools/trunk_route.sh`` now runs the trunk route in rounds (at most
+``trunk_mirror_rounds``, 4): after each round ``trunk_wiring.py mirror``
+mirrors the tree buffer of the net nearest to each off-layer piece (within
+1 um) in the placed layout (for ``clknet_2_1__f__00459_`` that is the
+net's driver, whose output pin the piece starts on, in place of the leaf
+buffer of the trial), and the next round routes the trunks again. A
+round is kept only while the count of nets off their layers falls, and the
+nets still off their layers then go to the signal route under their rule as
+before. ``tests/test_trunk_wiring.py`` runs the step on hand-written cases.
+
+Result on the release 2.0 placement (``make layout-top``, four threads,
+2 min 30 s from floorplan to GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First 2.0 build (``6d674aa``)
+     - Release 2.0
+   * - Trunk route: nets off their layers, by round
+     - 4 (one round)
+     - 4, then 0 after 4 buffers mirrored
+   * - Trunk nets routed with the signal nets under the rule
+     - 4
+     - 0
+   * - Trunk report (``make trunk-report-divrx``)
+     - 227 nets, 1 fault (2.5 um on Metal4)
+     - 227 nets, 0 faults; pin access 76.3 um in all, longest piece
+       1.68 um on Metal4
+   * - Spliced layout against the kit's rules
+     - clean
+     - clean
+   * - Flow's own timing at the final stage, setup slow aged / hold fast
+     - +0.426 / +0.127 ns
+     - +0.355 / +0.105 ns
+   * - ``final.def`` SHA-256
+     - ``dd275454...``
+     - ``e0ff0987...``
+
+The setup path of the flow's report is the same register pair inside
+``u_input`` in both; its 71 ps went with a different signal route, not with
+the tree. Sign-off's figures of this layout are in runs/release.rst.
