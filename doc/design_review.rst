@@ -493,9 +493,9 @@ SRAM's datasheet, Liberty and LEF, and V1 to V4 from the review of release
        flow; the AND and the OR lie before the output registers, so the run
        along the column has a whole cycle.
      - Sign-off setup on the ``bist_*`` ports in ``func`` at the slow aged
-       corner, within the slack check that passes at +0.540 ns; on the
-       flow's extraction ``bist_start`` +2.11 ns, ``bist_done`` +2.55 ns,
-       ``bist_fail`` +2.81 ns (``runs/release.rst``, release 2.0)
+       corner, within the slack check that passes at +0.483 ns; on the
+       flow's extraction ``bist_start`` +2.11 ns, ``bist_done`` +2.57 ns,
+       ``bist_fail`` +2.82 ns (``runs/release.rst``, release 2.0)
    * - B4
      - The top registers only bits 11:0 and 27:16 of each buffer read port,
        so a stuck bit 13 of a buffer SRAM passes the test.
@@ -546,7 +546,7 @@ SRAM's datasheet, Liberty and LEF, and V1 to V4 from the review of release
        the platform's via resistance, a tenth of the technology LEF's, and
        nothing balanced it again after routing. The 2.0 flow balances with
        the LEF's vias, which removes about 0.04 ns at the slow corners:
-       -0.092 ns at slow aged on the release layout (1.3: -0.130 ns). The
+       -0.097 ns at slow aged on the release layout (1.3: -0.130 ns). The
        rest, the estimate's remaining shortfall on the top's tree and the
        view's extraction, is measured and stays open.
      - ``runs/clock_v2.rst``; ``make flat-timing`` (mean arrivals at every

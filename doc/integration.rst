@@ -873,7 +873,7 @@ Figures of the current build
 ----------------------------
 
 The figures are those of release 2.0 at ``LANES`` = 3, the source of commit
-``6d674aa``, as a ``make signoff`` in a clean checkout of that commit gave
+``3d9a767``, as a ``make signoff`` in a clean checkout of that commit gave
 them. The partition and the top were signed off there in
 ``build/signoff/divrx_comb`` and ``build/signoff/divrx`` with SIGNOFF PASS
 (30 and 31 checks, ``lock`` and ``record`` included), and the project's own
@@ -915,20 +915,20 @@ of the hand-off gives the timing rows for the build at hand.
      - sign-off
    * - Setup slack, slow aged
      - +0.528 ns
-     - +0.540 ns, and +0.534 ns flat
+     - +0.483 ns, and +0.483 ns flat
      - sign-off, flat timing
    * - Hold slack, worst corner
      - +0.015 ns (fast)
-     - +0.129 ns (fast), and +0.015 ns (fast) flat
+     - +0.110 ns (fast), and +0.015 ns (fast) flat
      - sign-off, flat timing
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
        typical / fast / fast aged
      - 1.136 / 1.212 / 0.736 / 0.503 / 0.533 ns
-     - 2.628 / 2.804 / 1.671 / 1.145 / 1.217 ns
+     - 2.628 / 2.804 / 1.670 / 1.144 / 1.216 ns
      - sign-off
    * - Mean ``fec_clk`` arrival, same corners
      -
-     - 0.435 / 0.465 / 0.277 / 0.191 / 0.203 ns
+     - 0.435 / 0.464 / 0.276 / 0.190 / 0.203 ns
      - sign-off
    * - Mean register latency in the partition's views, same corners
      - 1.107 / 1.182 / 0.709 / 0.479 / 0.509 ns
@@ -940,7 +940,7 @@ of the hand-off gives the timing rows for the build at hand.
      - timing view
    * - Partitions' mean register arrival against the top's, flat
      -
-     - -0.092 ns (slow aged) to -0.066 ns (typical, fast)
+     - -0.097 ns (slow aged) to -0.066 ns (fast)
      - flat timing
    * - Clock slew at clock pins, worst corner
      - 0.287 ns
@@ -948,11 +948,11 @@ of the hand-off gives the timing rows for the build at hand.
      - own check
    * - Clock trunk nets
      - 48, all pass
-     - 227, 1 fault open (``clknet_12_2_0_core_clk``, 2.5 um on Metal4)
+     - 227, all pass
      - trunk report
    * - IR drop, VDD and VSS
      - 0.056% (0.68 mV), 0.075% (0.90 mV)
-     - 0.195% (2.34 mV), 0.181% (2.17 mV), and 0.256% over both levels
+     - 0.195% (2.34 mV), 0.183% (2.20 mV), and 0.257% over both levels
      - sign-off, IR summary
    * - Power at typical, workload test
      - 21.48 mW

@@ -133,17 +133,24 @@ against the top's mean:
      - -0.060
      - -0.037
      - -0.040
-   * - 2.0
+   * - 2.0, first build (``6d674aa``)
      - -0.090
      - -0.092
      - -0.066
      - -0.065
      - -0.069
+   * - 2.0
+     - -0.093
+     - -0.097
+     - -0.067
+     - -0.066
+     - -0.070
 
 So the fix removes the via part of the offset (0.04 ns at the slow
 corners), and what stays is the residual that the trace measured: a layout
 that balances to 0 on the estimate lands near -0.08 to -0.09 ns in flat
-timing. Flat timing passes with it (setup +0.534 ns at slow aged, hold
-+0.015 ns at fast). Still open: balancing on the extracted tree, or on a
+timing. The release layout, with the trunk route's mirrored tree buffers
+(``runs/trunks.rst``), moves it by at most 5 ps. Flat timing passes with it
+(setup +0.483 ns at slow aged, hold +0.015 ns at fast). Still open: balancing on the extracted tree, or on a
 target that carries the measured residual, would remove it; neither was
 tried on the release layout.

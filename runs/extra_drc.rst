@@ -48,9 +48,9 @@ was not checked, since the layout holds no metal fill.
 Release 2.0
 -----------
 
-The extra rules were run once on the release 2.0 top, the
+The extra rules were run once on the first build's top of release 2.0, the
 ``final.def`` and ``final.gds``
-of the release runs (top ``final.def`` ``dd275454...``, which the
+of that build's release runs (top ``final.def`` ``dd275454...``, which the
 clean-checkout ``make signoff`` of ``6d674aa`` rebuilt byte for byte; GDS
 SHA-256 ``2f31674d...``), in the build folder of the release runs, with the
 same one-key copy of the configuration::
@@ -63,3 +63,8 @@ holds no marker. The partitions and the buffer SRAMs are black boxes there,
 as in every top run; density was not checked. An earlier start of the same
 run on a layout that was then replaced was stopped and is not counted.
 
+
+The release top of ``3d9a767`` (``final.def`` ``e0ff0987...``, GDS SHA-256
+``b1b76805...``) differs from the first build's in four mirrored tree buffers
+and its routes. The same run on it, in the build folder of the clean-checkout
+``make signoff`` and its release runs, had not ended at this commit.

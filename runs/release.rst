@@ -4,11 +4,18 @@ Release runs
 Release 2.0
 -----------
 
-Release 2.0 is the source of commit ``6d674aa``: the memory test at both levels
+Release 2.0 is the source of commit ``3d9a767``: the memory test at both levels
 (specification, Memory test; review rows B1 to B6 and V1), both levels laid
 out again, the partitions' clock branch balanced with the technology LEF's
 via resistance (row V2, ``runs/clock_v2.rst``), and the top's trunk flow
-extended for the test's registers (``runs/trunks.rst``, Release 2.0).
+extended for the test's registers, with rounds that mirror the tree buffers
+where the trunk route leaves its layers (``runs/trunks.rst``, Release 2.0).
+
+It replaces the first build of release 2.0 from commit ``6d674aa``, whose
+top failed the trunk report on one net. The partition of both builds is the
+same byte for byte (``final.def`` ``4c42707c...``); the top differs in four
+mirrored tree buffers and in its routes. The figures of the first build stay
+below where they differ.
 
 Test logic at the first synthesis (hierarchy kept), against the estimates of
 the specification: 540 cells in each partition (controller 165, four stages
@@ -58,22 +65,22 @@ and the project's own checks:
      - +0.577 ns
      - +0.528 ns
      - +0.271 ns
-     - +0.540 ns
+     - +0.483 ns (first build +0.540 ns)
    * - Hold, worst corner
      - +0.055 ns
      - +0.015 ns
      - +0.076 ns
-     - +0.129 ns
+     - +0.110 ns (first build +0.129 ns)
    * - Flat timing, setup / hold
      -
      -
      - +0.271 / +0.061 ns
-     - +0.534 / +0.015 ns
+     - +0.483 / +0.015 ns
    * - Partitions' registers against the top's, flat
      -
      -
      - -0.130 to -0.037 ns
-     - -0.092 ns (slow aged) to -0.065 ns (fast), open
+     - -0.097 ns (slow aged) to -0.066 ns (fast), open
    * - Clock slew, worst clock pin
      - 0.207 ns
      - 0.287 ns
@@ -83,7 +90,7 @@ and the project's own checks:
      - 0.071%
      - 0.075%
      - 0.213% (0.278% both levels)
-     - 0.195% (0.256% both levels)
+     - 0.195% (0.257% both levels)
    * - Power, typical, workload
      - 20.31 mW
      - 21.48 mW
@@ -93,19 +100,20 @@ and the project's own checks:
      - 41 nets, pass
      - 48 nets, pass
      - 243 nets, pass
-     - 227 nets, 1 fault (open)
+     - 227 nets, pass (first build 1 fault)
 
 No setup or hold figure falls by more than 50 ps. The partition's setup
 moves from +0.577 to +0.528 ns (49 ps) and its hold from +0.055 to
 +0.015 ns (40 ps): the test's stages add registers along the bank pin edges,
 where the partition's fastest paths into the SRAMs lie, and the worst hold
-path is the functional write data into bank 3's ``B_DIN`` at the fast corner (``g_bank[3].u_rmw.write_data[1]``), a path the memory test does not touch: the partition was placed again with the test's cells, and the hold repair meets its margin there. The top gains setup (+0.271 to +0.540 ns) and hold (+0.076 to +0.129 ns).
+path is the functional write data into bank 3's ``B_DIN`` at the fast corner (``g_bank[3].u_rmw.write_data[1]``), a path the memory test does not touch: the partition was placed again with the test's cells, and the hold repair meets its margin there. The top gains setup (+0.271 to +0.483 ns) and hold (+0.076 to +0.110 ns). Against the first 2.0 build the top's setup falls by 57 ps: the worst path is the same register pair inside ``u_input`` (``in_data`` to ``square``), whose wires took another way in the new signal route; the tree's mirrored buffers are not on it.
 
 The top's memory-test ports (review row B3), timed in a scratch session of
 the flow's timing procedures on the release top's ``final.odb`` and its own
 extraction, at the slow aged corner: ``bist_start`` into its pin register
-+2.11 ns, ``bist_done`` +2.55 ns and ``bist_fail`` +2.81 ns out, against the
-3.4 ns budget; hold +0.23 and +0.15 ns at the fast corner. Sign-off's slack
++2.11 ns, ``bist_done`` +2.57 ns and ``bist_fail`` +2.82 ns out, against the
+3.4 ns budget; hold +0.28, +0.22 and +0.15 ns at the fast corner (first
+build: +2.11, +2.55 and +2.81 ns). Sign-off's slack
 check, which passes, includes these paths.
 
 Congestion along the SRAM pin edges (``make pin-edge-congestion-LEVEL``:
@@ -125,32 +133,39 @@ as used):
      - 0.764 / 1.000
      - 0.767 / 1.000
      - 0.931 / 1.067
-     - 0.974 / 1.067
+     - 0.967 / 1.133
    * - Metal3
      - 0.664 / 1.000
      - 0.712 / 1.000
      - 0.518 / 1.000
-     - 0.396 / 0.824
+     - 0.391 / 0.765
    * - Metal4
      - 0.354 / 1.000
      - 0.366 / 1.000
      - 0.696 / 1.000
-     - 0.794 / 1.067
+     - 0.760 / 1.000
    * - Metal5
      - 0.548 / 1.000
      - 0.592 / 1.000
      - 0.295 / 0.647
-     - 0.210 / 0.471
+     - 0.207 / 0.529
    * - Overflow, band / block
      - 0 / 0
      - 0 / 0
      - 1 / 1 track
-     - 3 / 12 tracks
+     - 3 / 20 tracks
 
 The partition's test stages fill its bank channels a little more and leave
 no overflow. At the top the vertical layers of the read-out gap, already
-full in 1.3, overflow by 12 tracks after global routing, which the
-detailed route clears; the gap is the place to watch.
+full in 1.3, overflow by 20 tracks in 19 gcells after global routing (17 on
+Metal2, 3 on Metal4), every one of them in gcell columns 104 to 117 (x = 749
+to 842 um), between the buffer SRAMs' pin edges and the partitions; the
+detailed route clears them, and the gap is the place to watch. The 2.0
+columns were measured on the release layout of ``3d9a767`` and on a rebuild
+of the first build ``6d674aa`` (the same global route: the trunk rounds come
+after it), which agree; an earlier version of this table gave 0.974 /
+1.067, 0.396 / 0.824, 0.794 / 1.067, 0.210 / 0.471 and 12 tracks for the
+top, which neither layout reproduces.
 
 Two faults that sign-off found on the way, and their fixes in the flow:
 
@@ -170,43 +185,65 @@ Two faults that sign-off found on the way, and their fixes in the flow:
   trunks held wide (RCX-0577), so the repair stood aside and sign-off's
   slew check judged the layout: it passed (31 of 31 items).
 
-* ``signoff run signoff/divrx_comb.toml --release`` gave SIGNOFF PASS with
-  30 checks, ``record`` within 2% of ``runs/signoff.csv``, whose rows the
-  whole runs with ``--record`` on the same layouts wrote;
-  ``signoff run signoff/divrx.toml --release`` gave SIGNOFF PASS with 31 checks, ``record`` within 2% as well.
-* ``make signoff`` from a clean checkout of ``6d674aa`` beside the lock, with
-  an empty build folder, in one go: 10 of 11 steps passed in 4,162 s (69
+* ``signoff run signoff/divrx_comb.toml --release`` and ``signoff run
+  signoff/divrx.toml --release``, one after the other in the build folder of
+  the clean run below (``--out build/signoff_release/LEVEL``): SIGNOFF PASS with 30 checks
+  (partition) and 31 checks (top), ``record`` within 2% of
+  ``runs/signoff.csv`` at both levels (15 and 18 items), whose rows the
+  whole runs with ``--record`` on the same layouts wrote.
+* ``make signoff`` from a clean checkout of ``3d9a767`` beside the lock, with
+  an empty build folder, in one go: 11 of 11 steps passed in 2,768 s (46
   minutes). Both layouts came out byte for byte as the record runs judged
-  them (top ``final.def`` ``dd275454...``, partition ``4c42707c...``), both
-  levels gave SIGNOFF PASS with ``lock`` and ``record`` (30 and 31 checks),
-  and the own-check step failed on the top's trunk report alone (227 nets,
-  1 fault, ``runs/trunks.rst``); the partition's trunk report (48 nets),
-  both spare maps, TopMetal2 spacing, flat timing (setup +0.534 ns, hold
-  +0.015 ns), timing with and without aging, the IR summary (0.256% over
-  both levels) and the strict antenna deck (0 markers) passed, and so did
-  the scan flush, the memory test's scan unload, reset, latency and ``make
-  handoff`` (31 files with both spare maps).
-* ``make rebuild-1.3`` from the release commit rebuilt both release 1.3
-  layouts from ``c91bd9b``'s tree in 128 s, both ``final.def`` as released
-  (``7e1deecc...`` and ``6fc104bd...``). With the partition's hash given as
-  the top's it failed (``final.def: FAILED``, make exit 2).
+  them (top ``final.def`` ``e0ff0987...``, partition ``4c42707c...``), both
+  levels gave SIGNOFF PASS with ``lock`` and ``record`` (30 and 31 checks;
+  top setup +0.483 ns, hold +0.110 ns), and every own check passed: both
+  trunk reports (48 and 227 nets, 0 faults), both spare maps (worst logic
+  cell 226.9 and 430.1 um from a cluster), TopMetal2 spacing, clock slew,
+  flat timing (setup +0.483 ns into ``u_input.square``, hold +0.015 ns at
+  bank 3's ``B_DIN[1]`` in a partition, fast corner), timing with and without aging,
+  the IR summary (0.257% over both levels, VSS), the strict antenna deck
+  (0 markers at both levels), the scan flush of both levels, the memory
+  test's scan unload, reset, latency and ``make handoff`` (31 files with
+  both spare maps).
+* ``make rebuild-1.3`` at commit ``3d9a767`` (a checkout with document
+  edits only) rebuilt both release 1.3 layouts from ``c91bd9b``'s tree in
+  88 s, both ``final.def`` as released (``7e1deecc...`` and
+  ``6fc104bd...``).
+* The first build of release 2.0 (``6d674aa``) passed the same release
+  runs; its clean-checkout ``make signoff`` passed 10 of 11 steps in 4,162 s,
+  the own-check step failing on the top's trunk report alone (227 nets,
+  1 fault), which the mirroring rounds removed (``runs/trunks.rst``).
 
-Steps of the clean run (``build/signoff_steps``):
+Steps of the clean run of ``3d9a767`` (``build/signoff_steps``):
 
 .. code-block:: none
 
-   signoff: layout_divrx_comb passed in 20 s
-   signoff: signoff_divrx_comb passed in 522 s
-   signoff: layout_divrx passed in 155 s
-   signoff: signoff_divrx passed in 991 s
-   signoff: scripts FAILED in 1834 s, last lines of build/signoff_steps/scripts.log:
-   signoff: scan_flush_comb passed in 2 s
-   signoff: scan_flush_top passed in 12 s
-   signoff: bist_unload passed in 25 s
+   signoff: layout_divrx_comb passed in 15 s
+   signoff: signoff_divrx_comb passed in 358 s
+   signoff: layout_divrx passed in 109 s
+   signoff: signoff_divrx passed in 797 s
+   signoff: scripts passed in 1152 s
+   signoff: scan_flush_comb passed in 1 s
+   signoff: scan_flush_top passed in 7 s
+   signoff: bist_unload passed in 12 s
    signoff: reset_xcheck passed in 0 s
-   signoff: latency passed in 1 s
-   signoff: handoff passed in 600 s
-   10 passed, 1 failed
+   signoff: latency passed in 0 s
+   signoff: handoff passed in 317 s
+   signoff: failed steps: none
+   11 passed, 0 failed
+
+Flat timing in that run (``make flat-timing`` on the sign-off runs'
+netlists and parasitics), worst slack in ``func`` and mean ``core_clk``
+arrival at the registers:
+
+.. code-block:: none
+
+   corner                 setup   hold    top    partitions
+   slow_1p08V_125C        0.915   0.188   2.784  2.691
+   slow_1p08V_125C_aged   0.483   0.276   2.971  2.874
+   typ_1p20V_25C          2.191   0.161   1.774  1.707
+   fast_1p32V_m40C        2.766   0.015   1.218  1.152
+   fast_1p32V_m40C_aged   2.699   0.048   1.295  1.225
 
 
 Release 1.3

@@ -86,3 +86,8 @@ divrx_comb,8,6d674aa,signoff_clean,0.528,0.000,0.015,0,0,148008,52.22,release 2.
 divrx,11,6d674aa,signoff_clean,0.540,0.000,0.129,12,0,309050,50.32,release 2.0: make signoff from a clean checkout: final.def as the record run's; SIGNOFF PASS (31 checks) with lock and record
 divrx_comb,8,6d674aa,release,0.528,0.000,0.015,0,0,148008,52.22,release 2.0: signoff run --release: SIGNOFF PASS (30 checks with record)
 divrx,11,6d674aa,release,0.540,0.000,0.129,12,0,309050,50.32,release 2.0: signoff run --release: SIGNOFF PASS (31 checks with record); make rebuild-1.3 passed (both released hashes); kit's extra DRC rules PASS in 4484 s
+divrx,12,3d9a767,signoff,0.483,0.000,0.110,20,0,309050,50.32,release 2.0: trunk route in mirroring rounds (4 tree buffers mirrored; 0 trunks off their layers); whole run with --record: SIGNOFF PASS (30 checks); trunk report 227 nets 0 faults; GR overflow 20 tracks in 19 gcells all in the read-out gap (run 11's global route measured again; its 12 does not reproduce) cleared by DR
+divrx_comb,8,3d9a767,signoff_clean,0.528,0.000,0.015,0,0,148008,52.22,release 2.0: make signoff from a clean checkout beside the lock: final.def as the record run's (4c42707c); SIGNOFF PASS (30 checks) with lock and record
+divrx,12,3d9a767,signoff_clean,0.483,0.000,0.110,20,0,309050,50.32,release 2.0: make signoff from a clean checkout: final.def as the record run's (e0ff0987); SIGNOFF PASS (31 checks) with lock and record; every own check passed (trunk reports 0 faults); 11 of 11 steps in 2768 s
+divrx_comb,8,3d9a767,release,0.528,0.000,0.015,0,0,148008,52.22,release 2.0: signoff run --release in the clean run's build: SIGNOFF PASS (30 checks with record)
+divrx,12,3d9a767,release,0.483,0.000,0.110,20,0,309050,50.32,release 2.0: signoff run --release in the clean run's build: SIGNOFF PASS (31 checks with record); make rebuild-1.3 passed (both released hashes)

@@ -24,8 +24,8 @@ The design is built at `LANES` = 3. Release 2.0 adds a memory built-in
 self-test through the SRAMs' own test ports at both levels (specification,
 Memory test; review rows B1 to B6 and V1), with new ports `bist_start`,
 `bist_done` and `bist_fail`, and the RTL frozen again at commit `cd49f6a`.
-The table gives release 2.0 (source commit `6d674aa`): both levels as
-`make signoff` rebuilt them from a clean checkout of `6d674aa`, with the
+The table gives release 2.0 (source commit `3d9a767`): both levels as
+`make signoff` rebuilt them from a clean checkout of `3d9a767`, with the
 figures of that run ([runs/release.rst](runs/release.rst)) and of the
 project's own checks on the same layouts; the last column gives release 1.3.
 Timing is the worst over the five corners and both modes.
@@ -36,20 +36,20 @@ describe the runs.
 | Target | Limit | `divrx_comb` | `divrx` | Release 1.3 (partition / top) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (30 / 31 checks) |
-| Setup slack, slow aged | >= 0 ns | +0.528 ns | +0.540 ns; flat timing +0.534 ns | +0.577 / +0.271 ns |
-| Hold slack, every corner | >= 0 ns | +0.015 ns (fast) | +0.129 ns (fast); flat timing +0.015 ns (fast) | +0.055 / +0.076 ns |
-| Partition registers against the top's, flat | | | -0.092 ns (slow aged) to -0.065 ns (fast), open | -0.130 to -0.037 ns |
-| Memory test ports `bist_*` in `func`, slow aged | 3.4 ns at the top | pass, in the sign-off's slack check | pass; +2.11 ns in, +2.55 and +2.81 ns out on the flow's extraction | none |
+| Setup slack, slow aged | >= 0 ns | +0.528 ns | +0.483 ns; flat timing +0.483 ns | +0.577 / +0.271 ns |
+| Hold slack, every corner | >= 0 ns | +0.015 ns (fast) | +0.110 ns (fast); flat timing +0.015 ns (fast) | +0.055 / +0.076 ns |
+| Partition registers against the top's, flat | | | -0.097 ns (slow aged) to -0.066 ns (fast), open | -0.130 to -0.037 ns |
+| Memory test ports `bist_*` in `func`, slow aged | 3.4 ns at the top | pass, in the sign-off's slack check | pass; +2.11 ns in, +2.57 and +2.82 ns out on the flow's extraction | none |
 | Clock slew at every clock pin | <= 0.5 ns | pass, 0.287 ns | pass, 0.225 ns | 0.207 / 0.208 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns, 8 | pass | pass | pass |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 48 nets, pass | 227 nets, **1 fault** (2.5 um on Metal4, open) | 41 / 243 nets, pass |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 48 nets, pass | 227 nets, pass | 41 / 243 nets, pass |
 | Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 226.9 of 250 um | 286 in 22 clusters, worst 430.1 of 500 um | 130 / 286 |
 | Utilization, cells and macros over core | 52% within half a point | 52.22% | 50.32% (no target) | 52.19% / 50.14% |
 | Outline | 1,120,000 um2; 10,560,000 um2, 3,250 um a side | 1,459.68 x 729.54 um (1,064,895 um2) | 3,157.92 x 3,160.08 um (9,979,318 um2) | 1,042,770 / 9,789,138 um2 |
 | Cells placed | | 7,533 | 16,468 | 7,303 / 15,659 |
 | Memory test cells at synthesis | about 900 and 1,100 | 540 | 832 | none |
 | Memory test length | | 11,529 cycles | 12,043 cycles (90.5 us) | none |
-| Static IR drop per rail | 1.5% each level | 0.075% | 0.195% (0.256% both levels), each partition counted at 21.58 mW | 0.071% / 0.213% |
+| Static IR drop per rail | 1.5% each level | 0.075% | 0.195% (0.257% both levels), each partition counted at 21.58 mW | 0.071% / 0.213% |
 | Power, typical corner, workload | | 21.48 mW | 110.15 mW (each partition at 21.58 mW) | 20.31 / 102.75 mW |
 | TopMetal2 spacing (wide lines) | 5 um | | pass | pass |
 | DRC, LVS, antennas, routing | clean | clean | clean; kit's extra DRC rules in one run of their own, no marker | clean |
@@ -63,14 +63,15 @@ describe the runs.
 | Scan chains | 8 and 8 + 1 | 8 of 180 or 181 | 8 of 1,058 or 1,059, 1 of 66 | 8 of 161 or 162; 949 to 957 |
 
 Both levels give SIGNOFF PASS and [signoff/pending](signoff/pending) is
-empty. `make signoff` from a clean checkout of commit `6d674aa` beside the
-lock built both layouts byte for byte as the record runs had them (top
-`final.def` `dd275454...`, partition `4c42707c...`), gave both SIGNOFF PASS
-with `lock` and `record` (partition 30 checks, top 31), and passed 10 of its
-11 steps in 4,162 s: the own-check step failed on the top's trunk report
-alone (one fault, open below); every other own check, the scan flush, the
-memory test's scan unload, reset, latency and `make handoff` (31 files)
-passed.
+empty. `make signoff` from a clean checkout of commit `3d9a767` beside the
+lock, with an empty build folder, passed all 11 of its steps in 2,768 s: it
+built both layouts byte for byte as the record runs had them (top
+`final.def` `e0ff0987...`, partition `4c42707c...`), gave both SIGNOFF PASS
+with `lock` and `record` (partition 30 checks, top 31), and passed every own
+check (both trunk reports with 0 faults, spare maps, TopMetal2 spacing,
+clock slew, flat timing, timing with and without aging, IR summary, strict
+antenna deck), the scan flush, the memory test's scan unload, reset,
+latency and `make handoff` (31 files).
 
 ### Closed
 
@@ -99,6 +100,14 @@ passed.
 - Row V3: the interface contract says that a mark symbol's configuration
   writes come before the early read-out, as the sequencer sends them.
 - Row V4: measured by the top bench's `mark` run (below, under Open).
+- Top trunks: the memory test's registers put more of the tree's buffers
+  beside the buffer SRAMs, and the trunk route alone took four trunks off
+  their layers where a buffer's input pin lay under a trunk, mostly its own
+  output. The trunk route now runs in rounds that mirror the buffer at each
+  such piece (`scripts/trunk_wiring.py mirror`); on the release layout one
+  round mirrored four buffers and left no trunk off its layers, and the
+  top's trunk report passes on 227 nets
+  ([runs/trunks.rst](runs/trunks.rst), Release 2.0).
 - `LANES` = 3, the value that the sizing rule asks for; `LANES` 1 and 2
   stay buildable and run a short workload in CI.
 - Both levels placed, clocked, routed, filled and streamed to GDS, with the
@@ -114,24 +123,14 @@ passed.
 
 ### Open
 
-- The top's trunk report fails on one of its 256 trunk nets:
-  `clknet_13_2_0_core_clk` keeps 2.3 um of TopMetal1 below the rule's
-  3.28 um near a pin (allowance 2.0 um). The memory test's registers put
-  more of the tree's buffers beside the buffer SRAMs and west of them; the
-  trunk route alone takes this trunk off its layers there (2.52 um on
-  Metal4), and the second route, with the signal nets under the rule,
-  leaves this one piece
-  ([runs/trunks.rst](runs/trunks.rst), Release 2.0). Sign-off does not check
-  the trunk rule, so both levels still give SIGNOFF PASS; `make signoff`
-  reports its own-check step as failed for this report alone.
 - A group start mark inside an open group makes the symbol behind it take
   1,206 cycles between symbol starts (top bench, `mark` run, `FIGURE
   mark_in_group_cycles`), beyond the 1,089 cycles of the symbol-spacing
   goal. The specification does not claim the goal for this case (review row
   V4); the goal's own figure, 709 cycles, is the workload's.
 - The read-out gap between the buffer SRAMs and the partitions is the
-  block's most crowded routing: the top's global routes overflow by 12
-  tracks there (release 1.3: 1), which the detailed route clears
+  block's most crowded routing: the top's global routes overflow by 20
+  tracks in 19 gcells there (release 1.3: 1), which the detailed route clears
   (`make pin-edge-congestion-divrx`). A detour of the detailed route in that
   gap once left a slew of 0.93 ns against 0.9 ns; the flow's slew repair on
   the routed signal nets resizes such a driver, but it stands aside when the
@@ -145,25 +144,28 @@ passed.
 - Flat timing reads the partitions' parasitics for the nets that cross into
   a partition, so its hold at partition inputs is pessimistic by about
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
-- The partitions' registers are clocked 0.092 ns ahead of the top's at the
-  slow aged corner (-0.065 to -0.092 ns over the corners; release 1.3:
+- The partitions' registers are clocked 0.097 ns ahead of the top's at the
+  slow aged corner (-0.066 to -0.097 ns over the corners; release 1.3:
   -0.130 ns). The balance now uses the LEF's via resistance, and the rest is
   the estimate's remaining shortfall on the top's tree (0.05 ns) and the
   view's extraction (0.03 ns), measured in
   [runs/clock_v2.rst](runs/clock_v2.rst); flat timing passes with it.
 - Not run: metal fill and the kit's density rules, which belong to the
   chip's fill run. The kit's extra DRC rules take over an hour on one core
-  and are not part of `make signoff`; they were run once on the release 2.0
-  top and passed with no marker in 4,484 s
-  ([runs/extra_drc.rst](runs/extra_drc.rst)).
+  and are not part of `make signoff`; they passed with no marker on the
+  first build's top of release 2.0 in 4,484 s, and their run on the release
+  top had not ended at this commit ([runs/extra_drc.rst](runs/extra_drc.rst)).
 - The partition keeps its router's route under the trunk rule: its trunk
   wire at the default width stands only at pins, within the 2.0 um
   pin-access allowance, and its trunk report passes.
 
 ## Release 2.0
 
-Release 2.0 is the source of commit `6d674aa`: the memory test at both
-levels and both levels laid out again.
+Release 2.0 is the source of commit `3d9a767`: the memory test at both
+levels and both levels laid out again. It replaces a first build from commit
+`6d674aa`, whose top failed its trunk report on one net; the partition is
+the same byte for byte, the top differs in four mirrored tree buffers and in
+its routes.
 
 - Memory test (specification, Memory test; review rows B1 to B6): ports
   `bist_start`, `bist_done` and `bist_fail` at both levels on the north
@@ -196,31 +198,37 @@ levels and both levels laid out again.
   the SRAMs' pin-edge strips, halos, strap bands and the spine's corridor,
   and the buffer SRAMs' port B test data pins take buffers of their own,
   which cleared 14 Metal2 notches of the kit's deck. A slew repair on the
-  routed signal nets is part of the signal route.
+  routed signal nets is part of the signal route. The trunk route runs in
+  rounds that mirror a tree buffer wherever a trunk leaves its layers at
+  the buffer's input pin (four buffers on the release layout), and the top's
+  trunk report passes on 227 nets.
 - Row V2: the partitions' clock branch is balanced with the technology
-  LEF's via resistance; the partitions' registers are clocked 0.092 ns ahead
+  LEF's via resistance; the partitions' registers are clocked 0.097 ns ahead
   of the top's at slow aged (release 1.3: 0.130 ns), the rest traced to the
   estimate and the view and left open ([runs/clock_v2.rst](runs/clock_v2.rst)).
 - Row V3: the interface contract now says that a mark symbol's
   configuration writes come before the early read-out.
 - Figures beside release 1.3 (partition / top): setup +0.577 to +0.528 ns
-  and +0.271 to +0.540 ns; hold +0.055 to +0.015 ns and +0.076 to +0.129 ns
+  and +0.271 to +0.483 ns; hold +0.055 to +0.015 ns and +0.076 to +0.110 ns
   (no loss over 50 ps; [runs/release.rst](runs/release.rst)); power 20.31
   to 21.48 mW and 102.75 to 110.15 mW; IR drop 0.071% to 0.075% and 0.213%
-  to 0.195%; utilization 52.19% to 52.22%; outlines 1,042,770 to 1,064,895
-  um2 and 9,789,138 to 9,979,318 um2.
+  to 0.195% (0.278% to 0.257% over both levels); utilization 52.19% to
+  52.22%; outlines 1,042,770 to 1,064,895 um2 and 9,789,138 to 9,979,318
+  um2.
 - `make rebuild-1.3` rebuilds both release 1.3 layouts from commit
   `c91bd9b`'s tree and holds each `final.def` to its released SHA-256:
-  `make rebuild-1.3` at the release commit passed in 128 s, both hashes as released.
-- What was run ([runs/release.rst](runs/release.rst)): `signoff run signoff/divrx_comb.toml --release`
-  SIGNOFF PASS (30 checks, `record` included); `signoff run
-  signoff/divrx.toml --release` SIGNOFF PASS (31 checks, `record` included); `make signoff` from a clean
-  checkout of `6d674aa`, 10 of 11 steps in 4,162 s (above); `make
-  rebuild-1.3` passed; CI on a clean checkout of `d4f30e3` (the sources of
-  `6d674aa`) with an empty HOME, 23 passed and 0 failed.
-- Still open: the top trunk report's one fault, the symbol behind a group
-  start mark inside an open group (1,206 cycles), the crowded read-out gap,
-  metal fill and density, and the other items above.
+  `make rebuild-1.3` at the release commit passed in 88 s, both hashes as released.
+- What was run ([runs/release.rst](runs/release.rst)): `signoff run
+  signoff/divrx_comb.toml --release` SIGNOFF PASS (30 checks, `record`
+  included); `signoff run signoff/divrx.toml --release` SIGNOFF PASS (31
+  checks, `record` included); `make signoff` from a clean checkout of
+  `3d9a767`, 11 of 11 steps in 2,768 s (above); `make
+  rebuild-1.3` passed; the kit's extra DRC rules passed on the first
+  build's top with no marker (4,484 s); their run on the release top had
+  not ended at this commit ([runs/extra_drc.rst](runs/extra_drc.rst)).
+- Still open: the symbol behind a group start mark inside an open group
+  (1,206 cycles), the crowded read-out gap, the partitions' clock offset
+  (row V2, -0.097 ns), metal fill and density, and the other items above.
 
 ## Release 1.3
 
