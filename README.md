@@ -226,6 +226,9 @@ its routes.
   rebuild-1.3` passed; the kit's extra DRC rules passed on the first
   build's top with no marker (4,484 s); their run on the release top had
   not ended at this commit ([runs/extra_drc.rst](runs/extra_drc.rst)).
+  CI (`.ci/run`) on a clean checkout of `86594f8`, whose sources are
+  `3d9a767`'s, with an empty HOME: 23 steps passed and 0 failed, in 13
+  minutes.
 - Still open: the symbol behind a group start mark inside an open group
   (1,206 cycles), the crowded read-out gap, the partitions' clock offset
   (row V2, -0.097 ns), metal fill and density, and the other items above.
