@@ -66,5 +66,16 @@ run on a layout that was then replaced was stopped and is not counted.
 
 The release top of ``3d9a767`` (``final.def`` ``e0ff0987...``, GDS SHA-256
 ``b1b76805...``) differs from the first build's in four mirrored tree buffers
-and its routes. The same run on it, in the build folder of the clean-checkout
-``make signoff`` and its release runs, had not ended at this commit.
+and its routes. The same run on it, with the same one-key copy of the
+configuration, in the build folder of the clean-checkout ``make signoff``
+and its release runs::
+
+    sed 's/^extra_rules = false/extra_rules = true/' signoff/divrx.toml > build/divrx_extra_rules.toml
+    signoff run build/divrx_extra_rules.toml --only drc -j 2 --out build/signoff_try/drc_extra
+
+Result: ``PASS  drc  3 of 3 items passed, 2926 s``; ``drc/extra.lyrdb``
+holds no marker, nor do the main decks' reports (``front``, ``back``,
+``wells``). The partitions and the buffer SRAMs are black boxes there, as
+in every top run; density was not checked. A first start of this run in
+another build folder stopped at once, since that folder held no partition
+sign-off report for the black box, and is not counted.

@@ -90,4 +90,4 @@ divrx,12,3d9a767,signoff,0.483,0.000,0.110,20,0,309050,50.32,release 2.0: trunk 
 divrx_comb,8,3d9a767,signoff_clean,0.528,0.000,0.015,0,0,148008,52.22,release 2.0: make signoff from a clean checkout beside the lock: final.def as the record run's (4c42707c); SIGNOFF PASS (30 checks) with lock and record
 divrx,12,3d9a767,signoff_clean,0.483,0.000,0.110,20,0,309050,50.32,release 2.0: make signoff from a clean checkout: final.def as the record run's (e0ff0987); SIGNOFF PASS (31 checks) with lock and record; every own check passed (trunk reports 0 faults); 11 of 11 steps in 2768 s
 divrx_comb,8,3d9a767,release,0.528,0.000,0.015,0,0,148008,52.22,release 2.0: signoff run --release in the clean run's build: SIGNOFF PASS (30 checks with record)
-divrx,12,3d9a767,release,0.483,0.000,0.110,20,0,309050,50.32,release 2.0: signoff run --release in the clean run's build: SIGNOFF PASS (31 checks with record); make rebuild-1.3 passed (both released hashes)
+divrx,12,3d9a767,release,0.483,0.000,0.110,20,0,309050,50.32,release 2.0: signoff run --release in the clean run's build: SIGNOFF PASS (31 checks with record); make rebuild-1.3 passed (both released hashes); kit's extra DRC rules PASS in 2926 s, no marker

@@ -152,9 +152,9 @@ latency and `make handoff` (31 files).
   [runs/clock_v2.rst](runs/clock_v2.rst); flat timing passes with it.
 - Not run: metal fill and the kit's density rules, which belong to the
   chip's fill run. The kit's extra DRC rules take over an hour on one core
-  and are not part of `make signoff`; they passed with no marker on the
-  first build's top of release 2.0 in 4,484 s, and their run on the release
-  top had not ended at this commit ([runs/extra_drc.rst](runs/extra_drc.rst)).
+  and are not part of `make signoff`; they were run once on the release 2.0
+  top and passed with no marker in 2,926 s
+  ([runs/extra_drc.rst](runs/extra_drc.rst)).
 - The partition keeps its router's route under the trunk rule: its trunk
   wire at the default width stands only at pins, within the 2.0 um
   pin-access allowance, and its trunk report passes.
@@ -223,9 +223,9 @@ its routes.
   included); `signoff run signoff/divrx.toml --release` SIGNOFF PASS (31
   checks, `record` included); `make signoff` from a clean checkout of
   `3d9a767`, 11 of 11 steps in 2,768 s (above); `make
-  rebuild-1.3` passed; the kit's extra DRC rules passed on the first
-  build's top with no marker (4,484 s); their run on the release top had
-  not ended at this commit ([runs/extra_drc.rst](runs/extra_drc.rst)).
+  rebuild-1.3` passed; the kit's extra DRC rules on the release top passed
+  with no marker in 2,926 s (on the first build's top: 4,484 s;
+  [runs/extra_drc.rst](runs/extra_drc.rst)).
   CI (`.ci/run`) on a clean checkout of `86594f8`, whose sources are
   `3d9a767`'s, with an empty HOME: 23 steps passed and 0 failed, in 13
   minutes.
