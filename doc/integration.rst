@@ -846,8 +846,8 @@ was run in their place, if anything; run them on the chip.
        main rules in its sign-off. The extra rules were run once on the
        release 1.3 top, in a separate run of the sign-off's drc check on the
        layout that its release runs judged (3,572 s, no marker), and once on
-       the release 2.0 top in the same way (4,484 s, no marker;
-       ``runs/extra_drc.rst``).
+       the release 2.0 top in the same way (2,926 s, no marker; the first
+       build of release 2.0 passed them too; ``runs/extra_drc.rst``).
        The partition passed the main and the extra rules in its own run. The
        top's DRC takes the partitions and the SRAMs as black boxes and does
        not check inside them.
