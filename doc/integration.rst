@@ -841,7 +841,7 @@ was run in their place, if anything; run them on the chip.
    * - The kit's density rules
      - They are judged after metal fill, which the block does not have.
    * - The kit's extra DRC rules, at the top
-     - They run on one core and take over an hour on the 3.2 mm die, and a
+     - They run on one core and take 49 to 75 minutes on the 3.2 mm die, and a
        release over 10,000 cells leaves them out. The top passed the kit's
        main rules in its sign-off. The extra rules were run once on the
        release 1.3 top, in a separate run of the sign-off's drc check on the

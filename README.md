@@ -151,7 +151,7 @@ latency and `make handoff` (31 files).
   view's extraction (0.03 ns), measured in
   [runs/clock_v2.rst](runs/clock_v2.rst); flat timing passes with it.
 - Not run: metal fill and the kit's density rules, which belong to the
-  chip's fill run. The kit's extra DRC rules take over an hour on one core
+  chip's fill run. The kit's extra DRC rules take 49 to 75 minutes on one core
   and are not part of `make signoff`; they were run once on the release 2.0
   top and passed with no marker in 2,926 s
   ([runs/extra_drc.rst](runs/extra_drc.rst)).
