@@ -62,7 +62,7 @@ describe the runs.
 | Cells at synthesis | planned 13,000 and 10,000, corrected | 5,056 | 10,293 of its own | 4,541 / 9,425 |
 | Scan chains | 8 and 8 + 1 | 8 of 180 or 181 | 8 of 1,058 or 1,059, 1 of 66 | 8 of 161 or 162; 949 to 957 |
 
-Both levels give SIGNOFF PASS and [signoff/pending](signoff/pending) is
+Both levels give SIGNOFF PASS and [tb/pending](tb/pending) is
 empty. `make signoff` from a clean checkout of commit `3d9a767` beside the
 lock, with an empty build folder, passed all 11 of its steps in 2,768 s: it
 built both layouts byte for byte as the record runs had them (top
