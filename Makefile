@@ -223,6 +223,23 @@ rebuild-1.3:
 
 .PHONY: rebuild-1.3
 
+# Release 2.0 rebuilt from its release commit's tree in the same way, both
+# levels held to their released SHA-256.
+RELEASE_2_0_COMMIT := 3d9a767
+RELEASE_2_0_COMB_SHA256 := 4c42707cb94980af0ed84772d302d8cb46c55ae97f3545d22f069f9984b23814
+RELEASE_2_0_TOP_SHA256 := e0ff098781b54e13fd4c267a8e64431a17d8e0ce6f59aaee3cd98696e9cfacdd
+RELEASE_2_0 := $(BUILD)/release_2_0
+rebuild-2.0:
+	rm -rf $(RELEASE_2_0)
+	mkdir -p $(RELEASE_2_0)/src
+	git archive --format=tar $(RELEASE_2_0_COMMIT) | tar -x -C $(RELEASE_2_0)/src
+	$(MAKE) --no-print-directory -C $(RELEASE_2_0)/src layout-comb layout-top BUILD=build THREADS=$(THREADS)
+	echo "$(RELEASE_2_0_COMB_SHA256)  $(RELEASE_2_0)/src/build/divrx_comb/final.def" | sha256sum -c
+	echo "$(RELEASE_2_0_TOP_SHA256)  $(RELEASE_2_0)/src/build/divrx/final.def" | sha256sum -c
+	@echo "rebuild-2.0: PASS, both levels of release 2.0 as released"
+
+.PHONY: rebuild-2.0
+
 # layout picture for the documents
 image_target = $(if $(filter divrx,$(1)),image-top,image-comb)
 doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl scripts/tag_png.py
