@@ -115,13 +115,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in and the chains stitched after placement"
 
-# Each partition draws the power of its own sign-off run (typical corner,
-# first run of its own bench), which its timing views do not carry. The
-# partition of release 2.0 measures 21.571 mW (figure power_mw of divrx_comb
-# in runs/signoff.csv), taken here rounded up. The IR summary fails if this
-# figure falls below the partition's run.
-[power]
-macro_mw.divrx_comb = 21.58
+# Each partition counts at the power of its own sign-off run, the default
+# for a hardened block.
 
 # The kit's extra DRC rules run on one core and take over an hour on this
 # die; a release over 10,000 cells leaves them out as well.
