@@ -410,6 +410,13 @@ ir-summary:
 	$(PYTHON) scripts/ir_summary.py --top $(SIGNOFF_OUT_divrx)/report.json \
 	  --partition $(SIGNOFF_OUT_divrx_comb)/report.json
 
+# power of a level's sign-off run by unit, with its SRAM accesses, clock
+# gates and clock tree, traced on the level's final netlist; the partition's
+# valids are also taken at their duty in the top's run
+power-breakdown-%:
+	$(PYTHON) scripts/power_breakdown.py --run $(SIGNOFF_OUT_$*) --netlist $(call level_dir,$*)/final.v \
+	  $(if $(filter divrx_comb,$*),--workload $(SIGNOFF_OUT_divrx)) --out $(CHECKS)/$*/power_breakdown.txt
+
 # every one of them, with the failures named at the end
 SIGNOFF_SCRIPTS ?= check-clock-slew-divrx_comb check-clock-slew-divrx trunk-report-divrx_comb trunk-report-divrx \
   spare-map-divrx_comb spare-map-divrx \
