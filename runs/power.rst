@@ -1,0 +1,515 @@
+Power
+=====
+
+DIVRX spends about half of its power in its 20 SRAMs, and most of the rest
+in registers that take a clock edge on every cycle. This record breaks the
+sign-off power down by unit, SRAM access and clock, to show where an RTL
+change would save power.
+
+Release 2.0 breakdown
+---------------------
+
+The breakdown reads the sign-off runs of release 2.0 (source commit
+``3d9a767``, both levels from the clean-checkout ``make signoff``) and changes
+nothing in them. Both power runs are at the typical corner (``typ_1p20V_25C``)
+with the activity of a zero-delay gate-level run, so glitch power is left out.
+The partition's run is its bench's ``forward`` seed 1 (44,139 cycles, a
+directed forwarding case made mostly of short symbols). The top's is
+``workload`` seed 1 (16,556 cycles, 22 symbols at the full input rate), with
+each partition simulated as RTL and counted at a typed 21.58 mW. Every figure
+below comes from one of two reports, named with each table by section:
+
+.. code-block:: none
+
+   make power-breakdown-divrx_comb BUILD=/var/cache/clean21-build CHECKS=/var/cache/bd-build/checks
+   make power-breakdown-divrx BUILD=/var/cache/clean21-build CHECKS=/var/cache/bd-build/checks
+
+Each writes ``CHECKS/LEVEL/power_breakdown.txt`` with
+``scripts/power_breakdown.py``, which reads the run's ``report.json``,
+``power/instances.tsv``, ``activity/activity.tcl`` and ``activity/run.log``,
+the Liberty files of the power run, the SRAM's typical Liberty from the kit
+and the level's final netlist. The partition's report also reads the top's
+run for the duty of the partition's valids there. The script stops with a
+``FAIL`` line on a missing file, an unparsed line, a netlist that does not
+hold the table's instances, or a table that does not add up to the report's
+internal, switching and leakage figures. With ``instances.tsv`` cut off in
+mid-line it gave ``power breakdown: FAIL, cannot run: unparsed line 26710 of
+.../instances.tsv: 2 columns`` and exit status 1.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+From each run's ``report.json`` (report section 1), mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``divrx_comb``
+     - ``divrx``
+   * - Total
+     - 21.479
+     - 110.154 (86.320 of it the four partitions)
+   * - Clock
+     - 2.079
+     - 5.416
+   * - Sequential
+     - 9.115
+     - 9.947
+   * - Combinational
+     - 1.857
+     - 2.623
+   * - Macro
+     - 8.429
+     - 92.169 (5.849 of it the buffer SRAMs)
+   * - Internal
+     - 18.001
+     - 18.664
+   * - Switching
+     - 3.475
+     - 5.166
+   * - Leakage
+     - 0.002
+     - 0.005
+
+Power by unit
+~~~~~~~~~~~~~
+
+The instance table adds up to each report's internal, switching and leakage
+figures. At the top it holds 23.834 mW, and sign-off counts the four
+partitions at 21.580 mW each outside it (their rows hold 0). Registers and
+macros keep their RTL names, and so do the cells that carry a scope in their
+name. Every other cell goes to the unit of most registers that its output
+reaches through logic, a clock gate counting as the registers behind it.
+Cells on clock nets form the clock tree. Cells that reach only scan, reset or
+test pins go to those lines, and cells that reach only ports go back to the
+registers that drive them. Report section 2, ten largest units of each
+level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``divrx_comb``
+     - Registers
+     - mW (SRAM in it, timer)
+     - Share
+     - ``divrx``
+     - Registers
+     - mW (SRAM in it, timer)
+     - Share of own
+   * - ``g_bank[0]``
+     - 224
+     - 4.123 (2.144)
+     - 19.2%
+     - ``u_input``
+     - 519
+     - 3.453
+     - 14.5%
+   * - ``g_bank[3]``
+     - 224
+     - 4.050 (2.109)
+     - 18.9%
+     - ``u_readout0``
+     - 143
+     - 2.557 (1.462)
+     - 10.7%
+   * - ``g_bank[2]``
+     - 224
+     - 4.038 (2.089)
+     - 18.8%
+     - ``u_readout3``
+     - 143
+     - 2.471 (1.461)
+     - 10.4%
+   * - ``g_bank[1]``
+     - 224
+     - 4.029 (2.088)
+     - 18.8%
+     - ``u_readout2``
+     - 143
+     - 2.415 (1.464)
+     - 10.1%
+   * - ``u_input``
+     - 81
+     - 0.865
+     - 4.0%
+     - ``u_readout1``
+     - 143
+     - 2.372 (1.462)
+     - 10.0%
+   * - ``u_weight``
+     - 39
+     - 0.674
+     - 3.1%
+     - ``u_llr``
+     - 202
+     - 1.664
+     - 7.0%
+   * - ``u_address``
+     - 62
+     - 0.481
+     - 2.2%
+     - ``u_llr_fifo``
+     - 1,105
+     - 1.240
+     - 5.2%
+   * - ``u_config``
+     - 265
+     - 0.480
+     - 2.2%
+     - ``u_sequencer``
+     - 136
+     - 0.719
+     - 3.0%
+   * - ``u_readout``
+     - 48
+     - 0.327
+     - 1.5%
+     - ``u_buffer_write``
+     - 57
+     - 0.626
+     - 2.6%
+   * - ``u_bist_ctrl``
+     - 46
+     - 0.263
+     - 1.2%
+     - ``u_threshold``
+     - 93
+     - 0.480
+     - 2.0%
+   * - Clock tree
+     -
+     - 2.079
+     - 9.7%
+     - Clock tree
+     -
+     - 5.416
+     - 22.7%
+   * - Scan chain, scan enable, reset tree, spares, fill
+     -
+     - 0.017
+     - 0.1%
+     - Same lines
+     -
+     - 0.019
+     - 0.1%
+
+The rest is small: ``u_sweep`` 0.053 mW in the partition, and at the top
+``u_bist_ctrl`` 0.257, ``u_resets`` 0.096, the top's own registers 0.017
+and the top cells at the partitions' pins 0.033 mW. Of the cells without a
+scope, the partition's 5,194 and the top's 10,820 were placed by their
+forward trace and 45 and 68 by the trace back; 0 and 8 cells (0.000 mW)
+stayed unattributed.
+
+The biggest units by register group (report section 2a), all four banks
+together, mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group in ``g_bank[*]``
+     - Registers
+     - Registers mW
+     - Logic mW
+     - Total mW
+   * - ``u_rmw.u_bank.u_sram.u_macro`` (the SRAMs and the cells at their pins)
+     - 0
+     - 0
+     - 8.955
+     - 8.955
+   * - ``u_rmw.write_data``
+     - 128
+     - 1.036
+     - 0.479
+     - 1.515
+   * - ``u_rmw.written_data``
+     - 128
+     - 0.932
+     - 0.000
+     - 0.932
+   * - ``u_rmw.older_data``
+     - 128
+     - 0.918
+     - 0.004
+     - 0.922
+   * - ``u_rmw.u_bank.rd_data``
+     - 128
+     - 0.816
+     - 0.003
+     - 0.819
+   * - ``u_rmw.read_value``
+     - 52
+     - 0.446
+     - 0.122
+     - 0.568
+   * - ``u_rmw.merge_value``
+     - 52
+     - 0.474
+     - 0.002
+     - 0.476
+   * - ``u_rmw.read_word``, ``write_word``, ``written_word``, ``merge_word``
+     - 128
+     - 0.963
+     - 0.057
+     - 1.020
+   * - ``u_rmw.u_bank.u_bist.test_addr``
+     - 32
+     - 0.181
+     - 0.000
+     - 0.181
+
+At the top, the four ``u_readout`` units hold their SRAMs with the cells at
+their pins (6.308 mW), ``sym_data`` (144 registers, 1.022 mW), ``captured``
+and ``captured_b`` (96 each, 0.550 and 0.549 mW) and the memory test's
+capture and address registers (0.18 mW a group). In ``u_input``, ``square``
+takes 1.269 mW (92 registers and the squaring logic), ``next_weights`` 0.751
+and ``in_data`` 0.519 mW. In ``u_llr``, ``column`` takes 1.008 mW (128
+registers).
+
+SRAM accesses
+~~~~~~~~~~~~~
+
+The accesses of a port in a run are the static probability of its ``MEN``
+pin in the activity times the run's core cycles, which the ``SIGNOFF clock
+core_clk`` line of the run's log gives (44,139 and 16,556, equal to
+``workload_ns`` over the period). The top's run accepts 22 data symbols, from
+the bench's summary in its log. The partition's run sends mostly short
+symbols, so its count is in full symbols' worth of beats: 27,077 beats
+(``sym_valid`` static probability times cycles) over 172 beats a symbol,
+157.4 symbols.
+
+The least that the function needs follows from the specification:
+
+* Each non-erased value is one update of a half-word, a read of its word on
+  port A and a write on port B. The updates of bank k are the cycles with
+  ``g_bank[k].u_rmw.read_valid`` at 1, 76,426 in all, which the bench counts
+  as 76,428.
+* Each ``psum_rd`` reads one word on port A and clears it on port B, and the
+  banks take the reads in turn: 8,192 read-outs, 2,048 a bank.
+* Each core reset release is followed by the zero sweep of 256 port B writes
+  to every bank. The run starts in reset and has 4 releases (7 toggles of
+  ``core_rst_n``).
+* A buffer word holds the two values of one path that are 4 subcarriers
+  apart, written once on port B when the second arrives: 256 writes a symbol.
+* Each buffer word needs one read, since a read gives both values and a
+  beat's third value can wait in a register for the next beat: 256 reads a
+  symbol. The specification gives the reads to port A.
+* The memory test ports need no access, since neither run starts the test.
+
+Report section 3, per macro and symbol:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Port A
+     - Port B
+     - ``A_BIST``, ``B_BIST``
+     - Least
+     - Over least
+   * - Bank 0 (banks 1 to 3: 133.6 to 134.5 reads, 140.1 to 141.0 writes)
+     - 135.7 reads
+     - 142.2 writes
+     - 0, 0
+     - 135.7 reads, 142.2 writes
+     - 1.00
+   * - Buffer SRAM, each of 4
+     - 172.0 reads
+     - 170.0 reads, 256.0 writes
+     - 0, 0
+     - 256 reads, 256 writes
+     - 1.17
+
+Bank 0's least is 122.7 updates, 13.0 read-outs and, on port B, 6.5 sweep
+writes a symbol, and the banks make no access beyond it. The buffer SRAMs
+make 86 reads a symbol more than they need, because at ``LANES`` = 3 every
+beat but the two short ones reads two words (ports A and B) for its three
+values.
+
+SRAM power by access count
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro's typical Liberty gives its internal power on each port's clock
+pin, per rising edge, by the state of that port's enables: 26.006 pJ for
+``MEN & !WEN & REN`` (a read), 33.450 pJ for ``MEN & WEN & !REN`` (a write),
+37.728 pJ for all three, 0.302 to 1.136 pJ for ``REN`` or ``WEN`` without
+``MEN``, and 0 with no enable or ``MEN`` alone. Its leakage is 159.45 nW.
+Counted as reads and writes times these energies, plus leakage (report
+section 4), mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - By count
+     - Timer
+     - Timer, clock pins
+     - Timer, other pins and outputs
+     - Count over timer
+   * - 4 banks (21,039 to 21,363 reads, 22,062 to 22,387 writes each)
+     - 15.575
+     - 8.429
+     - 7.779
+     - 0.649
+     - 1.85
+   * - 4 buffer SRAMs (7,524 reads, 5,632 writes each)
+     - 12.342
+     - 5.849
+     - 5.505
+     - 0.344
+     - 2.11
+
+The difference comes from the way the timer weighs these conditions. It
+takes each ``when`` condition at the product of its pins' own static
+probabilities, as if ``MEN``, ``WEN`` and ``REN`` were independent. The
+wrapper ties ``REN`` to ``MEN`` on a read port and ``WEN`` to ``MEN`` on a
+write port, so a bank's port A, enabled 0.484 of the cycles, has its read
+energy weighted by 0.234 instead of 0.484. A buffer SRAM's port A, enabled
+0.2285, is weighted by 0.052. On a buffer's port B (``MEN`` 0.566, ``WEN``
+0.340, ``REN`` 0.226) the write is weighted by 0.149 and the read by 0.084,
+and 0.044 goes to the 37.7 pJ read-and-write state, which never occurs. The
+script's own weighting of the clock pins this way gives 7.779 and 5.505 mW,
+within the timer's internal power, and the rest of the timer's figure is the
+macros' other input pins and their outputs.
+
+By count, the partition's run draws about 7.15 mW more than its sign-off
+figure (about 28.6 mW instead of 21.48 mW), and the top's buffer SRAMs 6.49
+mW more. Both sign-off totals understate the SRAM power by about half. The
+other input pins are not priced by count here, and the timer's 0.649 and
+0.344 mW for them are kept as they are.
+
+Clock gates
+~~~~~~~~~~~
+
+Each flip-flop's clock pin was traced back through the tree's buffers to a
+``sg13g2_slgcp_1`` or to the clock port (report section 5). Spare flip-flops
+are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Enable duty
+   * - ``u_config.g_shadow_weight[0..3].u_gate`` (4 gates)
+     - 32 each
+     - 0.0130 to 0.0133
+   * - ``u_config.u_shadow_control_gate``
+     - 6
+     - 0.0157
+   * - ``u_config.u_active_gate``
+     - 131
+     - 0.0800
+   * - ``u_input.u_pend_gate`` (top)
+     - 143
+     - 0.00133
+   * - ``u_llr_fifo.g_word[*].g_field[*].u_gate`` (top, 160 gates)
+     - 1,024 (6 or 8 each)
+     - 0.00387 to 0.00393
+
+In the partition 265 of 1,446 flip-flops (18.3%) are behind a gate, all of
+them in ``u_config``, and 1,181 take ``core_clk`` directly. At the top 1,167
+of 2,751 (42.4%) are behind a gate, and 1,518 take ``core_clk`` and 66
+``fec_clk`` directly. The enable duty is the static probability of the
+gate's ``GATE`` pin. The active weights' gate opens with ``sym_first``, which
+the forward run raises often for its short symbols. The SRAM clock pins have
+no gate, as the specification says.
+
+Clock tree
+~~~~~~~~~~
+
+The cells on the clock nets, with their internal, switching and leakage power
+(report section 6), mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - ``divrx_comb``
+     - ``divrx``
+   * - Trunk buffers (drive only clock cells)
+     - 0.566 (43 cells)
+     - 2.811 (159)
+   * - Leaf buffers (drive flip-flops or SRAM clock pins)
+     - 1.499 (197)
+     - 2.096 (326)
+   * - Partition branch (reaches only the partitions' clock pins)
+     -
+     - 0.182 (11)
+   * - Clock gates
+     - 0.014 (6)
+     - 0.327 (161)
+   * - Clock tree
+     - 2.079, 9.7% of the run
+     - 5.416, 22.7% of the top's own 23.834 mW and 4.9% of 110.154 mW
+   * - Trunk nets' switching: pins, wire
+     - 0.370: 0.120, 0.251
+     - 1.377: 0.525, 0.852
+   * - Leaf nets' switching: pins, wire
+     - 1.070: 0.683, 0.387
+     - 1.511: 0.917, 0.595
+
+The clock tree equals the report's clock group at both levels. A net's
+switching is the switching power of the cell that drives it. Its pins' share
+is 0.5 C V² times the toggle rate, with the Liberty capacitance of every pin
+on the net, and the wire is the rest. Two parts could not be separated. The
+net from each clock port to the first buffer has no driving cell and so no
+row. The clock-pin internal power of the flip-flops is booked to them, in
+the sequential group. It is large: an ungated flip-flop with nothing to load
+draws 5.64 uW (report section 7), so the partition's 1,181 ungated
+flip-flops spend about 6.7 mW of the 9.1 mW sequential power on clock edges
+alone, and the top's 1,584 about 8.9 mW of 9.9 mW.
+
+Opportunities
+~~~~~~~~~~~~~
+
+Report section 7 lists the register groups that take every clock edge but
+whose value is used only in the cycles that a valid marks, with the valid's
+duty. Each saving is (1 - duty) x flip-flops x (5.64 uW edge + 1.02 uW leaf
+clock in the partition, 5.63 + 0.76 uW at the top), less one gate a unit
+(2.14 and 2.03 uW). It counts the clock side alone, not the data toggles that
+a gated register no longer takes. A partition's valids are not in the top's
+activity, so their duty in the workload comes from the partitions' pins there
+(update 0.1668 a bank, read-out 0.0773, sweep 0.0155 of the cycles). The
+largest five, with the saving for the whole block at the workload's duty:
+
+#. Memory test registers, the stages beside all 20 SRAMs and both
+   controllers: 150 flip-flops in each partition and 225 at the top, valid
+   ``u_bist.run`` and ``u_bist_ctrl.run``, duty 0 in both runs. Saving 0.988
+   mW a partition in either run and 1.429 mW at the top, 5.38 mW in all.
+#. Read-modify-write write stage (``write_word``, ``write_data``,
+   ``write_halves``, 168 flip-flops a partition), valid ``write_en``: duty
+   0.5025 in the partition's run and 0.2596 in the workload. Saving 0.548
+   and 0.820 mW a partition, 3.28 mW for four.
+#. Read-modify-write written stage (``written_word``, ``written_data``, 160),
+   valid ``written_valid``: duty 0.5025 and 0.2596. Saving 0.522 and 0.781
+   mW a partition, 3.12 mW for four.
+#. Bank read capture (``u_bank.rd_data``, 128), valid the port A read one
+   edge before (``A_MEN``): duty 0.4793 and 0.2441. Saving 0.436 and 0.636 mW
+   a partition, 2.54 mW for four. The memory test compares at this register,
+   so its gate must also open for the test's reads.
+#. Read-modify-write older data (``older_data``, 128), valid
+   ``written_valid`` one edge later: duty 0.5025 and 0.2596. Saving 0.416 and
+   0.623 mW a partition, 2.49 mW for four.
+
+Next come the merge and read stages (0.547 and 0.480 mW a partition at the
+workload's duty), and at the top the buffer read capture (0.939 mW, duty
+0.2285), the configuration fields of ``u_input`` (0.864 mW, duty at most
+0.0396) and the clip output (0.761 mW). Together the five read-modify-write
+stages would save 2.18 mW a partition in its own run and 3.25 mW at the
+workload's duty, 13.0 mW for the block. A saving in the partition reaches the
+top's figure only when the top counts the partition's new power. Beside the
+registers, the buffer SRAMs' 86 surplus reads a symbol cost 1.58 mW by
+count at the top (86 x 22 symbols x 4 SRAMs x 26.006 pJ over the run's
+124.5 us).
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+No simulation and no sign-off were run; every figure comes from the
+release's sign-off runs as they stand. Glitch power is not in them. The
+SRAMs' pins other than the clocks are not priced by count. The partitions'
+internal activity at the top is not in the top's run, so the top's table
+holds no partition cell and the workload duties of the partition's valids
+are derived from its pins. The savings are estimates from the per-edge costs
+above, not from a run with the gates in place.
