@@ -49,6 +49,7 @@ module divrx_comb
   logic [31:0]            cfg_data_q;
   logic                   bist_start_q;
   logic                   first;
+  logic                   in_reset;
 
   logic [LANES-1:0][4:0]  weight_index;
   logic [LANES-1:0][3:0]  weight;
@@ -83,12 +84,24 @@ module divrx_comb
 
   assign scan_out = '0;
 
+  // Hold the clock gates of registers with a reset open from the reset's
+  // assertion to the first edge after its release, so that a simulation
+  // that starts in reset sets them too.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
   // register the pins
   divrx_comb_input #(
       .LANES(LANES)
   ) u_input (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
       .sym_valid   (sym_valid),
       .sym_first   (sym_first),
       .sym_data    (sym_data),
@@ -135,10 +148,12 @@ module divrx_comb
   divrx_comb_weight #(
       .LANES(LANES)
   ) u_weight (
-      .clk   (core_clk),
-      .data  (sym_data_q),
-      .weight(weight),
-      .value (lane_value)
+      .clk    (core_clk),
+      .scan_en(scan_en),
+      .load   (sym_valid_q),
+      .data   (sym_data_q),
+      .weight (weight),
+      .value  (lane_value)
   );
 
   divrx_comb_address #(
@@ -146,6 +161,8 @@ module divrx_comb
   ) u_address (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .in_reset    (in_reset),
       .beat_valid  (sym_valid_q),
       .first       (first),
       .erase       (sym_erase_q),
@@ -182,6 +199,7 @@ module divrx_comb
         .clk         (core_clk),
         .rst_n       (core_rst_n),
         .scan_en     (scan_en),
+        .in_reset    (in_reset),
         .update_valid(bank_valid[k]),
         .update_word (bank_word[k]),
         .update_half (bank_half[k]),
@@ -200,6 +218,8 @@ module divrx_comb
   divrx_comb_sweep u_sweep (
       .clk       (core_clk),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
+      .in_reset  (in_reset),
       .beat_valid(sym_valid_q),
       .sweep_en  (sweep_en),
       .sweep_word(sweep_word)
@@ -209,6 +229,8 @@ module divrx_comb
   divrx_comb_readout u_readout (
       .clk         (core_clk),
       .rst_n       (core_rst_n),
+      .scan_en     (scan_en),
+      .in_reset    (in_reset),
       .read        (psum_rd_q),
       .first       (first),
       .parity      (parity),

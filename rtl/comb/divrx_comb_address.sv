@@ -6,6 +6,8 @@ module divrx_comb_address
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
+    input  logic                  in_reset,
     input  logic                  beat_valid,
     input  logic                  first,
     input  logic [LANES-1:0]      erase,
@@ -43,6 +45,8 @@ module divrx_comb_address
   logic [9:0]            following_bit;
   logic [LANES-1:0][9:0] lane_bit;
   logic [LANES-1:0]      lane_present;
+  logic                  clk_beat;
+  logic                  clk_count;
 
   // Count beats and values in the path. The weight index comes from the
   // counts alone, since the first beat takes the first weight anyway.
@@ -60,7 +64,14 @@ module divrx_comb_address
   assign following_bit = beat_bit + (slice_end ? 10'(multiplier * 10'(SLICE_STEP)) + (10'd1 << step_shift) + 10'd1
                                                : 10'(multiplier * 10'(4 * LANES)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  divrx_clock_gate u_count_gate (
+      .clk    (clk),
+      .enable (beat_valid | in_reset),
+      .scan_en(scan_en),
+      .gclk   (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= '0;
       path_count <= 1'b0;
@@ -74,7 +85,14 @@ module divrx_comb_address
     end
   end
 
-  // map each lane to bank, word and half
+  // map each lane of a beat to bank, word and half
+  divrx_clock_gate u_lane_gate (
+      .clk    (clk),
+      .enable (beat_valid),
+      .scan_en(scan_en),
+      .gclk   (clk_beat)
+  );
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [8:0] value;
 
@@ -83,7 +101,7 @@ module divrx_comb_address
     assign lane_present[l] = 9'(value_base) + 9'(l) < 9'd256;
     assign lane_bit[l] = beat_bit + 10'(multiplier * 10'(4 * l));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_beat) begin
       lane_bank[l] <= lane_bit[l][3:2];
       lane_word[l] <= {parity, lane_bit[l][9:4], lane_bit[l][1]};
       lane_half[l] <= lane_bit[l][0];

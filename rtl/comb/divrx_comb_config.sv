@@ -29,7 +29,7 @@ module divrx_comb_config #(
   for (genvar a = 0; a < 4; a++) begin : g_shadow_weight
     divrx_clock_gate u_gate (
         .clk    (clk),
-        .enable (cfg_valid && cfg_addr == 3'(a)),
+        .enable (cfg_valid && cfg_addr == 3'(a) || !rst_n),
         .scan_en(scan_en),
         .gclk   (shadow_weight_clk[a])
     );
@@ -45,7 +45,7 @@ module divrx_comb_config #(
 
   divrx_clock_gate u_shadow_control_gate (
       .clk    (clk),
-      .enable (cfg_valid && cfg_addr == 3'd4),
+      .enable (cfg_valid && cfg_addr == 3'd4 || !rst_n),
       .scan_en(scan_en),
       .gclk   (shadow_control_clk)
   );
@@ -61,7 +61,7 @@ module divrx_comb_config #(
   // load the active registers as the first beat leaves
   divrx_clock_gate u_active_gate (
       .clk    (clk),
-      .enable (first),
+      .enable (first || !rst_n),
       .scan_en(scan_en),
       .gclk   (active_clk)
   );

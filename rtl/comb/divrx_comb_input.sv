@@ -4,6 +4,7 @@ module divrx_comb_input #(
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  scan_en,
     input  logic                  sym_valid,
     input  logic                  sym_first,
     input  logic [LANES*12-1:0]   sym_data,
@@ -26,6 +27,9 @@ module divrx_comb_input #(
     output logic                  bist_start_q
 );
 
+  logic clk_sym;
+  logic clk_cfg;
+
   // register the strobes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -43,11 +47,28 @@ module divrx_comb_input #(
     end
   end
 
-  // register the data beside them
-  always_ff @(posedge clk) begin
+  // register the data beside them, each with its strobe
+  divrx_clock_gate u_sym_gate (
+      .clk    (clk),
+      .enable (sym_valid),
+      .scan_en(scan_en),
+      .gclk   (clk_sym)
+  );
+
+  always_ff @(posedge clk_sym) begin
     sym_data_q <= sym_data;
     sym_erase_q <= sym_erase;
     part_id_q <= part_id;
+  end
+
+  divrx_clock_gate u_cfg_gate (
+      .clk    (clk),
+      .enable (cfg_valid),
+      .scan_en(scan_en),
+      .gclk   (clk_cfg)
+  );
+
+  always_ff @(posedge clk_cfg) begin
     cfg_addr_q <= cfg_addr;
     cfg_data_q <= cfg_data;
   end

@@ -2,6 +2,8 @@
 module divrx_comb_readout (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            scan_en,
+    input  logic            in_reset,
     input  logic            read,
     input  logic            first,
     input  logic            parity,
@@ -18,6 +20,8 @@ module divrx_comb_readout (
   logic [1:0] issued_bank;
   logic       captured_valid;
   logic [1:0] captured_bank;
+  logic       clk_count;
+  logic       clk_output;
 
   // form the address of read i
   assign readout_word = {parity, read_count[8:3], read_count[0]};
@@ -28,7 +32,14 @@ module divrx_comb_readout (
   end
 
   // count reads from the symbol start
-  always_ff @(posedge clk or negedge rst_n) begin
+  divrx_clock_gate u_count_gate (
+      .clk    (clk),
+      .enable (first | read | in_reset),
+      .scan_en(scan_en),
+      .gclk   (clk_count)
+  );
+
+  always_ff @(posedge clk_count or negedge rst_n) begin
     if (!rst_n) begin
       read_count <= '0;
     end else if (first) begin
@@ -43,11 +54,26 @@ module divrx_comb_readout (
     if (!rst_n) begin
       issued_valid <= 1'b0;
       captured_valid <= 1'b0;
-      psum_valid <= 1'b0;
-      psum_data <= '0;
     end else begin
       issued_valid <= read;
       captured_valid <= issued_valid;
+    end
+  end
+
+  // Clock the output register with each word and the edge after the last,
+  // which clears it.
+  divrx_clock_gate u_output_gate (
+      .clk    (clk),
+      .enable (captured_valid | psum_valid | in_reset),
+      .scan_en(scan_en),
+      .gclk   (clk_output)
+  );
+
+  always_ff @(posedge clk_output or negedge rst_n) begin
+    if (!rst_n) begin
+      psum_valid <= 1'b0;
+      psum_data <= '0;
+    end else begin
       psum_valid <= captured_valid;
       psum_data <= captured_valid ? bank_data[captured_bank] : '0;
     end

@@ -3,6 +3,7 @@ module divrx_comb_rmw (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        scan_en,
+    input  logic        in_reset,
     input  logic        update_valid,
     input  logic [7:0]  update_word,
     input  logic        update_half,
@@ -50,6 +51,12 @@ module divrx_comb_rmw (
   logic [2:0]  count;
   logic [31:0] updated;
 
+  logic        clk_read;
+  logic        clk_merge;
+  logic        clk_write;
+  logic        clk_written;
+  logic        clk_older;
+
   // share port A between accumulation and read-out
   divrx_sum_bank u_bank (
       .clk         (clk),
@@ -76,7 +83,14 @@ module divrx_comb_rmw (
     end
   end
 
-  always_ff @(posedge clk) begin
+  divrx_clock_gate u_read_gate (
+      .clk    (clk),
+      .enable (update_valid),
+      .scan_en(scan_en),
+      .gclk   (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     read_word <= update_word;
     read_half <= update_half;
     read_value <= update_value;
@@ -92,16 +106,29 @@ module divrx_comb_rmw (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_valid <= 1'b0;
-      merge_forward <= '0;
     end else begin
       merge_valid <= read_valid;
+    end
+  end
+
+  divrx_clock_gate u_merge_gate (
+      .clk    (clk),
+      .enable (read_valid | in_reset),
+      .scan_en(scan_en),
+      .gclk   (clk_merge)
+  );
+
+  always_ff @(posedge clk_merge or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_forward <= '0;
+    end else begin
       merge_forward[0] <= match[0];
       merge_forward[1] <= match[1] && !match[0];
       merge_forward[2] <= match[2] && !match[1] && !match[0];
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_merge) begin
     merge_word <= read_word;
     merge_half <= read_half;
     merge_value <= read_value;
@@ -150,12 +177,41 @@ module divrx_comb_rmw (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Load the write and the two kept after it only with a write, so that the
+  // port's address and data hold still between writes.
+  divrx_clock_gate u_write_gate (
+      .clk    (clk),
+      .enable (write_en_next),
+      .scan_en(scan_en),
+      .gclk   (clk_write)
+  );
+
+  always_ff @(posedge clk_write) begin
     write_word <= write_word_next;
     write_data <= write_data_next;
     write_halves <= write_halves_next;
+  end
+
+  divrx_clock_gate u_written_gate (
+      .clk    (clk),
+      .enable (write_en),
+      .scan_en(scan_en),
+      .gclk   (clk_written)
+  );
+
+  always_ff @(posedge clk_written) begin
     written_word <= write_word;
     written_data <= write_data;
+  end
+
+  divrx_clock_gate u_older_gate (
+      .clk    (clk),
+      .enable (written_valid),
+      .scan_en(scan_en),
+      .gclk   (clk_older)
+  );
+
+  always_ff @(posedge clk_older) begin
     older_data <= written_data;
   end
 

@@ -16,9 +16,12 @@ module divrx_sum_bank (
 );
 
   logic [31:0] sram_data;
+  logic        sram_data_valid;
+  logic        clk_read;
   /* verilator lint_off UNUSEDSIGNAL */
   // Port B only writes here.
   logic [31:0] unused_b_data;
+  logic        unused_b_data_valid;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic        hold;
@@ -41,6 +44,7 @@ module divrx_sum_bank (
       .rd_en      (rd_en),
       .rd_addr    (rd_addr),
       .rd_data    (sram_data),
+      .rd_data_valid(sram_data_valid),
       .wr_en      (wr_en),
       .wr_addr    (wr_addr),
       .wr_data    (wr_data),
@@ -48,6 +52,7 @@ module divrx_sum_bank (
       .rd_b_en    (1'b0),
       .rd_b_addr  (8'd0),
       .rd_b_data  (unused_b_data),
+      .rd_b_data_valid(unused_b_data_valid),
       .test_enable(test_enable),
       .test_addr  (test_addr),
       .test_data  (test_data),
@@ -60,8 +65,16 @@ module divrx_sum_bank (
       .test_b_ren (test_b_ren)
   );
 
-  // capture read data beside the macro
-  always_ff @(posedge clk) begin
+  // Capture read data beside the macro on the edge after each read,
+  // functional or test, since the memory test compares here too.
+  divrx_clock_gate u_read_gate (
+      .clk    (clk),
+      .enable (sram_data_valid),
+      .scan_en(scan_en),
+      .gclk   (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     rd_data <= sram_data;
   end
 

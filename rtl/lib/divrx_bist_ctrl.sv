@@ -34,6 +34,8 @@ module divrx_bist_ctrl #(
   logic [2:0]          quiet_count;
   logic                run;
   logic                test_enable;
+  logic                clk_run;
+  logic                in_reset;
 
   logic [2:0]          pass;
   logic [2:0]          element;
@@ -140,6 +142,25 @@ module divrx_bist_ctrl #(
     end
   end
 
+  // Hold the gate open from the reset's assertion to the first edge after
+  // its release, so that a simulation that starts in reset sets these
+  // registers too.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // clock the position and the command only while a test runs
+  divrx_clock_gate u_run_gate (
+      .clk    (clk),
+      .enable (run | in_reset),
+      .scan_en(scan_en),
+      .gclk   (clk_run)
+  );
+
   // position in the test: pass, March element, operation of the word, word
   assign march = pass != MASK_PASS;
   assign word_end = march ? step[0] == (element != 3'd0 && element != LAST_ELEMENT) : step == LAST_MASK_STEP;
@@ -147,7 +168,7 @@ module divrx_bist_ctrl #(
   assign pass_end = element_end && (!march || element == LAST_ELEMENT);
   assign last_op = pass_end && !march;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       pass <= '0;
       element <= '0;
@@ -218,7 +239,7 @@ module divrx_bist_ctrl #(
   end
 
   // register the command
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       valid <= 1'b0;
       write <= 1'b0;

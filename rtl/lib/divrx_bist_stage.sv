@@ -51,11 +51,35 @@ module divrx_bist_stage #(
   logic        fails_a;
   logic        fails_b;
   logic        fail_flag;
+  logic        clk_run;
+  logic        in_reset;
+  logic        clk_capture;
+  logic        check_b_first;
 
   assign {hold_next, run_next, enable_next, valid, write, port, addr_next, data_next, mask_next} = command;
 
-  // register the command beside the macro
+  // Hold the gate open from the reset's assertion to the first edge after
+  // its release, so that a simulation that starts in reset sets these
+  // registers too.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // Clock the stage from the controller's start to one edge after its end.
+  // The hold and the fail flag keep their values while the clock is stopped.
+  divrx_clock_gate u_run_gate (
+      .clk    (clk),
+      .enable (run_next | run | in_reset),
+      .scan_en(scan_en),
+      .gclk   (clk_run)
+  );
+
+  // register the command beside the macro
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b0;
       run <= 1'b0;
@@ -97,7 +121,7 @@ module divrx_bist_stage #(
   // Follow each read to the edge after its data is registered: the macro
   // reads on the next edge and the read register takes the data on the one
   // after.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       check_a <= '0;
       read_code <= '0;
@@ -111,10 +135,23 @@ module divrx_bist_stage #(
 
   assign expected = {16{compare_code}};
 
+  // Clock the capture flops on the edge after each test read, when the
+  // macro's outputs hold its data.
+  if (OWN_BITS != '0) begin : g_capture_gate
+    divrx_clock_gate u_gate (
+        .clk    (clk),
+        .enable (check_a[0] | check_b_first | in_reset),
+        .scan_en(scan_en),
+        .gclk   (clk_capture)
+    );
+  end else begin : g_no_capture
+    assign clk_capture = 1'b0;
+  end
+
   // compare port A, with capture flops for the bits that have no register
   for (genvar i = 0; i < 32; i++) begin : g_bit_a
     if (OWN_BITS[i]) begin : g_flop
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge clk_capture or negedge rst_n) begin
         if (!rst_n) begin
           read_a[i] <= 1'b0;
         end else begin
@@ -133,7 +170,7 @@ module divrx_bist_stage #(
     logic [1:0]  check_b;
     logic [31:0] read_b;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk_run or negedge rst_n) begin
       if (!rst_n) begin
         b_ren <= 1'b0;
         check_b <= '0;
@@ -143,9 +180,11 @@ module divrx_bist_stage #(
       end
     end
 
+    assign check_b_first = check_b[0];
+
     for (genvar i = 0; i < 32; i++) begin : g_bit_b
       if (OWN_BITS[i]) begin : g_flop
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge clk_capture or negedge rst_n) begin
           if (!rst_n) begin
             read_b[i] <= 1'b0;
           end else begin
@@ -160,12 +199,13 @@ module divrx_bist_stage #(
     assign fails_b = check_b[1] && read_b != expected;
   end else begin : g_write_b
     assign b_ren = 1'b0;
+    assign check_b_first = 1'b0;
     assign fails_b = 1'b0;
   end
 
   // A shift during the test always reports a fail, from the controller's first
   // edge of the test on.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_run or negedge rst_n) begin
     if (!rst_n) begin
       fail_flag <= 1'b0;
     end else if (((run || run_next) && scan_en) || fails_a || fails_b) begin

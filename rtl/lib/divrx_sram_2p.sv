@@ -7,6 +7,7 @@ module divrx_sram_2p (
     input  logic        rd_en,
     input  logic [7:0]  rd_addr,
     output logic [31:0] rd_data,
+    output logic        rd_data_valid,
     input  logic        wr_en,
     input  logic [7:0]  wr_addr,
     input  logic [31:0] wr_data,
@@ -14,6 +15,7 @@ module divrx_sram_2p (
     input  logic        rd_b_en,
     input  logic [7:0]  rd_b_addr,
     output logic [31:0] rd_b_data,
+    output logic        rd_b_data_valid,
     input  logic        test_enable,
     input  logic [7:0]  test_addr,
     input  logic [31:0] test_data,
@@ -34,6 +36,8 @@ module divrx_sram_2p (
   logic b_men;
   logic test_a_enable;
   logic test_b_enable;
+  logic test_a_read;
+  logic test_b_read;
   logic operation;
 
   // hold both ports off during scan shift and from the start of a memory test
@@ -47,6 +51,8 @@ module divrx_sram_2p (
   // hold the test's operations off during scan shift
   assign test_a_enable = test_a_men & ~scan_en;
   assign test_b_enable = test_b_men & ~scan_en;
+  assign test_a_read = test_enable & test_a_enable & test_a_ren;
+  assign test_b_read = test_enable & test_b_enable & test_b_ren;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
       .A_CLK      (clk),
@@ -84,6 +90,18 @@ module divrx_sram_2p (
       .B_BIST_DIN (test_data),
       .B_BIST_BM  (test_mask)
   );
+
+  // mark the cycle after each read, functional or test, whose data the
+  // registers beside the macro take on the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data_valid <= 1'b0;
+      rd_b_data_valid <= 1'b0;
+    end else begin
+      rd_data_valid <= read_enable | test_a_read;
+      rd_b_data_valid <= read_b_enable | test_b_read;
+    end
+  end
 
   // assertions
   // Judge known values only, since both enables are unknown before reset.
