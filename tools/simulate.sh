@@ -7,7 +7,8 @@ threads=${THREADS:-4}
 
 usage() {
   echo "usage: simulate.sh --work DIR --top NAME [--no-specify] [--define NAME[=VALUE]] [--include DIR]" >&2
-  echo "       [--plusarg TEXT] [--seed N] [--timeout SECONDS] FILE..." >&2
+  echo "       [--plusarg TEXT] [--seed N] [--timeout SECONDS] [--activity FILE --activity-scope PATH --activity-start PS]" >&2
+  echo "       FILE..." >&2
   exit 2
 }
 
@@ -29,6 +30,10 @@ while [ $# -gt 0 ]; do
     --plusarg) plusargs+=("+$2"); shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --timeout) limit=$2; shift 2 ;;
+    --activity) flags+=(--activity "$2"); shift 2 ;;
+    --activity-scope) flags+=(--activity-scope "$2"); shift 2 ;;
+    # pass the start in ps, the top bench's time precision, in which Poppy counts it
+    --activity-start) flags+=(--activity-from "$2"); shift 2 ;;
     -*) usage ;;
     *) files+=("$1"); shift ;;
   esac
