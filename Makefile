@@ -417,6 +417,17 @@ power-breakdown-%:
 	$(PYTHON) scripts/power_breakdown.py --run $(SIGNOFF_OUT_$*) --netlist $(call level_dir,$*)/final.v \
 	  $(if $(filter divrx_comb,$*),--workload $(SIGNOFF_OUT_divrx)) --out $(CHECKS)/$*/power_breakdown.txt
 
+# Flat power of both levels on the top bench's workload run, with both final
+# netlists simulated together and each level's sign-off parasitics at the
+# typical corner. It reads what is built and builds nothing. BUILD and
+# SIGNOFF_OUT_LEVEL can name another build.
+flat-power:
+	$(check_env) OPENROAD=$(OPENROAD) $(PYTHON) scripts/flat_power.py --top-netlist $(TOP)/final.v \
+	  --partition-netlist $(COMB)/final.v --top-spef $(SIGNOFF_OUT_divrx)/parasitics/typ_1p20V_25C.spef \
+	  --partition-spef $(SIGNOFF_OUT_divrx_comb)/parasitics/typ_1p20V_25C.spef --lanes $(LANES) --work $(CHECKS)/flat_power
+
+.PHONY: flat-power
+
 # every one of them, with the failures named at the end
 SIGNOFF_SCRIPTS ?= check-clock-slew-divrx_comb check-clock-slew-divrx trunk-report-divrx_comb trunk-report-divrx \
   spare-map-divrx_comb spare-map-divrx \

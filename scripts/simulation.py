@@ -37,9 +37,12 @@ def model_files():
     return CELL_MODELS + SRAM_MODELS
 
 
-def simulate(work, top, files, log_path, plusargs=(), include=None, seed=1, timeout=1800, show=None, defines=()):
+def simulate(work, top, files, log_path, plusargs=(), include=None, seed=1, timeout=1800, show=None, defines=(),
+             activity=None):
     """Run a bench, copy its output to a log, print the lines that match show.
 
+    activity (file, scope, start in ps) writes the switching activity of the
+    scope from the start to the end of the run as SAIF.
     Returns the exit status and the lines. Only a timeout or a failed start raises."""
     for path in files:
         if not os.path.isfile(path):
@@ -53,6 +56,9 @@ def simulate(work, top, files, log_path, plusargs=(), include=None, seed=1, time
         command += ["--include", include]
     for plusarg in plusargs:
         command += ["--plusarg", plusarg]
+    if activity:
+        saif, scope, start_ps = activity
+        command += ["--activity", os.path.abspath(saif), "--activity-scope", scope, "--activity-start", str(start_ps)]
     command += [os.path.abspath(path) for path in files]
     lines = []
     shown_errors = 0

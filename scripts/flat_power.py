@@ -1,0 +1,357 @@
+#!/usr/bin/env python3
+# Flat power of both levels on the top bench's workload run
+
+import argparse
+import json
+import os
+import re
+import subprocess
+import sys
+import time
+
+from simulation import KIT, ROOT, SimulationError, model_files, simulate
+
+DESIGN = os.path.join(ROOT, "designs", "divrx.json")
+TCL = os.path.join("scripts", "flat_power.tcl")
+TEST = "workload"
+DUT = "dut"
+PARTITIONS = ["u_comb0", "u_comb1", "u_comb2", "u_comb3"]
+GROUPS = ["clock", "sequential", "combinational", "macro"]
+CORNER = "typ_1p20V_25C"
+CORE_PERIOD_NS = 7.518
+MISSING_LIMIT = 5.0
+# The tool's design report and the sum of its instances differ by rounding
+GROUPING_TOLERANCE = 1e-3
+
+# The workload run (seed 1) releases both resets at 162.1 ns, so the window
+# opens at the next rising core_clk edge, number 22 from 0 at 169.155 ns,
+# and closes at the end of the run.
+WINDOW_EDGE = 22
+
+
+class CheckError(Exception):
+    pass
+
+
+def edge_ns(number):
+    """Time of a rising core_clk edge, which first rises after half a period."""
+    return (number + 0.5) * CORE_PERIOD_NS
+
+
+def bench_run():
+    """Design top, and the bench's top, files, plusargs and seed of the workload run."""
+    with open(DESIGN) as handle:
+        design = json.load(handle)
+    bench = design["bench"]
+    runs = [run for run in bench["plusargs"] if f"+test={TEST}" in run.split()]
+    if len(runs) != 1:
+        raise CheckError(f"{DESIGN} lists {len(runs)} {TEST} runs, one expected")
+    plusargs = [word[1:] for word in runs[0].split()]
+    seeds = [int(word.split("=")[1]) for word in plusargs if word.startswith("seed=")]
+    files = [os.path.join(ROOT, path) for path in bench["files"]]
+    return design["top"], bench["top"], files, plusargs, seeds[0] if seeds else 1
+
+
+def stamp(lines, pattern):
+    """Times in ns of the bench's lines that match pattern after the stamp."""
+    return [float(found.group(1)) for found in (re.match(r"\s*([\d.]+) ns  " + pattern + "$", line) for line in lines)
+            if found]
+
+
+def saif_header(path):
+    header = {}
+    with open(path) as handle:
+        for _ in range(40):
+            line = handle.readline()
+            found = re.match(r"\((TIMESCALE|DURATION) (.*)\)\s*$", line.strip())
+            if found:
+                header[found.group(1)] = found.group(2).strip()
+    if "TIMESCALE" not in header or "DURATION" not in header:
+        raise CheckError(f"{path} has no TIMESCALE or DURATION")
+    return header
+
+
+def nominal_voltage(corner):
+    path = os.path.join(KIT, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{corner}.lib")
+    with open(path) as handle:
+        found = re.search(r"nom_voltage\s*:\s*([\d.]+)", handle.read(20000))
+    if not found:
+        raise CheckError(f"{path} gives no nominal voltage")
+    return float(found.group(1))
+
+
+def run_power(arguments, saif, result, log_path):
+    environment = dict(os.environ, POWER_TOP_NETLIST=arguments.top_netlist,
+                       POWER_PARTITION_NETLIST=arguments.partition_netlist, POWER_TOP_SPEF=arguments.top_spef,
+                       POWER_PARTITION_SPEF=arguments.partition_spef, POWER_ACTIVITY=saif,
+                       POWER_SCOPE=arguments.scope, POWER_CORNER=CORNER, POWER_RESULT=result)
+    command = [os.environ.get("OPENROAD", "openroad"), "-threads", os.environ.get("THREADS", "4"), "-no_splash",
+               "-exit", TCL]
+    reason = None
+    with open(log_path, "w") as log:
+        try:
+            process = subprocess.Popen(command, cwd=ROOT, env=environment, stdout=subprocess.PIPE,
+                                       stderr=subprocess.STDOUT, text=True)
+        except OSError as error:
+            raise CheckError(f"cannot start OpenROAD: {error}") from error
+        for line in process.stdout:
+            log.write(line)
+            if line.startswith("flat power:"):
+                print("  " + line.rstrip(), flush=True)
+            if "FAIL" in line or line.startswith("Error"):
+                reason = line.strip()
+        status = process.wait()
+    if status != 0 or not os.path.isfile(result):
+        raise CheckError(f"the power session failed: {reason or f'status {status}'} (see {log_path})")
+
+
+def read_result(path):
+    result = {"pins": {}, "parasitics": {}, "power": {}, "tool": {}}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            kind = fields[0]
+            try:
+                if kind == "window" and len(fields) == 6:
+                    result["window"] = dict(zip(("duration", "tick", "records", "outside", "used"),
+                                                (int(fields[1]), float(fields[2]), *map(int, fields[3:]))))
+                elif kind == "pins" and len(fields) == 9:
+                    names = ("pins", "annotated", "unconnected", "clock", "clock_apart", "unused")
+                    counts = dict(zip(names, map(int, fields[2:8])))
+                    counts["unused_load"] = float(fields[8])
+                    result["pins"][fields[1]] = counts
+                elif kind == "parasitics" and len(fields) == 4:
+                    result["parasitics"][fields[1]] = {"nets": int(fields[2]), "bare": int(fields[3])}
+                elif kind == "power" and len(fields) == 7:
+                    result["power"][(fields[1], fields[2])] = [int(fields[3])] + [float(value) for value in fields[4:]]
+                elif kind == "tool" and len(fields) == 6:
+                    result["tool"][fields[1]] = [float(value) for value in fields[2:]]
+                else:
+                    raise ValueError
+            except ValueError:
+                raise CheckError(f"{path}: cannot read {line.strip()!r}") from None
+    if "window" not in result or "total" not in result["tool"]:
+        raise CheckError(f"{path} has no window or no design power")
+    return result
+
+
+def milliwatts(values):
+    internal, switching, leakage = values
+    return {"internal": internal * 1e3, "switching": switching * 1e3, "leakage": leakage * 1e3,
+            "total": (internal + switching + leakage) * 1e3}
+
+
+def summarize(result, levels):
+    """Power in mW of each level, total and by group, with the block's sum."""
+    table = {}
+    for level in levels + ["block"]:
+        table[level] = {"groups": {}, "cells": {}}
+        for group in GROUPS + ["fill"]:
+            rows = [values for (name, kind), values in result["power"].items()
+                    if kind == group and (level == "block" or name == level)]
+            table[level]["cells"][group] = sum(row[0] for row in rows)
+            table[level]["groups"][group] = milliwatts([sum(row[index] for row in rows) for index in (1, 2, 3)])
+        # fill cells have no signal pins and count in the clock group, as in the tool's report
+        clock = table[level]["groups"]["clock"]
+        for part, value in table[level]["groups"].pop("fill").items():
+            clock[part] += value
+        table[level]["fill_cells"] = table[level]["cells"].pop("fill")
+        table[level].update({part: sum(table[level]["groups"][group][part] for group in GROUPS)
+                             for part in ("internal", "switching", "leakage", "total")})
+    return table
+
+
+def check_grouping(table, result):
+    failures = []
+    tool_total = result["tool"]["total"][3] * 1e3
+    for group in GROUPS:
+        ours = table["block"]["groups"][group]["total"]
+        tool = result["tool"][group][3] * 1e3
+        if abs(ours - tool) > GROUPING_TOLERANCE * tool_total:
+            failures.append(f"the {group} group sums to {ours:.3f} mW over the instances, the tool's report "
+                            f"gives {tool:.3f} mW")
+    if abs(table["block"]["total"] - tool_total) > GROUPING_TOLERANCE * tool_total:
+        failures.append(f"the instances sum to {table['block']['total']:.3f} mW, the tool's report gives "
+                        f"{tool_total:.3f} mW")
+    if result["tool"]["pad"][3] != 0:
+        failures.append("the tool counts pad power, which the split leaves out")
+    return failures
+
+
+def write_report(path, summary):
+    table = summary["power"]
+    levels = [summary["top"]] + PARTITIONS
+    lines = [f"Flat power of {summary['top']}, {summary['corner']} corner, {summary['run']} run", ""]
+    lines.append(f"Run: {summary['bench']} {' '.join('+' + word for word in summary['plusargs'])} on "
+                 f"{summary['netlists']['top']}, with {summary['netlists']['partition']} as "
+                 f"{', '.join(PARTITIONS)} and the kit's SRAM model; {summary['bench_result']} "
+                 f"(log {summary['simulation_log']})")
+    window = summary["window"]
+    lines.append(f"Window: {window['start_ns']:.3f} ns to {window['end_ns']:.3f} ns ({window['length_ns']:.3f} ns, "
+                 f"{window['core_cycles']:.1f} core cycles), from rising core_clk edge {WINDOW_EDGE}, the first "
+                 f"after the resets' release at {window['release_ns']:.1f} ns, to the end of the run")
+    lines.append(f"Corner: {summary['corner']}, the kit's cell and SRAM views; parasitics "
+                 f"{summary['parasitics']['top']} and {summary['parasitics']['partition']} on each copy; "
+                 f"constraints {summary['constraints']}")
+    pins = summary["pins"]
+    lines.append(f"Activity: {pins['annotated']:,} of {pins['pins']:,} leaf pins ({pins['annotated_percent']:.2f}%) "
+                 f"from the simulation, {pins['missing']:,} without ({pins['missing_percent']:.2f}%, limit "
+                 f"{MISSING_LIMIT:.0f}%; {pins['unconnected']:,} of them on no net)")
+    lines.append(f"  {pins['clock']:,} clock pins take the clock's own activity, {pins['clock_apart']} of them more "
+                 f"than 1% from the simulated")
+    lines.append(f"  {pins['unused']:,} pins on the SRAM read-data nets keep no activity in the tool's propagation, so "
+                 f"the switching on these nets (about {summary['left_out_mw']:.3f} mW) is not in the figures")
+    lines.append("")
+    header = f"{'Level':<9}{'Total':>9}{'Internal':>10}{'Switching':>11}{'Leakage':>9}" + \
+        "".join(f"{group.capitalize():>15}" for group in GROUPS) + "   (mW)"
+    lines.append(header)
+    for level in levels + ["block"]:
+        row = table[level]
+        lines.append(f"{level:<9}{row['total']:9.3f}{row['internal']:10.3f}{row['switching']:11.3f}"
+                     f"{row['leakage']:9.4f}" + "".join(f"{row['groups'][group]['total']:15.3f}" for group in GROUPS))
+    lines.append("")
+    lines.append(f"{'Block':<15}{'Total':>9}{'Internal':>10}{'Switching':>11}{'Leakage':>9}{'Cells':>9}   (mW)")
+    for group in GROUPS:
+        part = table["block"]["groups"][group]
+        lines.append(f"{group:<15}{part['total']:9.3f}{part['internal']:10.3f}{part['switching']:11.3f}"
+                     f"{part['leakage']:9.4f}{table['block']['cells'][group]:9,}")
+    lines.append(f"The clock group also holds the {table['block']['fill_cells']:,} fill cells, which have no "
+                 f"signal pins, as the tool's report counts them.")
+    lines.append("")
+    lines.append(summary["verdict"])
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def run(arguments):
+    """Verdict line of the check; a fault that stops it raises."""
+    failures = []
+    start = time.time()
+
+    # check the inputs
+    for label, path in (("netlist", arguments.top_netlist), ("netlist", arguments.partition_netlist),
+                        ("parasitics file", arguments.top_spef), ("parasitics file", arguments.partition_spef)):
+        if not os.path.isfile(path):
+            raise CheckError(f"missing {label} {path}")
+    top, bench, bench_files, plusargs, seed = bench_run()
+    files = bench_files + [arguments.top_netlist, arguments.partition_netlist] + model_files()
+    voltage = nominal_voltage(CORNER)
+    os.makedirs(arguments.work, exist_ok=True)
+    outputs = {name: os.path.join(arguments.work, name) for name in
+               ("activity.saif", "simulation.log", "power.tsv", "openroad.log", "flat_power.txt", "flat_power.json")}
+    for path in outputs.values():
+        if os.path.exists(path):
+            os.remove(path)
+
+    # run the bench on the final netlists, writing the window's activity
+    arguments.scope = f"{bench}/{DUT}"
+    start_ps = round(edge_ns(WINDOW_EDGE) * 1000)
+    print(f"flat_power: {bench} {' '.join('+' + word for word in plusargs)} on {arguments.top_netlist} and "
+          f"{arguments.partition_netlist}, log in {outputs['simulation.log']}", flush=True)
+    status, lines = simulate(arguments.work, bench, files, outputs["simulation.log"], plusargs=plusargs, seed=seed,
+                             timeout=arguments.timeout, defines=[f"DIVRX_LANES={arguments.lanes}"],
+                             show=r"BENCH|FIGURE|\s*[\d.]+ ns  (resets released|pattern \d, )",
+                             activity=(outputs["activity.saif"], f"{bench}.{DUT}", start_ps))
+    if status != 0 or "BENCH PASS" not in lines or "BENCH FAIL" in lines:
+        raise CheckError(f"the bench run did not pass (status {status}, see {outputs['simulation.log']})")
+    if not os.path.isfile(outputs["activity.saif"]):
+        raise CheckError(f"the simulation wrote no activity file {outputs['activity.saif']}")
+
+    # check the window against the bench's own times
+    releases = stamp(lines, "resets released")
+    ends = stamp(lines, r"\d+ core resets, .* errors")
+    if len(releases) != 1 or len(ends) != 1:
+        raise CheckError("the bench log gives no single reset release or end of run")
+    if not edge_ns(WINDOW_EDGE - 1) < releases[0] < edge_ns(WINDOW_EDGE):
+        raise CheckError(f"the resets are released at {releases[0]} ns, so edge {WINDOW_EDGE} at "
+                         f"{edge_ns(WINDOW_EDGE):.3f} ns is not the first after them")
+    header = saif_header(outputs["activity.saif"])
+    if header["TIMESCALE"].replace(" ", "") != "1ps":
+        raise CheckError(f"the activity counts in {header['TIMESCALE']}, the window start was given in ps")
+    start_ns = start_ps / 1000
+    end_ns = start_ns + int(header["DURATION"]) / 1000
+    if abs(end_ns - ends[0]) > 0.06:
+        raise CheckError(f"the activity ends at {end_ns:.3f} ns, the bench at {ends[0]} ns")
+    window = {"start_ns": start_ns, "end_ns": end_ns, "length_ns": end_ns - start_ns,
+              "core_cycles": (end_ns - start_ns) / CORE_PERIOD_NS, "release_ns": releases[0]}
+    print(f"flat_power: bench PASS, window {start_ns:.3f} ns to {end_ns:.3f} ns", flush=True)
+
+    # measure the power of the flat design
+    print(f"flat_power: power at {CORNER} in OpenROAD, log in {outputs['openroad.log']}", flush=True)
+    run_power(arguments, outputs["activity.saif"], outputs["power.tsv"], outputs["openroad.log"])
+    result = read_result(outputs["power.tsv"])
+    if abs(result["window"]["duration"] * result["window"]["tick"] * 1e9 - window["length_ns"]) > 0.001:
+        failures.append("the power session read another window than the activity file's header gives")
+    levels = [top] + PARTITIONS
+    missing_levels = [level for level in levels if level not in result["pins"]]
+    if missing_levels:
+        raise CheckError(f"no pin counts for {', '.join(missing_levels)}")
+    table = summarize(result, levels)
+    failures += check_grouping(table, result)
+
+    # count the pins with activity
+    pins = {name: sum(result["pins"][level][name] for level in levels)
+            for name in ("pins", "annotated", "unconnected", "clock", "clock_apart", "unused")}
+    pins["missing"] = pins["pins"] - pins["annotated"]
+    pins["annotated_percent"] = 100.0 * pins["annotated"] / pins["pins"]
+    pins["missing_percent"] = 100.0 * pins["missing"] / pins["pins"]
+    pins["levels"] = {level: result["pins"][level] for level in levels}
+    if pins["missing_percent"] > MISSING_LIMIT:
+        failures.append(f"activity missing on {pins['missing']:,} of {pins['pins']:,} leaf pins "
+                        f"({pins['missing_percent']:.2f}%), more than {MISSING_LIMIT:.0f}%")
+    left_out_mw = 0.5 * voltage ** 2 * sum(result["pins"][level]["unused_load"] for level in levels) * 1e3
+
+    total = table["block"]["total"]
+    split = ", ".join(f"{level} {table[level]['total']:.3f}" for level in levels)
+    if failures:
+        verdict = "FAIL flat_power: " + "; ".join(failures)
+    else:
+        verdict = (f"PASS flat_power: {total:.3f} mW ({split} mW) at {CORNER} over {start_ns:.3f} to "
+                   f"{end_ns:.3f} ns, activity on {pins['annotated_percent']:.2f}% of {pins['pins']:,} leaf pins")
+    summary = {
+        "top": top, "run": TEST, "bench": bench, "plusargs": plusargs, "seed": seed, "bench_result": "BENCH PASS",
+        "simulation_log": outputs["simulation.log"], "corner": CORNER,
+        "netlists": {"top": arguments.top_netlist, "partition": arguments.partition_netlist},
+        "parasitics": {"top": arguments.top_spef, "partition": arguments.partition_spef},
+        "parasitics_check": result["parasitics"],
+        "constraints": "constraints/divrx.func.sdc", "window": window, "pins": pins,
+        "left_out_mw": left_out_mw, "power": table, "tool_report_mw": {group: milliwatts(values[:3])
+                                                                      for group, values in result["tool"].items()},
+        "seconds": round(time.time() - start, 1), "verdict": verdict,
+    }
+    write_report(outputs["flat_power.txt"], summary)
+    with open(outputs["flat_power.json"], "w") as handle:
+        json.dump(summary, handle, indent=2)
+        handle.write("\n")
+    with open(outputs["flat_power.txt"]) as handle:
+        print(handle.read().rstrip().rpartition("\n")[0])
+    print(f"flat_power: report {outputs['flat_power.txt']}, figures {outputs['flat_power.json']}, "
+          f"{summary['seconds']:.0f} s")
+    return verdict
+
+
+def main():
+    build = os.path.join(ROOT, "build")
+    parser = argparse.ArgumentParser(description="Flat power of both levels on the top bench's workload run")
+    parser.add_argument("--top-netlist", default=os.path.join(build, "divrx", "final.v"))
+    parser.add_argument("--partition-netlist", default=os.path.join(build, "divrx_comb", "final.v"))
+    parser.add_argument("--top-spef", default=os.path.join(build, "signoff", "divrx", "parasitics", f"{CORNER}.spef"))
+    parser.add_argument("--partition-spef",
+                        default=os.path.join(build, "signoff", "divrx_comb", "parasitics", f"{CORNER}.spef"))
+    parser.add_argument("--work", default=os.path.join(build, "checks", "flat_power"))
+    parser.add_argument("--lanes", type=int, default=3, choices=(1, 2, 3), help="LANES of the netlists")
+    parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    arguments = parser.parse_args()
+    for name in ("top_netlist", "partition_netlist", "top_spef", "partition_spef", "work"):
+        setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
+
+    try:
+        verdict = run(arguments)
+    except (CheckError, SimulationError, OSError, ValueError, KeyError) as error:
+        verdict = f"FAIL flat_power: {error}"
+    print(verdict)
+    return 0 if verdict.startswith("PASS") else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
