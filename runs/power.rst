@@ -513,3 +513,147 @@ internal activity at the top is not in the top's run, so the top's table
 holds no partition cell and the workload duties of the partition's valids
 are derived from its pins. The savings are estimates from the per-edge costs
 above, not from a run with the gates in place.
+
+Flat power
+----------
+
+``make flat-power`` gives the block's power with both levels' gate netlists
+in one design, so that each partition is counted at its own activity in the
+top's run instead of at a figure from its own bench. It simulates the top
+bench's ``workload`` run (seed 1) on the top's final netlist, with the
+partition's final netlist as ``u_comb0`` to ``u_comb3`` and the kit's SRAM
+model, and writes the switching activity of a fixed window. The window opens
+at the first rising ``core_clk`` edge after both resets are released (162.1
+ns), at 169.155 ns, and closes at the end of the run, at 124,475.526 ns
+(124,306.371 ns, 16,534.5 core cycles). OpenROAD then links the two netlists
+with the hierarchy kept, reads each level's typical parasitics from its
+sign-off run (the partition's on each copy) and the functional constraints,
+and gives the power at ``typ_1p20V_25C``, split into the top's own cells and
+each copy. The simulator writes one activity record for each net, so every
+leaf pin takes the record of its net. You can give another build with
+``BUILD`` and other sign-off runs with ``SIGNOFF_OUT_divrx`` and
+``SIGNOFF_OUT_divrx_comb``. The report and its JSON go to
+``$(BUILD)/checks/flat_power``. Nothing is built, and the check fails on a
+missing netlist or parasitics file, a copy whose parasitics were not read, a
+bench run without ``BENCH PASS``, and activity missing on more than 5% of
+the leaf pins (supply pins left out, clock pins counted).
+
+Release 2.0 was measured on a copy of its clean-checkout build (both
+``final.v``, both sign-off runs' parasitics and ``lib/``) with
+
+.. code-block:: none
+
+   make flat-power BUILD=/var/cache/fp-build
+
+which passed in 72 s, the simulation taking about 10 s of it. The bench
+reported ``BENCH PASS``, and 164,908 of the 165,714 leaf pins (99.51%) took
+activity from the simulation. The other 806 are the outputs of the spare
+cells, which are on no net. Figures in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Total
+     - Clock
+     - Sequential
+     - Combinational
+     - Macro
+     - Internal
+     - Switching
+     - Leakage
+   * - ``divrx``, own
+     - 23.698
+     - 5.409
+     - 9.793
+     - 2.650
+     - 5.846
+     - 18.588
+     - 5.105
+     - 0.0045
+   * - ``u_comb0``
+     - 11.990
+     - 2.056
+     - 6.932
+     - 0.673
+     - 2.329
+     - 9.853
+     - 2.135
+     - 0.0024
+   * - ``u_comb1``
+     - 11.931
+     - 2.056
+     - 6.864
+     - 0.682
+     - 2.329
+     - 9.794
+     - 2.134
+     - 0.0024
+   * - ``u_comb2``
+     - 11.942
+     - 2.056
+     - 6.871
+     - 0.680
+     - 2.335
+     - 9.800
+     - 2.140
+     - 0.0024
+   * - ``u_comb3``
+     - 11.932
+     - 2.056
+     - 6.866
+     - 0.682
+     - 2.327
+     - 9.795
+     - 2.134
+     - 0.0024
+   * - Block
+     - 71.493
+     - 13.634
+     - 37.326
+     - 5.367
+     - 15.165
+     - 57.830
+     - 13.649
+     - 0.0142
+
+The flat figure is 38.66 mW below sign-off's 110.154 mW, and the partitions
+account for all of it but 0.14 mW. Sign-off counts each partition at a
+typed 21.58 mW, from the partition's ``forward`` run (21.479 mW), in which
+``sym_valid`` is high 0.613 of the cycles. In the workload it is high 0.229 of the cycles, so each copy
+draws 11.93 to 11.99 mW. Against the partition's sign-off figures above, the
+banks drop from 8.429 to 2.33 mW, the flip-flops from 9.115 to 6.86 to 6.93
+mW and the combinational cells from 1.857 to 0.68 mW, while the clock tree
+stays at about 2.06 mW (2.079 mW). Four copies at 9.63 mW less each make 38.5 mW. The top's
+own cells give 23.698 mW against 23.834 mW in sign-off's top run, where the
+partitions ran as RTL.
+
+Both figures take the SRAMs' power from the timer, which weighs their
+enables as independent and so gives about half of their power by access
+count (SRAM power by access count, above). The tool's propagation does not
+reach the SRAMs' read-data nets, so 1,425 pins on them (the read ports and
+the data pins of the flip-flops that they feed) keep no activity there. The
+switching on these nets, about 0.065 mW by their capacitance and simulated
+toggles, is not in the figure, nor is the internal power of those flip-flop
+pins. 8,890 clock pins take the clock's own activity, none of them more than
+1% from the simulated. The run is zero-delay, so glitch power is left out.
+
+With the partition's parasitics pointing at a missing file,
+
+.. code-block:: none
+
+   make flat-power BUILD=/var/cache/fp-build SIGNOFF_OUT_divrx_comb=/var/cache/fp-build/signoff/divrx_comb_missing
+
+stopped before the simulation, the script with exit status 1 (make with 2),
+and printed
+
+.. code-block:: none
+
+   FAIL flat_power: missing parasitics file /var/cache/fp-build/signoff/divrx_comb_missing/parasitics/typ_1p20V_25C.spef
+
+The script also stopped on the top's parasitics read onto each copy
+(``u_comb0: 5458 of 7610 loaded nets without parasitics`` and the same for
+the other copies), on a partition file cut off at 4 MB (``STA-1670`` on
+``u_comb0``), on a missing netlist, and with ``BENCH FAIL`` on a top netlist
+in which one ``llr_data`` output buffer took another input. No sign-off was
+run, and no other corner or bench run was measured.
