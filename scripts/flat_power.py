@@ -2,7 +2,9 @@
 # Flat power of both levels on the top bench's workload run
 
 import argparse
+import hashlib
 import json
+import math
 import os
 import re
 import subprocess
@@ -22,6 +24,7 @@ CORE_PERIOD_NS = 7.518
 MISSING_LIMIT = 5.0
 # The tool's design report and the sum of its instances differ by rounding
 GROUPING_TOLERANCE = 1e-3
+INSTANCE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
 # The workload run (seed 1) releases both resets at 162.1 ns, so the window
 # opens at the next rising core_clk edge, number 22 from 0 at 169.155 ns,
@@ -80,11 +83,20 @@ def nominal_voltage(corner):
     return float(found.group(1))
 
 
-def run_power(arguments, saif, result, log_path):
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def run_power(arguments, saif, result, instances, log_path):
     environment = dict(os.environ, POWER_TOP_NETLIST=arguments.top_netlist,
                        POWER_PARTITION_NETLIST=arguments.partition_netlist, POWER_TOP_SPEF=arguments.top_spef,
                        POWER_PARTITION_SPEF=arguments.partition_spef, POWER_ACTIVITY=saif,
-                       POWER_SCOPE=arguments.scope, POWER_CORNER=CORNER, POWER_RESULT=result)
+                       POWER_SCOPE=arguments.scope, POWER_CORNER=CORNER, POWER_RESULT=result,
+                       POWER_INSTANCES=instances)
     command = [os.environ.get("OPENROAD", "openroad"), "-threads", os.environ.get("THREADS", "4"), "-no_splash",
                "-exit", TCL]
     reason = None
@@ -101,7 +113,7 @@ def run_power(arguments, saif, result, log_path):
             if "FAIL" in line or line.startswith("Error"):
                 reason = line.strip()
         status = process.wait()
-    if status != 0 or not os.path.isfile(result):
+    if status != 0 or not os.path.isfile(result) or not os.path.isfile(instances):
         raise CheckError(f"the power session failed: {reason or f'status {status}'} (see {log_path})")
 
 
@@ -126,12 +138,14 @@ def read_result(path):
                     result["power"][(fields[1], fields[2])] = [int(fields[3])] + [float(value) for value in fields[4:]]
                 elif kind == "tool" and len(fields) == 6:
                     result["tool"][fields[1]] = [float(value) for value in fields[2:]]
+                elif kind == "libraries" and len(fields) > 1:
+                    result["libraries"] = fields[1:]
                 else:
                     raise ValueError
             except ValueError:
                 raise CheckError(f"{path}: cannot read {line.strip()!r}") from None
-    if "window" not in result or "total" not in result["tool"]:
-        raise CheckError(f"{path} has no window or no design power")
+    if "window" not in result or "total" not in result["tool"] or "libraries" not in result:
+        raise CheckError(f"{path} has no window, no design power or no Liberty files")
     return result
 
 
@@ -178,6 +192,54 @@ def check_grouping(table, result):
     return failures
 
 
+def check_instances(path, table, levels):
+    """Rows of the instance table and the failures of its sums against each level's figures."""
+    sums = {level: [0.0, 0.0, 0.0] for level in levels}
+    rows = {level: 0 for level in levels}
+    seen = set()
+    with open(path) as handle:
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != INSTANCE_HEADER:
+            raise CheckError(f"{path} lacks the header {' '.join(INSTANCE_HEADER)}")
+        for number, line in enumerate(handle, 2):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != 6:
+                    raise ValueError
+                values = [float(value) for value in fields[2:]]
+                if not all(math.isfinite(value) for value in values):
+                    raise ValueError
+            except ValueError:
+                raise CheckError(f"{path} line {number} cannot be read: {line.strip()[:80]!r}") from None
+            if abs(sum(values[:3]) - values[3]) > 1e-9 * max(abs(values[3]), 1e-9):
+                raise CheckError(f"{path} line {number}: the parts do not add up to the total")
+            if fields[0] in seen:
+                raise CheckError(f"{path} line {number}: instance {fields[0]} twice")
+            seen.add(fields[0])
+            head, _, rest = fields[0].partition("/")
+            level = head if head in PARTITIONS and rest else levels[0]
+            rows[level] += 1
+            for index in range(3):
+                sums[level][index] += values[index]
+
+    # The table and the figures hold the same numbers, summed in another order.
+    failures = []
+    for level in levels:
+        figures = table[level]
+        cells = sum(figures["cells"].values()) + figures["fill_cells"]
+        if rows[level] != cells:
+            failures.append(f"the instance table holds {rows[level]:,} cells of {level}, the report {cells:,}")
+        for index, part in enumerate(("internal", "switching", "leakage")):
+            summed = sums[level][index] * 1e3
+            if abs(summed - figures[part]) > 1e-6 * max(figures["total"], 1e-6):
+                failures.append(f"the instance table gives {level} {summed:.6f} mW {part} power, the report "
+                                f"{figures[part]:.6f} mW")
+    total = sum(sum(values) for values in sums.values()) * 1e3
+    if abs(total - table["block"]["total"]) > 1e-6 * table["block"]["total"]:
+        failures.append(f"the instance table sums to {total:.6f} mW, the report to {table['block']['total']:.6f} mW")
+    return sum(rows.values()), total, failures
+
+
 def write_report(path, summary):
     table = summary["power"]
     levels = [summary["top"]] + PARTITIONS
@@ -201,6 +263,9 @@ def write_report(path, summary):
                  f"than 1% from the simulated")
     lines.append(f"  {pins['unused']:,} pins on the SRAM read-data nets keep no activity in the tool's propagation, so "
                  f"the switching on these nets (about {summary['left_out_mw']:.3f} mW) is not in the figures")
+    instances = summary["instances"]
+    lines.append(f"Instances: {instances['rows']:,} rows in {instances['table']}, {instances['total_mw']:.3f} mW in all, "
+                 f"checked against the figures of each level below")
     lines.append("")
     header = f"{'Level':<9}{'Total':>9}{'Internal':>10}{'Switching':>11}{'Leakage':>9}" + \
         "".join(f"{group.capitalize():>15}" for group in GROUPS) + "   (mW)"
@@ -238,10 +303,15 @@ def run(arguments):
     voltage = nominal_voltage(CORNER)
     os.makedirs(arguments.work, exist_ok=True)
     outputs = {name: os.path.join(arguments.work, name) for name in
-               ("activity.saif", "simulation.log", "power.tsv", "openroad.log", "flat_power.txt", "flat_power.json")}
+               ("activity.saif", "simulation.log", "power.tsv", "instances.tsv", "openroad.log", "flat_power.txt",
+                "flat_power.json")}
     for path in outputs.values():
         if os.path.exists(path):
             os.remove(path)
+
+    # Others can rebuild a netlist while this runs, so each is hashed
+    # before and after, and the table's readers check the hash.
+    digests = {"top": sha256(arguments.top_netlist), "partition": sha256(arguments.partition_netlist)}
 
     # run the bench on the final netlists, writing the window's activity
     arguments.scope = f"{bench}/{DUT}"
@@ -278,8 +348,12 @@ def run(arguments):
 
     # measure the power of the flat design
     print(f"flat_power: power at {CORNER} in OpenROAD, log in {outputs['openroad.log']}", flush=True)
-    run_power(arguments, outputs["activity.saif"], outputs["power.tsv"], outputs["openroad.log"])
+    run_power(arguments, outputs["activity.saif"], outputs["power.tsv"], outputs["instances.tsv"],
+              outputs["openroad.log"])
     result = read_result(outputs["power.tsv"])
+    for part, path in (("top", arguments.top_netlist), ("partition", arguments.partition_netlist)):
+        if sha256(path) != digests[part]:
+            raise CheckError(f"{path} changed during the run")
     if abs(result["window"]["duration"] * result["window"]["tick"] * 1e9 - window["length_ns"]) > 0.001:
         failures.append("the power session read another window than the activity file's header gives")
     levels = [top] + PARTITIONS
@@ -288,6 +362,11 @@ def run(arguments):
         raise CheckError(f"no pin counts for {', '.join(missing_levels)}")
     table = summarize(result, levels)
     failures += check_grouping(table, result)
+
+    # check the instance table against the figures
+    print(f"flat_power: checking the instance table {outputs['instances.tsv']}", flush=True)
+    rows, table_total, table_failures = check_instances(outputs["instances.tsv"], table, levels)
+    failures += table_failures
 
     # count the pins with activity
     pins = {name: sum(result["pins"][level][name] for level in levels)
@@ -307,16 +386,19 @@ def run(arguments):
         verdict = "FAIL flat_power: " + "; ".join(failures)
     else:
         verdict = (f"PASS flat_power: {total:.3f} mW ({split} mW) at {CORNER} over {start_ns:.3f} to "
-                   f"{end_ns:.3f} ns, activity on {pins['annotated_percent']:.2f}% of {pins['pins']:,} leaf pins")
+                   f"{end_ns:.3f} ns, activity on {pins['annotated_percent']:.2f}% of {pins['pins']:,} leaf pins, "
+                   f"instance table of {rows:,} rows")
     summary = {
         "top": top, "run": TEST, "bench": bench, "plusargs": plusargs, "seed": seed, "bench_result": "BENCH PASS",
         "simulation_log": outputs["simulation.log"], "corner": CORNER,
         "netlists": {"top": arguments.top_netlist, "partition": arguments.partition_netlist},
+        "netlist_sha256": digests, "libraries": result["libraries"],
         "parasitics": {"top": arguments.top_spef, "partition": arguments.partition_spef},
         "parasitics_check": result["parasitics"],
         "constraints": "constraints/divrx.func.sdc", "window": window, "pins": pins,
-        "left_out_mw": left_out_mw, "power": table, "tool_report_mw": {group: milliwatts(values[:3])
-                                                                      for group, values in result["tool"].items()},
+        "left_out_mw": left_out_mw, "power": table,
+        "instances": {"table": outputs["instances.tsv"], "rows": rows, "total_mw": table_total},
+        "tool_report_mw": {group: milliwatts(values[:3]) for group, values in result["tool"].items()},
         "seconds": round(time.time() - start, 1), "verdict": verdict,
     }
     write_report(outputs["flat_power.txt"], summary)

@@ -5,7 +5,7 @@ source scripts/layout_checks.tcl
 set name "flat power"
 set top divrx
 foreach variable {POWER_TOP_NETLIST POWER_PARTITION_NETLIST POWER_TOP_SPEF POWER_PARTITION_SPEF POWER_ACTIVITY
-                  POWER_SCOPE POWER_CORNER POWER_RESULT} {
+                  POWER_SCOPE POWER_CORNER POWER_RESULT POWER_INSTANCES} {
   if {![info exists ::env($variable)]} {
     fail_run $name "$variable is not set; run the check through scripts/flat_power.py"
   }
@@ -199,15 +199,18 @@ foreach pin $leaf_pins {
 }
 puts "$name: [dict size $used] of $records net records reach a leaf pin"
 
-# Power of each leaf instance by level and group, grouped as the tool's
-# design report groups them. Cells without signal pins (fill) fall in the
-# clock group there, and are kept apart here.
+# Power of each leaf instance, written to the instance table and summed by
+# level and group, grouped as the tool's design report groups them. Cells
+# without signal pins (fill) fall in the clock group there, and are kept
+# apart here.
 set scene [sta::cmd_scene]
 set registers {}
 foreach instance [all_registers -cells] {
   dict set registers [get_full_name $instance] 1
 }
 set sums {}
+set table [open $::env(POWER_INSTANCES) w]
+puts $table [join {instance cell internal_w switching_w leakage_w total_w} \t]
 foreach instance [sta::network_leaf_instances] {
   set cell [get_property $instance liberty_cell]
   if {$cell eq ""} {
@@ -230,6 +233,8 @@ foreach instance [sta::network_leaf_instances] {
   }
   set key [list [level_of $full] $group]
   lassign [sta::instance_power $instance $scene] internal switching leakage
+  puts $table [join [list [string map {\\ {}} $full] [get_property $instance ref_name] $internal $switching $leakage \
+    [expr {$internal + $switching + $leakage}]] \t]
   if {![dict exists $sums $key]} {
     dict set sums $key {0 0.0 0.0 0.0}
   }
@@ -237,6 +242,8 @@ foreach instance [sta::network_leaf_instances] {
   dict set sums $key [list [incr count] [expr {$internal_sum + $internal}] [expr {$switching_sum + $switching}] \
     [expr {$leakage_sum + $leakage}]]
 }
+close $table
+puts "$name: instance power in $::env(POWER_INSTANCES)"
 
 # Activity that the power took on each annotated pin. Clock pins that the
 # tool's propagation does not reach take the clock's own activity; other
@@ -273,6 +280,7 @@ puts "$name: activity origins of the leaf pins: $origins"
 # write the results for the driver
 set stream [open $::env(POWER_RESULT) w]
 puts $stream [join [list window $duration $tick $records $outside [dict size $used]] \t]
+puts $stream [join [list libraries {*}[corner_libraries $partition_master $corner]] \t]
 foreach level $levels {
   set counts [dict get $pin_counts $level]
   puts $stream [join [list pins $level [dict get $counts pins] [dict get $counts annotated] [dict get $counts unconnected] \
