@@ -428,6 +428,24 @@ flat-power:
 
 .PHONY: flat-power
 
+# Cut of each line of the power breakdown from an earlier build to this
+# one, both measured by the flat power run. CUT_FROM names the earlier
+# build, laid out as BUILD is, with its sign-off runs' typical parasitics
+# under signoff/LEVEL.
+CUT := $(CHECKS)/power_cut
+$(if $(filter power-cut,$(MAKECMDGOALS)),$(if $(CUT_FROM),,$(error power-cut: give the earlier build as CUT_FROM)))
+power-cut: flat-power
+	$(check_env) OPENROAD=$(OPENROAD) $(PYTHON) scripts/flat_power.py --top-netlist $(CUT_FROM)/divrx/final.v \
+	  --partition-netlist $(CUT_FROM)/divrx_comb/final.v --top-spef $(CUT_FROM)/signoff/divrx/parasitics/typ_1p20V_25C.spef \
+	  --partition-spef $(CUT_FROM)/signoff/divrx_comb/parasitics/typ_1p20V_25C.spef --lanes $(LANES) --work $(CUT)/from
+	$(PYTHON) scripts/power_breakdown.py --flat $(CUT)/from --netlist $(CUT_FROM)/divrx/final.v \
+	  --partition-netlist $(CUT_FROM)/divrx_comb/final.v --out $(CUT)/from/breakdown.txt
+	$(PYTHON) scripts/power_breakdown.py --flat $(CHECKS)/flat_power --netlist $(TOP)/final.v \
+	  --partition-netlist $(COMB)/final.v --out $(CUT)/to/breakdown.txt
+	$(PYTHON) scripts/power_cut.py $(CUT)/from/breakdown.json $(CUT)/to/breakdown.json --out $(CUT)/power_cut.txt
+
+.PHONY: power-cut
+
 # every one of them, with the failures named at the end
 SIGNOFF_SCRIPTS ?= check-clock-slew-divrx_comb check-clock-slew-divrx trunk-report-divrx_comb trunk-report-divrx \
   spare-map-divrx_comb spare-map-divrx \

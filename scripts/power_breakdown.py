@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Power breakdown of a sign-off run"""
+"""Power breakdown of a sign-off run or a flat power run"""
 
 import argparse
+import hashlib
 import json
 import math
 import os
@@ -374,7 +375,10 @@ def power_libraries(run):
 
 
 def read_instances(run):
-    path = run / "power" / "instances.tsv"
+    return read_table(run / "power" / "instances.tsv")
+
+
+def read_table(path):
     lines = read_text(path, "power table").splitlines()
     header = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
     if not lines or lines[0].split("\t") != header:
@@ -1345,14 +1349,249 @@ def opportunities_section(design, rows, owner, activity, behind, level, clock_co
     return lines
 
 
+# flat power run
+
+def read_flat_run(folder):
+    """The flat run's figures, and its instance table by level with the copies' prefixes taken off."""
+    path = folder / "flat_power.json"
+    try:
+        summary = json.loads(read_text(path, "flat power figures"))
+    except ValueError as error:
+        fail_run(f"{path} is no JSON: {error}")
+    for key in ("top", "run", "seed", "corner", "window", "netlists", "netlist_sha256", "libraries", "power",
+                "verdict"):
+        if key not in summary:
+            fail_run(f"{path} has no {key}; it is not from scripts/flat_power.py with the instance table")
+    if not summary["verdict"].startswith("PASS"):
+        fail_run(f"the flat run of {folder} did not pass: {summary['verdict'][:120]}")
+    top = summary["top"]
+    copies = sorted(level for level in summary["power"] if level not in (top, "block"))
+    if not copies:
+        fail_run(f"{path} gives no partition copy")
+    rows, table_path = read_table(folder / "instances.tsv")
+    levels = {level: {} for level in [top] + copies}
+    for name, row in rows.items():
+        head, _, rest = name.partition("/")
+        levels[head if head in copies and rest else top][rest if head in copies and rest else name] = row
+
+    # The table and the figures hold the same numbers, summed in another order.
+    for level, level_rows in levels.items():
+        figures = summary["power"][level]
+        for part, column in (("internal", 1), ("switching", 2), ("leakage", 3)):
+            summed = sum(row[column] for row in level_rows.values()) * 1e3
+            if abs(summed - figures[part]) > 1e-6 * max(figures["total"], 1e-6):
+                fail_run(f"{table_path} gives {level} {summed:.6f} mW of {part} power, {path} {figures[part]:.6f} mW")
+    return summary, levels, table_path
+
+
+def read_flat_netlist(path, digest, what):
+    try:
+        with open(path, "rb") as handle:
+            found = hashlib.sha256(handle.read()).hexdigest()
+    except OSError as error:
+        fail_run(f"cannot read the netlist {path}: {error.strerror}")
+    if found != digest:
+        fail_run(f"{path} is not the {what} netlist of the flat run (SHA-256 {found[:12]}..., the run's {digest[:12]}...)")
+    print(f"power breakdown: reading the netlist {path}")
+    return parse_netlist(path)
+
+
+def partition_cell(netlist, clock_ports):
+    """A cell for the partition's instances at the top, with the partition netlist's ports as its pins."""
+    group = Group("cell", [netlist.name])
+    for direction, bits in (("input", netlist.inputs), ("output", netlist.outputs)):
+        for port in dict.fromkeys(strip_index(bit) for bit in bits):
+            pin = Group("pin", [port])
+            pin.attrs["direction"] = direction
+            if port in clock_ports:
+                pin.attrs["clock"] = "true"
+            group.groups.append(pin)
+    return Cell(group)
+
+
+def check_flat_level(design, rows, table_path, level):
+    missing = sorted(set(design.kind) - set(rows))
+    extra = sorted(set(rows) - set(design.kind))
+    if missing or extra:
+        fail_run(f"the netlist of {level} and {table_path} differ: {len(missing)} instances not in the table "
+                 f"({', '.join(missing[:3])}), {len(extra)} not in the netlist ({', '.join(extra[:3])})")
+    other = sorted(name for name, (master, _) in design.netlist.instances.items() if rows[name][0] != master)
+    if other:
+        fail_run(f"{len(other)} instances of {level} have another cell in {table_path} than in the netlist "
+                 f"({', '.join(other[:3])})")
+
+
+def line_sums(design, rows, owner):
+    """Registers, other cells, internal, switching and leakage power (mW) of every unit and register group."""
+    units, groups = defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0]), defaultdict(lambda: [0, 0, 0.0, 0.0, 0.0])
+    for name, (unit, group, _) in owner.items():
+        _, internal, switching, leakage = rows[name]
+        for entry in (units[unit], groups[unit_kind(unit) + (f" {group}" if group else "")]):
+            entry[0 if design.kind[name] == "register" else 1] += 1
+            entry[2] += internal * 1e3
+            entry[3] += switching * 1e3
+            entry[4] += leakage * 1e3
+    return {"units": units, "groups": groups}
+
+
+def mean_sums(sums):
+    keys = {kind: sums[0][kind].keys() for kind in ("units", "groups")}
+    return {kind: {key: sums[0][kind][key][:2] + [statistics.mean(one[kind][key][index] for one in sums)
+                                                  for index in (2, 3, 4)] for key in keys[kind]}
+            for kind in keys}
+
+
+def section_json(label, sums):
+    def entry(values):
+        return {"registers": values[0], "cells": values[1], "internal_mw": values[2], "switching_mw": values[3],
+                "leakage_mw": values[4], "total_mw": sum(values[2:])}
+
+    total = sum(sum(values[2:]) for values in sums["units"].values())
+    return {"label": label, "total_mw": total,
+            **{kind: {key: entry(values) for key, values in sums[kind].items()} for kind in ("units", "groups")}}
+
+
+def flat_lines(sums, label, columns):
+    """A table of every unit or group of a section, biggest first; columns names the sums shown."""
+    rows = sums[0]
+    total = sum(sum(values[2:]) for values in rows.values())
+    body = []
+    for key in sorted(rows, key=lambda one: (-sum(rows[one][2:]), one)):
+        registers, cells, internal, switching, leakage = rows[key]
+        body.append([key, registers, cells, number(internal), number(switching), number(leakage * 1e3, 2),
+                     *(number(sum(one[key][2:])) for one in sums), f"{100 * sum(rows[key][2:]) / total:.1f}%"])
+    return table([label, "registers", "other cells", "internal mW", "switching mW", "leakage uW", *columns, "share"],
+                 body)
+
+
+def placed_line(owner, rows):
+    how = defaultdict(lambda: [0, 0.0])
+    for name, (_, _, found) in owner.items():
+        how[found][0] += 1
+        how[found][1] += sum(rows[name][1:]) * 1e3
+    labels = {"name": "by name", "forward": "forward", "backward": "back", "clock": "on a clock net",
+              "none": "unattributed"}
+    return "Placed: " + ", ".join(f"{how[key][0]:,} {labels[key]} ({number(how[key][1])} mW)"
+                                  for key in labels if key in how) + "."
+
+
+def flat_main(args):
+    folder = Path(args.flat)
+    print(f"power breakdown: flat run {folder}")
+    summary, levels, table_path = read_flat_run(folder)
+    top = summary["top"]
+    copies = [level for level in levels if level != top]
+    copy = args.copy or copies[0]
+    if copy not in copies:
+        fail_run(f"{copy} is no partition copy of the flat run ({', '.join(copies)})")
+    cells, _ = read_cells(summary["libraries"])
+
+    # read the partition first, for the clock pins of its cell at the top
+    netlists = {"top": args.netlist or summary["netlists"]["top"],
+                "partition": args.partition_netlist or summary["netlists"]["partition"]}
+    partition = read_flat_netlist(netlists["partition"], summary["netlist_sha256"]["partition"], "partition")
+    partition_design = Design(partition, cells, partition.name)
+    partition_clocks, odd, partition_behind = find_clock_tree(partition_design)
+    if odd:
+        fail_run(f"the partition's clock tree passes cells with more than one input or registers: {', '.join(odd[:5])}")
+    clock_ports = {strip_index(source) for where, source in partition_behind.values() if where == "root"}
+    cells[partition.name] = partition_cell(partition, clock_ports)
+    netlist = read_flat_netlist(netlists["top"], summary["netlist_sha256"]["top"], "top")
+    if netlist.name != top:
+        fail_run(f"{netlists['top']} is of {netlist.name}, the flat run of {top}")
+    top_design = Design(netlist, cells, top)
+    clock_cells, odd, behind = find_clock_tree(top_design)
+    if odd:
+        fail_run(f"the top's clock tree passes cells with more than one input or registers: {', '.join(odd[:5])}")
+    copy_names = sorted(name for name, kind in top_design.kind.items() if kind == "partition")
+    if copy_names != copies:
+        fail_run(f"the top netlist holds the copies {', '.join(copy_names)}, the flat run {', '.join(copies)}")
+
+    # The copies are hierarchical in the flat run, so they have no row of
+    # their own and take one of zeros, as in a sign-off table.
+    top_rows = dict(levels[top], **{name: (top_design.netlist.instances[name][0], 0.0, 0.0, 0.0) for name in copies})
+    check_flat_level(top_design, top_rows, table_path, top)
+    for level in copies:
+        check_flat_level(partition_design, levels[level], table_path, level)
+
+    # attribute and sum
+    print("power breakdown: tracing the clock trees and the logic of both netlists")
+    owner = attribute(top_design, clock_cells, behind)
+    partition_owner = attribute(partition_design, partition_clocks, partition_behind)
+    top_sums = line_sums(top_design, top_rows, owner)
+    copy_sums = {level: line_sums(partition_design, levels[level], partition_owner) for level in copies}
+    mean = mean_sums([copy_sums[level] for level in copies])
+    sections = {"top": section_json(f"{top}, own cells", top_sums),
+                "copy": section_json(f"partition copy {copy}", copy_sums[copy]),
+                "partition": section_json(f"a partition copy, the mean of {', '.join(copies)}", mean)}
+    sections["partition"]["copies"] = len(copies)
+
+    # write the report and its figures
+    command = " ".join([Path(sys.argv[0]).as_posix()] + sys.argv[1:])
+    window = summary["window"]
+    text = [f"Power breakdown of the flat run of {top}",
+            f"Generated by {command}",
+            f"Run: {summary['run']} seed {summary['seed']}, {window['start_ns']:.3f} to {window['end_ns']:.3f} ns, "
+            f"{summary['corner']}; power table {table_path}; netlists {netlists['top']} (SHA-256 "
+            f"{summary['netlist_sha256']['top'][:12]}...) and {netlists['partition']} (SHA-256 "
+            f"{summary['netlist_sha256']['partition'][:12]}...) as {', '.join(copies)}.", ""]
+
+    def section(title, lines):
+        text.extend([title, "=" * len(title)] + lines + [""])
+
+    body = [[level, f"{len(levels[level]):,}", number(summary["power"][level]["internal"]),
+             number(summary["power"][level]["switching"]), number(summary["power"][level]["leakage"] * 1e3, 2),
+             number(summary["power"][level]["total"])] for level in levels]
+    section("1. Flat figures", table(["level", "instances", "internal mW", "switching mW", "leakage uW", "total mW"],
+                                     body) + ["", f"The table's rows of each level add up to the run's figures "
+                                                  f"({folder / 'flat_power.json'})."])
+    rule = ("Registers keep their RTL names; other cells without a scope in their name go to the unit of most "
+            "registers that their output reaches through logic (clock gates count as the registers behind them), "
+            "else to the scan, reset or port line that they reach, else to the registers that drive them. A "
+            "register group sums its units of one kind (g_bank[*], u_readout*).")
+    section(f"2. {top}, own cells, by unit", flat_lines([top_sums["units"]], "unit or line", ["total mW"]) +
+            ["", placed_line(owner, top_rows), "", rule])
+    section(f"2a. {top}, own cells, by register group",
+            flat_lines([top_sums["groups"]], "unit kind and group", ["total mW"]))
+    columns = [f"{copy} mW", "mean of copies mW"]
+    section(f"3. Partition copy {copy} by unit, beside the mean of {len(copies)} copies",
+            flat_lines([copy_sums[copy]["units"], mean["units"]], "unit or line", columns) +
+            ["", placed_line(partition_owner, levels[copy])])
+    section(f"3a. Partition copy {copy} by register group", flat_lines([copy_sums[copy]["groups"], mean["groups"]],
+                                                                       "unit kind and group", columns))
+    figures = {"kind": "flat power breakdown", "source": str(folder), "top": top, "run": summary["run"],
+               "seed": summary["seed"], "corner": summary["corner"], "window": window, "netlists": netlists,
+               "netlist_sha256": summary["netlist_sha256"], "block_mw": summary["power"]["block"]["total"],
+               "sections": sections}
+    out = Path(args.out)
+    try:
+        out.parent.mkdir(parents=True, exist_ok=True)
+        out.write_text("\n".join(text).rstrip() + "\n")
+        out.with_suffix(".json").write_text(json.dumps(figures, indent=1) + "\n")
+    except OSError as error:
+        fail_run(f"cannot write {out}: {error.strerror}")
+    print(f"power breakdown: {top} own {number(sections['top']['total_mw'])} mW, {copy} "
+          f"{number(sections['copy']['total_mw'])} mW, mean of {len(copies)} copies "
+          f"{number(sections['partition']['total_mw'])} mW")
+    print(f"power breakdown: written {out} and {out.with_suffix('.json')}")
+    return 0
+
+
 def main():
     parser = Parser(description=__doc__)
-    parser.add_argument("--run", required=True, help="a level's sign-off run folder")
-    parser.add_argument("--netlist", required=True, help="the level's final netlist")
+    parser.add_argument("--run", help="a level's sign-off run folder")
+    parser.add_argument("--flat", help="a flat power run's work folder, in place of --run")
+    parser.add_argument("--netlist", help="the level's final netlist, or with --flat the top's")
+    parser.add_argument("--partition-netlist", help="with --flat, the partition's final netlist")
+    parser.add_argument("--copy", help="with --flat, the partition copy to show beside the mean; default the first")
     parser.add_argument("--sram-lib", help="the SRAM's typical Liberty; default the kit's")
     parser.add_argument("--workload", help="the top's sign-off run, for the partition's valids in the top's workload")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.flat:
+        return flat_main(args)
+    if not args.run or not args.netlist:
+        fail_run("give --run and --netlist, or --flat")
     run = Path(args.run)
     sram_lib = args.sram_lib or os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), SRAM_LIB)
 

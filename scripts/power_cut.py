@@ -1,0 +1,148 @@
+#!/usr/bin/env python3
+"""Cut of each breakdown line between two flat power runs"""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+SECTIONS = [("top", "own cells of the top"), ("partition", "a partition copy, the mean of the copies")]
+LINES = [("groups", "register group"), ("units", "unit or line")]
+
+
+def fail_run(message):
+    print(f"power cut: FAIL, cannot run: {message}")
+    sys.exit(1)
+
+
+class Parser(argparse.ArgumentParser):
+    def error(self, message):
+        fail_run(message)
+
+
+def read_breakdown(path):
+    try:
+        figures = json.loads(Path(path).read_text())
+    except OSError as error:
+        fail_run(f"cannot read the breakdown {path}: {error.strerror}")
+    except ValueError as error:
+        fail_run(f"{path} is no JSON: {error}")
+    if not isinstance(figures, dict) or figures.get("kind") != "flat power breakdown":
+        fail_run(f"{path} is not a breakdown of a flat power run (scripts/power_breakdown.py --flat)")
+    for key in ("run", "seed", "corner", "window", "netlists", "netlist_sha256", "block_mw", "sections"):
+        if key not in figures:
+            fail_run(f"{path} has no {key}")
+
+    # check that every section's lines add up to its total
+    for section, _ in SECTIONS:
+        found = figures["sections"].get(section)
+        if not isinstance(found, dict) or not all(kind in found for kind, _ in LINES) or "total_mw" not in found:
+            fail_run(f"{path} has no section {section} with units, groups and a total")
+        for kind, _ in LINES:
+            try:
+                summed = sum(line["total_mw"] for line in found[kind].values())
+            except (KeyError, TypeError):
+                fail_run(f"{path}: a line of {section} {kind} has no total_mw")
+            if abs(summed - found["total_mw"]) > 1e-6 * max(abs(found["total_mw"]), 1e-3):
+                fail_run(f"{path}: the {kind} of {section} add up to {summed:.6f} mW, its total is "
+                         f"{found['total_mw']:.6f} mW")
+    copies = figures["sections"]["partition"].get("copies")
+    block = figures["sections"]["top"]["total_mw"] + copies * figures["sections"]["partition"]["total_mw"] \
+        if isinstance(copies, int) else None
+    if block is None or abs(block - figures["block_mw"]) > 1e-6 * figures["block_mw"]:
+        fail_run(f"{path}: the top and {copies} partition copies do not add up to the block's {figures['block_mw']} mW")
+    return figures
+
+
+def table(headers, rows):
+    cells = [[str(value) for value in row] for row in rows]
+    widths = [max(len(header), *(len(row[column]) for row in cells)) for column, header in enumerate(headers)]
+
+    def line(values):
+        return "  ".join(value.ljust(width) if column == 0 else value.rjust(width)
+                         for column, (value, width) in enumerate(zip(values, widths))).rstrip()
+
+    return [line(headers), line(["-" * width for width in widths])] + [line(row) for row in cells]
+
+
+def cut_rows(before, after):
+    """(line, from mW or None, to mW or None, cut mW), largest cut first."""
+    rows = []
+    for name in set(before) | set(after):
+        old = before[name]["total_mw"] if name in before else None
+        new = after[name]["total_mw"] if name in after else None
+        rows.append((name, old, new, (old or 0.0) - (new or 0.0)))
+    return sorted(rows, key=lambda row: (-round(row[3], 6), -(row[1] or 0.0), row[0]))
+
+
+def shown(value):
+    return "-" if value is None else f"{value:,.3f}"
+
+
+def percent(old, cut):
+    return f"{100 * cut / old:.1f}%" if old else ""
+
+
+def main():
+    parser = Parser(description=__doc__)
+    parser.add_argument("before", help="breakdown JSON of the earlier flat run")
+    parser.add_argument("after", help="breakdown JSON of the later flat run")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # read both breakdowns and check that they measure the same run
+    print(f"power cut: from {args.before} to {args.after}")
+    before, after = read_breakdown(args.before), read_breakdown(args.after)
+    for key in ("run", "seed", "corner"):
+        if before[key] != after[key]:
+            fail_run(f"the breakdowns are of other runs: {key} {before[key]} and {after[key]}")
+    for edge in ("start_ns", "end_ns"):
+        if abs(before["window"][edge] - after["window"][edge]) > 0.01:
+            fail_run(f"the runs' windows differ: {edge} {before['window'][edge]} and {after['window'][edge]}")
+    if before["sections"]["partition"]["copies"] != after["sections"]["partition"]["copies"]:
+        fail_run("the runs hold another number of partition copies")
+
+    # write one table for each section and kind of line
+    command = " ".join([Path(sys.argv[0]).as_posix()] + sys.argv[1:])
+    window = before["window"]
+    text = [f"Power cut by breakdown line, {before['run']} run seed {before['seed']}, {before['corner']}, "
+            f"{window['start_ns']:.3f} to {window['end_ns']:.3f} ns",
+            f"Generated by {command}"]
+    for label, figures in (("From", before), ("To", after)):
+        text.append(f"{label}: {figures['source']}, netlists {figures['netlists']['top']} (SHA-256 "
+                    f"{figures['netlist_sha256']['top'][:12]}...) and {figures['netlists']['partition']} (SHA-256 "
+                    f"{figures['netlist_sha256']['partition'][:12]}...)")
+    copies = before["sections"]["partition"]["copies"]
+    block_cut = before["block_mw"] - after["block_mw"]
+    text += ["", f"Block: {before['block_mw']:,.3f} mW to {after['block_mw']:,.3f} mW, cut {block_cut:,.3f} mW "
+                 f"({percent(before['block_mw'], block_cut)}), the top's own cells and {copies} partition copies.",
+             "A line held by one run alone shows '-' on the other side. The cut is from less to, so a negative "
+             "cut is a rise.",
+             ""]
+    headers = ["from mW", "to mW", "cut mW", "cut"]
+    number = 0
+    for section, title in SECTIONS:
+        old, new = before["sections"][section], after["sections"][section]
+        for kind, label in LINES:
+            number += 1
+            rows = cut_rows(old[kind], new[kind])
+            body = [["all", shown(old["total_mw"]), shown(new["total_mw"]), shown(old["total_mw"] - new["total_mw"]),
+                     percent(old["total_mw"], old["total_mw"] - new["total_mw"])]]
+            body += [[name, shown(one), shown(two), shown(cut), percent(one, cut)] for name, one, two, cut in rows]
+            heading = f"{number}. {title.capitalize()}, by {label}"
+            text += [heading, "=" * len(heading)] + table([label] + headers, body) + [""]
+            if kind == "groups":
+                print(f"power cut: {section} {old['total_mw']:.3f} -> {new['total_mw']:.3f} mW; biggest cuts "
+                      + ", ".join(f"{name} {cut:.3f}" for name, _, _, cut in rows[:4]))
+    try:
+        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.out).write_text("\n".join(text).rstrip() + "\n")
+    except OSError as error:
+        fail_run(f"cannot write {args.out}: {error.strerror}")
+    print(f"power cut: block {before['block_mw']:.3f} -> {after['block_mw']:.3f} mW, cut {block_cut:.3f} mW")
+    print(f"power cut: written {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
