@@ -657,3 +657,253 @@ the other copies), on a partition file cut off at 4 MB (``STA-1670`` on
 ``u_comb0``), on a missing netlist, and with ``BENCH FAIL`` on a top netlist
 in which one ``llr_data`` output buffer took another input. No sign-off was
 run, and no other corner or bench run was measured.
+
+Cut by line
+~~~~~~~~~~~
+
+Release 2.1 saves power by clock gating, and each change names the line of
+the release 2.0 breakdown that it cuts. ``make power-cut`` measures that
+cut. It runs the flat power on this build, as ``make flat-power`` does, and
+on the earlier build that you give as ``CUT_FROM``, which is laid out as
+``BUILD`` is, with its sign-off runs' typical parasitics in
+``signoff/LEVEL``. Each flat run now also writes ``instances.tsv`` to its
+work folder from the same power session, in the columns of sign-off's
+instance table and with the copy's prefix on every partition cell
+(``u_comb0/g_bank[0].u_rmw...``). The script fails if the table's rows or
+sums differ from the report's figures of any level.
+``scripts/power_breakdown.py --flat`` then reads each table with both final
+netlists and sums it by unit and by register group with the rules of the sign-off breakdown, for the
+top's own cells, one partition copy and the mean of the four copies. It
+refuses a netlist whose SHA-256 is not the one that the flat run recorded,
+and the flat run fails if a netlist changes while it runs.
+``scripts/power_cut.py`` lists every line of both breakdowns with its cut,
+largest first, in ``CHECKS/power_cut/power_cut.txt``. Each step runs again
+every time, so the one command gives all the figures.
+
+The figures below are from the working build of 27 December 2026 and not
+from a release. Its netlists (top SHA-256 ``0ca1e618...``, partition
+``e4a0f414...``) were built from that day's RTL, which holds the partition's
+gating of commit ``a9e0ac1`` and the top's gating before its commit. The
+parasitics come from sign-off runs of that build. The command was
+
+.. code-block:: none
+
+   make power-cut CUT_FROM=/var/cache/fp-build SIGNOFF_OUT_divrx=/var/cache/w23-so/top-par \
+     SIGNOFF_OUT_divrx_comb=/var/cache/w23-so/comb-full CHECKS=/var/cache/cut-build/checks THREADS=2
+
+and it passed in 203 s. Release 2.0 gave the flat figures above again
+(71.493 mW). The working build gives 41.952 mW, a cut of 29.541 mW (41.3%).
+The top's own cells fall from 23.698 to 16.795 mW, and a partition copy
+from 11.949 to 6.289 mW on the mean of the four. The fifteen register groups
+with the largest cut at each level, from report sections 1 and 3, mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top's own cells, register group
+     - Release 2.0 mW
+     - Working build mW
+     - Cut mW
+     - Cut
+   * - All
+     - 23.698
+     - 16.795
+     - 6.903
+     - 29.1%
+   * - ``clock tree buffers``
+     - 5.082
+     - 3.354
+     - 1.728
+     - 34.0%
+   * - ``u_input next_weights``
+     - 0.730
+     - none
+     - 0.730
+     - 100.0%
+   * - ``u_readout* sym_data``
+     - 0.970
+     - 0.490
+     - 0.480
+     - 49.5%
+   * - ``u_llr column``
+     - 1.012
+     - 0.602
+     - 0.410
+     - 40.5%
+   * - ``u_readout* captured``
+     - 0.509
+     - 0.191
+     - 0.318
+     - 62.4%
+   * - ``u_readout* g_three_lanes.captured_b``
+     - 0.508
+     - 0.192
+     - 0.315
+     - 62.1%
+   * - ``u_buffer_write gather``
+     - 0.571
+     - 0.348
+     - 0.223
+     - 39.0%
+   * - ``u_input square``
+     - 1.268
+     - 1.060
+     - 0.208
+     - 16.4%
+   * - ``u_readout* u_bist.g_read_b.read_b``
+     - 0.182
+     - 0.002
+     - 0.180
+     - 98.8%
+   * - ``u_readout* u_bist.read_a``
+     - 0.183
+     - 0.002
+     - 0.180
+     - 98.7%
+   * - ``u_readout* u_bist.test_addr``
+     - 0.182
+     - 0.002
+     - 0.180
+     - 98.8%
+   * - ``u_threshold work``
+     - 0.158
+     - 0.007
+     - 0.151
+     - 95.5%
+   * - ``u_sequencer cfg_data``
+     - 0.146
+     - 0.003
+     - 0.142
+     - 97.8%
+   * - ``u_llr sum``
+     - 0.352
+     - 0.213
+     - 0.139
+     - 39.6%
+   * - ``u_readout* u_sram.u_macro``
+     - 6.304
+     - 6.166
+     - 0.138
+     - 2.2%
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition copy (mean of four), register group
+     - Release 2.0 mW
+     - Working build mW
+     - Cut mW
+     - Cut
+   * - All
+     - 11.949
+     - 6.289
+     - 5.660
+     - 47.4%
+   * - ``clock tree buffers``
+     - 2.044
+     - 1.079
+     - 0.965
+     - 47.2%
+   * - ``g_bank[*] u_rmw.older_data``
+     - 0.779
+     - 0.228
+     - 0.551
+     - 70.7%
+   * - ``g_bank[*] u_rmw.written_data``
+     - 0.782
+     - 0.235
+     - 0.547
+     - 70.0%
+   * - ``g_bank[*] u_rmw.write_data``
+     - 0.966
+     - 0.431
+     - 0.535
+     - 55.4%
+   * - ``g_bank[*] u_rmw.u_bank.rd_data``
+     - 0.692
+     - 0.220
+     - 0.473
+     - 68.2%
+   * - ``g_bank[*] u_rmw.merge_value``
+     - 0.286
+     - 0.090
+     - 0.196
+     - 68.6%
+   * - ``g_bank[*] u_rmw.read_value``
+     - 0.313
+     - 0.130
+     - 0.183
+     - 58.6%
+   * - ``g_bank[*] u_rmw.u_bank.u_bist.test_addr``
+     - 0.181
+     - 0.001
+     - 0.180
+     - 99.3%
+   * - ``g_bank[*] u_rmw.u_bank.u_sram.u_macro``
+     - 2.551
+     - 2.398
+     - 0.153
+     - 6.0%
+   * - ``u_input cfg_data_q``
+     - 0.144
+     - 0.003
+     - 0.142
+     - 98.0%
+   * - ``g_bank[*] u_rmw.written_word``
+     - 0.207
+     - 0.072
+     - 0.134
+     - 65.0%
+   * - ``g_bank[*] u_rmw.write_word``
+     - 0.223
+     - 0.092
+     - 0.131
+     - 58.8%
+   * - ``g_bank[*] u_rmw.read_word``
+     - 0.199
+     - 0.079
+     - 0.120
+     - 60.4%
+   * - ``g_bank[*] u_rmw.merge_word``
+     - 0.172
+     - 0.052
+     - 0.120
+     - 69.6%
+   * - ``u_weight value``
+     - 0.289
+     - 0.174
+     - 0.114
+     - 39.6%
+
+A line takes its RTL name, so a register that was renamed shows in one run
+alone. The top's configuration weights moved from ``next_weights`` to
+``g_weights.weights`` (0.093 mW), so that line's cut is 0.637 mW and not
+0.730 mW. The new lines are small: the registers that hold the gates open
+through reset (``in_reset``) and the SRAM read-data valids take 0.006 to
+0.040 mW a group. The clock gates rise from 0.327 to 0.429 mW at the top and
+from 0.012 to 0.126 mW in a copy. The report also lists every unit
+(sections 2 and 4).
+
+Each script was seen to fail on a bad input, with exit status 1.
+With a wrapper given as ``OPENROAD`` that raised the internal power of one
+flip-flop (``u_comb1/g_bank[2].u_rmw.write_data[5]``) tenfold in the table
+after the session, ``make flat-power BUILD=/var/cache/fp-build`` stopped
+(make with status 2) with
+
+.. code-block:: none
+
+   FAIL flat_power: the instance table gives u_comb1 9.848103 mW internal power, the report 9.794126 mW; the instance table sums to 71.546755 mW, the report to 71.492778 mW
+
+The breakdown of the same table stopped with ``power breakdown: FAIL, cannot
+run: .../instances.tsv gives u_comb1 9.848103 mW of internal power,
+.../flat_power.json 9.794126 mW``, and with the working build's netlists
+given for release 2.0's table with ``... build/divrx_comb/final.v is not the
+partition netlist of the flat run``. The comparison of a breakdown with
+0.5 mW added to one partition group stopped with ``power cut: FAIL, cannot
+run: ...: the groups of partition add up to 6.789132 mW, its total is
+6.289132 mW``.
+
+No layout was built and no sign-off was run. The working build's layouts
+can be rebuilt at any time, and its final figures are to be taken later
+with the same command. The caveats of the flat power above hold for both
+runs.
