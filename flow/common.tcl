@@ -188,6 +188,44 @@ proc clock_network {port} {
   return $kinds
 }
 
+# Move each clock gate to the middle of the registers that it clocks, and
+# legalize, so that its gated tree starts beside its registers and no gated
+# trunk runs across the block from where placement left the gate.
+proc place_gates_by_registers {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_master || [$inst isFixed]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr count
+    }
+    if {$count == 0} {
+      continue
+    }
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  detailed_placement
+  puts "clock gates: $moved moved to the middle of their registers"
+  return $moved
+}
+
 # worst transition at the pins of the clock network, over the loaded corners
 proc report_clock_slew {name} {
   set worst 0.0

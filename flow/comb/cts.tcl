@@ -9,6 +9,8 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 estimate_parasitics -placement
 
+place_gates_by_registers
+
 # Build the tree with no rule of its own: the trunk rule follows below, and
 # the tree's own rules have stopped repair after the tree.
 clock_tree_synthesis -sink_clustering_size $clock_sink_cluster -apply_ndr none

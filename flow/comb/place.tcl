@@ -7,6 +7,32 @@ source flow/comb/scan.tcl
 load_stage 2_pdn
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# Keep global placement out of the west end of each channel between the
+# banks, where every net of the channel enters from the logic band. Cells
+# packed there took the tracks that these nets need, and the global routes
+# overflowed at the mouth. The blockages are soft, so that legalization
+# and repair can still put a cell there.
+set block [ord::get_db_block]
+set banks [lsort -integer -index 1 [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  list $inst [[$inst getBBox] yMin]
+}]]
+foreach {lower upper} [lmap entry $banks {lindex $entry 0}] {
+  set low_box [$lower getBBox]
+  set high_box [$upper getBBox]
+  if {[$high_box yMin] - [$low_box yMax] < [dbu $mouth_min_channel]} {
+    continue
+  }
+  set x_low [expr {[$low_box xMin] - [dbu $mouth_west]}]
+  set x_high [expr {[$low_box xMin] + [dbu $mouth_east]}]
+  set mouth [odb::dbBlockage_create $block $x_low [$low_box yMax] $x_high [$high_box yMin]]
+  $mouth setSoft
+  puts [format "place: channel mouth kept free from %.2f to %.2f um, %.2f to %.2f um" [microns $x_low] [microns $x_high] \
+    [microns [$low_box yMax]] [microns [$high_box yMin]]]
+}
+
 # first placement, by which the chains are stitched
 global_placement -density $place_density -random_seed $place_seed
 stitch_scan_chains
@@ -29,7 +55,12 @@ foreach port [get_ports -filter "direction == output"] {
 }
 puts "place: $held_outputs output ports driven by $output_port_buffer"
 
-# timed placement with the chains in
+# Timed placement with the chains in. The routability pass judges the
+# routes with the capacity that the global route will have, so that it
+# makes room where the banks' channels open to the logic.
+dict for {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_placement -incremental -timing_driven -routability_driven \
   -density $place_density -random_seed $place_seed
 check_constrained

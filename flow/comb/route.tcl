@@ -46,6 +46,11 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+
+# Route every net again with the repairs in, since the incremental route
+# keeps the routes in memory and leaves their overflow where it was.
+file delete -force $report_dir/5_global_congestion.rpt
+global_route -congestion_report_file $report_dir/5_global_congestion.rpt
 estimate_parasitics -global_routing
 report_corner_timing 5_1_global_route
 save_stage 5_1_global_route

@@ -118,6 +118,12 @@ set output_port_buffer sg13g2_buf_4
 set min_routing_layer Metal2
 set max_routing_layer Metal5
 set place_density 0.60
+
+# west ends of the channels between the banks, kept free of global
+# placement: reach west and east of the banks' west edge
+set mouth_min_channel 20.0
+set mouth_west 5.0
+set mouth_east 40.0
 set place_seed 1
 
 # clock tree
