@@ -428,6 +428,23 @@ flat-power:
 
 .PHONY: flat-power
 
+# The same on the vectors run, over the 50 core cycles that the bench waits
+# with the function idle before its memory test, and over the memory test
+# (from the first edge that sees bist_start to the one that sets bist_done),
+# both found by the lines that the bench prints at the test's start and end.
+FLAT_POWER_VECTORS = $(check_env) OPENROAD=$(OPENROAD) $(PYTHON) scripts/flat_power.py --top-netlist $(TOP)/final.v \
+  --partition-netlist $(COMB)/final.v --top-spef $(SIGNOFF_OUT_divrx)/parasitics/typ_1p20V_25C.spef \
+  --partition-spef $(SIGNOFF_OUT_divrx_comb)/parasitics/typ_1p20V_25C.spef --lanes $(LANES) \
+  --plusargs "+test=vectors +seed=4" --from-log "memory test with the function idle"
+
+flat-power-idle:
+	$(FLAT_POWER_VECTORS) --from-offset -50 --to-log "memory test with the function idle" --work $(CHECKS)/flat_power_idle
+
+flat-power-bist:
+	$(FLAT_POWER_VECTORS) --from-offset 1 --to-log "memory test done after" --to-offset -1 --work $(CHECKS)/flat_power_bist
+
+.PHONY: flat-power-idle flat-power-bist
+
 # Cut of each line of the power breakdown from an earlier build to this
 # one, both measured by the flat power run. CUT_FROM names the earlier
 # build, laid out as BUILD is, with its sign-off runs' typical parasitics

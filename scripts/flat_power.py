@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Flat power of both levels on the top bench's workload run
+# Flat power of both levels on a top bench run
 
 import argparse
 import hashlib
@@ -25,6 +25,10 @@ MISSING_LIMIT = 5.0
 # The tool's design report and the sum of its instances differ by rounding
 GROUPING_TOLERANCE = 1e-3
 INSTANCE_HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+MINIMUM_CYCLES = 20
+STAMPED = re.compile(r"\s*([\d.]+) ns  (.*)$")
+# the bench stamps its lines to 0.1 ns
+STAMP_ROUNDING_NS = 0.05
 
 # The workload run (seed 1) releases both resets at 162.1 ns, so the window
 # opens at the next rising core_clk edge, number 22 from 0 at 169.155 ns,
@@ -41,18 +45,60 @@ def edge_ns(number):
     return (number + 0.5) * CORE_PERIOD_NS
 
 
-def bench_run():
-    """Design top, and the bench's top, files, plusargs and seed of the workload run."""
+def bench_run(given=None):
+    """Design top, and the bench's top, files, data folders, run name, plusargs and seed of the given run or the
+    workload run."""
     with open(DESIGN) as handle:
         design = json.load(handle)
     bench = design["bench"]
-    runs = [run for run in bench["plusargs"] if f"+test={TEST}" in run.split()]
-    if len(runs) != 1:
-        raise CheckError(f"{DESIGN} lists {len(runs)} {TEST} runs, one expected")
-    plusargs = [word[1:] for word in runs[0].split()]
+    if given is None:
+        runs = [run for run in bench["plusargs"] if f"+test={TEST}" in run.split()]
+        if len(runs) != 1:
+            raise CheckError(f"{DESIGN} lists {len(runs)} {TEST} runs, one expected")
+        words = runs[0].split()
+    else:
+        words = given.split()
+        if not words or any(len(word) < 2 or not word.startswith("+") for word in words):
+            raise CheckError(f"the plusargs {given!r} are not all of the form +WORD")
+    plusargs = [word[1:] for word in words]
     seeds = [int(word.split("=")[1]) for word in plusargs if word.startswith("seed=")]
+    tests = [word.split("=", 1)[1] for word in plusargs if word.startswith("test=")]
     files = [os.path.join(ROOT, path) for path in bench["files"]]
-    return design["top"], bench["top"], files, plusargs, seeds[0] if seeds else 1
+    name = TEST if given is None else (tests[0] if tests else "given")
+    return design["top"], bench["top"], files, bench.get("data", []), name, plusargs, seeds[0] if seeds else 1
+
+
+def edge_before(time_ns):
+    """Number of the last rising core_clk edge at or before a time."""
+    return math.floor(time_ns / CORE_PERIOD_NS - 0.5 + 1e-9)
+
+
+def stamp_edge(stamp_ns, what):
+    """Last rising core_clk edge before a stamped line, which the stamp's rounding must not blur."""
+    edge = edge_before(stamp_ns - STAMP_ROUNDING_NS)
+    if edge_before(stamp_ns + STAMP_ROUNDING_NS) != edge:
+        raise CheckError(f"{what} at {stamp_ns} ns is within the stamp's rounding of rising core_clk edge "
+                         f"{edge + 1}; give that end of the window in ns")
+    return edge
+
+
+def boundary(side, nanoseconds, pattern, offset, marks, first):
+    """Edge of one end of the window, its account, and the index of its marker's line."""
+    if nanoseconds is not None:
+        anchor = edge_before(nanoseconds)
+        where = f"{nanoseconds} ns"
+    elif pattern is not None:
+        hits = [index for index in range(first, len(marks)) if re.search(pattern, marks[index][1])]
+        if not hits:
+            after = " at or after the start marker's line" if first else ""
+            raise CheckError(f"no line of the bench log{after} matches the {side} marker {pattern!r}")
+        first = hits[0]
+        anchor = stamp_edge(marks[first][0], f"the {side} marker's line")
+        where = f"the line '{marks[first][2]}'"
+    else:
+        return None, None, first
+    edge = anchor + (offset or 0)
+    return edge, f"edge {edge}, {offset or 0:+d} cycles from edge {anchor}, the last at or before {where}", first
 
 
 def stamp(lines, pattern):
@@ -147,6 +193,10 @@ def read_result(path):
     if "window" not in result or "total" not in result["tool"] or "libraries" not in result:
         raise CheckError(f"{path} has no window, no design power or no Liberty files")
     return result
+
+
+def cycle_count(cycles):
+    return f"{cycles:,}" if isinstance(cycles, int) else f"{cycles:,.1f}"
 
 
 def milliwatts(values):
@@ -249,9 +299,19 @@ def write_report(path, summary):
                  f"{', '.join(PARTITIONS)} and the kit's SRAM model; {summary['bench_result']} "
                  f"(log {summary['simulation_log']})")
     window = summary["window"]
-    lines.append(f"Window: {window['start_ns']:.3f} ns to {window['end_ns']:.3f} ns ({window['length_ns']:.3f} ns, "
-                 f"{window['core_cycles']:.1f} core cycles), from rising core_clk edge {WINDOW_EDGE}, the first "
-                 f"after the resets' release at {window['release_ns']:.1f} ns, to the end of the run")
+    if "start_edge" in window:
+        lines.append(f"Window: {window['start_ns']:.3f} ns to {window['end_ns']:.3f} ns ({window['length_ns']:.3f} ns, "
+                     f"{cycle_count(window['core_cycles'])} core cycles), the toggles after its start up to and "
+                     f"including its end")
+        lines.append(f"  start at rising core_clk {window['start']}")
+        stopped = window["end_edge"] is not None
+        lines.append(f"  end at {'rising core_clk ' if stopped else ''}{window['end']}")
+        lines.append(f"  activity from the same run again{', stopped at the end,' if stopped else ''} with the same "
+                     f"lines printed up to there (log {window['activity_log']})")
+    else:
+        lines.append(f"Window: {window['start_ns']:.3f} ns to {window['end_ns']:.3f} ns ({window['length_ns']:.3f} ns, "
+                     f"{window['core_cycles']:.1f} core cycles), from rising core_clk edge {WINDOW_EDGE}, the first "
+                     f"after the resets' release at {window['release_ns']:.1f} ns, to the end of the run")
     lines.append(f"Corner: {summary['corner']}, the kit's cell and SRAM views; parasitics "
                  f"{summary['parasitics']['top']} and {summary['parasitics']['partition']} on each copy; "
                  f"constraints {summary['constraints']}")
@@ -288,33 +348,8 @@ def write_report(path, summary):
         handle.write("\n".join(lines) + "\n")
 
 
-def run(arguments):
-    """Verdict line of the check; a fault that stops it raises."""
-    failures = []
-    start = time.time()
-
-    # check the inputs
-    for label, path in (("netlist", arguments.top_netlist), ("netlist", arguments.partition_netlist),
-                        ("parasitics file", arguments.top_spef), ("parasitics file", arguments.partition_spef)):
-        if not os.path.isfile(path):
-            raise CheckError(f"missing {label} {path}")
-    top, bench, bench_files, plusargs, seed = bench_run()
-    files = bench_files + [arguments.top_netlist, arguments.partition_netlist] + model_files()
-    voltage = nominal_voltage(CORNER)
-    os.makedirs(arguments.work, exist_ok=True)
-    outputs = {name: os.path.join(arguments.work, name) for name in
-               ("activity.saif", "simulation.log", "power.tsv", "instances.tsv", "openroad.log", "flat_power.txt",
-                "flat_power.json")}
-    for path in outputs.values():
-        if os.path.exists(path):
-            os.remove(path)
-
-    # Others can rebuild a netlist while this runs, so each is hashed
-    # before and after, and the table's readers check the hash.
-    digests = {"top": sha256(arguments.top_netlist), "partition": sha256(arguments.partition_netlist)}
-
-    # run the bench on the final netlists, writing the window's activity
-    arguments.scope = f"{bench}/{DUT}"
+def workload_run(arguments, bench, files, plusargs, seed, outputs):
+    """Window of the workload run, from the first edge after the reset release to the end, in one run."""
     start_ps = round(edge_ns(WINDOW_EDGE) * 1000)
     print(f"flat_power: {bench} {' '.join('+' + word for word in plusargs)} on {arguments.top_netlist} and "
           f"{arguments.partition_netlist}, log in {outputs['simulation.log']}", flush=True)
@@ -345,6 +380,145 @@ def run(arguments):
     window = {"start_ns": start_ns, "end_ns": end_ns, "length_ns": end_ns - start_ns,
               "core_cycles": (end_ns - start_ns) / CORE_PERIOD_NS, "release_ns": releases[0]}
     print(f"flat_power: bench PASS, window {start_ns:.3f} ns to {end_ns:.3f} ns", flush=True)
+    return window
+
+
+def given_window(arguments):
+    return any(getattr(arguments, name) is not None for name in ("from_ns", "from_log", "to_ns", "to_log"))
+
+
+def window_run(arguments, bench, files, plusargs, seed, outputs):
+    """Window of a given run, found in a run to the end, and its activity from a second run that stops there."""
+
+    # The bench reads its case files from the folder that it runs in.
+    for folder in arguments.data:
+        link = os.path.join(arguments.work, folder)
+        os.makedirs(os.path.dirname(link), exist_ok=True)
+        if os.path.islink(link):
+            os.remove(link)
+        if not os.path.exists(link):
+            os.symlink(os.path.join(ROOT, folder), link)
+
+    print(f"flat_power: {bench} {' '.join('+' + word for word in plusargs)} on {arguments.top_netlist} and "
+          f"{arguments.partition_netlist}, log in {outputs['simulation.log']}", flush=True)
+    status, lines = simulate(arguments.work, bench, files, outputs["simulation.log"], plusargs=plusargs, seed=seed,
+                             timeout=arguments.timeout, defines=[f"DIVRX_LANES={arguments.lanes}"],
+                             show=r"BENCH|FIGURE|\s*[\d.]+ ns  (resets released|memory test|test )")
+    if status != 0 or "BENCH PASS" not in lines or "BENCH FAIL" in lines:
+        raise CheckError(f"the bench run did not pass (status {status}, see {outputs['simulation.log']})")
+
+    # find the ends of the window in the log
+    periods = [float(found.group(1)) for found in (re.search(r", core period ([\d.]+) ns,", line) for line in lines)
+               if found]
+    if periods != [CORE_PERIOD_NS]:
+        raise CheckError(f"the bench log gives the core period as {periods or 'nothing'}, the window counts "
+                         f"{CORE_PERIOD_NS} ns")
+    releases = stamp(lines, "resets released")
+    ends = stamp(lines, r"\d+ core resets, .* errors")
+    if len(releases) != 1 or len(ends) != 1:
+        raise CheckError("the bench log gives no single reset release or end of run")
+    release_edge = stamp_edge(releases[0], "the resets' release") + 1
+    marks = [(float(found.group(1)), found.group(2), line.strip()) for found, line in
+             ((STAMPED.match(line), line) for line in lines) if found]
+    start, start_text, first = boundary("start", arguments.from_ns, arguments.from_log, arguments.from_offset,
+                                        marks, 0)
+    end, end_text, _ = boundary("end", arguments.to_ns, arguments.to_log, arguments.to_offset, marks,
+                                first if arguments.from_log is not None else 0)
+    if start is None:
+        start = release_edge
+        start_text = f"edge {start}, the first after the resets' release at {releases[0]} ns"
+    if start < release_edge:
+        raise CheckError(f"the window starts at edge {start}, before edge {release_edge}, the first after the "
+                         f"resets' release")
+    if end is not None and edge_ns(end) > ends[0] - STAMP_ROUNDING_NS:
+        raise CheckError(f"the window ends at edge {end} ({edge_ns(end):.3f} ns), not before the run ends at "
+                         f"{ends[0]} ns")
+    start_ps = round(edge_ns(start) * 1000)
+    end_ps = round(edge_ns(end) * 1000) if end is not None else None
+    cycles = end - start if end is not None else (ends[0] - start_ps / 1000) / CORE_PERIOD_NS
+    if cycles <= 0:
+        raise CheckError(f"the window from edge {start} to edge {end} is empty")
+    if cycles < MINIMUM_CYCLES:
+        raise CheckError(f"the window from edge {start} to edge {end} holds {cycles} core cycles, under "
+                         f"{MINIMUM_CYCLES}")
+    print(f"flat_power: bench PASS, window start at {start_text}", flush=True)
+    print(f"flat_power: window end at {end_text or 'the end of the run'}", flush=True)
+
+    # run the same seed again, writing the window's activity
+    print(f"flat_power: the same run again for the activity of {start_ps / 1000:.3f} to "
+          f"{(end_ps / 1000 if end_ps is not None else ends[0]):.3f} ns, log in {outputs['activity.log']}", flush=True)
+    activity = (outputs["activity.saif"], f"{bench}.{DUT}", start_ps) + ((end_ps,) if end_ps is not None else ())
+    status, window_lines = simulate(arguments.work, bench, files, outputs["activity.log"], plusargs=plusargs,
+                                    seed=seed, timeout=arguments.timeout, defines=[f"DIVRX_LANES={arguments.lanes}"],
+                                    activity=activity)
+    if end is None and (status != 0 or "BENCH PASS" not in window_lines or "BENCH FAIL" in window_lines):
+        raise CheckError(f"the activity run did not pass (status {status}, see {outputs['activity.log']})")
+    if end is not None and status != 0:
+        raise CheckError(f"the activity run did not stop cleanly at the window's end (status {status}, see "
+                         f"{outputs['activity.log']})")
+    if not os.path.isfile(outputs["activity.saif"]):
+        raise CheckError(f"the simulation wrote no activity file {outputs['activity.saif']}")
+
+    # The second run is only taken for the first if it printed the same
+    # lines up to the window's end.
+    printed = [line for line in lines if STAMPED.match(line)]
+    again = [line for line in window_lines if STAMPED.match(line)]
+    if end is None:
+        same = again == printed
+    else:
+        before = [line for line in printed if float(STAMPED.match(line).group(1)) < end_ps / 1000 - STAMP_ROUNDING_NS]
+        same = again == printed[:len(again)] and len(again) >= len(before)
+    if not same:
+        raise CheckError(f"the activity run printed other lines than the bench run (see {outputs['activity.log']})")
+
+    # check the activity file against the window
+    header = saif_header(outputs["activity.saif"])
+    if header["TIMESCALE"].replace(" ", "") != "1ps":
+        raise CheckError(f"the activity counts in {header['TIMESCALE']}, the window was given in ps")
+    duration = int(header["DURATION"])
+    if end is not None and duration != end_ps - start_ps:
+        raise CheckError(f"the activity covers {duration} ps, the window {end_ps - start_ps} ps")
+    end_ns = start_ps / 1000 + duration / 1000
+    if end is None and abs(end_ns - ends[0]) > 0.06:
+        raise CheckError(f"the activity ends at {end_ns:.3f} ns, the bench at {ends[0]} ns")
+    start_ns = start_ps / 1000
+    print(f"flat_power: window {start_ns:.3f} ns to {end_ns:.3f} ns, activity run "
+          f"{'stopped there' if end is not None else 'passed'}", flush=True)
+    return {"start_ns": start_ns, "end_ns": end_ns, "length_ns": end_ns - start_ns, "core_cycles": cycles,
+            "release_ns": releases[0], "start_edge": start, "end_edge": end, "start": start_text,
+            "end": end_text or "the end of the run", "activity_log": outputs["activity.log"]}
+
+
+def run(arguments):
+    """Verdict line of the check; a fault that stops it raises."""
+    failures = []
+    start = time.time()
+
+    # check the inputs
+    for label, path in (("netlist", arguments.top_netlist), ("netlist", arguments.partition_netlist),
+                        ("parasitics file", arguments.top_spef), ("parasitics file", arguments.partition_spef)):
+        if not os.path.isfile(path):
+            raise CheckError(f"missing {label} {path}")
+    top, bench, bench_files, arguments.data, test, plusargs, seed = bench_run(arguments.plusargs)
+    files = bench_files + [arguments.top_netlist, arguments.partition_netlist] + model_files()
+    voltage = nominal_voltage(CORNER)
+    os.makedirs(arguments.work, exist_ok=True)
+    outputs = {name: os.path.join(arguments.work, name) for name in
+               ("activity.saif", "simulation.log", "activity.log", "power.tsv", "instances.tsv", "openroad.log",
+                "flat_power.txt", "flat_power.json")}
+    for path in outputs.values():
+        if os.path.exists(path):
+            os.remove(path)
+
+    # Others can rebuild a netlist while this runs, so each is hashed
+    # before and after, and the table's readers check the hash.
+    digests = {"top": sha256(arguments.top_netlist), "partition": sha256(arguments.partition_netlist)}
+
+    # run the bench on the final netlists, writing the window's activity
+    arguments.scope = f"{bench}/{DUT}"
+    given = given_window(arguments) or arguments.plusargs is not None
+    window = (window_run if given else workload_run)(arguments, bench, files, plusargs, seed, outputs)
+    start_ns, end_ns = window["start_ns"], window["end_ns"]
 
     # measure the power of the flat design
     print(f"flat_power: power at {CORNER} in OpenROAD, log in {outputs['openroad.log']}", flush=True)
@@ -382,14 +556,16 @@ def run(arguments):
 
     total = table["block"]["total"]
     split = ", ".join(f"{level} {table[level]['total']:.3f}" for level in levels)
+    over = f"{start_ns:.3f} to {end_ns:.3f} ns"
+    if given:
+        over += f" ({cycle_count(window['core_cycles'])} core cycles of the {test} run)"
     if failures:
         verdict = "FAIL flat_power: " + "; ".join(failures)
     else:
-        verdict = (f"PASS flat_power: {total:.3f} mW ({split} mW) at {CORNER} over {start_ns:.3f} to "
-                   f"{end_ns:.3f} ns, activity on {pins['annotated_percent']:.2f}% of {pins['pins']:,} leaf pins, "
-                   f"instance table of {rows:,} rows")
+        verdict = (f"PASS flat_power: {total:.3f} mW ({split} mW) at {CORNER} over {over}, activity on "
+                   f"{pins['annotated_percent']:.2f}% of {pins['pins']:,} leaf pins, instance table of {rows:,} rows")
     summary = {
-        "top": top, "run": TEST, "bench": bench, "plusargs": plusargs, "seed": seed, "bench_result": "BENCH PASS",
+        "top": top, "run": test, "bench": bench, "plusargs": plusargs, "seed": seed, "bench_result": "BENCH PASS",
         "simulation_log": outputs["simulation.log"], "corner": CORNER,
         "netlists": {"top": arguments.top_netlist, "partition": arguments.partition_netlist},
         "netlist_sha256": digests, "libraries": result["libraries"],
@@ -414,7 +590,8 @@ def run(arguments):
 
 def main():
     build = os.path.join(ROOT, "build")
-    parser = argparse.ArgumentParser(description="Flat power of both levels on the top bench's workload run")
+    parser = argparse.ArgumentParser(description="Flat power of both levels on a top bench run, by default the "
+                                     "workload run from the reset release to its end")
     parser.add_argument("--top-netlist", default=os.path.join(build, "divrx", "final.v"))
     parser.add_argument("--partition-netlist", default=os.path.join(build, "divrx_comb", "final.v"))
     parser.add_argument("--top-spef", default=os.path.join(build, "signoff", "divrx", "parasitics", f"{CORNER}.spef"))
@@ -423,7 +600,28 @@ def main():
     parser.add_argument("--work", default=os.path.join(build, "checks", "flat_power"))
     parser.add_argument("--lanes", type=int, default=3, choices=(1, 2, 3), help="LANES of the netlists")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    parser.add_argument("--plusargs", help="another bench run, such as '+test=vectors +seed=4'")
+    for side, default in (("from", "the first rising core_clk edge after the resets' release"),
+                          ("to", "the end of the run")):
+        parser.add_argument(f"--{side}-ns", type=float, metavar="NS",
+                            help=f"window {side} the last rising core_clk edge at or before this time ({default} "
+                                 f"if no time or marker is given)")
+        parser.add_argument(f"--{side}-log", metavar="REGEX",
+                            help=f"window {side} the last rising core_clk edge at or before the first stamped "
+                                 f"bench line{' from the start marker on' if side == 'to' else ''} that matches")
+        parser.add_argument(f"--{side}-offset", type=int, metavar="CYCLES", help="core cycles added to that edge")
     arguments = parser.parse_args()
+    for side in ("from", "to"):
+        nanoseconds, pattern, offset = (getattr(arguments, f"{side}_{name}") for name in ("ns", "log", "offset"))
+        if nanoseconds is not None and pattern is not None:
+            parser.error(f"give --{side}-ns or --{side}-log, not both")
+        if offset is not None and nanoseconds is None and pattern is None:
+            parser.error(f"--{side}-offset needs --{side}-ns or --{side}-log")
+        if pattern is not None:
+            try:
+                re.compile(pattern)
+            except re.error as error:
+                parser.error(f"--{side}-log {pattern!r}: {error}")
     for name in ("top_netlist", "partition_netlist", "top_spef", "partition_spef", "work"):
         setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
 

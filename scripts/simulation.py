@@ -42,7 +42,9 @@ def simulate(work, top, files, log_path, plusargs=(), include=None, seed=1, time
     """Run a bench, copy its output to a log, print the lines that match show.
 
     activity (file, scope, start in ps) writes the switching activity of the
-    scope from the start to the end of the run as SAIF.
+    scope from the start to the end of the run as SAIF. A fourth item, an end
+    in ps, stops the run there instead, and status 0 then means a clean stop
+    at that time.
     Returns the exit status and the lines. Only a timeout or a failed start raises."""
     for path in files:
         if not os.path.isfile(path):
@@ -57,8 +59,10 @@ def simulate(work, top, files, log_path, plusargs=(), include=None, seed=1, time
     for plusarg in plusargs:
         command += ["--plusarg", plusarg]
     if activity:
-        saif, scope, start_ps = activity
+        saif, scope, start_ps, *end = activity
         command += ["--activity", os.path.abspath(saif), "--activity-scope", scope, "--activity-start", str(start_ps)]
+        if end:
+            command += ["--activity-end", str(end[0])]
     command += [os.path.abspath(path) for path in files]
     lines = []
     shown_errors = 0
