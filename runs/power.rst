@@ -907,3 +907,174 @@ No layout was built and no sign-off was run. The working build's layouts
 can be rebuilt at any time, and its final figures are to be taken later
 with the same command. The caveats of the flat power above hold for both
 runs.
+
+Idle and memory test
+~~~~~~~~~~~~~~~~~~~~
+
+The integration guide also needs the block's power with the function idle
+and while the memory test runs. The top bench has such stretches only in
+its ``vectors`` run (seed 4), where ``bist_idle()`` drains the function,
+waits 50 core cycles, runs the memory test with the function idle and then
+plays a case. You can give ``scripts/flat_power.py`` another run with
+``--plusargs`` and a window with ``--from-ns`` or ``--from-log REGEX`` and
+``--to-ns`` or ``--to-log REGEX``, each with an offset in core cycles
+(``--from-offset``, ``--to-offset``). Each end of the window is the last
+rising ``core_clk`` edge at or before the time or the stamp of the first
+matching bench line, moved by the offset, and the window holds the toggles
+after its start edge up to and including its end edge. The script runs the
+bench to its end and finds the window in the log. It then runs the same seed
+again with the simulator stopped at the window's end
+(``tools/simulate.sh --activity-end``), so that the activity file holds the
+window alone. It fails on a marker that no line matches, and on a window
+that is empty, shorter than 20 cycles, before the resets' release or past
+the end of the run. It also fails if the second run prints other lines than
+the first up to the window's end, or if its activity does not cover exactly
+the window. Without these options ``make flat-power`` gives the same report,
+instance table and figures byte for byte as before (release 2.0, 71.493 mW),
+and only the run time in the JSON differs.
+
+The bench prints no line where the idle stretch begins, because
+``drain()`` prints nothing, so the stretch is found by a count of cycles.
+``bist_begin()`` prints ``memory test with the function idle`` at the
+falling edge that ends the 50-cycle wait, and the stretch is the 50 rising
+edges before that line. ``bist_start`` rises at the next falling edge. The
+memory test runs from the first rising edge that sees it high, the second
+after the line, to the edge that sets ``bist_done``. That edge comes just
+before the last rising edge ahead of the line ``memory test done after 12043
+core cycles``, at which the bench sees ``bist_done`` high. The test's window
+is therefore as long as the bench's ``FIGURE bist_cycles 12043``. The runs
+of both builds print the same lines, so their windows are the same:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Markers and offsets
+     - Rising edges
+     - Window
+   * - ``make flat-power-idle``
+     - ``memory test with the function idle`` -50 to the same line +0
+     - 26,770 to 26,819 (50 cycles)
+     - 201,253.101 to 201,629.001 ns (375.900 ns)
+   * - ``make flat-power-bist``
+     - ``memory test with the function idle`` +1 to ``memory test done
+       after`` -1
+     - 26,821 to 38,863 (12,043 cycles)
+     - 201,636.519 to 292,175.793 ns (90,539.274 ns)
+
+Release 2.0 was measured on the copy of its clean-checkout build used above,
+and the working build of 27 December 2026 (not a release) on the netlists of
+its sign-off runs:
+
+.. code-block:: none
+
+   make flat-power-idle BUILD=/var/cache/fp-build THREADS=2
+   make flat-power-bist BUILD=/var/cache/fp-build THREADS=2
+   make flat-power-idle BUILD=/var/cache/idle-build/w23 SIGNOFF_OUT_divrx=/var/cache/w23-so/top-par \
+     SIGNOFF_OUT_divrx_comb=/var/cache/w23-so/comb-full CHECKS=/var/cache/idle-build/checks THREADS=2
+   make flat-power-bist BUILD=/var/cache/idle-build/w23 SIGNOFF_OUT_divrx=/var/cache/w23-so/top-par \
+     SIGNOFF_OUT_divrx_comb=/var/cache/w23-so/comb-full CHECKS=/var/cache/idle-build/checks THREADS=2
+
+Each passed in 95 to 104 s, with ``BENCH PASS`` in the first run and a
+clean stop at the window's end in the second. Activity reached 99.51% of
+165,714 leaf pins in release 2.0 and 99.53% of 170,253 in the working build
+(the spare cells' outputs, on no net, make the rest). Figures in mW at
+``typ_1p20V_25C``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Release 2.0, idle
+     - Release 2.0, memory test
+     - Working build, idle
+     - Working build, memory test
+   * - ``divrx``, own
+     - 16.766
+     - 27.748
+     - 4.824
+     - 18.900
+   * - ``u_comb0``
+     - 8.719
+     - 19.771
+     - 1.061
+     - 13.648
+   * - ``u_comb1``
+     - 8.634
+     - 19.765
+     - 1.061
+     - 13.653
+   * - ``u_comb2``
+     - 8.545
+     - 19.770
+     - 1.061
+     - 13.651
+   * - ``u_comb3``
+     - 8.616
+     - 19.765
+     - 1.061
+     - 13.653
+   * - Block
+     - 51.281
+     - 106.820
+     - 9.070
+     - 73.505
+   * - Block clock group
+     - 13.619
+     - 13.619
+     - 6.141
+     - 8.759
+   * - Block sequential
+     - 35.505
+     - 37.927
+     - 2.718
+     - 11.847
+   * - Block macro (SRAMs)
+     - 0.258
+     - 48.278
+     - 0.003
+     - 48.014
+
+Release 2.0 has a clock gate in front of 18.3% of the partition's
+flip-flops and 42.4% of the top's (Clock gates, above), so with the function
+idle its flip-flops still take 35.5 mW. The working build's gating takes the
+idle block from 51.281 to 9.070 mW. The memory test reads and writes all 20
+SRAMs, which take about 48 mW in both builds. The working build's cut in the
+test (106.820 to 73.505 mW) comes mostly from the flip-flops (37.927 to
+11.847 mW) and the clock group (13.619 to 8.759 mW).
+
+The idle window is 50 core cycles long (375.9 ns), the only cycles that the
+bench's code is known to keep idle. The figure is stable at that length. Three
+40-cycle windows inside it, made with the idle target's command and the
+offsets -50 to -10, -45 to -5 and -40 to 0, gave 51.289, 51.290 and 51.310 mW
+for release 2.0 (0.06% at most from the 50-cycle figure) and 9.069, 9.071
+and 9.077 mW for the working build (0.08%). All of the difference is in the
+top's own cells, and the partitions give exactly the same figures in every
+window.
+
+The working build's layouts in ``build`` have been laid out again since its
+sign-off runs (the partition with the layout of review row W1, then the
+top), and with the top's new netlist and the top's sign-off parasitics the
+flat run stopped with ``parasitics not read (5140 of 46841 loaded nets
+without parasitics)``. The netlists were therefore written again, by
+OpenROAD's ``read_def`` and ``write_verilog``, from the ``layout/final.def``
+of each sign-off run (top SHA-256 ``85c5eacc...``, partition ``b20fa69c...``,
+the ``final.def`` that each run's report lists), as SHA-256 ``886342fa...``
+and ``b37b9b13...``, which the flat reports record. The instances and
+connections written that way from the present layouts equal those of their
+flow ``final.v`` at both levels, in another order. ``make flat-power`` on the
+rewritten netlists (with the working build's options above and
+``CHECKS=/var/cache/idle-build/validate``) gave the working build's 41.952 mW
+of the cut above, with an instance table equal byte for byte to that run's.
+
+A marker that is not in the log stops the script after the first run, with
+exit status 1 (make with 2):
+
+.. code-block:: none
+
+   FAIL flat_power: no line of the bench log at or after the start marker's line matches the end marker 'memory test finished'
+
+A 19-cycle window (offsets -19 to 0) stopped with ``FAIL flat_power: the
+window from edge 26800 to edge 26819 holds 19 core cycles, under 20``. No
+layout was built and no sign-off was run. No other run or window was
+measured, and the caveats of the flat power above hold for every figure.
