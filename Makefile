@@ -92,7 +92,7 @@ divrx_VIEWS = $(COMB_VIEWS) $(COMB)/final.v
 divrx_GDS := $(COMB)/final.gds
 divrx_STAGE_FILES := flow/top/clock.tcl flow/top/scan.tcl flow/top/routing.tcl
 TRUNK_ROUTE_FILES := tools/trunk_route.sh scripts/trunk_wiring.py scripts/hold_nets_def.py flow/top/trunk_route.tcl \
-  flow/top/signal_route.tcl flow/top/route_check.tcl
+  flow/top/signal_route.tcl flow/top/routing.tcl flow/top/route_check.tcl
 
 include tools/tools.mk
 

@@ -98,18 +98,26 @@ proc read_extracted_corners {stem} {
 # sites. A detour of the detailed router in the crowded read-out gap left a
 # sg13g2_nor4_1 driving 153 um at 0.93 ns against the limit of 0.9 ns, where
 # the global route had given 0.39 ns (runs/release.rst, release 2.0).
-# Returns the nets whose wires were taken off for the router.
+# Returns the nets whose wires were taken off for the router. A layout that
+# cannot be extracted, or a report line that cannot be read, stops the stage.
 proc repair_routed_slew {stem skip limit_ns} {
   set block [ord::get_db_block]
-  # The held trunks are drawn wider than their wires by the rule's extra
-  # spacing, and the extractor refuses a layout where they meet a signal
-  # wire. The repair then stands aside, and sign-off's slew check on the
-  # final layout is the judge.
-  if {[catch {read_extracted_corners $stem} message]} {
-    puts "slew repair: not run, the held layout was not extracted ($message)"
-    return {}
-  }
+  read_extracted_corners $stem
   set_max_transition $limit_ns [current_design]
+
+  # the pin nearest its slew limit on the extracted routes
+  set report $stem.slew_worst.rpt
+  tee -file $report -quiet {report_check_types -max_slew}
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)( \((VIOLATED|MET)\))?\s*$} $text \
+      - worst_pin worst_limit worst_slew worst_slack]} {
+    error "slew repair: no slew check in $report"
+  }
+  puts [format "slew repair: nearest its limit %s, %.2f ns against %.2f ns" $worst_pin $worst_slew $worst_limit]
+
+  # pins over the limit, every line of the report read
   set report $stem.slew.rpt
   tee -file $report -quiet {report_check_types -max_slew -violators}
   set stream [open $report]
@@ -120,11 +128,19 @@ proc repair_routed_slew {stem skip limit_ns} {
     dict set skipped $name 1
   }
   set drivers [dict create]
+  set over 0
   foreach line $lines {
-    if {![regexp {^\s*(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line - inst_name pin_name]} {
+    if {[regexp {^\s*$|^max slew$|^\s*Pin\s+Limit\s+Slew\s+Slack\s*$|^-+$} $line]} {
       continue
     }
+    if {![regexp {^\s*(\S+)/(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)\s*$} $line - inst_name pin_name]} {
+      error "slew repair: cannot read the line '$line' of $report"
+    }
+    incr over
     set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "slew repair: no instance $inst_name in the report line '$line'"
     }
@@ -132,12 +148,19 @@ proc repair_routed_slew {stem skip limit_ns} {
     if {[dict exists $skipped [$net getName]] || [$net getSigType] eq "CLOCK"} {
       continue
     }
+    set driven 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+        set driven 1
       }
     }
+    if {!$driven} {
+      puts "slew repair: net [$net getName] has no cell driver, left as it is"
+    }
   }
+  puts [format "slew repair: %d pins over their limit, at most %.2f ns, %d drivers to resize" \
+    $over $limit_ns [dict size $drivers]]
   set touched [dict create]
   dict for {name inst} $drivers {
     set master [$inst getMaster]
