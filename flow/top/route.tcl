@@ -57,6 +57,14 @@ estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+
+# Route every net again with the repairs in. The incremental route keeps the
+# routes in memory and fits the new cells' nets around them: on the release
+# 2.0 placement it left 20 tracks of overflow in the read-out gap, where a
+# whole route of the same netlist left 13.
+file delete -force $report_dir/5_global_congestion.rpt
+global_route -congestion_report_file $report_dir/5_global_congestion.rpt
+report_global_overflow route
 estimate_parasitics -global_routing
 report_corner_timing 5_1_global_route
 save_stage 5_1_global_route

@@ -30,6 +30,38 @@ proc hold_trunk_layers {} {
   return [concat $flat $upright]
 }
 
+# global-route overflow of the whole block, every routing layer
+proc report_global_overflow {name} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set columns [llength [$grid getGridX]]
+  set rows [llength [$grid getGridY]]
+  set total 0
+  set cells 0
+  set layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set layer_total 0
+    for {set i 0} {$i < $columns} {incr i} {
+      for {set j 0} {$j < $rows} {incr j} {
+        set excess [expr {[$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]}]
+        if {$excess > 0} {
+          incr layer_total [expr {int($excess)}]
+          incr cells
+        }
+      }
+    }
+    if {$layer_total > 0} {
+      lappend layers "[$layer getName] $layer_total"
+    }
+    incr total $layer_total
+  }
+  puts "$name: global-route overflow $total tracks in $cells gcells[expr {$total > 0 ? " ([join $layers {, }])" : ""}]"
+  return $total
+}
+
 # Extract the routed layout as the sign-off timing does and read each
 # corner's parasitics: the cut layers at the resistance of the technology
 # LEF, which the database holds at the wire estimates' far lower values, and

@@ -4,6 +4,7 @@
 
 source flow/top/settings.tcl
 source flow/common.tcl
+source flow/top/routing.tcl
 
 set trunk_dir $::env(TRUNK_DIR)
 foreach lef $lef_files {
@@ -92,6 +93,7 @@ if {[llength $rule_nets] > 0 && [llength [info commands hold_net_layers]] > 0} {
 }
 puts "trunks: [llength $held] trunk nets held, [llength $rule_nets] routed here under their rule"
 global_route -congestion_report_file $trunk_dir/signal_congestion.rpt
+report_global_overflow trunks
 # Each call is bounded in time and draws its own seed: one call circled round
 # a few violations at an SRAM's pin edge for over ten minutes, and the next
 # one starts on other choices.
@@ -117,7 +119,6 @@ set last_call [route_signal_calls 1]
 
 # Slew on the extracted signal routes, with the trunks still held, and the
 # nets of the resized drivers routed again (flow/top/routing.tcl)
-source flow/top/routing.tcl
 define_corners slow fast fast_aged
 foreach {corner files} [list slow $liberty_files fast $fast_liberty_files fast_aged $fast_aged_liberty_files] {
   foreach liberty $files {
