@@ -20,6 +20,7 @@ dict for {layer adjustment} $layer_adjustments {
 }
 
 set trunk_nets [hold_trunk_layers]
+hold_sram_edge_nets
 
 # global routes, then timing on them
 file delete -force $report_dir/5_global_congestion.rpt
@@ -62,6 +63,7 @@ global_route -end_incremental
 # routes in memory and fits the new cells' nets around them: on the release
 # 2.0 placement it left 20 tracks of overflow in the read-out gap, where a
 # whole route of the same netlist left 13.
+hold_sram_edge_nets
 file delete -force $report_dir/5_global_congestion.rpt
 global_route -congestion_report_file $report_dir/5_global_congestion.rpt
 report_global_overflow route

@@ -30,6 +30,39 @@ proc hold_trunk_layers {} {
   return [concat $flat $upright]
 }
 
+# A signal net that joins several pins of one SRAM runs along its pin edge,
+# on the pins' own layer where it can. The memory test's pattern, mask and
+# address nets do so at every buffer SRAM and took the Metal2 that the pins
+# beside them need, so these nets are held above the pin layer.
+proc hold_sram_edge_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    set pins [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial]} {
+        dict incr pins [$net getName]
+      }
+    }
+    dict for {name count} $pins {
+      if {$count > 1} {
+        dict set nets $name 1
+      }
+    }
+  }
+  set names [dict keys $nets]
+  if {[llength $names] == 0 || [llength [info commands hold_net_layers]] == 0} {
+    puts "routing: [llength $names] nets join several pins of one SRAM, none held"
+    return {}
+  }
+  hold_net_layers $names $::sram_edge_net_layer $::max_routing_layer
+  puts "routing: [llength $names] nets that join several pins of one SRAM held to $::sram_edge_net_layer and above"
+  return $names
+}
+
 # global-route overflow of the whole block, every routing layer
 proc report_global_overflow {name} {
   set block [ord::get_db_block]

@@ -209,7 +209,15 @@ set route_setup_margin 0.3
 set route_calls 5
 # nets within this many um of a violation that the next call routes afresh
 set free_margin 2.0
-set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+# Global-route capacity cuts, which leave the detailed router room beside
+# the pins. In the read-out gap the wiring runs north and south on Metal2 and
+# Metal4 alone. At 0.65 and 0.15 the nets that cross the middle of each
+# SRAM took 95% of the gap's tracks there, and the cut on Metal2 allowed
+# fewer tracks than the detailed route of release 2.0 used
+# (runs/read_out_gap.rst).
+set layer_adjustments {Metal2 0.45 Metal3 0.3 Metal4 0.1 Metal5 0.15}
+# lowest layer of the signal nets that join several pins of one SRAM
+set sram_edge_net_layer Metal3
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Capacitance of each flow corner's parasitics against the kit's extraction

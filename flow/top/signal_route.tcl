@@ -92,6 +92,7 @@ if {[llength $rule_nets] > 0 && [llength [info commands hold_net_layers]] > 0} {
   hold_net_layers $rule_nets [lindex $trunk_layers 0] [lindex $trunk_layers end]
 }
 puts "trunks: [llength $held] trunk nets held, [llength $rule_nets] routed here under their rule"
+hold_sram_edge_nets
 global_route -congestion_report_file $trunk_dir/signal_congestion.rpt
 report_global_overflow trunks
 # Each call is bounded in time and draws its own seed: one call circled round
