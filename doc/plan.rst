@@ -871,6 +871,14 @@ carries the 60 nets that end at the north pins of the partition below it. At a
 track pitch of 0.42 um a 30 um channel has about 71 tracks on each of Metal3
 and Metal5, and these nets take about 42% of them.
 
+The read-out gap carries its pair's read-out and memory-test nets north and
+south, and about 240 of them cross the middle of the buffer SRAM (release
+2.0's global route), where its address and control pins face the gap below the
+partition's west pins. Only Metal2 and Metal4 run that way at a pitch of 0.48
+um, 210 tracks each across the 100 um gap. The global route's capacity cuts of
+0.45 on Metal2 and 0.1 on Metal4 leave 304 of them, so these nets take about
+80%.
+
 Clocks
 ------
 

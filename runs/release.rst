@@ -165,7 +165,8 @@ columns were measured on the release layout of ``3d9a767`` and on a rebuild
 of the first build ``6d674aa`` (the same global route: the trunk rounds come
 after it), which agree; an earlier version of this table gave 0.974 /
 1.067, 0.396 / 0.824, 0.794 / 1.067, 0.210 / 0.471 and 12 tracks for the
-top, which neither layout reproduces.
+top, which neither layout reproduces. ``runs/read_out_gap.rst`` gives the
+cause and the flow's fix after release 2.0.
 
 Two faults that sign-off found on the way, and their fixes in the flow:
 
@@ -181,9 +182,9 @@ Two faults that sign-off found on the way, and their fixes in the flow:
   global route). The signal route now times its extracted routes and
   resizes such a driver in place, routing its nets again; on an intermediate
   layout it changed that cell to ``sg13g2_nor4_2`` and sign-off's slew check
-  passed. On the release layout the extractor refused the layout with the
-  trunks held wide (RCX-0577), so the repair stood aside and sign-off's
-  slew check judged the layout: it passed (31 of 31 items).
+  passed. On the release layout the repair ran, found no pin over 0.85 ns
+  and resized nothing (``runs/trunks.rst``, Routed slew repair with the
+  trunks held), and sign-off's slew check passed (31 of 31 items).
 
 * ``signoff run signoff/divrx_comb.toml --release`` and ``signoff run
   signoff/divrx.toml --release``, one after the other in the build folder of

@@ -91,3 +91,4 @@ divrx_comb,8,3d9a767,signoff_clean,0.528,0.000,0.015,0,0,148008,52.22,release 2.
 divrx,12,3d9a767,signoff_clean,0.483,0.000,0.110,20,0,309050,50.32,release 2.0: make signoff from a clean checkout: final.def as the record run's (e0ff0987); SIGNOFF PASS (31 checks) with lock and record; every own check passed (trunk reports 0 faults); 11 of 11 steps in 2768 s
 divrx_comb,8,3d9a767,release,0.528,0.000,0.015,0,0,148008,52.22,release 2.0: signoff run --release in the clean run's build: SIGNOFF PASS (30 checks with record)
 divrx,12,3d9a767,release,0.483,0.000,0.110,20,0,309050,50.32,release 2.0: signoff run --release in the clean run's build: SIGNOFF PASS (31 checks with record); make rebuild-1.3 passed (both released hashes); kit's extra DRC rules PASS in 2926 s, no marker
+divrx,13,66b7ff0,route,0.365,0.000,0.106,0,0,,,read-out gap (runs/read_out_gap.rst): whole global route after the repairs; nets joining several pins of one SRAM held above Metal2; cuts 0.45 and 0.1 on Metal2 and Metal4; overflow 0 after the repairs and 0 in the signal route (release 2.0: 20 and 90); floorplan to tree as release 2.0; trunk report 227 nets pass; signoff --only routing PASS

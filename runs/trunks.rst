@@ -457,3 +457,55 @@ Result on the release 2.0 placement (``make layout-top``, four threads,
 The setup path of the flow's report is the same register pair inside
 ``u_input`` in both; its 71 ps went with a different signal route, not with
 the tree. Sign-off's figures of this layout are in runs/release.rst.
+
+Routed slew repair with the trunks held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The signal route times its extracted routes with the trunks still held and
+resizes the driver of each net over 0.85 ns (``repair_routed_slew`` in
+``flow/top/routing.tcl``). The release 2.0 record says that the extractor
+refused the held release layout and that the repair stood aside. The release
+layout's own logs do not show that. In the signal route of the clean-checkout
+build of ``3d9a767`` the extractor took 15,660 nets without a warning, all
+227 held trunks among them as special nets (each has its own net in the
+SPEF), the three corner SPEFs were written and read back, and the repair's
+list of pins over the limit (``build/divrx/trunks/eco.slew.rpt``) is empty.
+No log of the project holds the refusal. The repair had run and found nothing
+to resize, but its log could not tell this from a repair that never ran: it
+caught every error of the extraction, printed a line and went on, and either
+way the stage ended with 0 nets routed again.
+
+The repair now stops the stage when the extraction fails or when a line of
+its slew report cannot be read, and it reports the pin nearest its limit and
+the count of pins over it. Instances whose names hold brackets are found
+as the report prints them. The signal-route stage also depends on
+``flow/top/routing.tcl`` now, so that a change to the repair runs it again.
+
+Runs on the release 2.0 layout, in a scratch copy of the release build with
+the release flow and the new repair (``make build/divrx/5_spliced.def
+THREADS=4``). The first came out byte for byte as the release
+(``signals.def`` ``0bae1d0b...``, ``5_spliced.def`` ``8ad6adf5...``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Run
+     - Result
+   * - Signal route stage
+     - passes in 88 s; ``slew repair: nearest its limit
+       u_readout1.u_sram.u_macro/B_DIN[21], 0.48 ns against 0.60 ns`` and
+       ``0 pins over their limit, at most 0.85 ns, 0 drivers to resize``
+   * - The same with the extraction rules file missing
+     - fails with the extractor's error, and no ``5_spliced.def`` is
+       written
+   * - The release flow's repair with the file missing
+     - passes: the repair prints that it was not run, and the layout goes on
+   * - The new repair alone at a limit of 0.64 ns on the release routes
+     - finds 4 pins over it on one net and stops: its driver
+       ``sg13g2_a22oi_1`` has no larger size
+
+The worst data slew of the release routes on this extraction is 0.65 ns, at
+``_09032_/A``. On the layout of ``runs/read_out_gap.rst`` the repair finds
+no pin over 0.85 ns either (nearest ``clkbuf_15_6__f_core_clk/A``, 0.31 ns
+against its 0.50 ns), and routes no net again.

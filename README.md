@@ -30,8 +30,8 @@ figures of that run ([runs/release.rst](runs/release.rst)) and of the
 project's own checks on the same layouts; the last column gives release 1.3.
 Timing is the worst over the five corners and both modes.
 [runs/trunks.rst](runs/trunks.rst), [runs/clock_v2.rst](runs/clock_v2.rst),
-[runs/spares.rst](runs/spares.rst) and [runs/release.rst](runs/release.rst)
-describe the runs.
+[runs/spares.rst](runs/spares.rst), [runs/release.rst](runs/release.rst) and
+[runs/read_out_gap.rst](runs/read_out_gap.rst) describe the runs.
 
 | Target | Limit | `divrx_comb` | `divrx` | Release 1.3 (partition / top) |
 |---|---|---|---|---|
@@ -129,13 +129,22 @@ latency and `make handoff` (31 files).
   goal. The specification does not claim the goal for this case (review row
   V4); the goal's own figure, 709 cycles, is the workload's.
 - The read-out gap between the buffer SRAMs and the partitions is the
-  block's most crowded routing: the top's global routes overflow by 20
-  tracks in 19 gcells there (release 1.3: 1), which the detailed route clears
-  (`make pin-edge-congestion-divrx`). A detour of the detailed route in that
-  gap once left a slew of 0.93 ns against 0.9 ns; the flow's slew repair on
-  the routed signal nets resizes such a driver, but it stands aside when the
-  extractor refuses the layout with the trunks held wide, as it did on the
-  release 2.0 layout, where sign-off's slew check is the judge.
+  block's most crowded routing. On the release 2.0 layout the top's global
+  routes overflowed there by 20 tracks in 19 gcells after the repairs and by
+  90 in the signal route's own global route (release 1.3: 1), which the
+  detailed route cleared. The flow since release 2.0 routes every net again
+  after the repairs, keeps the nets that join several pins of one SRAM off
+  Metal2 and cuts less capacity on Metal2 and Metal4; on the same placement
+  both global routes then have no overflow, with setup +0.365 ns and hold
+  +0.106 ns on the flow's final timing
+  ([runs/read_out_gap.rst](runs/read_out_gap.rst)). That layout has passed
+  sign-off's routing checks but no whole sign-off yet.
+- The slew repair on the routed signal nets ran on the release 2.0 layout
+  and found no pin over 0.85 ns; the release record's statement that the
+  extractor refused the layout is not borne out by its logs. The repair now
+  stops the signal route when it cannot run
+  ([runs/trunks.rst](runs/trunks.rst), Routed slew repair with the trunks
+  held).
 - The memory test does not test the banks' port B read path, which the
   function never uses, retention, or faults that March C- does not
   sensitize (specification, Memory test). In simulation a compare of read
