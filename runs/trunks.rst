@@ -493,7 +493,8 @@ THREADS=4``). The first came out byte for byte as the release
    * - Run
      - Result
    * - Signal route stage
-     - passes in 88 s; ``slew repair: nearest its limit
+     - passes (88 s with the tree and the global route, which the new
+       ``routing.tcl`` also runs again); ``slew repair: nearest its limit
        u_readout1.u_sram.u_macro/B_DIN[21], 0.48 ns against 0.60 ns`` and
        ``0 pins over their limit, at most 0.85 ns, 0 drivers to resize``
    * - The same with the extraction rules file missing
