@@ -73,6 +73,7 @@ module divrx
   logic [11:0]               clip_level;
   logic                      clip_on;
   logic                      erase_all;
+  logic                      clip_loaded;
 
   logic [3:0]                sym_valid;
   logic [3:0]                sym_first;
@@ -173,6 +174,7 @@ module divrx
   divrx_threshold u_threshold (
       .core_clk     (core_clk),
       .rst_n        (core_rst_sync_n),
+      .scan_en      (scan_en),
       .start        (threshold_start),
       .energy_scaled(energy_scaled),
       .clip_factor  (pend_clip),
@@ -187,6 +189,7 @@ module divrx
   ) u_sequencer (
       .core_clk          (core_clk),
       .rst_n             (core_rst_sync_n),
+      .scan_en           (scan_en),
       .test_hold         (test_hold),
       .pend_valid        (pend_valid),
       .pend_wrong        (pend_wrong),
@@ -212,6 +215,7 @@ module divrx
       .clip_level        (clip_level),
       .clip_on           (clip_on),
       .erase_all         (erase_all),
+      .clip_loaded       (clip_loaded),
       .cfg_valid         (cfg_valid),
       .cfg_addr          (cfg_addr),
       .cfg_data          (cfg_data),
@@ -243,6 +247,7 @@ module divrx
       .clip_level  (clip_level),
       .clip_on     (clip_on),
       .erase_all   (erase_all),
+      .clip_loaded (clip_loaded),
       .sym_valid   (sym_valid[0]),
       .sym_first   (sym_first[0]),
       .sym_data    (sym_data[0]),
@@ -270,6 +275,7 @@ module divrx
       .clip_level  (clip_level),
       .clip_on     (clip_on),
       .erase_all   (erase_all),
+      .clip_loaded (clip_loaded),
       .sym_valid   (sym_valid[1]),
       .sym_first   (sym_first[1]),
       .sym_data    (sym_data[1]),
@@ -297,6 +303,7 @@ module divrx
       .clip_level  (clip_level),
       .clip_on     (clip_on),
       .erase_all   (erase_all),
+      .clip_loaded (clip_loaded),
       .sym_valid   (sym_valid[2]),
       .sym_first   (sym_first[2]),
       .sym_data    (sym_data[2]),
@@ -324,6 +331,7 @@ module divrx
       .clip_level  (clip_level),
       .clip_on     (clip_on),
       .erase_all   (erase_all),
+      .clip_loaded (clip_loaded),
       .sym_valid   (sym_valid[3]),
       .sym_first   (sym_first[3]),
       .sym_data    (sym_data[3]),
@@ -432,6 +440,7 @@ module divrx
       .core_clk          (core_clk),
       .write_rst_n       (core_write_rst_n),
       .raw_rst_n         (core_rst_n),
+      .scan_en           (scan_en),
       .test_hold         (test_hold),
       .psum_valid        (psum_valid[0]),
       .psum_data         (psum_data),

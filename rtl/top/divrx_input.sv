@@ -49,6 +49,8 @@ module divrx_input (
   logic                in_discard;
   logic [8:0]          in_index;
   logic [47:0]         in_data;
+  logic                clk_in;
+  logic                in_reset;
 
   logic                data_beat;
   logic                in_at_last;
@@ -62,6 +64,7 @@ module divrx_input (
   logic [2:0]          next_shift;
   logic                next_mark;
   logic [3:0][31:0]    next_weights;
+  logic                clk_config;
 
   logic                end_waiting;
   logic                end_waiting_d;
@@ -83,6 +86,9 @@ module divrx_input (
   logic                sum_end;
   logic                sum_wrong;
   logic [33:0]         energy;
+  logic                clk_square;
+  logic                clk_sum;
+  logic                clk_energy;
 
   // beat position as beats are accepted
   assign accept = eq_valid & eq_ready;
@@ -126,7 +132,14 @@ module divrx_input (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  divrx_clock_gate u_in_gate (
+      .clk    (core_clk),
+      .enable (accept),
+      .scan_en(scan_en),
+      .gclk   (clk_in)
+  );
+
+  always_ff @(posedge clk_in) begin
     in_cfg <= eq_cfg;
     in_last <= eq_last;
     in_discard <= discard;
@@ -146,8 +159,26 @@ module divrx_input (
   assign beat_index = in_index;
   assign beat_data = in_data;
 
-  // merge configuration packets
+  // Hold the gates of registers with a reset open from the reset's
+  // assertion to the first edge after its release, so that a simulation
+  // that starts in reset sets those registers.
   always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // merge configuration packets
+  divrx_clock_gate u_config_gate (
+      .clk    (core_clk),
+      .enable (cfg_beat | in_reset),
+      .scan_en(scan_en),
+      .gclk   (clk_config)
+  );
+
+  always_ff @(posedge clk_config or negedge rst_n) begin
     if (!rst_n) begin
       next_clip <= '0;
       next_pattern <= '0;
@@ -175,18 +206,29 @@ module divrx_input (
     end
   end
 
-  // Weights keep plain enables, because a register behind a clock gate
-  // sees no reset in a two-state simulation that starts in reset.
+  // one gate for each weight beat, with its load condition kept inside
   for (genvar a = 0; a < 4; a++) begin : g_weights
     localparam logic [7:0] ADDR = ADDR_WEIGHTS + 8'(a);
 
-    always_ff @(posedge core_clk or negedge rst_n) begin
+    logic [31:0] weights;
+    logic        clk_weights;
+
+    divrx_clock_gate u_weights_gate (
+        .clk    (core_clk),
+        .enable ((cfg_beat && cfg_addr == ADDR) || in_reset),
+        .scan_en(scan_en),
+        .gclk   (clk_weights)
+    );
+
+    always_ff @(posedge clk_weights or negedge rst_n) begin
       if (!rst_n) begin
-        next_weights[a] <= {8{4'd8}};
+        weights <= {8{4'd8}};
       end else if (cfg_beat && cfg_addr == ADDR) begin
-        next_weights[a] <= in_data[31:0];
+        weights <= in_data[31:0];
       end
     end
+
+    assign next_weights[a] = weights;
   end
 
   // An end that finds the pending slot taken can only be a one-beat symbol
@@ -252,6 +294,13 @@ module divrx_input (
   // Square the magnitude with each cross product added once, one place
   // up, beside the diagonal bits. This takes about half the partial
   // products of a general multiplier.
+  divrx_clock_gate u_square_gate (
+      .clk    (core_clk),
+      .enable (data_beat),
+      .scan_en(scan_en),
+      .gclk   (clk_square)
+  );
+
   for (genvar j = 0; j < 4; j++) begin : g_square
     logic signed [11:0] value;
     logic [11:0]        magnitude;
@@ -270,22 +319,41 @@ module divrx_input (
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge clk_square) begin
       square[j] <= product;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge clk_square) begin
     square_first <= in_index == '0;
     square_end <= symbol_end;
     square_wrong <= wrong_length;
+  end
+
+  // add the squares of the beat
+  divrx_clock_gate u_sum_gate (
+      .clk    (core_clk),
+      .enable (square_valid),
+      .scan_en(scan_en),
+      .gclk   (clk_sum)
+  );
+
+  always_ff @(posedge clk_sum) begin
     square_sum <= 25'(square[0]) + 25'(square[1]) + 25'(square[2]) + 25'(square[3]);
     sum_first <= square_first;
     sum_end <= square_end;
     sum_wrong <= square_wrong;
   end
 
-  always_ff @(posedge core_clk) begin
+  // accumulate the symbol, with the load condition kept inside the gate
+  divrx_clock_gate u_energy_gate (
+      .clk    (core_clk),
+      .enable (sum_valid),
+      .scan_en(scan_en),
+      .gclk   (clk_energy)
+  );
+
+  always_ff @(posedge clk_energy) begin
     if (sum_valid) begin
       energy <= (sum_first ? 34'd0 : energy) + 34'(square_sum);
     end

@@ -3,6 +3,7 @@ module divrx_llr (
     input  logic         core_clk,
     input  logic         write_rst_n,
     input  logic         raw_rst_n,
+    input  logic         scan_en,
     input  logic         test_hold,
     input  logic         psum_valid,
     input  logic [127:0] psum_data,
@@ -50,12 +51,26 @@ module divrx_llr (
   logic             close_pending;
   logic             close_word;
   logic             llr_write;
+  logic             clk_column;
+  logic             clk_sum;
+  logic             clk_llr;
 
   // The valid bits and field counters feed the write pointer, so they take
   // the synchronously asserted reset.
 
+  // Clock each register of the chain with its valid, the edge after it and
+  // the write side's reset. The partitions send 0 outside their words, so
+  // the chain then holds exactly the values that it had on the free clock.
+
   // edge 3, register after the run along the column
-  always_ff @(posedge core_clk) begin
+  divrx_clock_gate u_column_gate (
+      .clk    (core_clk),
+      .enable (psum_valid | column_valid | ~write_rst_n),
+      .scan_en(scan_en),
+      .gclk   (clk_column)
+  );
+
+  always_ff @(posedge clk_column) begin
     column <= psum_data;
   end
 
@@ -71,6 +86,21 @@ module divrx_llr (
     end
   end
 
+  // gates of edges 4 and 5
+  divrx_clock_gate u_sum_gate (
+      .clk    (core_clk),
+      .enable (column_valid | sum_valid | ~write_rst_n),
+      .scan_en(scan_en),
+      .gclk   (clk_sum)
+  );
+
+  divrx_clock_gate u_llr_gate (
+      .clk    (core_clk),
+      .enable (sum_valid | llr_valid | ~write_rst_n),
+      .scan_en(scan_en),
+      .gclk   (clk_llr)
+  );
+
   // edge 4, sum of the four partitions
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic signed [14:0] total;
@@ -83,7 +113,7 @@ module divrx_llr (
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge clk_sum) begin
       sum[h] <= total;
       no_copy[h] <= {column[0][16*h+13+:3], column[1][16*h+13+:3], column[2][16*h+13+:3], column[3][16*h+13+:3]} == '0;
     end
@@ -91,7 +121,7 @@ module divrx_llr (
     // edge 5, quantize
     assign shifted = $signed(sum[h]) >>> shift;
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge clk_llr) begin
       if (no_copy[h]) begin
         llr[h] <= -6'sd32;
       end else if (shifted > 15'sd31) begin

@@ -25,6 +25,7 @@ module divrx_readout #(
     input  logic [11:0]         clip_level,
     input  logic                clip_on,
     input  logic                erase_all,
+    input  logic                clip_loaded,
     output logic                sym_valid,
     output logic                sym_first,
     output logic [LANES*12-1:0] sym_data,
@@ -36,10 +37,18 @@ module divrx_readout #(
   // Bits 15 to 12 and 31 to 28 of a buffer word are always 0 in function
   // and reach only the memory test.
   logic [31:0]             rd_data;
+  logic                    rd_data_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   // Only three lanes read port B.
   logic [31:0]             rd_b_data;
+  logic                    rd_b_data_valid;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic                    sram_rd_b_en;
+  logic [7:0]              sram_rd_b_addr;
+  logic                    clk_read;
+  logic                    clip_enable;
+  logic                    clk_clip;
+  logic                    in_reset;
   logic [31:0]             read_b_word;
   logic                    read_valid;
   logic                    read_first;
@@ -61,31 +70,38 @@ module divrx_readout #(
   logic                    test_b_wen;
   logic                    test_b_ren;
 
+  // Port B takes the write address whenever it does not read, so that its
+  // address stays still between writes.
+  assign sram_rd_b_en = LANES == 3 ? rd_b_en : 1'b0;
+  assign sram_rd_b_addr = sram_rd_b_en ? rd_b_addr : wr_addr;
+
   divrx_sram_2p u_sram (
-      .clk        (core_clk),
-      .rst_n      (rst_n),
-      .scan_en    (scan_en),
-      .hold       (hold),
-      .rd_en      (rd_en),
-      .rd_addr    (rd_addr),
-      .rd_data    (rd_data),
-      .wr_en      (wr_en),
-      .wr_addr    (wr_addr),
-      .wr_data    (wr_data),
-      .wr_mask    ('1),
-      .rd_b_en    (LANES == 3 ? rd_b_en : 1'b0),
-      .rd_b_addr  (rd_b_addr),
-      .rd_b_data  (rd_b_data),
-      .test_enable(test_enable),
-      .test_addr  (test_addr),
-      .test_data  (test_data),
-      .test_mask  (test_mask),
-      .test_a_men (test_a_men),
-      .test_a_wen (test_a_wen),
-      .test_a_ren (test_a_ren),
-      .test_b_men (test_b_men),
-      .test_b_wen (test_b_wen),
-      .test_b_ren (test_b_ren)
+      .clk            (core_clk),
+      .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .hold           (hold),
+      .rd_en          (rd_en),
+      .rd_addr        (rd_addr),
+      .rd_data        (rd_data),
+      .rd_data_valid  (rd_data_valid),
+      .wr_en          (wr_en),
+      .wr_addr        (wr_addr),
+      .wr_data        (wr_data),
+      .wr_mask        ('1),
+      .rd_b_en        (sram_rd_b_en),
+      .rd_b_addr      (sram_rd_b_addr),
+      .rd_b_data      (rd_b_data),
+      .rd_b_data_valid(rd_b_data_valid),
+      .test_enable    (test_enable),
+      .test_addr      (test_addr),
+      .test_data      (test_data),
+      .test_mask      (test_mask),
+      .test_a_men     (test_a_men),
+      .test_a_wen     (test_a_wen),
+      .test_a_ren     (test_a_ren),
+      .test_b_men     (test_b_men),
+      .test_b_wen     (test_b_wen),
+      .test_b_ren     (test_b_ren)
   );
 
   // follow the read beside the SRAM
@@ -99,13 +115,45 @@ module divrx_readout #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Hold the gates open from the reset's assertion to the first edge after
+  // its release, so that these registers follow a reset as they did on the
+  // free clock.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // Clock the registers that follow a read, and the clip output, while
+  // anything that they take can change: from a read to the edge after its
+  // beat is driven, on new clip settings, through the memory test and in
+  // reset. Each then holds exactly the value that it had on the free clock.
+  assign clip_enable = rd_en | read_valid | captured_valid | sym_valid | clip_loaded | hold | in_reset;
+
+  divrx_clock_gate u_clip_gate (
+      .clk    (core_clk),
+      .enable (clip_enable),
+      .scan_en(scan_en),
+      .gclk   (clk_clip)
+  );
+
+  always_ff @(posedge clk_clip) begin
     read_first <= rd_first;
     captured_first <= read_first;
   end
 
-  // capture the read data
-  always_ff @(posedge core_clk) begin
+  // Capture the read data on the edge after each read of port A. The gate
+  // also stays open in reset, so that a read cut by a reset still lands.
+  divrx_clock_gate u_read_gate (
+      .clk    (core_clk),
+      .enable (rd_data_valid | in_reset),
+      .scan_en(scan_en),
+      .gclk   (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     captured[0] <= rd_data[11:0];
     captured[1] <= rd_data[27:16];
   end
@@ -117,10 +165,22 @@ module divrx_readout #(
     logic             read_short;
     logic             captured_high;
     logic             captured_short;
+    logic             clk_read_b;
 
-    always_ff @(posedge core_clk) begin
+    // capture port B's data on the edge after each of its reads
+    divrx_clock_gate u_read_b_gate (
+        .clk    (core_clk),
+        .enable (rd_b_data_valid | in_reset),
+        .scan_en(scan_en),
+        .gclk   (clk_read_b)
+    );
+
+    always_ff @(posedge clk_read_b) begin
       captured_b[0] <= rd_b_data[11:0];
       captured_b[1] <= rd_b_data[27:16];
+    end
+
+    always_ff @(posedge clk_clip) begin
       read_high <= rd_high;
       read_short <= rd_short;
       captured_high <= read_high;
@@ -142,7 +202,7 @@ module divrx_readout #(
     logic read_high;
     logic captured_high;
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge clk_clip) begin
       read_high <= rd_high;
       captured_high <= read_high;
     end
@@ -160,7 +220,7 @@ module divrx_readout #(
     assign magnitude = value[l][11] ? 12'(-value[l]) : value[l];
     assign erase = erase_all | absent[l] | (clip_on & (magnitude > clip_level));
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge clk_clip) begin
       sym_data[12*l+:12] <= erase ? 12'd0 : value[l];
       sym_erase[l] <= erase;
     end

@@ -4,6 +4,7 @@ module divrx_sequencer #(
 ) (
     input  logic         core_clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         test_hold,
     input  logic         pend_valid,
     input  logic         pend_wrong,
@@ -29,6 +30,7 @@ module divrx_sequencer #(
     output logic [11:0]  clip_level,
     output logic         clip_on,
     output logic         erase_all,
+    output logic         clip_loaded,
     output logic         cfg_valid,
     output logic [2:0]   cfg_addr,
     output logic [31:0]  cfg_data,
@@ -83,6 +85,10 @@ module divrx_sequencer #(
   logic                 last_beat;
   logic                 flush_done;
   logic [31:0]          cfg_word;
+  logic                 clk_settings;
+  logic                 clk_cfg;
+  logic                 clk_read;
+  logic                 in_reset;
 
   // take or drop the pending symbol
   assign discard_now = state == IDLE && pend_valid && !aligned && !pend_mark;
@@ -193,8 +199,16 @@ module divrx_sequencer #(
     end
   end
 
-  // settings of the symbol being read
-  always_ff @(posedge core_clk) begin
+  // Settings of the symbol being read. The load condition stays inside the
+  // gate, so that they also hold while scan_en opens the gate.
+  divrx_clock_gate u_settings_gate (
+      .clk    (core_clk),
+      .enable (start_read),
+      .scan_en(scan_en),
+      .gclk   (clk_settings)
+  );
+
+  always_ff @(posedge clk_settings) begin
     if (start_read) begin
       clip_level <= threshold_level;
       clip_on <= pend_clip != '0;
@@ -219,19 +233,52 @@ module divrx_sequencer #(
   // registered outputs
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
+      clip_loaded <= 1'b0;
       cfg_valid <= 1'b0;
       rd_en <= 1'b0;
       psum_rd <= 1'b0;
     end else begin
+      clip_loaded <= start_read;
       cfg_valid <= state == CONFIG;
       rd_en <= state == ACCUM;
       psum_rd <= psum_issue;
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  divrx_clock_gate u_cfg_gate (
+      .clk    (core_clk),
+      .enable (state == CONFIG),
+      .scan_en(scan_en),
+      .gclk   (clk_cfg)
+  );
+
+  always_ff @(posedge clk_cfg) begin
     cfg_addr <= cfg_count;
     cfg_data <= cfg_word;
+  end
+
+  // Hold the read gate open from the reset's assertion to the first edge
+  // after its release, so that the path counters clear in a simulation
+  // that starts in reset.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_reset <= 1'b1;
+    end else begin
+      in_reset <= 1'b0;
+    end
+  end
+
+  // Clock the read address and its flags through accumulation and the edge
+  // after it, which returns them to their idle values, and in reset, which
+  // clears the path counters.
+  divrx_clock_gate u_read_gate (
+      .clk    (core_clk),
+      .enable (state == ACCUM || rd_en || in_reset),
+      .scan_en(scan_en),
+      .gclk   (clk_read)
+  );
+
+  always_ff @(posedge clk_read) begin
     rd_first <= beat == '0;
   end
 
@@ -246,7 +293,7 @@ module divrx_sequencer #(
     // so the last beat of each path holds value 255 alone.
     assign path_end = path_beat == 7'(PATH_BEATS - 1);
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge clk_read) begin
       if (state != ACCUM) begin
         path_beat <= '0;
         path_word <= '0;
@@ -269,7 +316,7 @@ module divrx_sequencer #(
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge clk_read) begin
       rd_addr <= {path, path_word};
       rd_b_addr <= {path, path_word + 7'd1};
       rd_high <= path_beat[0];
@@ -289,7 +336,7 @@ module divrx_sequencer #(
     assign read_end = 1'b0;
 
     if (LANES == 2) begin : g_two_lanes
-      always_ff @(posedge core_clk) begin
+      always_ff @(posedge clk_read) begin
         rd_addr <= beat[BEAT_BITS-1-:8];
       end
 
@@ -297,7 +344,7 @@ module divrx_sequencer #(
       assign word_read = rd_en;
     end else begin : g_one_lane
       // read each word twice, low value first
-      always_ff @(posedge core_clk) begin
+      always_ff @(posedge clk_read) begin
         rd_addr <= beat[BEAT_BITS-1-:8];
         rd_high <= beat[0];
       end

@@ -2,6 +2,7 @@
 module divrx_threshold (
     input  logic        core_clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        start,
     input  logic [22:0] energy_scaled,
     input  logic [7:0]  clip_factor,
@@ -29,6 +30,7 @@ module divrx_threshold (
   logic [14:0] trial_rem;
   logic [14:0] trial;
   logic        root_bit;
+  logic        clk_work;
 
   // T = K * (E >> 11), one bit of K per cycle
   assign partial = {work[28:0], 1'b0} + (factor[7] ? 30'(scaled) : 30'd0);
@@ -59,7 +61,15 @@ module divrx_threshold (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // clock the operands and the result only while they change
+  divrx_clock_gate u_work_gate (
+      .clk    (core_clk),
+      .enable (start | multiply | rooting),
+      .scan_en(scan_en),
+      .gclk   (clk_work)
+  );
+
+  always_ff @(posedge clk_work) begin
     if (start) begin
       scaled <= energy_scaled;
       factor <= clip_factor;
