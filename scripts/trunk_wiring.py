@@ -163,6 +163,12 @@ def trunk_statements(routed_text, names):
     return routed
 
 
+def components(text):
+    """{cell: (master, statement)} of a DEF's COMPONENTS section"""
+    cells = section(text, "COMPONENTS")
+    return {m[1]: (m[2], m[0]) for m in re.finditer(r"^\s*- (\S+) (\S+).*?;\s*$", cells[2], re.M | re.S)}
+
+
 def hold(args):
     """the layout with the routed trunks held as special wiring, widened by
     the rule's extra spacing on the trunk layers"""
@@ -191,6 +197,11 @@ def hold(args):
     wired = {layer for statement in routed.values() for layer in re.findall(r"(?:\+ ROUTED|\bNEW) (\S+)", statement)}
     if wired - set(wide):
         fail(f"no width of {sorted(wired - set(wide))[0]} in {args.wide_lef}")
+    # Diodes that the trunk route added on a trunk net join the layout, since
+    # its wiring reaches them; any other new cell on a trunk stops the run.
+    placed_cells = components(text)
+    routed_cells = components(routed_text)
+    diodes = {}
     kept, held = [], []
     for name, statement in split_nets(nets_match[2]):
         if name not in names:
@@ -199,8 +210,16 @@ def hold(args):
         trunk = routed[name]
         pins = re.match(r"\s*- \S+(.*?)(?=\n\s*\+|\s*;\s*$|\s*\+)", statement, re.S)[1]
         trunk_pins = re.match(r"\s*- \S+(.*?)(?=\n\s*\+|\s*;\s*$|\s*\+)", trunk, re.S)[1]
-        if re.sub(r"\s+", " ", pins).strip() != re.sub(r"\s+", " ", trunk_pins).strip():
+        own = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", pins)
+        found = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", trunk_pins)
+        added = [pin for pin in found if pin not in own]
+        if [pin for pin in found if pin in own] != own:
             fail(f"trunk net {name} has other pins in the trunk route")
+        for cell, _ in added:
+            if cell in placed_cells or routed_cells.get(cell, ("", ""))[0] != args.diode:
+                fail(f"trunk net {name} has other pins in the trunk route")
+            diodes[cell] = routed_cells[cell][1]
+        pins = trunk_pins
         lines = []
         for line in special_wiring(trunk, wide, {}):
             tokens = line.split()
@@ -223,11 +242,16 @@ def hold(args):
     text = text[:nets_match.start()] + f"NETS {len(kept)} ;\n" + "".join(s.rstrip() + "\n" for s in kept) + \
         "END NETS\n" + text[nets_match.end():]
     text = replace_section(text, "SPECIALNETS", special_lines + held)
+    if diodes:
+        cells = section(text, "COMPONENTS")
+        lines = [m[0] for m in re.finditer(r"^\s*- (\S+).*?;\s*$", cells[2], re.M | re.S)]
+        text = replace_section(text, "COMPONENTS", lines + list(diodes.values()))
     text = merge_vias(text, via_definitions(routed_text))
     write_text(args.out, text)
     print(f"trunk wiring: {len(held)} trunk nets held as special wiring "
           f"(margins {', '.join(f'{layer} {margin[layer] / units:.3f} um' for layer in margin)}), "
-          f"{len(kept)} nets left to route, in {args.out}")
+          + (f"{len(diodes)} diodes of the trunk route added, " if diodes else "")
+          + f"{len(kept)} nets left to route, in {args.out}")
 
 
 def splice(args):
@@ -392,6 +416,7 @@ def main():
     p.add_argument("--wide-lef", required=True, help="the technology copy of the trunk route")
     p.add_argument("--rule", nargs="+", required=True, help="LAYER:WIDTH:SPACING in um for each trunk layer")
     p.add_argument("--kit-spacing", nargs="+", required=True, help="LAYER=UM: the kit's spacing at the rule's width")
+    p.add_argument("--diode", default="sg13g2_antennanp", help="the master of the diodes that the trunk route may add")
     p.add_argument("--out", required=True)
     p = commands.add_parser("splice")
     p.add_argument("--def", dest="def_file", required=True, help="the signal-routed layout")

@@ -196,10 +196,21 @@ def test_hold_adds_a_vias_section_to_a_layout_without_one(tmp_path, wide_lef):
     assert held.index("END VIAS") < held.index("COMPONENTS 4 ;")
 
 
+def test_hold_adds_a_diode_of_the_trunk_route(tmp_path, wide_lef):
+    result, out = hold(tmp_path, wide_lef, routed="routed_diode.def")
+    assert result.returncode == 0
+    held = out.read_text()
+    cells = statements(held, "COMPONENTS")
+    assert flat(cells["ANTENNA_7"]) == "- ANTENNA_7 sg13g2_antennanp + PLACED ( 45000 79600 ) N ;"
+    assert "( root_core X ) ( leaf_core A ) ( ANTENNA_7 A )" in flat(statements(held, "SPECIALNETS")["core_trunk"])
+    assert "1 diodes of the trunk route added" in verdict(result)
+
+
 @pytest.mark.parametrize("case, message", [
     ("routed_taper.def", "1 trunk nets are tapered in the trunk route, such as core_trunk"),
     ("routed_unrouted.def", "1 trunk nets have no wiring, such as core_trunk"),
     ("routed_pins.def", "trunk net core_trunk has other pins in the trunk route"),
+    ("routed_added_buffer.def", "trunk net core_trunk has other pins in the trunk route"),
 ])
 def test_hold_fails_on_a_faulty_trunk_route(tmp_path, wide_lef, case, message):
     result, out = hold(tmp_path, wide_lef, routed=case)
