@@ -189,9 +189,10 @@ proc clock_network {port} {
 }
 
 # Move each clock gate to the middle of the registers that it clocks, and
-# legalize, so that its gated tree starts beside its registers and no gated
-# trunk runs across the block from where placement left the gate.
-proc place_gates_by_registers {} {
+# legalize with the cells in held kept where they stand, so that its gated
+# tree starts beside its registers and no gated trunk runs across the block
+# from where placement left the gate.
+proc place_gates_by_registers {{held {}}} {
   set block [ord::get_db_block]
   set moved 0
   foreach inst [$block getInsts] {
@@ -221,7 +222,14 @@ proc place_gates_by_registers {} {
     $inst setPlacementStatus PLACED
     incr moved
   }
+
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
   puts "clock gates: $moved moved to the middle of their registers"
   return $moved
 }

@@ -21,6 +21,9 @@ foreach inst [partitions_in_order] {
   [$inst findITerm $clock_port] disconnect
 }
 
+# the memory test's enable drivers stay beside their macros' pins
+place_gates_by_registers [enable_drivers]
+
 # Build both trees with no rule of their own: the trunk rule follows below.
 clock_tree_synthesis -sink_clustering_size $clock_sink_cluster -apply_ndr none
 report_cts -out_file $report_dir/4_cts_tree.txt
@@ -198,6 +201,36 @@ detailed_placement
 set locked [lock_trunk_rows $trunk_align_span]
 detailed_placement
 puts "cts: [llength $locked] trunk buffers locked in their drivers' rows"
+
+# Put a clock gate beside the first buffer of its gated tree where the moves
+# above took that buffer farther than gate_buffer_reach from it. A locked
+# buffer found room in its gate's row only 190 um away, beside a read-out
+# SRAM, and the gate drove it with a transition of 2.3 ns.
+set beside_buffer 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![regexp $clock_buffer_pattern [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  lassign [[lindex $loads 0] getLocation] x y
+  lassign [$inst getLocation] gate_x gate_y
+  if {abs($x - $gate_x) + abs($y - $gate_y) <= [dbu $gate_buffer_reach]} {
+    continue
+  }
+  $inst setLocation [expr {max([[$block getCoreArea] xMin], $x - [[$inst getMaster] getWidth])}] $y
+  $inst setPlacementStatus PLACED
+  incr beside_buffer
+}
+detailed_placement
+puts "cts: $beside_buffer clock gates moved beside the far first buffer of their trees"
 
 # double width and spacing on the trunks, from each root to the nets that
 # feed the leaf buffers, and the nets into the partitions' clock pins

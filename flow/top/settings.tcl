@@ -134,6 +134,9 @@ set enable_driver_pattern {*u_bist.u_en_driver}
 set enable_driver_master sg13g2_buf_8
 set enable_driver_count 4
 set enable_driver_offset 12.0
+# farthest that a clock gate's output may run to the first buffer of its
+# tree, Manhattan, before the gate moves beside that buffer
+set gate_buffer_reach 50.0
 
 # placement
 set min_routing_layer Metal2
