@@ -466,7 +466,7 @@ power-cut: flat-power
 # every one of them, with the failures named at the end
 SIGNOFF_SCRIPTS ?= check-clock-slew-divrx_comb check-clock-slew-divrx trunk-report-divrx_comb trunk-report-divrx \
   spare-map-divrx_comb spare-map-divrx \
-  tm2-spacing flat-timing timing-aging ir-summary strict-antenna-divrx_comb strict-antenna-divrx
+  tm2-spacing flat-timing timing-aging ir-summary strict-antenna-divrx_comb strict-antenna-divrx flat-power
 
 signoff-scripts:
 	failed=""; for target in $(SIGNOFF_SCRIPTS); do $(MAKE) -k --no-print-directory $$target || failed="$$failed $$target"; done; \
