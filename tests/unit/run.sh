@@ -12,7 +12,7 @@ sram=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=${PDK_ROOT:-}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models="$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
 
-rmw_files="$root/rtl/lib/divrx_sram_2p.sv $root/rtl/lib/divrx_bist_stage.sv $root/rtl/comb/divrx_sum_bank.sv $root/rtl/comb/divrx_comb_rmw.sv"
+rmw_files="$root/rtl/lib/divrx_clock_gate.sv $root/rtl/lib/divrx_sram_2p.sv $root/rtl/lib/divrx_bist_stage.sv $root/rtl/comb/divrx_sum_bank.sv $root/rtl/comb/divrx_comb_rmw.sv"
 comb_files="$root/rtl/comb/divrx_comb_pkg.sv $root/rtl/lib/divrx_sram_2p.sv $root/rtl/lib/divrx_clock_gate.sv"
 comb_files="$comb_files $root/rtl/lib/divrx_bist_ctrl.sv $root/rtl/lib/divrx_bist_stage.sv"
 for file in "$root"/rtl/comb/*.sv; do

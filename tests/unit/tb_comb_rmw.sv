@@ -25,6 +25,7 @@ module tb_comb_rmw;
       .clk         (clk),
       .rst_n       (rst_n),
       .scan_en     (1'b0),
+      .in_reset    (!rst_n),
       .update_valid(update_valid),
       .update_word (update_word),
       .update_half (update_half),
