@@ -134,9 +134,9 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set text [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" $utilization $cell_area $macro_area $core_area]
 if {[dict exists $target utilization]} {
   if {!$final} {
-    set utilization [expr {100.0 * ($cell_area * $final_growth + $macro_area) / $core_area}]
+    set utilization [expr {100.0 * ($cell_area * $placed_to_final_growth + $macro_area) / $core_area}]
     set text [format "%.2f%% expected on the final layout from the placed cells grown by %.3f, %s now" \
-      $utilization $final_growth $text]
+      $utilization $placed_to_final_growth $text]
   }
   item utilization [expr {abs($utilization - [dict get $target utilization]) <= [dict get $target utilization_tolerance]}] \
     [format "%s, target %.1f +- %.1f" $text [dict get $target utilization] [dict get $target utilization_tolerance]]

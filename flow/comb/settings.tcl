@@ -35,6 +35,12 @@ set tie_pins {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 set place_growth 1.019
 set final_growth 1.047
 
+# Growth from the placed cells to the final layout, measured on release
+# 2.1's gated netlist (145,108 to 150,735 um2), by which the placement check
+# foresees the final utilization. The gated netlist grows more in placement
+# and less after it than the figures above, which still size the core.
+set placed_to_final_growth 1.039
+
 # Die margin beyond the core, twice as wide east and west as north and
 # south so that the die keeps the core's aspect.
 set core_space_x 15.36
