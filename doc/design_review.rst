@@ -14,7 +14,12 @@ release 1.0 and of the closed trunks, and U1 to U3 from the review of
 release 1.2 that opened release 1.3. B1 to B6 come from the reading of the
 memory test's plan against the requirements, the released design and the
 SRAM's datasheet, Liberty and LEF, and V1 to V4 from the review of release
-1.3 that opened release 2.0.
+1.3 that opened release 2.0. P1 to P4 come from the reading of the power
+recovery plan of release 2.1 against the released RTL, W1 and W2 from the
+review of release 2.0, and G1 to G6 record the RTL changes of release 2.1,
+each with the line of release 2.0's power breakdown that it cuts
+(``runs/power.rst``). The RTL freeze of release 2.1 moves with that
+breakdown as its reason.
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +572,144 @@ SRAM's datasheet, Liberty and LEF, and V1 to V4 from the review of release
      - Measured by a bench run with a figure of its own and listed in the
        README's open items with that figure.
      - Top bench run mark (FIGURE ``mark_in_group_cycles``)
+   * - P1
+     - Gating the memory-test controller by its run state stops the clock
+       in IDLE, where the settle count, the armed flag, the phase and the
+       ``bist_start`` registers must see the rise: after a core reset
+       ``bist_start`` rises and ``bist_done`` never does.
+     - serious
+     - The settle count, the armed flag, the phase register with the hold,
+       run, test enable and done flags, the result flag and the start
+       registers of both levels stay on the free clock. Only the position
+       counters and the command registers of the controller, the stages
+       beside the SRAMs and the capture flops are gated, by the run state
+       (the stage from the controller's start to one edge after its end).
+     - Partition bench runs of the memory test (start in every state of the
+       function, resets, start after an aborted test) and the top bench's
+       memory-test phase in every run; ``scripts/bist_faults.py``
+   * - P2
+     - A register behind a gate sees no asynchronous reset in a two-state
+       run that starts in reset, so a stage's hold or an enable can come up
+       at 1 and hold every SRAM enable off.
+     - serious
+     - Every new gate of registers with a reset is held open while the
+       reset is asserted and for the first edge after its release, by a flag
+       on the free clock (``in_reset`` in the partition and in each memory
+       test module, and in each unit of the top). On that first edge every
+       such register either keeps its load condition inside the gate or
+       loads a value that equals its reset value or that nothing reads. The
+       partition's configuration gates open on the reset input itself,
+       because a shadow register loads unconditionally behind its gate and
+       would take the input register's value on that edge.
+     - Sign-off gatesim at both levels, on the synthesized and the final
+       netlists, from three random starts and from all ones, every run
+   * - P3
+     - The target was the top's sign-off figure, 78% of which is four
+       copies of a typed 21.58 mW from the partition's ``forward`` run, a
+       directed case that a lever on forwarded reads cuts far more than the
+       workload.
+     - serious
+     - The target is the block's flat power on the top's ``workload`` run,
+       from both levels' final netlists and parasitics (``make
+       flat-power``), taken the same way for release 2.0 and 2.1. The script
+       fails on a missing netlist or parasitics file and on activity missing
+       from more than 5% of the pins. The top's sign-off counts each
+       partition at its own run's figure.
+     - ``make flat-power`` (release 2.0 71.49 mW, release 2.1 41.96 mW);
+       its failing run on a missing parasitics file (``runs/power.rst``)
+   * - P4
+     - The test compares at the read register beside each macro, which
+       loaded every cycle; gated by the functional read alone it would hold
+       a stale word on a test read, and good memories would fail.
+     - serious
+     - The SRAM wrapper marks the cycle after each read of a port,
+       functional or test (``rd_data_valid``, ``rd_b_data_valid``), and the
+       read registers beside every macro load on the next edge. The buffer
+       SRAMs' capture flops load on the edge after each test read.
+     - ``scripts/bist_faults.py`` (fault-free run passes, every fault run
+       fails with its memory's flag); ``make bist-unload``
+   * - W1
+     - The top's global route overflowed by 20 tracks in 19 gcells in the
+       read-out gap (release 1.3: 1) before detailed routing. On the gated
+       design the partition's also overflowed, by 10 tracks at the west
+       ends of the channels between its banks.
+     - moderate
+     - At the top, 239 nets cross the middle of each buffer SRAM's pin edge
+       in the gap and took 95% of its Metal2 and Metal4 tracks, 48 of them
+       and 144 nets along the pin edges from the memory test; the incremental
+       route after the repairs and the held trunks added to it. The flow
+       now routes every net again after the repairs, keeps the nets that
+       join several pins of one SRAM above Metal2, and cuts Metal2 and
+       Metal4 by 0.45 and 0.1. In the partition the gated design packed
+       cells into the west ends of the channels between the banks, where
+       every net of a channel enters: soft blockages keep placement out of
+       them, the clock gates stand in the middle of their registers, and
+       the partition also routes again after its repairs. The top has no
+       overflow before detailed routing; the partition has 1 track in 1
+       gcell (release 2.0: none), left open.
+     - ``make pin-edge-congestion-divrx`` and ``-divrx_comb``
+       (``runs/read_out_gap.rst``)
+   * - W2
+     - The slew repair on the routed signal nets stood aside when the
+       extractor refused the layout with the trunks held, so a flow stage did
+       nothing without failing.
+     - moderate
+     - No log holds the refusal; on the release 2.0 layout the extractor
+       took all 15,660 nets and the repair found no pin over its limit. The
+       repair had caught every extraction error and gone on, so a run that
+       never happened read like one that found nothing. The stage now fails
+       when the held layout cannot be extracted or a report line cannot be
+       read, and it reports the pin nearest its limit.
+     - ``make route-top`` (``runs/read_out_gap.rst``)
+   * - G1
+     - The memory test's registers take a clock edge in every functional
+       cycle (breakdown line: memory-test registers, 5.4 mW over the block
+       at the workload's duty).
+     - moderate
+     - Gated by the run state (row P1).
+     - ``make power-cut``: 4.24 mW over the block (partitions 3.04, top 1.19)
+   * - G2
+     - The read-modify-write registers of each bank (read, merge, write,
+       written and older stages) load every cycle though they are used only
+       under their valids (breakdown lines: write stage 3.3 mW, written 3.1
+       mW, older 2.5 mW, read and merge stages).
+     - moderate
+     - One gate for each stage and bank, enabled by that stage's valid. The
+       write stage loads only with a write, so the port's address and data
+       hold still between writes.
+     - ``make power-cut``: 10.61 mW over the four partitions
+   * - G3
+     - The read register beside each bank loads every cycle (breakdown
+       line: ``rd_data``, 2.5 mW).
+     - moderate
+     - Loads on the port's actual read (row P4).
+     - ``make power-cut``: 1.86 mW over the four partitions
+   * - G4
+     - The partition's pin, weight, lane, address, sweep and read-out
+       registers load every cycle (breakdown lines: ``u_input``,
+       ``u_weight``, ``u_address``).
+     - minor
+     - Gated in groups by their strobes and valids; the read-out's output
+       register also takes the edge after its last word, which clears it.
+     - ``make power-cut``: 3.13 mW over the four partitions
+   * - G5
+     - The top's input stage, read-out registers beside the buffer SRAMs,
+       clip outputs, LLR chain, sequencer, threshold and buffer-write
+       registers load every cycle (breakdown lines: ``u_input``,
+       ``u_readout``, ``u_llr``, ``u_buffer_write``).
+     - moderate
+     - Gated in groups by their valids, each with the edges after it that
+       keep every port's value as in release 2.0 in every cycle.
+     - ``make power-cut``: 3.65 mW at the top; the SRAM lines fall by 0.82 mW over the block as addresses and data hold still
+   * - G6
+     - The clock tree runs its buffers every cycle, and gates that
+       placement leaves away from their registers carry gated trunks across
+       the block (breakdown line: clock tree, 2.1 mW a partition and
+       5.4 mW at the top).
+     - moderate
+     - The tree is built again on the gated design, each gate first moved
+       to the middle of its registers.
+     - ``make power-cut``: 5.23 mW over the block (partitions 3.67, top 1.57)
 
 Checked without a finding
 -------------------------

@@ -933,8 +933,9 @@ counted as pin access. A longer piece is trunk wire and must follow the rule.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the ``divrx_clock_gate``
 wrapper, with ``scan_en`` on the gate's test enable. Every gate then passes
-the clock during shift. They gate groups of registers that load rarely, such
-as the configuration registers and the fields of the FIFO storage.
+the clock during shift. They gate every group of registers that loads on a
+valid or an enable (see Power). A gated tree is a tree of its own, and its
+nets follow the trunk rule like the main tree's.
 
 The transition on every pin of a clock tree (buffers, gates, muxes and
 register clock pins) must stay within 0.5 ns in both modes and at every
@@ -970,14 +971,60 @@ carries no power. The top's analysis therefore counts each partition with the
 power of the partition's own sign-off run, and the project's IR summary prints
 the total current against the sum of the levels' power.
 
-An estimate shows the margin. The block draws about 31 mW, 25 mW of it in the
-partitions, which is 29 mA at 1.08 V. A TopMetal2 strap of 4 um across 3.4 mm
-has 0.0145 x 3,400 / 4 = 12.3 ohm, and about 45 VDD straps share the current,
-0.64 mA each, drawn evenly along the strap. Fed at both ends, a strap drops
-0.64 mA x 12.3 ohm / 8 = 1.0 mV at its middle, and fed at one end 3.9 mV.
-Inside a partition a rail segment between two TopMetal1 straps carries a few
-microamperes and drops well under 1 mV. These figures are estimates until the
-IR runs replace them.
+The block's power is measured flat on the top bench's ``workload`` run (22
+symbols at the full input rate), from the final netlists and parasitics of
+both levels at the typical corner (``make flat-power``). The top's sign-off
+run is the same bench run with each partition counted at its own sign-off
+run's power. The partition's own run (``forward``, seed 1) is a directed
+forwarding case with ``sym_valid`` high in 61% of the cycles, against 23% in
+the workload, so it states the partition's worst case rather than its share
+of the workload. The table gives both releases, from the runs that
+``runs/power.rst`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, typical corner
+     - Release 2.0
+     - Release 2.1
+   * - Block, flat, ``workload``
+     - 71.49 mW
+     - 41.96 mW
+   * - Top's own cells with the buffer SRAMs, flat
+     - 23.70 mW
+     - 17.11 mW
+   * - One partition, flat (mean of the four)
+     - 11.95 mW
+     - 6.21 mW
+   * - Top's sign-off run
+     - 110.15 mW, each partition typed at 21.58 mW
+     - 81.64 mW, each partition at its own run
+   * - Partition's sign-off run (``forward``)
+     - 21.48 mW
+     - 16.10 mW
+
+At the typical corner's 1.20 V the block's workload draws 35 mA. A TopMetal2 strap of
+4 um across 3.4 mm has 0.0145 x 3,400 / 4 = 12.3 ohm, and about 45 VDD straps
+share the current. The IR runs of both levels give the drop.
+
+The timer weighs an SRAM's internal power by the states of its enable pins
+as if they were independent, and the wrapper ties each port's read or write
+enable to its memory enable. An access enabled in half the cycles is then
+counted at a quarter, so the SRAM figures above are about half of the
+access counts times the Liberty energies. Both releases are measured the
+same way, and ``runs/power.rst`` gives both counts.
+
+Registers that load on a valid or an enable are clocked through
+``divrx_clock_gate`` in groups, each gate placed in the middle of its
+registers before the tree is built. A gate of registers with a reset is
+held open while the reset is asserted and on the first edge after its
+release, so that a simulation that starts in reset sets them. The memory
+test's counters, commands, stages and capture flops are clocked only while
+a test runs. The arming, phase and start registers stay on the free clock,
+so a start after reset is always seen. The read registers beside every SRAM
+load on the edge after each read of their port, functional or test, since
+the memory test compares there. Every gate has ``scan_en`` on its test
+enable, and no gate enable path has a timing exception.
 
 The kit asks for 5 um between TopMetal2 lines where one of them is wider than
 5 um and they run side by side for over 50 um. The straps are 4 um wide and
@@ -1162,11 +1209,13 @@ one cycle.
 
 Read data is compared at the functional read register beside the macro: the
 bank's read register in the partition, ``captured`` (bits 11:0 and 27:16) and,
-at ``LANES`` = 3, ``captured_b`` at the top. These registers load on every
-cycle, so they also take test reads, and the macro's ``DOUT`` bits get no
-added load. The buffer SRAMs' bits 15:12 and 31:28 have no functional
-register; the test adds capture flops for them on each port that it reads
-(review row B4), so every bit of every read port is compared. A read is
+at ``LANES`` = 3, ``captured_b`` at the top. Each loads on the edge after
+every read of its port, functional or test, which the SRAM wrapper marks
+(``rd_data_valid``, ``rd_b_data_valid``), so it takes test reads too, and the
+macro's ``DOUT`` bits get no added load. The buffer SRAMs' bits 15:12 and
+31:28 have no functional register; the test adds capture flops for them on
+each port that it reads (review row B4), which load on the edge after each
+test read, so every bit of every read port is compared. A read is
 issued by the stage on edge t, the macro reads on edge t + 1, the read
 register takes ``DOUT`` on edge t + 2 and the compare sets the memory's fail
 flag on edge t + 3.

@@ -487,6 +487,17 @@ branches at 99.2% (127 of 128). The top's catches 27 of 30 (90%) in the full dra
 pins) and 19 of 20 (95%) in control logic (``build/signoff/divrx``), with lines at
 99.75% (801 of 803) and branches at 99.69% (324 of 325). The survivors are answered below.
 
+Release 2.1 gates the registers of both levels in groups (design review rows
+G1 to G6), which moves the draw. The partition's whole sign-off run of
+release 2.1 (``build/signoff/divrx_comb``) catches 27 of 30 (90%) in the full
+draw, 3 more proved equivalent, and 19 of 20 (95%) in control logic, with
+lines at 99.15% (351 of 354) and branches at 99.29% (139 of 140). The top's catches 27 of
+30 (90%) and 18 of 20 (90%), with lines at 99.53% (851 of 855) and branches at
+99.13% (343 of 346). The bench is locked for this release, so every new survivor is
+answered below by reason, and none by a new test. A held bus would change an
+output outside its valid cycles, which the locked bench does not check; no
+bus is held in release 2.1, so no survivor comes from one.
+
 Surviving mutants
 -----------------
 
@@ -557,6 +568,58 @@ the partition's own bench.
      - None. The counter is cleared as each read starts, and outside
        accumulation it reaches only ``rd_first``, which the read-out units
        use only with ``rd_en``.
+   * - ``divrx_comb`` 8 (release 2.1)
+     - ``u_address.path_count`` loses its reset
+     - None. The first beat of every symbol takes the path as 0 and loads
+       the counter, and the weight index of that beat comes from the first
+       weight, so no value of the counter before a symbol's first beat
+       reaches an output.
+   * - ``divrx_comb`` 15 (release 2.1)
+     - ``write_en`` stuck at 1 in the forwarding compare with the write
+       register
+     - None. The write register now loads only with a write, so it always
+       holds the latest word written to its address, whole, which the bank
+       holds as well once the write is done. A forward from it outside a
+       write gives the bank's own value.
+   * - ``divrx_comb`` 26 (release 2.1), as 29 of release 2.0
+     - A bank's read enable held at 1 outside updates and read-outs
+     - None, as for release 2.0's 29. The extra read's data reaches the read
+       register an edge after the last use of the data before it.
+   * - ``divrx_comb`` 93 (release 2.1)
+     - Bit 4 of the sweep's word counter inverted
+     - None. The sweep writes zero to every word once, in another order,
+       and ends after 256 writes as before.
+   * - ``divrx`` 28 (release 2.1)
+     - The hold register of one bank's memory-test stage (``u_comb3`` bank
+       1) stuck at 0
+     - None at the ports. The top holds the function from the start of a
+       test until a core reset, which starts a new zero sweep, so no
+       functional access reaches the bank while the hold would block it,
+       but for the sweep's last writes, which the test overwrites. The
+       SRAM wrapper's assertion on quiet cycles would see it, but mutants
+       run without assertions.
+   * - ``divrx`` 29 (release 2.1)
+     - Bit 1 of the test data code of one stage (``u_comb2`` bank 3) stuck
+       at 0
+     - None with fault-free memories: the stage writes and expects the same
+       weaker background, and the test passes. A weakness of the check:
+       no fault run sits in that memory (``scripts/bist_faults.py`` places
+       its partition faults in bank 1 of ``u_comb2``), so no run shows the
+       lost background.
+   * - ``divrx`` 34 (release 2.1), as 28 of release 2.0
+     - ``read_valid`` of one bank loses its reset
+     - None, as for release 2.0's 28.
+   * - ``divrx`` 101 (release 2.1), as 100 above
+     - ``complete`` loaded in every idle cycle
+     - None, as above.
+   * - ``divrx`` 113 (release 2.1)
+     - ``u_comb2``'s memory-test controller never issues an operation
+       (``phase == MARCH`` stuck at 0 in its command valid)
+     - None with fault-free memories: the controller runs its length and
+       ends with ``bist_done`` and no fail. By reason, the fault runs of
+       ``scripts/bist_faults.py`` in ``u_comb2`` bank 1 would then end
+       without that memory's flag and fail; this was not run with the
+       mutant applied.
    * - ``divrx_comb`` 20 (release 2.0)
      - ``u_bist_ctrl.addr[0]`` inverted
      - None at the ports. Every test access, write and read, goes to the
@@ -616,9 +679,21 @@ Coverage
      - 99.75% (801 of 803)
      - 99.69% (324 of 325)
      - ``build/signoff/divrx``
+   * - ``divrx_comb``, release 2.1, its own bench
+     - 99.15% (351 of 354)
+     - 99.29% (139 of 140)
+     - ``build/signoff/divrx_comb``
+   * - ``divrx``, release 2.1
+     - 99.53% (851 of 855)
+     - 99.13% (343 of 346)
+     - ``build/signoff/divrx``
 
 The closing word's logic is covered in full, so the points not covered by
-the top bench are the same in both releases:
+the top bench are the same in both releases. Release 2.1 adds two, the
+forwarding choices from the written and the older word in
+``divrx_comb_rmw.sv`` lines 141 and 142, which only updates of one word 2 or
+3 cycles apart reach, and the top never sends them (Surviving mutants,
+forwarding); the partition bench covers both.
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +705,8 @@ the top bench are the same in both releases:
      - No partition holds more than 4 copies of a bit under any pattern, as
        ``check_interleaver.py`` shows. The partition bench's ``groups`` run
        covers it.
-   * - ``divrx_bist_ctrl.sv`` lines 207 to 209 (partition only), the mask
+   * - ``divrx_bist_ctrl.sv`` lines 228 to 230 (207 to 209 in release 2.0;
+       partition only), the mask
        pass's reads through port B
      - The partition's controller is built without port B reads
        (``READ_B`` = 0), so no input reaches them there; the top's

@@ -1078,3 +1078,96 @@ A 19-cycle window (offsets -19 to 0) stopped with ``FAIL flat_power: the
 window from edge 26800 to edge 26819 holds 19 core cycles, under 20``. No
 layout was built and no sign-off was run. No other run or window was
 measured, and the caveats of the flat power above hold for every figure.
+
+Release 2.1
+-----------
+
+Release 2.1 (source commit ``a46f717``) was measured with the same commands
+and windows on its own build, whose layouts the clean-checkout ``make
+signoff`` rebuilt byte for byte (``runs/release.rst``), against release 2.0
+on the copy of its clean-checkout build:
+
+.. code-block:: none
+
+   make flat-power THREADS=2
+   make power-cut CUT_FROM=/var/cache/fp-build CHECKS=/var/cache/cut-final/checks THREADS=2
+   make flat-power-idle THREADS=2
+   make flat-power-bist THREADS=2
+
+.. list-table:: Block power, flat, typ_1p20V_25C, mW
+   :header-rows: 1
+
+   * - Run and window
+     - Release 2.0
+     - Release 2.1
+     - Release 2.1 split: top's own cells, each partition copy
+   * - ``workload`` seed 1, reset release to end
+     - 71.493
+     - 41.959 (-41.3%)
+     - 17.106; 6.206 to 6.219
+   * - ``vectors`` seed 4, 50 idle cycles
+     - 51.281
+     - 9.019
+     - 5.183; 0.959
+   * - ``vectors`` seed 4, the memory test's 12,043 cycles
+     - 106.820
+     - 73.630
+     - 19.199; 13.606 to 13.609
+
+The target of 15% below release 2.0 on the ``workload`` run (at most 60.77
+mW) is met with 41.959 mW. The cut of 29.534 mW falls on the lines of the
+release 2.0 breakdown as follows, summed over the block from
+``CHECKS/power_cut/power_cut.txt`` (the four copies counted):
+
+.. list-table:: Cut by change (design review rows G1 to G6), mW
+   :header-rows: 1
+
+   * - Change
+     - Release 2.0
+     - Release 2.1
+     - Cut
+     - Estimate from the breakdown
+   * - G1, memory test registers, both levels
+     - 4.894
+     - 0.658
+     - 4.236
+     - 5.38
+   * - G2, read-modify-write stages, four partitions
+     - 16.911
+     - 6.305
+     - 10.606
+     - 3.28 + 3.12 + 2.49 and the read and merge stages
+   * - G3, bank read registers, four partitions
+     - 2.770
+     - 0.907
+     - 1.863
+     - 2.54
+   * - G4, partition pins, weights, lanes, address, sweep, read-out
+     - 6.123
+     - 2.990
+     - 3.133
+     -
+   * - G5, the top's own registers and logic
+     - 10.651
+     - 7.000
+     - 3.651
+     -
+   * - G6, clock tree buffers and gates, both levels
+     - 13.634
+     - 8.405
+     - 5.229
+     -
+   * - SRAMs, both levels (addresses and data held still)
+     - 16.509
+     - 15.695
+     - 0.814
+     -
+
+The estimates counted only the clock edges that a group would lose at the
+workload's duty, so they are lower bounds where the gate also stops the
+group's data and the logic behind it from switching, as in the
+read-modify-write stages. The memory test's estimate included registers
+that stay on the free clock (the arming, phase and start registers) and the
+new gates' own power. The SRAM figures are the timer's, which
+weighs the enables as independent (SRAM power by access count, above); the
+accesses a symbol are those of release 2.0.

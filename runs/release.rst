@@ -1,6 +1,175 @@
 Release runs
 ============
 
+Release 2.1
+-----------
+
+Release 2.1 is the source of commit ``a46f717``: power recovery at the same
+targets, with the testbench locked (specification, Power; review rows P1 to
+P4, G1 to G6, W1 and W2). Registers that load on a valid are clocked through
+gates in groups at both levels, the memory test is clocked only while it
+runs, and the read registers beside every SRAM load on the edge after each
+read of their port. The function, the ports, both fixed latencies, the
+symbol spacing, the floorplans, the trunk rule, the corners and the modes are
+those of release 2.0.
+
+Release 2.1 against release 2.0, from the whole sign-off runs
+(``runs/signoff.csv``), the flat power run (``make flat-power``) and the
+project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``divrx_comb`` 2.0
+     - ``divrx_comb`` 2.1
+     - ``divrx`` 2.0
+     - ``divrx`` 2.1
+   * - Block power, flat, ``workload``, typical
+     -
+     -
+     - 71.49 mW
+     - 41.96 mW (-41.3%)
+   * - Flat split: own cells, each partition copy
+     - 11.93 to 11.99 mW
+     - 6.21 to 6.22 mW
+     - 23.70 mW
+     - 17.11 mW
+   * - Sign-off power (``power_mw``), typical
+     - 21.48 mW (``forward``)
+     - 16.10 mW
+     - 110.15 mW (partitions typed at 21.58)
+     - 81.64 mW (partitions at 16.10)
+   * - Sign-off ``workload_energy_nj``
+     - 7,128 nJ
+     - 5,342 nJ
+     - 13,712 nJ
+     - 10,162 nJ
+   * - Setup slack, slow aged
+     - +0.528 ns
+     - +0.408 ns
+     - +0.483 ns
+     - +0.436 ns
+   * - Hold slack, worst corner
+     - +0.015 ns
+     - +0.060 ns
+     - +0.110 ns
+     - +0.113 ns
+   * - Static IR drop, worst rail
+     - 0.075%
+     - 0.066%
+     - 0.195%
+     - 0.144%
+   * - Cells at synthesis, registers
+     - 5,056, 1,446
+     - 5,176, 1,456
+     - 10,293
+     - 10,571
+   * - Cells placed
+     - 7,533
+     - 7,583
+     - 16,468
+     - 16,985
+   * - Cell area, utilization
+     - 148,008 um2, 52.22%
+     - 150,735 um2, 52.48%
+     - 309,050 um2, 50.32%
+     - 313,621 um2, 50.37%
+   * - Global-route overflow before detailed routing
+     - none
+     - 1 track in 1 gcell
+     - 20 tracks in 19 gcells
+     - none
+
+The partition's setup slack falls by 120 ps. Its worst path is now the
+recovery check from the reset input to ``u_address.lane_valid[2]`` (+0.408
+ns), where release 2.0's was a register path into the weighting stage; the
+reset input also feeds the configuration gates' enables, which stand in the
+middle of their registers, and its tree was buffered for them. The worst
+data path is that same input into the active configuration gate (+0.488
+ns). The top's setup falls by 47 ps and its hold rises, and no other loss is
+over 50 ps.
+
+The partition's SRAM accesses stay at the function's least: in the
+workload no update meets a write of its word within three cycles
+(``merge_forward`` is 0 in every cycle of all 16 banks), so skipping a
+forwarded read, which would move the address compare ahead of the read's
+enable into the crossbar cycle, saves nothing there and was not built. A
+read-out reads every word, because the interface contract delivers all 256
+words of each bank, finished or not. The buffer SRAMs still read 86 words a
+symbol more than the least, where an odd beat reads again the word that
+port B read one beat before; removing that changes the read scheme of the
+symbol buffer and ``sym_data`` outside valid cycles, and is left for a
+later release (about 1.6 mW by the access count). No long bus is held:
+``psum_data`` and ``sym_data`` return to 0 after each word as in release 2.0.
+
+What was run for release 2.1:
+
+- ``signoff run signoff/divrx_comb.toml --record`` and ``signoff run
+  signoff/divrx.toml --record`` on the working build of ``9c96e49``:
+  SIGNOFF PASS (29 and 30 checks, ``record`` written), whose figures
+  ``runs/signoff.csv`` holds from ``a46f717`` on.
+- ``make signoff`` from a clean checkout of ``a46f717`` beside the lock with
+  an empty build folder: 10 of 11 steps passed in 3,390 s. Both layouts came
+  out byte for byte as the record runs had them (top ``final.def``
+  ``44f723e4...``, partition ``02a60a94...``), both levels gave SIGNOFF PASS
+  with ``lock`` and ``record`` (30 and 31 checks), and every own check passed
+  but the top's trunk report, which finds 3 faults on 2 of 311 trunk nets
+  (``clknet_0__00470_``, 14.7 um on TopMetal1 and 3.4 um on Metal5 below
+  double width; ``clknet_leaf_15_core_clk``, 5.0 um on Metal4), so the
+  ``scripts`` step failed. Release 2.1 is ``bed1b72``, which changes only the
+  growth figure of the placement check that CI's flow step reads (the
+  release 2.0 figure foresaw 52.60% for a final 52.48%) and a row of
+  ``tools/README.rst``; its partition was laid out again to the same
+  ``final.def``.
+- ``signoff run signoff/divrx_comb.toml --release`` and ``signoff run
+  signoff/divrx.toml --release`` in the clean run's build: ``divrx_comb``
+  SIGNOFF PASS (30 checks, ``record`` included) in 543 s, ``divrx`` SIGNOFF
+  PASS (31 checks, ``record`` included).
+- ``make rebuild-2.0``: PASS in 173 s, both released hashes (top
+  ``e0ff0987...``, partition ``4c42707c...``).
+- The flat power runs of ``runs/power.rst`` (workload, idle, memory test)
+  and ``make power-cut``.
+- CI (``.ci/run``) on a clean checkout of ``bed1b72`` with an empty HOME:
+  23 passed and 0 failed in 17 minutes (the same run on ``a46f717`` failed
+  its flow step on the placement check that ``bed1b72`` corrects).
+
+Steps of the clean run of ``a46f717`` (``build/signoff_steps``):
+
+.. code-block:: none
+
+   signoff: layout_divrx_comb passed in 13 s
+   signoff: signoff_divrx_comb passed in 392 s
+   signoff: layout_divrx passed in 384 s
+   signoff: signoff_divrx passed in 837 s
+   signoff: scripts FAILED in 1363 s
+   signoff: scan_flush_comb passed in 2 s
+   signoff: scan_flush_top passed in 9 s
+   signoff: bist_unload passed in 23 s
+   signoff: reset_xcheck passed in 1 s
+   signoff: latency passed in 0 s
+   signoff: handoff passed in 367 s
+
+Flat timing of the clean run (both netlists and both levels' sign-off
+parasitics, ``make flat-timing``), worst slack in ns and the mean
+``core_clk`` arrival at the registers:
+
+.. code-block:: none
+
+   corner                 setup   hold    top    partitions
+   slow_1p08V_125C        0.645   0.243   2.742  2.828
+   slow_1p08V_125C_aged   0.436   0.304   2.927  3.019
+   typ_1p20V_25C          1.864   0.149   1.741  1.770
+   fast_1p32V_m40C        2.552   0.060   1.184  1.180
+   fast_1p32V_m40C_aged   2.469   0.063   1.259  1.254
+
+The partitions' registers are now clocked up to 0.092 ns after the top's at
+the slow corners (release 2.0: 0.097 ns ahead), and flat timing passes with
+it. The partition's clock slew rose from 0.287 to 0.479 ns at
+``clkbuf_2_1__f_core_clk``, within the 0.5 ns limit; the gated trees load
+the tree's upper levels differently. Not run: the kit's extra DRC rules,
+metal fill and density.
+
 Release 2.0
 -----------
 

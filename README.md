@@ -12,7 +12,7 @@ distribution logic, the LLR stage and the FIFO; the combining partition
 
 ![Top-level layout](doc/images/divrx.png)
 
-The picture is release 2.0's top, drawn by `make image-top`.
+The picture is release 2.1's top, drawn by `make image-top`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and the order of
 events at them are in [doc/interface.rst](doc/interface.rst), and the review
@@ -20,63 +20,84 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is built at `LANES` = 3. Release 2.0 adds a memory built-in
-self-test through the SRAMs' own test ports at both levels (specification,
-Memory test; review rows B1 to B6 and V1), with new ports `bist_start`,
-`bist_done` and `bist_fail`, and the RTL frozen again at commit `cd49f6a`.
-The table gives release 2.0 (source commit `3d9a767`): both levels as
-`make signoff` rebuilt them from a clean checkout of `3d9a767`, with the
-figures of that run ([runs/release.rst](runs/release.rst)) and of the
-project's own checks on the same layouts; the last column gives release 1.3.
-Timing is the worst over the five corners and both modes.
+The design is built at `LANES` = 3. Release 2.1 recovers power at the targets
+of release 2.0: registers that load on a valid are clocked through gates in
+groups at both levels, the memory test is clocked only while it runs, and
+the read registers beside every SRAM load on the edge after each read of
+their port (specification, Power; review rows P1 to P4 and G1 to G6). The
+RTL is frozen at commit `8f6f20a`, with the power breakdown of
+[runs/power.rst](runs/power.rst) as its reason. The testbench is locked for
+this release, and the sign-off's list of open items is now
+[tb/pending](tb/pending). The
+table gives release 2.1 (source commit `bed1b72`): both levels as `make
+signoff` rebuilt them from a clean checkout of `a46f717`, whose layouts are
+`bed1b72`'s, with the figures
+of that run ([runs/release.rst](runs/release.rst)) and of the project's own
+checks on the same layouts; the last column gives release 2.0. Timing is
+the worst over the five corners and both modes.
+[runs/power.rst](runs/power.rst), [runs/read_out_gap.rst](runs/read_out_gap.rst),
 [runs/trunks.rst](runs/trunks.rst), [runs/clock_v2.rst](runs/clock_v2.rst),
-[runs/spares.rst](runs/spares.rst), [runs/release.rst](runs/release.rst) and
-[runs/read_out_gap.rst](runs/read_out_gap.rst) describe the runs.
+[runs/spares.rst](runs/spares.rst) and [runs/release.rst](runs/release.rst)
+describe the runs.
 
-| Target | Limit | `divrx_comb` | `divrx` | Release 1.3 (partition / top) |
+| Target | Limit | `divrx_comb` | `divrx` | Release 2.0 (partition / top) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (30 / 31 checks) |
-| Setup slack, slow aged | >= 0 ns | +0.528 ns | +0.483 ns; flat timing +0.483 ns | +0.577 / +0.271 ns |
-| Hold slack, every corner | >= 0 ns | +0.015 ns (fast) | +0.110 ns (fast); flat timing +0.015 ns (fast) | +0.055 / +0.076 ns |
-| Partition registers against the top's, flat | | | -0.097 ns (slow aged) to -0.066 ns (fast), open | -0.130 to -0.037 ns |
-| Memory test ports `bist_*` in `func`, slow aged | 3.4 ns at the top | pass, in the sign-off's slack check | pass; +2.11 ns in, +2.57 and +2.82 ns out on the flow's extraction | none |
-| Clock slew at every clock pin | <= 0.5 ns | pass, 0.287 ns | pass, 0.225 ns | 0.207 / 0.208 ns |
+| Block power, flat, `workload`, typical | at least 15% below release 2.0 (60.77 mW) | 6.21 mW a copy | 41.96 mW (-41.3%), 17.11 mW of it the top's own | 71.49 mW (11.95 / 23.70 mW) |
+| Power, sign-off run, typical | | 16.10 mW (`forward` run) | 81.64 mW, each partition at its own run | 21.48 / 110.15 mW |
+| Energy of the sign-off run (`workload_energy_nj`) | | 5,342 nJ | 10,162 nJ | 7,128 / 13,712 nJ |
+| Block power, flat, idle and during the memory test | | | 9.02 and 73.63 mW | 51.28 and 106.82 mW |
+| Setup slack, slow aged | >= 0 ns | +0.408 ns | +0.436 ns; flat timing +0.436 ns | +0.528 / +0.483 ns |
+| Hold slack, every corner | >= 0 ns | +0.060 ns (fast) | +0.113 ns (fast); flat timing +0.060 ns (fast) | +0.015 / +0.110 ns |
+| Partition registers against the top's, flat | | | +0.092 ns (slow aged) to -0.005 ns (fast aged), the partitions now behind at the slow corners, open | -0.097 to -0.066 ns |
+| Clock slew at every clock pin | <= 0.5 ns | pass, 0.479 ns | pass, 0.230 ns | 0.287 / 0.225 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns, 8 | pass | pass | pass |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 48 nets, pass | 227 nets, pass | 41 / 243 nets, pass |
-| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 226.9 of 250 um | 286 in 22 clusters, worst 430.1 of 500 um | 130 / 286 |
-| Utilization, cells and macros over core | 52% within half a point | 52.22% | 50.32% (no target) | 52.19% / 50.14% |
-| Outline | 1,120,000 um2; 10,560,000 um2, 3,250 um a side | 1,459.68 x 729.54 um (1,064,895 um2) | 3,157.92 x 3,160.08 um (9,979,318 um2) | 1,042,770 / 9,789,138 um2 |
-| Cells placed | | 7,533 | 16,468 | 7,303 / 15,659 |
-| Memory test cells at synthesis | about 900 and 1,100 | 540 | 832 | none |
-| Memory test length | | 11,529 cycles | 12,043 cycles (90.5 us) | none |
-| Static IR drop per rail | 1.5% each level | 0.075% | 0.195% (0.257% both levels), each partition counted at 21.58 mW | 0.071% / 0.213% |
-| Power, typical corner, workload | | 21.48 mW | 110.15 mW (each partition at 21.58 mW) | 20.31 / 102.75 mW |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 113 nets, pass | 311 nets, 3 faults on 2 nets, open | 48 / 227 nets, pass |
+| Global-route overflow before detailed routing | none | 1 track in 1 gcell, open | none | none / 20 tracks in 19 gcells |
+| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 226.8 of 250 um | 286 in 22 clusters, worst 420.9 of 500 um | 130 / 286 |
+| Utilization, cells and macros over core | 52% within half a point | 52.48% | 50.37% (no target) | 52.22% / 50.32% |
+| Outline | 1,120,000 um2; 10,560,000 um2, 3,250 um a side | 1,459.68 x 729.54 um (1,064,895 um2) | 3,157.92 x 3,160.08 um (9,979,318 um2) | the same |
+| Cells placed | | 7,583 | 16,985 | 7,533 / 16,468 |
+| Cells at synthesis | planned 13,000 and 10,000, corrected | 5,176 | 10,571 of its own | 5,056 / 10,293 |
+| Memory test length | | 11,529 cycles | 12,043 cycles (90.5 us) | the same |
+| Static IR drop per rail | 1.5% each level | 0.066% | 0.144% (0.201% both levels), each partition at its own run | 0.075% / 0.195% |
 | TopMetal2 spacing (wide lines) | 5 um | | pass | pass |
-| DRC, LVS, antennas, routing | clean | clean | clean; kit's extra DRC rules in one run of their own, no marker | clean |
+| DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers | 0 / 0 markers |
 | Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786); 1,206 behind a group start mark in an open group (not claimed, row V4) | 709 |
 | Buffer read to partial-sum write | <= 11 edges, fixed | 8 | | 8 |
 | Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 | 6 |
-| Coverage, lines and branches | >= 90% | 99.1%, 99.2% | 99.75%, 99.69% | 100% / 99.7%, 100% / 99.2% |
-| Mutants, all and control | >= 85%, >= 70% | 93.3%, 100% | 90%, 95% | 100% / 93.3%, 100% / 85% |
-| Cells at synthesis | planned 13,000 and 10,000, corrected | 5,056 | 10,293 of its own | 4,541 / 9,425 |
-| Scan chains | 8 and 8 + 1 | 8 of 180 or 181 | 8 of 1,058 or 1,059, 1 of 66 | 8 of 161 or 162; 949 to 957 |
+| Coverage, lines and branches | >= 90% | 99.15%, 99.29% | 99.53%, 99.13% | 99.1% / 99.75%, 99.2% / 99.69% |
+| Mutants, all and control | >= 85%, >= 70% | 90%, 95% | 90%, 90% | 93.3% / 90%, 100% / 95% |
+| Scan chains | 8 and 8 + 1 | 8 of 182 | 8 of 1,066 or 1,067, 1 of 66 | 8 of 180 or 181; 8 of 1,058 or 1,059, 1 of 66 |
 
-Both levels give SIGNOFF PASS and [tb/pending](tb/pending) is
-empty. `make signoff` from a clean checkout of commit `3d9a767` beside the
-lock, with an empty build folder, passed all 11 of its steps in 2,768 s: it
-built both layouts byte for byte as the record runs had them (top
-`final.def` `e0ff0987...`, partition `4c42707c...`), gave both SIGNOFF PASS
-with `lock` and `record` (partition 30 checks, top 31), and passed every own
-check (both trunk reports with 0 faults, spare maps, TopMetal2 spacing,
-clock slew, flat timing, timing with and without aging, IR summary, strict
-antenna deck), the scan flush, the memory test's scan unload, reset,
-latency and `make handoff` (31 files).
+Both levels give SIGNOFF PASS and [tb/pending](tb/pending) is empty.
+`make signoff` from a clean checkout of commit `a46f717` beside the lock,
+with an empty build folder, passed 10 of its 11 steps in 3,390 s. It built
+both layouts byte for byte as the record runs had them (top `final.def`
+`44f723e4...`, partition `02a60a94...`), gave both SIGNOFF PASS with `lock`
+and `record` (partition 30 checks, top 31), and passed every own check but
+the top's trunk report (3 faults on 2 of 311 nets, under Open): clock slew,
+the partition's trunk report, spare maps, TopMetal2 spacing, flat timing,
+timing with and without aging, IR summary, the strict antenna deck, the flat
+power (41.96 mW), the scan flush, the memory test's scan unload, reset,
+latency and `make handoff` (31 files). Release 2.1 is commit `bed1b72`,
+whose tree differs from `a46f717`'s only in the placement check's growth
+figure (which CI's flow check reads and the layouts do not) and in a row of
+`tools/README.rst`; its partition was laid out again to the same
+`final.def`.
 
 ### Closed
 
-- Specification, interface, design review (rows R, S, F, A, L, T, U, B and
-  V) and the verification plan ([doc/verification.rst](doc/verification.rst)).
+- Release 2.1's power recovery (review rows P1 to P4, G1 to G6): the block's
+  flat power on the `workload` run 41.3% below release 2.0's by the same
+  script, run, window and corner, with the bench locked, both levels
+  SIGNOFF PASS and the gate-level runs passing on the synthesized and final
+  netlists at both levels.
+- Row W1 at the top (no global-route overflow before detailed routing) and
+  row W2 (the routed slew repair stops the stage when it cannot run).
+- Specification, interface, design review (rows R, S, F, A, L, T, U, B, V,
+  P, G and W) and the verification plan ([doc/verification.rst](doc/verification.rst)).
 - Memory test (rows B1 to B6, V1): one controller per level and a register
   stage beside each of the 20 SRAMs, March C- with a solid and a
   checkerboard background through each port that the function uses, then a
@@ -114,9 +135,9 @@ latency and `make handoff` (31 files).
   partition's LEF and Liberty for five corners, and both signed off (SIGNOFF
   PASS); spare cells at both levels with their rule; flat timing across the
   hierarchy meets setup and hold at every corner and in both modes.
-- Releases 1.2 and 1.3 stay buildable: `make rebuild-1.2` and `make
-  rebuild-1.3` lay them out from their release commits' trees and hold each
-  `final.def` to its released SHA-256.
+- Releases 1.2, 1.3 and 2.0 stay buildable: `make rebuild-1.2`, `make
+  rebuild-1.3` and `make rebuild-2.0` lay them out from their release
+  commits' trees and hold each `final.def` to its released SHA-256.
 - Hand-off views with `make handoff` (below), and the integration guide
   ([doc/integration.rst](doc/integration.rst)), which says how a chip runs
   the memory test and reads its flags.
@@ -128,23 +149,26 @@ latency and `make handoff` (31 files).
   mark_in_group_cycles`), beyond the 1,089 cycles of the symbol-spacing
   goal. The specification does not claim the goal for this case (review row
   V4); the goal's own figure, 709 cycles, is the workload's.
-- The read-out gap between the buffer SRAMs and the partitions is the
-  block's most crowded routing. On the release 2.0 layout the top's global
-  routes overflowed there by 20 tracks in 19 gcells after the repairs and by
-  90 in the signal route's own global route (release 1.3: 1), which the
-  detailed route cleared. The flow since release 2.0 routes every net again
-  after the repairs, keeps the nets that join several pins of one SRAM off
-  Metal2 and cuts less capacity on Metal2 and Metal4; on the same placement
-  both global routes then have no overflow, with setup +0.365 ns and hold
-  +0.106 ns on the flow's final timing
-  ([runs/read_out_gap.rst](runs/read_out_gap.rst)). That layout has passed
-  sign-off's routing checks but no whole sign-off yet.
-- The slew repair on the routed signal nets ran on the release 2.0 layout
-  and found no pin over 0.85 ns; the release record's statement that the
-  extractor refused the layout is not borne out by its logs. The repair now
-  stops the signal route when it cannot run
-  ([runs/trunks.rst](runs/trunks.rst), Routed slew repair with the trunks
-  held).
+- The partition's global route keeps 1 track of overflow in 1 gcell at the
+  west end of a channel between its banks before detailed routing (release
+  2.0: none; the gated design's first layout: 10), which the detailed route
+  clears (review row W1; `make pin-edge-congestion-divrx_comb`).
+- The top's trunk report finds 3 faults on 2 of its 311 trunk nets: the
+  gated tree of `u_input`'s first weight register (`clknet_0__00470_`,
+  14.7 um on TopMetal1 and 3.4 um on Metal5 below double width) and a leaf
+  net of the main tree (`clknet_leaf_15_core_clk`, 5.0 um on Metal4). The
+  gated design brings 84 more trunk nets than release 2.0; the trunk route
+  alone takes these two off their layers, the mirroring rounds do not bring
+  them back, and the signal route draws them partly narrow. The partition's
+  trunk report passes.
+- The buffer SRAMs read 86 words a symbol more than the function needs: an
+  odd beat reads again the word that port B read one beat before (about
+  1.6 mW by the access count). Removing it changes the symbol buffer's read
+  scheme and `sym_data` outside valid cycles, and is not done.
+- Two memory-test mutants of the top's draw stand by reason only (verification
+  plan, Surviving mutants): a stuck bit of one stage's test data code, which
+  no fault run reaches, and a partition controller that issues no operation,
+  which the fault runs in `u_comb2` would catch but were not run against.
 - The memory test does not test the banks' port B read path, which the
   function never uses, retention, or faults that March C- does not
   sensitize (specification, Memory test). In simulation a compare of read
@@ -153,12 +177,12 @@ latency and `make handoff` (31 files).
 - Flat timing reads the partitions' parasitics for the nets that cross into
   a partition, so its hold at partition inputs is pessimistic by about
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
-- The partitions' registers are clocked 0.097 ns ahead of the top's at the
-  slow aged corner (-0.066 to -0.097 ns over the corners; release 1.3:
-  -0.130 ns). The balance now uses the LEF's via resistance, and the rest is
-  the estimate's remaining shortfall on the top's tree (0.05 ns) and the
-  view's extraction (0.03 ns), measured in
-  [runs/clock_v2.rst](runs/clock_v2.rst); flat timing passes with it.
+- The partitions' registers are clocked 0.092 ns after the top's at the
+  slow aged corner in release 2.1 (+0.086 to -0.005 ns over the corners;
+  release 2.0: 0.097 ns ahead). The gated trees changed both levels'
+  insertion delays, and the branch's balance, set from the views, was not
+  traced again ([runs/clock_v2.rst](runs/clock_v2.rst) holds release 2.0's
+  trace); flat timing passes with it.
 - Not run: metal fill and the kit's density rules, which belong to the
   chip's fill run. The kit's extra DRC rules take 49 to 75 minutes on one core
   and are not part of `make signoff`; they were run once on the release 2.0
@@ -167,6 +191,66 @@ latency and `make handoff` (31 files).
 - The partition keeps its router's route under the trunk rule: its trunk
   wire at the default width stands only at pins, within the 2.0 um
   pin-access allowance, and its trunk report passes.
+
+## Release 2.1
+
+Release 2.1 is the source of commit `bed1b72`: power recovery at the same
+targets, with the testbench locked. The function, the ports, both fixed
+latencies, the symbol spacing, the floorplans, the trunk rule, the corners
+and the modes are release 2.0's.
+
+- Measurement first ([runs/power.rst](runs/power.rst), Release 2.0
+  breakdown): both levels' sign-off power by unit and register group,
+  SRAM accesses a symbol against the function's least, SRAM power by access
+  count beside the timer's (which weighs the enables as independent, so it
+  gives about half), clock-gate coverage (18.3% and 42.4% of the flip-flops)
+  and the clock tree's share. The block's flat power on the top's
+  `workload` run (`make flat-power`, review row P3) is 71.49 mW for release
+  2.0, against the top's sign-off figure of 110.15 mW with each partition
+  typed at 21.58 mW. The top's sign-off now counts each partition at its own
+  run.
+- Changes (review rows G1 to G6, each with its measured cut over the block,
+  `make power-cut`): the memory test clocked only while it runs, with the
+  arming, phase and start registers on the free clock (P1, 4.24 mW); the
+  read-modify-write stages gated by their valids (10.61 mW); the read
+  registers beside every SRAM loaded on the port's actual read, functional
+  or test (P4, 1.86 mW in the banks); the partition's other groups (3.13
+  mW); the top's input, read-out, clip, LLR, sequencer and threshold
+  registers (3.65 mW); the clock tree built again on the gated design with
+  each gate in the middle of its registers (5.23 mW). Gates of registers
+  with a reset are held open through the reset (P2), and every gate has
+  `scan_en` on its test enable.
+- Figures beside release 2.0: flat block power 71.49 to 41.96 mW (-41.3%;
+  the top's own 23.70 to 17.11 mW, each partition 11.95 to 6.21 mW); idle
+  51.28 to 9.02 mW and during the memory test 106.82 to 73.63 mW; sign-off
+  power 21.48 to 16.10 mW and 110.15 to 81.64 mW, energy 7,128 to 5,342 nJ
+  and 13,712 to 10,162 nJ; setup +0.528 to +0.408 ns and +0.483 to +0.436
+  ns (the partition's 120 ps loss is its reset input's recovery path,
+  explained in [runs/release.rst](runs/release.rst)); hold +0.015 to
+  +0.060 ns and +0.110 to +0.113 ns; utilization 52.22% to 52.48%.
+- Rows W1 and W2 ([runs/read_out_gap.rst](runs/read_out_gap.rst)): the top
+  routes every net again after its repairs, keeps the nets that join
+  several pins of one SRAM above Metal2 and cuts Metal2 and Metal4 less, and
+  its global routes have no overflow before detailed routing (release 2.0:
+  20 and 90 tracks); the partition keeps its channel mouths free of
+  placement and routes again after its repairs, 1 track in 1 gcell left
+  (the gated design's first layout: 10). The routed slew repair now stops
+  the stage when it cannot run.
+- `make rebuild-2.0` rebuilds both release 2.0 layouts from commit
+  `3d9a767`'s tree and holds each `final.def` to its released SHA-256: it
+  passed in 173 s, both hashes as released.
+- What was run ([runs/release.rst](runs/release.rst)): both levels' whole
+  sign-off with `--record` on the working build; `make signoff` from a clean
+  checkout of `a46f717`, 10 of 11 steps in 3,390 s (above); `signoff run
+  signoff/NAME.toml --release` on both levels in that build, SIGNOFF PASS at both (30 and 31 checks, `record` included);
+  `make rebuild-2.0`, PASS in 173 s; the flat power runs and `make
+  power-cut`; CI (`.ci/run`) on a clean checkout of `bed1b72` with an empty
+  HOME, 23 steps passed and 0 failed in 17 minutes.
+- Still open: the top's trunk report (3 faults on 2 of 311 trunk nets), the
+  partition's 1 track of global-route overflow, the buffer SRAMs' 86 surplus
+  reads a symbol, the partitions' clock offset (row V2, now +0.092 ns at
+  slow aged), the symbol behind a group start mark inside an open group
+  (1,206 cycles), metal fill and density, and the other items under Open.
 
 ## Release 2.0
 
@@ -399,14 +483,20 @@ with a line `N passed, N failed`. `make signoff` rebuilds both levels of the
 current release from the committed files to GDS, runs the whole sign-off on
 each and then the project's own checks (clock slew at every clock pin, trunk
 reports, spare maps, TopMetal2 spacing, flat timing, timing with and without
-the aging derate, IR summary, the stricter antenna deck, scan flush, the
-memory test with a scan unload of its flags, reset and latency), and ends
-with `make handoff`. `make rebuild-1.2` rebuilds release 1.1's top and
-release 1.2's ECO top from the tree of commit `71c78ba`, and `make
-rebuild-1.3` both levels of release 1.3 from commit `c91bd9b`'s tree, each
-held to its released `final.def` SHA-256; they need the repository's
-history and are not part of `make signoff`. `make pin-edge-congestion-LEVEL`
-gives the global routes' use of the tracks along the SRAM pin edges.
+the aging derate, IR summary, the stricter antenna deck, the block's flat
+power on the `workload` run, scan flush, the memory test with a scan unload
+of its flags, reset and latency), and ends with `make handoff`. `make
+rebuild-1.2` rebuilds release 1.1's top and release 1.2's ECO top from the
+tree of commit `71c78ba`, `make rebuild-1.3` both levels of release 1.3 from
+commit `c91bd9b`'s tree and `make rebuild-2.0` both levels of release 2.0
+from commit `3d9a767`'s, each held to its released `final.def` SHA-256; they
+need the repository's history and are not part of `make signoff`. `make
+pin-edge-congestion-LEVEL` gives the global routes' use of the tracks along
+the SRAM pin edges. `make power-breakdown-LEVEL`, `make power-cut
+CUT_FROM=BUILD`, `make flat-power-idle` and `make flat-power-bist` give the
+power breakdown of a sign-off run, the flat power's cut by register group
+from an earlier build, and the flat power with the function idle and during
+the memory test ([runs/power.rst](runs/power.rst)).
 Results go to `build/`, which is best made a link to a folder outside the
 checkout.
 
