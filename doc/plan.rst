@@ -1003,8 +1003,8 @@ of the workload. The table gives both releases, from the runs that
      - 21.48 mW
      - 16.10 mW
 
-At the typical corner's 1.20 V the block's workload draws 35 mA. A TopMetal2 strap of
-4 um across 3.4 mm has 0.0145 x 3,400 / 4 = 12.3 ohm, and about 45 VDD straps
+At the typical corner's 1.20 V the block's workload draws 35 mA. A TopMetal2
+strap of 4 um across 3.4 mm has 0.0145 x 3,400 / 4 = 12.3 ohm, and about 45 VDD straps
 share the current. The IR runs of both levels give the drop.
 
 The timer weighs an SRAM's internal power by the states of its enable pins
@@ -1018,13 +1018,18 @@ Registers that load on a valid or an enable are clocked through
 ``divrx_clock_gate`` in groups, each gate placed in the middle of its
 registers before the tree is built. A gate of registers with a reset is
 held open while the reset is asserted and on the first edge after its
-release, so that a simulation that starts in reset sets them. The memory
+release, so that a simulation that starts in reset sets them; the
+partition's configuration gates open on the reset input itself, since their
+shadow registers load unconditionally behind the gate. The memory
 test's counters, commands, stages and capture flops are clocked only while
 a test runs. The arming, phase and start registers stay on the free clock,
 so a start after reset is always seen. The read registers beside every SRAM
 load on the edge after each read of their port, functional or test, since
 the memory test compares there. Every gate has ``scan_en`` on its test
-enable, and no gate enable path has a timing exception.
+enable. In function mode no gate enable path has a timing exception. In
+shift mode the raw ``core_rst_n``, under its bound as an asynchronous input,
+reaches the partitions' reset input and through it the enables of their
+configuration gates, which ``scan_en`` holds open in that mode.
 
 The kit asks for 5 um between TopMetal2 lines where one of them is wider than
 5 um and they run side by side for over 50 um. The straps are 4 um wide and
