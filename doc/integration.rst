@@ -21,7 +21,7 @@ Hand-off files
 --------------
 
 ``make handoff`` writes every file below into ``build/handoff/`` from the
-final layouts and the sign-off runs of release 2.0. It stops if a sign-off
+final layouts and the sign-off runs of release 2.1. It stops if a sign-off
 run is missing or did not pass, if a layout or view changed after the
 sign-off run that judged it, or if a constraints file does not read back
 clean on its netlist. ``build/handoff/MANIFEST.csv`` lists each file
@@ -568,10 +568,10 @@ core chains and one FEC chain, so no chain crosses between the clocks.
      - ``scan_out[8]``, from ``u_resets.u_fec_reset.stage2``
 
 No chain ends on the first stage of a synchronizer, and every scan output is
-known after reset. In release 2.0 a partition chain holds 180 or 181
-flip-flops (1,446 over its eight chains), and a core chain 1,058 or 1,059 with
-its top segment, so the longest shifts in 1,059 x 40 ns = 42 us at 25 MHz
-(release 1.3: 161 or 162, and 949 to 957). The FEC chain holds 66.
+known after reset. In release 2.1 a partition chain holds 182 flip-flops
+(1,456 over its eight chains), and a core chain 1,066 or 1,067 with its top
+segment, so the longest shifts in 1,067 x 40 ns = 43 us at 25 MHz (release
+2.0: 180 or 181, and 1,058 or 1,059). The FEC chain holds 66.
 
 .. list-table::
    :header-rows: 1
@@ -670,8 +670,8 @@ clock is bit 0, and the flop at position ``p`` arrives as bit ``L - 1 - p``.
 
 A flag bit of 1 marks the memory that failed. Bank 2 of ``u_comb1``, for
 example, is at position ``L0 + 2`` and arrives as bit ``L - 3 - L0``. The
-release 2.0 layouts give ``L0`` = 180 and ``L`` = 1,058, so bank 2 of
-``u_comb1`` is bit 875 of the unload and ``u_readout3`` (position 723) bit
+release 2.1 layouts give ``L0`` = 182 and ``L`` = 1,066, so bank 2 of
+``u_comb1`` is bit 881 of the unload and ``u_readout3`` (position 731) bit
 334, as ``make bist-unload`` reads them.
 
 To unload, leave ``core_rst_n`` high, set ``test_mode`` and ``scan_en`` to 1,
@@ -872,14 +872,16 @@ Known limitations
 Figures of the current build
 ----------------------------
 
-The figures are those of release 2.0 at ``LANES`` = 3, the source of commit
-``3d9a767``, as a ``make signoff`` in a clean checkout of that commit gave
-them. The partition and the top were signed off there in
-``build/signoff/divrx_comb`` and ``build/signoff/divrx`` with SIGNOFF PASS
-(30 and 31 checks, ``lock`` and ``record`` included), and the project's own
-checks and the partition's timing views were taken on the same layouts.
-``runs/release.rst`` compares them with release 1.3's. ``timing/timing.csv``
-of the hand-off gives the timing rows for the build at hand.
+The figures are those of release 2.1 at ``LANES`` = 3 (source commit
+``bed1b72``), as a ``make signoff`` in a clean checkout of ``a46f717``, whose
+layouts are ``bed1b72``'s, gave them. The partition and the top were signed
+off there in ``build/signoff/divrx_comb`` and ``build/signoff/divrx`` with
+SIGNOFF PASS (30 and 31 checks, ``lock`` and ``record`` included), and the
+project's own checks and the partition's timing views were taken on the same
+layouts. The power, outline, cell, timing, slew, trunk and IR rows are
+release 2.1's; the rows of clock arrivals, view latencies and insertion delay
+are release 2.0's, and ``timing/timing.csv`` of the hand-off gives those of
+the build at hand. ``runs/release.rst`` compares them with release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -894,32 +896,32 @@ of the hand-off gives the timing rows for the build at hand.
      - 3,157.92 x 3,160.08 um
      - sign-off
    * - Cells at synthesis (own, buffers and ties aside)
-     - 4,910
-     - 9,821
+     - 5,030
+     - 10,101
      - synthesis
    * - Memory-test cells at the first synthesis
      - 540
      - 832
      - synthesis
    * - Cells placed, with tree, repair, hold buffers and spares
-     - 7,533
-     - 16,468
+     - 7,583
+     - 16,985
      - sign-off
    * - Spare cells, clusters
      - 130, 10
      - 286, 22
      - spare map
    * - Cell area, utilization with macros
-     - 148,008 um2, 52.22%
-     - 309,050 um2, 50.32%
+     - 150,735 um2, 52.48%
+     - 313,621 um2, 50.37%
      - sign-off
    * - Setup slack, slow aged
-     - +0.528 ns
-     - +0.483 ns, and +0.483 ns flat
+     - +0.408 ns
+     - +0.436 ns, and +0.436 ns flat
      - sign-off, flat timing
    * - Hold slack, worst corner
-     - +0.015 ns (fast)
-     - +0.110 ns (fast), and +0.015 ns (fast) flat
+     - +0.060 ns (fast)
+     - +0.113 ns (fast), and +0.060 ns (fast) flat
      - sign-off, flat timing
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
        typical / fast / fast aged
@@ -940,24 +942,38 @@ of the hand-off gives the timing rows for the build at hand.
      - timing view
    * - Partitions' mean register arrival against the top's, flat
      -
-     - -0.097 ns (slow aged) to -0.066 ns (fast)
+     - +0.092 ns (slow aged) to -0.005 ns (fast aged)
      - flat timing
    * - Clock slew at clock pins, worst corner
-     - 0.287 ns
-     - 0.225 ns
+     - 0.479 ns
+     - 0.230 ns
      - own check
    * - Clock trunk nets
-     - 48, all pass
-     - 227, all pass
+     - 113, all pass
+     - 311, 2 of them with faults (3 pieces off their layers or below
+       double width, ``reports/trunks_divrx.txt``)
      - trunk report
    * - IR drop, VDD and VSS
-     - 0.056% (0.68 mV), 0.075% (0.90 mV)
-     - 0.195% (2.34 mV), 0.183% (2.20 mV), and 0.257% over both levels
+     - 0.057%, 0.066%
+     - 0.144%, 0.113%, and 0.201% over both levels
      - sign-off, IR summary
-   * - Power at typical, workload test
-     - 21.48 mW
-     - 110.15 mW, partitions included
+   * - Power at typical, sign-off run (partition: its ``forward`` run)
+     - 16.10 mW
+     - 81.64 mW, each partition at its own run's 16.10 mW
      - sign-off
+   * - Block power at typical, flat, ``workload`` test
+     - 6.21 mW a copy
+     - 41.96 mW, of it 17.11 mW in the top's own cells and SRAMs
+     - ``make flat-power``
+   * - Block power at typical, flat, function idle (50 cycles of the
+       ``vectors`` test)
+     - 0.96 mW a copy
+     - 9.02 mW, of it 5.18 mW in the top's own cells
+     - ``make flat-power-idle``
+   * - Block power at typical, flat, during the memory test
+     - 13.61 mW a copy
+     - 73.63 mW, of it 19.20 mW in the top's own cells
+     - ``make flat-power-bist``
    * - Memory test length, ``bist_start`` to ``bist_done``
      - 11,529 cycles, partition alone
      - 12,043 cycles (90.5 us)
