@@ -412,12 +412,13 @@ hold false paths have the same start and end points as the bounds.
        mux's data pin, for the same reason.
 
 That is 76 endpoints in ``func`` and 324 in ``shift``, 400 over both modes
-for the bounds. Sign-off's figures count 12 exceptions and 800 excepted
-endpoints over both modes, with the hold exceptions counted beside the
-bounds. The partition's constraints hold no maximum delay, false path or
-multicycle path, only the case analysis of ``scan_en`` and ``test_mode`` in
-each mode, and its sign-off counts four exceptions with no excepted
-endpoint.
+for the bounds. These counts were listed on a build before release 1.1,
+because ``make signoff`` does not run ``make exception-endpoints``. Release
+2.1's sign-off counts 12 exceptions and 1,298 excepted endpoints over both
+modes, with the hold exceptions counted beside the bounds. The partition's
+constraints hold no maximum delay, false path or multicycle path, only the
+case analysis of ``scan_en`` and ``test_mode`` in each mode, and its sign-off
+counts four exceptions with no excepted endpoint.
 
 The block contains its own clock trees. ``core_clk`` enters at the middle of
 the west edge on Metal5, and its trunk runs along the west side of the
@@ -876,12 +877,16 @@ The figures are those of release 2.1 at ``LANES`` = 3 (source commit
 ``bed1b72``), as a ``make signoff`` in a clean checkout of ``a46f717``, whose
 layouts are ``bed1b72``'s, gave them. The partition and the top were signed
 off there in ``build/signoff/divrx_comb`` and ``build/signoff/divrx`` with
-SIGNOFF PASS (30 and 31 checks, ``lock`` and ``record`` included), and the
-project's own checks and the partition's timing views were taken on the same
-layouts. The power, outline, cell, timing, slew, trunk and IR rows are
-release 2.1's; the rows of clock arrivals, view latencies and insertion delay
-are release 2.0's, and ``timing/timing.csv`` of the hand-off gives those of
-the build at hand. ``runs/release.rst`` compares them with release 2.0's.
+SIGNOFF PASS (30 and 31 checks passed and none failed, ``lock`` and
+``record`` included), and the project's own checks and the partition's
+timing views were taken on the same layouts. Every own check passed there
+but the top's trunk report, which fails on 2 trunk nets, so 10 of the run's
+11 steps passed. The idle and memory-test power rows are not part of ``make
+signoff``. They were measured with ``make flat-power-idle`` and ``make
+flat-power-bist`` on release 2.1's own build, whose layouts are the same
+(Power record, section Release 2.1). ``timing/timing.csv`` of the hand-off
+gives the timing rows for the build at hand. ``runs/release.rst`` compares
+the figures with release 2.0's.
 
 .. list-table::
    :header-rows: 1
@@ -921,23 +926,23 @@ the build at hand. ``runs/release.rst`` compares them with release 2.0's.
      - sign-off, flat timing
    * - Hold slack, worst corner
      - +0.060 ns (fast)
-     - +0.113 ns (fast), and +0.060 ns (fast) flat
+     - +0.112 ns (fast), and +0.060 ns (fast) flat
      - sign-off, flat timing
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
        typical / fast / fast aged
-     - 1.136 / 1.212 / 0.736 / 0.503 / 0.533 ns
-     - 2.628 / 2.804 / 1.670 / 1.144 / 1.216 ns
+     - 1.826 / 1.948 / 1.140 / 0.762 / 0.809 ns
+     - 2.588 / 2.762 / 1.639 / 1.112 / 1.182 ns
      - sign-off
    * - Mean ``fec_clk`` arrival, same corners
      -
-     - 0.435 / 0.464 / 0.276 / 0.190 / 0.203 ns
+     - 0.426 / 0.455 / 0.271 / 0.185 / 0.197 ns
      - sign-off
    * - Mean register latency in the partition's views, same corners
-     - 1.107 / 1.182 / 0.709 / 0.479 / 0.509 ns
+     - 1.914 / 2.043 / 1.180 / 0.773 / 0.821 ns
      -
      - timing view
    * - Partition insertion delay in its view, slow aged
-     - 1.32 to 1.74 ns (max), 0.42 to 0.71 ns (min) over input transition
+     - 2.48 to 2.90 ns (max), 0.78 to 1.14 ns (min) over input transition
      -
      - timing view
    * - Partitions' mean register arrival against the top's, flat
@@ -950,12 +955,14 @@ the build at hand. ``runs/release.rst`` compares them with release 2.0's.
      - own check
    * - Clock trunk nets
      - 113, all pass
-     - 311, 2 of them with faults (3 pieces off their layers or below
-       double width, ``reports/trunks_divrx.txt``)
+     - 311, of which 2 fail, so the trunk report fails
+       (``clknet_0__00470_`` is below double width for 14.7 um on TopMetal1
+       and 3.4 um on Metal5, ``clknet_leaf_15_core_clk`` runs 5.0 um on
+       Metal4, off the trunk layers)
      - trunk report
    * - IR drop, VDD and VSS
-     - 0.057%, 0.066%
-     - 0.144%, 0.113%, and 0.201% over both levels
+     - 0.057% (0.68 mV), 0.066% (0.80 mV)
+     - 0.144% (1.73 mV), 0.113% (1.36 mV), and 0.201% over both levels
      - sign-off, IR summary
    * - Power at typical, sign-off run (partition: its ``forward`` run)
      - 16.10 mW
