@@ -54,7 +54,7 @@ project's own checks:
      - +0.015 ns
      - +0.060 ns
      - +0.110 ns
-     - +0.113 ns
+     - +0.112 ns
    * - Static IR drop, worst rail
      - 0.075%
      - 0.066%

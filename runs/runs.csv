@@ -95,8 +95,8 @@ divrx,13,66b7ff0,route,0.365,0.000,0.106,0,0,,,read-out gap (runs/read_out_gap.r
 divrx_comb,9,a9e0ac1,signoff_try,0.357,0.000,0.034,10,0,152580,,release 2.1 first gated partition: forward run 21.48 -> 16.17 mW at sign-off's power check; gate enables from the reset input took setup to +0.19 ns until a flag on the free clock held the gates open; overflow 10 tracks at the channel mouths
 divrx_comb,10,46c7a9c,signoff,0.408,0.000,0.060,1,0,150735,52.48,release 2.1 partition: gates to the middle of their registers, soft blockages at the channel mouths, placer with the route's capacities, whole route after repairs; overflow 10 -> 1; SIGNOFF PASS (29 checks) with --record; final.def 02a60a94
 divrx,14,8f6f20a,route,0.243,0.000,0.100,0,0,,,release 2.1 top without gate placement: the trunks alone failed global route (GRT-0116); with gates in the middle of their registers a locked first buffer found room 190 um from one gate (2.3 ns at its input, hold -0.55 ns)
-divrx,15,9c96e49,signoff,0.436,0.000,0.113,0,0,313621,50.37,release 2.1 top: gates moved beside a first buffer locked over 50 um away; trunk route's diode taken into the held layout; overflow 0 before detailed routing; SIGNOFF PASS (30 checks) with --record; flat block power 41.96 mW (release 2.0 71.49)
+divrx,15,9c96e49,signoff,0.436,0.000,0.112,0,0,313621,50.37,release 2.1 top: gates moved beside a first buffer locked over 50 um away; trunk route's diode taken into the held layout; overflow 0 before detailed routing; SIGNOFF PASS (30 checks) with --record; flat block power 41.96 mW (release 2.0 71.49)
 divrx_comb,11,a46f717,signoff_clean,0.408,0.000,0.060,1,0,150735,52.48,release 2.1: make signoff from a clean checkout: final.def as the record run's (02a60a94); SIGNOFF PASS (30 checks) with lock and record
-divrx,16,a46f717,signoff_clean,0.436,0.000,0.113,0,0,313621,50.37,release 2.1: make signoff from a clean checkout: final.def as the record run's (44f723e4); SIGNOFF PASS (31 checks) with lock and record; own checks pass but the top's trunk report (3 faults on 2 of 311 nets); flat power 41.96 mW; 10 of 11 steps in 3390 s
+divrx,16,a46f717,signoff_clean,0.436,0.000,0.112,0,0,313621,50.37,release 2.1: make signoff from a clean checkout: final.def as the record run's (44f723e4); SIGNOFF PASS (31 checks) with lock and record; own checks pass but the top's trunk report (3 faults on 2 of 311 nets); flat power 41.96 mW; 10 of 11 steps in 3390 s
 divrx_comb,11,a46f717,release,0.408,0.000,0.060,1,0,150735,52.48,release 2.1 (bed1b72, same layouts): signoff run --release in the clean run's build: SIGNOFF PASS (30 checks with record)
-divrx,16,a46f717,release,0.436,0.000,0.113,0,0,313621,50.37,release 2.1 (bed1b72, same layouts): signoff run --release in the clean run's build: SIGNOFF PASS (31 checks with record); make rebuild-2.0 passed (both released hashes)
+divrx,16,a46f717,release,0.436,0.000,0.112,0,0,313621,50.37,release 2.1 (bed1b72, same layouts): signoff run --release in the clean run's build: SIGNOFF PASS (31 checks with record); make rebuild-2.0 passed (both released hashes)

@@ -48,7 +48,7 @@ describe the runs.
 | Energy of the sign-off run (`workload_energy_nj`) | | 5,342 nJ | 10,162 nJ | 7,128 / 13,712 nJ |
 | Block power, flat, idle and during the memory test | | | 9.02 and 73.63 mW | 51.28 and 106.82 mW |
 | Setup slack, slow aged | >= 0 ns | +0.408 ns | +0.436 ns; flat timing +0.436 ns | +0.528 / +0.483 ns |
-| Hold slack, every corner | >= 0 ns | +0.060 ns (fast) | +0.113 ns (fast); flat timing +0.060 ns (fast) | +0.015 / +0.110 ns |
+| Hold slack, every corner | >= 0 ns | +0.060 ns (fast) | +0.112 ns (fast); flat timing +0.060 ns (fast) | +0.015 / +0.110 ns |
 | Partition registers against the top's, flat | | | +0.092 ns (slow aged) to -0.005 ns (fast aged), the partitions now behind at the slow corners, open | -0.097 to -0.066 ns |
 | Clock slew at every clock pin | <= 0.5 ns | pass, 0.479 ns | pass, 0.230 ns | 0.287 / 0.225 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns, 8 | pass | pass | pass |
@@ -227,7 +227,7 @@ and the modes are release 2.0's.
   and 13,712 to 10,162 nJ; setup +0.528 to +0.408 ns and +0.483 to +0.436
   ns (the partition's 120 ps loss is its reset input's recovery path,
   explained in [runs/release.rst](runs/release.rst)); hold +0.015 to
-  +0.060 ns and +0.110 to +0.113 ns; utilization 52.22% to 52.48%.
+  +0.060 ns and +0.110 to +0.112 ns; utilization 52.22% to 52.48%.
 - Rows W1 and W2 ([runs/read_out_gap.rst](runs/read_out_gap.rst)): the top
   routes every net again after its repairs, keeps the nets that join
   several pins of one SRAM above Metal2 and cuts Metal2 and Metal4 less, and
