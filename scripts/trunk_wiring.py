@@ -288,36 +288,43 @@ def splice(args):
     print(f"trunk wiring: {len(names)} trunk nets written back under {args.rule_name} in {args.out}")
 
 
+def wire_segments(name, statement):
+    """(layer, first point, last point) of each wire segment of a net's routed
+    wiring, in DEF units"""
+    wiring = re.search(r"\+ ROUTED (.*?)(?=\n\s*\+ (?!ROUTED)|\s*;\s*$)", statement, re.S)[1]
+    for piece in re.split(r"\bNEW\b", wiring):
+        tokens = piece.replace("(", " ( ").replace(")", " ) ").split()
+        layer, at, point = tokens[0], 1, None
+        while at < len(tokens):
+            if tokens[at] == "(":
+                end = tokens.index(")", at)
+                x, y = tokens[at + 1:at + 3]
+                new = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
+                if point is not None:
+                    yield layer, point, new
+                point = new
+                at = end + 1
+            elif tokens[at] == "RECT":
+                at += 6
+            elif tokens[at] in ("MASK", "STYLE"):
+                at += 2
+            elif at == len(tokens) - 1 or tokens[at + 1] in ("MASK",):
+                # a via at the end of the piece
+                at += 1 if at == len(tokens) - 1 else 3
+            else:
+                fail(f"unread wiring of {name}: {piece.strip()}")
+
+
 def offlayer_pieces(text, names, layers, allowance):
     """{net: [(length, first point, last point)]} of the pieces of the trunk
     nets off the trunk layers that are longer than the allowance, in DEF units"""
     routed = trunk_statements(text, names)
     pieces = {}
     for name, statement in sorted(routed.items()):
-        wiring = re.search(r"\+ ROUTED (.*?)(?=\n\s*\+ (?!ROUTED)|\s*;\s*$)", statement, re.S)[1]
-        for piece in re.split(r"\bNEW\b", wiring):
-            tokens = piece.replace("(", " ( ").replace(")", " ) ").split()
-            layer, at, point = tokens[0], 1, None
-            while at < len(tokens):
-                if tokens[at] == "(":
-                    end = tokens.index(")", at)
-                    x, y = tokens[at + 1:at + 3]
-                    new = (point[0] if x == "*" else int(x), point[1] if y == "*" else int(y))
-                    if point is not None:
-                        length = abs(new[0] - point[0]) + abs(new[1] - point[1])
-                        if layer not in layers and length > allowance:
-                            pieces.setdefault(name, []).append((length, point, new))
-                    point = new
-                    at = end + 1
-                elif tokens[at] == "RECT":
-                    at += 6
-                elif tokens[at] in ("MASK", "STYLE"):
-                    at += 2
-                elif at == len(tokens) - 1 or tokens[at + 1] in ("MASK",):
-                    # a via at the end of the piece
-                    at += 1 if at == len(tokens) - 1 else 3
-                else:
-                    fail(f"unread wiring of {name}: {piece.strip()}")
+        for layer, first, last in wire_segments(name, statement):
+            length = abs(last[0] - first[0]) + abs(last[1] - first[1])
+            if layer not in layers and length > allowance:
+                pieces.setdefault(name, []).append((length, first, last))
     return pieces
 
 
@@ -345,8 +352,41 @@ def macro_sizes(path):
     return sizes
 
 
+def segment_distance(first, last, other_first, other_last):
+    """the least distance between two upright or level segments, in DEF units"""
+    gap_x = max(min(other_first[0], other_last[0]) - max(first[0], last[0]),
+                min(first[0], last[0]) - max(other_first[0], other_last[0]), 0)
+    gap_y = max(min(other_first[1], other_last[1]) - max(first[1], last[1]),
+                min(first[1], last[1]) - max(other_first[1], other_last[1]), 0)
+    return gap_x + gap_y
+
+
+def read_tried(path):
+    """{net: [buffer]} of the buffers mirrored for each net in earlier rounds"""
+    tried = {}
+    if path:
+        try:
+            lines = open(path).read().splitlines()
+        except FileNotFoundError:
+            lines = []
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+        for line in lines:
+            fields = line.split()
+            if len(fields) != 2:
+                fail(f"unread line in {path}: {line}")
+            tried.setdefault(fields[0], []).append(fields[1])
+    return tried
+
+
 def mirror(args):
-    """the layout with the tree buffer at each off-layer piece mirrored in its row"""
+    """the layout with a tree buffer at each off-layer piece mirrored in its row
+
+    The first choice for a piece is the tree buffer of its own net nearest to
+    it. Once that buffer was mirrored for the net in an earlier round (listed
+    in --tried), the next choice is a tree buffer of another trunk whose wire
+    on the trunk layers passes within the allowance of the piece, nearest
+    first and each once: such trunks take the tracks over the pin."""
     routed_text = read_text(args.routed)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", routed_text)[1])
     names = names_of(args.nets)
@@ -354,6 +394,10 @@ def mirror(args):
     missing = sorted(names - set(pieces))
     if missing:
         fail(f"no piece off the trunk layers over {args.access} um on {', '.join(missing)}")
+    tried = read_tried(args.tried)
+    trunks = names_of(args.all_nets) if args.all_nets else names
+    if not names <= trunks:
+        fail(f"{', '.join(sorted(names - trunks))} not among the trunk nets of {args.all_nets}")
     sizes = macro_sizes(args.cell_lef)
     pattern = re.compile(args.cells)
     text = read_text(args.def_file)
@@ -364,25 +408,47 @@ def mirror(args):
         placed[match[1]] = (match[2], int(match[3]), int(match[4]), match[5])
     flips = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
     chosen = {}
-    routed = trunk_statements(routed_text, names)
+    routed = trunk_statements(routed_text, trunks)
+
+    def buffers(name):
+        return [instance for instance, _ in re.findall(r"\( (\S+) (\S+) \)", routed[name].split("+")[0])
+                if instance != "PIN" and instance in placed and pattern.match(placed[instance][0])]
+
+    def distance(instance, first, last):
+        master, x, y, _ = placed[instance]
+        if master not in sizes:
+            fail(f"no size of {master} in {args.cell_lef}")
+        width, height = (round(size * units) for size in sizes[master])
+        return min(max(x - px, 0, px - x - width) + max(y - py, 0, py - y - height) for px, py in (first, last))
+
+    layers = set(args.layers)
+    allowance = round(args.access * units)
     for name in sorted(pieces):
-        loads = [instance for instance, _ in re.findall(r"\( (\S+) (\S+) \)", routed[name].split("+")[0])
-                 if instance != "PIN" and instance in placed and pattern.match(placed[instance][0])]
+        loads = buffers(name)
+        if not loads:
+            fail(f"no tree buffer on {name}")
         for _, first, last in pieces[name]:
-            def distance(instance):
-                master, x, y, _ = placed[instance]
-                if master not in sizes:
-                    fail(f"no size of {master} in {args.cell_lef}")
-                width, height = (round(size * units) for size in sizes[master])
-                return min(max(x - px, 0, px - x - width) + max(y - py, 0, py - y - height) for px, py in (first, last))
-            if not loads:
-                fail(f"no tree buffer on {name}")
-            nearest = min(loads, key=lambda instance: (distance(instance), instance))
-            if distance(nearest) > round(args.reach * units):
+            own = min(loads, key=lambda instance: (distance(instance, first, last), instance))
+            if distance(own, first, last) > round(args.reach * units):
                 print(f"trunk wiring: no tree buffer of {name} within {args.reach} um of its piece at "
                       f"({first[0] / units:.2f}, {first[1] / units:.2f})")
                 continue
-            chosen.setdefault(nearest, name)
+            if own not in tried.get(name, []):
+                chosen.setdefault(own, name)
+                continue
+            crowding = set()
+            for other in sorted(trunks - {name}):
+                if any(layer in layers and segment_distance(first, last, a, b) <= allowance
+                       for layer, a, b in wire_segments(other, routed[other])):
+                    crowding.update(buffers(other))
+            candidates = sorted((distance(instance, first, last), instance) for instance in crowding
+                                if instance not in tried.get(name, []) and instance not in chosen
+                                and distance(instance, first, last) <= round(args.crowd_reach * units))
+            if not candidates:
+                print(f"trunk wiring: no tree buffer left to mirror at the piece of {name} at "
+                      f"({first[0] / units:.2f}, {first[1] / units:.2f})")
+                continue
+            chosen[candidates[0][1]] = name
     body = components[2]
     for instance, name in sorted(chosen.items()):
         orient = placed[instance][3]
@@ -394,6 +460,9 @@ def mirror(args):
             fail(f"cannot mirror {instance}")
         print(f"trunk wiring: {instance} mirrored from {orient} to {flips[orient]} at the off-layer piece of {name}")
     write_text(args.out, text[:components.start(2)] + body + text[components.end(2):])
+    if args.tried:
+        with open(args.tried, "a") as out:
+            out.write("".join(f"{name} {instance}\n" for instance, name in sorted(chosen.items())))
     print(f"trunk wiring: {len(chosen)} tree buffers mirrored, layout written to {args.out}")
 
 
@@ -439,6 +508,10 @@ def main():
     p.add_argument("--cell-lef", required=True, help="the cells' LEF, for their sizes")
     p.add_argument("--cells", required=True, help="regular expression of the tree's buffer masters")
     p.add_argument("--reach", type=float, default=1.0, help="largest distance in um from a piece to its buffer")
+    p.add_argument("--all-nets", help="file of every trunk net, whose wires may crowd a piece")
+    p.add_argument("--tried", help="file of the buffers mirrored for each net in earlier rounds, appended to")
+    p.add_argument("--crowd-reach", type=float, default=10.0,
+                   help="largest distance in um from a piece to a buffer of a trunk that crowds it")
     p.add_argument("--out", required=True)
     args = parser.parse_args()
     return {"tech": tech, "alone": alone, "hold": hold, "splice": splice, "offlayer": offlayer,

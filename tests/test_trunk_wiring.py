@@ -304,7 +304,7 @@ def test_offlayer_fails_on_wiring_it_cannot_read(tmp_path):
 LONG_PIECE = ("NEW Metal3 ( 30500 81200 ) ( 30000 * ) ;", "NEW Metal3 ( 30500 81200 ) ( 28000 * ) ;")
 
 
-def mirror(folder, routed_text, layout_text=None, names=("core_clk",)):
+def mirror(folder, routed_text, layout_text=None, names=("core_clk",), extra=()):
     routed = folder / "trunk_route.def"
     routed.write_text(routed_text)
     layout = folder / "placed.def"
@@ -312,8 +312,20 @@ def mirror(folder, routed_text, layout_text=None, names=("core_clk",)):
     out = folder / "mirrored.def"
     result = run("mirror", "--def", layout, "--routed", routed, "--nets", nets_file(folder, list(names)),
                  "--layers", "Metal5", "TopMetal1", "--access", "2.0", "--cell-lef", CASES / "cells.lef",
-                 "--cells", r"^sg13g2_(buf|inv)_[0-9]+$", "--out", out)
+                 "--cells", r"^sg13g2_(buf|inv)_[0-9]+$", "--out", out, *extra)
     return result, out
+
+
+def crowd(folder, tried_text, reach="40"):
+    """mirror core_clk's long piece with every trunk net listed and the buffers
+    of earlier rounds in tried.txt"""
+    every = folder / "every_net.txt"
+    every.write_text("\n".join(TRUNKS) + "\n")
+    tried = folder / "tried.txt"
+    tried.write_text(tried_text)
+    result, out = mirror(folder, (CASES / "routed.def").read_text().replace(*LONG_PIECE),
+                         extra=("--all-nets", every, "--tried", tried, "--crowd-reach", reach))
+    return result, out, tried
 
 
 def test_mirror_flips_the_tree_buffer_at_a_long_piece(tmp_path):
@@ -357,6 +369,52 @@ def test_mirror_fails_on_a_buffer_outside_the_row_orientations(tmp_path):
     result, out = mirror(tmp_path, (CASES / "routed.def").read_text().replace(*LONG_PIECE), layout)
     assert result.returncode == 1
     assert verdict(result) == "trunk wiring: FAIL, cannot run: root_core stands in E, not in a row's orientation"
+    assert not out.exists()
+
+
+def test_mirror_records_the_own_buffer_as_tried(tmp_path):
+    result, out, tried = crowd(tmp_path, "")
+    assert result.returncode == 0
+    assert "trunk wiring: root_core mirrored from N to FN at the off-layer piece of core_clk" in result.stdout
+    assert tried.read_text() == "core_clk root_core\n"
+
+
+def test_mirror_turns_to_a_crowding_trunk_once_the_own_buffer_was_tried(tmp_path):
+    # core_trunk's Metal5 wire passes 1.5 um from the piece, and its load
+    # leaf_core stands 30 um away, within a reach of 40 um
+    result, out, tried = crowd(tmp_path, "core_clk root_core\n")
+    assert result.returncode == 0
+    assert "trunk wiring: leaf_core mirrored from N to FN at the off-layer piece of core_clk" in result.stdout
+    assert verdict(result) == f"trunk wiring: 1 tree buffers mirrored, layout written to {out}"
+    assert out.read_text() == (CASES / "global.def").read_text().replace(
+        "- leaf_core sg13g2_buf_4 + PLACED ( 60300 79600 ) N ;", "- leaf_core sg13g2_buf_4 + PLACED ( 60300 79600 ) FN ;")
+    assert tried.read_text() == "core_clk root_core\ncore_clk leaf_core\n"
+
+
+def test_mirror_leaves_a_piece_whose_buffers_were_all_tried(tmp_path):
+    for tried_text, reach in [("core_clk root_core\ncore_clk leaf_core\n", "40"), ("core_clk root_core\n", "10")]:
+        result, out, tried = crowd(tmp_path, tried_text, reach)
+        assert result.returncode == 0
+        assert "trunk wiring: no tree buffer left to mirror at the piece of core_clk at (30.50, 81.20)" in result.stdout
+        assert verdict(result) == f"trunk wiring: 0 tree buffers mirrored, layout written to {out}"
+        assert out.read_text() == (CASES / "global.def").read_text()
+        assert tried.read_text() == tried_text
+
+
+def test_mirror_fails_on_an_unread_tried_line(tmp_path):
+    result, out, _ = crowd(tmp_path, "core_clk\n")
+    assert result.returncode == 1
+    assert verdict(result).startswith("trunk wiring: FAIL, cannot run: unread line in ")
+    assert not out.exists()
+
+
+def test_mirror_fails_on_a_net_outside_the_trunk_nets(tmp_path):
+    every = tmp_path / "every_net.txt"
+    every.write_text("core_trunk\n")
+    result, out = mirror(tmp_path, (CASES / "routed.def").read_text().replace(*LONG_PIECE),
+                         extra=("--all-nets", every))
+    assert result.returncode == 1
+    assert verdict(result).startswith("trunk wiring: FAIL, cannot run: core_clk not among the trunk nets of ")
     assert not out.exists()
 
 

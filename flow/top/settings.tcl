@@ -194,8 +194,9 @@ set trunk_strip_margin 6.6
 # specification, Clocks)
 set trunk_access 2.0
 # rounds of the trunk route that mirror the tree buffers at the pieces off
-# the trunk layers (tools/trunk_route.sh)
-set trunk_mirror_rounds 4
+# the trunk layers (tools/trunk_route.sh): the own buffer at a piece first,
+# then one buffer of a crowding trunk a round, each about 45 s at four threads
+set trunk_mirror_rounds 8
 set trunk_align_span 40.0
 set trunk_pin_reach 2.0
 set trunk_pin_shift 20.0

@@ -38,19 +38,14 @@ foreach name $names {
     lappend upright $name
   }
 }
-# Keep the trunks off a strip along each buffer SRAM's pin edge. A trunk on
-# TopMetal1 held over that strip left the signal route a violation at the
-# SRAM's pins that no call cleared, and the same layout routed clean with that
-# one trunk free (runs/trunks.rst).
-set tech [ord::get_db_tech]
-set strips 0
-foreach strip [sram_pin_strips] {
-  foreach layer $trunk_layers {
-    odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lindex $strip 0]
-  }
-  incr strips
-}
-puts "trunks: the trunk layers kept $trunk_macro_clearance um off the pin edges of $strips SRAMs"
+# No keepout along the buffer SRAMs' pin edges here. The keepout that
+# stood here found each SRAM's pin edge by its joined pins, and this layout
+# holds the trunk nets alone, so it fell on the side away from the pins:
+# the released layouts had none at the pin edges and routed clean, and the
+# misplaced one kept a trunk from a tree buffer's pin. At the pin edges on
+# both trunk layers the trunk route overflowed in the read-out gap, and on
+# TopMetal1 alone a gated tree's trunk took an 852 um detour on Metal5
+# (runs/trunks.rst, release 2.1).
 
 set_routing_layers -signal [lindex $trunk_layers 0]-[lindex $trunk_layers end]
 if {[llength [info commands hold_net_layers]] > 0} {
