@@ -40,11 +40,15 @@ cp "$dir/5_global.def" "$work/placed.def"
 "$python" scripts/trunk_wiring.py tech --lef "$TECH_LEF" --rule "${items[@]}" --out "$work/wide_tech.lef"
 # A trunk that the trunk route takes off the trunk layers for more than the
 # pin-access allowance had its piece at a tree buffer's pin under another
-# trunk, mostly the buffer's own output. Each round mirrors the buffer at
-# each such piece and routes the trunks again, while the count falls; the
-# nets still off their layers are routed with the signal nets under their
-# rule.
+# trunk, mostly the buffer's own output. Each round mirrors a buffer at each
+# such piece and routes the trunks again: first the net's own buffer at the
+# piece, then, in later rounds, the buffers of the trunks that crowd the
+# piece, each once (trunk_wiring.py mirror, $work/tried.txt). A round that
+# leaves fewer nets off their layers is kept; one that does not is undone,
+# and the next round tries the next buffers from the kept layout. The nets
+# still off their layers are routed with the signal nets under their rule.
 best=""
+rm -f "$work/tried.txt"
 for ((round = 1; round <= rounds; round++)); do
   "$python" scripts/trunk_wiring.py alone --def "$work/placed.def" --nets "$work/trunk_nets.txt" --out "$work/alone.def"
   TRUNK_DIR=$work TRUNK_TECH_LEF=$work/wide_tech.lef \
@@ -55,18 +59,24 @@ for ((round = 1; round <= rounds; round++)); do
   echo "trunk route: round $round leaves $count trunk nets off their layers"
   if [[ -n $best && $count -ge $best ]]; then
     cp "$work/kept/"* "$work/"
-    echo "trunk route: round $round gains nothing, round $((round - 1)) kept"
+    echo "trunk route: round $round gains nothing and is undone, round $kept_round kept"
+  else
+    best=$count
+    kept_round=$round
+    mkdir -p "$work/kept"
+    cp "$work/placed.def" "$work/routed.def" "$work/rule_nets.txt" "$work/kept/"
+  fi
+  if ((best == 0 || round == rounds)); then
     break
   fi
-  best=$count
-  mkdir -p "$work/kept"
-  cp "$work/placed.def" "$work/routed.def" "$work/rule_nets.txt" "$work/kept/"
-  if ((count == 0 || round == rounds)); then
+  "$python" scripts/trunk_wiring.py mirror --def "$work/kept/placed.def" --routed "$work/kept/routed.def" \
+    --nets "$work/kept/rule_nets.txt" --all-nets "$work/trunk_nets.txt" --tried "$work/tried.txt" \
+    --layers $(setting trunk_layers) --access "$(setting trunk_access)" \
+    --cell-lef "$CELL_LEF" --cells "$(setting clock_buffer_pattern)" --out "$work/placed.def" | tee "$work/mirror.log"
+  if grep -q '^trunk wiring: 0 tree buffers mirrored' "$work/mirror.log"; then
+    echo "trunk route: no tree buffer left to mirror, round $kept_round kept"
     break
   fi
-  "$python" scripts/trunk_wiring.py mirror --def "$work/kept/placed.def" --routed "$work/routed.def" \
-    --nets "$work/rule_nets.txt" --layers $(setting trunk_layers) --access "$(setting trunk_access)" \
-    --cell-lef "$CELL_LEF" --cells "$(setting clock_buffer_pattern)" --out "$work/placed.def"
 done
 rm -rf "$work/kept"
 grep -vxF -f "$work/rule_nets.txt" "$work/trunk_nets.txt" > "$work/held_nets.txt" || true
