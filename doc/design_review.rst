@@ -16,7 +16,8 @@ memory test's plan against the requirements, the released design and the
 SRAM's datasheet, Liberty and LEF, and V1 to V4 from the review of release
 1.3 that opened release 2.0. P1 to P4 come from the reading of the power
 recovery plan of release 2.1 against the released RTL, W1 and W2 from the
-review of release 2.0, and G1 to G6 record the RTL changes of release 2.1,
+review of release 2.0, W3 from the trunk report of release 2.1's first
+build, and G1 to G6 record the RTL changes of release 2.1,
 each with the line of release 2.0's power breakdown that it cuts
 (``runs/power.rst``). The RTL freeze of release 2.1 moves with that
 breakdown as its reason.
@@ -615,7 +616,7 @@ breakdown as its reason.
        fails on a missing netlist or parasitics file and on activity missing
        from more than 5% of the pins. The top's sign-off counts each
        partition at its own run's figure.
-     - ``make flat-power`` (release 2.0 71.49 mW, release 2.1 41.96 mW);
+     - ``make flat-power`` (release 2.0 71.49 mW, release 2.1 41.93 mW);
        its failing run on a missing parasitics file (``runs/power.rst``)
    * - P4
      - The test compares at the read register beside each macro, which
@@ -661,6 +662,21 @@ breakdown as its reason.
        when the held layout cannot be extracted or a report line cannot be
        read, and it reports the pin nearest its limit.
      - ``make route-top`` (``runs/read_out_gap.rst``)
+   * - W3
+     - The first release 2.1 top failed its trunk report on 2 of 311 trunk
+       nets, which the trunk route alone took off their layers and the
+       signal route then drew partly narrow.
+     - moderate
+     - The trunk route's keepout at each buffer SRAM's pin edge found the
+       edge by joined pins, which the trunk nets' own layout lacks, so it
+       stood on the far side and kept a trunk from a leaf buffer there; it
+       is removed, as no released layout had one at the pin edges. A load
+       under three other trunks in a crowded row kept a 2.1 um piece
+       whichever way it was mirrored: later mirror rounds now try the
+       buffers of the crowding trunks, and a round that gains nothing is
+       undone.
+     - ``make trunk-report-divrx``; ``tests/test_trunk_wiring.py``
+       (``runs/trunks.rst``)
    * - G1
      - The memory test's registers take a clock edge in every functional
        cycle (breakdown line: memory-test registers, 5.4 mW over the block

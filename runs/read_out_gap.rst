@@ -214,3 +214,44 @@ on this layout: the rest of sign-off, flat timing and the other own checks,
 which read a whole sign-off run, and the kit's extra DRC rules. The smaller
 cuts make the detailed route of the signal nets take 24 s longer at the
 top.
+
+Release 2.1: the partition's last track
+---------------------------------------
+
+The release 2.1 partition (``final.def`` ``02a60a94...``) keeps 1 track of
+overflow in 1 gcell in the global route that follows its repairs: a
+horizontal gcell edge at x = 705.6 to 712.8 um, y = 208.8 to 216.0 um, used
+23 times on an adjusted capacity of 22, with free tracks left (the router's
+GRT-9010). The first global route, before the repairs, exceeds 4 edges by 4
+tracks. The edge lies at the west mouth of the channel between bank 3 and
+bank 2, beside bank 2's pin edge. Read from the stage database
+(``5_1_global_route.odb``, usage and capacity of each gcell and layer): in
+that channel, from the mouth eastwards, Metal3 and Metal5, its horizontal
+layers, are used to 14 to 18 of their 17 or 18 tracks in every gcell row
+from y = 144 to 223 um, while Metal4 keeps 10 or more of its 15 tracks free
+in most of the channel. The channel's nets run east and west along it, and
+the horizontal layers are full over its whole length. Beside the edge stand
+repair buffers and, just south of it, the spare cluster of tile 2.
+
+Three changes were tried on the partition alone (``make layout-comb``, two
+or four threads, in scratch build folders); none was kept:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Change
+     - Global route after the repairs
+   * - Spare clusters kept clear of the placement blockages by the
+       cluster's width and two rows: clusters 2 and 7 moved from the
+       channels' mouths into the channels (x = 763 to 790 um)
+     - 4 edges over by 4 tracks, two beside the moved cluster
+   * - The mouths' blockages reaching 15 um west of the banks (5 um)
+     - 24 edges over by 25 tracks
+   * - Metal3 cut by 0.2 (0.3), for more horizontal tracks; the partition's
+       detailed route takes 4 s, so the cut buys no time there
+     - the first global route has none; after the repairs 1 edge over by
+       1 track at the same mouth (28 on 27)
+
+The partition's detailed route clears the edge, and its layout passes
+sign-off's routing checks; the item stays open.

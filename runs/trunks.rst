@@ -510,3 +510,146 @@ The worst data slew of the release routes on this extraction is 0.65 ns, at
 ``_09032_/A``. On the layout of ``runs/read_out_gap.rst`` the repair finds
 no pin over 0.85 ns either (nearest ``clkbuf_15_6__f_core_clk/A``, 0.31 ns
 against its 0.50 ns), and routes no net again.
+
+Release 2.1: a keepout on the wrong side, and a crowded row
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first release 2.1 layout (source commit ``bed1b72``) failed the top's
+trunk report with 3 faults on 2 of its 311 trunk nets. The trunk route
+alone left three nets off their layers in its first round
+(``clknet_0__00470_``, 5.76 um on Metal3; ``clknet_2_2__f__00662_``, 2.40
+um; ``clknet_leaf_15_core_clk``, 2.10 um on Metal4), the second round's
+mirrored buffers took the second net back, the third round mirrored the same
+buffers back and gained nothing, and the two nets left were routed with the
+signal nets under their rule, where they came out partly narrow. Both were
+read from the trunk route's DEF of a rebuild of that commit (``make
+layout-top``, four threads) beside the cells and the other trunks' wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Net
+     - What stood in the way
+   * - ``clknet_0__00470_``
+     - Its load ``clkbuf_leaf_4__00470_`` (a leaf buffer of
+       ``u_sequencer``'s configuration gate) stands at x = 595.2 um, in a
+       keepout that the trunk route put on both trunk layers from x = 592
+       to 612 um, west of a buffer SRAM. The keepout was meant for the
+       SRAM's pin edge, which is its east edge (x = 749 to 769 um): it
+       found the edge by the SRAM's joined pins, and the trunk route's own
+       layout holds the trunk nets alone, so no pin was joined, every edge
+       counted 0 and the first in the list, west, was taken. The trunk
+       reached the buffer's input only through 4.3 to 5.8 um of Metal3.
+       The keepout has stood on that side since it was written; no
+       released layout had one at the pin edges.
+   * - ``clknet_leaf_15_core_clk``
+     - Its load ``clkbuf_leaf_34_core_clk`` is locked in its driver's row
+       beside ``clkbuf_leaf_68_core_clk``, ``clkbuf_14_2__f_core_clk`` and
+       ``clkbuf_9_2_0_core_clk``. Three other trunks run along that row on
+       Metal5 over its input pin (at y = 1618.68, 1619.94 and 1621.20 um),
+       so its own trunk came down from y = 1622.88 um through 2.10 um of
+       Metal4. Mirroring the load itself, either way, gave the same 2.10
+       um.
+
+Trials, each from the release placement and global route (``5_global.def``
+``2d413fe2...``, the same in every run below):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change
+     - Trunk route alone
+   * - Keepout at the true pin edges (the strips found by every signal pin,
+       joined or not), on both trunk layers
+     - fails: its global route ends with congestion in the read-out gap
+       (GRT-0116), where the trunks cross the strips to the partitions
+   * - Keepout at the true pin edges on TopMetal1 only
+     - ``clknet_0__00470_`` on its layers; the whole flow then routes
+       ``clknet_0__00480_`` with 852 um of Metal5 (97 um before) and
+       three diodes, and the worst clock slew rises from 0.245 to 0.383 ns
+   * - No keepout, release mirror rounds
+     - ``clknet_0__00470_`` on its layers from the first round
+   * - From the second round's placement of the release flow, one more
+       buffer beside ``clknet_leaf_15_core_clk``'s piece mirrored by hand:
+       ``clkbuf_14_2__f_core_clk``
+     - the piece stays, 2.10 um
+   * - the same with ``clkbuf_9_2_0_core_clk``
+     - on its layers
+   * - the same with those two and ``clkbuf_leaf_68_core_clk``
+     - on its layers
+
+The flow now routes the trunks alone with no keepout, as every released
+layout did at the pin edges, and the mirror rounds search further
+(``tools/trunk_route.sh``, ``scripts/trunk_wiring.py mirror``): for a piece
+whose own nearest buffer was already mirrored for its net in an earlier
+round, the round mirrors a tree buffer of another trunk whose wire on the
+trunk layers passes within the 2.0 um allowance of the piece, the nearest
+first and each once (``trunks/tried.txt``). A round that leaves as many nets
+off their layers as the best round is undone, and the next round tries the
+next buffers from the best round's layout; the rounds end with none off
+their layers, with no buffer left to mirror, or after ``trunk_mirror_rounds``
+(now 8). ``tests/test_trunk_wiring.py`` runs the new choice on the
+hand-written cases (5 tests, two of them seen to fail on a mirror step that
+forgets the tried buffers or the crowding wires).
+
+Result, from the clean-checkout ``make signoff`` of the release commit
+(``a907e67``, runs/release.rst), beside the first 2.1 build. The first
+build's figures are those of a rebuild of its flow here (``make signoff``
+of ``72c6e63``, whose flow is ``a46f717``'s), which found the same faults
+as its release run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First 2.1 build
+     - Release 2.1 (``a907e67``)
+   * - Trunk route: nets off their layers, by round
+     - 3, 2, then 2 (round 3 gained nothing, round 2 kept)
+     - 2, 1, 1 and 1 (rounds 3 and 4 undone), 0; five buffers mirrored
+       (``clkbuf_leaf_10__00662_``, ``clkbuf_leaf_34_core_clk``, then
+       ``clkbuf_leaf_68_core_clk`` and ``clkbuf_14_2__f_core_clk``
+       undone, ``clkbuf_9_2_0_core_clk``)
+   * - Trunk nets routed with the signal nets under the rule
+     - 2
+     - 0
+   * - Signal route, first call
+     - stopped by its 300 s limit, 3 violations left, clean after call 2
+     - ended by itself after 176 s, clean
+   * - Trunk report (``make trunk-report-divrx``)
+     - 311 nets, 3 faults on 2 nets (``clknet_0__00470_`` 14.7 um on
+       TopMetal1 below 3.28 um and 3.4 um on Metal5 below 0.40 um;
+       ``clknet_leaf_15_core_clk`` 5.0 um on Metal4)
+     - 311 nets, pass; pin access 108.3 um in all, longest piece 1.68 um
+       on Metal4 of ``clknet_leaf_15_core_clk``
+   * - Flow's own timing at the final stage, setup slow aged / hold fast
+     - +0.350 / +0.107 ns
+     - +0.343 / +0.112 ns
+   * - Flow's clock slew, worst clock pin
+     - 0.245 ns
+     - 0.259 ns
+   * - ``final.def`` SHA-256
+     - ``44f723e4...`` in its release run; rebuilt here ``0376522c...``
+       twice and ``1a73ec10...`` twice (below)
+     - ``40f22c5e...``, the same in a scratch build at four threads
+
+Floorplan, placement, tree and global route are those of the first build
+(``5_global.def`` ``2d413fe2...``); only the trunk route and the signal
+route differ. Sign-off's figures of this layout are in runs/release.rst.
+
+The first build's top did not come out the same twice. Rebuilt here from
+its flow (``make signoff`` of ``72c6e63`` and ``make layout-top`` in
+scratch folders at four and eight threads, and ``make layout-comb
+layout-top`` in an archive of ``a46f717``), every stage up to the trunk
+route's routes and held layout (``held.def`` ``207fdbad...``) was the same
+in all four builds, while the signal route's ``signals.def`` came out as
+``b92567c2...`` in two and ``a4a481cb...`` in the other two, and neither
+top is the ``44f723e4...`` of its release run. Its first signal route call
+ran into its 300 s wall-time limit in each build (``tools/log_excerpts.rst``),
+so where it stopped followed the machine's load. ``make rebuild-2.0`` on the
+same machine gave both release 2.0 hashes. The release 2.1 flow's first
+call ends by itself (176 s here with the machine otherwise idle, 208 s
+beside other runs), and its top came out the same in both builds; a call
+that reaches the limit would make the layout depend on the load again.
