@@ -874,17 +874,15 @@ Figures of the current build
 ----------------------------
 
 The figures are those of release 2.1 at ``LANES`` = 3 (source commit
-``bed1b72``), as a ``make signoff`` in a clean checkout of ``a46f717``, whose
-layouts are ``bed1b72``'s, gave them. The partition and the top were signed
+``a907e67``), as a ``make signoff`` in a clean checkout of that commit gave
+them, all 11 of its steps passing. The partition and the top were signed
 off there in ``build/signoff/divrx_comb`` and ``build/signoff/divrx`` with
 SIGNOFF PASS (30 and 31 checks passed and none failed, ``lock`` and
 ``record`` included), and the project's own checks and the partition's
-timing views were taken on the same layouts. Every own check passed there
-but the top's trunk report, which fails on 2 trunk nets, so 10 of the run's
-11 steps passed. The idle and memory-test power rows are not part of ``make
-signoff``. They were measured with ``make flat-power-idle`` and ``make
-flat-power-bist`` on release 2.1's own build, whose layouts are the same
-(Power record, section Release 2.1). ``timing/timing.csv`` of the hand-off
+timing views were taken on the same layouts. The idle and memory-test power
+rows are not part of ``make signoff``. They were measured with ``make
+flat-power-idle`` and ``make flat-power-bist`` in the same build (Power
+record, section Release 2.1). ``timing/timing.csv`` of the hand-off
 gives the timing rows for the build at hand. ``runs/release.rst`` compares
 the figures with release 2.0's.
 
@@ -922,20 +920,20 @@ the figures with release 2.0's.
      - sign-off
    * - Setup slack, slow aged
      - +0.408 ns
-     - +0.436 ns, and +0.436 ns flat
+     - +0.411 ns, and +0.410 ns flat
      - sign-off, flat timing
    * - Hold slack, worst corner
      - +0.060 ns (fast)
-     - +0.112 ns (fast), and +0.060 ns (fast) flat
+     - +0.115 ns (fast), and +0.060 ns (fast) flat
      - sign-off, flat timing
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
        typical / fast / fast aged
      - 1.826 / 1.948 / 1.140 / 0.762 / 0.809 ns
-     - 2.588 / 2.762 / 1.639 / 1.112 / 1.182 ns
+     - 2.546 / 2.718 / 1.609 / 1.089 / 1.158 ns
      - sign-off
    * - Mean ``fec_clk`` arrival, same corners
      -
-     - 0.426 / 0.455 / 0.271 / 0.185 / 0.197 ns
+     - 0.426 / 0.455 / 0.270 / 0.185 / 0.197 ns
      - sign-off
    * - Mean register latency in the partition's views, same corners
      - 1.914 / 2.043 / 1.180 / 0.773 / 0.821 ns
@@ -947,39 +945,36 @@ the figures with release 2.0's.
      - timing view
    * - Partitions' mean register arrival against the top's, flat
      -
-     - +0.092 ns (slow aged) to -0.005 ns (fast aged)
+     - +0.123 ns (slow aged) to +0.014 ns (fast and fast aged)
      - flat timing
    * - Clock slew at clock pins, worst corner
      - 0.479 ns
-     - 0.230 ns
+     - 0.237 ns
      - own check
    * - Clock trunk nets
      - 113, all pass
-     - 311, of which 2 fail, so the trunk report fails
-       (``clknet_0__00470_`` is below double width for 14.7 um on TopMetal1
-       and 3.4 um on Metal5, ``clknet_leaf_15_core_clk`` runs 5.0 um on
-       Metal4, off the trunk layers)
+     - 311, all pass
      - trunk report
    * - IR drop, VDD and VSS
      - 0.057% (0.68 mV), 0.066% (0.80 mV)
-     - 0.144% (1.73 mV), 0.113% (1.36 mV), and 0.201% over both levels
+     - 0.130% (1.56 mV), 0.114% (1.37 mV), and 0.187% over both levels
      - sign-off, IR summary
    * - Power at typical, sign-off run (partition: its ``forward`` run)
      - 16.10 mW
-     - 81.64 mW, each partition at its own run's 16.10 mW
+     - 81.60 mW, each partition at its own run's 16.10 mW
      - sign-off
    * - Block power at typical, flat, ``workload`` test
      - 6.21 mW a copy
-     - 41.96 mW, of it 17.11 mW in the top's own cells and SRAMs
+     - 41.93 mW, of it 17.07 mW in the top's own cells and SRAMs
      - ``make flat-power``
    * - Block power at typical, flat, function idle (50 cycles of the
        ``vectors`` test)
      - 0.96 mW a copy
-     - 9.02 mW, of it 5.18 mW in the top's own cells
+     - 8.99 mW, of it 5.15 mW in the top's own cells
      - ``make flat-power-idle``
    * - Block power at typical, flat, during the memory test
      - 13.61 mW a copy
-     - 73.63 mW, of it 19.20 mW in the top's own cells
+     - 73.59 mW, of it 19.16 mW in the top's own cells
      - ``make flat-power-bist``
    * - Memory test length, ``bist_start`` to ``bist_done``
      - 11,529 cycles, partition alone

@@ -989,16 +989,16 @@ of the workload. The table gives both releases, from the runs that
      - Release 2.1
    * - Block, flat, ``workload``
      - 71.49 mW
-     - 41.96 mW
+     - 41.93 mW
    * - Top's own cells with the buffer SRAMs, flat
      - 23.70 mW
-     - 17.11 mW
+     - 17.07 mW
    * - One partition, flat (mean of the four)
      - 11.95 mW
      - 6.21 mW
    * - Top's sign-off run
      - 110.15 mW, each partition typed at 21.58 mW
-     - 81.64 mW, each partition at its own run
+     - 81.60 mW, each partition at its own run
    * - Partition's sign-off run (``forward``)
      - 21.48 mW
      - 16.10 mW

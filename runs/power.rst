@@ -1082,7 +1082,8 @@ measured, and the caveats of the flat power above hold for every figure.
 Release 2.1
 -----------
 
-Release 2.1 (source commit ``a46f717``) was measured with the same commands
+The first release 2.1 build (source ``bed1b72``, built from ``a46f717``)
+was measured with the same commands
 and windows on its own build, whose layouts the clean-checkout ``make
 signoff`` rebuilt byte for byte (``runs/release.rst``), against release 2.0
 on the copy of its clean-checkout build:
@@ -1171,3 +1172,45 @@ that stay on the free clock (the arming, phase and start registers) and the
 new gates' own power. The SRAM figures are the timer's, which
 weighs the enables as independent (SRAM power by access count, above); the
 accesses a symbol are those of release 2.0.
+
+Release 2.1 as released (``a907e67``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release keeps the first build's partition and lays the top out again
+from the same placement with the trunk route corrected (``runs/trunks.rst``).
+The flat runs were taken again in the clean-checkout build of ``a907e67``
+(``make flat-power`` as a step of ``make signoff``, then ``make
+flat-power-idle`` and ``make flat-power-bist``), at the same corner and
+windows:
+
+.. list-table:: Block power, flat, typ_1p20V_25C, mW
+   :header-rows: 1
+
+   * - Run and window
+     - Release 2.0
+     - First 2.1 build
+     - Release 2.1
+     - Release 2.1 split: top's own cells, each partition copy
+   * - ``workload`` seed 1, reset release to end
+     - 71.493
+     - 41.959
+     - 41.925 (-41.4%)
+     - 17.072; 6.206 to 6.219
+   * - ``vectors`` seed 4, 50 idle cycles
+     - 51.281
+     - 9.019
+     - 8.987
+     - 5.151; 0.959
+   * - ``vectors`` seed 4, the memory test's 12,043 cycles
+     - 106.820
+     - 73.630
+     - 73.588
+     - 19.157; 13.606 to 13.609
+
+Each run's bench passed, with activity on 99.52% of 168,281 leaf pins. The
+top's sign-off power is 81.602 mW (first build 81.64 mW) and its
+``workload_energy_nj`` 10,157 nJ (10,162 nJ); the partition's are
+unchanged. The cut by change (rows G1 to G6, above) was measured on the
+first build only; the release's top differs from it in the trunks' and the
+signal nets' wiring, and its own power in the flat ``workload`` run is
+34 uW lower.

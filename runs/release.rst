@@ -4,14 +4,22 @@ Release runs
 Release 2.1
 -----------
 
-Release 2.1 is the source of commit ``a46f717``: power recovery at the same
+Release 2.1 is the source of commit ``a907e67``: power recovery at the same
 targets, with the testbench locked (specification, Power; review rows P1 to
-P4, G1 to G6, W1 and W2). Registers that load on a valid are clocked through
+P4, G1 to G6, W1 to W3). Registers that load on a valid are clocked through
 gates in groups at both levels, the memory test is clocked only while it
 runs, and the read registers beside every SRAM load on the edge after each
 read of their port. The function, the ports, both fixed latencies, the
 symbol spacing, the floorplans, the trunk rule, the corners and the modes are
 those of release 2.0.
+
+The partition is that of the first 2.1 build (source ``bed1b72``, built from
+``a46f717``) byte for byte (``final.def`` ``02a60a94...``). The first
+build's top failed its trunk report on 2 of 311 trunk nets; the trunk route
+was corrected (review row W3, ``runs/trunks.rst``) and the top laid out
+again from the same placement, tree and global route. Its figures are in the
+table below; the first build's top, where they differ, stands beside them
+in brackets.
 
 Release 2.1 against release 2.0, from the whole sign-off runs
 (``runs/signoff.csv``), the flat power run (``make flat-power``) and the
@@ -29,37 +37,37 @@ project's own checks:
      -
      -
      - 71.49 mW
-     - 41.96 mW (-41.3%)
+     - 41.93 mW (-41.4%) (41.96)
    * - Flat split: own cells, each partition copy
      - 11.93 to 11.99 mW
      - 6.21 to 6.22 mW
      - 23.70 mW
-     - 17.11 mW
+     - 17.07 mW (17.11)
    * - Sign-off power (``power_mw``), typical
      - 21.48 mW (``forward``)
      - 16.10 mW
      - 110.15 mW (partitions typed at 21.58)
-     - 81.64 mW (partitions at 16.10)
+     - 81.60 mW (partitions at 16.10) (81.64)
    * - Sign-off ``workload_energy_nj``
      - 7,128 nJ
      - 5,342 nJ
      - 13,712 nJ
-     - 10,162 nJ
+     - 10,157 nJ (10,162)
    * - Setup slack, slow aged
      - +0.528 ns
      - +0.408 ns
      - +0.483 ns
-     - +0.436 ns
+     - +0.411 ns (+0.436)
    * - Hold slack, worst corner
      - +0.015 ns
      - +0.060 ns
      - +0.110 ns
-     - +0.112 ns
+     - +0.115 ns (+0.112)
    * - Static IR drop, worst rail
      - 0.075%
      - 0.066%
      - 0.195%
-     - 0.144%
+     - 0.130% (0.144%)
    * - Cells at synthesis, registers
      - 5,056, 1,446
      - 5,176, 1,456
@@ -87,8 +95,21 @@ ns), where release 2.0's was a register path into the weighting stage; the
 reset input also feeds the configuration gates' enables, which stand in the
 middle of their registers, and its tree was buffered for them. The worst
 data path is that same input into the active configuration gate (+0.488
-ns). The top's setup falls by 47 ps and its hold rises, and no other loss is
-over 50 ps.
+ns). No other loss is over 50 ps but the top's setup, which falls by 72 ps
+against release 2.0: 47 ps in the first build, whose worst path was the
+``u_input`` register pair of release 2.0 (``in_data`` to ``square``, +0.436
+ns) with both ends now behind clock gates of their own (row G5), and 25 ps
+more in the release. The release's worst path is the input ``eq_valid`` into
+``u_input.eq_ready`` (+0.411 ns; first build +0.443 ns), whose budget counts
+from the register nearest the mean clock arrival. Routed without the
+misplaced keepout, the top's trunks load the tree less (``clkbuf_9_1_0_core_clk``
+drives 115 fF where it drove 148 fF), the mean arrival falls from 2.762 to
+2.718 ns at the slow aged corner, the nearest register moves from
+``u_readout1.u_bist.in_reset`` to one of the LLR FIFO's, and this input's
+slack falls by 32 ps; the pair of release 2.0 reads +0.426 ns. The path
+detail behind the 32 ps (the two capture clocks) was not compared. The numbers are sign-off's at the slow aged corner, read
+from the release run and from a timing-only sign-off run on a rebuild of the
+first build's top (``signoff run signoff/divrx.toml --only slack``).
 
 The partition's SRAM accesses stay at the function's least: in the
 workload no update meets a write of its word within three cycles
@@ -103,7 +124,82 @@ symbol buffer and ``sym_data`` outside valid cycles, and is left for a
 later release (about 1.6 mW by the access count). No long bus is held:
 ``psum_data`` and ``sym_data`` return to 0 after each word as in release 2.0.
 
-What was run for release 2.1:
+What was run for release 2.1 (``a907e67``):
+
+- ``make signoff`` from a clean checkout of ``a907e67`` beside the lock,
+  with an empty build folder and an empty HOME: all 11 steps passed in
+  5,332 s. The partition came out as the first build's (``final.def``
+  ``02a60a94...``); the top's ``final.def`` is ``40f22c5e...``, as in a
+  scratch build of the same flow. Both levels gave SIGNOFF PASS with
+  ``lock`` and ``record`` (30 and 31 checks), and every own check passed:
+  clock slew (worst 0.479 and 0.237 ns), both trunk reports (113 and 311
+  nets, 0 faults), both spare maps, TopMetal2 spacing, flat timing, timing
+  with and without aging, the IR summary (0.187% over both levels), the
+  strict antenna deck at both levels (0 markers), the flat power (41.93
+  mW), the scan flush at both levels, the memory test's scan unload, reset,
+  latency and ``make handoff`` (31 files).
+- ``signoff run signoff/divrx.toml --record`` in that build, with an
+  ``--out`` of its own: SIGNOFF PASS in 1,389 s (30 checks; ``record`` does
+  not apply in the run that writes it), the top's figures written to
+  ``runs/signoff.csv`` (the partition's row of ``a46f717`` stands, its
+  layout being the same).
+- ``signoff run signoff/divrx_comb.toml --release`` and ``signoff run
+  signoff/divrx.toml --release`` after it, each with an ``--out`` of its
+  own: ``divrx_comb`` SIGNOFF PASS in 656 s and ``divrx`` SIGNOFF PASS in
+  1,403 s (30 and 31 checks, ``record`` included).
+- ``make flat-power-idle`` and ``make flat-power-bist`` in that build.
+- ``make rebuild-2.0`` on the same machine: PASS in 218 s, both released
+  hashes (top ``e0ff0987...``, partition ``4c42707c...``).
+- A timing-only sign-off run of a rebuild of the first build's top (the
+  setup comparison above).
+- CI (``.ci/run``) on a clean checkout of ``a9dd69d`` with an empty HOME:
+  23 passed and 0 failed in 26 minutes, beside the release runs. Its code
+  is the release's; the commits after it change records only.
+
+Not run again for the release: ``make power-cut`` and the breakdown runs of
+``runs/power.rst``, whose cuts were measured on the first build. Its
+partition is the release's, and its top differs only in the trunk route and
+the signal route.
+
+Steps of the clean run of ``a907e67`` (``build/signoff_steps``):
+
+.. code-block:: none
+
+   signoff: layout_divrx_comb passed in 34 s
+   signoff: signoff_divrx_comb passed in 665 s
+   signoff: layout_divrx passed in 351 s
+   signoff: signoff_divrx passed in 1409 s
+   signoff: scripts passed in 2202 s
+   signoff: scan_flush_comb passed in 3 s
+   signoff: scan_flush_top passed in 16 s
+   signoff: bist_unload passed in 30 s
+   signoff: reset_xcheck passed in 1 s
+   signoff: latency passed in 0 s
+   signoff: handoff passed in 621 s
+   signoff: failed steps: none
+   11 passed, 0 failed
+
+Flat timing of the release's clean run (both netlists and both levels'
+sign-off parasitics, ``make flat-timing``), worst slack in ns and the mean
+``core_clk`` arrival at the registers:
+
+.. code-block:: none
+
+   corner                 setup   hold    top    partitions
+   slow_1p08V_125C        0.617   0.243   2.698  2.813
+   slow_1p08V_125C_aged   0.410   0.304   2.880  3.003
+   typ_1p20V_25C          1.843   0.149   1.709  1.761
+   fast_1p32V_m40C        2.540   0.060   1.160  1.174
+   fast_1p32V_m40C_aged   2.458   0.063   1.233  1.247
+
+The partitions' registers are clocked 0.123 ns after the top's at the slow
+aged corner and 0.014 ns after at the fast corners (first build: 0.092 ns
+and -0.005 ns): with the lighter trunks the mean arrival at the top's own
+registers fell by 47 ps at the slow aged corner and that at the partitions'
+by 16 ps, and the branch was not balanced again. Flat timing passes with
+it.
+
+What was run for the first 2.1 build:
 
 - ``signoff run signoff/divrx_comb.toml --record`` and ``signoff run
   signoff/divrx.toml --record`` on the working build of ``9c96e49``:
@@ -134,7 +230,7 @@ What was run for release 2.1:
   23 passed and 0 failed in 17 minutes (the same run on ``a46f717`` failed
   its flow step on the placement check that ``bed1b72`` corrects).
 
-Steps of the clean run of ``a46f717`` (``build/signoff_steps``):
+Steps of its clean run of ``a46f717`` (``build/signoff_steps``):
 
 .. code-block:: none
 
@@ -150,7 +246,7 @@ Steps of the clean run of ``a46f717`` (``build/signoff_steps``):
    signoff: latency passed in 0 s
    signoff: handoff passed in 367 s
 
-Flat timing of the clean run (both netlists and both levels' sign-off
+The first build's flat timing (both netlists and both levels' sign-off
 parasitics, ``make flat-timing``), worst slack in ns and the mean
 ``core_clk`` arrival at the registers:
 

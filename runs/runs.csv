@@ -100,3 +100,6 @@ divrx_comb,11,a46f717,signoff_clean,0.408,0.000,0.060,1,0,150735,52.48,release 2
 divrx,16,a46f717,signoff_clean,0.436,0.000,0.112,0,0,313621,50.37,release 2.1: make signoff from a clean checkout: final.def as the record run's (44f723e4); SIGNOFF PASS (31 checks) with lock and record; own checks pass but the top's trunk report (3 faults on 2 of 311 nets); flat power 41.96 mW; 10 of 11 steps in 3390 s
 divrx_comb,11,a46f717,release,0.408,0.000,0.060,1,0,150735,52.48,release 2.1 (bed1b72, same layouts): signoff run --release in the clean run's build: SIGNOFF PASS (30 checks with record)
 divrx,16,a46f717,release,0.436,0.000,0.112,0,0,313621,50.37,release 2.1 (bed1b72, same layouts): signoff run --release in the clean run's build: SIGNOFF PASS (31 checks with record); make rebuild-2.0 passed (both released hashes)
+divrx,17,72c6e63,rebuild,0.436,0.000,0.112,0,0,313621,50.37,first 2.1 flow rebuilt on this release's machine: final.def 0376522c (twice) and 1a73ec10 (twice; a46f717 archive and 8 threads); not the release run's 44f723e4: the signal route's first call reached its 300 s limit; trunk report 3 faults on 2 nets; timing-only sign-off setup 0.436 / hold 0.426 slow aged
+divrx,18,a907e67,signoff_clean,0.411,0.000,0.115,0,0,313621,50.37,release 2.1: make signoff from a clean checkout: trunk route's pin-edge keepout removed and mirror rounds search crowding trunks; 0 trunk nets off their layers after round 5; trunk report pass on 311 nets; final.def 40f22c5e (as a scratch build); SIGNOFF PASS (31 checks) with lock and record; every own check passes; flat power 41.93 mW; 11 of 11 steps in 5332 s
+divrx_comb,12,a907e67,signoff_clean,0.408,0.000,0.060,1,0,150735,52.48,release 2.1: make signoff from a clean checkout: final.def as the first build's (02a60a94); SIGNOFF PASS (30 checks) with lock and record

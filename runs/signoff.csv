@@ -7,14 +7,14 @@ divrx,core_area_um2,9.84441e+06
 divrx,die_area_um2,9.97928e+06
 divrx,excepted_endpoints,1298
 divrx,exceptions,12
-divrx,hold_slack_ns,0.112477
+divrx,hold_slack_ns,0.114546
 divrx,max_delays_ns,47.518
 divrx,period_ns,7.518
-divrx,power_mw,81.6367
-divrx,setup_slack_ns,0.435859
+divrx,power_mw,81.602
+divrx,setup_slack_ns,0.410496
 divrx,synth_cells,10571
 divrx,timed_endpoints,14026
-divrx,wire_length_um,1.4437e+06
+divrx,wire_length_um,1.44241e+06
 divrx_comb,bench_bist_cycles,11529
 divrx_comb,cell_area_um2,150735
 divrx_comb,core_area_um2,1.02088e+06

@@ -29,9 +29,8 @@ RTL is frozen at commit `8f6f20a`, with the power breakdown of
 [runs/power.rst](runs/power.rst) as its reason. The testbench is locked for
 this release, and the sign-off's list of open items is now
 [tb/pending](tb/pending). The
-table gives release 2.1 (source commit `bed1b72`): both levels as `make
-signoff` rebuilt them from a clean checkout of `a46f717`, whose layouts are
-`bed1b72`'s, with the figures
+table gives release 2.1 (source commit `a907e67`): both levels as `make
+signoff` built them from a clean checkout of that commit, with the figures
 of that run ([runs/release.rst](runs/release.rst)) and of the project's own
 checks on the same layouts; the last column gives release 2.0. Timing is
 the worst over the five corners and both modes.
@@ -43,16 +42,16 @@ describe the runs.
 | Target | Limit | `divrx_comb` | `divrx` | Release 2.0 (partition / top) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (30 / 31 checks) |
-| Block power, flat, `workload`, typical | at least 15% below release 2.0 (60.77 mW) | 6.21 mW a copy | 41.96 mW (-41.3%), 17.11 mW of it the top's own | 71.49 mW (11.95 / 23.70 mW) |
-| Power, sign-off run, typical | | 16.10 mW (`forward` run) | 81.64 mW, each partition at its own run | 21.48 / 110.15 mW |
-| Energy of the sign-off run (`workload_energy_nj`) | | 5,342 nJ | 10,162 nJ | 7,128 / 13,712 nJ |
-| Block power, flat, idle and during the memory test | | | 9.02 and 73.63 mW | 51.28 and 106.82 mW |
-| Setup slack, slow aged | >= 0 ns | +0.408 ns | +0.436 ns; flat timing +0.436 ns | +0.528 / +0.483 ns |
-| Hold slack, every corner | >= 0 ns | +0.060 ns (fast) | +0.112 ns (fast); flat timing +0.060 ns (fast) | +0.015 / +0.110 ns |
-| Partition registers against the top's, flat | | | +0.092 ns (slow aged) to -0.005 ns (fast aged), the partitions now behind at the slow corners, open | -0.097 to -0.066 ns |
-| Clock slew at every clock pin | <= 0.5 ns | pass, 0.479 ns | pass, 0.230 ns | 0.287 / 0.225 ns |
+| Block power, flat, `workload`, typical | at least 15% below release 2.0 (60.77 mW) | 6.21 mW a copy | 41.93 mW (-41.4%), 17.07 mW of it the top's own | 71.49 mW (11.95 / 23.70 mW) |
+| Power, sign-off run, typical | | 16.10 mW (`forward` run) | 81.60 mW, each partition at its own run | 21.48 / 110.15 mW |
+| Energy of the sign-off run (`workload_energy_nj`) | | 5,342 nJ | 10,157 nJ | 7,128 / 13,712 nJ |
+| Block power, flat, idle and during the memory test | | | 8.99 and 73.59 mW | 51.28 and 106.82 mW |
+| Setup slack, slow aged | >= 0 ns | +0.408 ns | +0.411 ns; flat timing +0.410 ns | +0.528 / +0.483 ns |
+| Hold slack, every corner | >= 0 ns | +0.060 ns (fast) | +0.115 ns (fast); flat timing +0.060 ns (fast) | +0.015 / +0.110 ns |
+| Partition registers against the top's, flat | | | +0.123 ns (slow aged) to +0.014 ns (fast and fast aged), the partitions now behind, open | -0.097 to -0.066 ns |
+| Clock slew at every clock pin | <= 0.5 ns | pass, 0.479 ns | pass, 0.237 ns | 0.287 / 0.225 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns, 8 | pass | pass | pass |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 113 nets, pass | 311 nets, 3 faults on 2 nets, open | 48 / 227 nets, pass |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 113 nets, pass | 311 nets, pass | 48 / 227 nets, pass |
 | Global-route overflow before detailed routing | none | 1 track in 1 gcell, open | none | none / 20 tracks in 19 gcells |
 | Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 226.8 of 250 um | 286 in 22 clusters, worst 420.9 of 500 um | 130 / 286 |
 | Utilization, cells and macros over core | 52% within half a point | 52.48% | 50.37% (no target) | 52.22% / 50.32% |
@@ -60,7 +59,7 @@ describe the runs.
 | Cells placed | | 7,583 | 16,985 | 7,533 / 16,468 |
 | Cells at synthesis | planned 13,000 and 10,000, corrected | 5,176 | 10,571 of its own | 5,056 / 10,293 |
 | Memory test length | | 11,529 cycles | 12,043 cycles (90.5 us) | the same |
-| Static IR drop per rail | 1.5% each level | 0.066% | 0.144% (0.201% both levels), each partition at its own run | 0.075% / 0.195% |
+| Static IR drop per rail | 1.5% each level | 0.066% | 0.130% (0.187% both levels), each partition at its own run | 0.075% / 0.195% |
 | TopMetal2 spacing (wide lines) | 5 um | | pass | pass |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers | 0 / 0 markers |
@@ -72,30 +71,35 @@ describe the runs.
 | Scan chains | 8 and 8 + 1 | 8 of 182 | 8 of 1,066 or 1,067, 1 of 66 | 8 of 180 or 181; 8 of 1,058 or 1,059, 1 of 66 |
 
 Both levels give SIGNOFF PASS and [tb/pending](tb/pending) is empty.
-`make signoff` from a clean checkout of commit `a46f717` beside the lock,
-with an empty build folder, passed 10 of its 11 steps in 3,390 s. It built
-both layouts byte for byte as the record runs had them (top `final.def`
-`44f723e4...`, partition `02a60a94...`), gave both SIGNOFF PASS with `lock`
-and `record` (partition 30 checks, top 31), and passed every own check but
-the top's trunk report (3 faults on 2 of 311 nets, under Open): clock slew,
-the partition's trunk report, spare maps, TopMetal2 spacing, flat timing,
-timing with and without aging, IR summary, the strict antenna deck, the flat
-power (41.96 mW), the scan flush, the memory test's scan unload, reset,
-latency and `make handoff` (31 files). Release 2.1 is commit `bed1b72`,
-whose tree differs from `a46f717`'s only in the placement check's growth
-figure (which CI's flow check reads and the layouts do not) and in a row of
-`tools/README.rst`; its partition was laid out again to the same
-`final.def`.
+`make signoff` from a clean checkout of commit `a907e67` beside the lock,
+with an empty build folder and an empty HOME, passed all 11 of its steps in
+5,332 s. It built the partition byte for byte as the first 2.1 build had it
+(`final.def` `02a60a94...`) and the top as a scratch build of the same flow
+had it (`40f22c5e...`), gave both SIGNOFF PASS with `lock` and `record`
+(partition 30 checks, top 31), and passed every own check: clock slew, both
+trunk reports, spare maps, TopMetal2 spacing, flat timing, timing with and
+without aging, IR summary, the strict antenna deck at both levels, the flat
+power (41.93 mW), the scan flush, the memory test's scan unload, reset,
+latency and `make handoff` (31 files). The first 2.1 build (source
+`bed1b72`) failed the top's trunk report on 2 of 311 nets; its trunk route
+was corrected for the release (review row W3,
+[runs/trunks.rst](runs/trunks.rst)).
 
 ### Closed
 
 - Release 2.1's power recovery (review rows P1 to P4, G1 to G6): the block's
-  flat power on the `workload` run 41.3% below release 2.0's by the same
+  flat power on the `workload` run 41.4% below release 2.0's by the same
   script, run, window and corner, with the bench locked, both levels
   SIGNOFF PASS and the gate-level runs passing on the synthesized and final
   netlists at both levels.
 - Row W1 at the top (no global-route overflow before detailed routing) and
   row W2 (the routed slew repair stops the stage when it cannot run).
+- Row W3: both trunk reports pass from the flow (113 and 311 trunk nets).
+  The top's trunk route no longer keeps a strip beside each buffer SRAM
+  free, which it had put on the side away from the pins and which kept a
+  trunk from a leaf buffer, and its mirror rounds try the buffers of the
+  trunks that crowd a piece; on the release placement round 5 left no trunk
+  off its layers.
 - Specification, interface, design review (rows R, S, F, A, L, T, U, B, V,
   P, G and W) and the verification plan ([doc/verification.rst](doc/verification.rst)).
 - Memory test (rows B1 to B6, V1): one controller per level and a register
@@ -152,15 +156,19 @@ figure (which CI's flow check reads and the layouts do not) and in a row of
 - The partition's global route keeps 1 track of overflow in 1 gcell at the
   west end of a channel between its banks before detailed routing (release
   2.0: none; the gated design's first layout: 10), which the detailed route
-  clears (review row W1; `make pin-edge-congestion-divrx_comb`).
-- The top's trunk report finds 3 faults on 2 of its 311 trunk nets: the
-  gated tree of `u_input`'s first weight register (`clknet_0__00470_`,
-  14.7 um on TopMetal1 and 3.4 um on Metal5 below double width) and a leaf
-  net of the main tree (`clknet_leaf_15_core_clk`, 5.0 um on Metal4). The
-  gated design brings 84 more trunk nets than release 2.0; the trunk route
-  alone takes these two off their layers, the mirroring rounds do not bring
-  them back, and the signal route draws them partly narrow. The partition's
-  trunk report passes.
+  clears (review row W1; `make pin-edge-congestion-divrx_comb`). The
+  channel's horizontal layers are full along its whole length; spare
+  clusters kept out of the mouths, wider blockages at the mouths and a
+  smaller Metal3 cut each left 1 to 24 edges over
+  ([runs/read_out_gap.rst](runs/read_out_gap.rst), release 2.1).
+- The top's signal route gives each call of the detailed router a wall-time
+  limit of 300 s. A call that reaches it stops where the machine's load has
+  brought it, so the layout then differs from build to build: the first 2.1
+  flow reached it and gave three different tops in five builds of one flow,
+  none of them its release run's `44f723e4...`
+  ([runs/trunks.rst](runs/trunks.rst)). The release flow's first call ends
+  by itself (176 s in the clean run), and its top came out the same in both
+  builds; the limit stays.
 - The buffer SRAMs read 86 words a symbol more than the function needs: an
   odd beat reads again the word that port B read one beat before (about
   1.6 mW by the access count). Removing it changes the symbol buffer's read
@@ -177,12 +185,13 @@ figure (which CI's flow check reads and the layouts do not) and in a row of
 - Flat timing reads the partitions' parasitics for the nets that cross into
   a partition, so its hold at partition inputs is pessimistic by about
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
-- The partitions' registers are clocked 0.092 ns after the top's at the
-  slow aged corner in release 2.1 (+0.086 to -0.005 ns over the corners;
-  release 2.0: 0.097 ns ahead). The gated trees changed both levels'
-  insertion delays, and the branch's balance, set from the views, was not
-  traced again ([runs/clock_v2.rst](runs/clock_v2.rst) holds release 2.0's
-  trace); flat timing passes with it.
+- The partitions' registers are clocked 0.123 ns after the top's at the
+  slow aged corner in release 2.1 (+0.123 to +0.014 ns over the corners;
+  the first 2.1 build: +0.092 to -0.005 ns; release 2.0: 0.097 ns ahead).
+  The gated trees changed both levels' insertion delays and the release's
+  trunks load the top's tree less, and the branch's balance, set from the
+  views, was not traced again ([runs/clock_v2.rst](runs/clock_v2.rst) holds
+  release 2.0's trace); flat timing passes with it.
 - Not run: metal fill and the kit's density rules, which belong to the
   chip's fill run. The kit's extra DRC rules take 49 to 75 minutes on one core
   and are not part of `make signoff`; they were run once on the release 2.0
@@ -194,10 +203,13 @@ figure (which CI's flow check reads and the layouts do not) and in a row of
 
 ## Release 2.1
 
-Release 2.1 is the source of commit `bed1b72`: power recovery at the same
+Release 2.1 is the source of commit `a907e67`: power recovery at the same
 targets, with the testbench locked. The function, the ports, both fixed
 latencies, the symbol spacing, the floorplans, the trunk rule, the corners
-and the modes are release 2.0's.
+and the modes are release 2.0's. Its partition is the first 2.1 build's
+(source `bed1b72`) byte for byte; its top was laid out again from the same
+placement with the trunk route corrected (row W3), after the first build's
+top failed its trunk report.
 
 - Measurement first ([runs/power.rst](runs/power.rst), Release 2.0
   breakdown): both levels' sign-off power by unit and register group,
@@ -220,14 +232,16 @@ and the modes are release 2.0's.
   each gate in the middle of its registers (5.23 mW). Gates of registers
   with a reset are held open through the reset (P2), and every gate has
   `scan_en` on its test enable.
-- Figures beside release 2.0: flat block power 71.49 to 41.96 mW (-41.3%;
-  the top's own 23.70 to 17.11 mW, each partition 11.95 to 6.21 mW); idle
-  51.28 to 9.02 mW and during the memory test 106.82 to 73.63 mW; sign-off
-  power 21.48 to 16.10 mW and 110.15 to 81.64 mW, energy 7,128 to 5,342 nJ
-  and 13,712 to 10,162 nJ; setup +0.528 to +0.408 ns and +0.483 to +0.436
-  ns (the partition's 120 ps loss is its reset input's recovery path,
-  explained in [runs/release.rst](runs/release.rst)); hold +0.015 to
-  +0.060 ns and +0.110 to +0.112 ns; utilization 52.22% to 52.48%.
+- Figures beside release 2.0: flat block power 71.49 to 41.93 mW (-41.4%;
+  the top's own 23.70 to 17.07 mW, each partition 11.95 to 6.21 mW); idle
+  51.28 to 8.99 mW and during the memory test 106.82 to 73.59 mW; sign-off
+  power 21.48 to 16.10 mW and 110.15 to 81.60 mW, energy 7,128 to 5,342 nJ
+  and 13,712 to 10,157 nJ; setup +0.528 to +0.408 ns and +0.483 to +0.411
+  ns (the partition's 120 ps loss is its reset input's recovery path, the
+  top's 72 ps its gated input registers and, in the release, the input
+  `eq_valid`'s budget, both explained in
+  [runs/release.rst](runs/release.rst)); hold +0.015 to +0.060 ns and
+  +0.110 to +0.115 ns; utilization 52.22% to 52.48%.
 - Rows W1 and W2 ([runs/read_out_gap.rst](runs/read_out_gap.rst)): the top
   routes every net again after its repairs, keeps the nets that join
   several pins of one SRAM above Metal2 and cuts Metal2 and Metal4 less, and
@@ -236,21 +250,34 @@ and the modes are release 2.0's.
   placement and routes again after its repairs, 1 track in 1 gcell left
   (the gated design's first layout: 10). The routed slew repair now stops
   the stage when it cannot run.
+- Row W3 ([runs/trunks.rst](runs/trunks.rst)): the top's trunk route
+  alone left 2 trunk nets off their layers after its rounds on the first
+  build, and the signal route then drew them partly narrow (3 faults). Its
+  keepout beside each buffer SRAM's pin edge found the edge by joined pins,
+  which the trunk nets' own layout lacks, and stood on the far side over a
+  leaf buffer; it is removed, and the mirror rounds now try the buffers of
+  the trunks that crowd a piece. Both trunk reports pass.
 - `make rebuild-2.0` rebuilds both release 2.0 layouts from commit
   `3d9a767`'s tree and holds each `final.def` to its released SHA-256: it
-  passed in 173 s, both hashes as released.
-- What was run ([runs/release.rst](runs/release.rst)): both levels' whole
-  sign-off with `--record` on the working build; `make signoff` from a clean
-  checkout of `a46f717`, 10 of 11 steps in 3,390 s (above); `signoff run
-  signoff/NAME.toml --release` on both levels in that build, SIGNOFF PASS at both (30 and 31 checks, `record` included);
-  `make rebuild-2.0`, PASS in 173 s; the flat power runs and `make
-  power-cut`; CI (`.ci/run`) on a clean checkout of `bed1b72` with an empty
-  HOME, 23 steps passed and 0 failed in 17 minutes.
-- Still open: the top's trunk report (3 faults on 2 of 311 trunk nets), the
-  partition's 1 track of global-route overflow, the buffer SRAMs' 86 surplus
-  reads a symbol, the partitions' clock offset (row V2, now +0.092 ns at
-  slow aged), the symbol behind a group start mark inside an open group
-  (1,206 cycles), metal fill and density, and the other items under Open.
+  passed in 218 s on this release's machine, both hashes as released.
+- What was run ([runs/release.rst](runs/release.rst)): `make signoff`
+  from a clean checkout of `a907e67`, 11 of 11 steps in 5,332 s (above);
+  the top's whole sign-off with `--record` in that build; `signoff run
+  signoff/NAME.toml --release` on both levels there, SIGNOFF PASS at both (30 and 31 checks, `record`
+  included);
+  `make flat-power-idle` and `make flat-power-bist` there; `make
+  rebuild-2.0`, PASS in 218 s; CI (`.ci/run`) on a clean checkout of
+  `a9dd69d` with an empty HOME, 23 steps passed and 0 failed in 26 minutes
+  (the later commits change records only). The first build's runs
+  (the clean run of `a46f717`, its release runs, the breakdown and `make
+  power-cut`) are recorded beside them; the cuts of row G1 to G6 were not
+  measured again on the release's top.
+- Still open: the partition's 1 track of global-route overflow, the signal
+  route's wall-time limit (a layout that reaches it depends on the machine's
+  load), the buffer SRAMs' 86 surplus reads a symbol, the partitions' clock
+  offset (row V2, now +0.123 ns at slow aged), the symbol behind a group
+  start mark inside an open group (1,206 cycles), metal fill and density,
+  and the other items under Open.
 
 ## Release 2.0
 
