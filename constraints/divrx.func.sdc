@@ -1,6 +1,6 @@
 # Receiver top constraints, functional mode
 
-set core_period 7.518
+set core_period 6.666
 set fec_period 10.0
 set core_budget 3.4
 set fec_budget 4.0

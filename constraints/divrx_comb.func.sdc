@@ -1,6 +1,6 @@
 # Partition constraints, functional mode
 
-set core_period 7.518
+set core_period 6.666
 set input_budget [expr {0.6 * $core_period}]
 set output_budget [expr {0.6 * $core_period}]
 

@@ -21,8 +21,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.518,
-      "target_ns": 7.518
+      "period_ns": 6.666,
+      "target_ns": 6.666
     }
   ],
   "reset": {

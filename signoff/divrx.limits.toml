@@ -40,10 +40,11 @@ rc = "min"
 [timing]
 max_slew_ns = 0.9
 
+# Core clock, 150 MHz speed grade (release 3.0; release 2.1 closed at 7.518 ns)
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 7.518
+period_ns = 6.666
 uncertainty_ns = [0.05, 0.23]
 
 [[timing.clock]]
