@@ -41,7 +41,9 @@ module divrx_input (
   logic                discard;
   logic                discard_d;
   logic                next_at_last;
-  logic                accept_ends;
+  logic [8:0]          index_more;
+  logic [8:0]          index_last;
+  logic                discard_more;
 
   logic                in_valid;
   logic                in_cfg;
@@ -71,9 +73,12 @@ module divrx_input (
   logic                pend_load;
   logic                pend_clk;
   logic                pend_busy;
+  logic                end_pending;
   logic [8:0]          write_limit;
-  logic                next_free;
-  logic                hold_end;
+  logic                free_idle;
+  logic                free_last;
+  logic                free_more;
+  logic                ready_hold;
 
   logic [3:0][22:0]    square;
   logic                square_valid;
@@ -90,28 +95,17 @@ module divrx_input (
   logic                clk_sum;
   logic                clk_energy;
 
-  // beat position as beats are accepted
+  // Track the beat position as beats are accepted. The equalizer's inputs
+  // arrive late in the cycle, so the outcomes of an accepted beat are
+  // formed from registers alone and the inputs only select among them.
   assign accept = eq_valid & eq_ready;
   assign data_accept = accept & ~eq_cfg;
   assign next_at_last = next_index == LAST_INDEX;
-  assign accept_ends = data_accept & ~discard & (eq_last | next_at_last);
-
-  always_comb begin
-    next_index_d = next_index;
-    discard_d = discard;
-    if (data_accept) begin
-      if (discard) begin
-        discard_d = ~eq_last;
-      end else if (eq_last) begin
-        next_index_d = '0;
-      end else if (next_at_last) begin
-        next_index_d = '0;
-        discard_d = 1'b1;
-      end else begin
-        next_index_d = next_index + 9'd1;
-      end
-    end
-  end
+  assign index_more = (discard | ~next_at_last) ? next_index + {8'd0, ~discard} : 9'd0;
+  assign index_last = discard ? next_index : 9'd0;
+  assign discard_more = discard | next_at_last;
+  assign next_index_d = data_accept ? (eq_last ? index_last : index_more) : next_index;
+  assign discard_d = data_accept ? (~eq_last & discard_more) : discard;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,16 +259,21 @@ module divrx_input (
     pend_weights <= next_weights;
   end
 
-  // hold off a beat that would write a word still to be read
-  assign write_limit = (pend_valid | symbol_end | end_waiting) ? 9'd0 : read_limit;
-  assign next_free = discard_d | ~next_index_d[0] | ({1'b0, next_index_d[8:1]} < write_limit);
-  assign hold_end = accept_ends & (pend_valid | symbol_end | end_waiting);
+  // Hold off a beat that would write a word still to be read, and an end
+  // while the pending slot is taken. Each outcome of this cycle's inputs
+  // gets its own term, as for the beat position above.
+  assign end_pending = pend_valid | symbol_end | end_waiting;
+  assign write_limit = end_pending ? 9'd0 : read_limit;
+  assign free_idle = discard | ~next_index[0] | ({1'b0, next_index[8:1]} < write_limit);
+  assign free_last = discard ? (~next_index[0] | ({1'b0, next_index[8:1]} < write_limit)) : ~end_pending;
+  assign free_more = discard | (next_at_last ? ~end_pending : (next_index[0] | ({1'b0, index_more[8:1]} < write_limit)));
+  assign ready_hold = end_waiting_d | buffer_busy | test_hold;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       eq_ready <= 1'b0;
     end else begin
-      eq_ready <= next_free & ~hold_end & ~end_waiting_d & ~buffer_busy & ~test_hold;
+      eq_ready <= ~ready_hold & (data_accept ? (eq_last ? free_last : free_more) : free_idle);
     end
   end
 
