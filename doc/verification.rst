@@ -314,6 +314,19 @@ may not reach inside the design:
   it rejecting 15 bad inputs (wrong memory, positions off by one, a short
   unload, no ``bist_done``).
 
+The fault bench keeps its own core period. ``tb/divrx_bist_fault_tb.sv`` is
+locked with ``core_clk`` fixed at 7.518 ns and reads no ``period_ns``, so
+``scripts/bist_faults.py`` runs it at that period. Its runs are zero-delay:
+the RTL with the functional view of the kit's SRAM model, no specify blocks
+and no timing annotation, and the injector's one delay, 0.2 ns after an
+edge, lies well inside either half period. The results (which memory's flag
+fails, and the cycle counts) therefore do not depend on the period. The
+sign-off and the project's scripts run every other bench at the design
+description's core period, 6.666 ns; the scripts read it from the first
+clock of ``designs/divrx.json`` (``designs/divrx_comb.json`` for the
+partition) and stop if it is missing. When you set a fault run beside
+another bench's, compare cycles, not nanoseconds.
+
 Own check scripts
 -----------------
 
@@ -360,6 +373,13 @@ Own check scripts
        tapered, unrouted or missing trunk, a via name with two definitions,
        wiring it cannot read, a listed net without a long piece and a buffer
        outside the rows' orientations
+     - CI
+   * - ``tests/test_flat_power.py``
+     - The core period of ``scripts/flat_power.py``: taken from the first
+       clock of each design description, refused where that entry is
+       missing, and the bench log's period failing at 7.518 ns and passing
+       at the design description's; the energy per symbol from the bench's
+       count of data symbols
      - CI
    * - ``tests/test_spare_map.py``
      - ``scripts/spare_map.py`` on hand-written cases: a passing layout, and

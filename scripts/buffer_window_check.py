@@ -5,7 +5,7 @@ import argparse
 import os
 import sys
 
-from simulation import ROOT, SimulationError, model_files, rtl_files, simulate
+from simulation import ROOT, SimulationError, core_period_ns, model_files, rtl_files, simulate
 
 BENCH = [os.path.join(ROOT, "tb", "divrx_tb_pkg.sv"), os.path.join(ROOT, "tb", "divrx_tb.sv")]
 PROBE = os.path.join(ROOT, "tests", "latency", "buffer_window_probe.sv")
@@ -13,13 +13,14 @@ PROBE = os.path.join(ROOT, "tests", "latency", "buffer_window_probe.sv")
 
 def run(arguments):
     log_path = os.path.join(arguments.work, "simulation.log")
-    print(f"buffer_window_check: top bench run buffer_window (seed {arguments.seed}) with a probe on the buffer ports",
-          flush=True)
+    period = core_period_ns("divrx")
+    print(f"buffer_window_check: top bench run buffer_window (seed {arguments.seed}, core period {period} ns) with a "
+          f"probe on the buffer ports", flush=True)
 
     # The probe binds into the bench and reads the SRAM pins, which the
     # bench itself may not reach.
     status, lines = simulate(arguments.work, "divrx_tb", rtl_files("divrx", arguments.rtl) + model_files() + BENCH + [PROBE],
-                             log_path, plusargs=["test=buffer_window", f"seed={arguments.seed}", "period_ns=7.518"],
+                             log_path, plusargs=["test=buffer_window", f"seed={arguments.seed}", f"period_ns={period}"],
                              seed=arguments.seed, timeout=arguments.timeout,
                              show=r".*(offsets reached|probe|PROBE|BENCH|LANES)")
     failures = []

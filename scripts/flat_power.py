@@ -11,7 +11,7 @@ import subprocess
 import sys
 import time
 
-from simulation import KIT, ROOT, SimulationError, model_files, simulate
+from simulation import KIT, ROOT, SimulationError, core_period_ns, model_files, simulate
 
 DESIGN = os.path.join(ROOT, "designs", "divrx.json")
 TCL = os.path.join("scripts", "flat_power.tcl")
@@ -20,7 +20,6 @@ DUT = "dut"
 PARTITIONS = ["u_comb0", "u_comb1", "u_comb2", "u_comb3"]
 GROUPS = ["clock", "sequential", "combinational", "macro"]
 CORNER = "typ_1p20V_25C"
-CORE_PERIOD_NS = 7.518
 MISSING_LIMIT = 5.0
 # The tool's design report and the sum of its instances differ by rounding
 GROUPING_TOLERANCE = 1e-3
@@ -29,25 +28,24 @@ MINIMUM_CYCLES = 20
 STAMPED = re.compile(r"\s*([\d.]+) ns  (.*)$")
 # the bench stamps its lines to 0.1 ns
 STAMP_ROUNDING_NS = 0.05
-
-# The workload run (seed 1) releases both resets at 162.1 ns, so the window
-# opens at the next rising core_clk edge, number 22 from 0 at 169.155 ns,
-# and closes at the end of the run.
-WINDOW_EDGE = 22
+# the bench prints its core period to 1 ps
+PERIOD_ROUNDING_NS = 0.0005
+PERIOD_LINE = re.compile(r", core period ([\d.]+) ns,")
+SYMBOL_LINE = re.compile(r"\s*[\d.]+ ns  \d+ beats, (\d+) data symbols \(")
 
 
 class CheckError(Exception):
     pass
 
 
-def edge_ns(number):
+def edge_ns(number, period):
     """Time of a rising core_clk edge, which first rises after half a period."""
-    return (number + 0.5) * CORE_PERIOD_NS
+    return (number + 0.5) * period
 
 
-def bench_run(given=None):
+def bench_run(period, given=None):
     """Design top, and the bench's top, files, data folders, run name, plusargs and seed of the given run or the
-    workload run."""
+    workload run, at the design description's core period."""
     with open(DESIGN) as handle:
         design = json.load(handle)
     bench = design["bench"]
@@ -61,6 +59,9 @@ def bench_run(given=None):
         if not words or any(len(word) < 2 or not word.startswith("+") for word in words):
             raise CheckError(f"the plusargs {given!r} are not all of the form +WORD")
     plusargs = [word[1:] for word in words]
+    if any(word.startswith("period_ns=") for word in plusargs):
+        raise CheckError(f"the plusargs set period_ns; the core period comes from {os.path.relpath(DESIGN, ROOT)}")
+    plusargs.append(f"period_ns={period}")
     seeds = [int(word.split("=")[1]) for word in plusargs if word.startswith("seed=")]
     tests = [word.split("=", 1)[1] for word in plusargs if word.startswith("test=")]
     files = [os.path.join(ROOT, path) for path in bench["files"]]
@@ -68,24 +69,24 @@ def bench_run(given=None):
     return design["top"], bench["top"], files, bench.get("data", []), name, plusargs, seeds[0] if seeds else 1
 
 
-def edge_before(time_ns):
+def edge_before(time_ns, period):
     """Number of the last rising core_clk edge at or before a time."""
-    return math.floor(time_ns / CORE_PERIOD_NS - 0.5 + 1e-9)
+    return math.floor(time_ns / period - 0.5 + 1e-9)
 
 
-def stamp_edge(stamp_ns, what):
+def stamp_edge(stamp_ns, what, period):
     """Last rising core_clk edge before a stamped line, which the stamp's rounding must not blur."""
-    edge = edge_before(stamp_ns - STAMP_ROUNDING_NS)
-    if edge_before(stamp_ns + STAMP_ROUNDING_NS) != edge:
+    edge = edge_before(stamp_ns - STAMP_ROUNDING_NS, period)
+    if edge_before(stamp_ns + STAMP_ROUNDING_NS, period) != edge:
         raise CheckError(f"{what} at {stamp_ns} ns is within the stamp's rounding of rising core_clk edge "
                          f"{edge + 1}; give that end of the window in ns")
     return edge
 
 
-def boundary(side, nanoseconds, pattern, offset, marks, first):
+def boundary(side, nanoseconds, pattern, offset, marks, first, period):
     """Edge of one end of the window, its account, and the index of its marker's line."""
     if nanoseconds is not None:
-        anchor = edge_before(nanoseconds)
+        anchor = edge_before(nanoseconds, period)
         where = f"{nanoseconds} ns"
     elif pattern is not None:
         hits = [index for index in range(first, len(marks)) if re.search(pattern, marks[index][1])]
@@ -93,7 +94,7 @@ def boundary(side, nanoseconds, pattern, offset, marks, first):
             after = " at or after the start marker's line" if first else ""
             raise CheckError(f"no line of the bench log{after} matches the {side} marker {pattern!r}")
         first = hits[0]
-        anchor = stamp_edge(marks[first][0], f"the {side} marker's line")
+        anchor = stamp_edge(marks[first][0], f"the {side} marker's line", period)
         where = f"the line '{marks[first][2]}'"
     else:
         return None, None, first
@@ -105,6 +106,30 @@ def stamp(lines, pattern):
     """Times in ns of the bench's lines that match pattern after the stamp."""
     return [float(found.group(1)) for found in (re.match(r"\s*([\d.]+) ns  " + pattern + "$", line) for line in lines)
             if found]
+
+
+def check_period(lines, period):
+    """Fail unless the bench log prints the design description's core period, once."""
+    printed = [float(found.group(1)) for found in map(PERIOD_LINE.search, lines) if found]
+    if len(printed) != 1 or abs(printed[0] - period) > PERIOD_ROUNDING_NS:
+        shown = ", ".join(f"{value} ns" for value in printed) or "nothing"
+        raise CheckError(f"the bench log gives the core period as {shown}, {os.path.relpath(DESIGN, ROOT)} "
+                         f"gives {period} ns")
+
+
+def symbol_count(lines):
+    """Data symbols that the block took in the run, from the bench's closing lines."""
+    counts = [int(found.group(1)) for found in map(SYMBOL_LINE.match, lines) if found]
+    if len(counts) != 1:
+        raise CheckError(f"the bench log gives {len(counts)} counts of data symbols, one expected")
+    return counts[0]
+
+
+def energy_per_symbol_nj(power_mw, length_ns, symbols):
+    """Energy of the window over its data symbols; mW times ns is pJ."""
+    if symbols <= 0:
+        return None
+    return power_mw * length_ns / symbols / 1000
 
 
 def saif_header(path):
@@ -299,19 +324,21 @@ def write_report(path, summary):
                  f"{', '.join(PARTITIONS)} and the kit's SRAM model; {summary['bench_result']} "
                  f"(log {summary['simulation_log']})")
     window = summary["window"]
-    if "start_edge" in window:
-        lines.append(f"Window: {window['start_ns']:.3f} ns to {window['end_ns']:.3f} ns ({window['length_ns']:.3f} ns, "
-                     f"{cycle_count(window['core_cycles'])} core cycles), the toggles after its start up to and "
-                     f"including its end")
-        lines.append(f"  start at rising core_clk {window['start']}")
-        stopped = window["end_edge"] is not None
-        lines.append(f"  end at {'rising core_clk ' if stopped else ''}{window['end']}")
-        lines.append(f"  activity from the same run again{', stopped at the end,' if stopped else ''} with the same "
-                     f"lines printed up to there (log {window['activity_log']})")
+    lines.append(f"Window: {window['start_ns']:.3f} ns to {window['end_ns']:.3f} ns ({window['length_ns']:.3f} ns, "
+                 f"{cycle_count(window['core_cycles'])} core cycles of {window['period_ns']} ns), the toggles after "
+                 f"its start up to and including its end")
+    lines.append(f"  start at rising core_clk {window['start']}")
+    stopped = window["end_edge"] is not None
+    lines.append(f"  end at {'rising core_clk ' if stopped else ''}{window['end']}")
+    lines.append(f"  activity from the same run again{', stopped at the end,' if stopped else ''} with the same "
+                 f"lines printed up to there (log {window['activity_log']})")
+    energy = summary["energy_per_symbol_nj"]
+    if energy is not None:
+        lines.append(f"Energy per symbol: {energy:.3f} nJ, the block's {table['block']['total']:.3f} mW over the "
+                     f"window's {window['length_ns']:.3f} ns for the {window['symbols']:,} data symbols that it took "
+                     f"in the run")
     else:
-        lines.append(f"Window: {window['start_ns']:.3f} ns to {window['end_ns']:.3f} ns ({window['length_ns']:.3f} ns, "
-                     f"{window['core_cycles']:.1f} core cycles), from rising core_clk edge {WINDOW_EDGE}, the first "
-                     f"after the resets' release at {window['release_ns']:.1f} ns, to the end of the run")
+        lines.append(f"Energy per symbol: not given, {window['symbols_note']}")
     lines.append(f"Corner: {summary['corner']}, the kit's cell and SRAM views; parasitics "
                  f"{summary['parasitics']['top']} and {summary['parasitics']['partition']} on each copy; "
                  f"constraints {summary['constraints']}")
@@ -348,47 +375,15 @@ def write_report(path, summary):
         handle.write("\n".join(lines) + "\n")
 
 
-def workload_run(arguments, bench, files, plusargs, seed, outputs):
-    """Window of the workload run, from the first edge after the reset release to the end, in one run."""
-    start_ps = round(edge_ns(WINDOW_EDGE) * 1000)
-    print(f"flat_power: {bench} {' '.join('+' + word for word in plusargs)} on {arguments.top_netlist} and "
-          f"{arguments.partition_netlist}, log in {outputs['simulation.log']}", flush=True)
-    status, lines = simulate(arguments.work, bench, files, outputs["simulation.log"], plusargs=plusargs, seed=seed,
-                             timeout=arguments.timeout, defines=[f"DIVRX_LANES={arguments.lanes}"],
-                             show=r"BENCH|FIGURE|\s*[\d.]+ ns  (resets released|pattern \d, )",
-                             activity=(outputs["activity.saif"], f"{bench}.{DUT}", start_ps))
-    if status != 0 or "BENCH PASS" not in lines or "BENCH FAIL" in lines:
-        raise CheckError(f"the bench run did not pass (status {status}, see {outputs['simulation.log']})")
-    if not os.path.isfile(outputs["activity.saif"]):
-        raise CheckError(f"the simulation wrote no activity file {outputs['activity.saif']}")
-
-    # check the window against the bench's own times
-    releases = stamp(lines, "resets released")
-    ends = stamp(lines, r"\d+ core resets, .* errors")
-    if len(releases) != 1 or len(ends) != 1:
-        raise CheckError("the bench log gives no single reset release or end of run")
-    if not edge_ns(WINDOW_EDGE - 1) < releases[0] < edge_ns(WINDOW_EDGE):
-        raise CheckError(f"the resets are released at {releases[0]} ns, so edge {WINDOW_EDGE} at "
-                         f"{edge_ns(WINDOW_EDGE):.3f} ns is not the first after them")
-    header = saif_header(outputs["activity.saif"])
-    if header["TIMESCALE"].replace(" ", "") != "1ps":
-        raise CheckError(f"the activity counts in {header['TIMESCALE']}, the window start was given in ps")
-    start_ns = start_ps / 1000
-    end_ns = start_ns + int(header["DURATION"]) / 1000
-    if abs(end_ns - ends[0]) > 0.06:
-        raise CheckError(f"the activity ends at {end_ns:.3f} ns, the bench at {ends[0]} ns")
-    window = {"start_ns": start_ns, "end_ns": end_ns, "length_ns": end_ns - start_ns,
-              "core_cycles": (end_ns - start_ns) / CORE_PERIOD_NS, "release_ns": releases[0]}
-    print(f"flat_power: bench PASS, window {start_ns:.3f} ns to {end_ns:.3f} ns", flush=True)
-    return window
-
-
 def given_window(arguments):
     return any(getattr(arguments, name) is not None for name in ("from_ns", "from_log", "to_ns", "to_log"))
 
 
-def window_run(arguments, bench, files, plusargs, seed, outputs):
-    """Window of a given run, found in a run to the end, and its activity from a second run that stops there."""
+def window_run(arguments, bench, files, plusargs, seed, outputs, period):
+    """Window of a run, found in a run to the end, and its activity from a second run that stops there.
+
+    The resets' release moves with the core period and the seed, so the
+    window's start is only known once the first run is done."""
 
     # The bench reads its case files from the folder that it runs in.
     for folder in arguments.data:
@@ -408,41 +403,48 @@ def window_run(arguments, bench, files, plusargs, seed, outputs):
         raise CheckError(f"the bench run did not pass (status {status}, see {outputs['simulation.log']})")
 
     # find the ends of the window in the log
-    periods = [float(found.group(1)) for found in (re.search(r", core period ([\d.]+) ns,", line) for line in lines)
-               if found]
-    if periods != [CORE_PERIOD_NS]:
-        raise CheckError(f"the bench log gives the core period as {periods or 'nothing'}, the window counts "
-                         f"{CORE_PERIOD_NS} ns")
+    check_period(lines, period)
     releases = stamp(lines, "resets released")
     ends = stamp(lines, r"\d+ core resets, .* errors")
     if len(releases) != 1 or len(ends) != 1:
         raise CheckError("the bench log gives no single reset release or end of run")
-    release_edge = stamp_edge(releases[0], "the resets' release") + 1
+    release_edge = stamp_edge(releases[0], "the resets' release", period) + 1
     marks = [(float(found.group(1)), found.group(2), line.strip()) for found, line in
              ((STAMPED.match(line), line) for line in lines) if found]
     start, start_text, first = boundary("start", arguments.from_ns, arguments.from_log, arguments.from_offset,
-                                        marks, 0)
+                                        marks, 0, period)
     end, end_text, _ = boundary("end", arguments.to_ns, arguments.to_log, arguments.to_offset, marks,
-                                first if arguments.from_log is not None else 0)
+                                first if arguments.from_log is not None else 0, period)
     if start is None:
         start = release_edge
         start_text = f"edge {start}, the first after the resets' release at {releases[0]} ns"
     if start < release_edge:
         raise CheckError(f"the window starts at edge {start}, before edge {release_edge}, the first after the "
                          f"resets' release")
-    if end is not None and edge_ns(end) > ends[0] - STAMP_ROUNDING_NS:
-        raise CheckError(f"the window ends at edge {end} ({edge_ns(end):.3f} ns), not before the run ends at "
+    if end is not None and edge_ns(end, period) > ends[0] - STAMP_ROUNDING_NS:
+        raise CheckError(f"the window ends at edge {end} ({edge_ns(end, period):.3f} ns), not before the run ends at "
                          f"{ends[0]} ns")
-    start_ps = round(edge_ns(start) * 1000)
-    end_ps = round(edge_ns(end) * 1000) if end is not None else None
-    cycles = end - start if end is not None else (ends[0] - start_ps / 1000) / CORE_PERIOD_NS
+    start_ps = round(edge_ns(start, period) * 1000)
+    end_ps = round(edge_ns(end, period) * 1000) if end is not None else None
+    cycles = end - start if end is not None else (ends[0] - start_ps / 1000) / period
     if cycles <= 0:
         raise CheckError(f"the window from edge {start} to edge {end} is empty")
     if cycles < MINIMUM_CYCLES:
         raise CheckError(f"the window from edge {start} to edge {end} holds {cycles} core cycles, under "
                          f"{MINIMUM_CYCLES}")
-    print(f"flat_power: bench PASS, window start at {start_text}", flush=True)
+    print(f"flat_power: bench PASS at a core period of {period} ns, window start at {start_text}", flush=True)
     print(f"flat_power: window end at {end_text or 'the end of the run'}", flush=True)
+
+    # The bench counts data symbols over the whole run only, and takes none
+    # before the resets' release, so a count is given for that window alone.
+    if start == release_edge and end is None:
+        symbols = symbol_count(lines)
+        symbols_note = f"{symbols} data symbols taken in the run"
+    else:
+        symbols = None
+        symbols_note = ("the bench counts its data symbols over the whole run, and this window does not run from "
+                        "the resets' release to the end")
+    print(f"flat_power: {symbols_note}", flush=True)
 
     # run the same seed again, writing the window's activity
     print(f"flat_power: the same run again for the activity of {start_ps / 1000:.3f} to "
@@ -485,8 +487,9 @@ def window_run(arguments, bench, files, plusargs, seed, outputs):
     print(f"flat_power: window {start_ns:.3f} ns to {end_ns:.3f} ns, activity run "
           f"{'stopped there' if end is not None else 'passed'}", flush=True)
     return {"start_ns": start_ns, "end_ns": end_ns, "length_ns": end_ns - start_ns, "core_cycles": cycles,
-            "release_ns": releases[0], "start_edge": start, "end_edge": end, "start": start_text,
-            "end": end_text or "the end of the run", "activity_log": outputs["activity.log"]}
+            "period_ns": period, "release_ns": releases[0], "start_edge": start, "end_edge": end,
+            "start": start_text, "end": end_text or "the end of the run", "activity_log": outputs["activity.log"],
+            "symbols": symbols, "symbols_note": symbols_note}
 
 
 def run(arguments):
@@ -499,7 +502,9 @@ def run(arguments):
                         ("parasitics file", arguments.top_spef), ("parasitics file", arguments.partition_spef)):
         if not os.path.isfile(path):
             raise CheckError(f"missing {label} {path}")
-    top, bench, bench_files, arguments.data, test, plusargs, seed = bench_run(arguments.plusargs)
+    period = core_period_ns("divrx")
+    print(f"flat_power: core period {period} ns from {os.path.relpath(DESIGN, ROOT)}", flush=True)
+    top, bench, bench_files, arguments.data, test, plusargs, seed = bench_run(period, arguments.plusargs)
     files = bench_files + [arguments.top_netlist, arguments.partition_netlist] + model_files()
     voltage = nominal_voltage(CORNER)
     os.makedirs(arguments.work, exist_ok=True)
@@ -517,7 +522,7 @@ def run(arguments):
     # run the bench on the final netlists, writing the window's activity
     arguments.scope = f"{bench}/{DUT}"
     given = given_window(arguments) or arguments.plusargs is not None
-    window = (window_run if given else workload_run)(arguments, bench, files, plusargs, seed, outputs)
+    window = window_run(arguments, bench, files, plusargs, seed, outputs, period)
     start_ns, end_ns = window["start_ns"], window["end_ns"]
 
     # measure the power of the flat design
@@ -555,6 +560,7 @@ def run(arguments):
     left_out_mw = 0.5 * voltage ** 2 * sum(result["pins"][level]["unused_load"] for level in levels) * 1e3
 
     total = table["block"]["total"]
+    energy = None if window["symbols"] is None else energy_per_symbol_nj(total, window["length_ns"], window["symbols"])
     split = ", ".join(f"{level} {table[level]['total']:.3f}" for level in levels)
     over = f"{start_ns:.3f} to {end_ns:.3f} ns"
     if given:
@@ -572,7 +578,7 @@ def run(arguments):
         "parasitics": {"top": arguments.top_spef, "partition": arguments.partition_spef},
         "parasitics_check": result["parasitics"],
         "constraints": "constraints/divrx.func.sdc", "window": window, "pins": pins,
-        "left_out_mw": left_out_mw, "power": table,
+        "left_out_mw": left_out_mw, "power": table, "energy_per_symbol_nj": energy,
         "instances": {"table": outputs["instances.tsv"], "rows": rows, "total_mw": table_total},
         "tool_report_mw": {group: milliwatts(values[:3]) for group, values in result["tool"].items()},
         "seconds": round(time.time() - start, 1), "verdict": verdict,

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-from simulation import ROOT, SimulationError, model_files, rtl_files, simulate
+from simulation import ROOT, SimulationError, core_period_ns, model_files, rtl_files, simulate
 
 BENCH = [os.path.join(ROOT, "tb", "divrx_tb_pkg.sv"), os.path.join(ROOT, "tb", "divrx_tb.sv")]
 SYMBOL_CYCLES_LIMIT = 1089
@@ -16,10 +16,12 @@ PATTERNS = 4
 def run(arguments):
     work = os.path.join(arguments.work, f"lanes{arguments.lanes}")
     log_path = os.path.join(work, "simulation.log")
-    print(f"lanes_workload: workload run at LANES {arguments.lanes}, seed {arguments.seed}", flush=True)
+    period = core_period_ns("divrx")
+    print(f"lanes_workload: workload run at LANES {arguments.lanes}, seed {arguments.seed}, core period {period} ns",
+          flush=True)
 
     status, lines = simulate(work, "divrx_tb", rtl_files("divrx", arguments.rtl) + model_files() + BENCH, log_path,
-                             plusargs=["test=workload", f"seed={arguments.seed}", "period_ns=7.518"],
+                             plusargs=["test=workload", f"seed={arguments.seed}", f"period_ns={period}"],
                              seed=arguments.seed, timeout=arguments.timeout, defines=[f"DIVRX_LANES={arguments.lanes}"],
                              show=r".*(pattern \d: largest|FIGURE|BENCH|LANES)")
     failures = []

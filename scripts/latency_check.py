@@ -7,7 +7,7 @@ import random
 import sys
 from collections import defaultdict, deque
 
-from simulation import ROOT, SimulationError, model_files, rtl_files, simulate
+from simulation import ROOT, SimulationError, core_period_ns, model_files, rtl_files, simulate
 
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
@@ -150,16 +150,19 @@ def run(arguments):
     stimulus = os.path.join(arguments.work, "stimulus.hex")
     events_path = os.path.join(arguments.work, "events.txt")
     expected_words = write_stimulus(stimulus, arguments.seed)
+    period = core_period_ns("divrx")
     print(f"latency_check: one symbol of random values (seed {arguments.seed}) behind a group start mark, "
-          f"pattern {PATTERN}, LANES {arguments.lanes or LANES}, {len(expected_words)} words expected", flush=True)
+          f"pattern {PATTERN}, LANES {arguments.lanes or LANES}, {len(expected_words)} words expected, core period "
+          f"{period} ns", flush=True)
     if os.path.exists(events_path):
         os.remove(events_path)
 
     log_path = os.path.join(arguments.work, "simulation.log")
     defines = [f"DIVRX_LANES={arguments.lanes}"] if arguments.lanes else []
+    plusargs = [f"stimulus={stimulus}", f"events={events_path}", f"period_ns={period}"]
     status, lines = simulate(arguments.work, "latency_tb", [BENCH] + rtl_files("divrx", arguments.rtl) + model_files(),
-                             log_path, plusargs=[f"stimulus={stimulus}", f"events={events_path}"],
-                             seed=arguments.seed, timeout=arguments.timeout, show=r"latency:", defines=defines)
+                             log_path, plusargs=plusargs, seed=arguments.seed, timeout=arguments.timeout,
+                             show=r"latency:", defines=defines)
     if status != 0 or "latency run done" not in lines or not os.path.exists(events_path):
         return [f"the simulation failed (see {log_path})"]
 

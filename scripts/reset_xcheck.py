@@ -7,7 +7,7 @@ import re
 import sys
 
 from gate_netlist import NetlistError, read_liberty, read_verilog
-from simulation import CELL_LIBERTY, ROOT, SimulationError, model_files, rtl_files, simulate
+from simulation import CELL_LIBERTY, ROOT, SimulationError, core_period_ns, model_files, rtl_files, simulate
 
 BENCH = os.path.join(ROOT, "tests", "reset", "reset_xcheck_tb.sv")
 PARTITIONS = 4
@@ -203,14 +203,15 @@ def run(arguments):
                                arguments.window, os.path.relpath(__file__, ROOT))
     print(f"reset_xcheck: {len(domains)} probes, {len(banks)} sum banks, state known within {arguments.window} edges")
 
+    period = core_period_ns("divrx")
     failures = []
     for start in ("x", "random"):
         print(f"reset_xcheck: bank contents start {start}, both resets {arguments.reset_ns} ns, "
-              f"{arguments.cycles} idle cycles", flush=True)
+              f"{arguments.cycles} idle cycles at {period} ns", flush=True)
         log_path = os.path.join(arguments.work, f"simulation_{start}.log")
         status, lines = simulate(arguments.work, "reset_xcheck_tb", [BENCH] + design + model_files(), log_path,
                          plusargs=[f"reset_ns={arguments.reset_ns}", f"cycles={arguments.cycles}",
-                                   f"memory_start={start}"],
+                                   f"memory_start={start}", f"period_ns={period}"],
                          include=arguments.work, seed=arguments.seed, timeout=arguments.timeout,
                          show=r"start:|reset:")
         found = judge(lines, domains)

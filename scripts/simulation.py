@@ -1,5 +1,6 @@
 # Simulator runs for the checks
 
+import json
 import os
 import re
 import subprocess
@@ -12,10 +13,37 @@ CELL_MODELS = [os.path.join(KIT, "sg13g2_stdcell", "verilog", name) for name in 
 SRAM_MODELS = [os.path.join(KIT, "sg13g2_sram", "verilog", name)
                for name in ("RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
 WRAPPER = os.environ.get("SIMULATE", os.path.join(ROOT, "tools", "simulate.sh"))
+DESIGNS = os.path.join(ROOT, "designs")
+CORE_CLOCK = "core_clk"
 
 
 class SimulationError(Exception):
     pass
+
+
+def core_period_ns(level, designs=DESIGNS):
+    """Period of core_clk in ns, the first clock of the level's design description."""
+    path = os.path.join(designs, f"{level}.json")
+
+    # read the first clock
+    try:
+        with open(path) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise SimulationError(f"cannot read the design description {path}: {error}") from None
+    clocks = design.get("clocks") if isinstance(design, dict) else None
+    first = clocks[0] if isinstance(clocks, list) and clocks else None
+    if not isinstance(first, dict) or "period_ns" not in first:
+        raise SimulationError(f"{path} gives no period_ns for its first clock, so the core period is unknown")
+
+    # Refuse a first clock other than core_clk, since a reordered list would
+    # hand the FEC period to every core bench.
+    if first.get("port") != CORE_CLOCK:
+        raise SimulationError(f"the first clock of {path} is {first.get('port')!r}, not {CORE_CLOCK}")
+    period = first["period_ns"]
+    if isinstance(period, bool) or not isinstance(period, (int, float)) or not period > 0:
+        raise SimulationError(f"{path} gives the core period as {period!r}, not a positive number of ns")
+    return float(period)
 
 
 def rtl_files(level, rtl=os.path.join(ROOT, "rtl")):

@@ -2,7 +2,6 @@
 `timescale 1ns/1ps
 module latency_tb;
 
-  localparam realtime CORE_HALF = 3.759;
   localparam realtime FEC_HALF = 5.0;
   localparam int MAX_BEATS = 1024;
   localparam int GROUP_WORDS = 205;
@@ -27,6 +26,7 @@ module latency_tb;
   int          words = 0;
   int          edge_count = 0;
   int          events;
+  realtime     core_period;
 
   divrx dut (
       .core_clk  (core_clk),
@@ -50,7 +50,11 @@ module latency_tb;
       .scan_out  (scan_out)
   );
 
-  always #CORE_HALF core_clk = !core_clk;
+  // take the core period from the run, which has no default
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) $fatal(1, "no +period_ns given");
+    forever #(core_period / 2.0) core_clk = !core_clk;
+  end
   always #FEC_HALF fec_clk = !fec_clk;
 
   // SRAM pins and FIFO field enables, as sampled at each core edge
@@ -147,7 +151,7 @@ module latency_tb;
     if (beats == 0) $fatal(1, "no beats in %s", stimulus_path);
     events = $fopen(events_path, "w");
     if (events == 0) $fatal(1, "cannot write %s", events_path);
-    $display("latency: %0d beats from %s", beats, stimulus_path);
+    $display("latency: %0d beats from %s, core period %0.3f ns", beats, stimulus_path, core_period);
 
     // The design's assertions read reset copies that are unknown for the
     // first edges, so they start at the release.

@@ -2,7 +2,6 @@
 `timescale 1ns/1ps
 module reset_xcheck_tb;
 
-  localparam realtime CORE_HALF = 3.759;
   localparam realtime FEC_HALF = 5.0;
 
   logic        core_clk = 1'b0;
@@ -23,6 +22,7 @@ module reset_xcheck_tb;
   wire  [8:0]  scan_out;
   wire         bist_done;
   wire         bist_fail;
+  realtime     core_half;
 
   divrx dut (
       .core_clk  (core_clk),
@@ -46,7 +46,13 @@ module reset_xcheck_tb;
       .scan_out  (scan_out)
   );
 
-  always #CORE_HALF core_clk = !core_clk;
+  // take the core period from the run, which has no default
+  initial begin
+    realtime core_period;
+    if (!$value$plusargs("period_ns=%f", core_period)) $fatal(1, "no +period_ns given");
+    core_half = core_period / 2.0;
+    forever #(core_half) core_clk = !core_clk;
+  end
   always #FEC_HALF fec_clk = !fec_clk;
 
   // edges of each clock since the release
@@ -107,7 +113,7 @@ module reset_xcheck_tb;
     #1;
     ->fill_banks;
     $display("start: banks %s, resets unknown", memory_start);
-    #(6 * CORE_HALF + 1.3);
+    #(6 * core_half + 1.3);
 
     // assert both resets together for the minimum length
     core_rst_n = 1'b0;
