@@ -240,6 +240,25 @@ rebuild-2.0:
 
 .PHONY: rebuild-2.0
 
+# Release 2.1, the 133 MHz product, rebuilt from its release commit's tree in
+# the same way, both levels held to their released SHA-256. Its top's signal
+# route has a wall-time limit (runs/release.rst, release 3.0), so it is run
+# alone on a quiet machine.
+RELEASE_2_1_COMMIT := a907e67
+RELEASE_2_1_COMB_SHA256 := 02a60a94bd619941423f44510dd54d4e218cfcb35e3bd758ce648853a8d7e139
+RELEASE_2_1_TOP_SHA256 := 40f22c5ed7b8c93a87ca7a5925d728f14fb7eaaefe633392e6bbed50e33d4050
+RELEASE_2_1 := $(BUILD)/release_2_1
+rebuild-2.1:
+	rm -rf $(RELEASE_2_1)
+	mkdir -p $(RELEASE_2_1)/src
+	git archive --format=tar $(RELEASE_2_1_COMMIT) | tar -x -C $(RELEASE_2_1)/src
+	$(MAKE) --no-print-directory -C $(RELEASE_2_1)/src layout-comb layout-top BUILD=build THREADS=$(THREADS)
+	echo "$(RELEASE_2_1_COMB_SHA256)  $(RELEASE_2_1)/src/build/divrx_comb/final.def" | sha256sum -c
+	echo "$(RELEASE_2_1_TOP_SHA256)  $(RELEASE_2_1)/src/build/divrx/final.def" | sha256sum -c
+	@echo "rebuild-2.1: PASS, both levels of release 2.1 (133 MHz) as released"
+
+.PHONY: rebuild-2.1
+
 # layout picture for the documents
 image_target = $(if $(filter divrx,$(1)),image-top,image-comb)
 doc/images/%.png: $(BUILD)/%/final.def flow/image.tcl scripts/tag_png.py

@@ -81,6 +81,11 @@ proc read_constraints {} {
   if {[llength $::constraint_misses] > 0} {
     error "[llength $::constraint_misses] constraint queries in $::sdc_file match nothing"
   }
+
+  # Build and repair the clock trees to the flow's own slew target, which
+  # leaves a margin below the constraints' limit for the step from the
+  # flow's estimates to the extracted wires.
+  set_max_transition $::clock_slew_target -clock_path [all_clocks]
 }
 
 # slow aged corner with on-chip variation

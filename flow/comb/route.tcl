@@ -43,6 +43,12 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 repair_limits -slew_margin $route_slew_margin -max_wire_length $route_max_wire_length
 estimate_parasitics -global_routing
+
+# Setup with a margin on the global routes. The buffers that split long
+# wires come in at the smallest size and took the output paths 0.4 ns
+# below their slack at 6.666 ns.
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

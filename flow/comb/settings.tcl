@@ -147,6 +147,10 @@ set hold_margin 0.1
 set antenna_cell sg13g2_antennanp
 set antenna_margin 30
 set route_slew_margin 20
+# setup margin of the repair on the global routes
+set route_setup_margin 0.2
+# slew at which the clock trees are built, 0.15 ns below the 0.5 ns limit
+set clock_slew_target 0.35
 set route_max_wire_length 500
 set layer_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

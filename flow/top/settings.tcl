@@ -206,11 +206,16 @@ set hold_margin 0.15
 set antenna_cell sg13g2_antennanp
 set antenna_margin 50
 set route_slew_margin 20
+# slew at which the clock trees are built, 0.15 ns below the 0.5 ns limit
+set clock_slew_target 0.35
 # data slew that the repair on the routed signal nets holds, below the
 # specification's 0.9 ns for the step from its extraction to sign-off's
 set routed_slew_limit 0.85
 set route_setup_margin 0.3
 set route_calls 5
+# Each signal route call is bounded by its iterations, not by wall time, so
+# that a loaded machine gives the same layout.
+set route_call_iterations 20
 # nets within this many um of a violation that the next call routes afresh
 set free_margin 2.0
 # Global-route capacity cuts, which leave the detailed router room beside

@@ -95,16 +95,15 @@ puts "trunks: [llength $held] trunk nets held, [llength $rule_nets] routed here 
 hold_sram_edge_nets
 global_route -congestion_report_file $trunk_dir/signal_congestion.rpt
 report_global_overflow trunks
-# Each call is bounded in time and draws its own seed: one call circled round
-# a few violations at an SRAM's pin edge for over ten minutes, and the next
-# one starts on other choices.
-set call_time_limit 300
+# Each call is bounded by its iterations and draws its own seed: one call
+# circled round a few violations at an SRAM's pin edge for over ten minutes,
+# and the next one starts on other choices.
 proc route_signal_calls {first} {
-  global trunk_dir max_routing_layer held route_calls call_time_limit free_margin
+  global trunk_dir max_routing_layer held route_calls route_call_iterations free_margin
   for {set call $first} {$call <= $route_calls} {incr call} {
     detailed_route -output_drc $trunk_dir/signal_drc.rpt -bottom_routing_layer Metal1 \
       -top_routing_layer $max_routing_layer -no_timing -verbose 1 \
-      -droute_time_limit $call_time_limit -or_seed [expr {$call - 1}]
+      -droute_end_iter $route_call_iterations -or_seed [expr {$call - 1}]
     set violations [report_violations $trunk_dir/signal_drc.rpt [concat $held VDD VSS] 0]
     puts "trunks: signal route call $call leaves $violations violations on signal nets"
     if {$violations == 0} {
