@@ -352,6 +352,22 @@ def macro_sizes(path):
     return sizes
 
 
+def macro_pin_sides(path):
+    """{macro: (output pin, output centre x - input centre x)} in um, in the macro's own frame"""
+    sides = {}
+    for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", read_text(path), re.M | re.S):
+        centres = {}
+        for pin, direction, shapes in re.findall(r"^\s*PIN\s+(\S+)\s*$.*?DIRECTION\s+(\S+)\s*;(.*?)^\s*END\s+\1\s*$",
+                                                 body, re.M | re.S):
+            boxes = [tuple(map(float, box)) for box in re.findall(r"RECT\s+([\d.-]+)\s+[\d.-]+\s+([\d.-]+)\s+[\d.-]+",
+                                                                 shapes)]
+            if boxes and direction in ("INPUT", "OUTPUT"):
+                centres[direction] = (pin, sum(low + high for low, high in boxes) / (2 * len(boxes)))
+        if "INPUT" in centres and "OUTPUT" in centres:
+            sides[name] = (centres["OUTPUT"][0], centres["OUTPUT"][1] - centres["INPUT"][1])
+    return sides
+
+
 def segment_distance(first, last, other_first, other_last):
     """the least distance between two upright or level segments, in DEF units"""
     gap_x = max(min(other_first[0], other_last[0]) - max(first[0], last[0]),
@@ -386,7 +402,11 @@ def mirror(args):
     it. Once that buffer was mirrored for the net in an earlier round (listed
     in --tried), the next choice is a tree buffer of another trunk whose wire
     on the trunk layers passes within the allowance of the piece, nearest
-    first and each once: such trunks take the tracks over the pin."""
+    first and each once: such trunks take the tracks over the pin. With
+    --shift, once none is left, the own buffer is moved along its row by that
+    distance toward its output's loads, into free sites, and turned so that
+    its output faces them: its input then stands clear of the trunks that
+    come down to the row beside it."""
     routed_text = read_text(args.routed)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", routed_text)[1])
     names = names_of(args.nets)
@@ -408,7 +428,10 @@ def mirror(args):
         placed[match[1]] = (match[2], int(match[3]), int(match[4]), match[5])
     flips = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
     chosen = {}
+    moved = {}
     routed = trunk_statements(routed_text, trunks)
+    rows = [(int(y), int(x), int(x) + int(count) * int(step)) for x, y, count, step in
+            re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)]
 
     def buffers(name):
         return [instance for instance, _ in re.findall(r"\( (\S+) (\S+) \)", routed[name].split("+")[0])
@@ -421,8 +444,46 @@ def mirror(args):
         width, height = (round(size * units) for size in sizes[master])
         return min(max(x - px, 0, px - x - width) + max(y - py, 0, py - y - height) for px, py in (first, last))
 
+    def shifted(instance):
+        """(x, orientation) of the buffer moved toward its output's loads, or None"""
+        master, x, y, orient = placed[instance]
+        if master not in pin_sides or orient not in flips:
+            return None
+        output, offset = pin_sides[master]
+        loads = [other for name, statement in routed.items()
+                 if f"( {instance} {output} )" in statement.split("+")[0]
+                 for other, _ in re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+                 if other not in ("PIN", instance) and other in placed]
+        if not loads:
+            return None
+        width = round(sizes[master][0] * units)
+        centre = sum(placed[other][1] for other in loads) / len(loads)
+        step = 1 if centre > x + width / 2 else -1
+        row = [(low, high) for row_y, low, high in rows if row_y == y and low <= x and x + width <= high]
+        if len(row) != 1:
+            return None
+        site = round(site_width * units)
+        taken = [(other_x, other_x + round(sizes[other_master][0] * units))
+                 for other, (other_master, other_x, other_y, _) in placed.items()
+                 if other != instance and other_y == y and other_master in sizes]
+        start = x + step * round(args.shift * units / site) * site
+        for target in range(start, start + step * round(args.shift * units / site) * site, step * site):
+            if row[0][0] <= target and target + width <= row[0][1] and \
+                    not any(target < high and low < target + width for low, high in taken):
+                unflipped = orient in ("N", "FS")
+                faces_step = (offset > 0) == (step > 0)
+                return target, orient if faces_step == unflipped else flips[orient]
+        return None
+
     layers = set(args.layers)
     allowance = round(args.access * units)
+    pin_sides = macro_pin_sides(args.cell_lef) if args.shift else {}
+    site_width = 0.0
+    if args.shift:
+        found = re.search(r"^SITE\s+\S+\s*$.*?SIZE\s+([\d.]+)\s+BY", read_text(args.cell_lef), re.M | re.S)
+        if not found:
+            fail(f"no SITE with a size in {args.cell_lef}")
+        site_width = float(found[1])
     for name in sorted(pieces):
         loads = buffers(name)
         if not loads:
@@ -444,6 +505,11 @@ def mirror(args):
             candidates = sorted((distance(instance, first, last), instance) for instance in crowding
                                 if instance not in tried.get(name, []) and instance not in chosen
                                 and distance(instance, first, last) <= round(args.crowd_reach * units))
+            if not candidates and args.shift and f"{own}/moved" not in tried.get(name, []) and own not in moved:
+                place = shifted(own)
+                if place:
+                    moved[own] = (name, *place)
+                    continue
             if not candidates:
                 print(f"trunk wiring: no tree buffer left to mirror at the piece of {name} at "
                       f"({first[0] / units:.2f}, {first[1] / units:.2f})")
@@ -459,11 +525,20 @@ def mirror(args):
         if count != 1:
             fail(f"cannot mirror {instance}")
         print(f"trunk wiring: {instance} mirrored from {orient} to {flips[orient]} at the off-layer piece of {name}")
+    for instance, (name, x, orient) in sorted(moved.items()):
+        _, old_x, y, old_orient = placed[instance]
+        body, count = re.subn(rf"^(\s*- {re.escape(instance)} \S+ .*?\( )-?\d+ -?\d+ \) {old_orient}\b",
+                              rf"\g<1>{x} {y} ) {orient}", body, count=1, flags=re.M)
+        if count != 1:
+            fail(f"cannot move {instance}")
+        print(f"trunk wiring: {instance} moved {(x - old_x) / units:+.2f} um along its row and turned from "
+              f"{old_orient} to {orient} at the off-layer piece of {name}")
     write_text(args.out, text[:components.start(2)] + body + text[components.end(2):])
     if args.tried:
         with open(args.tried, "a") as out:
             out.write("".join(f"{name} {instance}\n" for instance, name in sorted(chosen.items())))
-    print(f"trunk wiring: {len(chosen)} tree buffers mirrored, layout written to {args.out}")
+            out.write("".join(f"{name} {instance}/moved\n" for instance, (name, _, _) in sorted(moved.items())))
+    print(f"trunk wiring: {len(chosen) + len(moved)} tree buffers mirrored, layout written to {args.out}")
 
 
 def main():
@@ -510,6 +585,8 @@ def main():
     p.add_argument("--reach", type=float, default=1.0, help="largest distance in um from a piece to its buffer")
     p.add_argument("--all-nets", help="file of every trunk net, whose wires may crowd a piece")
     p.add_argument("--tried", help="file of the buffers mirrored for each net in earlier rounds, appended to")
+    p.add_argument("--shift", type=float, default=0.0,
+                   help="distance in um that a buffer with no choice left moves along its row, 0 for none")
     p.add_argument("--crowd-reach", type=float, default=10.0,
                    help="largest distance in um from a piece to a buffer of a trunk that crowds it")
     p.add_argument("--out", required=True)

@@ -401,6 +401,56 @@ def test_mirror_leaves_a_piece_whose_buffers_were_all_tried(tmp_path):
         assert tried.read_text() == tried_text
 
 
+def shift_case(folder, layout_text):
+    """core_clk's piece with root_core tried and no crowding buffer in reach, moved with --shift"""
+    every = folder / "every_net.txt"
+    every.write_text("\n".join(TRUNKS) + "\n")
+    tried = folder / "tried.txt"
+    tried.write_text("core_clk root_core\n")
+    result, out = mirror(folder, (CASES / "routed.def").read_text().replace(*LONG_PIECE), layout_text,
+                         extra=("--all-nets", every, "--tried", tried, "--crowd-reach", "10", "--shift", "10"))
+    return result, out, tried
+
+
+ROW_LINE = "ROW ROW_0 CoreSite 0 79600 N DO 200 BY 1 STEP 480 0 ;\n"
+
+
+def test_mirror_moves_a_buffer_with_no_choice_left_toward_its_loads(tmp_path):
+    # root_core drives leaf_core 30 um east: it moves 21 sites east and turns
+    # so that its output pin, west in the cell, faces east
+    layout = (CASES / "global.def").read_text().replace("COMPONENTS 4 ;", ROW_LINE + "COMPONENTS 4 ;")
+    result, out, tried = shift_case(tmp_path, layout)
+    assert result.returncode == 0
+    assert ("trunk wiring: root_core moved +10.08 um along its row and turned from N to FN at the off-layer piece "
+            "of core_clk") in result.stdout
+    assert out.read_text() == layout.replace("- root_core sg13g2_buf_4 + PLACED ( 29600 79600 ) N ;",
+                                             "- root_core sg13g2_buf_4 + PLACED ( 39680 79600 ) FN ;")
+    assert tried.read_text() == "core_clk root_core\ncore_clk root_core/moved\n"
+
+    # once moved, it is not moved again
+    result, out, tried = shift_case(tmp_path, layout)
+    tried.write_text("core_clk root_core\ncore_clk root_core/moved\n")
+    result, out = mirror(tmp_path, (CASES / "routed.def").read_text().replace(*LONG_PIECE), layout,
+                         extra=("--all-nets", tmp_path / "every_net.txt", "--tried", tried, "--crowd-reach", "10",
+                                "--shift", "10"))
+    assert verdict(result) == f"trunk wiring: 0 tree buffers mirrored, layout written to {out}"
+
+
+def test_mirror_moves_no_buffer_into_taken_sites_or_off_its_row(tmp_path):
+    blocker = "    - drive sg13g2_buf_1 + PLACED ( 40000 60000 ) N ;"
+    for layout in [
+            # a cell takes the sites over the whole shift
+            (CASES / "global.def").read_text().replace("COMPONENTS 4 ;", ROW_LINE + "COMPONENTS 4 ;").replace(
+                blocker, "    - drive sg13g2_dfrbp_1 + PLACED ( 38000 79600 ) N ;"),
+            # no row holds the buffer
+            (CASES / "global.def").read_text()]:
+        result, out, tried = shift_case(tmp_path, layout)
+        assert result.returncode == 0
+        assert "trunk wiring: no tree buffer left to mirror at the piece of core_clk at (30.50, 81.20)" in result.stdout
+        assert out.read_text() == layout
+        assert tried.read_text() == "core_clk root_core\n"
+
+
 def test_mirror_fails_on_an_unread_tried_line(tmp_path):
     result, out, _ = crowd(tmp_path, "core_clk\n")
     assert result.returncode == 1

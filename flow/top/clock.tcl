@@ -441,13 +441,13 @@ proc change_branch_stages {count} {
 # partitions' registers to meet the top's on average at one corner
 proc branch_stage_change {corner} {
   set offsets [lindex [partition_clock_offsets $corner] 2]
-  set offset [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets]}]
+  set offset [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets] - $::balance_aim}]
   set stages [branch_stages]
   set first [clock_arrival [get_pins [[lindex $stages 0] getName]/A] $corner]
   set last [clock_arrival [get_pins $::branch_spine_name/A] $corner]
   set step [expr {($last - $first) / [llength $stages]}]
   set change [expr {-round($offset / $step)}]
-  puts [format "balance: %d stages of %.3f ns, partitions %+.3f ns off, %+d stages" \
+  puts [format "balance: %d stages of %.3f ns, partitions %+.3f ns from the aim, %+d stages" \
     [llength $stages] $step $offset $change]
   return $change
 }
@@ -474,12 +474,12 @@ proc balance_partition_branch {corner estimate tolerance} {
     set driver [net_driver [[$inst findITerm $::clock_port] getNet]]
     set best [[$driver getMaster] getName]
     set best_offset [dict get [lindex [partition_clock_offsets $corner] 2] [$inst getName]]
-    if {abs($best_offset) > $tolerance} {
+    if {abs($best_offset - $::balance_aim) > $tolerance} {
       foreach master $::pin_driver_sizes {
         $driver swapMaster [$db findMaster $master]
         {*}$estimate
         set offset [dict get [lindex [partition_clock_offsets $corner] 2] [$inst getName]]
-        if {abs($offset) < abs($best_offset)} {
+        if {abs($offset - $::balance_aim) < abs($best_offset - $::balance_aim)} {
           set best $master
           set best_offset $offset
         }

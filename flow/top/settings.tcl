@@ -177,6 +177,12 @@ set branch_spine_offset 40.0
 set spine_corridor 30.0
 set balance_corner slow
 set balance_tolerance 0.02
+# The estimates time the top's tree and the branch unlike the extracted
+# wires: on the first release 3.0 top the branch balanced to +0.01 ns on the
+# global routes left the partitions' registers +0.107 ns late in flat timing
+# at slow aged and +0.044 ns at fast. The branch aims that much early, which
+# centres the window between the corners.
+set balance_aim -0.08
 set partition_clock_view $partition_dir/divrx_comb_slow_1p08V_125C_aged.clock
 set trunk_rule clock_trunk
 set trunk_layers {Metal5 TopMetal1}
@@ -197,6 +203,10 @@ set trunk_access 2.0
 # the trunk layers (tools/trunk_route.sh): the own buffer at a piece first,
 # then one buffer of a crowding trunk a round, each about 45 s at four threads
 set trunk_mirror_rounds 8
+# A tree buffer whose input still leaves the trunk layers once mirrored
+# moves this far along its row toward its output's loads, clear of the
+# trunks that come down to the row beside it (runs/speed.rst).
+set trunk_shift 10.0
 set trunk_align_span 40.0
 set trunk_pin_reach 2.0
 set trunk_pin_shift 20.0
