@@ -43,7 +43,8 @@ cp "$dir/5_global.def" "$work/placed.def"
 # trunk, mostly the buffer's own output. Each round mirrors a buffer at each
 # such piece and routes the trunks again: first the net's own buffer at the
 # piece, then, in later rounds, the buffers of the trunks that crowd the
-# piece, each once (trunk_wiring.py mirror, $work/tried.txt). A round that
+# piece, each once, and last the net's own buffer moved along its row
+# (trunk_wiring.py mirror, $work/tried.txt). A round that
 # leaves fewer nets off their layers is kept; one that does not is undone,
 # and the next round tries the next buffers from the kept layout. The nets
 # still off their layers are routed with the signal nets under their rule.
@@ -72,7 +73,8 @@ for ((round = 1; round <= rounds; round++)); do
   "$python" scripts/trunk_wiring.py mirror --def "$work/kept/placed.def" --routed "$work/kept/routed.def" \
     --nets "$work/kept/rule_nets.txt" --all-nets "$work/trunk_nets.txt" --tried "$work/tried.txt" \
     --layers $(setting trunk_layers) --access "$(setting trunk_access)" \
-    --cell-lef "$CELL_LEF" --cells "$(setting clock_buffer_pattern)" --out "$work/placed.def" | tee "$work/mirror.log"
+    --cell-lef "$CELL_LEF" --cells "$(setting clock_buffer_pattern)" --shift "$(setting trunk_shift)" \
+    --out "$work/placed.def" | tee "$work/mirror.log"
   if grep -q '^trunk wiring: 0 tree buffers mirrored' "$work/mirror.log"; then
     echo "trunk route: no tree buffer left to mirror, round $kept_round kept"
     break
