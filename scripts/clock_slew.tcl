@@ -4,6 +4,9 @@ source scripts/layout_checks.tcl
 
 set name "clock slew"
 set limit 0.5
+# The SRAMs' clock to output grows with the slew at their clock pins, which
+# the read budget allows for up to this value.
+set macro_limit 0.25
 set max_loads 64
 set shown 10
 if {![info exists ::env(CHECK_LEVEL)] || ![info exists ::env(CHECK_DEF)]} {
@@ -76,13 +79,28 @@ if {[info exists ::env(CHECK_CORNER)]} {
     }
   }
   lassign [concat [lindex $slews 0] {0.0 none}] worst worst_pin
+
+  # the SRAMs' clock pins against their own limit
+  set macro_slews {}
+  foreach pin $pins {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    set slew [get_property $pin slew_max]
+    if {$master eq $sram_master && [get_property $pin direction] eq "input" && [string is double -strict $slew]} {
+      lappend macro_slews [list $slew [get_full_name $pin]]
+    }
+  }
+  set macro_slews [lsort -real -decreasing -index 0 $macro_slews]
+  lassign [concat [lindex $macro_slews 0] {0.0 none}] macro_worst macro_worst_pin
   puts [format "%s %s: %d clock pins, worst %.3f ns at %s, %d over %.2f ns, parasitics %s" \
     $corner $mode [llength $slews] $worst $worst_pin $over $limit $source]
+  puts [format "%s %s: %d SRAM clock pins, worst %.3f ns at %s" $corner $mode [llength $macro_slews] \
+    $macro_worst $macro_worst_pin]
   foreach entry [lrange $slews 0 [expr {$shown - 1}]] {
     puts [format "  %.3f %s" {*}$entry]
   }
   write_result $folder/$corner.$mode.result [dict create pins [llength $slews] worst $worst \
     worst_pin $worst_pin over $over treeless $treeless source $source \
+    macro_pins [llength $macro_slews] macro_worst $macro_worst macro_worst_pin $macro_worst_pin \
     highest [lrange $slews 0 [expr {$shown - 1}]]]
   exit 0
 }
@@ -111,7 +129,8 @@ set lost [run_sessions scripts/clock_slew.tcl $folder $sessions]
 
 # worst slew of each corner and mode
 set failures {}
-puts [format "%-22s %-6s %-9s %6s %8s %5s  %s" corner mode parasitics pins worst over "worst pin"]
+puts [format "%-22s %-6s %-9s %6s %8s %5s  %-34s %5s %8s  %s" corner mode parasitics pins worst over "worst pin" \
+  srams worst "worst SRAM pin"]
 foreach session $sessions {
   lassign $session corner mode
   if {$session in $lost} {
@@ -119,8 +138,15 @@ foreach session $sessions {
     continue
   }
   set result [read_result $folder/$corner.$mode.result]
-  puts [format "%-22s %-6s %-9s %6d %8.3f %5d  %s" $corner $mode [dict get $result source] \
-    [dict get $result pins] [dict get $result worst] [dict get $result over] [dict get $result worst_pin]]
+  puts [format "%-22s %-6s %-9s %6d %8.3f %5d  %-34s %5d %8.3f  %s" $corner $mode [dict get $result source] \
+    [dict get $result pins] [dict get $result worst] [dict get $result over] [dict get $result worst_pin] \
+    [dict get $result macro_pins] [dict get $result macro_worst] [dict get $result macro_worst_pin]]
+  if {[dict get $result macro_pins] == 0} {
+    lappend failures "$corner $mode found no SRAM clock pin"
+  } elseif {[dict get $result macro_worst] > $macro_limit} {
+    lappend failures [format "%s %s: SRAM clock pin %s at %.3f ns, over %.2f ns" $corner $mode \
+      [dict get $result macro_worst_pin] [dict get $result macro_worst] $macro_limit]
+  }
   if {[dict get $result pins] == 0} {
     lappend failures "$corner $mode found no clock pin"
   }
@@ -143,4 +169,4 @@ if {[llength $failures] > 0} {
   puts "$name: FAIL"
   exit 1
 }
-puts "$name: PASS, every clock pin within $limit ns at [llength $corners] corners and [llength $modes] modes"
+puts "$name: PASS, every clock pin within $limit ns and every SRAM clock pin within $macro_limit ns at [llength $corners] corners and [llength $modes] modes"

@@ -5,6 +5,8 @@ source scripts/layout_checks.tcl
 set name "flat timing"
 set top divrx
 set folder $check_root/$top/flat_timing
+# window between the mean clock arrivals at the levels' registers
+set level_window 0.10
 
 # parasitics of the top, and the partition's on each of its copies
 proc read_flat_parasitics {corner} {
@@ -73,6 +75,9 @@ if {[info exists ::env(CHECK_CORNER)]} {
 
   set result [measure_slack]
   write_worst_paths $folder/$corner.$mode
+  if {[info exists ::env(CHECK_ENDPOINTS)]} {
+    write_endpoint_slacks $folder/$corner.$mode.endpoints.tsv $::env(CHECK_ENDPOINTS)
+  }
 
   # mean clock arrival at the top's own registers and at the partitions'
   set arrivals {}
@@ -85,6 +90,29 @@ if {[info exists ::env(CHECK_CORNER)]} {
   }
   dict for {group values} $arrivals {
     dict set result arrival $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+
+  # mean arrival at the partitions' clock pins, which splits the offset
+  # between the top's branch and the partition's own tree
+  set values {}
+  foreach instance $partition_instances {
+    set loads [get_pins -quiet -of_objects [get_nets $instance/core_clk] -filter "direction == input"]
+    set arrival ""
+    foreach load $loads {
+      if {[get_property $load is_hierarchical]} {
+        continue
+      }
+      set value [get_property $load arrival_max_rise]
+      if {[string is double -strict $value] && $value > -1e9 && ($arrival eq "" || $value > $arrival)} {
+        set arrival $value
+      }
+    }
+    if {$arrival ne ""} {
+      lappend values $arrival
+    }
+  }
+  if {[llength $values] == [llength $partition_instances]} {
+    dict set result arrival pins [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   }
   puts [format "%s %s: setup %s ns at %s, hold %s ns at %s" $corner $mode \
     [dict get $result setup slack] [dict get $result setup endpoint] \
@@ -137,15 +165,26 @@ foreach session $sessions {
     lappend row [format %.3f $slack] [format %.3f [dict get $result $side tns]] [dict get $result $side endpoint]
   }
   puts [format "%-22s %-6s %8s %9s  %-44s %8s %9s  %s" {*}$row]
-  if {[dict exists $result arrival top] && [dict exists $result arrival partitions]} {
-    lappend arrivals [format "%-22s %-6s %8.3f %8.3f" $corner $mode [dict get $result arrival top] [dict get $result arrival partitions]]
+  if {![dict exists $result arrival top] || ![dict exists $result arrival partitions]} {
+    lappend failures "$corner $mode: no clock arrival at the registers of both levels"
+    continue
+  }
+  set top_mean [dict get $result arrival top]
+  set partition_mean [dict get $result arrival partitions]
+  set offset [expr {$partition_mean - $top_mean}]
+  set pins -
+  if {[dict exists $result arrival pins]} {
+    set pins [format %.3f [dict get $result arrival pins]]
+  }
+  lappend arrivals [format "%-22s %-6s %8.3f %10.3f %+8.3f %8s" $corner $mode $top_mean $partition_mean $offset $pins]
+  if {abs($offset) > $level_window} {
+    lappend failures [format "%s %s: the partitions' registers are clocked %+.3f ns from the top's, outside %.2f ns" \
+      $corner $mode $offset $level_window]
   }
 }
-if {[llength $arrivals] > 0} {
-  puts "mean core_clk arrival in ns at the registers of"
-  puts [format "%-22s %-6s %8s %8s" corner mode top partitions]
-  puts [join $arrivals "\n"]
-}
+puts "mean core_clk arrival in ns at the registers of"
+puts [format "%-22s %-6s %8s %10s %8s %8s" corner mode top partitions offset pins]
+puts [join $arrivals "\n"]
 if {[llength $failures] > 0} {
   foreach failure $failures {
     puts "  $failure"
@@ -153,4 +192,4 @@ if {[llength $failures] > 0} {
   puts "$name: FAIL"
   exit 1
 }
-puts "$name: PASS, no negative setup or hold slack at [llength $corners] corners and [llength $modes] modes"
+puts "$name: PASS, no negative setup or hold slack and the levels' clocks within $level_window ns at [llength $corners] corners and [llength $modes] modes"

@@ -392,6 +392,19 @@ proc write_worst_paths {stem} {
   }
 }
 
+# every setup, recovery and gating endpoint below a slack, with its worst
+# path's start, for the grouping by class
+proc write_endpoint_slacks {file limit} {
+  set stream [open $file w]
+  puts $stream "slack\tendpoint\tstartpoint"
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+      -slack_max $limit -sort_by_slack] {
+    puts $stream [format "%.4f\t%s\t%s" [get_property $path slack] \
+      [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+  }
+  close $stream
+}
+
 if {[info exists ::env(CHECK_EXTRACT)]} {
   read_layout $::env(CHECK_EXTRACT) $::env(CHECK_EXTRACT_DEF)
   extract_corners $::env(CHECK_EXTRACT) $::env(CHECK_EXTRACT_DEF) $check_root/$::env(CHECK_EXTRACT)/parasitics

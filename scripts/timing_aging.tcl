@@ -35,6 +35,9 @@ if {[info exists ::env(CHECK_CORNER)]} {
 
   set result [measure_slack]
   write_worst_paths $folder/$corner.$mode
+  if {[info exists ::env(CHECK_ENDPOINTS)]} {
+    write_endpoint_slacks $folder/$corner.$mode.endpoints.tsv $::env(CHECK_ENDPOINTS)
+  }
   puts [format "%s %s: setup %s ns at %s, hold %s ns at %s" $corner $mode \
     [dict get $result setup slack] [dict get $result setup endpoint] \
     [dict get $result hold slack] [dict get $result hold endpoint]]
