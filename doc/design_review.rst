@@ -20,7 +20,11 @@ review of release 2.0, W3 from the trunk report of release 2.1's first
 build, and G1 to G6 record the RTL changes of release 2.1,
 each with the line of release 2.0's power breakdown that it cuts
 (``runs/power.rst``). The RTL freeze of release 2.1 moves with that
-breakdown as its reason.
+breakdown as its reason. K1 and K2 come from the reading of the 150 MHz
+speed grade's plan, X1 to X5 from the review of release 2.1, and E1 records
+the RTL change of release 3.0 with the path that it fixes, from the timing of
+the release 2.1 layouts at 6.666 ns (``runs/speed.rst``). The RTL freeze of
+release 3.0 moves with that table as its reason.
 
 .. list-table::
    :header-rows: 1
@@ -726,6 +730,92 @@ breakdown as its reason.
      - The tree is built again on the gated design, each gate first moved
        to the middle of its registers.
      - ``make power-cut``: 5.23 mW over the block (partitions 3.67, top 1.57)
+   * - K1
+     - The plan changed only the locked period. The sign-off passes the
+       bench's ``period_ns`` from the design description's first clock,
+       still 7.518 ns, and the flat power script, the lane workloads, the
+       buffer window and the scan unload fixed 7.518 ns, so the 150 MHz power
+       and energy would have been taken at 133 MHz activity. The locked fault
+       bench fixes 7.518 ns too.
+     - serious
+     - Both design descriptions give ``core_clk`` at 6.666 ns
+       (``period_ns``, ``target_ns``). Every script that runs a bench or
+       turns cycles into time reads the period from the design description,
+       and the flat power run fails when the period that the bench log prints
+       is another. The fault bench's runs are zero-delay, so its fixed period
+       does not change their results (verification plan).
+     - ``tests/test_flat_power.py``; sign-off ``bench`` and ``power``
+       at 6.666 ns
+   * - K2
+     - The SRAM read budget took 5.62 ns for clock to output. With both
+       derates and a realistic clock slew and load the read takes 5.90 to
+       6.07 ns, 0.1 to 0.25 ns short of nothing after the flip-flop's setup,
+       and an early macro clock is paid by every macro input.
+     - serious
+     - The budget is derived again in the specification. Every SRAM output
+       already goes straight into a register at the macro's pin edge. Each of
+       those registers is clocked behind its own read gate, 0.3 to 0.5 ns
+       after its macro, so the reads kept +0.80 ns on the release 2.1 layouts
+       at 6.666 ns, and no early macro clock is built, which would have cost
+       the macros' inputs. The SRAM clock pins have a slew limit of 0.25 ns
+       of their own.
+     - ``make check-clock-slew-NAME`` (SRAM clock pins); sign-off ``slack``
+       (``runs/speed.rst``)
+   * - X1
+     - The top's signal route gave each detailed-route call a 300 s
+       wall-time limit, and five builds of the first 2.1 flow gave three
+       different tops.
+     - serious
+     - No stage that changes the layout stops on wall time: each signal
+       route call is bounded by its iterations and runs until it ends by
+       itself. Two builds side by side at 4 threads give the same
+       ``final.def`` at both levels.
+     - ``runs/release.rst`` (release 3.0)
+   * - X2
+     - The partition's clock slew rose to 0.479 ns at
+       ``clkbuf_2_1__f_core_clk`` against the 0.5 ns limit, after the gated
+       trees changed the upper levels' load.
+     - moderate
+     - The tree builder sized the upper nets to the constraints' 0.5 ns on
+       placement estimates, and routing added the rest. Both trees are now
+       built and repaired to a flow target of 0.35 ns, and the SRAM clock
+       pins are held to 0.25 ns.
+     - ``make check-clock-slew-divrx_comb`` and ``-divrx``
+   * - X3
+     - The partitions' registers were clocked 0.123 ns after the top's at
+       slow aged, and the balance was not traced after the gated trees.
+     - moderate
+     - The branch is balanced on the global routes, whose estimates time the
+       top's tree and the branch unlike the extracted wires (+0.107 ns in
+       flat timing where the estimates gave +0.01 ns on the first 6.666 ns
+       top). The branch now aims 0.08 ns early. The window is 0.10 ns at
+       every corner, and flat timing fails outside it.
+     - ``make flat-timing`` (``runs/speed.rst``)
+   * - X4
+     - The kit's extra DRC rules were run on the release 2.0 top, not on
+       release 2.1's.
+     - minor
+     - Run on the release 3.0 top; the partition's sign-off runs them in
+       every release.
+     - ``runs/extra_drc.rst`` (release 3.0)
+   * - X5
+     - The partition's global route keeps 1 track of overflow in 1 gcell at
+       a channel mouth before detailed routing.
+     - minor
+     - See ``runs/speed.rst`` for the release 3.0 partition.
+     - ``make route-comb``
+   * - E1
+     - At 6.666 ns the top's input ``eq_valid`` reached ``u_input.eq_ready``
+       through the beat position's increment, a 9-bit compare and the end
+       logic after arriving 3.4 ns into the cycle: -0.442 ns on the release
+       2.1 top.
+     - serious
+     - ``eq_ready``'s next value and the beat position are formed from
+       registers for each outcome of the inputs (no beat, a last beat,
+       another beat), and the inputs only select among them. The cycle
+       behaviour at every port is unchanged.
+     - ``scripts/rtl_equiv.py`` against release 2.1 (970 points proven);
+       +0.477 ns at global route on the first 6.666 ns top
 
 Checked without a finding
 -------------------------
@@ -753,15 +843,15 @@ estimated power are estimates until synthesis and the IR runs replace them.
        channel holds about 142 horizontal tracks for the 57 nets that end in
        it.
    * - SRAM read budget
-     - A clock-to-output of about 5.4 ns becomes 5.4 x 1.07 x 1.05 =
-       6.07 ns with aging and OCV. Of 7.518 - 0.23 = 7.29 ns this leaves
-       1.22 ns, and after the capture register's setup and the clock skew
-       about 0.7 to 1.0 ns, enough for a register beside the macro and no
-       logic.
+     - A clock-to-output of 5.25 to 5.40 ns becomes 5.90 to 6.07 ns with
+       aging and OCV (1.1235). Of 6.666 - 0.23 = 6.436 ns this leaves 0.37
+       to 0.54 ns, and 0.1 to 0.25 ns after the capture flip-flop's setup,
+       with the read gate's delay on the capture clock as the margin (row
+       K2). Release 2.1 checked the same budget at 7.518 ns.
    * - Port budgets
-     - A partition port has 0.6 x 7.518 = 4.51 ns outside and 3.01 ns
+     - A partition port has 0.6 x 6.666 = 4.00 ns outside and 2.67 ns
        inside, and every such port is registered beside its pin. The top's
-       ``eq_*`` inputs have 3.89 ns inside and its ``llr_*`` ports 5.77 ns.
+       ``eq_*`` inputs have 3.04 ns inside and its ``llr_*`` ports 5.77 ns.
        ``scripts/flat_timing.tcl`` checks the split across the hierarchy;
        it finds one hold miss of 0.046 ns from ``scan_in[1]``, listed as
        open.

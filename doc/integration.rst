@@ -2,8 +2,11 @@ DIVRX integration guide
 =======================
 
 DIVRX is the diversity-mode combining receiver of the wavelet-OFDM power-line
-modem, built on IHP SG13G2 for 133 MHz at the slow corner (1.08 V, 125 C)
-with the 7% aging derate of the 20-year meter grade. You place one hard
+modem, built on IHP SG13G2 for 150 MHz at the slow corner (1.08 V, 125 C)
+with the 7% aging derate of the 20-year meter grade. This is release 3.0, the
+block's 150 MHz speed grade. Release 2.1 is the 133 MHz product of the same
+block, with the same ports, latencies and cycle behaviour; its views come
+from its own release (``make rebuild-2.1``). You place one hard
 block, ``divrx``, which holds the symbol buffer, the clip and distribution
 logic, the LLR stage, the LLR FIFO and four copies (``u_comb0`` to
 ``u_comb3``) of the combining partition ``divrx_comb``. The block is built
@@ -138,13 +141,13 @@ Top ports
      - in
      - 1
      - west, Metal5
-     - 7.518 ns period
+     - 6.666 ns period
      - 40 ns period
    * - ``core_rst_n``
      - in
      - 1
      - west, Metal3
-     - 7.518 ns max delay, no clock
+     - 6.666 ns max delay, no clock
      - 40 ns max delay, no clock
    * - ``eq_valid``, ``eq_data[47:0]``, ``eq_cfg``, ``eq_last``
      - in
@@ -168,7 +171,7 @@ Top ports
      - in
      - 1
      - east, Metal3
-     - 7.518 ns max delay, no clock
+     - 6.666 ns max delay, no clock
      - 40 ns max delay, no clock
    * - ``llr_ready``
      - in
@@ -253,50 +256,50 @@ beside its pin, with 60% of the period outside the partition and 40% inside in
      - in
      - 1
      - west, Metal5
-     - 7.518 ns period
+     - 6.666 ns period
      - 40 ns period
    * - ``sym_valid``, ``sym_first``
      - in
      - 2
      - west, Metal3
-     - 4.511 ns
+     - 4.000 ns
      - 10 ns
    * - ``sym_data[35:0]``
      - in
      - 36
      - west, Metal3
-     - 4.511 ns
+     - 4.000 ns
      - 10 ns
    * - ``sym_erase[2:0]``
      - in
      - 3
      - west, Metal3
-     - 4.511 ns
+     - 4.000 ns
      - 10 ns
    * - ``psum_rd``
      - in
      - 1
      - east, Metal3
-     - 4.511 ns
+     - 4.000 ns
      - 10 ns
    * - ``psum_valid``, ``psum_data[31:0]``
      - out
      - 33
      - east, Metal3
-     - 4.511 ns
+     - 4.000 ns
      - 10 ns
    * - ``core_rst_n``, ``part_id[1:0]``, ``cfg_valid``, ``cfg_addr[2:0]``,
        ``cfg_data[31:0]``, ``scan_in[7:0]``
      - in
      - 47
      - north, Metal4
-     - 4.511 ns
+     - 4.000 ns
      - 10 ns
    * - ``scan_out[7:0]``
      - out
      - 8
      - north, Metal4
-     - 4.511 ns
+     - 4.000 ns
      - 10 ns
    * - ``scan_en``, ``test_mode``
      - in
@@ -308,13 +311,13 @@ beside its pin, with 60% of the period outside the partition and 40% inside in
      - in
      - 1
      - north, Metal4
-     - 4.511 ns
+     - 4.000 ns
      - 10 ns
    * - ``bist_done``, ``bist_fail``
      - out
      - 2
      - north, Metal4
-     - 4.511 ns
+     - 4.000 ns
      - 10 ns
 
 Every partition port is timed against ``core_clk``. ``core_rst_n`` reaches
@@ -344,7 +347,7 @@ Clocks
      - Uncertainty (setup, hold)
      - Transition at every clock pin
    * - ``core_clk``
-     - 133 MHz, 7.518 ns
+     - 150 MHz, 6.666 ns
      - 25 MHz, 40 ns
      - 0.23 ns, 0.05 ns
      - 0.5 ns at most
@@ -356,7 +359,7 @@ Clocks
 
 The limit of transition on data pins is 0.9 ns. Between the two clocks only
 the FIFO storage and two-stage synchronizers are crossed. These paths are
-bounded by a maximum delay of 7.518 ns without clock latency, and hold is not
+bounded by a maximum delay of 6.666 ns without clock latency, and hold is not
 checked between the clocks because their phase is free.
 
 Timing exceptions
@@ -378,7 +381,7 @@ hold false paths have the same start and end points as the bounds.
      - ``func``
      - ``shift``
      - Endpoints, and why the exception is safe
-   * - ``core_clk`` to ``fec_clk``, maximum delay 7.518 ns without clock
+   * - ``core_clk`` to ``fec_clk``, maximum delay 6.666 ns without clock
        latency, hold not checked
      - 40
      - 40
@@ -393,7 +396,7 @@ hold false paths have the same start and end points as the bounds.
      - 7
      - the first stages of the read pointer's synchronizer (6) and of the
        clear acknowledgment (1), for the same reason.
-   * - ``core_rst_n``, maximum delay 7.518 ns, removal not checked
+   * - ``core_rst_n``, maximum delay 6.666 ns, removal not checked
      - 15
      - 263
      - In ``func`` the two reset synchronizer stages, the flip-flops of the
@@ -589,7 +592,7 @@ segment, so the longest shifts in 1,067 x 40 ns = 43 us at 25 MHz (release
      - 1, so that the reset synchronizers are bypassed and the tester
        drives every reset
    * - ``core_clk``, ``fec_clk``
-     - 133 MHz, 100 MHz
+     - 150 MHz, 100 MHz
      - 25 MHz each, from the tester
 
 No SRAM reads or writes while ``scan_en`` is 1. A scan load can still change
@@ -615,7 +618,7 @@ Running the test
 
 1. Start with the core out of reset, ``scan_en`` and ``test_mode`` at 0,
    ``bist_start`` at 0 since before the last release of ``core_rst_n``, and
-   ``core_clk`` at 133 MHz. The test starts from any state of the function,
+   ``core_clk`` at 150 MHz. The test starts from any state of the function,
    so a running block needs no reset first.
 2. Keep ``bist_start`` at 0 for at least 8 ``core_clk`` cycles after the
    release, then raise it. The core domain leaves reset at the second or
@@ -634,9 +637,9 @@ Running the test
 The specification counts 12,032 operations at the top at ``LANES`` = 3 and
 11,520 in a partition. With the start, the quiet cycles around the switch of
 the test inputs and the last compares, ``bist_done`` comes about 12,045
-cycles after the start, which is 12,045 x 7.518 ns = 90.6 us at 133 MHz. The
+cycles after the start, which is 12,045 x 6.666 ns = 80.3 us at 150 MHz. The
 top bench measures 12,043 cycles from the first edge with ``bist_start`` at
-1 to the first with ``bist_done`` at 1 (90.5 us), and the partition bench
+1 to the first with ``bist_done`` at 1 (80.3 us), and the partition bench
 11,529 for a partition alone (``FIGURE bist_cycles`` of the sign-off runs in
 ``runs/release.rst``). Wait for ``bist_done`` rather than for a fixed time,
 and allow a margin over the measured count before you treat a missing

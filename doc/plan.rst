@@ -5,8 +5,9 @@ DIVRX is the diversity-mode combining receiver of the wavelet-OFDM power-line
 modem. It takes two receive paths from the equalizer, erases impulse noise,
 weights each value by the SNR of its subband, accumulates the repeated copies
 of each coded bit and sends 6-bit LLRs to the FEC decoder. It is built on IHP
-SG13G2 for the 20-year meter grade, at 133 MHz in the slow corner (1.08 V,
-125 C) with a 7% aging derate on every delay.
+SG13G2 for the 20-year meter grade, at 150 MHz in the slow corner (1.08 V,
+125 C) with a 7% aging derate on every delay. Release 2.1 is the same block at
+133 MHz, and stays buildable.
 
 This page is the specification that the RTL, the reference model in
 ``model/`` and the testbench in ``tb/`` are written from. The ports and the
@@ -35,6 +36,14 @@ logic. Release 1.3 stays buildable as well: ``make rebuild-1.3`` lays out
 both levels from the tree of its release commit and holds each final DEF to
 its released SHA-256.
 
+Release 3.0 is the 150 MHz speed grade. Its one RTL change is design review
+row E1, the equalizer handshake's next-state logic, with the timing of the
+release 2.1 layouts at 6.666 ns as its reason, and the RTL is frozen at
+``d4740ac``. The cycle behaviour at every port is release 2.1's. Release 2.1,
+the 133 MHz product, stays buildable: ``make rebuild-2.1`` lays out both
+levels from its release commit ``a907e67`` and holds each final DEF to its
+released SHA-256.
+
 Levels and clocks
 -----------------
 
@@ -52,7 +61,7 @@ combining partition, hardened once and placed four times as ``u_comb0`` to
      - ``shift``
    * - core
      - ``core_clk``
-     - 133 MHz (SDC period 7.518 ns)
+     - 150 MHz (SDC period 6.666 ns)
      - 25 MHz
    * - FEC
      - ``fec_clk`` (top only)
@@ -891,6 +900,12 @@ buffer west of the column and a driver west of each pin. The branch reaches
 each pin early by the partition's own insertion delay, taken from the mean
 register latency that the partition's views give at each corner, so that a
 register inside a partition is clocked together with the top's registers.
+The mean clock arrival at the partitions' registers must lie within
+0.10 ns of the mean at the top's registers at every corner, measured by flat
+timing on the extracted layouts of both levels. The branch is balanced on
+the top's global routes, whose estimates time the top's long tree and the
+branch differently from the extracted wires, so it aims 0.08 ns early at the
+slow aged corner.
 The views are extracted with the technology's via resistance and carry the
 OCV derates in their checks and clock tree tables, as flat timing sees
 them.
@@ -939,7 +954,10 @@ nets follow the trunk rule like the main tree's.
 
 The transition on every pin of a clock tree (buffers, gates, muxes and
 register clock pins) must stay within 0.5 ns in both modes and at every
-corner. The tree is built to meet this at the slow corner. A project script
+corner, and within 0.25 ns at the SRAMs' clock pins, whose clock to output
+grows with it (see SRAM paths). The trees are built and repaired to 0.35 ns
+at the slow corner, which leaves 0.15 ns for the step from the flow's
+estimates to the extracted wires. A project script
 reads the transition at every clock-tree pin of the final layout, and ``make
 signoff`` fails where one is over. In shift both clocks run at 25 MHz from the
 tester.
@@ -1320,7 +1338,7 @@ all ones for "1") and once with a checkerboard (0x55555555 on even and
 
 Partition: 4 x 2,560 + 5 x 256 = 11,520 operations; top at ``LANES`` = 3:
 4 x 2,560 + 7 x 256 = 12,032. With the start, quiet and compare cycles that
-is about 11,530 and 12,045 ``core_clk`` cycles, 91 us at 133 MHz; the bench
+is about 11,530 and 12,045 ``core_clk`` cycles, 80 us at 150 MHz; the bench
 FIGURE ``bist_cycles`` gives the measured count from the start to
 ``bist_done``.
 
@@ -1407,13 +1425,29 @@ views with the SRAM's -55 C view. The limit of transition on data is 0.9 ns.
 SRAM paths
 ~~~~~~~~~~
 
-The SRAM's clock-to-output at the slow corner, with the load of one nearby
-register, is about 5.4 ns. With aging and the late OCV derate it is 5.4 x 1.07
-x 1.05 = 6.07 ns. Of the period less the setup uncertainty, 7.518 - 0.23 =
-7.29 ns, this leaves 1.22 ns. After the setup of the capture register and the
-clock skew between the macro and that register, about 0.7 to 1.0 ns remains
-for the wire, so read data goes straight into a register beside the macro,
-with no logic in between.
+The SRAM's clock-to-output in the kit's slow view is 5.25 ns at a sharp clock
+and a light load, and about 5.36 to 5.40 ns at 0.3 to 0.48 ns of clock slew
+and 5 to 10 fF. The aging derate and the late OCV derate stack (1.07 x 1.05 =
+1.1235), so the read takes 5.90 to 6.07 ns at the slow aged corner. Of the
+period less the setup uncertainty, 6.666 - 0.23 = 6.436 ns, this leaves 0.37
+to 0.54 ns, and after the setup of the capture flip-flop (about 0.28 ns for
+``sg13g2_sdfrbp_1``) 0.1 to 0.25 ns for the wire and for any skew against the
+macro's clock pin. Every SRAM output therefore goes straight into a register
+at the macro's pin edge, with no logic or mux before it: the banks' read
+registers, the buffer SRAMs' capture registers and the memory test's compare
+registers and capture flops.
+
+Each of these registers is clocked behind a clock gate of its own, which
+loads on the cycle after a read, so its clock arrives 0.3 to 0.5 ns after the
+macro's at the slow aged corner. That skew is part of the read budget. The
+SRAM clock pins have a slew limit of 0.25 ns of their own, against the tree's
+0.5 ns, which holds the clock to output to the lower end of the range above.
+One net clocks each macro's ports and test ports, so an early macro clock
+would be paid by every macro input (``A_ADDR``, ``A_MEN``, ``A_REN``,
+``B_ADDR``, ``B_DIN``). The tree's planned step sizes such an early clock from
+the read paths' slack: no early clock is built while the reads keep more
+slack than the paths into the macros would lose (see the run record of the
+speed grade).
 
 The SRAM's input hold times are long. At a clock transition of 0.2 ns they are
 about 0.9 ns on the address and 1.0 ns on ``B_DIN`` at the slow corner, and
@@ -1425,8 +1459,8 @@ Ports
 ~~~~~
 
 Each partition port has 60% of the period outside the partition and 40%
-inside, in both directions. An input delay and an output delay of 0.6 x 7.518
-= 4.51 ns leave 3.01 ns inside, or 2.78 ns after the setup uncertainty. Every
+inside, in both directions. An input delay and an output delay of 0.6 x 6.666
+= 4.00 ns leave 2.67 ns inside, or 2.44 ns after the setup uncertainty. Every
 partition port except clock, reset and test controls is registered beside its
 pin. The inside is therefore a buffer and a register, and the top's side
 carries the long wires. The longest of them is ``psum_data`` from ``u_comb0``
@@ -1444,12 +1478,12 @@ or ``u_comb3`` to the LLR stage, about 1.5 mm.
      - ``func``
      - ``core_clk``
      - 0 to 3.4 ns
-     - 3.89 ns
+     - 3.04 ns
    * - ``bist_*`` (top)
      - ``func``
      - ``core_clk``
      - 0 to 3.4 ns
-     - 3.89 ns
+     - 3.04 ns
    * - ``llr_*``
      - ``func``
      - ``fec_clk``
@@ -1458,8 +1492,8 @@ or ``u_comb3`` to the LLR stage, about 1.5 mm.
    * - partition ports
      - ``func``
      - ``core_clk``
-     - 0 to 4.51 ns
-     - 2.78 ns
+     - 0 to 4.00 ns
+     - 2.44 ns
    * - scan ports, both levels
      - ``shift``
      - ``core_clk``, ``fec_clk`` for chain 8
@@ -1468,7 +1502,7 @@ or ``u_comb3`` to the LLR stage, about 1.5 mm.
 
 Port delays count from the mean clock arrival at the level's registers. Every
 port is driven by ``sg13g2_buf_4`` and loaded with 10 fF. A path from a top
-input pin to a top output pin would have 7.518 - 2 x 3.4 - 0.23 = 0.49 ns, so
+input pin to a top output pin would have 6.666 - 2 x 3.4 - 0.23 = -0.36 ns, so
 ``eq_ready`` and ``llr_valid`` come from registers and never depend on an
 input of the same cycle; so do ``bist_done`` and ``bist_fail``, from the
 registers beside their pins.
@@ -1479,7 +1513,7 @@ Crossings
 Apart from the FIFO storage, every signal that crosses between ``core_clk``
 and ``fec_clk`` passes a two-stage synchronizer: the Gray pointers, the clear
 request, its acknowledgment and the request flag. Their paths are bounded by a
-maximum delay of the shorter period, 7.518 ns, without clock latency, so that
+maximum delay of the shorter period, 6.666 ns, without clock latency, so that
 the bits of a pointer arrive within one write cycle of each other. Hold is not
 checked between the clocks, because their phase is free. The FEC side reads a
 word of the FIFO storage only after its synchronized pointer shows the word
