@@ -29,17 +29,17 @@ set bank_halo_y 10.0
 set tie_pattern sg13g2_tie*
 set tie_pins {sg13g2_tielo/L_LO sg13g2_tiehi/L_HI}
 
-# Cell area growth, measured on this netlist: placement's repair over the
-# netlist after the scan swap, then the tree, repair and hold buffers over
-# the placed cells. The core is sized for the final area.
-set place_growth 1.019
-set final_growth 1.047
+# Cell area growth, measured on the netlist at 6.666 ns: placement's repair
+# over the netlist after the scan swap (137,649 to 145,291 um2), then the
+# tree, repair and hold buffers over the placed cells (to 153,656 um2). The
+# core is sized for the final area. Release 2.1's figures (1.019 and 1.047)
+# left the first 6.666 ns layout at 52.77%.
+set place_growth 1.056
+set final_growth 1.058
 
-# Growth from the placed cells to the final layout, measured on release
-# 2.1's gated netlist (145,108 to 150,735 um2), by which the placement check
-# foresees the final utilization. The gated netlist grows more in placement
-# and less after it than the figures above, which still size the core.
-set placed_to_final_growth 1.039
+# growth from the placed cells to the final layout, by which the placement
+# check foresees the final utilization
+set placed_to_final_growth 1.058
 
 # Die margin beyond the core, twice as wide east and west as north and
 # south so that the die keeps the core's aspect.

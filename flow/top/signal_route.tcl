@@ -95,15 +95,20 @@ puts "trunks: [llength $held] trunk nets held, [llength $rule_nets] routed here 
 hold_sram_edge_nets
 global_route -congestion_report_file $trunk_dir/signal_congestion.rpt
 report_global_overflow trunks
-# Each call is bounded by its iterations and draws its own seed: one call
-# circled round a few violations at an SRAM's pin edge for over ten minutes,
-# and the next one starts on other choices.
+# Each call is bounded by its iterations and draws its own seed: calls
+# circled round a few violations at an SRAM's pin edge for over ten and
+# seventeen minutes, and the next one starts on other choices. The calls
+# ahead of the last leave their last violations to the next call.
 proc route_signal_calls {first} {
   global trunk_dir max_routing_layer held route_calls route_call_iterations free_margin
   for {set call $first} {$call <= $route_calls} {incr call} {
+    set options {}
+    if {[llength [info commands signal_route_options]] > 0} {
+      set options [signal_route_options $call $route_calls]
+    }
     detailed_route -output_drc $trunk_dir/signal_drc.rpt -bottom_routing_layer Metal1 \
       -top_routing_layer $max_routing_layer -no_timing -verbose 1 \
-      -droute_end_iter $route_call_iterations -or_seed [expr {$call - 1}]
+      -droute_end_iter $route_call_iterations -or_seed [expr {$call - 1}] {*}$options
     set violations [report_violations $trunk_dir/signal_drc.rpt [concat $held VDD VSS] 0]
     puts "trunks: signal route call $call leaves $violations violations on signal nets"
     if {$violations == 0} {
