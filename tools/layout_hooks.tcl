@@ -11,3 +11,13 @@ proc hold_net_layers {names low high} {
 proc check_routing_rules {report} {
   detailed_route -check_only -output_drc $report -verbose 1
 }
+
+# Signal route calls ahead of the last leave their final markers to the next
+# call, which routes the nets around them afresh, rather than to laypnr's
+# exact solver, whose search is bounded by nothing but wall time.
+proc signal_route_options {call last} {
+  if {$call < $last} {
+    return {-quick}
+  }
+  return {}
+}
