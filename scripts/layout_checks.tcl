@@ -320,8 +320,16 @@ proc level_spef {level corner} {
   return [signoff_folder $level]/parasitics/$corner.spef
 }
 
+proc file_text {path} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  return $text
+}
+
 # Check a level's timing inputs, and extract the flow's layout where it is
-# the source. Sign-off's files must be newer than the level's final layout.
+# the source. Sign-off must have judged the level's final layout as it
+# stands, byte for byte.
 proc prepare_timing {name level corners} {
   set layout build/$level/final.def
   switch -- $::timing_source {
@@ -335,8 +343,9 @@ proc prepare_timing {name level corners} {
         lappend files [level_spef $level $corner]
       }
       require_files $name $files
-      if {[file exists $layout] && [file mtime $layout] > [file mtime [level_netlist $level]]} {
-        fail_run $name "[level_netlist $level] is older than $layout; run sign-off again, or give CHECK_SOURCE=flow"
+      set judged [signoff_folder $level]/layout/final.def
+      if {[file exists $layout] && (![file exists $judged] || [file_text $judged] ne [file_text $layout])} {
+        fail_run $name "sign-off in [signoff_folder $level] did not judge $layout as it stands; run sign-off again, or give CHECK_SOURCE=flow"
       }
     }
     default {
