@@ -779,7 +779,8 @@ release 3.0 moves with that table as its reason.
      - The tree builder sized the upper nets to the constraints' 0.5 ns on
        placement estimates, and routing added the rest. Both trees are now
        built and repaired to a flow target of 0.35 ns, and the SRAM clock
-       pins are held to 0.25 ns.
+       pins are held to 0.25 ns: 0.328 and 0.229 ns at worst in release 3.0
+       (SRAM pins 0.208 and 0.186 ns), every corner in ``runs/speed.rst``.
      - ``make check-clock-slew-divrx_comb`` and ``-divrx``
    * - X3
      - The partitions' registers were clocked 0.123 ns after the top's at
@@ -789,7 +790,8 @@ release 3.0 moves with that table as its reason.
        top's tree and the branch unlike the extracted wires (+0.107 ns in
        flat timing where the estimates gave +0.01 ns on the first 6.666 ns
        top). The branch now aims 0.08 ns early. The window is 0.10 ns at
-       every corner, and flat timing fails outside it.
+       every corner, and flat timing fails outside it: release 3.0 gives
+       +0.001 ns at slow aged to +0.055 ns at fast aged.
      - ``make flat-timing`` (``runs/speed.rst``)
    * - X4
      - The kit's extra DRC rules were run on the release 2.0 top, not on
@@ -802,8 +804,13 @@ release 3.0 moves with that table as its reason.
      - The partition's global route keeps 1 track of overflow in 1 gcell at
        a channel mouth before detailed routing.
      - minor
-     - See ``runs/speed.rst`` for the release 3.0 partition.
-     - ``make route-comb``
+     - Left open with its cause: the release 3.0 partition's last global
+       route leaves 4 gcell edges 1 track over the adjusted capacity, with
+       free tracks beneath each, at the west ends of banks 1 and 3 where
+       their read-modify-write data nets meet the logic band; the detailed
+       route clears them. The larger outline of the speed grade did not
+       clear them.
+     - ``make route-comb`` (``runs/speed.rst``)
    * - E1
      - At 6.666 ns the top's input ``eq_valid`` reached ``u_input.eq_ready``
        through the beat position's increment, a 9-bit compare and the end
@@ -815,7 +822,7 @@ release 3.0 moves with that table as its reason.
        another beat), and the inputs only select among them. The cycle
        behaviour at every port is unchanged.
      - ``scripts/rtl_equiv.py`` against release 2.1 (970 points proven);
-       +0.477 ns at global route on the first 6.666 ns top
+       +0.692 ns into ``u_input.eq_ready`` on the release 3.0 top
 
 Checked without a finding
 -------------------------

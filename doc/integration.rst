@@ -876,18 +876,18 @@ Known limitations
 Figures of the current build
 ----------------------------
 
-The figures are those of release 2.1 at ``LANES`` = 3 (source commit
-``a907e67``), as a ``make signoff`` in a clean checkout of that commit gave
-them, all 11 of its steps passing. The partition and the top were signed
+The figures are those of release 3.0 at ``LANES`` = 3 and 150 MHz (source
+commit ``71b9be0``), as a ``make signoff`` in a clean checkout of that commit
+gave them, all 11 of its steps passing. The partition and the top were signed
 off there in ``build/signoff/divrx_comb`` and ``build/signoff/divrx`` with
 SIGNOFF PASS (30 and 31 checks passed and none failed, ``lock`` and
 ``record`` included), and the project's own checks and the partition's
 timing views were taken on the same layouts. The idle and memory-test power
 rows are not part of ``make signoff``. They were measured with ``make
-flat-power-idle`` and ``make flat-power-bist`` in the same build (Power
-record, section Release 2.1). ``timing/timing.csv`` of the hand-off
-gives the timing rows for the build at hand. ``runs/release.rst`` compares
-the figures with release 2.0's.
+flat-power-idle`` and ``make flat-power-bist`` on the same layouts (speed
+grade record, section Power). ``timing/timing.csv`` of the hand-off gives
+the timing rows for the build at hand. ``runs/release.rst`` compares the
+figures with those of release 2.1, the 133 MHz product.
 
 .. list-table::
    :header-rows: 1
@@ -898,90 +898,91 @@ the figures with release 2.0's.
      - ``divrx``
      - Source
    * - Outline
-     - 1,459.68 x 729.54 um
-     - 3,157.92 x 3,160.08 um
+     - 1,467.36 x 733.32 um
+     - 3,172.80 x 3,175.20 um
      - sign-off
    * - Cells at synthesis (own, buffers and ties aside)
-     - 5,030
-     - 10,101
+     - 5,057
+     - 10,260
      - synthesis
    * - Memory-test cells at the first synthesis
      - 540
      - 832
      - synthesis
    * - Cells placed, with tree, repair, hold buffers and spares
-     - 7,583
-     - 16,985
+     - 7,938
+     - 17,485
      - sign-off
    * - Spare cells, clusters
      - 130, 10
      - 286, 22
      - spare map
    * - Cell area, utilization with macros
-     - 150,735 um2, 52.48%
-     - 313,621 um2, 50.37%
+     - 155,008 um2, 52.34%
+     - 316,838 um2, 50.37%
      - sign-off
-   * - Setup slack, slow aged
-     - +0.408 ns
-     - +0.411 ns, and +0.410 ns flat
+   * - Setup slack, slow aged, at 6.666 ns
+     - +0.224 ns
+     - +0.441 ns, and +0.421 ns flat
      - sign-off, flat timing
    * - Hold slack, worst corner
-     - +0.060 ns (fast)
-     - +0.115 ns (fast), and +0.060 ns (fast) flat
+     - +0.038 ns (fast)
+     - +0.105 ns (fast), and +0.038 ns (fast) flat
      - sign-off, flat timing
    * - Mean ``core_clk`` arrival at the registers, slow / slow aged /
        typical / fast / fast aged
-     - 1.826 / 1.948 / 1.140 / 0.762 / 0.809 ns
-     - 2.546 / 2.718 / 1.609 / 1.089 / 1.158 ns
+     - 1.677 / 1.792 / 1.060 / 0.719 / 0.763 ns
+     - 3.137 / 3.354 / 1.939 / 1.263 / 1.346 ns
      - sign-off
    * - Mean ``fec_clk`` arrival, same corners
      -
-     - 0.426 / 0.455 / 0.270 / 0.185 / 0.197 ns
+     - 0.490 / 0.524 / 0.306 / 0.205 / 0.218 ns
      - sign-off
    * - Mean register latency in the partition's views, same corners
-     - 1.914 / 2.043 / 1.180 / 0.773 / 0.821 ns
+     - 1.729 / 1.850 / 1.077 / 0.717 / 0.762 ns
      -
      - timing view
    * - Partition insertion delay in its view, slow aged
-     - 2.48 to 2.90 ns (max), 0.78 to 1.14 ns (min) over input transition
+     - 2.37 to 2.69 ns (max), 0.63 to 0.93 ns (min), rising, over input transition
      -
      - timing view
    * - Partitions' mean register arrival against the top's, flat
      -
-     - +0.123 ns (slow aged) to +0.014 ns (fast and fast aged)
+     - +0.001 ns (slow and slow aged) to +0.055 ns (fast aged), within 0.10 ns
      - flat timing
-   * - Clock slew at clock pins, worst corner
-     - 0.479 ns
-     - 0.237 ns
+   * - Clock slew at clock pins, worst corner; at the SRAM clock pins
+     - 0.328 ns; 0.208 ns
+     - 0.229 ns; 0.186 ns
      - own check
    * - Clock trunk nets
-     - 113, all pass
-     - 311, all pass
+     - 142, all pass
+     - 320, all pass
      - trunk report
    * - IR drop, VDD and VSS
      - 0.057% (0.68 mV), 0.066% (0.80 mV)
      - 0.130% (1.56 mV), 0.114% (1.37 mV), and 0.187% over both levels
      - sign-off, IR summary
    * - Power at typical, sign-off run (partition: its ``forward`` run)
-     - 16.10 mW
-     - 81.60 mW, each partition at its own run's 16.10 mW
+     - 18.53 mW
+     - 93.43 mW, each partition at its own run's 18.53 mW
      - sign-off
    * - Block power at typical, flat, ``workload`` test
-     - 6.21 mW a copy
-     - 41.93 mW, of it 17.07 mW in the top's own cells and SRAMs
+     - 7.30 to 7.32 mW a copy
+     - 48.44 mW, of it 19.18 mW in the top's own cells and SRAMs; 242.7 nJ
+       a symbol
      - ``make flat-power``
    * - Block power at typical, flat, function idle (50 cycles of the
        ``vectors`` test)
-     - 0.96 mW a copy
-     - 8.99 mW, of it 5.15 mW in the top's own cells
+     - 1.37 mW a copy
+     - 11.14 mW, of it 5.66 mW in the top's own cells
      - ``make flat-power-idle``
    * - Block power at typical, flat, during the memory test
-     - 13.61 mW a copy
-     - 73.59 mW, of it 19.16 mW in the top's own cells
+     - 15.65 to 15.66 mW a copy
+     - 84.17 mW, of it 21.55 mW in the top's own cells
      - ``make flat-power-bist``
    * - Memory test length, ``bist_start`` to ``bist_done``
      - 11,529 cycles, partition alone
-     - 12,043 cycles (90.5 us)
+     - 12,043 cycles (80.3 us)
      - bench
    * - Largest symbol spacing at full input rate, workload test
      -

@@ -103,3 +103,10 @@ divrx,16,a46f717,release,0.436,0.000,0.112,0,0,313621,50.37,release 2.1 (bed1b72
 divrx,17,72c6e63,rebuild,0.436,0.000,0.112,0,0,313621,50.37,first 2.1 flow rebuilt on this release's machine: final.def 0376522c (twice) and 1a73ec10 (twice; a46f717 archive and 8 threads); not the release run's 44f723e4: the signal route's first call reached its 300 s limit; trunk report 3 faults on 2 nets; timing-only sign-off setup 0.436 / hold 0.426 slow aged
 divrx,18,a907e67,signoff_clean,0.411,0.000,0.115,0,0,313621,50.37,release 2.1: make signoff from a clean checkout: trunk route's pin-edge keepout removed and mirror rounds search crowding trunks; 0 trunk nets off their layers after round 5; trunk report pass on 311 nets; final.def 40f22c5e (as a scratch build); SIGNOFF PASS (31 checks) with lock and record; every own check passes; flat power 41.93 mW; 11 of 11 steps in 5332 s
 divrx_comb,12,a907e67,signoff_clean,0.408,0.000,0.060,1,0,150735,52.48,release 2.1: make signoff from a clean checkout: final.def as the first build's (02a60a94); SIGNOFF PASS (30 checks) with lock and record
+divrx_comb,13,292ef22,signoff,0.247,0.000,0.016,8,0,153656,52.77,first 6.666 ns partition: setup repair on the global routes (psum_data outputs -0.309 ns without it); utilization 52.77% outside 52 +- 0.5 with release 2.1's growth factors; SIGNOFF 29 checks pass but record
+divrx,19,292ef22,signoff_try,0.333,0.000,0.104,0,0,,,first 6.666 ns top: eq_ready restructured (+0.477 ns at global route); trunk report FAIL on clknet_11_3_0_core_clk (2.5 um on Metal4); flat timing +0.318 / +0.016 ns; partitions +0.107 ns late at slow aged (window 0.10)
+divrx,20,6f8f690,signoff_try,0.145,0.000,0.093,0,0,,,branch aimed 0.08 ns early; the same trunk net off its layers; setup lost on an eq_cfg input path behind a hold delay cell
+divrx,21,6f8f690,route,,,,0,0,,,trunk buffer moved 10.08 um along its row and turned in round 3: 0 trunk nets off their layers; trunk report pass on 333 nets; superseded by the partition's new outline
+divrx_comb,14,a0c0f29,signoff_record,0.224,0.000,0.038,4,0,155008,52.34,partition core from growth measured at 6.666 ns (1.056 x 1.058): 1467.36 x 733.32 um; final.def 325bd1c4 in three builds; SIGNOFF PASS with --record
+divrx,22,a0c0f29,signal_route,,,,,,,,first top on the new partition outline: signal route call with the exact solver circled over 17 minutes (13 to 22 violations) and was stopped
+divrx,23,888a8f8,signoff_record,0.441,0.000,0.105,0,0,316838,50.37,release 3.0 top: signal route calls ahead of the last leave their violations to the next (85 to 106 left; last call clears them in 128 s); trunk report pass on 320 nets; flat timing +0.421 / +0.038 ns; window +0.001 to +0.055 ns; flat power 48.44 mW; SIGNOFF PASS with --record; final.def 0279e6bd
