@@ -173,9 +173,10 @@ read, its beat 1 waits on buffer word 0 and is released at 198 cycles,
 because the read limit of the buffer lifts only at the read's end. The run
 fails if either distance varies over its windows.
 
-The twelve runs take 14 to 17 s of CPU together, against the 40 s that the
-sign-off command allows, and no run takes more than about 3 s (``closing``,
-1.31 ms simulated). The symbol generator is a class in ``tb/divrx_tb_pkg.sv``,
+On a quiet machine the twelve runs took 14 to 17 s of CPU together in
+release 2.1, against the 40 s that the sign-off command allows, and no run
+more than about 3 s (``closing``, 1.31 ms simulated at 7.518 ns, 1.26 ms at
+6.666 ns). The symbol generator is a class in ``tb/divrx_tb_pkg.sv``,
 because its methods are compiled once, where the bench's own functions are
 copied into every call.
 

@@ -16,6 +16,10 @@ foreach file [list $sdc_file $::env(READBACK_NETLIST) {*}$::env(READBACK_LEFS) {
 }
 source flow/common.tcl
 
+# The flow's constraint reader tightens the clock transition to its build
+# target. The read-back keeps the constraints' own 0.5 ns limit.
+set clock_slew_target 0.5
+
 # a fresh session with the netlist alone
 foreach lef $::env(READBACK_LEFS) {
   read_lef $lef

@@ -1214,3 +1214,14 @@ unchanged. The cut by change (rows G1 to G6, above) was measured on the
 first build only; the release's top differs from it in the trunks' and the
 signal nets' wiring, and its own power in the flat ``workload`` run is
 34 uW lower.
+
+Release 3.0 at 150 MHz
+----------------------
+
+The speed grade's power is recorded with its timing in ``runs/speed.rst``
+(section Power): the same ``make flat-power`` run, window in cycles and
+corner at 6.666 ns give 48.44 mW against release 2.1's 41.93 mW, and 242.7 nJ
+a symbol against 236.9 nJ (+2.4%). The flat power script now reads the
+period from the design description, fails when the bench log prints
+another, and reports the energy per symbol. No breakdown or cut was run
+on the release 3.0 layouts.
