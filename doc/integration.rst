@@ -877,8 +877,10 @@ Figures of the current build
 ----------------------------
 
 The figures are those of release 3.0 at ``LANES`` = 3 and 150 MHz (source
-commit ``71b9be0``), as a ``make signoff`` in a clean checkout of that commit
-gave them, all 11 of its steps passing. The partition and the top were signed
+commit ``121e408``), as a ``make signoff`` in a clean checkout of ``71b9be0``
+gave them. That commit differs from the release in the hand-off's constraint
+read-back alone; its run passed 10 of its 11 steps, and its ``make handoff``
+passed once the release's read-back script was in place. The partition and the top were signed
 off there in ``build/signoff/divrx_comb`` and ``build/signoff/divrx`` with
 SIGNOFF PASS (30 and 31 checks passed and none failed, ``lock`` and
 ``record`` included), and the project's own checks and the partition's
@@ -959,8 +961,8 @@ figures with those of release 2.1, the 133 MHz product.
      - 320, all pass
      - trunk report
    * - IR drop, VDD and VSS
-     - 0.057% (0.68 mV), 0.066% (0.80 mV)
-     - 0.130% (1.56 mV), 0.114% (1.37 mV), and 0.187% over both levels
+     - 0.095% (1.14 mV), 0.072% (0.86 mV)
+     - 0.159% (1.90 mV), 0.160% (1.92 mV), and 0.253% over both levels
      - sign-off, IR summary
    * - Power at typical, sign-off run (partition: its ``forward`` run)
      - 18.53 mW

@@ -79,3 +79,27 @@ holds no marker, nor do the main decks' reports (``front``, ``back``,
 in every top run; density was not checked. A first start of this run in
 another build folder stopped at once, since that folder held no partition
 sign-off report for the black box, and is not counted.
+
+Release 3.0
+-----------
+
+Review row X4: the extra rules were run once on the release 3.0 top, the
+``final.def`` and ``final.gds`` of the working build (``final.def``
+``0279e6bd...``, GDS ``b6a14927...``, the same files as the clean-checkout
+builds of ``71b9be0``), with the same one-key copy of the configuration::
+
+    sed 's/^extra_rules = false/extra_rules = true/' signoff/divrx.toml > build/divrx_extra_rules.toml
+    signoff run build/divrx_extra_rules.toml --only drc -j 2 --out build/signoff_try/drc_extra
+
+Result: ``PASS  drc  3 of 3 items passed, 6404 s`` (862 rules run). The main
+decks' reports (``front``, ``back``, ``wells``) hold no marker. The extra
+rules' report holds one: ``M4.d`` (Metal4 area at least 0.144 um2), a
+0.21 by 0.67 um polygon at x 1234.0 um, y 2331.3 to 2332.0 um, 1.4 um inside
+``u_comb1``'s north edge. The top has no wire there; the partition's own
+``scan_out[0]`` net has a Metal4 stub with its via to Metal5 at that place
+(x 381.6 um, y 732.06 to 732.48 um in the partition), and the partition's
+sign-off, which runs the extra rules on its whole GDS, has no marker in any
+of its extra reports. The partitions are black boxes in the top's run;
+whether the marker is a partition shape cut at the box was not traced, and
+it is listed as open. Density was not checked. The run took 107 minutes beside
+the other runs of the release.

@@ -1,6 +1,175 @@
 Release runs
 ============
 
+Release 3.0
+-----------
+
+Release 3.0 is the source of commit ``121e408``: the 150 MHz speed grade,
+``core_clk`` at 6.666 ns at the same slow aged corner (specification, Speed
+grade; review rows K1, K2, X1 to X5, E1; ``runs/speed.rst``). The function,
+the ports, the cycle behaviour at every port, the trunk rule, the corners and
+the modes are release 2.1's. Release 2.1 stays the 133 MHz product.
+
+Release 3.0 against release 2.1, from the whole sign-off runs
+(``runs/signoff.csv``), the flat power runs and the project's own checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``divrx_comb`` 2.1
+     - ``divrx_comb`` 3.0
+     - ``divrx`` 2.1
+     - ``divrx`` 3.0
+   * - Period
+     - 7.518 ns
+     - 6.666 ns
+     - 7.518 ns
+     - 6.666 ns
+   * - Setup slack, slow aged
+     - +0.408 ns
+     - +0.224 ns
+     - +0.411 ns
+     - +0.441 ns (flat +0.421)
+   * - Hold slack, fast
+     - +0.060 ns
+     - +0.038 ns
+     - +0.115 ns
+     - +0.105 ns (flat +0.038)
+   * - Block power, flat, ``workload``, typical
+     -
+     -
+     - 41.93 mW
+     - 48.44 mW (+15.5%)
+   * - Energy per symbol, flat, ``workload``
+     -
+     -
+     - 236.9 nJ
+     - 242.7 nJ (+2.4%)
+   * - Block power, flat, idle and memory test
+     -
+     -
+     - 8.99, 73.59 mW
+     - 11.14 (+23.9%), 84.17 mW (+14.4%)
+   * - Sign-off power (``power_mw``), typical
+     - 16.10 mW
+     - 18.53 mW
+     - 81.60 mW
+     - 93.43 mW
+   * - Sign-off ``workload_energy_nj``
+     - 5,342 nJ
+     - 5,451 nJ
+     - 10,157 nJ
+     - 10,314 nJ
+   * - Clock power in the sign-off run
+     - 1.65 mW
+     - 2.16 mW
+     - 3.81 mW
+     - 4.22 mW
+   * - Cells placed
+     - 7,583
+     - 7,938
+     - 16,985
+     - 17,485
+   * - Cell area, utilization
+     - 150,735 um2, 52.48%
+     - 155,008 um2, 52.34%
+     - 313,621 um2, 50.37%
+     - 316,838 um2, 50.37%
+   * - Outline
+     - 1,459.68 x 729.54 um
+     - 1,467.36 x 733.32 um
+     - 3,157.92 x 3,160.08 um
+     - 3,172.80 x 3,175.20 um
+   * - Clock slew, worst pin; SRAM clock pins
+     - 0.479 ns
+     - 0.328 ns; 0.208 ns
+     - 0.237 ns
+     - 0.229 ns; 0.186 ns
+   * - Partitions' registers against the top's, flat
+     -
+     -
+     - +0.123 to +0.014 ns
+     - +0.001 to +0.055 ns
+   * - Trunk nets, all on their layers
+     - 113
+     - 142
+     - 311
+     - 320
+   * - IR drop, worst rail
+     - 0.066%
+     - 0.095%
+     - 0.130%
+     - 0.160%
+   * - Global-route overflow before detailed routing
+     - 1 track, 1 gcell
+     - 4 tracks, 4 gcells
+     - none
+     - none
+
+What was run:
+
+- ``make signoff`` from a clean checkout of ``71b9be0`` (the commit that
+  recorded both levels' sign-off figures), with an empty build folder and an
+  empty HOME: 10 of 11 steps passed in 5,327 s. Both sign-off runs gave
+  SIGNOFF PASS with ``lock`` and ``record`` (partition 30 checks, 663 s; top
+  31, 1,369 s), and every own check passed, but ``make handoff`` stopped at
+  the constraint read-back, whose session sources the flow's constraint
+  reader without the flow's settings: ``can't read "::clock_slew_target"``.
+  Commit ``121e408`` gives the read-back the constraints' own 0.5 ns and
+  changes nothing else that a layout or a sign-off run reads.
+- ``make handoff`` in that build with ``121e408``'s
+  ``flow/handoff_sdc_check.tcl`` in place: PASS, 31 files in
+  ``build/handoff`` (the manifest names ``71b9be0-dirty``). The hand-off
+  timing table gives setup +0.224 and +0.441 ns aged (+0.355 and +0.788 ns
+  fresh), hold +0.038 and +0.105 ns, flat +0.421 and +0.038 ns.
+- ``make signoff`` from a clean checkout of ``121e408`` was started after
+  the fix and had not ended when this record was written; it is not counted
+  here.
+- ``signoff run signoff/divrx_comb.toml --release`` and then
+  ``signoff/divrx.toml --release`` in the clean build of ``71b9be0``, with
+  their own ``--out``: SIGNOFF PASS at both (30 checks in 597 s, 31 in
+  1,100 s, ``lock`` and ``record`` included). ``git diff 71b9be0 121e408``
+  touches ``flow/handoff_sdc_check.tcl`` and records only, none of which a
+  sign-off run reads.
+- Both levels' whole sign-off with ``--record`` in the working build, on the
+  same layouts: SIGNOFF PASS (29 and 30 checks, ``record`` written).
+- ``make rebuild-2.1`` alone on a quiet machine at the start of the work, 8
+  threads: PASS in 348 s, both release 2.1 hashes (``02a60a94...`` and
+  ``40f22c5e...``).
+- CI (``.ci/run``) on a clean checkout of ``71b9be0`` with an empty HOME: 24
+  passed, 0 failed in 1,483 s. The later commits change the hand-off
+  read-back and records only.
+- The kit's extra DRC rules on the top (``runs/extra_drc.rst``): ``drc``
+  PASS in 6,404 s, one ``M4.d`` marker in the extra report, open.
+
+Full SHA-256 of the release files, the same in the working build and the
+two clean builds of ``71b9be0`` (the ``make signoff`` and a layout build
+beside it):
+
+.. code-block:: text
+
+   divrx_comb final.def 325bd1c44aa7077e344ea2b57722c6acec38c5af2b15e69dcd79000f082e7553
+   divrx_comb final.gds c0d24208642334ab6fb28f7ec674830291f3708096edc2e07c4d178c98161cb0
+   divrx      final.def 0279e6bd56b060a37db1fbf0b369f83ee8d72b556c6e6b76707c044a1ca767f4
+   divrx      final.gds b6a149271e61c39dd0d3b806cf116313edd6225f0227ac79e55af07f09392dfa
+
+Sign-off excerpts (clean build of ``71b9be0``, release runs):
+
+.. code-block:: text
+
+   divrx_comb  figures: period_ns=6.666 setup_slack_ns=0.22446 hold_slack_ns=0.03795 power_mw=18.526
+               SIGNOFF PASS divrx_comb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   divrx       figures: period_ns=6.666 setup_slack_ns=0.44135 hold_slack_ns=0.10504 power_mw=93.426
+               excepted_endpoints=1304
+               SIGNOFF PASS divrx: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's bounds cover 1,304 endpoints over the modes against release
+2.1's 1,298, with the same 12 exceptions: ``make exception-endpoints`` on
+both releases lists one more antenna diode on the core reset's nets in
+``func`` (15 endpoints against 14) and in ``shift`` (515 against 513), and
+the same registers.
+
 Release 2.1
 -----------
 

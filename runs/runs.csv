@@ -110,3 +110,5 @@ divrx,21,6f8f690,route,,,,0,0,,,trunk buffer moved 10.08 um along its row and tu
 divrx_comb,14,a0c0f29,signoff_record,0.224,0.000,0.038,4,0,155008,52.34,partition core from growth measured at 6.666 ns (1.056 x 1.058): 1467.36 x 733.32 um; final.def 325bd1c4 in three builds; SIGNOFF PASS with --record
 divrx,22,a0c0f29,signal_route,,,,,,,,first top on the new partition outline: signal route call with the exact solver circled over 17 minutes (13 to 22 violations) and was stopped
 divrx,23,888a8f8,signoff_record,0.441,0.000,0.105,0,0,316838,50.37,release 3.0 top: signal route calls ahead of the last leave their violations to the next (85 to 106 left; last call clears them in 128 s); trunk report pass on 320 nets; flat timing +0.421 / +0.038 ns; window +0.001 to +0.055 ns; flat power 48.44 mW; SIGNOFF PASS with --record; final.def 0279e6bd
+divrx_comb,15,71b9be0,signoff_clean,0.224,0.000,0.038,4,0,155008,52.34,release 3.0 layouts: make signoff from a clean checkout (10 of 11 steps; make handoff's read-back failed and passed with 121e408's script); final.def 325bd1c4 as the working build; SIGNOFF PASS (30 checks) with lock and record; signoff run --release PASS (30 checks; 597 s)
+divrx,24,71b9be0,signoff_clean,0.441,0.000,0.105,0,0,316838,50.37,release 3.0 layouts: the same clean run; final.def 0279e6bd in three builds; SIGNOFF PASS (31 checks) with lock and record; signoff run --release PASS (31 checks; 1100 s); own checks all pass; extra DRC rules: drc PASS with one M4.d marker in the extra report (open)

@@ -220,7 +220,7 @@ routing.
 Release 3.0 at 6.666 ns
 -----------------------
 
-The release layouts (source ``71b9be0``; partition ``final.def``
+The release layouts (source ``121e408``; partition ``final.def``
 ``325bd1c4...``, top ``0279e6bd...``) timed by the same checks as above
 (``CHECK_ENDPOINTS=3.0``, slow aged, ``func``). Every class passes; the
 rows give the classes of the first table and the paths into the SRAMs.
@@ -241,8 +241,8 @@ rows give the classes of the first table and the paths into the SRAMs.
    * - partition
      - reset recovery
      - +0.067 ns
-     - +0.247 ns
-     - ``u_config.shadow_weights[28]``; ``u_address.lane_valid[2]`` +0.311 ns
+     - +0.224 ns (sign-off report)
+     - ``g_bank[0].u_rmw.written_valid``; ``u_address.lane_valid[2]`` +0.311 ns
    * - partition
      - SRAM read into its register
      - +0.805 ns
@@ -278,6 +278,14 @@ rows give the classes of the first table and the paths into the SRAMs.
      - over +1.0 ns
      - +1.688 ns
      - ``u_readout0`` ``B_MEN`` from ``u_input.in_cfg``
+
+The endpoint dump missed the partition's worst recovery path: the sign-off
+report and the aging check give ``g_bank[0].u_rmw.written_valid`` at
++0.224 ns from ``core_rst_n`` (path group ``asynchronous``), where the dump
+lists that endpoint at +0.520 ns and the class's worst at +0.247 ns. The
+table takes the report's figure; why the dump's per-endpoint search gives
+another path there was not traced, so its recovery figures may read high.
+Every other row agrees with the sign-off reports where both give the path.
 
 The sign-off runs give +0.224 ns (partition) and +0.441 ns (top) of setup
 slack and +0.038 and +0.105 ns of hold at the fast corner. Flat timing gives

@@ -5,14 +5,15 @@ modem. It takes the two receive paths from the equalizer, erases impulse
 noise, weights every value by the SNR of its subband, accumulates the repeated
 copies of each coded bit in SRAM sum banks and sends 6-bit LLRs to the FEC
 decoder through an asynchronous FIFO. It is implemented on IHP SG13G2 at
-133 MHz in the slow corner (1.08 V, 125 C) with the 7% aging derate of the
-20-year meter grade. The top `divrx` holds the symbol buffer, the clip and
+150 MHz in the slow corner (1.08 V, 125 C) with the 7% aging derate of the
+20-year meter grade (release 3.0); release 2.1 is the same block's 133 MHz
+product. The top `divrx` holds the symbol buffer, the clip and
 distribution logic, the LLR stage and the FIFO; the combining partition
 `divrx_comb` is hardened once and placed four times.
 
 ![Top-level layout](doc/images/divrx.png)
 
-The picture is release 2.1's top, drawn by `make image-top`.
+The picture is release 3.0's top, drawn by `make image-top`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and the order of
 events at them are in [doc/interface.rst](doc/interface.rst), and the review
@@ -20,73 +21,96 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is built at `LANES` = 3. Release 2.1 recovers power at the targets
-of release 2.0: registers that load on a valid are clocked through gates in
-groups at both levels, the memory test is clocked only while it runs, and
-the read registers beside every SRAM load on the edge after each read of
-their port (specification, Power; review rows P1 to P4 and G1 to G6). The
-RTL is frozen at commit `8f6f20a`, with the power breakdown of
-[runs/power.rst](runs/power.rst) as its reason. The testbench is locked for
-this release, and the sign-off's list of open items is now
-[tb/pending](tb/pending). The
-table gives release 2.1 (source commit `a907e67`): both levels as `make
-signoff` built them from a clean checkout of that commit, with the figures
-of that run ([runs/release.rst](runs/release.rst)) and of the project's own
-checks on the same layouts; the last column gives release 2.0. Timing is
-the worst over the five corners and both modes.
+The design is built at `LANES` = 3. Release 3.0 is the block's 150 MHz
+speed grade: `core_clk` at 6.666 ns at the same slow aged corner, with the
+derates, uncertainties, budgets, trunk rule, corners and modes of release
+2.1 (specification, Speed grade; review rows K1, K2, X1 to X5 and E1). The
+cycle behaviour at every port is release 2.1's. The RTL is frozen at commit
+`d4740ac`, with the timing of the release 2.1 layouts at 6.666 ns as its
+reason ([runs/speed.rst](runs/speed.rst)). The testbench stays locked, and
+the sign-off's list of open items is [tb/pending](tb/pending). The table
+gives release 3.0 (source commit `121e408`): both levels as `make signoff`
+built them from a clean checkout of `71b9be0`, whose layouts and sign-off
+inputs are those of `121e408`, with the figures of that run ([runs/release.rst](runs/release.rst)) and of the project's own checks
+on the same layouts; the last column gives release 2.1 at 7.518 ns. Timing
+is the worst over the five corners and both modes.
+[runs/speed.rst](runs/speed.rst), [runs/release.rst](runs/release.rst),
 [runs/power.rst](runs/power.rst), [runs/read_out_gap.rst](runs/read_out_gap.rst),
-[runs/trunks.rst](runs/trunks.rst), [runs/clock_v2.rst](runs/clock_v2.rst),
-[runs/spares.rst](runs/spares.rst) and [runs/release.rst](runs/release.rst)
-describe the runs.
+[runs/trunks.rst](runs/trunks.rst), [runs/clock_v2.rst](runs/clock_v2.rst)
+and [runs/spares.rst](runs/spares.rst) describe the runs.
 
-| Target | Limit | `divrx_comb` | `divrx` | Release 2.0 (partition / top) |
+| Target | Limit | `divrx_comb` | `divrx` | Release 2.1 (partition / top) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (30 / 31 checks) |
-| Block power, flat, `workload`, typical | at least 15% below release 2.0 (60.77 mW) | 6.21 mW a copy | 41.93 mW (-41.4%), 17.07 mW of it the top's own | 71.49 mW (11.95 / 23.70 mW) |
-| Power, sign-off run, typical | | 16.10 mW (`forward` run) | 81.60 mW, each partition at its own run | 21.48 / 110.15 mW |
-| Energy of the sign-off run (`workload_energy_nj`) | | 5,342 nJ | 10,157 nJ | 7,128 / 13,712 nJ |
-| Block power, flat, idle and during the memory test | | | 8.99 and 73.59 mW | 51.28 and 106.82 mW |
-| Setup slack, slow aged | >= 0 ns | +0.408 ns | +0.411 ns; flat timing +0.410 ns | +0.528 / +0.483 ns |
-| Hold slack, every corner | >= 0 ns | +0.060 ns (fast) | +0.115 ns (fast); flat timing +0.060 ns (fast) | +0.015 / +0.110 ns |
-| Partition registers against the top's, flat | | | +0.123 ns (slow aged) to +0.014 ns (fast and fast aged), the partitions now behind, open | -0.097 to -0.066 ns |
-| Clock slew at every clock pin | <= 0.5 ns | pass, 0.479 ns | pass, 0.237 ns | 0.287 / 0.225 ns |
+| Core clock period | 6.666 ns | 6.666 ns | 6.666 ns | 7.518 ns |
+| Setup slack, slow aged | >= 0 ns | +0.224 ns | +0.441 ns; flat timing +0.421 ns | +0.408 / +0.411 ns |
+| Hold slack, every corner | >= 0 ns | +0.038 ns (fast) | +0.105 ns (fast); flat timing +0.038 ns (fast) | +0.060 / +0.115 ns |
+| Partition registers against the top's, flat | within 0.10 ns | | +0.001 ns (slow aged) to +0.055 ns (fast aged) | +0.123 to +0.014 ns |
+| Clock slew at every clock pin | <= 0.5 ns; SRAM clock pins <= 0.25 ns | pass, 0.328 ns; SRAM pins 0.208 ns | pass, 0.229 ns; SRAM pins 0.186 ns | 0.479 / 0.237 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns, 8 | pass | pass | pass |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 113 nets, pass | 311 nets, pass | 48 / 227 nets, pass |
-| Global-route overflow before detailed routing | none | 1 track in 1 gcell, open | none | none / 20 tracks in 19 gcells |
-| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 226.8 of 250 um | 286 in 22 clusters, worst 420.9 of 500 um | 130 / 286 |
-| Utilization, cells and macros over core | 52% within half a point | 52.48% | 50.37% (no target) | 52.22% / 50.32% |
-| Outline | 1,120,000 um2; 10,560,000 um2, 3,250 um a side | 1,459.68 x 729.54 um (1,064,895 um2) | 3,157.92 x 3,160.08 um (9,979,318 um2) | the same |
-| Cells placed | | 7,583 | 16,985 | 7,533 / 16,468 |
-| Cells at synthesis | planned 13,000 and 10,000, corrected | 5,176 | 10,571 of its own | 5,056 / 10,293 |
-| Memory test length | | 11,529 cycles | 12,043 cycles (90.5 us) | the same |
-| Static IR drop per rail | 1.5% each level | 0.066% | 0.130% (0.187% both levels), each partition at its own run | 0.075% / 0.195% |
+| Block power, flat, `workload`, typical | | 7.30 to 7.32 mW a copy | 48.44 mW, 19.18 mW of it the top's own | 41.93 mW (6.21 / 17.07 mW) |
+| Energy per symbol, flat, `workload` | within 10% of release 2.1 | | 242.7 nJ (+2.4%) | 236.9 nJ |
+| Block power, flat, idle and during the memory test | | | 11.14 and 84.17 mW | 8.99 and 73.59 mW |
+| Power, sign-off run, typical | | 18.53 mW (`forward` run) | 93.43 mW, each partition at its own run | 16.10 / 81.60 mW |
+| Energy of the sign-off run (`workload_energy_nj`) | | 5,451 nJ | 10,314 nJ | 5,342 / 10,157 nJ |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 142 nets, pass | 320 nets, pass | 113 / 311 nets, pass |
+| Global-route overflow before detailed routing | none | 4 tracks in 4 gcells, open | none | 1 track in 1 gcell / none |
+| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 228.4 of 250 um | 286 in 22 clusters, worst 426.1 of 500 um | 130 / 286 |
+| Utilization, cells and macros over core | 52% within half a point | 52.34% | 50.37% (no target) | 52.48% / 50.37% |
+| Outline | 1,120,000 um2; 10,560,000 um2, 3,250 um a side | 1,467.36 x 733.32 um (1,076,044 um2) | 3,172.80 x 3,175.20 um (10,074,275 um2) | 1,459.68 x 729.54 / 3,157.92 x 3,160.08 um |
+| Cells placed; cell area | | 7,938; 155,008 um2 | 17,485; 316,838 um2 | 7,583 / 16,985; 150,735 / 313,621 um2 |
+| Cells at synthesis | planned 13,000 and 10,000, corrected | 5,196 | 10,703 of its own | 5,176 / 10,571 |
+| Memory test length | | 11,529 cycles | 12,043 cycles (80.3 us) | the same cycles (90.5 us) |
+| Static IR drop per rail | 1.5% each level | 0.095% | 0.160% (0.253% both levels), each partition at its own run | 0.066% / 0.130% |
 | TopMetal2 spacing (wide lines) | 5 um | | pass | pass |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers | 0 / 0 markers |
 | Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786); 1,206 behind a group start mark in an open group (not claimed, row V4) | 709 |
 | Buffer read to partial-sum write | <= 11 edges, fixed | 8 | | 8 |
 | Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 | 6 |
-| Coverage, lines and branches | >= 90% | 99.15%, 99.29% | 99.53%, 99.13% | 99.1% / 99.75%, 99.2% / 99.69% |
-| Mutants, all and control | >= 85%, >= 70% | 90%, 95% | 90%, 90% | 93.3% / 90%, 100% / 95% |
-| Scan chains | 8 and 8 + 1 | 8 of 182 | 8 of 1,066 or 1,067, 1 of 66 | 8 of 180 or 181; 8 of 1,058 or 1,059, 1 of 66 |
+| Coverage, lines and branches | >= 90% | 99.15%, 99.29% | 99.53%, 99.15% | 99.15%, 99.29% / 99.53%, 99.13% |
+| Mutants, all and control | >= 85%, >= 70% | 90%, 95% | 90%, 90% | the same |
+| Scan chains | 8 and 8 + 1 | 8 of 182 | 8 of 1,066 or 1,067, 1 of 66 | the same |
 
 Both levels give SIGNOFF PASS and [tb/pending](tb/pending) is empty.
-`make signoff` from a clean checkout of commit `a907e67` beside the lock,
-with an empty build folder and an empty HOME, passed all 11 of its steps in
-5,332 s. It built the partition byte for byte as the first 2.1 build had it
-(`final.def` `02a60a94...`) and the top as a scratch build of the same flow
-had it (`40f22c5e...`), gave both SIGNOFF PASS with `lock` and `record`
-(partition 30 checks, top 31), and passed every own check: clock slew, both
-trunk reports, spare maps, TopMetal2 spacing, flat timing, timing with and
+`make signoff` from a clean checkout of commit `71b9be0` beside the lock,
+with an empty build folder and an empty HOME, ran all 11 of its steps in
+5,327 s, and 10 passed. It built both levels byte for byte as the working
+build and a second clean build beside it had them (partition `final.def`
+`325bd1c4...`, top `0279e6bd...`), gave both SIGNOFF PASS with `lock` and
+`record` (partition 30 checks, top 31), and passed every own check: clock
+slew with the SRAM clock pins, both trunk reports, spare maps, TopMetal2
+spacing, flat timing with the window between the levels, timing with and
 without aging, IR summary, the strict antenna deck at both levels, the flat
-power (41.93 mW), the scan flush, the memory test's scan unload, reset,
-latency and `make handoff` (31 files). The first 2.1 build (source
-`bed1b72`) failed the top's trunk report on 2 of 311 nets; its trunk route
-was corrected for the release (review row W3,
-[runs/trunks.rst](runs/trunks.rst)).
+power (48.44 mW), the scan flush, the memory test's scan unload, reset and
+latency. Its last step, `make handoff`, stopped at the constraint read-back,
+whose session lacked the flow's new clock slew setting. Commit `121e408`
+changes that read-back script alone (nothing that a layout or a sign-off run
+reads), and `make handoff` with it then passed in the same build (31
+files). A `make signoff` from a clean checkout of `121e408` was started and
+had not ended when these records were written; it is not counted.
 
 ### Closed
 
+- Release 3.0's speed grade: both levels SIGNOFF PASS at 6.666 ns with the
+  bench as locked and no timing exception added. The release 2.1 layouts
+  failed at the new period on the equalizer handshake (-0.442 ns), the input
+  stage's squares (-0.426 ns), the threshold (-0.119 ns) and the partition's
+  weighting (-0.062 ns); the SRAM reads kept +0.80 ns, since every read
+  register is clocked behind its own read gate (rows K2 and E1,
+  [runs/speed.rst](runs/speed.rst)).
+- Row K1: both design descriptions give 6.666 ns, every script that runs a
+  bench or turns cycles into time reads the period from them, and the flat
+  power run fails on a bench log at another period
+  (`tests/test_flat_power.py`).
+- Row X1: no stage that changes the layout stops on wall time; two builds
+  side by side gave the same `final.def` at both levels.
+- Rows X2 and X3: both trees are built to 0.35 ns and the SRAM clock pins
+  held to 0.25 ns; the partitions' registers are clocked within 0.10 ns of
+  the top's at every corner (flat timing checks it).
+- Row X4: the kit's extra DRC rules run on the release 3.0 top, `drc` PASS
+  in 6,404 s ([runs/extra_drc.rst](runs/extra_drc.rst)); one marker stays
+  open (below).
 - Release 2.1's power recovery (review rows P1 to P4, G1 to G6): the block's
   flat power on the `workload` run 41.4% below release 2.0's by the same
   script, run, window and corner, with the bench locked, both levels
@@ -94,7 +118,7 @@ was corrected for the release (review row W3,
   netlists at both levels.
 - Row W1 at the top (no global-route overflow before detailed routing) and
   row W2 (the routed slew repair stops the stage when it cannot run).
-- Row W3: both trunk reports pass from the flow (113 and 311 trunk nets).
+- Row W3: both trunk reports pass from the flow (release 3.0: 142 and 320 trunk nets).
   The top's trunk route no longer keeps a strip beside each buffer SRAM
   free, which it had put on the side away from the pins and which kept a
   trunk from a leaf buffer, and its mirror rounds try the buffers of the
@@ -139,9 +163,10 @@ was corrected for the release (review row W3,
   partition's LEF and Liberty for five corners, and both signed off (SIGNOFF
   PASS); spare cells at both levels with their rule; flat timing across the
   hierarchy meets setup and hold at every corner and in both modes.
-- Releases 1.2, 1.3 and 2.0 stay buildable: `make rebuild-1.2`, `make
-  rebuild-1.3` and `make rebuild-2.0` lay them out from their release
-  commits' trees and hold each `final.def` to its released SHA-256.
+- Releases 1.2, 1.3, 2.0 and 2.1 stay buildable: `make rebuild-1.2`, `make
+  rebuild-1.3`, `make rebuild-2.0` and `make rebuild-2.1` lay them out from
+  their release commits' trees and hold each `final.def` to its released
+  SHA-256.
 - Hand-off views with `make handoff` (below), and the integration guide
   ([doc/integration.rst](doc/integration.rst)), which says how a chip runs
   the memory test and reads its flags.
@@ -153,22 +178,12 @@ was corrected for the release (review row W3,
   mark_in_group_cycles`), beyond the 1,089 cycles of the symbol-spacing
   goal. The specification does not claim the goal for this case (review row
   V4); the goal's own figure, 709 cycles, is the workload's.
-- The partition's global route keeps 1 track of overflow in 1 gcell at the
-  west end of a channel between its banks before detailed routing (release
-  2.0: none; the gated design's first layout: 10), which the detailed route
-  clears (review row W1; `make pin-edge-congestion-divrx_comb`). The
-  channel's horizontal layers are full along its whole length; spare
-  clusters kept out of the mouths, wider blockages at the mouths and a
-  smaller Metal3 cut each left 1 to 24 edges over
-  ([runs/read_out_gap.rst](runs/read_out_gap.rst), release 2.1).
-- The top's signal route gives each call of the detailed router a wall-time
-  limit of 300 s. A call that reaches it stops where the machine's load has
-  brought it, so the layout then differs from build to build: the first 2.1
-  flow reached it and gave three different tops in five builds of one flow,
-  none of them its release run's `44f723e4...`
-  ([runs/trunks.rst](runs/trunks.rst)). The release flow's first call ends
-  by itself (176 s in the clean run), and its top came out the same in both
-  builds; the limit stays.
+- The partition's global route keeps 4 tracks of overflow in 4 gcells,
+  each 1 track over the adjusted capacity with free tracks beneath it, at
+  the west ends of banks 1 and 3 where their read-modify-write data nets
+  meet (release 2.1: 1 in 1), which the detailed route clears (review rows W1
+  and X5, [runs/speed.rst](runs/speed.rst)). Three changes tried in release
+  2.1 left 1 to 24 edges over ([runs/read_out_gap.rst](runs/read_out_gap.rst)).
 - The buffer SRAMs read 86 words a symbol more than the function needs: an
   odd beat reads again the word that port B read one beat before (about
   1.6 mW by the access count). Removing it changes the symbol buffer's read
@@ -185,21 +200,81 @@ was corrected for the release (review row W3,
 - Flat timing reads the partitions' parasitics for the nets that cross into
   a partition, so its hold at partition inputs is pessimistic by about
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
-- The partitions' registers are clocked 0.123 ns after the top's at the
-  slow aged corner in release 2.1 (+0.123 to +0.014 ns over the corners;
-  the first 2.1 build: +0.092 to -0.005 ns; release 2.0: 0.097 ns ahead).
-  The gated trees changed both levels' insertion delays and the release's
-  trunks load the top's tree less, and the branch's balance, set from the
-  views, was not traced again ([runs/clock_v2.rst](runs/clock_v2.rst) holds
-  release 2.0's trace); flat timing passes with it.
 - Not run: metal fill and the kit's density rules, which belong to the
-  chip's fill run. The kit's extra DRC rules take 49 to 75 minutes on one core
-  and are not part of `make signoff`; they were run once on the release 2.0
-  top and passed with no marker in 2,926 s
-  ([runs/extra_drc.rst](runs/extra_drc.rst)).
+  chip's fill run. The kit's extra DRC rules take about an hour on one core
+  at the top and are not part of `make signoff`; they were run once on the
+  release 3.0 top ([runs/extra_drc.rst](runs/extra_drc.rst)).
+- The top's signal route runs its last call until it ends by itself: the
+  calls ahead of it leave their last violations to the next call, and the
+  last one takes the exact solver, whose search only wall time would bound.
+  On the release top the four calls ahead of it left 85 to 106 violations
+  and the last cleared them in 128 s; on an earlier layout a call that took
+  the exact solver from the start circled for over 17 minutes before it was
+  stopped.
+- The kit's extra DRC rules on the top leave one `M4.d` marker (Metal4 area at
+  least 0.144 um2) 1.4 um inside `u_comb1`'s north edge, where the top has no wire
+  and the partition's own `scan_out[0]` net has a Metal4 stub; the
+  partition's own run of the extra rules has no marker, and the cause was
+  not traced ([runs/extra_drc.rst](runs/extra_drc.rst)).
+- The partition's hold slack is +0.038 ns at the fast corner (release 2.1:
+  +0.060 ns) and flat timing's +0.038 ns, both positive.
+- The endpoint dump that groups the timing by class missed the partition's
+  worst recovery path (+0.247 ns against the sign-off report's +0.224 ns);
+  the record takes the report's figure, and the dump's cause was not traced
+  ([runs/speed.rst](runs/speed.rst)).
 - The partition keeps its router's route under the trunk rule: its trunk
   wire at the default width stands only at pins, within the 2.0 um
   pin-access allowance, and its trunk report passes.
+
+## Release 3.0
+
+Release 3.0 is the source of commit `121e408`: the block's 150 MHz speed
+grade, `core_clk` at 6.666 ns at the slow aged corner with release 2.1's
+derates, uncertainties, budgets in nanoseconds, trunk rule, corners and
+modes. The function and the cycle behaviour at every port are release
+2.1's; release 2.1 stays the 133 MHz product.
+
+- Measurement first ([runs/speed.rst](runs/speed.rst)): the release 2.1
+  layouts timed at 6.666 ns by the sign-off's timing alone and by flat
+  timing, endpoints grouped by class. Failing: the equalizer handshake
+  (`eq_valid` to `u_input.eq_ready`, -0.442 ns), the input stage's squares
+  (-0.426 ns, 16 endpoints), the threshold (-0.119 ns) and the partition's
+  weighting (-0.062 ns). The SRAM reads kept +0.80 ns (row K2).
+- Changes: `eq_ready`'s next value formed from registers for each outcome of
+  the inputs (row E1, proven equal to release 2.1's module); synthesis and
+  layout at the new period; setup repair on the partition's global routes;
+  both trees built to 0.35 ns (row X2); the partitions' branch aimed
+  0.08 ns early (row X3); the partition's core sized from growth measured at
+  6.666 ns; a trunk buffer moved along its row where mirroring leaves no
+  choice; signal route calls bounded by iterations, not wall time (row X1).
+  No timing exception was added.
+- Figures beside release 2.1: setup +0.408 to +0.224 ns and +0.411 to
+  +0.441 ns, flat +0.421 ns; hold +0.060 to +0.038 ns and +0.115 to
+  +0.105 ns; flat block power 41.93 to 48.44 mW (+15.5% against the period
+  ratio of 12.8%), energy per symbol 236.9 to 242.7 nJ (+2.4%), idle 8.99
+  to 11.14 mW and during the memory test 73.59 to 84.17 mW; sign-off
+  power 16.10 to 18.53 mW and 81.60 to 93.43 mW, energy 5,342 to 5,451 nJ
+  and 10,157 to 10,314 nJ; cells placed 7,583 to 7,938 and 16,985 to
+  17,485, cell area 150,735 to 155,008 um2 and 313,621 to 316,838 um2,
+  utilization 52.48% to 52.34% and 50.37%.
+- `make rebuild-2.1` rebuilds both release 2.1 layouts from commit
+  `a907e67`'s tree and holds each `final.def` to its released SHA-256; it
+  passed alone on a quiet machine in 348 s at 8 threads.
+- What was run ([runs/release.rst](runs/release.rst)): `make signoff` from
+  a clean checkout of `71b9be0`, 10 of 11 steps, and `make handoff` there
+  with `121e408`'s read-back script (above); `signoff run signoff/NAME.toml --release` on both levels in the
+  clean build of `71b9be0`, SIGNOFF PASS at both (30 and 31 checks, `record`
+  included, 597 and 1,100 s), whose sign-off inputs are `121e408`'s; both
+  levels' whole sign-off with `--record` in the working build; the release
+  2.1 layouts timed at 6.666 ns; `make flat-power-idle` and `make
+  flat-power-bist` on the working build's layouts, the same files; the kit's
+  extra DRC rules on the top; `make rebuild-2.1`; CI (`.ci/run`) on a clean
+  checkout of `71b9be0` with an empty HOME, 24 passed and 0 failed in 25
+  minutes.
+- Still open: the partition's 4 tracks of global-route overflow in 4 gcells
+  (row X5), the buffer SRAMs' 86 surplus reads a symbol, the symbol behind a
+  group start mark inside an open group (1,206 cycles), metal fill and
+  density, and the other items under Open.
 
 ## Release 2.1
 
@@ -515,9 +590,12 @@ power on the `workload` run, scan flush, the memory test with a scan unload
 of its flags, reset and latency), and ends with `make handoff`. `make
 rebuild-1.2` rebuilds release 1.1's top and release 1.2's ECO top from the
 tree of commit `71c78ba`, `make rebuild-1.3` both levels of release 1.3 from
-commit `c91bd9b`'s tree and `make rebuild-2.0` both levels of release 2.0
-from commit `3d9a767`'s, each held to its released `final.def` SHA-256; they
-need the repository's history and are not part of `make signoff`. `make
+commit `c91bd9b`'s tree, `make rebuild-2.0` both levels of release 2.0
+from commit `3d9a767`'s and `make rebuild-2.1` both levels of release 2.1,
+the 133 MHz product, from commit `a907e67`'s, each held to its released
+`final.def` SHA-256; they need the repository's history and are not part of
+`make signoff`. Release 2.1's top has a wall-time limit in its signal
+route, so run `make rebuild-2.1` alone on a quiet machine. `make
 pin-edge-congestion-LEVEL` gives the global routes' use of the tracks along
 the SRAM pin edges. `make power-breakdown-LEVEL`, `make power-cut
 CUT_FROM=BUILD`, `make flat-power-idle` and `make flat-power-bist` give the
