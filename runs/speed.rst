@@ -163,9 +163,8 @@ Levers, ranked by that table:
 Changes
 -------
 
-Each change below has its reason in the table above or in a review row, and
-each was judged at global route before the layout went on to detailed
-routing.
+Each change below has its reason in the table above, in a review row or in
+a run of this release, named in its row.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +194,7 @@ routing.
      - see Clock below
    * - Signal route calls bounded by iterations (review row X1)
      - the top's 300 s wall-time limit per call
-     - the first call of the top ends by itself after about 560 s
+     - the first build's first call ended by itself after about 560 s
    * - Partitions' branch aimed 0.08 ns early (review row X3)
      - the branch balanced on the global routes left the partitions'
        registers +0.107 ns late in flat timing at slow aged
