@@ -123,9 +123,12 @@ What was run:
   ``build/handoff`` (the manifest names ``71b9be0-dirty``). The hand-off
   timing table gives setup +0.224 and +0.441 ns aged (+0.355 and +0.788 ns
   fresh), hold +0.038 and +0.105 ns, flat +0.421 and +0.038 ns.
-- ``make signoff`` from a clean checkout of ``121e408`` was started after
-  the fix and had not ended when this record was written; it is not counted
-  here.
+- ``make signoff`` from a clean checkout of ``121e408``, started after the
+  fix: the partition's layout (34 s), its sign-off (SIGNOFF PASS, 30
+  checks, 749 s), the top's layout (767 s) and its sign-off (SIGNOFF PASS,
+  31 checks, 1,709 s beside a CI run) passed, with both ``final.def`` files
+  as below. Its own checks and ``make handoff`` had not ended when this
+  record was written, so the run is not counted as a whole.
 - ``signoff run signoff/divrx_comb.toml --release`` and then
   ``signoff/divrx.toml --release`` in the clean build of ``71b9be0``, with
   their own ``--out``: SIGNOFF PASS at both (30 checks in 597 s, 31 in
@@ -138,14 +141,15 @@ What was run:
   threads: PASS in 348 s, both release 2.1 hashes (``02a60a94...`` and
   ``40f22c5e...``).
 - CI (``.ci/run``) on a clean checkout of ``71b9be0`` with an empty HOME: 24
-  passed, 0 failed in 1,483 s. The later commits change the hand-off
-  read-back and records only.
+  passed, 0 failed in 1,483 s; on the records commit ``e380fe5``, after the
+  hand-off fix: 24 passed, 0 failed in 1,852 s, beside the clean run of
+  ``121e408``. The later commits change records only.
 - The kit's extra DRC rules on the top (``runs/extra_drc.rst``): ``drc``
   PASS in 6,404 s, one ``M4.d`` marker in the extra report, open.
 
-Full SHA-256 of the release files, the same in the working build and the
-two clean builds of ``71b9be0`` (the ``make signoff`` and a layout build
-beside it):
+Full SHA-256 of the release files, the same in the working build, the two
+clean builds of ``71b9be0`` (the ``make signoff`` and a layout build beside
+it) and, for both ``final.def`` files, the clean build of ``121e408``:
 
 .. code-block:: text
 

@@ -469,7 +469,9 @@ build (partition on ``a0c0f29``, top on ``888a8f8``, each stage redone only
 where its inputs changed), and from clean checkouts of ``71b9be0`` twice,
 side by side, as the clean ``make signoff`` and as a second layout build
 (``make layout-comb layout-top``) that ran beside it, the sign-off runs and
-the extra DRC. All three gave the same files:
+the extra DRC. All three gave the same files, and the clean
+``make signoff`` of ``121e408`` later gave the same ``final.def`` at both
+levels:
 
 .. code-block:: text
 

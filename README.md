@@ -87,8 +87,11 @@ latency. Its last step, `make handoff`, stopped at the constraint read-back,
 whose session lacked the flow's new clock slew setting. Commit `121e408`
 changes that read-back script alone (nothing that a layout or a sign-off run
 reads), and `make handoff` with it then passed in the same build (31
-files). A `make signoff` from a clean checkout of `121e408` was started and
-had not ended when these records were written; it is not counted.
+files). A `make signoff` from a clean checkout of `121e408` built both
+levels to the same `final.def` again and passed its first four steps (both
+layouts, and both sign-off runs with SIGNOFF PASS, 30 and 31 checks); its
+own checks and hand-off had not ended when these records were written, so
+that run is not counted as a whole.
 
 ### Closed
 
@@ -268,9 +271,9 @@ modes. The function and the cycle behaviour at every port are release
   levels' whole sign-off with `--record` in the working build; the release
   2.1 layouts timed at 6.666 ns; `make flat-power-idle` and `make
   flat-power-bist` on the working build's layouts, the same files; the kit's
-  extra DRC rules on the top; `make rebuild-2.1`; CI (`.ci/run`) on a clean
-  checkout of `71b9be0` with an empty HOME, 24 passed and 0 failed in 25
-  minutes.
+  extra DRC rules on the top; `make rebuild-2.1`; CI (`.ci/run`) on clean
+  checkouts of `71b9be0` and of the records commit `e380fe5` with an empty
+  HOME, 24 passed and 0 failed each (25 and 31 minutes).
 - Still open: the partition's 4 tracks of global-route overflow in 4 gcells
   (row X5), the buffer SRAMs' 86 surplus reads a symbol, the symbol behind a
   group start mark inside an open group (1,206 cycles), metal fill and
