@@ -355,10 +355,13 @@ bist-unload: $(TOP)/$(SCAN_STAGE).odb $(COMB)/$(SCAN_STAGE).odb
 reset-xcheck:
 	$(check_env) $(PYTHON) scripts/reset_xcheck.py --work $(CHECKS)/reset_xcheck
 
+reset-test-mode:
+	$(check_env) $(PYTHON) scripts/reset_test_mode.py --work $(CHECKS)/reset_test_mode
+
 latency-check:
 	$(check_env) $(PYTHON) scripts/latency_check.py --work $(CHECKS)/latency
 
-.PHONY: scan-flush-comb scan-flush-top reset-xcheck latency-check
+.PHONY: scan-flush-comb scan-flush-top reset-xcheck reset-test-mode latency-check
 
 # Layout and timing checks beyond sign-off, on the final layouts. LAYOUT_DEF
 # names another layout of the level. Timing reads the netlists and

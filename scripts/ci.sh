@@ -45,6 +45,7 @@ signoff_step early_divrx signoff/divrx.toml --early build/divrx/synth.v -j "$JOB
 
 # own simulation checks on the RTL
 step reset_xcheck make reset-xcheck
+step reset_test_mode make reset-test-mode
 step latency make latency-check
 step buffer_window "$PYTHON" scripts/buffer_window_check.py --work build/ci/buffer_window
 step bist_faults "$PYTHON" scripts/bist_faults.py --work build/ci/bist_faults

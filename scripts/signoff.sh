@@ -24,6 +24,7 @@ step scan_flush_comb make scan-flush-comb SCAN_STAGE=final
 step scan_flush_top make scan-flush-top SCAN_STAGE=final
 step bist_unload make bist-unload SCAN_STAGE=final
 step reset_xcheck make reset-xcheck
+step reset_test_mode make reset-test-mode
 step latency make latency-check
 
 # hand-off views from the signed-off layouts

@@ -13,6 +13,8 @@ module divrx_resets (
 );
 
   logic both_rst_n;
+  logic flag_set_n;
+  logic test_clear;
   logic clear_flag;
   logic flag_meta;
   logic flag_seen;
@@ -31,9 +33,16 @@ module divrx_resets (
   // low only while both resets are asserted
   assign both_rst_n = core_rst_n | fec_rst_n;
 
-  // clear request flag, preset by an overlap of the resets
-  always_ff @(posedge core_clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
+  // In test_mode the synchronizers are bypassed, so no domain can be held in
+  // reset after the release. There an overlap of the resets clears both
+  // pointers itself, in each domain while both are in reset, and starts no
+  // handshake: the flag is not preset and is cleared with the pointers.
+  assign flag_set_n = both_rst_n | test_mode;
+  assign test_clear = test_mode & ~both_rst_n;
+
+  // clear request flag, preset by an overlap of the resets in function
+  always_ff @(posedge core_clk or negedge flag_set_n) begin
+    if (!flag_set_n) begin
       clear_flag <= 1'b1;
     end else if (write_clear) begin
       clear_flag <= 1'b0;
@@ -65,7 +74,7 @@ module divrx_resets (
     end
   end
 
-  assign write_clear = clear_req & ack_seen;
+  assign write_clear = (clear_req & ack_seen) | test_clear;
 
   // FEC side of the handshake
   always_ff @(posedge fec_clk or negedge both_rst_n) begin
@@ -80,13 +89,13 @@ module divrx_resets (
     end
   end
 
-  assign read_clear = req_seen & ~clear_ack;
+  assign read_clear = (req_seen & ~clear_ack) | test_clear;
 
   // The FEC side cannot see the request until several cycles after the
   // overlap, so it follows the flag through its own synchronizer, preset
   // with the flag, to hold its reset from the first moment.
-  always_ff @(posedge fec_clk or negedge both_rst_n) begin
-    if (!both_rst_n) begin
+  always_ff @(posedge fec_clk or negedge flag_set_n) begin
+    if (!flag_set_n) begin
       fec_flag_meta <= 1'b1;
       fec_flag_seen <= 1'b1;
     end else begin
