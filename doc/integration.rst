@@ -225,11 +225,14 @@ cycle, so no path runs from an input pin to an output pin.
 During accumulation the top reads the symbol buffer on both of its ports,
 and a buffer write cannot share a port with such a read. ``eq_ready`` is
 therefore 0 for 172 cycles of each symbol, from the cycle before the first
-read to the cycle before the short last beat, and up to 177 cycles when a
-beat that would write a word not yet read is already waiting. A beat that
-you offer in that window, data or configuration, is taken in order once the
-read has ended. The input therefore needs 684 cycles for the 512 beats of a
-symbol, and the spacing measured at full input rate is in the figures table.
+read to the cycle before the short last beat. The read of a symbol starts
+only once its energy and threshold are known, so at full input rate the next
+symbol's first buffer write (beat 1) waits about 24 cycles before the read
+starts, and ``eq_ready`` is 0 for 196 cycles in a row every symbol (189 with
+a seven-beat configuration packet between the symbols). A beat that you
+offer in that window, data or configuration, is taken in order once the read
+has ended. The input therefore needs 708 cycles a symbol, and the spacing
+measured at full input rate is in the figures table.
 
 ``llr_ready`` must change only at ``fec_clk`` edges, also while ``fec_rst_n``
 is asserted, because it reaches the FIFO's read pointer. Drive it from a
@@ -620,11 +623,14 @@ Running the test
    ``bist_start`` at 0 since before the last release of ``core_rst_n``, and
    ``core_clk`` at 150 MHz. The test starts from any state of the function,
    so a running block needs no reset first.
-2. Keep ``bist_start`` at 0 for at least 8 ``core_clk`` cycles after the
-   release, then raise it. The core domain leaves reset at the second or
-   third edge after the release, and the level must then see a 0 through the
-   pin register and the partitions' input register before a rise counts as a
-   start.
+2. Keep ``bist_start`` at 0 until ``eq_ready`` has risen after the
+   release, and for at least 8 ``core_clk`` cycles after that, then raise
+   it. ``eq_ready`` rises at the edge after the core domain leaves reset,
+   which is the second or third edge after ``core_rst_n`` alone rises, and
+   about eight edges of each clock later after both resets together, once
+   the clear handshake has ended. The level must then see a 0 through the
+   pin register and the partitions' input register before a rise counts as
+   a start.
 3. Wait for ``bist_done``. Keep ``scan_en`` at 0 and ``core_rst_n`` high
    until then, because a reset aborts the test and ``scan_en`` voids it:
    the shift scrambles the test registers, and only both resets together

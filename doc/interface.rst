@@ -361,6 +361,8 @@ Input and buffer
 A beat is taken at each ``core_clk`` edge at which ``eq_valid`` and
 ``eq_ready`` are both 1. ``eq_ready`` depends only on registers, never on
 ``eq_valid``, ``eq_cfg``, ``eq_last`` or ``eq_data`` in the same cycle.
+``eq_valid`` may fall before its beat is taken, and the beat is then not
+taken.
 
 .. list-table::
    :header-rows: 1
@@ -377,8 +379,12 @@ A beat is taken at each ``core_clk`` edge at which ``eq_valid`` and
        and is taken in order once the read has ended. ``eq_ready`` is 0 for
        172 cycles, from the cycle before the first read to the cycle before
        the short last beat, which reads port A alone, so no write meets a
-       port B read. It stays 0 up to 177 cycles when a beat that would write
-       a word not yet read is already waiting. The testbench's
+       port B read. At full input rate the next symbol's beat 1, its first
+       buffer write (word 0), waits about 24 cycles before that, because
+       the read starts only once the symbol's energy and threshold are
+       known, and the 172 cycles follow at once. ``eq_ready`` is then 0 for
+       196 cycles in a row every symbol, or 189 with a seven-beat packet
+       between the symbols. The testbench's
        ``buffer_window`` run offers the next beat at each of these offsets,
        and every symbol arrives whole and every LLR matches the reference
        model.
@@ -507,7 +513,9 @@ Resets
 
 Both clocks must run while a reset is asserted and until the handshake has
 completed, because the synchronous copies and the handshake advance only on
-clock edges. A reset shorter than its minimum is outside this description.
+clock edges. Outside a reset and the clear handshake, either clock may stop
+and restart without loss. A reset shorter than its minimum is outside this
+description.
 
 Memory test
 ~~~~~~~~~~~
@@ -535,7 +543,9 @@ passes the top's pin register and then its own input register.
      - The symbol being taken, the accumulation and the read-out are
        abandoned. From the start until the next core reset ``eq_ready`` is
        0, no ``psum_rd`` is issued and no LLR word is written. Words already
-       committed to the FIFO are still delivered to the FEC side.
+       committed to the FIFO are still delivered to the FEC side. A closing
+       word that is waiting is committed after the core reset that ends the
+       test, before any word of a new group.
    * - End of the test
      - ``bist_done`` rises once every memory of both levels has finished.
        ``bist_fail`` is 1 if any memory failed a compare. It can rise before

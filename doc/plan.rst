@@ -652,11 +652,15 @@ of 10 cycles:
      - 707
 
 Pattern 0 reads out after every symbol, so it sets the worst case at the
-sequencer. The input takes a symbol in 512 cycles, and at ``LANES`` = 3 it
-also waits through the 172 cycles of each accumulation read, so the input
-needs 684 cycles a symbol there. The spacing of symbols at full input rate is
-the larger of the input's and the sequencer's figures, at most 1,047 cycles
-against the limit of 1,089.
+sequencer. The input takes a symbol in 512 cycles. At ``LANES`` = 3 its first
+buffer write also waits about 24 cycles for the read of the symbol before to
+start (below), and then through the 172 cycles of that accumulation read, so
+the input needs 708 cycles a symbol there. The spacing of symbols at full
+input rate is the larger of the input's and the sequencer's figures, at most
+1,047 cycles against the limit of 1,089. These figures count the 512 data
+beats of a symbol and allow a configuration packet of up to seven beats ahead
+of every symbol. With such a packet ahead of every symbol, symbols start 708
+cycles apart at ``LANES`` = 3 and 1,041 at ``LANES`` = 1.
 
 The read-out of a symbol starts only after its energy and threshold are
 known, about 26 cycles after its last beat, and the next symbol's first
@@ -693,9 +697,10 @@ pointer's inputs. In ``test_mode`` the synchronizers are bypassed.
        release if a group's read-out was cut
    * - ``fec_rst_n`` alone
      - 8 ``fec_clk`` cycles
-     - ``llr_valid`` 0 from the second ``fec_clk`` edge after assertion
-       (its register takes the synchronously asserted reset copy), read
-       pointer held, the words in the FIFO are delivered after release
+     - ``llr_valid`` 0 from the third ``fec_clk`` edge after assertion
+       (its register takes the synchronously asserted reset copy, two
+       stages behind the synchronizer), read pointer held, the words in the
+       FIFO are delivered after release
    * - both, overlapping by 2 ns or more
      - as above
      - both FIFO pointers cleared
