@@ -40,15 +40,20 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fec_clk] -
 set_false_path -hold -from [get_clocks fec_clk] -to [get_clocks core_clk]
 
 # Raw resets
-# core_rst_n is asynchronous. It clears the reset synchronizers and the clear
-# handshake at once and is released through them, so its paths are bounded
-# rather than timed against a clock.
+# core_rst_n is asynchronous. In func it clears the reset synchronizers and
+# the clear handshake at once and is released through them. In shift
+# test_mode bypasses the synchronizers, so the pin reaches every core-domain
+# register with a reset, and the tester changes it only while both clocks are
+# stopped, 40 ns or more from any edge of either (specification, Resets). Its
+# paths are therefore bounded rather than timed against a clock, and in shift
+# the bound of 40 ns brings every change to its registers before the next edge.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
-# The release is synchronized, so removal from the raw pin is not checked.
+# Removal is not checked, because in func the release is synchronized and in
+# shift no clock edge comes within 40 ns before a change.
 set_false_path -hold -from [get_ports core_rst_n]
 # fec_rst_n is asynchronous, and is bounded like core_rst_n.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports fec_rst_n]
-# The release is synchronized, so removal from the raw pin is not checked.
+# Removal is not checked, for the reason given for core_rst_n.
 set_false_path -hold -from [get_ports fec_rst_n]
 
 # Pin budgets against the mean clock arrival at the registers

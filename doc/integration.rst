@@ -399,7 +399,8 @@ hold false paths have the same start and end points as the bounds.
      - 7
      - the first stages of the read pointer's synchronizer (6) and of the
        clear acknowledgment (1), for the same reason.
-   * - ``core_rst_n``, maximum delay 6.666 ns, removal not checked
+   * - ``core_rst_n``, maximum delay of the shorter clock period
+       (6.666 ns in ``func``, 40 ns in ``shift``), removal not checked
      - 15
      - 263
      - In ``func`` the two reset synchronizer stages, the flip-flops of the
@@ -407,10 +408,13 @@ hold false paths have the same start and end points as the bounds.
        bypass mux and a diode, which end there. In ``shift`` ``test_mode``
        bypasses the synchronizers, so the raw reset reaches every core-domain
        flip-flop with a reset, the partitions' ``core_rst_n`` pins and the
-       diodes on that net. The reset is asserted asynchronously and released
-       through the synchronizer, so its release is timed from the
-       synchronizer's last stage, not from the pin. In ``test_mode`` the
-       tester holds the reset far longer than the bound (see Resets).
+       diodes on that net. In ``func`` the reset is asserted asynchronously
+       and released through the synchronizer, so its release is timed from
+       the synchronizer's last stage, not from the pin. In ``shift`` the
+       tester changes it only while both clocks are stopped, 40 ns or more
+       from any edge (specification, Resets), so the bound brings every
+       change to its registers before the next edge and no edge comes
+       close enough before a change for removal to matter.
    * - ``fec_rst_n``, the same
      - 14
      - 14
@@ -501,9 +505,11 @@ The FIFO pointers have no other clear than the power-up row. Both clocks
 must run while a reset is asserted and until the clear handshake has
 completed, which takes about eight edges of each clock after the overlap
 ends. Both domains stay in reset until then, even if both resets have risen.
-In ``test_mode`` the handshake can no longer hold either domain in reset, so
-a tester that asserts both resets must keep them asserted for at least 16
-``fec_clk`` cycles after the later one falls before it releases either.
+In ``test_mode`` change the resets only as the tester rule of the
+specification's Resets section allows, with both clocks stopped. An overlap
+of both resets there starts no handshake: it clears both pointers while both
+resets are asserted and both clocks run, and both domains leave reset with
+the FIFO empty.
 
 After ``core_rst_n`` rises, the core domain leaves reset at the second
 ``core_clk`` edge (or the third, if the rise meets the synchronizer's setup

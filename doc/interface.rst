@@ -517,6 +517,11 @@ clock edges. Outside a reset and the clear handshake, either clock may stop
 and restart without loss. A reset shorter than its minimum is outside this
 description.
 
+These tables hold with ``test_mode`` at 0. In ``test_mode`` the resets follow
+the tester rule of the specification (Resets), and an overlap of both clears
+both pointers while both resets are asserted, so both domains leave reset
+with the FIFO empty and no handshake.
+
 Memory test
 ~~~~~~~~~~~
 

@@ -681,8 +681,9 @@ Resets
 asynchronously and released through a two-stage synchronizer in its own
 domain. The logic whose outputs feed a FIFO pointer (the LLR stage's write
 control, and the FEC side's read control) takes a copy of its reset that is
-asserted and released synchronously, so that no asynchronous edge reaches a
-pointer's inputs. In ``test_mode`` the synchronizers are bypassed.
+asserted and released synchronously, so that in function no asynchronous
+edge reaches a pointer's inputs. In ``test_mode`` the synchronizers are
+bypassed, under the tester rule below.
 
 .. list-table::
    :header-rows: 1
@@ -708,11 +709,11 @@ pointer's inputs. In ``test_mode`` the synchronizers are bypassed.
      - as above
      - both FIFO pointers cleared, or neither
 
-The FIFO pointers are cleared by a handshake that either clears both or
-neither. An overlap of the two resets presets a request flag. An overlap
-shorter than the flag's minimum pulse width (under 1 ns at the slow corner)
-may leave it unset, so 2 ns is the overlap that the specification promises
-to act on. The core side then asks the FEC side to clear its read pointer,
+In function the FIFO pointers are cleared by a handshake that either clears
+both or neither. An overlap of the two resets presets a request flag. An
+overlap shorter than the flag's minimum pulse width (under 1 ns at the slow
+corner) may leave it unset, so 2 ns is the overlap that the specification
+promises to act on. The core side then asks the FEC side to clear its read pointer,
 waits for the acknowledgment, clears its write pointer and drops the
 request. Both domains are held in reset until the handshake has completed,
 and the FEC side leaves reset at least two ``fec_clk`` edges after it sees
@@ -720,11 +721,18 @@ the request drop, so that it never reads a write pointer in mid-clear. At
 power-up both resets must be asserted together for at least 8 ``fec_clk``
 cycles.
 
-In ``test_mode`` the reset synchronizers are bypassed, so the handshake can
-no longer hold either domain in reset. A tester that asserts both resets
-together in ``test_mode`` must keep them asserted for at least 16
-``fec_clk`` cycles after the later one falls, which covers the handshake's
-two synchronizer round trips, before it releases either.
+In ``test_mode`` the reset synchronizers are bypassed, so each raw reset
+reaches every register of its domain that has a reset, and nothing can hold
+a domain in reset after the release. The tester therefore changes
+``core_rst_n`` and ``fec_rst_n`` in ``test_mode`` only while both clocks are
+stopped, at least 40 ns (one shift period) after the last edge of either
+clock and at least 40 ns before the next. An overlap of the two resets in
+``test_mode`` starts no handshake. While both resets are asserted, each side
+clears its own pointer on every edge, the pointer synchronizers take the
+cleared values and the request flag is cleared, so both domains leave reset
+with the FIFO empty. To reset both domains in ``test_mode``, assert both
+resets, run both clocks for at least 16 cycles of each with both resets
+asserted, and then release them.
 
 Floorplan
 ---------

@@ -359,6 +359,15 @@ Own check scripts
    * - ``make reset-xcheck``
      - Ports and reset state known after a reset from an unknown state
      - CI and ``make signoff``
+   * - ``make reset-test-mode``
+     - A reset of both domains in ``test_mode`` on a loaded FIFO, at
+       ``LANES`` = 3 and 1: held 16, 34 and 197 ``fec_clk`` cycles with
+       either reset first, with ``test_mode`` back to 0 five core cycles
+       after the release, and with both clocks stopped 40 ns around each
+       change. Both pointers are 0 at the release, no word comes before new
+       LLRs, and a whole group of 205 words follows. Seen failing in every
+       case on the RTL before the pointer clear in ``test_mode``
+     - CI and ``make signoff``
    * - ``scripts/lanes_workload.py``
      - The ``workload`` run at ``LANES`` = 1 and 2
      - CI
