@@ -21,3 +21,9 @@ proc signal_route_options {call last} {
   }
   return {}
 }
+
+# Extraction of the layout with the trunks held widened, where two trunks at
+# the rule's spacing touch: keep the result despite such faults.
+proc held_extraction_options {} {
+  return {-allow_connection_faults}
+}
