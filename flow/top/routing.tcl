@@ -137,11 +137,11 @@ proc estimate_with_lef_vias {} {
   }
 }
 
-proc read_extracted_corners {stem} {
+proc read_extracted_corners {stem {options {}}} {
   dict for {layer ohms} [lef_cut_resistances] {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
-  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES)
+  extract_parasitics -ext_model_file $::env(EXTRACTION_RULES) {*}$options
   write_spef $stem.spef
   set input [open $stem.spef]
   set text [read $input]
@@ -165,9 +165,9 @@ proc read_extracted_corners {stem} {
 # the global route had given 0.39 ns (runs/release.rst, release 2.0).
 # Returns the nets whose wires were taken off for the router. A layout that
 # cannot be extracted, or a report line that cannot be read, stops the stage.
-proc repair_routed_slew {stem skip limit_ns} {
+proc repair_routed_slew {stem skip limit_ns {extraction_options {}}} {
   set block [ord::get_db_block]
-  read_extracted_corners $stem
+  read_extracted_corners $stem $extraction_options
   set_max_transition $limit_ns [current_design]
 
   # the pin nearest its slew limit on the extracted routes

@@ -223,6 +223,10 @@ set clock_slew_target 0.35
 set routed_slew_limit 0.85
 set route_setup_margin 0.3
 set route_calls 5
+# Calls after the last that go on from its wires, with the same solver,
+# while violations of signal nets remain. The last call can leave a few at an
+# SRAM's pin row, and the next one routes the nets around them afresh.
+set route_extra_calls 2
 # Each signal route call is bounded by its iterations, not by wall time, so
 # that a loaded machine gives the same layout.
 set route_call_iterations 20

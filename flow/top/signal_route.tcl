@@ -100,8 +100,8 @@ report_global_overflow trunks
 # seventeen minutes, and the next one starts on other choices. The calls
 # ahead of the last leave their last violations to the next call.
 proc route_signal_calls {first} {
-  global trunk_dir max_routing_layer held route_calls route_call_iterations free_margin
-  for {set call $first} {$call <= $route_calls} {incr call} {
+  global trunk_dir max_routing_layer held route_calls route_extra_calls route_call_iterations free_margin
+  for {set call $first} {$call <= $route_calls + $route_extra_calls} {incr call} {
     set options {}
     if {[llength [info commands signal_route_options]] > 0} {
       set options [signal_route_options $call $route_calls]
@@ -118,12 +118,16 @@ proc route_signal_calls {first} {
     # their wires go, and the router takes their pins afresh.
     puts "trunks: [free_violation_nets $trunk_dir/signal_drc.rpt [concat $held VDD VSS] $free_margin] nets freed beside the violations"
   }
-  return $call
+  error "trunks: signal route calls $first to [expr {$call - 1}] leave violations on signal nets"
 }
 set last_call [route_signal_calls 1]
 
 # Slew on the extracted signal routes, with the trunks still held, and the
-# nets of the resized drivers routed again (flow/top/routing.tcl)
+# nets of the resized drivers routed again (flow/top/routing.tcl). Two held
+# trunks at the rule's spacing touch, since each is widened by the rule's
+# extra spacing, so this extraction keeps its result despite faults: every
+# signal net is clean by the calls above, and the spliced layout is checked
+# whole.
 define_corners slow fast fast_aged
 foreach {corner files} [list slow $liberty_files fast $fast_liberty_files fast_aged $fast_aged_liberty_files] {
   foreach liberty $files {
@@ -135,7 +139,11 @@ read_constraints
 set_corner
 set_propagated_clock [all_clocks]
 global_route -start_incremental
-set touched [repair_routed_slew $trunk_dir/eco [concat $held VDD VSS] $routed_slew_limit]
+set extraction_options {}
+if {[llength [info commands held_extraction_options]] > 0} {
+  set extraction_options [held_extraction_options]
+}
+set touched [repair_routed_slew $trunk_dir/eco [concat $held VDD VSS] $routed_slew_limit $extraction_options]
 global_route -end_incremental
 puts "trunks: slew repair routes [llength $touched] nets again"
 if {[llength $touched] > 0} {
