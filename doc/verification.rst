@@ -379,7 +379,9 @@ Own check scripts
        rule set on the trunk layers only, the trunks alone, held widened by
        the margin, spliced back under the rule, the list of trunks off their
        layers, the tree buffer mirrored at a long piece off the layers (and
-       none beside a piece far from every buffer), and a failure on a
+       none beside a piece far from every buffer), a buffer moved along its
+       row by the shift and, where nearer sites are taken, by twice it, and
+       none into taken sites or off its row, and a failure on a
        tapered, unrouted or missing trunk, a via name with two definitions,
        wiring it cannot read, a listed net without a long piece and a buffer
        outside the rows' orientations

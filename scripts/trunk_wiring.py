@@ -404,9 +404,9 @@ def mirror(args):
     on the trunk layers passes within the allowance of the piece, nearest
     first and each once: such trunks take the tracks over the pin. With
     --shift, once none is left, the own buffer is moved along its row by that
-    distance toward its output's loads, into free sites, and turned so that
-    its output faces them: its input then stands clear of the trunks that
-    come down to the row beside it."""
+    distance to twice it, both included, toward its output's loads, into the
+    nearest free sites, and turned so that its output faces them: its input
+    then stands clear of the trunks that come down to the row beside it."""
     routed_text = read_text(args.routed)
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", routed_text)[1])
     names = names_of(args.nets)
@@ -466,8 +466,9 @@ def mirror(args):
         taken = [(other_x, other_x + round(sizes[other_master][0] * units))
                  for other, (other_master, other_x, other_y, _) in placed.items()
                  if other != instance and other_y == y and other_master in sizes]
-        start = x + step * round(args.shift * units / site) * site
-        for target in range(start, start + step * round(args.shift * units / site) * site, step * site):
+        sites = round(args.shift * units / site)
+        start = x + step * sites * site
+        for target in range(start, start + step * (sites + 1) * site, step * site):
             if row[0][0] <= target and target + width <= row[0][1] and \
                     not any(target < high and low < target + width for low, high in taken):
                 unflipped = orient in ("N", "FS")

@@ -436,6 +436,21 @@ def test_mirror_moves_a_buffer_with_no_choice_left_toward_its_loads(tmp_path):
     assert verdict(result) == f"trunk wiring: 0 tree buffers mirrored, layout written to {out}"
 
 
+def test_mirror_moves_a_buffer_to_twice_the_shift_where_nearer_sites_are_taken(tmp_path):
+    # a flop takes every place from 10.08 um to just under 20.16 um east of
+    # root_core, so it moves to the far end of its window
+    blocker = "    - drive sg13g2_buf_1 + PLACED ( 40000 60000 ) N ;"
+    layout = (CASES / "global.def").read_text().replace("COMPONENTS 4 ;", ROW_LINE + "COMPONENTS 4 ;").replace(
+        blocker, "    - drive sg13g2_dfrbp_1 + PLACED ( 37280 79600 ) N ;")
+    result, out, tried = shift_case(tmp_path, layout)
+    assert result.returncode == 0
+    assert ("trunk wiring: root_core moved +20.16 um along its row and turned from N to FN at the off-layer piece "
+            "of core_clk") in result.stdout
+    assert out.read_text() == layout.replace("- root_core sg13g2_buf_4 + PLACED ( 29600 79600 ) N ;",
+                                             "- root_core sg13g2_buf_4 + PLACED ( 49760 79600 ) FN ;")
+    assert tried.read_text() == "core_clk root_core\ncore_clk root_core/moved\n"
+
+
 def test_mirror_moves_no_buffer_into_taken_sites_or_off_its_row(tmp_path):
     blocker = "    - drive sg13g2_buf_1 + PLACED ( 40000 60000 ) N ;"
     for layout in [
