@@ -19,9 +19,9 @@ dict for {layer adjustment} $layer_adjustments {
 # the kit's rule allows; those violations go once the trunks are written
 # back at their own width, so only violations of a signal net count here.
 # The spliced layout is checked whole (flow/top/route_check.tcl).
-# The nets that a violation of a signal net names, and those of every
-# standard cell within margin um of it, lose their wires; held nets and
-# supplies are never freed.
+# The nets that a violation of a signal net names, those of every standard
+# cell within margin um of it and those of the macro pins within margin um of
+# it lose their wires; held nets and supplies are never freed.
 proc free_violation_nets {report held margin} {
   set block [ord::get_db_block]
   set stream [open $report]
@@ -55,11 +55,15 @@ proc free_violation_nets {report held margin} {
     set box [odb::new_Rect [expr {[dbu $x1] - $reach}] [expr {[dbu $y1] - $reach}] \
       [expr {[dbu $x2] + $reach}] [expr {[dbu $y2] + $reach}]]
     foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock] && [[[$inst getBBox] getBox] overlaps $box]} {
-        foreach iterm [$inst getITerms] {
-          if {[$iterm getNet] ne "NULL"} {
-            dict set names [[$iterm getNet] getName] 1
-          }
+      if {![[[$inst getBBox] getBox] overlaps $box]} {
+        continue
+      }
+      # At a macro's pin row only the pins near the violation count, since
+      # their nets crowd it and the macro has hundreds.
+      set whole [expr {![[$inst getMaster] isBlock]}]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ($whole || [[$iterm getBBox] overlaps $box])} {
+          dict set names [[$iterm getNet] getName] 1
         }
       }
     }
