@@ -401,34 +401,40 @@ hold false paths have the same start and end points as the bounds.
        clear acknowledgment (1), for the same reason.
    * - ``core_rst_n``, maximum delay of the shorter clock period
        (6.666 ns in ``func``, 40 ns in ``shift``), removal not checked
-     - 15
-     - 263
+     - 17
+     - 536
      - In ``func`` the two reset synchronizer stages, the flip-flops of the
-       pointer clear handshake, and the data pins of the ``test_mode``
-       bypass mux and a diode, which end there. In ``shift`` ``test_mode``
-       bypasses the synchronizers, so the raw reset reaches every core-domain
-       flip-flop with a reset, the partitions' ``core_rst_n`` pins and the
-       diodes on that net. In ``func`` the reset is asserted asynchronously
-       and released through the synchronizer, so its release is timed from
-       the synchronizer's last stage, not from the pin. In ``shift`` the
-       tester changes it only while both clocks are stopped, 40 ns or more
+       pointer clear handshake, and the inputs of three gates (the
+       ``test_mode`` bypass mux among them) and a diode, which end there. The reset is
+       asserted asynchronously and released through the synchronizer, so
+       its release is timed from the synchronizer's last stage, not from
+       the pin. In ``shift`` ``test_mode`` bypasses the synchronizers, so
+       the raw reset reaches every core-domain flip-flop with a reset, the
+       partitions' ``core_rst_n`` pins and the diodes on that net, and,
+       through the pointer clear of an overlap, the data pins of both FIFO
+       pointers, their Gray copies and the group flags. There the tester
+       changes the reset only while both clocks are stopped, 40 ns or more
        from any edge (specification, Resets), so the bound brings every
-       change to its registers before the next edge and no edge comes
-       close enough before a change for removal to matter.
+       change to its registers before the next edge and no edge comes close
+       enough before a change for removal to matter.
    * - ``fec_rst_n``, the same
-     - 14
-     - 14
-     - the FEC reset synchronizer, the handshake flip-flops and the bypass
-       mux's data pin, for the same reason.
+     - 16
+     - 38
+     - In ``func`` the FEC reset synchronizer, the handshake flip-flops and
+       the inputs of three gates. In ``shift`` the FEC reset synchronizer,
+       the first stage of the read side's reset copy, the handshake
+       flip-flops and, through the pointer clear, the same pointer and flag
+       data pins as ``core_rst_n``. The reasons are those of
+       ``core_rst_n``.
 
-That is 76 endpoints in ``func`` and 324 in ``shift``, 400 over both modes
-for the bounds. These counts were listed on a build before release 1.1,
-because ``make signoff`` does not run ``make exception-endpoints``. Release
-2.1's sign-off counts 12 exceptions and 1,298 excepted endpoints over both
-modes, with the hold exceptions counted beside the bounds. The partition's
-constraints hold no maximum delay, false path or multicycle path, only the
-case analysis of ``scan_en`` and ``test_mode`` in each mode, and its sign-off
-counts four exceptions with no excepted endpoint.
+That is 80 endpoints in ``func`` and 621 in ``shift``, 701 over both modes
+for the bounds, on the release 3.1 layout (``make exception-endpoints``,
+which ``make signoff`` does not run). Its sign-off counts 12 exceptions and
+1,402 excepted endpoints over both modes, with the hold exceptions counted
+beside the bounds. The partition's constraints hold no maximum delay, false
+path or multicycle path, only the case analysis of ``scan_en`` and
+``test_mode`` in each mode, and its sign-off counts four exceptions with no
+excepted endpoint.
 
 The block contains its own clock trees. ``core_clk`` enters at the middle of
 the west edge on Metal5, and its trunk runs along the west side of the

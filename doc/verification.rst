@@ -530,6 +530,14 @@ answered below by reason, and none by a new test. A held bus would change an
 output outside its valid cycles, which the locked bench does not check; no
 bus is held in release 2.1, so no survivor comes from one.
 
+Release 3.1 changes the top's pointer clear for ``test_mode``. The top's
+whole sign-off run of release 3.1 (``build/signoff/divrx``) catches 27 of 30
+(90%) in the full draw and 19 of 20 (95%) in control logic, with lines at
+99.53% (843 of 847) and branches at 99.15% (349 of 352). Its survivors are
+28, 29 and 34 of the full draw and 101 of the control draw, the same changes
+as release 2.1's mutants of those numbers, answered below. The partition's
+RTL is unchanged.
+
 Surviving mutants
 -----------------
 
