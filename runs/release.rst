@@ -1,6 +1,15 @@
 Release runs
 ============
 
+Release 3.1
+-----------
+
+Release 3.1 is the source of commit ``9e2cd11``: release 3.0 with the reset
+of both domains in ``test_mode`` mended and the tester rule for the raw
+resets in ``test_mode`` stated. Its runs, figures and the one own check
+that fails (the window between the levels' register clocks) are in
+``runs/resets.rst``.
+
 Release 3.0
 -----------
 

@@ -112,3 +112,9 @@ divrx,22,a0c0f29,signal_route,,,,,,,,first top on the new partition outline: sig
 divrx,23,888a8f8,signoff_record,0.441,0.000,0.105,0,0,316838,50.37,release 3.0 top: signal route calls ahead of the last leave their violations to the next (85 to 106 left; last call clears them in 128 s); trunk report pass on 320 nets; flat timing +0.421 / +0.038 ns; window +0.001 to +0.055 ns; flat power 48.44 mW; SIGNOFF PASS with --record; final.def 0279e6bd
 divrx_comb,15,71b9be0,signoff_clean,0.224,0.000,0.038,4,0,155008,52.34,release 3.0 layouts: make signoff from a clean checkout (10 of 11 steps; make handoff's read-back failed and passed with 121e408's script); final.def 325bd1c4 as the working build; SIGNOFF PASS (30 checks) with lock and record; signoff run --release PASS (30 checks; 597 s)
 divrx,24,71b9be0,signoff_clean,0.441,0.000,0.105,0,0,316838,50.37,release 3.0 layouts: the same clean run; final.def 0279e6bd in three builds; SIGNOFF PASS (31 checks) with lock and record; signoff run --release PASS (31 checks; 1100 s); own checks all pass; extra DRC rules: drc PASS with one M4.d marker in the extra report (open)
+divrx,25,f76c87a,signal_route,,,,0,,,,release 3.1 netlist (10719 cells of its own): the fifth signal route call left 7 violations at the pin rows of buffer SRAMs u_readout1 and u_readout3 (Metal2); the slew repair's extraction refused the layout
+divrx,26,f76c87a,signal_route,,,,0,,,,with route_extra_calls 2 in the working tree: the sixth call left none; the extraction refused two held trunks that touch on TopMetal1 (2 nm)
+divrx,27,a23d6be,signoff_record,0.476,0.000,0.077,0,0,316230,50.36,with the held-layout extraction hook: layout passed; SIGNOFF PASS (30 checks); trunk report failed on clknet_11_0__f_core_clk (2.5 um on Metal4); final.def 7894a8de
+divrx,28,55b40d9,signal_route,,,,0,,,,trunk buffer window with its far end: clkbuf_leaf_0_core_clk moved 20.16 um and no trunk off its layers; calls 5 to 7 left 1 2 and 1 violations at u_readout0's pin row and the stage stopped
+divrx,29,9e2cd11,signoff_record,0.476,0.000,0.078,0,0,316230,50.36,release 3.1 top: macro pins beside a violation freed; the fifth call left none; SIGNOFF PASS (30 checks) with --record; final.def 4aca1071; flat +0.421 / +0.038 ns; window -0.154 to -0.084 ns (open); flat power 48.58 mW
+divrx_comb,16,9e2cd11,signoff_record,0.224,0.000,0.038,4,0,155008,52.34,release 3.1: partition unchanged (final.def 325bd1c4); SIGNOFF PASS (29 checks) with --record and the same figures

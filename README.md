@@ -6,14 +6,14 @@ noise, weights every value by the SNR of its subband, accumulates the repeated
 copies of each coded bit in SRAM sum banks and sends 6-bit LLRs to the FEC
 decoder through an asynchronous FIFO. It is implemented on IHP SG13G2 at
 150 MHz in the slow corner (1.08 V, 125 C) with the 7% aging derate of the
-20-year meter grade (release 3.0); release 2.1 is the same block's 133 MHz
+20-year meter grade (release 3.1); release 2.1 is the same block's 133 MHz
 product. The top `divrx` holds the symbol buffer, the clip and
 distribution logic, the LLR stage and the FIFO; the combining partition
 `divrx_comb` is hardened once and placed four times.
 
 ![Top-level layout](doc/images/divrx.png)
 
-The picture is release 3.0's top, drawn by `make image-top`.
+The picture is release 3.1's top, drawn by `make image-top`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and the order of
 events at them are in [doc/interface.rst](doc/interface.rst), and the review
@@ -21,80 +21,87 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is built at `LANES` = 3. Release 3.0 is the block's 150 MHz
-speed grade: `core_clk` at 6.666 ns at the same slow aged corner, with the
-derates, uncertainties, budgets, trunk rule, corners and modes of release
-2.1 (specification, Speed grade; review rows K1, K2, X1 to X5 and E1). The
-cycle behaviour at every port is release 2.1's. The RTL is frozen at commit
-`d4740ac`, with the timing of the release 2.1 layouts at 6.666 ns as its
-reason ([runs/speed.rst](runs/speed.rst)). The testbench stays locked, and
-the sign-off's list of open items is [tb/pending](tb/pending). The table
-gives release 3.0 (source commit `121e408`): both levels as `make signoff`
-built them from a clean checkout of `71b9be0`, whose layouts and sign-off
-inputs are those of `121e408`, with the figures of that run ([runs/release.rst](runs/release.rst)) and of the project's own checks
-on the same layouts; the last column gives release 2.1 at 7.518 ns. Timing
-is the worst over the five corners and both modes.
-[runs/speed.rst](runs/speed.rst), [runs/release.rst](runs/release.rst),
-[runs/power.rst](runs/power.rst), [runs/read_out_gap.rst](runs/read_out_gap.rst),
-[runs/trunks.rst](runs/trunks.rst), [runs/clock_v2.rst](runs/clock_v2.rst)
-and [runs/spares.rst](runs/spares.rst) describe the runs.
+The design is built at `LANES` = 3. Release 3.1 is release 3.0's 150 MHz
+speed grade with one RTL change and one constraint change, both to the
+resets in `test_mode`: a reset of both domains there clears both FIFO
+pointers while both resets are asserted, and the specification's Resets
+section states the tester rule on which the raw resets' removal exceptions
+rest (in `test_mode` the resets change only while both clocks are stopped).
+The function and the cycle behaviour at every port with `test_mode` at 0
+are release 3.0's ([runs/resets.rst](runs/resets.rst)). The testbench stays
+locked, and the sign-off's list of open items is [tb/pending](tb/pending).
+The table gives release 3.1 (source commit `9e2cd11`): the partition, whose
+layout is release 3.0's byte for byte, and the top laid out again, with the
+figures of both levels' sign-off runs with `--record` in the working build
+of that commit and of the project's own checks on the same layouts; the last
+column gives release 3.0. Timing is the worst over the five corners and both
+modes. [runs/resets.rst](runs/resets.rst), [runs/speed.rst](runs/speed.rst),
+[runs/release.rst](runs/release.rst), [runs/power.rst](runs/power.rst),
+[runs/read_out_gap.rst](runs/read_out_gap.rst), [runs/trunks.rst](runs/trunks.rst),
+[runs/clock_v2.rst](runs/clock_v2.rst) and [runs/spares.rst](runs/spares.rst)
+describe the runs.
 
-| Target | Limit | `divrx_comb` | `divrx` | Release 2.1 (partition / top) |
+| Target | Limit | `divrx_comb` | `divrx` | Release 3.0 (partition / top) |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | PASS (31 checks) | PASS (30 / 31 checks) |
-| Core clock period | 6.666 ns | 6.666 ns | 6.666 ns | 7.518 ns |
-| Setup slack, slow aged | >= 0 ns | +0.224 ns | +0.441 ns; flat timing +0.421 ns | +0.408 / +0.411 ns |
-| Hold slack, every corner | >= 0 ns | +0.038 ns (fast) | +0.105 ns (fast); flat timing +0.038 ns (fast) | +0.060 / +0.115 ns |
-| Partition registers against the top's, flat | within 0.10 ns | | +0.001 ns (slow aged) to +0.055 ns (fast aged) | +0.123 to +0.014 ns |
-| Clock slew at every clock pin | <= 0.5 ns; SRAM clock pins <= 0.25 ns | pass, 0.328 ns; SRAM pins 0.208 ns | pass, 0.229 ns; SRAM pins 0.186 ns | 0.479 / 0.237 ns |
+| Sign-off verdict | SIGNOFF PASS | PASS (30 checks in the clean `make signoff`) | PASS (31 checks in the clean `make signoff`) | PASS (30 / 31 checks) |
+| Core clock period | 6.666 ns | 6.666 ns | 6.666 ns | 6.666 ns |
+| Setup slack, slow aged | >= 0 ns | +0.224 ns | +0.476 ns; flat timing +0.421 ns | +0.224 / +0.441 ns; flat +0.421 ns |
+| Hold slack, every corner | >= 0 ns | +0.038 ns (fast) | +0.078 ns (fast); flat timing +0.038 ns (fast) | +0.038 / +0.105 ns; flat +0.038 ns |
+| Partition registers against the top's, flat | within 0.10 ns | | -0.154 ns (slow) to -0.084 ns (fast), outside at slow, slow aged and typical, open | +0.001 to +0.055 ns |
+| Clock slew at every clock pin | <= 0.5 ns; SRAM clock pins <= 0.25 ns | pass, 0.328 ns; SRAM pins 0.208 ns | pass, 0.245 ns; SRAM pins 0.245 ns | 0.328 / 0.229 ns; SRAM pins 0.208 / 0.186 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns, 8 | pass | pass | pass |
-| Block power, flat, `workload`, typical | | 7.30 to 7.32 mW a copy | 48.44 mW, 19.18 mW of it the top's own | 41.93 mW (6.21 / 17.07 mW) |
-| Energy per symbol, flat, `workload` | within 10% of release 2.1 | | 242.7 nJ (+2.4%) | 236.9 nJ |
-| Block power, flat, idle and during the memory test | | | 11.14 and 84.17 mW | 8.99 and 73.59 mW |
-| Power, sign-off run, typical | | 18.53 mW (`forward` run) | 93.43 mW, each partition at its own run | 16.10 / 81.60 mW |
-| Energy of the sign-off run (`workload_energy_nj`) | | 5,451 nJ | 10,314 nJ | 5,342 / 10,157 nJ |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 142 nets, pass | 320 nets, pass | 113 / 311 nets, pass |
-| Global-route overflow before detailed routing | none | 4 tracks in 4 gcells, open | none | 1 track in 1 gcell / none |
-| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 228.4 of 250 um | 286 in 22 clusters, worst 426.1 of 500 um | 130 / 286 |
-| Utilization, cells and macros over core | 52% within half a point | 52.34% | 50.37% (no target) | 52.48% / 50.37% |
-| Outline | 1,120,000 um2; 10,560,000 um2, 3,250 um a side | 1,467.36 x 733.32 um (1,076,044 um2) | 3,172.80 x 3,175.20 um (10,074,275 um2) | 1,459.68 x 729.54 / 3,157.92 x 3,160.08 um |
-| Cells placed; cell area | | 7,938; 155,008 um2 | 17,485; 316,838 um2 | 7,583 / 16,985; 150,735 / 313,621 um2 |
-| Cells at synthesis | planned 13,000 and 10,000, corrected | 5,196 | 10,703 of its own | 5,176 / 10,571 |
-| Memory test length | | 11,529 cycles | 12,043 cycles (80.3 us) | the same cycles (90.5 us) |
-| Static IR drop per rail | 1.5% each level | 0.095% | 0.160% (0.253% both levels), each partition at its own run | 0.066% / 0.130% |
+| Block power, flat, `workload`, typical | | 7.30 to 7.32 mW a copy | 48.58 mW, 19.33 mW of it the top's own | 48.44 mW (19.18 mW the top's own) |
+| Energy per symbol, flat, `workload` | within 10% of release 2.1 (236.9 nJ) | | 243.4 nJ (+2.8%) | 242.7 nJ (+2.4%) |
+| Block power, flat, idle and during the memory test | | | 11.32 and 84.27 mW | 11.14 and 84.17 mW |
+| Power, sign-off run, typical | | 18.53 mW (`forward` run) | 93.58 mW, each partition at its own run | 18.53 / 93.43 mW |
+| Energy of the sign-off run (`workload_energy_nj`) | | 5,451 nJ | 10,330 nJ | 5,451 / 10,314 nJ |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 142 nets, pass | 319 nets, pass | 142 / 320 nets, pass |
+| Global-route overflow before detailed routing | none | 4 tracks in 4 gcells, open | none | 4 tracks in 4 gcells / none |
+| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 228.4 of 250 um | 286 in 22 clusters, worst 419.9 of 500 um | 130 / 286, worst 426.1 um at the top |
+| Utilization, cells and macros over core | 52% within half a point | 52.34% | 50.36% (no target) | 52.34% / 50.37% |
+| Outline | 1,120,000 um2; 10,560,000 um2, 3,250 um a side | 1,467.36 x 733.32 um (1,076,044 um2) | 3,172.80 x 3,175.20 um (10,074,275 um2) | the same |
+| Cells placed; cell area | | 7,938; 155,008 um2 | 17,292; 316,230 um2 | 7,938 / 17,485; 155,008 / 316,838 um2 |
+| Cells at synthesis | planned 13,000 and 10,000, corrected | 5,196 | 10,719 of its own | 5,196 / 10,703 |
+| Memory test length | | 11,529 cycles | 12,043 cycles (80.3 us) | the same |
+| Static IR drop per rail | 1.5% each level | 0.095% | 0.155% (0.250% both levels), each partition at its own run | 0.095% / 0.160% |
 | TopMetal2 spacing (wide lines) | 5 um | | pass | pass |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers | 0 / 0 markers |
-| Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786); 1,206 behind a group start mark in an open group (not claimed, row V4) | 709 |
+| Symbol spacing, full input rate | <= 1,089 cycles | | 709 (`LANES` 1 and 2 in CI: 1,042 and 786); 1,206 behind a group start mark in an open group (not claimed, row V4) | the same |
 | Buffer read to partial-sum write | <= 11 edges, fixed | 8 | | 8 |
 | Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 | 6 |
-| Coverage, lines and branches | >= 90% | 99.15%, 99.29% | 99.53%, 99.15% | 99.15%, 99.29% / 99.53%, 99.13% |
-| Mutants, all and control | >= 85%, >= 70% | 90%, 95% | 90%, 90% | the same |
+| Coverage, lines and branches | >= 90% | 99.15%, 99.29% | 99.53%, 99.15% | the same |
+| Mutants, all and control | >= 85%, >= 70% | 90%, 95% | 90%, 95% | 90%, 95% / 90%, 90% |
 | Scan chains | 8 and 8 + 1 | 8 of 182 | 8 of 1,066 or 1,067, 1 of 66 | the same |
 
-Both levels give SIGNOFF PASS and [tb/pending](tb/pending) is empty.
-`make signoff` from a clean checkout of commit `71b9be0` beside the lock,
-with an empty build folder and an empty HOME, ran all 11 of its steps in
-5,327 s, and 10 passed. It built both levels byte for byte as the working
-build and a second clean build beside it had them (partition `final.def`
-`325bd1c4...`, top `0279e6bd...`), gave both SIGNOFF PASS with `lock` and
-`record` (partition 30 checks, top 31), and passed every own check: clock
-slew with the SRAM clock pins, both trunk reports, spare maps, TopMetal2
-spacing, flat timing with the window between the levels, timing with and
-without aging, IR summary, the strict antenna deck at both levels, the flat
-power (48.44 mW), the scan flush, the memory test's scan unload, reset and
-latency. Its last step, `make handoff`, stopped at the constraint read-back,
-whose session lacked the flow's new clock slew setting. Commit `121e408`
-changes that read-back script alone (nothing that a layout or a sign-off run
-reads), and `make handoff` with it then passed in the same build (31
-files). A `make signoff` from a clean checkout of `121e408` built both
-levels to the same `final.def` again and passed its first four steps (both
-layouts, and both sign-off runs with SIGNOFF PASS, 30 and 31 checks); its
-own checks and hand-off had not ended when these records were written, so
-that run is not counted as a whole.
+Both levels give SIGNOFF PASS and [tb/pending](tb/pending) is empty. The
+project's own checks pass on the release 3.1 layouts but one: flat timing
+meets setup and hold at every corner, and its window between the levels'
+register clocks fails at the slow and typical corners (row X3, under Open).
+`make signoff` from a clean checkout of `9e2cd11` beside the lock, with an
+empty build folder and an empty HOME, ran all 12 of its steps in 4,332 s,
+and 11 passed. It built both levels byte for byte as the working build
+(partition `final.def` `325bd1c4...`, top `4aca1071...`, top GDS
+`0ed5e026...`), gave both SIGNOFF PASS with `lock` and `record` (partition
+30 checks, top 31), passed every own check but the flat timing's window,
+and built the hand-off (31 files); its `scripts` step failed on that window
+alone. `signoff run --release` gave SIGNOFF PASS at both levels in the
+working build (30 and 31 checks).
 
 ### Closed
 
+- Reset of both domains in `test_mode`: the overlap of the resets clears
+  both FIFO pointers while both are asserted and starts no handshake, so
+  both domains leave reset with the FIFO empty and `llr_valid` stays 0
+  until new LLRs are written. `make reset-test-mode` (CI and `make
+  signoff`) applies it at `LANES` = 3 and 1 in seven cases and failed in
+  every one on the RTL before the change (64 stale words)
+  ([runs/resets.rst](runs/resets.rst)).
+- The raw resets' removal exceptions rest on the specification's tester
+  rule for `test_mode` (Resets): either reset changes only while both clocks
+  are stopped, 40 ns or more from any edge, and the 40 ns bound of shift
+  brings each change to its registers before the next edge. The constraints'
+  reasons and the integration guide's exception table give that rule.
 - Release 3.0's speed grade: both levels SIGNOFF PASS at 6.666 ns with the
   bench as locked and no timing exception added. The release 2.1 layouts
   failed at the new period on the equalizer handshake (-0.442 ns), the input
@@ -108,10 +115,10 @@ that run is not counted as a whole.
   (`tests/test_flat_power.py`).
 - Row X1: no stage that changes the layout stops on wall time; two builds
   side by side gave the same `final.def` at both levels.
-- Rows X2 and X3: both trees are built to 0.35 ns and the SRAM clock pins
-  held to 0.25 ns; the partitions' registers are clocked within 0.10 ns of
-  the top's at every corner (flat timing checks it).
-- Row X4: the kit's extra DRC rules run on the release 3.0 top, `drc` PASS
+- Row X2: both trees are built to 0.35 ns and the SRAM clock pins held to
+  0.25 ns (release 3.1: worst pin 0.328 ns in the partition, 0.245 ns at the
+  top).
+- Row X4: the kit's extra DRC rules ran on the release 3.0 top, `drc` PASS
   in 6,404 s ([runs/extra_drc.rst](runs/extra_drc.rst)); one marker stays
   open (below).
 - Release 2.1's power recovery (review rows P1 to P4, G1 to G6): the block's
@@ -176,6 +183,17 @@ that run is not counted as a whole.
 
 ### Open
 
+- Row X3 on the release 3.1 top: flat timing puts the partitions' registers
+  0.154 ns (slow), 0.160 ns (slow aged), 0.108 ns (typical), 0.084 ns (fast)
+  and 0.090 ns (fast aged) ahead of the top's, outside the 0.10 ns window at
+  the slow and typical corners (release 3.0: +0.001 to +0.055 ns), so `make
+  flat-timing` fails. Setup and hold meet flat at every corner (+0.421 and
+  +0.038 ns). The top's tree was built again for the new netlist, and the
+  partitions' branch, aimed 0.08 ns early on the tree step's estimate
+  (0.071 to 0.108 ns early there), came out 0.07 ns earlier still once
+  routed, where release 3.0's came out 0.08 ns later. The branch is not
+  balanced again on the routed layout, and the cause of the difference was
+  not traced ([runs/resets.rst](runs/resets.rst)).
 - A group start mark inside an open group makes the symbol behind it take
   1,206 cycles between symbol starts (top bench, `mark` run, `FIGURE
   mark_in_group_cycles`), beyond the 1,089 cycles of the symbol-spacing
@@ -207,20 +225,27 @@ that run is not counted as a whole.
   chip's fill run. The kit's extra DRC rules take about an hour on one core
   at the top and are not part of `make signoff`; they were run once on the
   release 3.0 top ([runs/extra_drc.rst](runs/extra_drc.rst)).
-- The top's signal route runs its last call until it ends by itself: the
-  calls ahead of it leave their last violations to the next call, and the
-  last one takes the exact solver, whose search only wall time would bound.
-  On the release top the four calls ahead of it left 85 to 106 violations
-  and the last cleared them in 128 s; on an earlier layout a call that took
-  the exact solver from the start circled for over 17 minutes before it was
-  stopped.
-- The kit's extra DRC rules on the top leave one `M4.d` marker (Metal4 area at
+- The top's signal route runs its last call, and up to two more where
+  violations remain, until each ends by itself: the calls ahead of the last
+  leave their last violations to the next call, and the last ones take the
+  exact solver, whose search only wall time would bound. On the release 3.1
+  top the four calls ahead of it left 91 to 114 violations and the fifth
+  cleared them; on earlier layouts of the same netlist, before the nets of
+  the SRAM pins beside a violation were freed as well, calls 5 to 7 left 1
+  or 2 violations at a buffer SRAM's pin row ([runs/resets.rst](runs/resets.rst)).
+- The kit's extra DRC rules were not run on the release 3.1 top (about two
+  hours on one core); the release 3.0 top's run left one marker (below).
+- `make signoff` from a clean checkout of the release 3.1 commit ends with
+  its `scripts` step failed, on the flat timing's window alone (row X3,
+  above); its other 11 steps pass.
+- The kit's extra DRC rules on the release 3.0 top left one `M4.d` marker (Metal4 area at
   least 0.144 um2) 1.4 um inside `u_comb1`'s north edge, where the top has no wire
   and the partition's own `scan_out[0]` net has a Metal4 stub; the
   partition's own run of the extra rules has no marker, and the cause was
   not traced ([runs/extra_drc.rst](runs/extra_drc.rst)).
 - The partition's hold slack is +0.038 ns at the fast corner (release 2.1:
-  +0.060 ns) and flat timing's +0.038 ns, both positive.
+  +0.060 ns), and the top's +0.078 ns (release 3.0: +0.105 ns), on a scan
+  path of the LLR stage; both positive.
 - The endpoint dump that groups the timing by class missed the partition's
   worst recovery path (+0.247 ns against the sign-off report's +0.224 ns);
   the record takes the report's figure, and the dump's cause was not traced
@@ -228,6 +253,50 @@ that run is not counted as a whole.
 - The partition keeps its router's route under the trunk rule: its trunk
   wire at the default width stands only at pins, within the 2.0 um
   pin-access allowance, and its trunk report passes.
+
+## Release 3.1
+
+Release 3.1 is the source of commit `9e2cd11`: release 3.0 with the reset
+of both domains in `test_mode` mended and the tester rule for the raw
+resets in `test_mode` stated ([runs/resets.rst](runs/resets.rst)).
+
+- RTL (`rtl/top/divrx_resets.sv`): `write_clear` and `read_clear` are also
+  asserted while both resets are low with `test_mode` at 1, and the request
+  flag and its FEC-side copy are preset only in function, so an overlap in
+  `test_mode` clears both pointers and starts no handshake. With
+  `test_mode` at 0 the logic is release 3.0's.
+- Constraints: the raw resets' bounds and removal exceptions are unchanged;
+  their reason in shift is the tester rule of the specification's Resets
+  section, which the integration guide's exception table also gives.
+- Documents: the specification's Resets and Throughput sections, the
+  interface's Resets, Input and buffer and Memory test sections, the
+  integration guide's Top ports, Resets, Timing exceptions and Memory test
+  sections, and the verification plan.
+- Layout: the partition's inputs are unchanged and its `final.def` is
+  release 3.0's (`325bd1c4...`); the top was synthesized and laid out again
+  (`final.def` `4aca1071...`, GDS `0ed5e026...`). Four flow changes, each
+  needed by this top: up to two more signal route calls where the last
+  leaves violations; the nets of macro pins beside a violation freed for
+  the next call; the slew repair's extraction of the held layout kept
+  despite two touching held trunks (a tools hook); and the trunk buffer's
+  move window taking its far end, twice the shift.
+- Figures beside release 3.0 (top): setup +0.441 to +0.476 ns, hold +0.105
+  to +0.078 ns, flat timing +0.421 to +0.421 ns (unchanged, a partition path) and +0.038
+  to +0.038 ns; sign-off power 93.43 to 93.58 mW, energy 10,314 to
+  10,330 nJ; cells placed 17,485 to 17,292, cell area 316,838 to
+  316,230 um2; IR drop 0.160% to 0.155%; 320 to 319 trunk nets; excepted
+  endpoints 1,304 to 1,402 (in shift the raw resets now also reach the data pins of the FIFO pointers, their Gray copies and the group flags through the pointer clear of `test_mode`; integration guide, Timing exceptions).
+- What was run ([runs/resets.rst](runs/resets.rst)): `make
+  reset-test-mode` on the new RTL and on `5bedc31`'s; five top layouts in
+  the working build, the last the release; `signoff run --record` at both
+  levels (SIGNOFF PASS, 29 and 30 checks); the project's own checks, `make
+  exception-endpoints`, `make flat-power-idle` and `make flat-power-bist`
+  on the release layouts; `make signoff` from a clean checkout of `9e2cd11`
+  (11 of 12 steps, above); `signoff run --release` at both levels (SIGNOFF
+  PASS, 30 and 31 checks); CI (`.ci/run`) on clean checkouts of `55b40d9`
+  (25 passed, 0 failed, 1,340 s) and of the records commit.
+- Still open: the window between the partitions' register clocks and the
+  top's (above, under Open), and the items that release 3.0 left open.
 
 ## Release 3.0
 
@@ -583,14 +652,15 @@ partition's unit tests at `LANES` 1 to 3, the short workload at `LANES` 1 and
 levels (`scripts/bist_faults.py`), the sign-off command's lock, design, bench,
 coverage and mutant checks on both levels, the partition's flow through placement with its
 floorplan and scan check and an equivalence proof of the placed netlist, the
-early sign-off of both levels, and the reset and latency simulations. It ends
+early sign-off of both levels, and the reset simulations (from an unknown
+state, and of both domains in `test_mode`) and the latency simulation. It ends
 with a line `N passed, N failed`. `make signoff` rebuilds both levels of the
 current release from the committed files to GDS, runs the whole sign-off on
 each and then the project's own checks (clock slew at every clock pin, trunk
 reports, spare maps, TopMetal2 spacing, flat timing, timing with and without
 the aging derate, IR summary, the stricter antenna deck, the block's flat
 power on the `workload` run, scan flush, the memory test with a scan unload
-of its flags, reset and latency), and ends with `make handoff`. `make
+of its flags, both reset checks and latency), and ends with `make handoff`. `make
 rebuild-1.2` rebuilds release 1.1's top and release 1.2's ECO top from the
 tree of commit `71c78ba`, `make rebuild-1.3` both levels of release 1.3 from
 commit `c91bd9b`'s tree, `make rebuild-2.0` both levels of release 2.0
