@@ -209,10 +209,12 @@ working build (30 and 31 checks).
   odd beat reads again the word that port B read one beat before (about
   1.6 mW by the access count). Removing it changes the symbol buffer's read
   scheme and `sym_data` outside valid cycles, and is not done.
-- Two memory-test mutants of the top's draw stand by reason only (verification
-  plan, Surviving mutants): a stuck bit of one stage's test data code, which
-  no fault run reaches, and a partition controller that issues no operation,
-  which the fault runs in `u_comb2` would catch but were not run against.
+- The top's draw leaves four survivors, each answered by reason only
+  (verification plan, Surviving mutants): in the memory test, a stage's
+  hold register stuck at 0, which no functional access meets during a test,
+  and a stuck bit of one stage's test data code, which no fault run reaches;
+  in function, a bank's `read_valid` without its reset and `complete`
+  loaded in every idle cycle, which no input sequence brings to an output.
 - The memory test does not test the banks' port B read path, which the
   function never uses, retention, or faults that March C- does not
   sensitize (specification, Memory test). In simulation a compare of read
