@@ -34,7 +34,7 @@ both clocks are stopped, at least 40 ns after the last edge of either clock
 and before the next. The bound of 40 ns from the pins in shift then brings
 every change to its registers before the next edge, and no edge comes within
 40 ns before a change. The exceptions and their bounds are unchanged. The
-shift mode's recovery from ``core_rst_n`` reads +34.2 ns against that
+shift mode's recovery from ``core_rst_n`` reads +34.1 ns against that
 bound (sign-off, slow corner).
 
 ``make reset-test-mode`` applies a reset of both domains in ``test_mode`` to
