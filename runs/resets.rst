@@ -196,8 +196,9 @@ What was run
   power, scan flush at both levels, the memory test's scan unload, reset
   and latency checks: all pass. Flat timing: setup and hold pass, the
   window fails (above).
-- CI (``.ci/run``) on a clean checkout of ``55b40d9`` with an empty HOME:
-  25 passed, 0 failed, 1,340 s.
+- CI (``.ci/run``) on clean checkouts with an empty HOME: ``55b40d9``, 25
+  passed, 0 failed, 1,340 s; the records commit ``98ccff5``, 25 passed, 0
+  failed, 1,393 s.
 - ``make signoff`` from a clean checkout of ``9e2cd11`` beside the lock,
   with an empty build folder and an empty HOME: 12 steps in 4,332 s, 11
   passed. Both layouts as in the working build (``325bd1c4...``,

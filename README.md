@@ -296,7 +296,8 @@ resets in `test_mode` stated ([runs/resets.rst](runs/resets.rst)).
   on the release layouts; `make signoff` from a clean checkout of `9e2cd11`
   (11 of 12 steps, above); `signoff run --release` at both levels (SIGNOFF
   PASS, 30 and 31 checks); CI (`.ci/run`) on clean checkouts of `55b40d9`
-  (25 passed, 0 failed, 1,340 s) and of the records commit.
+  (25 passed, 0 failed, 1,340 s) and of the records commit `98ccff5`
+  (25 passed, 0 failed, 1,393 s).
 - Still open: the window between the partitions' register clocks and the
   top's (above, under Open), and the items that release 3.0 left open.
 
