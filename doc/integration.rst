@@ -513,9 +513,9 @@ completed, which takes about eight edges of each clock after the overlap
 ends. Both domains stay in reset until then, even if both resets have risen.
 In ``test_mode`` change the resets only as the tester rule of the
 specification's Resets section allows, with both clocks stopped. An overlap
-of both resets there starts no handshake: it clears both pointers while both
-resets are asserted and both clocks run, and both domains leave reset with
-the FIFO empty.
+of both resets there starts no handshake: it clears both pointers and
+``llr_valid`` while both resets are asserted and both clocks run, and both
+domains leave reset with the FIFO empty.
 
 After ``core_rst_n`` rises, the core domain leaves reset at the second
 ``core_clk`` edge (or the third, if the rise meets the synchronizer's setup

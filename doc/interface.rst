@@ -520,7 +520,10 @@ description.
 These tables hold with ``test_mode`` at 0. In ``test_mode`` the resets follow
 the tester rule of the specification (Resets), and an overlap of both clears
 both pointers while both resets are asserted, so both domains leave reset
-with the FIFO empty and no handshake.
+with the FIFO empty and no handshake. ``llr_valid`` is 0 from the first
+``fec_clk`` edge of the overlap until new LLRs are written. A word that is
+offered when the resets are asserted is taken at that edge if ``llr_ready``
+is 1.
 
 Memory test
 ~~~~~~~~~~~

@@ -728,9 +728,10 @@ a domain in reset after the release. The tester therefore changes
 stopped, at least 40 ns (one shift period) after the last edge of either
 clock and at least 40 ns before the next. An overlap of the two resets in
 ``test_mode`` starts no handshake. While both resets are asserted, each side
-clears its own pointer on every edge, the pointer synchronizers take the
-cleared values and the request flag is cleared, so both domains leave reset
-with the FIFO empty. To reset both domains in ``test_mode``, assert both
+clears its own pointer on every edge, the read side clears ``llr_valid`` with
+its pointer, the pointer synchronizers take the cleared values and the
+request flag is cleared, so both domains leave reset with the FIFO empty and
+no word is offered from the first ``fec_clk`` edge of the overlap. To reset both domains in ``test_mode``, assert both
 resets, run both clocks for at least 16 cycles of each with both resets
 asserted, and then release them.
 

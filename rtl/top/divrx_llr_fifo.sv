@@ -124,8 +124,11 @@ module divrx_llr_fifo (
     end
   end
 
+  // Clear the valid flag with the read pointer. In test_mode the clear starts
+  // two edges before the reset copy and the write pointer's synchronizer
+  // catch up, and the old write pointer would otherwise mark word 0 valid.
   always_ff @(posedge fec_clk) begin
-    if (!read_rst_n) begin
+    if (!read_rst_n || read_clear) begin
       llr_valid <= 1'b0;
     end else if (load) begin
       llr_valid <= rd_next_gray != wr_gray_fec;
@@ -140,7 +143,7 @@ module divrx_llr_fifo (
 
   // assertions
   property data_held;
-    @(posedge fec_clk) disable iff (read_rst_n !== 1'b1)
+    @(posedge fec_clk) disable iff (read_rst_n !== 1'b1 || read_clear !== 1'b0)
     llr_valid && !llr_ready |=> $stable(llr_data) && llr_valid;
   endproperty
 

@@ -10,6 +10,8 @@ module test_mode_reset_tb;
   localparam int QUIET_EDGES = 2000;
   localparam int EDGE_LIMIT = 40000;
   localparam int READY_LIMIT = 5000;
+  localparam realtime SETTLE = 0.1;
+  localparam int IDLE_CORE_EDGES = 200;
 
   logic        core_clk = 1'b0;
   logic        fec_clk = 1'b0;
@@ -88,30 +90,55 @@ module test_mode_reset_tb;
 
   // words at the FEC side, stale while watching
   bit watching = 1'b0;
+  bit first_edge_free = 1'b0;
   int stale = 0;
   int valid_edges = 0;
   int first_valid = -1;
   int watch_edges = 0;
   int words = 0;
   int wrong = 0;
+  logic [31:0] first_stale;
+  int first_edge_taken = 0;
+  int first_edge_wrong = 0;
 
+  // The word shown when the resets are asserted may be taken at the first
+  // edge of the overlap, so that edge is left out of the stale count there.
   always @(posedge fec_clk) begin
     if (watching) begin
       watch_edges++;
-      if (llr_valid !== 1'b0) begin
+      if (first_edge_free && watch_edges == 1) begin
+        if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
+          if (words >= expected_words || llr_data !== expected_word[words]) first_edge_wrong++;
+          first_edge_taken++;
+        end
+      end else if (llr_valid !== 1'b0) begin
         if (valid_edges == 0) first_valid = watch_edges;
         valid_edges++;
+        if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
+          if (stale == 0) first_stale = llr_data;
+          stale++;
+        end
       end
-    end
-    if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
-      if (watching) begin
-        stale++;
-      end else begin
-        if (words >= expected_words || llr_data !== expected_word[words]) wrong++;
-        words++;
-      end
+    end else if (llr_valid === 1'b1 && llr_ready === 1'b1) begin
+      if (words >= expected_words || llr_data !== expected_word[words]) wrong++;
+      words++;
     end
   end
+
+  // llr_valid between edges, from the assertion
+  bit level_watch = 1'b0;
+  int valid_changes = 0;
+  realtime asserted_at = 0.0;
+  realtime first_change = -1.0;
+
+  function automatic void check_level();
+    if (watching && level_watch && llr_valid !== 1'b0) begin
+      if (valid_changes == 0) first_change = $realtime - asserted_at;
+      valid_changes++;
+    end
+  endfunction
+
+  always @(llr_valid) check_level();
 
   // The watch ends at the first field the LLR stage writes, since a word
   // taken after that may be a new one.
@@ -165,22 +192,99 @@ module test_mode_reset_tb;
     $display("case %s words %0d wrong %0d", name, words, wrong);
   endtask
 
+  // Take a group's words up to the last ones, enter test mode and stop
+  // both clocks with those words waiting and the first of them shown.
+  task automatic load_part(int index);
+    string name;
+    int held;
+    int edges;
+    int idle;
+    name = case_name[index];
+    held = case_waiting[index] + TAKEN_LATE;
+    words = 0;
+    wrong = 0;
+    offer(name);
+
+    // Drop llr_ready just after a fec_clk edge, as the decoder's register
+    // would, once the words still to come fit in the FIFO.
+    edges = 0;
+    do begin
+      @(posedge fec_clk);
+      #(SETTLE);
+      edges++;
+    end while (words < expected_words - held && edges < EDGE_LIMIT);
+    llr_ready = 1'b0;
+
+    // let the read-out end
+    idle = 0;
+    while (idle < IDLE_CORE_EDGES && edges < EDGE_LIMIT) begin
+      @(posedge core_clk);
+      edges++;
+      idle = dut.u_llr_fifo.field_enable === 5'd0 ? idle + 1 : 0;
+    end
+    $display("case %s paused wr_ptr %0d rd_ptr %0d", name, dut.u_llr_fifo.wr_ptr, dut.u_llr_fifo.rd_ptr);
+
+    // test mode, then take a few words and stop
+    test_mode = 1'b1;
+    repeat (4) @(posedge core_clk);
+    @(posedge fec_clk);
+    #(SETTLE);
+    llr_ready = 1'b1;
+    do begin
+      @(posedge fec_clk);
+      #(SETTLE);
+      edges++;
+    end while (words < expected_words - case_waiting[index] && edges < EDGE_LIMIT);
+    stop_clocks();
+    show_pointers(name, "before");
+    $display("case %s partial words %0d wrong %0d", name, words, wrong);
+  endtask
+
   task automatic show_pointers(string name, string when);
     $display("case %s %s wr_ptr %0d rd_ptr %0d", name, when, dut.u_llr_fifo.wr_ptr, dut.u_llr_fifo.rd_ptr);
+  endtask
+
+  task automatic start_watch();
+    stale = 0;
+    valid_edges = 0;
+    first_valid = -1;
+    first_stale = 'x;
+    watch_edges = 0;
+    first_edge_taken = 0;
+    first_edge_wrong = 0;
+    valid_changes = 0;
+    first_change = -1.0;
+    watching = 1'b1;
   endtask
 
   task automatic release_both(int index);
     show_pointers(case_name[index], "release");
     core_rst_n = 1'b1;
     fec_rst_n = 1'b1;
-    stale = 0;
-    valid_edges = 0;
-    first_valid = -1;
-    watch_edges = 0;
-    watching = 1'b1;
+    if (!case_early[index]) start_watch();
+  endtask
+
+  // Watch llr_valid from the first reset's fall: at once with the FIFO
+  // empty, or after the first fec_clk edge with a word shown.
+  task automatic watch_from_assertion(int index);
+    asserted_at = $realtime;
+    first_edge_free = case_waiting[index] > 0;
+    start_watch();
+    $display("case %s assertion llr_valid %b", case_name[index], llr_valid);
+    fork
+      begin
+        if (first_edge_free) begin
+          @(posedge fec_clk);
+          #(SETTLE);
+        end
+        level_watch = 1'b1;
+        check_level();
+      end
+    join_none
   endtask
 
   task automatic assert_both(int index);
+    if (case_early[index]) watch_from_assertion(index);
     if (case_lead[index] >= 0.0) begin
       core_rst_n = 1'b0;
       #(case_lead[index]);
@@ -254,12 +358,16 @@ module test_mode_reset_tb;
       string name;
       name = case_name[index];
 
-      // enter test mode with a loaded FIFO
-      repeat (10) @(posedge core_clk);
-      show_pointers(name, "before");
-      test_mode = 1'b1;
-      repeat (4) @(posedge core_clk);
-      #(1.3);
+      // enter test mode with an empty FIFO or with words waiting
+      if (case_waiting[index] > 0) begin
+        load_part(index);
+      end else begin
+        repeat (10) @(posedge core_clk);
+        show_pointers(name, "before");
+        test_mode = 1'b1;
+        repeat (4) @(posedge core_clk);
+        #(1.3);
+      end
       $display("case %s: reset at %0t", name, $realtime);
 
       if (case_stopped[index]) begin
@@ -280,7 +388,13 @@ module test_mode_reset_tb;
       load(name);
       $display("case %s watch stale %0d valid_edges %0d first_valid %0d edges %0d ended %0d",
                name, stale, valid_edges, first_valid, watch_edges, !watching);
+      if (case_early[index]) begin
+        $display("case %s overlap taken %0d wrong %0d changes %0d first_change_ns %0.1f first_stale %h",
+                 name, first_edge_taken, first_edge_wrong, valid_changes, first_change, first_stale);
+      end
       watching = 1'b0;
+      level_watch = 1'b0;
+      first_edge_free = 1'b0;
       test_mode = 1'b0;
     end
 
