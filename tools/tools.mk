@@ -87,3 +87,19 @@ SDC_FILE=$(2) READBACK_LEVEL=$(1) READBACK_NETLIST=$(3) READBACK_LEFS='$(strip $
   $(LAYOUT) $(LAYOUT_FLAGS) -log $(6) flow/handoff_sdc_check.tcl
 if grep -n 'WARNING' $(6); then echo "$(2): FAIL, warnings on reading it back, see $(6)"; exit 1; fi
 endef
+
+# top clock arrivals on the balance's estimate and on the final extraction,
+# at the corners' capacitance and at nominal
+TRACE := $(TOP)/reports/clock_trace
+define run_clock_trace
+SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) TRACE_SOURCE=$(1) TRACE_NOMINAL=$(2) TRACE_OUT=$(TRACE)_$(3).txt \
+  $(LAYOUT) $(LAYOUT_FLAGS) -log $(TOP)/logs/clock_trace_$(3).log flow/top/clock_trace.tcl
+endef
+clock-trace-top: $(TOP)/final.odb
+	@mkdir -p $(TOP)/reports $(TOP)/logs
+	$(call run_clock_trace,global,0,estimate)
+	$(call run_clock_trace,final,1,nominal)
+	$(call run_clock_trace,final,0,extracted)
+	$(PYTHON) scripts/clock_trace.py --estimate $(TRACE)_estimate.txt \
+	  --extracted nominal=$(TRACE)_nominal.txt extracted=$(TRACE)_extracted.txt | tee $(TRACE).txt
+.PHONY: clock-trace-top
