@@ -365,8 +365,14 @@ Own check scripts
        either reset first, with ``test_mode`` back to 0 five core cycles
        after the release, and with both clocks stopped 40 ns around each
        change. Both pointers are 0 at the release, no word comes before new
-       LLRs, and a whole group of 205 words follows. Seen failing in every
-       case on the RTL before the pointer clear in ``test_mode``
+       LLRs, and a whole group of 205 words follows. Five more cases hold
+       ``llr_ready`` at 1 and watch ``llr_valid`` from the assertion: an
+       empty FIFO with either reset first by 3.4 ns and holds of 16 and 200
+       cycles, and words waiting at the assertion, whose shown word may be
+       taken at the first edge of the overlap. ``llr_valid`` must be 0 from
+       then until new LLRs are written. Seen failing in every case on the
+       RTL before the pointer clear in ``test_mode``, and the five new ones
+       on the RTL before ``llr_valid`` was cleared with the read pointer
      - CI and ``make signoff``
    * - ``scripts/lanes_workload.py``
      - The ``workload`` run at ``LANES`` = 1 and 2

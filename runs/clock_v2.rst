@@ -154,3 +154,79 @@ timing. The release layout, with the trunk route's mirrored tree buffers
 (setup +0.483 ns at slow aged, hold +0.015 ns at fast). Still open: balancing on the extracted tree, or on a
 target that carries the measured residual, would remove it; neither was
 tried on the release layout.
+
+Release 3.1 top: the balance's estimate against extraction
+----------------------------------------------------------
+
+The release 3.1 top (``final.def`` ``4aca1071...``) put the partitions'
+registers 0.154 ns (slow) to 0.084 ns (fast) ahead of the top's in flat
+timing, outside the 0.10 ns window at the slow and typical corners (row
+X3). ``make clock-trace-top`` times the same tree twice: on the routing
+stage's global routes with the technology LEF's vias, the estimate on which
+the branch was balanced, and on the final layout's extraction, at nominal
+capacitance and at each corner's (slow 1.12, fast 0.88). Mean ``core_clk``
+arrival in ns, the flow's slow corner being the slow aged one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Point
+     - Estimate
+     - Extracted, nominal
+     - Extracted, corner
+   * - Top registers, slow
+     - 2.817
+     - 3.003
+     - 3.113
+   * - Partition clock pins, slow
+     - 0.880
+     - 0.972
+     - 1.022
+   * - Pins against the top's registers, slow
+     - -1.937
+     - -2.031
+     - -2.092
+   * - Top registers, fast
+     - 1.199
+     - 1.259
+     - 1.213
+   * - Partition clock pins, fast
+     - 0.365
+     - 0.398
+     - 0.380
+   * - Pins against the top's registers, fast
+     - -0.834
+     - -0.860
+     - -0.833
+
+At the slow corner the extraction makes every tree buffer slower than the
+estimate does: on average a trunk net's driver takes 0.011 ns more and a
+leaf net's 0.012 ns more, while the wire delays agree within 2 ps. The
+extracted wires load the buffers more, by their coupling and, at this
+corner, by the 1.12 capacitance scale that the estimate does not apply. The
+top's registers sit behind 17 to 19 cells of the tree (2,705 of its 2,793
+registers, clock gates counted) and the partitions' pins behind four, so the
+top's side grows by 0.296 ns and the branch by 0.142 ns. The
+partition's own 1.85 ns comes from its view, which is extracted already, so
+the balance cannot see the difference. The partitions come out 0.155 ns
+earlier than the balance found, which is the move from its -0.086 ns on
+the estimate to the final report's -0.241 ns (``4_cts`` and ``5_global``
+logs). At the fast corner the 0.88 scale offsets the coupling and the two
+views agree within 0.015 ns, so the fast corners kept what the estimate gave.
+Release 3.0's branch came out 0.08 ns later than its estimate instead; its
+layout was not rebuilt here, so why its tree took the error the other way
+was not traced.
+
+A constant aim on the estimate therefore carries an error that changes with
+the tree's depth on each side and with the corner. The mend is to balance
+the branch on the extracted layout: time the routed layout at the slow and
+fast corners, change the branch's stages or pin drivers from those
+arrivals, and route the changed nets again. The aim then no longer carries
+the estimate's error, only the step from the views to flat timing, which on
+this layout is +0.081 ns at the slow aged corner and +0.032 ns at the fast
+one (the final report's -0.241 and -0.116 ns against flat timing's -0.160
+and -0.084 ns). On these figures an aim of -0.12 ns at the slow aged corner
+on extraction would centre the window, at about -0.04 ns slow aged and
++0.04 ns fast. This mend is not yet in the flow, and no layout was balanced
+so.

@@ -64,6 +64,46 @@ a FIFO that has delivered a whole group, at ``LANES`` = 3 and 1:
 The check takes 3 s and runs in CI and in ``make signoff``.
 ``make reset-xcheck`` passes on the new RTL as before.
 
+Stale word during the overlap
+-----------------------------
+
+After release 3.1 a reset of both domains in ``test_mode`` still offered one
+stale word while both resets were asserted. The overlap cleared the read
+pointer at the first ``fec_clk`` edge, but ``llr_valid`` took only the
+synchronously asserted reset copy, two edges later, and the FEC side's copy
+of the write pointer still showed the old pointer. At the second edge the
+cleared read pointer met the old write pointer, and ``llr_valid`` rose with
+storage word 0. ``llr_valid`` now clears with the read pointer
+(``rtl/top/divrx_llr_fifo.sv``, commit ``0db9fe9``); in function the clear
+comes only while the read side's reset copy is asserted, so nothing changes
+there. The write side was traced and needs no change.
+
+``make reset-test-mode`` gained five cases with ``llr_ready`` at 1 from
+before the assertion, the resets changed 40 ns from any edge with both
+clocks stopped, and ``llr_valid`` watched at every edge and every change
+from the assertion to the first new LLR:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 3.1 RTL (``3e3a99e``)
+     - This RTL
+   * - empty FIFO (pointers 13), ``core_rst_n`` or ``fec_rst_n`` first by
+       3.4 ns, held 16 or 200 cycles
+     - ``llr_valid`` rises 58.4 ns after the assertion (second edge), one
+       stale word (storage word 0) taken at the third edge
+     - no ``llr_valid``, 205 words of a new group after the release
+   * - 20 words waiting, word 185 shown at the assertion
+     - word 185 taken at the first edge, word 186 offered and taken at the
+       second, a stale word at the third
+     - word 185 taken at the first edge, then no ``llr_valid``
+
+Both ``LANES`` = 3 and 1 print the same. The check takes about 7 s with its
+12 cases. ``make reset-xcheck`` passes on the new RTL, and so do sign-off's
+bench, coverage and mutants at the top (90% and 95%, the same four
+survivors) and its early run on the synthesized netlist (10,650 cells).
+
 Layout of the top
 -----------------
 

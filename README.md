@@ -21,7 +21,14 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is built at `LANES` = 3. Release 3.1 is release 3.0's 150 MHz
+The design is built at `LANES` = 3. The RTL on `main` has one change
+after release 3.1 (commit `0db9fe9`): the LLR FIFO clears `llr_valid` with
+its read pointer, so a reset of both domains in `test_mode` offers no stale
+word. That RTL passes the sign-off bench, coverage and mutants and the
+project's simulation checks, but no released layout holds it, so every
+layout figure below is release 3.1's.
+
+Release 3.1 is release 3.0's 150 MHz
 speed grade with one RTL change and one constraint change, both to the
 resets in `test_mode`: a reset of both domains there clears both FIFO
 pointers while both resets are asserted, and the specification's Resets
@@ -90,12 +97,27 @@ working build (30 and 31 checks).
 
 ### Closed
 
+- Stale word during a reset of both domains in `test_mode` (RTL only,
+  commit `0db9fe9`): the read-side clear of the overlap cleared the read
+  pointer at the first `fec_clk` edge, while `llr_valid` took only the
+  synchronously asserted reset copy two edges later and the FEC side's copy
+  of the write pointer still showed the old pointer, so `llr_valid` rose
+  at the second edge with storage word 0. `llr_valid` now clears with the
+  read pointer, so it is 0 from the first edge of the overlap. `make
+  reset-test-mode` gains five cases with `llr_ready` at 1 throughout (an
+  empty FIFO with either reset first by 3.4 ns and holds of 16 and 200
+  `fec_clk` cycles, and words waiting at the assertion). All five fail on
+  the release 3.1 RTL at `LANES` 3 and 1, and all 12 cases pass now. The
+  write side was traced and needs no change: its registers that read the
+  read pointer's copy are held by the sequencer's raw reset and the cleared
+  group flag during the overlap. No released layout holds the change (under Open).
 - Reset of both domains in `test_mode`: the overlap of the resets clears
   both FIFO pointers while both are asserted and starts no handshake, so
   both domains leave reset with the FIFO empty and `llr_valid` stays 0
   until new LLRs are written. `make reset-test-mode` (CI and `make
-  signoff`) applies it at `LANES` = 3 and 1 in seven cases and failed in
-  every one on the RTL before the change (64 stale words)
+  signoff`) applies it at `LANES` = 3 and 1 in the seven cases of release
+  3.1, which failed in every one on the RTL before that change (64 stale
+  words), and the five cases above
   ([runs/resets.rst](runs/resets.rst)).
 - The raw resets' removal exceptions rest on the specification's tester
   rule for `test_mode` (Resets): either reset changes only while both clocks
@@ -183,6 +205,12 @@ working build (30 and 31 checks).
 
 ### Open
 
+- The RTL change of commit `0db9fe9` is in no released layout. Sign-off's
+  `lock`, `design`, `bench`, `coverage` and `mutants` checks pass on it at
+  the top (90% and 95%, the survivors 28, 29, 34 and 101 of release 3.1),
+  as do the early sign-off of its synthesized netlist (10,650 cells),
+  `make reset-xcheck` and `make reset-test-mode`. No clean `make signoff`
+  has run on it.
 - Row X3 on the release 3.1 top: flat timing puts the partitions' registers
   0.154 ns (slow), 0.160 ns (slow aged), 0.108 ns (typical), 0.084 ns (fast)
   and 0.090 ns (fast aged) ahead of the top's, outside the 0.10 ns window at
@@ -191,9 +219,16 @@ working build (30 and 31 checks).
   +0.038 ns). The top's tree was built again for the new netlist, and the
   partitions' branch, aimed 0.08 ns early on the tree step's estimate
   (0.071 to 0.108 ns early there), came out 0.07 ns earlier still once
-  routed, where release 3.0's came out 0.08 ns later. The branch is not
-  balanced again on the routed layout, and the cause of the difference was
-  not traced ([runs/resets.rst](runs/resets.rst)).
+  routed, where release 3.0's came out 0.08 ns later. The cause is traced
+  on the release 3.1 layout ([runs/clock_v2.rst](runs/clock_v2.rst), `make
+  clock-trace-top`). At the slow corner the extraction makes each tree
+  buffer 0.011 to 0.012 ns slower on average than the global-route estimate
+  on which the branch is balanced. The top's registers sit 17 to 19 cells
+  deep and the partitions' clock pins four, so the top's side gains 0.296 ns
+  and the branch 0.142 ns. At the fast corner the two agree within
+  0.015 ns. The mend, balancing the branch on the extracted layout with an
+  aim that carries only the step from the partition's views to flat
+  timing, is not yet in the flow.
 - A group start mark inside an open group makes the symbol behind it take
   1,206 cycles between symbol starts (top bench, `mark` run, `FIGURE
   mark_in_group_cycles`), beyond the 1,089 cycles of the symbol-spacing
