@@ -230,3 +230,20 @@ and -0.084 ns). On these figures an aim of -0.12 ns at the slow aged corner
 on extraction would centre the window, at about -0.04 ns slow aged and
 +0.04 ns fast. This mend is not yet in the flow, and no layout was balanced
 so.
+
+A top layout of the RTL of commit ``0db9fe9`` with the unchanged flow
+(working build, ``final.def`` ``c5f58e2f...``, not signed off and not
+released) balanced to -0.084 to -0.086 ns on the estimate, and its final
+report put the partitions 0.262 to 0.273 ns early on the flow's extraction
+at the slow aged corner. ``make flat-timing CHECK_SOURCE=flow`` on it, which
+extracts both levels again in its own session, gave -0.094 ns (slow),
+-0.101 ns (slow aged, outside the window), -0.047 ns (typical), -0.011 ns
+(fast) and -0.014 ns (fast aged), with setup +0.378 ns and hold positive at
+every corner. Its mean arrival at the top's registers at the slow aged
+corner was 3.025 ns there, against 3.211 ns in the flow's own final report,
+so the flow's extraction and the check's differ by about 0.19 ns on the
+top's tree. The trace above compares the estimate with the flow's
+extraction, and sign-off judges the window on its own extraction, so the
+aim of -0.12 ns is derived from sign-off's figures for release 3.1 and
+would have to be confirmed on the extraction that the balance then reads.
+That was not done.

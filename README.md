@@ -228,7 +228,12 @@ working build (30 and 31 checks).
   and the branch 0.142 ns. At the fast corner the two agree within
   0.015 ns. The mend, balancing the branch on the extracted layout with an
   aim that carries only the step from the partition's views to flat
-  timing, is not yet in the flow.
+  timing, is not yet in the flow. A trial layout of commit `0db9fe9`'s RTL
+  with the unchanged flow (not signed off) misses the window too: flat
+  timing on the check's own extraction gives -0.101 ns at the slow aged
+  corner and -0.011 ns at the fast one. The flow's extraction reads the
+  top's tree 0.19 ns slower than that check's, which the trace does not
+  yet account for.
 - A group start mark inside an open group makes the symbol behind it take
   1,206 cycles between symbol starts (top bench, `mark` run, `FIGURE
   mark_in_group_cycles`), beyond the 1,089 cycles of the symbol-spacing
