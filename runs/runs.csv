@@ -118,3 +118,4 @@ divrx,27,a23d6be,signoff_record,0.476,0.000,0.077,0,0,316230,50.36,with the held
 divrx,28,55b40d9,signal_route,,,,0,,,,trunk buffer window with its far end: clkbuf_leaf_0_core_clk moved 20.16 um and no trunk off its layers; calls 5 to 7 left 1 2 and 1 violations at u_readout0's pin row and the stage stopped
 divrx,29,9e2cd11,signoff_record,0.476,0.000,0.078,0,0,316230,50.36,release 3.1 top: macro pins beside a violation freed; the fifth call left none; SIGNOFF PASS (30 checks) with --record; final.def 4aca1071; flat +0.421 / +0.038 ns; window -0.154 to -0.084 ns (open); flat power 48.58 mW
 divrx_comb,16,9e2cd11,signoff_record,0.224,0.000,0.038,4,0,155008,52.34,release 3.1: partition unchanged (final.def 325bd1c4); SIGNOFF PASS (29 checks) with --record and the same figures
+divrx,30,0db9fe9,final,0.303,0.000,0.104,0,0,,50,trial layout of the llr_valid clear with the unchanged flow (not signed off): branch -0.085 ns on the estimate and -0.262 to -0.273 ns on the flow's extraction; flat timing (flow source) -0.101 ns slow aged and -0.011 ns fast; final.def c5f58e2f
