@@ -93,6 +93,11 @@ divrx_GDS := $(COMB)/final.gds
 divrx_STAGE_FILES := flow/top/clock.tcl flow/top/scan.tcl flow/top/routing.tcl
 TRUNK_ROUTE_FILES := tools/trunk_route.sh scripts/trunk_wiring.py scripts/hold_nets_def.py flow/top/trunk_route.tcl \
   flow/top/signal_route.tcl flow/top/routing.tcl flow/top/route_check.tcl
+# the probe's route of the top, and the clock window's corners, the balance
+# corner first
+PROBE := $(TOP)/probe
+WINDOW_CORNERS := slow fast fast_aged
+WINDOW_FILES := flow/top/settings.tcl flow/top/routing.tcl flow/top/window_extract.tcl flow/top/window.tcl
 
 include tools/tools.mk
 
@@ -139,18 +144,55 @@ $(BUILD)/%/final.stamp: $(BUILD)/%/4_cts.def $$($$*_SDC_FILES) $$($$*_VIEWS) $(S
 
 # The top is routed globally and repaired on the global routes; its trunks
 # are then routed alone and held while the signal nets route
-# (tools/trunk_route.sh), and the spliced layout is filled and timed.
-$(TOP)/5_global.stamp: $(TOP)/4_cts.def $(divrx_SDC_FILES) $(divrx_VIEWS) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) flow/common.tcl \
-    flow/top/settings.tcl flow/top/route.tcl $(divrx_STAGE_FILES) $(LAYOUT_HOOKS) FORCE
+# (tools/trunk_route.sh), and the spliced layout is filled and timed. This is
+# done twice from the clock tree: first in the probe's folder with the
+# branch aimed as the settings say, then in the top's with the aim that the
+# probe's window, timed flat on sign-off's extraction, gives
+# (scripts/window_aim.py).
+TOP_ROUTE_INPUTS := $(divrx_SDC_FILES) $(divrx_VIEWS) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) flow/common.tcl \
+  flow/top/settings.tcl flow/top/route.tcl $(divrx_STAGE_FILES) $(LAYOUT_HOOKS)
+TOP_SPLICE_INPUTS := $(divrx_VIEWS) flow/common.tcl flow/top/settings.tcl $(TRUNK_ROUTE_FILES) $(LAYOUT_HOOKS)
+TOP_FINISH_INPUTS := $(divrx_SDC_FILES) $(divrx_VIEWS) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) flow/common.tcl \
+  flow/top/settings.tcl flow/top/finish.tcl $(divrx_STAGE_FILES) $(LAYOUT_HOOKS)
+
+$(TOP)/5_global.stamp: $(TOP)/4_cts.def $(PROBE)/window_aim.tcl $(TOP_ROUTE_INPUTS) FORCE
 	$(call stamp)
 
-$(TOP)/5_spliced.stamp: $(TOP)/5_global.def $(divrx_VIEWS) flow/common.tcl flow/top/settings.tcl $(TRUNK_ROUTE_FILES) \
-    $(LAYOUT_HOOKS) FORCE
+$(PROBE)/5_global.stamp: $(TOP)/4_cts.def $(TOP_ROUTE_INPUTS) FORCE
 	$(call stamp)
 
-$(TOP)/final.stamp: $(TOP)/5_spliced.def $(divrx_SDC_FILES) $(divrx_VIEWS) $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) flow/common.tcl \
-    flow/top/settings.tcl flow/top/finish.tcl $(divrx_STAGE_FILES) $(LAYOUT_HOOKS) FORCE
+$(PROBE)/4_cts.odb: $(PROBE)/5_global.stamp
+	cp $(TOP)/4_cts.odb $@
+
+$(TOP)/5_spliced.stamp $(PROBE)/5_spliced.stamp: %/5_spliced.stamp: %/5_global.def $(TOP_SPLICE_INPUTS) FORCE
 	$(call stamp)
+
+$(TOP)/final.stamp $(PROBE)/final.stamp: %/final.stamp: %/5_spliced.def $(TOP_FINISH_INPUTS) FORCE
+	$(call stamp)
+
+# The clock window of a routed top: each level extracted as sign-off does,
+# and timed flat at each flow corner (tools/tools.mk)
+define window_extraction
+@mkdir -p $(@D)
+SDC_FILE=$(divrx_SDC) EXTRACT_DEF=$(1) EXTRACT_LEFS='$(2)' EXTRACT_OUT=$@ \
+  $(OPENROAD) -threads $(THREADS) -no_splash -exit -log $@.log flow/top/window_extract.tcl
+endef
+$(COMB)/window/divrx_comb.spef: $(COMB)/final.def $(WINDOW_FILES)
+	$(call window_extraction,$<,$(call level_lefs,divrx_comb))
+$(TOP)/window/divrx.spef $(PROBE)/window/divrx.spef: %/window/divrx.spef: %/final.def $(WINDOW_FILES) $(divrx_VIEWS)
+	$(call window_extraction,$<,$(TOP_LEFS))
+
+$(PROBE)/window_aim.tcl: $(foreach corner,$(WINDOW_CORNERS),$(PROBE)/window/$(corner).txt) $(PROBE)/5_global.odb scripts/window_aim.py
+	@mkdir -p $(PROBE)/reports
+	$(PYTHON) scripts/window_aim.py $(foreach corner,$(WINDOW_CORNERS),--corner $(corner)=$(PROBE)/window/$(corner).txt) \
+	  --balance $(PROBE)/reports/5_global_balance.txt --aim $@ --report $(PROBE)/reports/window.txt
+
+$(TOP)/reports/window.txt: $(foreach corner,$(WINDOW_CORNERS),$(TOP)/window/$(corner).txt) scripts/window_aim.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/window_aim.py $(foreach corner,$(WINDOW_CORNERS),--corner $(corner)=$(TOP)/window/$(corner).txt) \
+	  --report $@
+window-top: $(TOP)/reports/window.txt
+.PHONY: window-top
 
 # Timing views read the constraints without the driving cell, which would
 # otherwise count into every arc of the model.
@@ -291,7 +333,7 @@ cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/final.odb
 gds-top: $(TOP)/final.gds
 image-top: doc/images/divrx.png
-layout-top: gds-top
+layout-top: gds-top window-top
 
 check-comb-place: $(COMB)/3_place.odb
 	$(call run_check,divrx_comb,$(COMB)/3_place.def)

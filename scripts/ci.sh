@@ -24,6 +24,7 @@ step trunk_wiring "$PYTHON" -m pytest -q tests/test_trunk_wiring.py
 step spare_map "$PYTHON" -m pytest -q tests/test_spare_map.py
 step strict_antenna "$PYTHON" -m pytest -q tests/test_strict_antenna.py
 step flat_power_period "$PYTHON" -m pytest -q tests/test_flat_power.py
+step window_aim "$PYTHON" -m pytest -q tests/test_window_aim.py
 
 # partition unit tests
 step unit env UNIT_BUILD_DIR=build/ci/unit tests/unit/run.sh

@@ -286,6 +286,17 @@ proc report_partition_clock {name} {
   close $file
 }
 
+# the branch's aim and the offsets that the balance reached on its estimate
+proc report_balance {name} {
+  lassign [partition_clock_offsets $::balance_corner] mean inside offsets
+  set file [open $::report_dir/${name}_balance.txt w]
+  puts $file [format "corner %s aim %+.4f registers %.4f" $::balance_corner $::balance_aim $mean]
+  dict for {inst offset} $offsets {
+    puts $file [format "%s pin %.4f off %+.4f" $inst [clock_arrival [get_pins $inst/$::clock_port] $::balance_corner] $offset]
+  }
+  close $file
+}
+
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -438,15 +449,23 @@ proc change_branch_stages {count} {
 }
 
 # Stages to add to the branch, or to take off with a negative count, for the
-# partitions' registers to meet the top's on average at one corner
-proc branch_stage_change {corner} {
+# partitions' registers to meet the top's on average at one corner. The pin
+# drivers stand at their fastest size here and can then only slow the
+# branch, so the count leaves the partitions at the aim or early by less
+# than a stage, never late by more than the tolerance. Rounded to the
+# nearest count instead, a final route of the top kept two stages at
+# +0.065 ns from the aim, which no driver could take back (runs/clock_v2.rst).
+proc branch_stage_change {corner tolerance} {
   set offsets [lindex [partition_clock_offsets $corner] 2]
   set offset [expr {[tcl::mathop::+ {*}[dict values $offsets]] / [dict size $offsets] - $::balance_aim}]
   set stages [branch_stages]
   set first [clock_arrival [get_pins [[lindex $stages 0] getName]/A] $corner]
   set last [clock_arrival [get_pins $::branch_spine_name/A] $corner]
   set step [expr {($last - $first) / [llength $stages]}]
-  set change [expr {-round($offset / $step)}]
+  set change [expr {int(floor(($tolerance - $offset) / $step))}]
+  if {$change < 1 - [llength $stages]} {
+    set change [expr {1 - [llength $stages]}]
+  }
   puts [format "balance: %d stages of %.3f ns, partitions %+.3f ns from the aim, %+d stages" \
     [llength $stages] $step $offset $change]
   return $change
@@ -457,10 +476,14 @@ proc branch_stage_change {corner} {
 # The stage count moves the arrival in steps of a stage's delay, and the pin
 # drivers' size in the tree's buffer family then takes up the rest.
 proc balance_partition_branch {corner estimate tolerance} {
+  set db [ord::get_db]
+  foreach inst [partitions_in_order] {
+    [net_driver [[$inst findITerm $::clock_port] getNet]] swapMaster [$db findMaster [lindex $::pin_driver_sizes end]]
+  }
   for {set round 1} {$round <= 3} {incr round} {
     detailed_placement
     {*}$estimate
-    set change [branch_stage_change $corner]
+    set change [branch_stage_change $corner $tolerance]
     if {$change == 0} {
       break
     }
@@ -468,7 +491,6 @@ proc balance_partition_branch {corner estimate tolerance} {
   }
 
   # size the pin drivers, each for its own partition
-  set db [ord::get_db]
   set block [ord::get_db_block]
   foreach inst [partitions_in_order] {
     set driver [net_driver [[$inst findITerm $::clock_port] getNet]]

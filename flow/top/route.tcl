@@ -35,9 +35,18 @@ proc estimate_on_global_routes {} {
   estimate_parasitics -global_routing
   global_route -start_incremental
 }
+# The estimate times the tree unlike sign-off's extraction, by an amount
+# that follows the depth of each side of the tree and the corner. The top is
+# therefore routed twice from its clock tree: the probe with the settings'
+# aim, and the final route with the aim that the probe's window, timed flat
+# on sign-off's extraction, gives (scripts/window_aim.py).
+if {[info exists ::env(BALANCE_AIM)]} {
+  source $::env(BALANCE_AIM)
+}
 global_route -start_incremental
 estimate_with_lef_vias
 balance_partition_branch $balance_corner estimate_on_global_routes $balance_tolerance
+report_balance 5_global
 source $platform_dir/setRC.tcl
 set trunk_nets [hold_trunk_layers]
 global_route -end_incremental

@@ -4,7 +4,8 @@
 set design divrx
 # Make passes its build folder on when BUILD is given on its command line.
 set build_root [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-set build_dir $build_root/divrx
+# A layout run in another folder, the probe's of flow/top/route.tcl, names it.
+set build_dir [expr {[info exists ::env(LAYOUT_DIR)] ? $::env(LAYOUT_DIR) : "$build_root/divrx"}]
 set report_dir $build_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set netlist $build_dir/synth.v
@@ -177,11 +178,11 @@ set branch_spine_offset 40.0
 set spine_corridor 30.0
 set balance_corner slow
 set balance_tolerance 0.02
-# The estimates time the top's tree and the branch unlike the extracted
-# wires: on the first release 3.0 top the branch balanced to +0.01 ns on the
-# global routes left the partitions' registers +0.107 ns late in flat timing
-# at slow aged and +0.044 ns at fast. The branch aims that much early, which
-# centres the window between the corners.
+# Aim of the clock tree stage and of the top's probe route. The estimates
+# time the top's tree and the branch unlike sign-off's extraction, by an
+# amount that changed from layout to layout (+0.097 ns at slow aged on the
+# first release 3.0 top, -0.074 ns on release 3.1's), so the final route
+# takes its aim from the probe's flat window instead (flow/top/route.tcl).
 set balance_aim -0.08
 set partition_clock_view $partition_dir/divrx_comb_slow_1p08V_125C_aged.clock
 set trunk_rule clock_trunk
