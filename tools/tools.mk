@@ -46,7 +46,9 @@ $(BUILD)/%/final.odb: $(BUILD)/%/final.stamp
 
 # the top's global route, its trunk and signal routes, and its final layout
 $(TOP)/5_global.odb: $(TOP)/5_global.stamp
-	$(call run_layout,divrx,5_global,route)
+	@mkdir -p $(@D)/logs
+	BALANCE_AIM=$(PROBE)/window_aim.tcl SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  $(LAYOUT) $(LAYOUT_FLAGS) -log $(@D)/logs/5_global.log flow/top/route.tcl
 
 $(TOP)/5_spliced.def: $(TOP)/5_spliced.stamp
 	LAYOUT='$(LAYOUT)' LAYOUT_FLAGS='$(LAYOUT_FLAGS)' PYTHON=$(PYTHON) SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
@@ -103,3 +105,29 @@ clock-trace-top: $(TOP)/final.odb
 	$(PYTHON) scripts/clock_trace.py --estimate $(TRACE)_estimate.txt \
 	  --extracted nominal=$(TRACE)_nominal.txt extracted=$(TRACE)_extracted.txt | tee $(TRACE).txt
 .PHONY: clock-trace-top
+
+# The probe's route of the top, in its own folder from the top's clock tree
+define run_probe
+@mkdir -p $(PROBE)/logs
+LAYOUT_DIR=$(PROBE) SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) $(LAYOUT_FLAGS) -log $(PROBE)/logs/$(1).log flow/top/$(2).tcl
+endef
+$(PROBE)/5_global.odb: $(PROBE)/4_cts.odb
+	$(call run_probe,5_global,route)
+
+$(PROBE)/5_spliced.def: $(PROBE)/5_spliced.stamp
+	LAYOUT='$(LAYOUT)' LAYOUT_FLAGS='$(LAYOUT_FLAGS)' PYTHON=$(PYTHON) SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  LAYOUT_DIR=$(PROBE) tools/trunk_route.sh $(PROBE) flow/top/settings.tcl
+
+$(PROBE)/final.odb: $(PROBE)/final.stamp
+	$(call run_probe,6_finish,finish)
+
+# a routed top's clock window at one flow corner, timed flat
+define window_timing
+$(1)/window/%.txt: $(1)/window/divrx.spef $(COMB)/window/divrx_comb.spef $(WINDOW_FILES) \
+    $(SLOW_LIBS) $(FAST_LIBS) $(FAST_AGED_LIBS) $(divrx_SDC_FILES)
+	SDC_FILE=$(divrx_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) WINDOW_CORNER=$$* WINDOW_TOP=$(1)/final.v \
+	  WINDOW_TOP_SPEF=$(1)/window/divrx.spef WINDOW_PARTITION_SPEF=$(COMB)/window/divrx_comb.spef WINDOW_OUT=$$@ \
+	  $(LAYOUT) $(LAYOUT_FLAGS) -log $(1)/window/$$*.log flow/top/window.tcl
+endef
+$(eval $(call window_timing,$(TOP)))
+$(eval $(call window_timing,$(PROBE)))
