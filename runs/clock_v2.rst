@@ -247,3 +247,72 @@ extraction, and sign-off judges the window on its own extraction, so the
 aim of -0.12 ns is derived from sign-off's figures for release 3.1 and
 would have to be confirmed on the extraction that the balance then reads.
 That was not done.
+
+Release 3.2 top: the window measured on a probe route
+------------------------------------------------------
+
+The 0.19 ns between the flow's reading of the trial layout's tree and the
+check's is the extraction. The flow's layout tool and OpenROAD, each
+extracting the same
+``final.def`` (``c5f58e2f...``) with the kit's rules and the technology
+LEF's via resistances, agree within 3% on the signal nets (207.0 pF against
+201.5 pF in all) but not on the clock nets: 13.73 pF against 11.10 pF over
+the 586 clock nets, and 0.423 pF against 0.278 pF on the partitions' spine
+net, the longest trunk at the rule's width. Timed on OpenROAD's extraction,
+which is the one that sign-off writes and flat timing reads, the trial's
+mean arrival at the top's registers is 3.025 ns at the slow aged corner in
+both tools. The per-buffer figures of the trace above come from the flow's
+extraction, so they overstate how far the extracted tree departs from the
+estimate; on sign-off's extraction the trial's branch came out 0.016 ns
+earlier than its estimate at the slow aged corner and 0.07 ns later at the
+fast one, against 0.074 ns earlier on release 3.1 and 0.097 ns later on the
+first release 3.0 top. A constant aim cannot follow a move that changes
+sign from one layout to the next.
+
+The flow now measures the window instead of predicting it. The top is
+routed twice from its clock tree. The probe route (``build/divrx/probe``)
+balances the branch with the settings' aim of -0.08 ns; each level of the
+probe's layout is extracted as sign-off extracts it
+(``flow/top/window_extract.tcl``, OpenROAD) and timed flat at the flow's
+three corners (``flow/top/window.tcl``, the layout tool; ``tools/README.rst``
+names the tools). ``scripts/window_aim.py``
+then takes the shift of the branch that leaves the largest offset of any
+corner smallest, each corner's offset moving with the branch's delay, which
+scales from the slow aged corner with the arrival at the partitions' pins,
+and writes the aim of the final route as the probe's reached offset on the
+estimate plus that shift. ``make window-top`` measures the final layout the
+same way (``build/divrx/reports/window.txt``).
+
+The probe of the unchanged clock tree stage is the trial layout again, byte
+for byte (``c5f58e2f...``): -0.094 ns (slow aged), -0.008 ns (fast) and
+-0.010 ns (fast aged) in the flow's measure, against -0.101, -0.011 and
+-0.014 ns in ``make flat-timing CHECK_SOURCE=flow``. The two agree at the
+top's registers (3.025 ns) and differ by 7 ps at the partitions' registers,
+which the layout tool times that much later than OpenROAD on the same
+parasitics.
+The window gave a shift of +0.0745 ns and a final aim of -0.018 ns. The
+final route's balance kept two stages at +0.047 ns, since it rounded the
+stage count to the nearest (+0.065 ns from the aim, 0.212 ns a stage) and
+the pin drivers, already at their fastest size, could not take the rest
+back. That layout (``final.def`` ``9b115bc3...``, working build, not signed
+off) gave +0.043 ns (slow aged), +0.046 ns (fast) and +0.047 ns (fast aged),
+where the probe's figures and the pin scaling had predicted +0.052, +0.047
+and +0.048 ns.
+
+The stage count now leaves the partitions at the aim or early by less than
+a stage, with the pin drivers at their fastest size while it is set, and
+the drivers then slow the branch toward the aim (``branch_stage_change`` in
+``flow/top/clock.tcl``).
+
+With that rule (top run 32) the clock tree stage kept three stages and the
+probe route one, balanced to -0.077 to -0.079 ns on the estimate; the
+probe's window was -0.088 ns (slow aged), -0.006 ns (fast) and -0.008 ns
+(fast aged), and gave a final aim of -0.016 ns. The final route kept one
+stage and chose ``sg13g2_buf_4`` pin drivers, -0.044 to -0.046 ns on the
+estimate: the step from the fastest driver to the next is about 0.033 ns,
+so the tolerance of 0.02 ns was not reached. Its window in the flow's
+measure is -0.048 ns (slow aged), +0.007 ns (fast) and +0.006 ns (fast
+aged), where the probe and the pin scaling had predicted -0.051, +0.008 and
++0.007 ns (``final.def`` ``13d62e6c...``, GDS ``1f5ed7d8...``). Release 3.2
+takes this layout; flat timing on sign-off's extraction is in
+``runs/release.rst``.
