@@ -918,8 +918,13 @@ The mean clock arrival at the partitions' registers must lie within
 0.10 ns of the mean at the top's registers at every corner, measured by flat
 timing on the extracted layouts of both levels. The branch is balanced on
 the top's global routes, whose estimates time the top's long tree and the
-branch differently from the extracted wires, so it aims 0.08 ns early at the
-slow aged corner.
+branch differently from the extracted wires, by an amount that changes from
+one layout to the next. The top is therefore routed twice from its clock
+tree: a probe route balances the branch 0.08 ns early at the slow aged
+corner, the probe's window is measured by flat timing of both levels on
+sign-off's extraction at the slow aged and both fast corners, and the final
+route balances the branch to the aim that leaves the largest of those
+offsets smallest.
 The views are extracted with the technology's via resistance and carry the
 OCV derates in their checks and clock tree tables, as flat timing sees
 them.
