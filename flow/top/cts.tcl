@@ -21,8 +21,14 @@ foreach inst [partitions_in_order] {
   [$inst findITerm $clock_port] disconnect
 }
 
-# the memory test's enable drivers stay beside their macros' pins
+# The memory test's enable drivers stay beside their macros' pins, locked
+# from here on: the setup repair moves a gate toward its loads and takes no
+# notice of their hold from sizing, and on one top it moved three of them
+# 42 to 60 um from the pins (runs/clock_v2.rst).
 place_gates_by_registers [enable_drivers]
+foreach inst [enable_drivers] {
+  $inst setPlacementStatus LOCKED
+}
 
 # Build both trees with no rule of their own: the trunk rule follows below.
 clock_tree_synthesis -sink_clustering_size $clock_sink_cluster -apply_ndr none
