@@ -313,6 +313,14 @@ estimate: the step from the fastest driver to the next is about 0.033 ns,
 so the tolerance of 0.02 ns was not reached. Its window in the flow's
 measure is -0.048 ns (slow aged), +0.007 ns (fast) and +0.006 ns (fast
 aged), where the probe and the pin scaling had predicted -0.051, +0.008 and
-+0.007 ns (``final.def`` ``13d62e6c...``, GDS ``1f5ed7d8...``). Release 3.2
-takes this layout; flat timing on sign-off's extraction is in
-``runs/release.rst``.
++0.007 ns (``final.def`` ``13d62e6c...``, GDS ``1f5ed7d8...``). Sign-off
+passed on it (SIGNOFF PASS, 30 checks, with ``--record``) and ``make
+flat-timing`` on sign-off's extraction gave -0.055 ns (slow), -0.058 ns
+(slow aged), -0.023 ns (typical), +0.003 ns (fast) and +0.002 ns (fast
+aged). The clean ``make signoff`` of commit ``1ec6c44`` rebuilt both levels
+byte for byte but failed the top's floorplan check: the clock tree stage's
+setup repair had moved three of the memory test's enable drivers 42 to
+60 um from their macros' pins (limit 40 um), on paths that the new branch
+balance had changed; their hold from sizing does not hold their place. The
+drivers are now locked from the clock tree stage on (``flow/top/cts.tcl``),
+and the top was laid out again (run 34, ``runs/release.rst``).

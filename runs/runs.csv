@@ -119,3 +119,6 @@ divrx,28,55b40d9,signal_route,,,,0,,,,trunk buffer window with its far end: clkb
 divrx,29,9e2cd11,signoff_record,0.476,0.000,0.078,0,0,316230,50.36,release 3.1 top: macro pins beside a violation freed; the fifth call left none; SIGNOFF PASS (30 checks) with --record; final.def 4aca1071; flat +0.421 / +0.038 ns; window -0.154 to -0.084 ns (open); flat power 48.58 mW
 divrx_comb,16,9e2cd11,signoff_record,0.224,0.000,0.038,4,0,155008,52.34,release 3.1: partition unchanged (final.def 325bd1c4); SIGNOFF PASS (29 checks) with --record and the same figures
 divrx,30,0db9fe9,final,0.303,0.000,0.104,0,0,,50,trial layout of the llr_valid clear with the unchanged flow (not signed off): branch -0.085 ns on the estimate and -0.262 to -0.273 ns on the flow's extraction; flat timing (flow source) -0.101 ns slow aged and -0.011 ns fast; final.def c5f58e2f
+divrx,31,ba6f6bc,final,0.315,0.000,0.100,0,0,,50,first two-route top (the commit's flow with the stage count rounded to the nearest): probe = run 30 (c5f58e2f) with window -0.094 ns slow aged to -0.008 ns fast in the flow's measure; final aim -0.018 ns; final route kept 2 stages at +0.047 ns on the estimate; window +0.043 to +0.047 ns; final.def 9b115bc3; not signed off
+divrx,32,ba6f6bc,final,0.225,0.000,0.081,0,0,,50,two-route top: stage count leaves the partitions at the aim or early; probe window -0.088 to -0.006 ns; final aim -0.016 ns; 1 stage with buf_4 pin drivers at -0.045 ns on the estimate; window -0.048 to +0.007 ns in the flow's measure; final.def 13d62e6c; the clean make signoff of 1ec6c44 rebuilt it and failed check-top (3 enable drivers 42 to 60 um from their macro pins after the tree stage's setup repair)
+divrx,33,5e26df5,signoff_record,0.311,0.000,0.068,0,0,314570,50.35,top of run 32 (not released): SIGNOFF PASS (30 checks) with --record; flat timing (sign-off source) setup +0.311 ns and window -0.058 ns (slow aged) to +0.003 ns (fast)
