@@ -787,12 +787,16 @@ release 3.0 moves with that table as its reason.
        slow aged, and the balance was not traced after the gated trees.
      - moderate
      - The branch is balanced on the global routes, whose estimates time the
-       top's tree and the branch unlike the extracted wires (+0.107 ns in
-       flat timing where the estimates gave +0.01 ns on the first 6.666 ns
-       top). The branch now aims 0.08 ns early. The window is 0.10 ns at
-       every corner, and flat timing fails outside it: release 3.0 gives
-       +0.001 ns at slow aged to +0.055 ns at fast aged.
-     - ``make flat-timing`` (``runs/speed.rst``)
+       top's tree and the branch unlike sign-off's extraction, by an amount
+       that changed sign from one layout to the next (+0.097 ns at slow aged
+       on the first 6.666 ns top, -0.074 ns on release 3.1's, which left the
+       window at -0.160 ns). The top is now routed twice from its clock
+       tree, and the final route aims the branch from the probe's window,
+       timed flat on sign-off's extraction at the slow aged and both fast
+       corners. The window is 0.10 ns at every corner, and flat timing fails
+       outside it: release 3.2 gives -0.032 ns at slow aged to +0.001 ns at
+       fast.
+     - ``make flat-timing``, ``make window-top`` (``runs/clock_v2.rst``)
    * - X4
      - The kit's extra DRC rules were run on the release 2.0 top, not on
        release 2.1's.

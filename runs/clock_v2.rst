@@ -324,3 +324,14 @@ setup repair had moved three of the memory test's enable drivers 42 to
 balance had changed; their hold from sizing does not hold their place. The
 drivers are now locked from the clock tree stage on (``flow/top/cts.tcl``),
 and the top was laid out again (run 34, ``runs/release.rst``).
+
+With the enable drivers locked (top run 34, commit ``ab575d3``) the clock
+tree stage kept three stages and the probe route one, at -0.044 to
+-0.047 ns on the estimate; the probe's window was -0.064 ns (slow aged),
+-0.009 ns (fast) and -0.010 ns (fast aged) and gave a final aim of
++0.002 ns. The final route kept one stage with ``sg13g2_buf_8`` and
+``sg13g2_buf_4`` pin drivers at -0.011 to -0.015 ns on the estimate, and its
+window in the flow's measure is -0.022 ns (slow aged), +0.005 ns (fast) and
++0.004 ns (fast aged) (``final.def`` ``3abac0bc...``, GDS ``1003b9cf...``).
+This is the release 3.2 top; its sign-off and flat timing are in
+``runs/release.rst``.

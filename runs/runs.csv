@@ -122,3 +122,5 @@ divrx,30,0db9fe9,final,0.303,0.000,0.104,0,0,,50,trial layout of the llr_valid c
 divrx,31,ba6f6bc,final,0.315,0.000,0.100,0,0,,50,first two-route top (the commit's flow with the stage count rounded to the nearest): probe = run 30 (c5f58e2f) with window -0.094 ns slow aged to -0.008 ns fast in the flow's measure; final aim -0.018 ns; final route kept 2 stages at +0.047 ns on the estimate; window +0.043 to +0.047 ns; final.def 9b115bc3; not signed off
 divrx,32,ba6f6bc,final,0.225,0.000,0.081,0,0,,50,two-route top: stage count leaves the partitions at the aim or early; probe window -0.088 to -0.006 ns; final aim -0.016 ns; 1 stage with buf_4 pin drivers at -0.045 ns on the estimate; window -0.048 to +0.007 ns in the flow's measure; final.def 13d62e6c; the clean make signoff of 1ec6c44 rebuilt it and failed check-top (3 enable drivers 42 to 60 um from their macro pins after the tree stage's setup repair)
 divrx,33,5e26df5,signoff_record,0.311,0.000,0.068,0,0,314570,50.35,top of run 32 (not released): SIGNOFF PASS (30 checks) with --record; flat timing (sign-off source) setup +0.311 ns and window -0.058 ns (slow aged) to +0.003 ns (fast)
+divrx,34,ab575d3,final,0.334,0.000,0.099,0,0,,50,release 3.2 top: enable drivers locked from the tree stage; probe window -0.064 to -0.009 ns; final aim +0.002 ns; 1 stage, pin drivers buf_8 and buf_4 at -0.011 to -0.015 ns on the estimate; window -0.022 to +0.005 ns in the flow's measure; enable drivers within 35.6 um; final.def 3abac0bc
+divrx,35,b6f729f,signoff_record,0.322,0.000,0.103,0,0,314635,50.35,release 3.2 top of run 34: SIGNOFF PASS (30 checks) with --record; flat timing (sign-off source) setup +0.322 ns, hold +0.038 ns (fast), window -0.031 (slow), -0.032 (slow aged), -0.017 (typical), +0.001 (fast), +0.000 ns (fast aged)
