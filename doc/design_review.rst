@@ -781,6 +781,10 @@ release 3.0 moves with that table as its reason.
        built and repaired to a flow target of 0.35 ns, and the SRAM clock
        pins are held to 0.25 ns: 0.328 and 0.229 ns at worst in release 3.0
        (SRAM pins 0.208 and 0.186 ns), every corner in ``runs/speed.rst``.
+       The top's tree could still leave a weak cell on an SRAM clock net
+       (an ``sg13g2_inv_1``, 0.272 ns once extracted, on a layout before
+       release 3.2), so each tree cell that drives an SRAM clock pin now
+       takes at least size 8.
      - ``make check-clock-slew-divrx_comb`` and ``-divrx``
    * - X3
      - The partitions' registers were clocked 0.123 ns after the top's at

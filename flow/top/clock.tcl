@@ -92,6 +92,43 @@ proc pin_reach {master} {
 # trunk layers, and on buf_1 and buf_2 the two stacks stand too close for the
 # trunk rule's spacing, so the router stepped one of them aside on Metal2 or
 # Metal4.
+# The SRAMs' clock pins have a slew limit of 0.25 ns of their own (the
+# specification, Clocks), which the tree's 0.35 ns target does not give: on
+# one top an sg13g2_inv_1 drove a buffer SRAM's clock net, 0.272 ns once
+# extracted. Each tree cell that drives an SRAM clock pin takes at least
+# the given size in its own family. Returns the cells resized.
+proc size_sram_clock_drivers {size} {
+  set db [ord::get_db]
+  set resized 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni $::sram_clock_pins || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [net_driver [$iterm getNet]]
+      if {$driver eq ""} {
+        error "no driver of [[$iterm getNet] getName], the clock of [$inst getName]"
+      }
+      set name [[$driver getMaster] getName]
+      if {![regexp $::clock_buffer_pattern $name] || ![regexp {^(.*_)(\d+)$} $name - family current]} {
+        error "[$inst getName] is clocked by [$driver getName], a $name, not a tree buffer"
+      }
+      if {$current < $size} {
+        set master [$db findMaster $family$size]
+        if {$master eq "NULL"} {
+          error "no $family$size for [$driver getName]"
+        }
+        $driver swapMaster $master
+        incr resized
+      }
+    }
+  }
+  return $resized
+}
+
 proc widen_trunk_buffers {reach} {
   set db [ord::get_db]
   set block [ord::get_db_block]

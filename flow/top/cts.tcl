@@ -181,6 +181,9 @@ foreach port_name [list $clock_port $fec_clock_port] {
 detailed_placement
 puts "cts: $isolated clock gate groups behind buffers of their own"
 
+# Drive the SRAMs' clock pins strongly enough for their own slew limit.
+puts "cts: [size_sram_clock_drivers $sram_clock_driver_size] SRAM clock drivers resized"
+
 # Resize the buffers inside the trunks whose pins stand close together.
 puts "cts: [widen_trunk_buffers $trunk_pin_reach] trunk buffers resized for room between their pins"
 

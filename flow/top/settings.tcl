@@ -219,6 +219,10 @@ set antenna_margin 50
 set route_slew_margin 20
 # slew at which the clock trees are built, 0.15 ns below the 0.5 ns limit
 set clock_slew_target 0.35
+# the SRAMs' clock pins, and the least size of a tree cell that drives one
+# (flow/top/clock.tcl)
+set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_driver_size 8
 # data slew that the repair on the routed signal nets holds, below the
 # specification's 0.9 ns for the step from its extraction to sign-off's
 set routed_slew_limit 0.85
