@@ -124,3 +124,5 @@ divrx,32,ba6f6bc,final,0.225,0.000,0.081,0,0,,50,two-route top: stage count leav
 divrx,33,5e26df5,signoff_record,0.311,0.000,0.068,0,0,314570,50.35,top of run 32 (not released): SIGNOFF PASS (30 checks) with --record; flat timing (sign-off source) setup +0.311 ns and window -0.058 ns (slow aged) to +0.003 ns (fast)
 divrx,34,ab575d3,final,0.334,0.000,0.099,0,0,,50,release 3.2 top: enable drivers locked from the tree stage; probe window -0.064 to -0.009 ns; final aim +0.002 ns; 1 stage, pin drivers buf_8 and buf_4 at -0.011 to -0.015 ns on the estimate; window -0.022 to +0.005 ns in the flow's measure; enable drivers within 35.6 um; final.def 3abac0bc
 divrx,35,b6f729f,signoff_record,0.322,0.000,0.103,0,0,314635,50.35,release 3.2 top of run 34: SIGNOFF PASS (30 checks) with --record; flat timing (sign-off source) setup +0.322 ns, hold +0.038 ns (fast), window -0.031 (slow), -0.032 (slow aged), -0.017 (typical), +0.001 (fast), +0.000 ns (fast aged)
+divrx,36,4bf7fcb,final,0.247,0.000,0.095,0,0,,50,release 3.2 top: SRAM clock drivers at size 8 or more (3 resized); probe window -0.071 to -0.008 ns; final aim +0.032 ns; 1 stage with buf_4 pin drivers at +0.012 to +0.015 ns on the estimate; window -0.017 to +0.010 ns in the flow's measure; SRAM clock pins 0.071 ns; final.def 34a755e9
+divrx,37,4bf7fcb,signoff_record,0.337,0.000,0.074,0,0,314110,,release 3.2 top of run 36: SIGNOFF PASS (30 checks) with --record; flat timing (sign-off source) setup +0.337 ns, hold +0.038 ns (fast), window -0.026 (slow), -0.028 (slow aged), -0.011 (typical), +0.006 (fast), +0.006 ns (fast aged); clock slew 0.260 ns, SRAM pins 0.071 ns

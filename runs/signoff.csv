@@ -2,19 +2,19 @@ name,figure,value
 divrx,bench_bist_cycles,12043
 divrx,bench_mark_in_group_cycles,1206
 divrx,bench_symbol_cycles,709
-divrx,cell_area_um2,314635
+divrx,cell_area_um2,314109
 divrx,core_area_um2,9.93876e+06
 divrx,die_area_um2,1.00743e+07
-divrx,excepted_endpoints,1406
+divrx,excepted_endpoints,1408
 divrx,exceptions,12
-divrx,hold_slack_ns,0.102704
+divrx,hold_slack_ns,0.073687
 divrx,max_delays_ns,46.666
 divrx,period_ns,6.666
-divrx,power_mw,93.2987
-divrx,setup_slack_ns,0.321861
+divrx,power_mw,93.2955
+divrx,setup_slack_ns,0.337219
 divrx,synth_cells,10642
-divrx,timed_endpoints,14027
-divrx,wire_length_um,1.432e+06
+divrx,timed_endpoints,14028
+divrx,wire_length_um,1.43344e+06
 divrx_comb,bench_bist_cycles,11529
 divrx_comb,cell_area_um2,155008
 divrx_comb,core_area_um2,1.03179e+06
