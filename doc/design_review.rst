@@ -798,7 +798,7 @@ release 3.0 moves with that table as its reason.
        tree, and the final route aims the branch from the probe's window,
        timed flat on sign-off's extraction at the slow aged and both fast
        corners. The window is 0.10 ns at every corner, and flat timing fails
-       outside it: release 3.2 gives -0.032 ns at slow aged to +0.001 ns at
+       outside it: release 3.2 gives -0.028 ns at slow aged to +0.006 ns at
        fast.
      - ``make flat-timing``, ``make window-top`` (``runs/clock_v2.rst``)
    * - X4

@@ -24,7 +24,7 @@ Hand-off files
 --------------
 
 ``make handoff`` writes every file below into ``build/handoff/`` from the
-final layouts and the sign-off runs of release 2.1. It stops if a sign-off
+final layouts and the sign-off runs of the build at hand. It stops if a sign-off
 run is missing or did not pass, if a layout or view changed after the
 sign-off run that judged it, or if a constraints file does not read back
 clean on its netlist. ``build/handoff/MANIFEST.csv`` lists each file
@@ -429,9 +429,10 @@ hold false paths have the same start and end points as the bounds.
 
 That is 80 endpoints in ``func`` and 621 in ``shift``, 701 over both modes
 for the bounds, on the release 3.1 layout (``make exception-endpoints``,
-which ``make signoff`` does not run). Its sign-off counts 12 exceptions and
-1,402 excepted endpoints over both modes, with the hold exceptions counted
-beside the bounds. The partition's constraints hold no maximum delay, false
+which ``make signoff`` does not run, and which was not run on release
+3.2's). The sign-off counts 12 exceptions and 1,408 excepted endpoints over
+both modes on the release 3.2 layout (release 3.1: 1,402), with the hold
+exceptions counted beside the bounds. The partition's constraints hold no maximum delay, false
 path or multicycle path, only the case analysis of ``scan_en`` and
 ``test_mode`` in each mode, and its sign-off counts four exceptions with no
 excepted endpoint.
@@ -908,6 +909,10 @@ flat-power-idle`` and ``make flat-power-bist`` on the same layouts (speed
 grade record, section Power). ``timing/timing.csv`` of the hand-off gives
 the timing rows for the build at hand. ``runs/release.rst`` compares the
 figures with those of release 2.1, the 133 MHz product.
+
+The partition's figures stand for releases 3.1 and 3.2, whose partition
+layout is release 3.0's. The top's figures of release 3.2 are in the Status
+section of the DIVRX overview; this table was not updated for them.
 
 .. list-table::
    :header-rows: 1

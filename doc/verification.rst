@@ -405,6 +405,14 @@ Own check scripts
        connected output, a missing master, a tie net with nine loads and a
        DEF it cannot read
      - CI
+   * - ``tests/test_window_aim.py``
+     - ``scripts/window_aim.py``, which aims the top's final route from the
+       probe's flat window, on the probe of a trial top layout: the report,
+       the shift and the aim, a window outside 0.10 ns reported as such, and
+       a failure on a window or balance line it cannot read, a window
+       without registers, a missing window, a corner other than named and a
+       balance at another corner
+     - CI
    * - ``make spare-map-divrx_comb``, ``make spare-map-divrx``
      - The spare map of each final layout: mix, ties, open outputs and the
        distance rule; seen failing on each level's layout with one cluster

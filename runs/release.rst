@@ -1,6 +1,56 @@
 Release runs
 ============
 
+Release 3.2
+-----------
+
+Release 3.2 is the source of commit ``0fdb2b7``: release 3.1 with
+``llr_valid`` cleared on the read-side clear of a reset of both domains in
+``test_mode`` (commit ``0db9fe9``, ``runs/resets.rst``), and the top routed
+twice from its clock tree so that the final route aims the partitions'
+branch from the probe's flat window (``runs/clock_v2.rst``, Release 3.2
+top). The partition is release 3.0's layout byte for byte (``final.def``
+``325bd1c4...``); its sign-off run of release 3.1 stands.
+
+The top was laid out five times in the working build (runs 31, 32, 34 and
+36 of ``runs/runs.csv``, and the layout check of run 34 in a clean
+checkout):
+
+- Run 31, the flow of ``ba6f6bc`` with the stage count rounded to the
+  nearest: window +0.043 to +0.047 ns in the flow's measure, not signed off.
+- Run 32, the stage count leaving the partitions at the aim or early:
+  SIGNOFF PASS with ``--record`` (run 33) and flat timing -0.058 to
+  +0.003 ns, but the clean ``make signoff`` of ``1ec6c44`` failed the top's
+  floorplan check: the clock tree stage's setup repair had moved three of
+  the memory test's enable drivers 42 to 60 um from their macros' pins
+  (limit 40 um). That run was stopped in the top's sign-off step.
+- Run 34, the enable drivers locked from the clock tree stage on: SIGNOFF
+  PASS with ``--record`` (run 35), flat timing -0.032 to +0.001 ns, but
+  ``make check-clock-slew-divrx`` failed: ``u_readout1``'s SRAM clock net,
+  driven by an ``sg13g2_inv_1``, reached 0.272 ns at the slow aged corner
+  against the specification's 0.25 ns. The clean ``make signoff`` of
+  ``37b09be`` was stopped once the same check had failed in the working
+  build.
+- Run 36, each tree cell that drives an SRAM clock pin at size 8 or more
+  (three resized): the release layout (``final.def`` ``34a755e9...``, GDS
+  ``5eb4611d...``).
+
+What was run on the release top (run 36) in the working build:
+
+- ``signoff run signoff/divrx.toml --record`` with an ``--out`` of its own:
+  SIGNOFF PASS, 30 checks (``record`` does not apply in the run that writes
+  it), the top's figures written to ``runs/signoff.csv`` and committed as
+  ``0fdb2b7``.
+- ``make flat-timing`` on sign-off's extraction: PASS, setup +0.337 ns
+  (slow aged), hold +0.038 ns (fast, a partition path), window -0.026 ns
+  (slow), -0.028 ns (slow aged), -0.011 ns (typical), +0.006 ns (fast) and
+  +0.006 ns (fast aged).
+- ``make check-clock-slew-divrx`` (worst 0.260 ns, SRAM clock pins
+  0.071 ns), ``make trunk-report-divrx`` (331 nets), ``make
+  spare-map-divrx`` (286 spares, worst 428.7 of 500 um), ``make
+  tm2-spacing`` and ``make strict-antenna-divrx`` (0 markers): PASS.
+- @@REL2@@
+
 Release 3.1
 -----------
 

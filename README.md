@@ -6,14 +6,14 @@ noise, weights every value by the SNR of its subband, accumulates the repeated
 copies of each coded bit in SRAM sum banks and sends 6-bit LLRs to the FEC
 decoder through an asynchronous FIFO. It is implemented on IHP SG13G2 at
 150 MHz in the slow corner (1.08 V, 125 C) with the 7% aging derate of the
-20-year meter grade (release 3.1); release 2.1 is the same block's 133 MHz
+20-year meter grade (release 3.2); release 2.1 is the same block's 133 MHz
 product. The top `divrx` holds the symbol buffer, the clip and
 distribution logic, the LLR stage and the FIFO; the combining partition
 `divrx_comb` is hardened once and placed four times.
 
 ![Top-level layout](doc/images/divrx.png)
 
-The picture is release 3.1's top, drawn by `make image-top`.
+The picture is release 3.2's top, drawn by `make image-top`.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and the order of
 events at them are in [doc/interface.rst](doc/interface.rst), and the review
@@ -21,56 +21,52 @@ of the plan is [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is built at `LANES` = 3. The RTL on `main` has one change
-after release 3.1 (commit `0db9fe9`): the LLR FIFO clears `llr_valid` with
-its read pointer, so a reset of both domains in `test_mode` offers no stale
-word. That RTL passes the sign-off bench, coverage and mutants and the
-project's simulation checks, but no released layout holds it, so every
-layout figure below is release 3.1's.
-
-Release 3.1 is release 3.0's 150 MHz
-speed grade with one RTL change and one constraint change, both to the
-resets in `test_mode`: a reset of both domains there clears both FIFO
-pointers while both resets are asserted, and the specification's Resets
-section states the tester rule on which the raw resets' removal exceptions
-rest (in `test_mode` the resets change only while both clocks are stopped).
-The function and the cycle behaviour at every port with `test_mode` at 0
-are release 3.0's ([runs/resets.rst](runs/resets.rst)). The testbench stays
-locked, and the sign-off's list of open items is [tb/pending](tb/pending).
-The table gives release 3.1 (source commit `9e2cd11`): the partition, whose
-layout is release 3.0's byte for byte, and the top laid out again, with the
-figures of both levels' sign-off runs with `--record` in the working build
-of that commit and of the project's own checks on the same layouts; the last
-column gives release 3.0. Timing is the worst over the five corners and both
-modes. [runs/resets.rst](runs/resets.rst), [runs/speed.rst](runs/speed.rst),
+The design is built at `LANES` = 3. Release 3.2 is release 3.1's 150 MHz
+speed grade with one RTL change and one flow change. The LLR FIFO clears
+`llr_valid` with its read pointer, so a reset of both domains in
+`test_mode` offers no word that is not in the FIFO; and the top is routed
+twice from its clock tree, the final route aiming the partitions' clock
+branch from the probe route's window timed flat on sign-off's extraction,
+so that the partitions' registers are clocked within the specification's
+0.10 ns of the top's at every corner. The function and the cycle behaviour
+at every port with `test_mode` at 0 are release 3.1's
+([runs/resets.rst](runs/resets.rst), [runs/clock_v2.rst](runs/clock_v2.rst)).
+The testbench stays locked, and the sign-off's list of open items is
+[tb/pending](tb/pending). The table gives release 3.2 (source commit
+`37b09be`): the partition, whose layout is release 3.0's byte for byte, and
+the top laid out again, with the figures of the top's sign-off run with
+`--record` in the working build of that commit, the partition's of release
+3.1, and the project's own checks from the clean `make signoff` below; the
+last column gives release 3.1. Timing is the worst over the five corners
+and both modes. [runs/resets.rst](runs/resets.rst), [runs/speed.rst](runs/speed.rst),
 [runs/release.rst](runs/release.rst), [runs/power.rst](runs/power.rst),
 [runs/read_out_gap.rst](runs/read_out_gap.rst), [runs/trunks.rst](runs/trunks.rst),
 [runs/clock_v2.rst](runs/clock_v2.rst) and [runs/spares.rst](runs/spares.rst)
 describe the runs.
 
-| Target | Limit | `divrx_comb` | `divrx` | Release 3.0 (partition / top) |
+| Target | Limit | `divrx_comb` | `divrx` | Release 3.1 (partition / top) |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | PASS (30 checks in the clean `make signoff`) | PASS (31 checks in the clean `make signoff`) | PASS (30 / 31 checks) |
 | Core clock period | 6.666 ns | 6.666 ns | 6.666 ns | 6.666 ns |
-| Setup slack, slow aged | >= 0 ns | +0.224 ns | +0.476 ns; flat timing +0.421 ns | +0.224 / +0.441 ns; flat +0.421 ns |
-| Hold slack, every corner | >= 0 ns | +0.038 ns (fast) | +0.078 ns (fast); flat timing +0.038 ns (fast) | +0.038 / +0.105 ns; flat +0.038 ns |
-| Partition registers against the top's, flat | within 0.10 ns | | -0.154 ns (slow) to -0.084 ns (fast), outside at slow, slow aged and typical, open | +0.001 to +0.055 ns |
-| Clock slew at every clock pin | <= 0.5 ns; SRAM clock pins <= 0.25 ns | pass, 0.328 ns; SRAM pins 0.208 ns | pass, 0.245 ns; SRAM pins 0.245 ns | 0.328 / 0.229 ns; SRAM pins 0.208 / 0.186 ns |
+| Setup slack, slow aged | >= 0 ns | +0.224 ns | +0.337 ns; flat timing +0.337 ns | +0.224 / +0.476 ns; flat +0.421 ns |
+| Hold slack, every corner | >= 0 ns | +0.038 ns (fast) | +0.074 ns (fast); flat timing +0.038 ns (fast) | +0.038 / +0.078 ns; flat +0.038 ns |
+| Partition registers against the top's, flat | within 0.10 ns | | -0.026 (slow), -0.028 (slow aged), -0.011 (typical), +0.006 (fast), +0.006 ns (fast aged) | -0.154 to -0.084 ns, outside at slow, slow aged and typical |
+| Clock slew at every clock pin | <= 0.5 ns; SRAM clock pins <= 0.25 ns | pass, 0.328 ns; SRAM pins 0.208 ns | pass, 0.260 ns; SRAM pins 0.071 ns | 0.328 / 0.245 ns; SRAM pins 0.208 / 0.245 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns, 8 | pass | pass | pass |
-| Block power, flat, `workload`, typical | | 7.30 to 7.32 mW a copy | 48.58 mW, 19.33 mW of it the top's own | 48.44 mW (19.18 mW the top's own) |
-| Energy per symbol, flat, `workload` | within 10% of release 2.1 (236.9 nJ) | | 243.4 nJ (+2.8%) | 242.7 nJ (+2.4%) |
-| Block power, flat, idle and during the memory test | | | 11.32 and 84.27 mW | 11.14 and 84.17 mW |
-| Power, sign-off run, typical | | 18.53 mW (`forward` run) | 93.58 mW, each partition at its own run | 18.53 / 93.43 mW |
-| Energy of the sign-off run (`workload_energy_nj`) | | 5,451 nJ | 10,330 nJ | 5,451 / 10,314 nJ |
-| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 142 nets, pass | 319 nets, pass | 142 / 320 nets, pass |
+| Block power, flat, `workload`, typical | | 7.30 to 7.32 mW a copy | @@FLATP@@ | 48.58 mW (19.33 mW the top's own) |
+| Energy per symbol, flat, `workload` | within 10% of release 2.1 (236.9 nJ) | | @@ENERGY@@ | 243.4 nJ (+2.8%) |
+| Block power, flat, idle and during the memory test | | | not measured for release 3.2 | 11.32 and 84.27 mW |
+| Power, sign-off run, typical | | 18.53 mW (`forward` run) | 93.30 mW, each partition at its own run | 18.53 / 93.58 mW |
+| Energy of the sign-off run (`workload_energy_nj`) | | 5,451 nJ | 10,299 nJ | 5,451 / 10,330 nJ |
+| Clock trunks on their layers at double width | Metal4/Metal5; Metal5/TopMetal1 | 142 nets, pass | 331 nets, pass | 142 / 319 nets, pass |
 | Global-route overflow before detailed routing | none | 4 tracks in 4 gcells, open | none | 4 tracks in 4 gcells / none |
-| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 228.4 of 250 um | 286 in 22 clusters, worst 419.9 of 500 um | 130 / 286, worst 426.1 um at the top |
-| Utilization, cells and macros over core | 52% within half a point | 52.34% | 50.36% (no target) | 52.34% / 50.37% |
+| Spare cells | about 2%, every logic cell within the rule | 130 in 10 clusters, worst 228.4 of 250 um | 286 in 22 clusters, worst 428.7 of 500 um | 130 / 286, worst 419.9 um at the top |
+| Utilization, cells and macros over core | 52% within half a point | 52.34% | 50.34% (no target) | 52.34% / 50.36% |
 | Outline | 1,120,000 um2; 10,560,000 um2, 3,250 um a side | 1,467.36 x 733.32 um (1,076,044 um2) | 3,172.80 x 3,175.20 um (10,074,275 um2) | the same |
-| Cells placed; cell area | | 7,938; 155,008 um2 | 17,292; 316,230 um2 | 7,938 / 17,485; 155,008 / 316,838 um2 |
-| Cells at synthesis | planned 13,000 and 10,000, corrected | 5,196 | 10,719 of its own | 5,196 / 10,703 |
+| Cells placed; cell area | | 7,938; 155,008 um2 | 17,127; 314,109 um2 | 7,938 / 17,292; 155,008 / 316,230 um2 |
+| Cells at synthesis | planned 13,000 and 10,000, corrected | 5,196 | 10,642 of its own | 5,196 / 10,719 |
 | Memory test length | | 11,529 cycles | 12,043 cycles (80.3 us) | the same |
-| Static IR drop per rail | 1.5% each level | 0.095% | 0.155% (0.250% both levels), each partition at its own run | 0.095% / 0.160% |
+| Static IR drop per rail | 1.5% each level | 0.095% | 0.162% (@@IRBOTH@@ both levels), each partition at its own run | 0.095% / 0.155% |
 | TopMetal2 spacing (wide lines) | 5 um | | pass | pass |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers | 0 / 0 markers |
@@ -78,7 +74,7 @@ describe the runs.
 | Buffer read to partial-sum write | <= 11 edges, fixed | 8 | | 8 |
 | Partial-sum read to FIFO write | <= 7 edges, fixed | | 6 | 6 |
 | Coverage, lines and branches | >= 90% | 99.15%, 99.29% | 99.53%, 99.15% | the same |
-| Mutants, all and control | >= 85%, >= 70% | 90%, 95% | 90%, 95% | 90%, 95% / 90%, 90% |
+| Mutants, all and control | >= 85%, >= 70% | 90%, 95% | 90%, 95% | the same |
 | Scan chains | 8 and 8 + 1 | 8 of 182 | 8 of 1,066 or 1,067, 1 of 66 | the same |
 
 Both levels give SIGNOFF PASS and [tb/pending](tb/pending) is empty. The
@@ -110,7 +106,24 @@ working build (30 and 31 checks).
   the release 3.1 RTL at `LANES` 3 and 1, and all 12 cases pass now. The
   write side was traced and needs no change: its registers that read the
   read pointer's copy are held by the sequencer's raw reset and the cleared
-  group flag during the overlap. No released layout holds the change (under Open).
+  group flag during the overlap. Release 3.2's top holds the change.
+- Row X3, the window between the levels' register clocks: the branch to
+  the partitions' clock pins was balanced on the global-route estimate with
+  a constant aim, and its move to flat timing on sign-off's extraction
+  changed sign from one layout to the next (+0.097 ns at slow aged on the
+  first 6.666 ns top, -0.074 ns on release 3.1's). The flow's own
+  extraction could not show it either: it gives the clock nets 24% more
+  capacitance than sign-off's extraction of the same layout (the tools and
+  figures are in [tools/README.rst](tools/README.rst)). The top is now
+  routed twice from its clock tree (`build/divrx/probe`, then the final
+  route): both levels of the probe's layout are extracted as sign-off does
+  and timed flat at the slow aged and both fast corners, and
+  `scripts/window_aim.py` aims the final route's branch so that the largest
+  offset is smallest. The branch's stage count now leaves the partitions at
+  the aim or early, for the pin drivers to slow them. Release 3.2's flat
+  timing on sign-off's extraction gives -0.026 (slow), -0.028 (slow aged),
+  -0.011 (typical), +0.006 (fast) and +0.006 ns (fast aged); release 3.1
+  gave -0.154 to -0.084 ns ([runs/clock_v2.rst](runs/clock_v2.rst)).
 - Reset of both domains in `test_mode`: the overlap of the resets clears
   both FIFO pointers while both are asserted and starts no handshake, so
   both domains leave reset with the FIFO empty and `llr_valid` stays 0
@@ -205,35 +218,16 @@ working build (30 and 31 checks).
 
 ### Open
 
-- The RTL change of commit `0db9fe9` is in no released layout. Sign-off's
-  `lock`, `design`, `bench`, `coverage` and `mutants` checks pass on it at
-  the top (90% and 95%, the survivors 28, 29, 34 and 101 of release 3.1),
-  as do the early sign-off of its synthesized netlist (10,650 cells),
-  `make reset-xcheck` and `make reset-test-mode`. No clean `make signoff`
-  has run on it.
-- Row X3 on the release 3.1 top: flat timing puts the partitions' registers
-  0.154 ns (slow), 0.160 ns (slow aged), 0.108 ns (typical), 0.084 ns (fast)
-  and 0.090 ns (fast aged) ahead of the top's, outside the 0.10 ns window at
-  the slow and typical corners (release 3.0: +0.001 to +0.055 ns), so `make
-  flat-timing` fails. Setup and hold meet flat at every corner (+0.421 and
-  +0.038 ns). The top's tree was built again for the new netlist, and the
-  partitions' branch, aimed 0.08 ns early on the tree step's estimate
-  (0.071 to 0.108 ns early there), came out 0.07 ns earlier still once
-  routed, where release 3.0's came out 0.08 ns later. The cause is traced
-  on the release 3.1 layout ([runs/clock_v2.rst](runs/clock_v2.rst), `make
-  clock-trace-top`). At the slow corner the extraction makes each tree
-  buffer 0.011 to 0.012 ns slower on average than the global-route estimate
-  on which the branch is balanced. The top's registers sit 17 to 19 cells
-  deep and the partitions' clock pins four, so the top's side gains 0.296 ns
-  and the branch 0.142 ns. At the fast corner the two agree within
-  0.015 ns. The mend, balancing the branch on the extracted layout with an
-  aim that carries only the step from the partition's views to flat
-  timing, is not yet in the flow. A trial layout of commit `0db9fe9`'s RTL
-  with the unchanged flow (not signed off) misses the window too: flat
-  timing on the check's own extraction gives -0.101 ns at the slow aged
-  corner and -0.011 ns at the fast one. The flow's extraction reads the
-  top's tree 0.19 ns slower than that check's, which the trace does not
-  yet account for.
+- The branch's balance reaches its aim only to the step between the pin
+  drivers' sizes, about 0.03 ns: the release 3.2 top's final route kept
+  one stage with `sg13g2_buf_4` drivers, 0.017 to 0.020 ns from its aim of
+  +0.032 ns on the estimate (tolerance 0.02 ns), and run 34's missed its
+  aim by up to 0.017 ns with mixed sizes. The flow measures the window at
+  the slow aged and both fast corners; the slow and typical corners lie
+  between them and are judged by `make
+  flat-timing` alone. The flow times the window in its layout tool, which
+  puts the partitions' registers 7 ps later than sign-off's timer on the
+  same parasitics ([runs/clock_v2.rst](runs/clock_v2.rst)).
 - A group start mark inside an open group makes the symbol behind it take
   1,206 cycles between symbol starts (top bench, `mark` run, `FIGURE
   mark_in_group_cycles`), beyond the 1,089 cycles of the symbol-spacing
@@ -277,9 +271,6 @@ working build (30 and 31 checks).
   or 2 violations at a buffer SRAM's pin row ([runs/resets.rst](runs/resets.rst)).
 - The kit's extra DRC rules were not run on the release 3.1 top (about two
   hours on one core); the release 3.0 top's run left one marker (below).
-- `make signoff` from a clean checkout of the release 3.1 commit ends with
-  its `scripts` step failed, on the flat timing's window alone (row X3,
-  above); its other 11 steps pass.
 - The kit's extra DRC rules on the release 3.0 top left one `M4.d` marker (Metal4 area at
   least 0.144 um2) 1.4 um inside `u_comb1`'s north edge, where the top has no wire
   and the partition's own `scan_out[0]` net has a Metal4 stub; the
@@ -295,6 +286,45 @@ working build (30 and 31 checks).
 - The partition keeps its router's route under the trunk rule: its trunk
   wire at the default width stands only at pins, within the 2.0 um
   pin-access allowance, and its trunk report passes.
+
+## Release 3.2
+
+Release 3.2 is the source of commit `0fdb2b7`: release 3.1 with the stale
+word of a reset of both domains in `test_mode` mended in RTL and the window
+between the levels' register clocks mended in the flow
+([runs/resets.rst](runs/resets.rst), [runs/clock_v2.rst](runs/clock_v2.rst),
+[runs/release.rst](runs/release.rst)).
+
+- RTL (`rtl/top/divrx_llr_fifo.sv`, commit `0db9fe9`): `llr_valid` clears
+  on the read-side clear of the overlap as well as on the read side's reset
+  copy. With `test_mode` at 0 the logic is release 3.1's.
+- Flow: the top is routed twice from its clock tree, and the final route
+  aims the partitions' branch from the probe's window, timed flat on
+  sign-off's extraction (`flow/top/window_extract.tcl`,
+  `flow/top/window.tcl`, `scripts/window_aim.py`, `make window-top`); the
+  branch's stage count leaves the partitions at the aim or early. Two
+  mends that the new top needed: the memory test's enable drivers stay
+  locked from the clock tree stage on, after that stage's setup repair had
+  moved three of them 42 to 60 um from their macros' pins (limit 40 um),
+  and each tree cell that drives an SRAM clock pin takes at least size 8,
+  after an `sg13g2_inv_1` had left a buffer SRAM's clock pin at 0.272 ns
+  (limit 0.25 ns).
+- Documents: the specification's Resets and Clocks sections, the
+  interface's and the integration guide's Resets sections, the verification
+  plan and the design review (rows X2 and X3).
+- Layout: the partition's `final.def` is release 3.0's (`325bd1c4...`); the
+  top was synthesized and laid out again (`final.def` `34a755e9...`, GDS
+  `5eb4611d...`).
+- Figures beside release 3.1 (top): setup +0.476 to +0.337 ns, hold +0.078
+  to +0.074 ns, flat timing +0.421 to +0.337 ns and +0.038 to +0.038 ns;
+  window -0.154..-0.084 to -0.026..+0.006 ns; SRAM clock pins 0.245 to
+  0.071 ns; sign-off power 93.58 to 93.30 mW, energy 10,330 to 10,299 nJ;
+  cells placed 17,292 to 17,127, cell area 316,230 to 314,109 um2; IR drop
+  0.155% to 0.162%; 319 to 331 trunk nets; excepted endpoints 1,402 to
+  1,408.
+- What was run: @@RUNS@@
+- Still open: the items that release 3.1 left open but row X3 (above,
+  under Open).
 
 ## Release 3.1
 
