@@ -49,7 +49,7 @@ What was run on the release top (run 36) in the working build:
   0.071 ns), ``make trunk-report-divrx`` (331 nets), ``make
   spare-map-divrx`` (286 spares, worst 428.7 of 500 um), ``make
   tm2-spacing`` and ``make strict-antenna-divrx`` (0 markers): PASS.
-- @@REL2@@
+- The clean ``make signoff`` of ``0fdb2b7``: not finished at this commit.
 
 Release 3.1
 -----------

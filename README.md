@@ -53,8 +53,8 @@ describe the runs.
 | Partition registers against the top's, flat | within 0.10 ns | | -0.026 (slow), -0.028 (slow aged), -0.011 (typical), +0.006 (fast), +0.006 ns (fast aged) | -0.154 to -0.084 ns, outside at slow, slow aged and typical |
 | Clock slew at every clock pin | <= 0.5 ns; SRAM clock pins <= 0.25 ns | pass, 0.328 ns; SRAM pins 0.208 ns | pass, 0.260 ns; SRAM pins 0.071 ns | 0.328 / 0.245 ns; SRAM pins 0.208 / 0.245 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns, 8 | pass | pass | pass |
-| Block power, flat, `workload`, typical | | 7.30 to 7.32 mW a copy | @@FLATP@@ | 48.58 mW (19.33 mW the top's own) |
-| Energy per symbol, flat, `workload` | within 10% of release 2.1 (236.9 nJ) | | @@ENERGY@@ | 243.4 nJ (+2.8%) |
+| Block power, flat, `workload`, typical | | 7.30 to 7.32 mW a copy | not yet measured on the release top | 48.58 mW (19.33 mW the top's own) |
+| Energy per symbol, flat, `workload` | within 10% of release 2.1 (236.9 nJ) | | not yet measured | 243.4 nJ (+2.8%) |
 | Block power, flat, idle and during the memory test | | | not measured for release 3.2 | 11.32 and 84.27 mW |
 | Power, sign-off run, typical | | 18.53 mW (`forward` run) | 93.30 mW, each partition at its own run | 18.53 / 93.58 mW |
 | Energy of the sign-off run (`workload_energy_nj`) | | 5,451 nJ | 10,299 nJ | 5,451 / 10,330 nJ |
@@ -66,7 +66,7 @@ describe the runs.
 | Cells placed; cell area | | 7,938; 155,008 um2 | 17,127; 314,109 um2 | 7,938 / 17,292; 155,008 / 316,230 um2 |
 | Cells at synthesis | planned 13,000 and 10,000, corrected | 5,196 | 10,642 of its own | 5,196 / 10,719 |
 | Memory test length | | 11,529 cycles | 12,043 cycles (80.3 us) | the same |
-| Static IR drop per rail | 1.5% each level | 0.095% | 0.162% (@@IRBOTH@@ both levels), each partition at its own run | 0.095% / 0.155% |
+| Static IR drop per rail | 1.5% each level | 0.095% | 0.162%, each partition at its own run | 0.095% / 0.155% |
 | TopMetal2 spacing (wide lines) | 5 um | | pass | pass |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers | 0 / 0 markers |
@@ -322,7 +322,7 @@ between the levels' register clocks mended in the flow
   cells placed 17,292 to 17,127, cell area 316,230 to 314,109 um2; IR drop
   0.155% to 0.162%; 319 to 331 trunk nets; excepted endpoints 1,402 to
   1,408.
-- What was run: @@RUNS@@
+- What was run: see [runs/release.rst](runs/release.rst).
 - Still open: the items that release 3.1 left open but row X3 (above,
   under Open).
 
