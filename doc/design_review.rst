@@ -805,11 +805,11 @@ release 3.0 moves with that table as its reason.
      - The kit's extra DRC rules were run on the release 2.0 top, not on
        release 2.1's.
      - minor
-     - Run on the release 3.0 top: ``drc`` passes, and the extra rules'
-       report holds one ``M4.d`` marker at ``u_comb1``'s north edge, where
-       the top has no wire, left open untraced. The partition's sign-off
-       runs the extra rules in every release, with no marker.
-     - ``runs/extra_drc.rst`` (release 3.0)
+     - Run on the release 3.2 top: ``drc`` passes with no marker (release
+       3.0's run had left one ``M4.d`` marker at ``u_comb1``'s north edge,
+       untraced). The partition's sign-off runs the extra rules in every
+       release, with no marker.
+     - ``runs/extra_drc.rst`` (release 3.2)
    * - X5
      - The partition's global route keeps 1 track of overflow in 1 gcell at
        a channel mouth before detailed routing.

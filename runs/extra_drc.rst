@@ -103,3 +103,26 @@ of its extra reports. The partitions are black boxes in the top's run;
 whether the marker is a partition shape cut at the box was not traced, and
 it is listed as open. Density was not checked. The run took 107 minutes beside
 the other runs of the release.
+
+Release 3.2
+-----------
+
+Review row X4 asked for the extra rules on each released top. They were run
+on the release 3.2 top (working build, run 36, ``final.def``
+``34a755e9...``, GDS ``5eb4611d...``, the layout that the clean ``make
+signoff`` of ``0fdb2b7`` rebuilt byte for byte) from a snapshot of its DEF
+and GDS, with the one-key copy of the configuration whose ``def`` and
+``gds`` paths name the snapshot::
+
+    sed -e 's/^extra_rules = false/extra_rules = true/' \
+        -e 's|"build/divrx/final.gds"|"SNAPSHOT/final.gds"|' \
+        -e 's|"build/divrx/final.def"|"SNAPSHOT/final.def"|' \
+        signoff/divrx.toml > build/divrx_extra_rules.toml
+    signoff run build/divrx_extra_rules.toml --only drc -j 2 --out build/signoff_try/drc_extra37
+
+Result: ``PASS  drc  3 of 3 items passed, 4372 s``, and the extra rules'
+report (``drc/extra.lyrdb``) holds no marker, nor do the main decks'
+reports. The ``M4.d`` marker of release 3.0's run inside ``u_comb1``'s north
+edge is not there, with the same partition layout; why it came and went was
+not traced. As before, the partitions and the buffer SRAMs are black boxes
+there, and density was not checked.

@@ -153,9 +153,9 @@ working build (30 and 31 checks).
 - Row X2: both trees are built to 0.35 ns and the SRAM clock pins held to
   0.25 ns (release 3.1: worst pin 0.328 ns in the partition, 0.245 ns at the
   top).
-- Row X4: the kit's extra DRC rules ran on the release 3.0 top, `drc` PASS
-  in 6,404 s ([runs/extra_drc.rst](runs/extra_drc.rst)); one marker stays
-  open (below).
+- Row X4: the kit's extra DRC rules ran on the release 3.2 top (GDS
+  `5eb4611d...`), `drc` PASS in 4,372 s with no marker in the extra rules'
+  report or the main decks' ([runs/extra_drc.rst](runs/extra_drc.rst)).
 - Release 2.1's power recovery (review rows P1 to P4, G1 to G6): the block's
   flat power on the `workload` run 41.4% below release 2.0's by the same
   script, run, window and corner, with the bench locked, both levels
@@ -259,8 +259,9 @@ working build (30 and 31 checks).
   0.07 ns (see [runs/top_clock.rst](runs/top_clock.rst)).
 - Not run: metal fill and the kit's density rules, which belong to the
   chip's fill run. The kit's extra DRC rules take about an hour on one core
-  at the top and are not part of `make signoff`; they were run once on the
-  release 3.0 top ([runs/extra_drc.rst](runs/extra_drc.rst)).
+  at the top and are not part of `make signoff`; they were run on the
+  release 3.2 top ([runs/extra_drc.rst](runs/extra_drc.rst), row X4 under
+  Closed).
 - The top's signal route runs its last call, and up to two more where
   violations remain, until each ends by itself: the calls ahead of the last
   leave their last violations to the next call, and the last ones take the
@@ -269,13 +270,10 @@ working build (30 and 31 checks).
   cleared them; on earlier layouts of the same netlist, before the nets of
   the SRAM pins beside a violation were freed as well, calls 5 to 7 left 1
   or 2 violations at a buffer SRAM's pin row ([runs/resets.rst](runs/resets.rst)).
-- The kit's extra DRC rules were not run on the release 3.1 top (about two
-  hours on one core); the release 3.0 top's run left one marker (below).
-- The kit's extra DRC rules on the release 3.0 top left one `M4.d` marker (Metal4 area at
-  least 0.144 um2) 1.4 um inside `u_comb1`'s north edge, where the top has no wire
-  and the partition's own `scan_out[0]` net has a Metal4 stub; the
-  partition's own run of the extra rules has no marker, and the cause was
-  not traced ([runs/extra_drc.rst](runs/extra_drc.rst)).
+- The kit's extra DRC rules on the release 3.0 top left one `M4.d` marker
+  (Metal4 area at least 0.144 um2) 1.4 um inside `u_comb1`'s north edge;
+  the release 3.2 top's run has none, with the same partition, and the
+  cause was not traced ([runs/extra_drc.rst](runs/extra_drc.rst)).
 - The partition's hold slack is +0.038 ns at the fast corner (release 2.1:
   +0.060 ns), and the top's +0.078 ns (release 3.0: +0.105 ns), on a scan
   path of the LLR stage; both positive.
