@@ -49,7 +49,21 @@ What was run on the release top (run 36) in the working build:
   0.071 ns), ``make trunk-report-divrx`` (331 nets), ``make
   spare-map-divrx`` (286 spares, worst 428.7 of 500 um), ``make
   tm2-spacing`` and ``make strict-antenna-divrx`` (0 markers): PASS.
-- The clean ``make signoff`` of ``0fdb2b7``: not finished at this commit.
+- ``make signoff`` from a clean checkout of ``0fdb2b7`` beside the lock,
+  with an empty build folder, an empty HOME and ``THREADS=8``: all 12 steps
+  passed in 5,419 s. It rebuilt the partition (``325bd1c4...``) and the top
+  (``final.def`` ``34a755e9...``, GDS ``5eb4611d...``) byte for byte, gave
+  SIGNOFF PASS with ``lock`` and ``record`` at both levels (30 and 31
+  checks), passed every own check (flat timing's window -0.026 to
+  +0.006 ns, IR 0.234% over both levels, flat power 48.30 mW, 242.0 nJ a
+  symbol, 2.2% over release 2.1's), the scan flushes, the memory test's
+  scan unload, both reset checks and latency, and built the hand-off (31
+  files).
+- The kit's extra DRC rules on the release top: PASS, no marker
+  (``runs/extra_drc.rst``).
+- Not run for release 3.2: ``signoff run --release``, ``make
+  exception-endpoints``, ``make flat-power-idle`` and ``make
+  flat-power-bist``.
 
 Release 3.1
 -----------

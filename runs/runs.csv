@@ -126,3 +126,4 @@ divrx,34,ab575d3,final,0.334,0.000,0.099,0,0,,50,release 3.2 top: enable drivers
 divrx,35,b6f729f,signoff_record,0.322,0.000,0.103,0,0,314635,50.35,release 3.2 top of run 34: SIGNOFF PASS (30 checks) with --record; flat timing (sign-off source) setup +0.322 ns, hold +0.038 ns (fast), window -0.031 (slow), -0.032 (slow aged), -0.017 (typical), +0.001 (fast), +0.000 ns (fast aged)
 divrx,36,4bf7fcb,final,0.247,0.000,0.095,0,0,,50,release 3.2 top: SRAM clock drivers at size 8 or more (3 resized); probe window -0.071 to -0.008 ns; final aim +0.032 ns; 1 stage with buf_4 pin drivers at +0.012 to +0.015 ns on the estimate; window -0.017 to +0.010 ns in the flow's measure; SRAM clock pins 0.071 ns; final.def 34a755e9
 divrx,37,4bf7fcb,signoff_record,0.337,0.000,0.074,0,0,314110,,release 3.2 top of run 36: SIGNOFF PASS (30 checks) with --record; flat timing (sign-off source) setup +0.337 ns, hold +0.038 ns (fast), window -0.026 (slow), -0.028 (slow aged), -0.011 (typical), +0.006 (fast), +0.006 ns (fast aged); clock slew 0.260 ns, SRAM pins 0.071 ns
+divrx,38,0fdb2b7,signoff_release,0.337,0.000,0.074,0,0,314110,50.34,clean make signoff of release 3.2 (THREADS=8): 12 of 12 steps in 5419 s; both levels rebuilt byte for byte (top final.def 34a755e9); SIGNOFF PASS 30 and 31 checks with lock and record; flat window -0.026 to +0.006 ns; flat power 48.30 mW

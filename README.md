@@ -33,7 +33,7 @@ at every port with `test_mode` at 0 are release 3.1's
 ([runs/resets.rst](runs/resets.rst), [runs/clock_v2.rst](runs/clock_v2.rst)).
 The testbench stays locked, and the sign-off's list of open items is
 [tb/pending](tb/pending). The table gives release 3.2 (source commit
-`37b09be`): the partition, whose layout is release 3.0's byte for byte, and
+`0fdb2b7`): the partition, whose layout is release 3.0's byte for byte, and
 the top laid out again, with the figures of the top's sign-off run with
 `--record` in the working build of that commit, the partition's of release
 3.1, and the project's own checks from the clean `make signoff` below; the
@@ -53,8 +53,8 @@ describe the runs.
 | Partition registers against the top's, flat | within 0.10 ns | | -0.026 (slow), -0.028 (slow aged), -0.011 (typical), +0.006 (fast), +0.006 ns (fast aged) | -0.154 to -0.084 ns, outside at slow, slow aged and typical |
 | Clock slew at every clock pin | <= 0.5 ns; SRAM clock pins <= 0.25 ns | pass, 0.328 ns; SRAM pins 0.208 ns | pass, 0.260 ns; SRAM pins 0.071 ns | 0.328 / 0.245 ns; SRAM pins 0.208 / 0.245 ns |
 | Data slew, capacitance, fanout | Liberty, 0.9 ns, 8 | pass | pass | pass |
-| Block power, flat, `workload`, typical | | 7.30 to 7.32 mW a copy | not yet measured on the release top | 48.58 mW (19.33 mW the top's own) |
-| Energy per symbol, flat, `workload` | within 10% of release 2.1 (236.9 nJ) | | not yet measured | 243.4 nJ (+2.8%) |
+| Block power, flat, `workload`, typical | | 7.30 to 7.32 mW a copy | 48.30 mW, 19.05 mW of it the top's own | 48.58 mW (19.33 mW the top's own) |
+| Energy per symbol, flat, `workload` | within 10% of release 2.1 (236.9 nJ) | | 242.0 nJ (+2.2%) | 243.4 nJ (+2.8%) |
 | Block power, flat, idle and during the memory test | | | not measured for release 3.2 | 11.32 and 84.27 mW |
 | Power, sign-off run, typical | | 18.53 mW (`forward` run) | 93.30 mW, each partition at its own run | 18.53 / 93.58 mW |
 | Energy of the sign-off run (`workload_energy_nj`) | | 5,451 nJ | 10,299 nJ | 5,451 / 10,330 nJ |
@@ -66,7 +66,7 @@ describe the runs.
 | Cells placed; cell area | | 7,938; 155,008 um2 | 17,127; 314,109 um2 | 7,938 / 17,292; 155,008 / 316,230 um2 |
 | Cells at synthesis | planned 13,000 and 10,000, corrected | 5,196 | 10,642 of its own | 5,196 / 10,719 |
 | Memory test length | | 11,529 cycles | 12,043 cycles (80.3 us) | the same |
-| Static IR drop per rail | 1.5% each level | 0.095% | 0.162%, each partition at its own run | 0.095% / 0.155% |
+| Static IR drop per rail | 1.5% each level | 0.095% | 0.162% (0.234% both levels), each partition at its own run | 0.095% / 0.155% |
 | TopMetal2 spacing (wide lines) | 5 um | | pass | pass |
 | DRC, LVS, antennas, routing | clean | clean | clean | clean |
 | Antennas, kit's deck with diodes counted per layer | no marker | 0 markers | 0 markers | 0 / 0 markers |
@@ -77,19 +77,20 @@ describe the runs.
 | Mutants, all and control | >= 85%, >= 70% | 90%, 95% | 90%, 95% | the same |
 | Scan chains | 8 and 8 + 1 | 8 of 182 | 8 of 1,066 or 1,067, 1 of 66 | the same |
 
-Both levels give SIGNOFF PASS and [tb/pending](tb/pending) is empty. The
-project's own checks pass on the release 3.1 layouts but one: flat timing
-meets setup and hold at every corner, and its window between the levels'
-register clocks fails at the slow and typical corners (row X3, under Open).
-`make signoff` from a clean checkout of `9e2cd11` beside the lock, with an
-empty build folder and an empty HOME, ran all 12 of its steps in 4,332 s,
-and 11 passed. It built both levels byte for byte as the working build
-(partition `final.def` `325bd1c4...`, top `4aca1071...`, top GDS
-`0ed5e026...`), gave both SIGNOFF PASS with `lock` and `record` (partition
-30 checks, top 31), passed every own check but the flat timing's window,
-and built the hand-off (31 files); its `scripts` step failed on that window
-alone. `signoff run --release` gave SIGNOFF PASS at both levels in the
-working build (30 and 31 checks).
+Both levels give SIGNOFF PASS and [tb/pending](tb/pending) is empty.
+`make signoff` from a clean checkout of `0fdb2b7` beside the lock, with an
+empty build folder, an empty HOME and `THREADS=8`, passed all 12 of its
+steps in 5,419 s and built the hand-off (31 files).
+It built both levels byte for byte as the working build (partition
+`final.def` `325bd1c4...`, top `34a755e9...`, top GDS `5eb4611d...`), gave
+both SIGNOFF PASS with `lock` and `record` (partition 30 checks, top 31),
+and passed every own check of its `scripts` step (clock slew, trunk
+reports, spare maps, TopMetal2 spacing, flat timing with the window within
+0.10 ns at every corner, timing with and without aging, the IR summary,
+the strict antenna deck and the flat power), the scan flush at both
+levels, the memory test's scan unload, both reset checks and latency. The
+kit's extra DRC rules passed on the same top GDS with no marker (row X4).
+`signoff run --release` was not run for release 3.2.
 
 ### Closed
 
@@ -320,7 +321,14 @@ between the levels' register clocks mended in the flow
   cells placed 17,292 to 17,127, cell area 316,230 to 314,109 um2; IR drop
   0.155% to 0.162%; 319 to 331 trunk nets; excepted endpoints 1,402 to
   1,408.
-- What was run: see [runs/release.rst](runs/release.rst).
+- What was run ([runs/release.rst](runs/release.rst)): four top layouts in
+  the working build, the last the release; `signoff run --record` at the
+  top (SIGNOFF PASS, 30 checks); `make flat-timing` and the top's own
+  layout checks there; the kit's extra DRC rules on the release top; `make
+  signoff` from a clean checkout of `0fdb2b7` (12 of 12 steps, above); CI
+  at the stop.
+  Not run for release 3.2: `signoff run --release`, `make
+  exception-endpoints`, `make flat-power-idle` and `make flat-power-bist`.
 - Still open: the items that release 3.1 left open but row X3 (above,
   under Open).
 
